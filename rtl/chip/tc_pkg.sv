@@ -1,6 +1,8 @@
 // Correlator sizes, register map and shared types
 `default_nettype none
 
+// Not every unit uses every constant
+/* verilator lint_off UNUSEDPARAM */
 package tc_pkg;
 
   // Array and spectrum sizes
@@ -123,10 +125,10 @@ package tc_pkg;
   localparam logic [15:0] FRAME_TIMEOUT_RESET= 16'd2200;      // 40 us
   localparam logic [7:0]  INT_LENGTH_MIN     = 8'd16;
   localparam logic [7:0]  INT_LENGTH_RESET   = 8'd16;
-  localparam logic [7:0]  FLAG_K_RESET       = 8'd80;
-  localparam logic [3:0]  STEP_SHIFT_RESET   = 4'd5;
-  localparam logic [15:0] MAD_FLOOR_RESET    = 16'd16;
-  localparam logic [3:0]  WARMUP_RESET       = 4'd8;
+  localparam logic [7:0]  FLAG_K_RESET       = 8'd245;
+  localparam logic [3:0]  STEP_SHIFT_RESET   = 4'd2;
+  localparam logic [15:0] MAD_FLOOR_RESET    = 16'd128;
+  localparam logic [3:0]  WARMUP_RESET       = 4'd15;
   localparam logic [47:0] ETH_DST_MAC_RESET  = 48'hFFFF_FFFF_FFFF;
   localparam logic [47:0] ETH_SRC_MAC_RESET  = 48'h0200_0000_0001;
   localparam logic [31:0] IP_SRC_RESET       = 32'hC0A8_010A;  // 192.168.1.10
@@ -143,9 +145,9 @@ package tc_pkg;
     logic [3:0]  warmup;
   } flag_params_t;
 
-  localparam flag_params_t FLAG_PARAMS_RESET = '{
-    int_length: INT_LENGTH_RESET, flag_k: FLAG_K_RESET, step_shift: STEP_SHIFT_RESET,
-    mad_floor: MAD_FLOOR_RESET, warmup: WARMUP_RESET};
+  // Concatenation in field order, because Icarus rejects a named pattern here
+  localparam flag_params_t FLAG_PARAMS_RESET = {
+    INT_LENGTH_RESET, FLAG_K_RESET, STEP_SHIFT_RESET, MAD_FLOOR_RESET, WARMUP_RESET};
 
   // Core-domain configuration from the register file
   typedef struct packed {
@@ -183,5 +185,6 @@ package tc_pkg;
   } link_status_t;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
 
 `default_nettype wire
