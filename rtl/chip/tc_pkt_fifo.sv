@@ -1,0 +1,238 @@
+// Packet FIFO from the core to the Ethernet clock
+`default_nettype none
+
+// Store-and-forward FIFO of whole packets. The write side publishes a packet
+// at pf_last and the read side only ever sees published packets, so the MAC
+// never starts a frame it cannot finish. The two sides exchange their
+// pointers through handshake crossings together with a small link protocol.
+// After a core reset the write side stays unlinked, the read side drains up
+// to the published pointer and acknowledges it, and only then does the write
+// side accept packets again. An Ethernet reset clears both sides, so the FIFO
+// is emptied and both start from pointer zero.
+module tc_pkt_fifo #(
+  parameter int DEPTH        = 2048,
+  parameter int PACKET_WORDS = tc_pkg::PACKET_WORDS
+) (
+  // Write side, core clock
+  input  wire logic        core_clk,
+  input  wire logic        core_rst_n,
+  input  wire logic        pf_valid,
+  input  wire logic [31:0] pf_data,
+  input  wire logic        pf_last,
+  output logic             pf_ready,
+  input  wire logic        pf_abort,
+  output logic             pf_accepting,
+
+  // Read side, Ethernet clock
+  input  wire logic        eth_clk,
+  input  wire logic        eth_rst_n,
+  output logic             rd_packet_available,
+  input  wire logic        rd_enable,
+  output logic      [31:0] rd_data
+);
+
+  localparam int ABITS = $clog2(DEPTH);
+  localparam int PBITS = ABITS + 1;
+  localparam int CBITS = $clog2(PACKET_WORDS);
+
+  typedef enum logic [1:0] {
+    READ_RESET  = 2'd0,
+    READ_ACK    = 2'd1,
+    READ_FOLLOW = 2'd2,
+    READ_DRAIN  = 2'd3
+  } read_state_t;
+
+  typedef struct packed {
+    logic             linked;
+    logic [PBITS-1:0] commit;
+  } write_word_t;
+
+  typedef struct packed {
+    read_state_t      state;
+    logic [PBITS-1:0] pointer;
+  } read_word_t;
+
+  // Write side reset covers both resets, because an Ethernet reset empties
+  // the whole FIFO.
+  logic write_rst_n;
+
+  tc_reset_sync u_write_reset (
+    .clk(core_clk), .arst_n(core_rst_n & eth_rst_n), .rst_n(write_rst_n));
+
+  // Crossings
+  write_word_t write_word;
+  write_word_t write_seen;
+  read_word_t  read_word;
+  read_word_t  read_seen;
+  logic        write_seen_valid;
+  logic        read_seen_valid;
+
+  tc_cdc_handshake #(.WIDTH($bits(write_word_t))) u_write_cross (
+    .src_clk(core_clk), .src_rst_n(write_rst_n), .src_data(write_word),
+    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),   .dst_data(write_seen),
+    .dst_valid(write_seen_valid));
+
+  tc_cdc_handshake #(.WIDTH($bits(read_word_t))) u_read_cross (
+    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),   .src_data(read_word),
+    .dst_clk(core_clk), .dst_rst_n(write_rst_n), .dst_data(read_seen),
+    .dst_valid(read_seen_valid));
+
+  // Write side
+  logic             linked;
+  logic [PBITS-1:0] write_pointer;
+  logic [PBITS-1:0] commit_pointer;
+  logic [CBITS-1:0] word_count;
+  logic             packet_bad;
+  logic             in_packet;
+  logic             discarding;
+  logic             write_alive;
+  logic             full;
+  logic             accept;
+  logic             store;
+
+  assign full   = (write_pointer - read_seen.pointer) == PBITS'(DEPTH);
+  assign accept = pf_valid && pf_ready && !pf_abort;
+  assign store  = accept && linked && !discarding;
+
+  // While unlinked the port takes words and drops them, so a packet cut by a
+  // reset of the other side cannot hold the writer up.
+  assign pf_ready = write_alive && (!linked || discarding || !full);
+
+  assign pf_accepting = linked;
+  assign write_word   = '{linked: linked, commit: commit_pointer};
+
+  logic publish;
+
+  assign publish = store && pf_last && !packet_bad && word_count == CBITS'(PACKET_WORDS - 1);
+
+  always_ff @(posedge core_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_alive <= 1'b0;
+      linked      <= 1'b0;
+      word_count  <= '0;
+      packet_bad  <= 1'b0;
+    end else begin
+      write_alive <= 1'b1;
+
+      // Link again only where both sides see the same empty FIFO
+      if (!linked && write_alive && read_seen_valid && read_seen.state == READ_ACK &&
+          read_seen.pointer == commit_pointer)
+        linked <= 1'b1;
+
+      // Publish only packets of exactly PACKET_WORDS, so the MAC framing
+      // cannot slip on a malformed packet.
+      if (!linked || pf_abort || (store && pf_last)) begin
+        word_count <= '0;
+        packet_bad <= 1'b0;
+      end else if (store) begin
+        if (word_count == CBITS'(PACKET_WORDS - 1)) packet_bad <= 1'b1;
+        else                                        word_count <= word_count + 1'b1;
+      end
+    end
+  end
+
+  // The pointers are kept through a core reset, so a packet published just
+  // before it still reaches the read side with the unlinked word. Only an
+  // Ethernet reset clears them, together with the read side.
+  logic pointer_rst_n;
+
+  tc_reset_sync u_pointer_reset (.clk(core_clk), .arst_n(eth_rst_n), .rst_n(pointer_rst_n));
+
+  always_ff @(posedge core_clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+    end else if (write_alive) begin
+      if (!linked || pf_abort) begin
+        write_pointer <= commit_pointer;
+      end else if (store) begin
+        if (publish) begin
+          write_pointer  <= write_pointer + 1'b1;
+          commit_pointer <= write_pointer + 1'b1;
+        end else if (pf_last) begin
+          write_pointer <= commit_pointer;
+        end else begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Packet framing of the writer survives an Ethernet reset, so the rest of a
+  // packet cut by that reset is dropped instead of starting a packet.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_packet  <= 1'b0;
+      discarding <= 1'b0;
+    end else begin
+      if (pf_abort) begin
+        in_packet  <= 1'b0;
+        discarding <= 1'b0;
+      end else if (accept) begin
+        in_packet  <= !pf_last;
+        discarding <= !pf_last && (discarding || !linked);
+      end else if (!linked && in_packet) begin
+        discarding <= 1'b1;
+      end
+    end
+  end
+
+  // Storage
+  logic [PBITS-1:0] read_pointer;
+
+  tc_sram_dc #(.WIDTH(32), .DEPTH(DEPTH)) u_ram (
+    .wclk(core_clk), .we(store), .waddr(write_pointer[ABITS-1:0]), .wdata(pf_data),
+    .rclk(eth_clk),  .re(rd_enable), .raddr(read_pointer[ABITS-1:0]), .rdata(rd_data));
+
+  // Read side
+  read_state_t      read_state;
+  logic [PBITS-1:0] published;
+
+  assign read_word = '{state: read_state, pointer: read_pointer};
+
+  always_ff @(posedge eth_clk or negedge eth_rst_n) begin
+    if (!eth_rst_n) begin
+      read_state          <= READ_RESET;
+      read_pointer        <= '0;
+      published           <= '0;
+      rd_packet_available <= 1'b0;
+    end else begin
+      if (rd_enable) read_pointer <= read_pointer + 1'b1;
+
+      case (read_state)
+        READ_RESET: begin
+          if (write_seen_valid && !write_seen.linked) begin
+            read_pointer <= write_seen.commit;
+            published    <= write_seen.commit;
+            read_state   <= READ_ACK;
+          end
+        end
+        READ_ACK: begin
+          if (write_seen.linked) begin
+            published  <= write_seen.commit;
+            read_state <= READ_FOLLOW;
+          end else if (write_seen.commit != read_pointer) begin
+            published  <= write_seen.commit;
+            read_state <= READ_DRAIN;
+          end
+        end
+        READ_FOLLOW: begin
+          published <= write_seen.commit;
+          if (!write_seen.linked) read_state <= READ_DRAIN;
+        end
+        READ_DRAIN: begin
+          // Linked words seen here are older than the unlink and are ignored
+          if (!write_seen.linked) published <= write_seen.commit;
+          if (read_pointer == published && !rd_enable) read_state <= READ_ACK;
+        end
+      endcase
+
+      // A whole packet is waiting when the MAC is between frames
+      rd_packet_available <= (read_state == READ_FOLLOW || read_state == READ_DRAIN) &&
+                             (published - read_pointer) >= PBITS'(PACKET_WORDS);
+    end
+  end
+
+endmodule
+
+`default_nettype wire
