@@ -1,0 +1,89 @@
+# Device flow: synthesis, pack check, place and route on four seeds, bitstream
+
+SHELL_BUILD  = $(BUILD)/shell
+TOP_JSON     = $(SHELL_BUILD)/tc_fpga_top.json
+LPF          = constraints/tc_fpga_top.lpf
+DEVICE_FLAGS = --85k --package CABGA756 --speed 8
+RTL_SYNTH    = $(RTL_COMMON) $(RTL_ECP5) $(RTL_CHIP) $(RTL_FPGA)
+
+# Primitive declarations come from the installed yosys, with their parameters
+YOSYS_DATDIR = $(shell yosys-config --datdir)
+SLANG_FLAGS  =
+READ_SOURCES = read_slang $(SLANG_FLAGS) -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top tc_fpga_top
+
+# The committed seed must close; the others are run beside it for comparison
+PNR_SEED        = 1
+PNR_OTHER_SEEDS = 2 3 4
+PNR_SEEDS       = $(PNR_SEED) $(PNR_OTHER_SEEDS)
+
+.PHONY: synth pack check-constraints lpf pnr pnr-seeds units report bitstream floorplan
+
+# Constraints
+lpf:
+	$(PYTHON) flow/gen_lpf.py
+
+check-constraints:
+	$(PYTHON) flow/gen_lpf.py --check
+
+# Synthesis
+synth: $(TOP_JSON)
+
+$(TOP_JSON): $(RTL_SYNTH) flow/synth.ys
+	mkdir -p $(SHELL_BUILD)
+	cd $(SHELL_BUILD) && yosys -q -l synth.log \
+	  -p "$(READ_SOURCES) $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
+	      script $(CURDIR)/flow/synth.ys; write_json $(notdir $@)"
+
+# Pack only, for CI
+pack: check-constraints $(TOP_JSON)
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --pack-only \
+	  -l $(SHELL_BUILD)/pack.log > /dev/null 2>&1; echo $$? > $(SHELL_BUILD)/pack.exit_code
+	$(PYTHON) flow/report.py pack $(SHELL_BUILD)
+
+# Place and route, one seed (make pnr SEED=3)
+SEED ?= $(PNR_SEED)
+
+pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
+
+$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(LPF)
+	mkdir -p $(SHELL_BUILD)/seed$*
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
+	  --threads 1 --seed $* --report $@.tmp \
+	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
+	  --write $(SHELL_BUILD)/seed$*/routed.json \
+	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > /dev/null 2>&1; \
+	  echo $$? > $(SHELL_BUILD)/seed$*/exit_code
+	mv $@.tmp $@
+
+# All four seeds side by side, one core each
+pnr-seeds:
+	$(MAKE) -j4 -k $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)/report.json)
+
+# Utilization per unit, from a run that keeps the hierarchy
+units: $(SHELL_BUILD)/units.json
+
+$(SHELL_BUILD)/units.json: $(RTL_SYNTH) flow/synth_units.ys
+	mkdir -p $(SHELL_BUILD)
+	cd $(SHELL_BUILD) && yosys -q -l synth_units.log \
+	  -p "$(READ_SOURCES) --keep-hierarchy $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
+	      script $(CURDIR)/flow/synth_units.ys; tee -q -o $(notdir $@) stat -json -top tc_fpga_top"
+
+report:
+	$(PYTHON) flow/report.py run --units $(SHELL_BUILD)/units.json \
+	  $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s))
+
+bitstream: $(SHELL_BUILD)/tc_fpga_top.bit
+
+$(SHELL_BUILD)/tc_fpga_top.bit: $(SHELL_BUILD)/seed$(PNR_SEED)/report.json
+	ecppack --compress --input $(SHELL_BUILD)/seed$(PNR_SEED)/tc_fpga_top.config --bit $@
+
+floorplan: $(SHELL_BUILD)/floorplan.png
+
+$(SHELL_BUILD)/floorplan.png: $(SHELL_BUILD)/seed$(PNR_SEED)/report.json
+	$(PYTHON) flow/floorplan.py $(SHELL_BUILD)/seed$(PNR_SEED)/routed.json $@
+
+# Full-size run, outside CI
+device: pack
+	$(MAKE) pnr-seeds units
+	$(MAKE) bitstream floorplan
+	$(MAKE) report

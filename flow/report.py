@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Read nextpnr and yosys results of the device flow and judge them."""
+
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CLOCK_TABLE = os.path.join(ROOT, "constraints", "clock_table.csv")
+
+# Clocks that only drive PLLs or I/O cells have no register paths of their own
+NO_PATH_CLOCKS = {"osc", "eth90", "link0_edge", "link1_edge", "link2_edge", "link3_edge"}
+
+# Warnings that mean a constraint or a pin was not applied
+BAD_WARNINGS = [r"does not exist", r"ignoring", r"unconstrained", r"not constrained",
+                r"no clock constraint", r"Overriding derived constraint"]
+
+# Units of the requirements' resource table: name, LUT4, EBR, MULT18X18D
+UNITS = [
+    ("link", "LVDS link receiver and speed bridge (4)", 5200, 12, 0),
+    ("corner", "Corner turn and sample broadcast", 3000, 8, 0),
+    ("lane", "Correlation lane (34)", 22100, 68, 102),
+    ("stats", "Running statistics and flagging", 5000, 10, 8),
+    ("merge", "Merge, integration buffer, readout", 2500, 34, 0),
+    ("eth", "Ethernet MAC and packetizer", 2500, 4, 0),
+    ("trace", "Trace capture and SDRAM controller", 3500, 8, 0),
+    ("host", "Host SPI port, registers, clock wrappers", 1500, 0, 0),
+]
+
+# Module name to unit; None inherits the unit of the instantiating module
+MODULE_UNITS = [
+    (r"tc_link", "link"),
+    (r"tc_bcast_stage", "corner"),
+    (r"tc_corner_turn", "corner"),
+    (r"tc_lane", "lane"),
+    (r"tc_stats_merge$", "merge"),
+    (r"tc_stats", "stats"),
+    (r"tc_subint_ctrl|tc_merge|tc_readout", "merge"),
+    (r"tc_pkt_fifo|tc_eth|tc_mdio", "eth"),
+    (r"tc_trace|tc_sdram", "trace"),
+    (r"tc_spi|tc_regs|tc_chip|tc_fpga_top|tc_pll|tc_reset_board", "host"),
+    (r"tc_sram|tc_sync|tc_reset_sync|tc_clock|tc_cdc", None),
+]
+
+
+class Failure(Exception):
+    pass
+
+
+def read_clocks():
+    with open(CLOCK_TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def require(condition, message):
+    if not condition:
+        raise Failure(message)
+
+
+def read_text(path):
+    require(os.path.exists(path), "missing file %s" % path)
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def bad_warnings(log):
+    found = []
+    for line in log.splitlines():
+        if line.startswith("Warning:") and any(re.search(p, line) for p in BAD_WARNINGS):
+            found.append(line.strip())
+    return found
+
+
+def base_module(name):
+    match = re.search(r"(tc_\w+)", name)
+    return match.group(1) if match else name
+
+
+def unit_of_module(name):
+    base = base_module(name)
+    for pattern, unit in MODULE_UNITS:
+        if re.match(pattern, base):
+            return unit, True
+    return None, False
+
+
+def unit_usage(stat_path):
+    """Add up LUT4, FF, EBR and multipliers per unit over the kept hierarchy."""
+    data = json.loads(read_text(stat_path))
+    modules = data.get("modules")
+    require(modules, "%s has no modules section" % stat_path)
+    top = [m for m in modules if base_module(m) == "tc_fpga_top"]
+    require(len(top) == 1, "%s has no tc_fpga_top" % stat_path)
+    totals = {unit[0]: {"lut": 0, "ff": 0, "ebr": 0, "mult": 0} for unit in UNITS}
+    unknown = set()
+
+    def walk(module, unit, count):
+        cells = modules[module].get("num_cells_by_type")
+        require(cells is not None, "module %s has no cell counts" % module)
+        for cell_type, number in cells.items():
+            number *= count
+            if "\\" + cell_type in modules:
+                cell_type = "\\" + cell_type
+            if cell_type in modules:
+                sub_unit, known = unit_of_module(cell_type)
+                if not known:
+                    unknown.add(base_module(cell_type))
+                walk(cell_type, sub_unit or unit, number)
+            elif cell_type == "LUT4":
+                totals[unit]["lut"] += number
+            elif cell_type == "CCU2C":
+                totals[unit]["lut"] += 2 * number
+            elif cell_type == "TRELLIS_DPR16X4":
+                totals[unit]["lut"] += 6 * number
+            elif cell_type == "TRELLIS_FF":
+                totals[unit]["ff"] += number
+            elif cell_type == "DP16KD":
+                totals[unit]["ebr"] += number
+            elif cell_type == "MULT18X18D":
+                totals[unit]["mult"] += number
+
+    walk(top[0], "host", 1)
+    require(not unknown, "modules without a unit: %s" % ", ".join(sorted(unknown)))
+    return totals
+
+
+def timing(run_dir, clocks):
+    log = read_text(os.path.join(run_dir, "nextpnr.log"))
+    report = json.loads(read_text(os.path.join(run_dir, "report.json")))
+    for section in ("fmax", "utilization"):
+        require(section in report, "%s/report.json has no %s section" % (run_dir, section))
+    require("Info: Routing complete." in log or "Router2 time" in log or
+            "Routing complete" in log, "%s: routing did not complete" % run_dir)
+    final = log.rfind("Info: Max frequency for clock")
+    require(final >= 0, "%s: no final timing summary in the log" % run_dir)
+
+    rows, failures = [], []
+    matched = set()
+    for net, values in sorted(report["fmax"].items()):
+        name = net.replace("$glbnet$", "")
+        clock = [c for c in clocks if c["object"] == name or name.endswith("." + c["object"])]
+        label = clock[0]["clock"] if clock else None
+        target = float(clock[0]["mhz"]) if clock else values["constraint"]
+        if label is None:
+            failures.append("clock net %s is not in the clock table" % net)
+        else:
+            matched.add(label)
+        achieved = values["achieved"]
+        status = "PASS" if achieved >= target and abs(values["constraint"] - target) < 0.1 \
+            else "FAIL"
+        if status == "FAIL":
+            failures.append("%s: %.2f MHz against %.2f MHz" % (label or net, achieved, target))
+        rows.append((label or net, target, values["constraint"], achieved, status))
+    for clock in clocks:
+        if clock["clock"] not in matched and clock["clock"] not in NO_PATH_CLOCKS:
+            failures.append("clock %s has no timing result" % clock["clock"])
+
+    hold = re.findall(r"(\d+) Hold/min time violations", log)
+    hold_count = sum(int(h) for h in hold)
+    if hold_count:
+        failures.append("%d hold violations" % hold_count)
+    cross = re.findall(r"Info: Max delay (\S+ \S+|<async>)\s+-> (\S+ \S+|<async>)\s*: ([0-9.]+) ns",
+                       log[final:])
+    for line in bad_warnings(log):
+        failures.append(line)
+    exit_code = read_text(os.path.join(run_dir, "exit_code")).strip() \
+        if os.path.exists(os.path.join(run_dir, "exit_code")) else "?"
+    if exit_code != "0":
+        failures.append("nextpnr exit code %s" % exit_code)
+    return rows, hold_count, cross, report["utilization"], failures
+
+
+def pack_check(build):
+    log = read_text(os.path.join(build, "pack.log"))
+    exit_code = read_text(os.path.join(build, "pack.exit_code")).strip()
+    failures = [line.strip() for line in log.splitlines() if line.startswith("ERROR")]
+    failures += bad_warnings(log)
+    if exit_code != "0":
+        failures.append("nextpnr exit code %s" % exit_code)
+    require("Logic utilisation before packing" in log or "Device utilisation" in log,
+            "pack log has no utilisation section")
+    for line in log.splitlines():
+        if re.search(r"Promoted '.*' to bank \d+ ECLK\d", line):
+            print(line.replace("Info: ", ""))
+    usage = re.search(r"Device utilisation:(.*?)\n\n", log, re.S)
+    require(usage is not None, "pack log has no device utilisation table")
+    print(usage.group(0).rstrip())
+    for failure in failures:
+        print("FAIL " + failure)
+    print("pack: %d passed, %d failed" % (0 if failures else 1, len(failures)))
+    return 1 if failures else 0
+
+
+def run_report(args):
+    clocks = read_clocks()
+    failed = 0
+    for run_dir in args.runs:
+        print("== %s" % run_dir)
+        try:
+            rows, hold_count, cross, utilization, failures = timing(run_dir, clocks)
+        except Failure as error:
+            print("FAIL %s" % error)
+            failed += 1
+            continue
+        print("%-12s %10s %10s %10s  %s" % ("clock", "target", "constraint", "achieved", ""))
+        for label, target, constraint, achieved, status in rows:
+            print("%-12s %10.2f %10.2f %10.2f  %s" % (label, target, constraint, achieved,
+                                                        status))
+        print("hold violations: %d" % hold_count)
+        for launch, capture, delay in cross:
+            print("crossing %s -> %s: %s ns" % (launch, capture, delay))
+        for bel in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL",
+                    "TRELLIS_IO", "CLKDIVF", "ECLKSYNCB", "DCCA"):
+            if bel in utilization:
+                print("%-12s %6d / %6d" % (bel, utilization[bel]["used"],
+                                           utilization[bel]["available"]))
+        for failure in failures:
+            print("FAIL %s: %s" % (run_dir, failure))
+        if failures:
+            failed += 1
+    if args.units:
+        print("== utilization per unit (hierarchy kept)")
+        try:
+            totals = unit_usage(args.units)
+        except Failure as error:
+            print("FAIL %s" % error)
+            failed += 1
+        else:
+            print("%-42s %7s %7s %6s %5s %5s %5s %5s" %
+                  ("unit", "LUT4", "budget", "FF", "EBR", "bgt", "MULT", "bgt"))
+            for key, name, lut, ebr, mult in UNITS:
+                use = totals[key]
+                print("%-42s %7d %7d %6d %5d %5d %5d %5d" %
+                      (name, use["lut"], lut, use["ff"], use["ebr"], ebr, use["mult"], mult))
+            print("%-42s %7d %7d %6d %5d %5d %5d %5d" %
+                  ("total", sum(t["lut"] for t in totals.values()), 45300,
+                   sum(t["ff"] for t in totals.values()),
+                   sum(t["ebr"] for t in totals.values()), 144,
+                   sum(t["mult"] for t in totals.values()), 110))
+    passed = len(args.runs) + (1 if args.units else 0) - failed
+    print("report: %d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    pack = sub.add_parser("pack")
+    pack.add_argument("build")
+    run = sub.add_parser("run")
+    run.add_argument("--units")
+    run.add_argument("runs", nargs="+")
+    args = parser.parse_args()
+    try:
+        if args.command == "pack":
+            return pack_check(args.build)
+        return run_report(args)
+    except Failure as error:
+        print("FAIL %s" % error)
+        print("0 passed, 1 failed")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
