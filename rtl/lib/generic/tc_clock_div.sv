@@ -10,15 +10,16 @@ module tc_clock_div #(
   output logic      div_enable
 );
 
-  localparam int HALF = RATIO / 2;
+  localparam int BITS = $clog2(RATIO);
+  localparam logic [BITS-1:0] HALF_LAST = BITS'(RATIO / 2 - 1);
 
-  logic [$clog2(RATIO)-1:0] count;
+  logic [BITS-1:0] count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count   <= '0;
       div_clk <= 1'b0;
-    end else if (count == HALF - 1) begin
+    end else if (count == HALF_LAST) begin
       count   <= '0;
       div_clk <= ~div_clk;
     end else begin

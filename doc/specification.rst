@@ -1,0 +1,553 @@
+Correlator specification
+========================
+
+The correlator takes channelized samples from eight dual-polarization antennas, forms
+all 136 products of its 16 inputs in 32 channels, and averages them in sub-integrations
+of 32 spectra. Every cell (one baseline in one channel) of a sub-integration is checked
+against a running median and median absolute deviation (MAD) of its own power, and the
+cells that pass are added into integrations of N sub-integrations with a weight count.
+Each integration leaves as 32 UDP packets, one per channel.
+
+The prototype runs the chip's RTL on an LFE5U-85F-8 in the CABGA756 package. The chip
+hierarchy (``tc_chip``) is written as the ASIC will have it. Every SRAM is an instance of
+``tc_sram_1r1w`` or ``tc_sram_dc``, every clock gate a ``tc_clock_gate`` and every
+divided clock a ``tc_clock_div``. Each wrapper has a generic body and an ECP5 body, and
+the ECP5 bodies map to block RAM (EBR) and clock enables. The FPGA shell
+(``tc_fpga_top``) holds the PLLs, the I/O cells, the edge-clock gearing of the links and
+the board-level reset.
+
+Every result (visibilities, flags, weights, the packets' contents) depends only on the
+frames that arrive whole on each link and on the register settings. It never depends
+on arrival timing, link skew, pauses or the order in which links deliver. The Python
+model in ``model/`` defines the results bit for bit, and the RTL is checked against it.
+
+Data path
+---------
+
+.. code-block:: text
+
+   4 links --> link receiver --> bridge FIFO ==> corner turn --> broadcast --> 34 lanes
+   (480 Mb/s x 4 pairs, 120 MHz)      (55 MHz core)                  |
+                                                                     v drain
+   RGMII <-- MAC <-- packet FIFO <== readout <-- merge <-- statistics and flagging
+   (125 MHz)                          (55 MHz core)
+
+Data formats
+------------
+
+Samples
+~~~~~~~
+
+A sample is one input's value in one channel of one spectrum: 8-bit two's complement
+real and imaginary parts. Link L carries inputs 4L to 4L+3. Input 2a is antenna a in
+polarization X and input 2a+1 the same antenna in polarization Y. Spectrum numbers are
+48 bits and are common to all links, because one channelizer timebase feeds them.
+
+Link frames
+~~~~~~~~~~~
+
+A link has four data pairs. Every byte travels as an 8b/10b symbol, bit ``a`` first,
+and each pair keeps its own running disparity. A slot is four bytes, byte k on pair k.
+One frame carries one spectrum of one link in 69 slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Pair 0
+     - Pair 1
+     - Pair 2
+     - Pair 3
+   * - 0
+     - K27.7
+     - K27.7
+     - K27.7
+     - K27.7
+   * - 1
+     - h0
+     - h1
+     - h2
+     - h3
+   * - 2
+     - h4
+     - h5
+     - h6
+     - h7
+   * - 3 + 2c
+     - input 0 re
+     - input 0 im
+     - input 1 re
+     - input 1 im
+   * - 4 + 2c
+     - input 2 re
+     - input 2 im
+     - input 3 re
+     - input 3 im
+   * - 67
+     - r0
+     - r1
+     - r2
+     - r3
+   * - 68
+     - K29.7
+     - K29.7
+     - K29.7
+     - K29.7
+
+Here c is the channel (0 to 31). Header bytes h0 to h5 hold the spectrum number with h0
+the most significant, h6 the link number and h7 the format version (1). The CRC is
+CRC-32 as used by Ethernet and zlib (reflected, polynomial 0x04C11DB7, initial value and
+final XOR 0xFFFFFFFF) over the 264 bytes h0 to h7 and the payload in slot order. Its
+value r goes out least significant byte first (r0 = r & 0xFF).
+
+Between frames the sender sends K28.5 on every pair, at least two idle slots. The
+receiver aligns each pair on the K28.5 comma and deskews the four pairs on the start
+slot, the only slot with K27.7 on all four pairs. A frame is bad, dropped whole and
+counted, when its CRC, link number or version is wrong, when it contains a code or
+disparity error or a control character where data belongs, when its end is missing, or
+when a new start arrives inside it (then the earlier frame is bad and the new one is
+received).
+
+Senders send the frames of one link in increasing spectrum order and never send a frame
+twice. A sender that sees ``pause`` asserted starts no new frame and finishes the one in
+progress. Its reaction time, from the pin to its decision, is at most 32 slots.
+
+Cells and sub-integrations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Baseline b is the pair of inputs (i, j) with i <= j, numbered row by row over the upper
+triangle, so (0,0) is 0, (0,15) is 15, (1,1) is 16 and (15,15) is 135. Lane l owns
+baselines 4l to 4l+3, and b mod 4 is the baseline's slot q in its lane. The cell index
+is ``channel * 136 + b``, from 0 to 4351.
+
+The product of a baseline is x_i times the complex conjugate of x_j::
+
+   re = xr_i * xr_j + xi_i * xi_j
+   im = xi_i * xr_j - xr_i * xi_j
+
+A sub-integration is the 32 spectra from 32 sigma to 32 sigma + 31, where sigma is the
+sub-integration number (43 bits). A cell's sub-integration sum is 22-bit signed in both
+parts. The largest product part is 2 x 128 x 128 = 2^15, so 32 of them need at most 21
+bits and a sign.
+
+Integrations and packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An integration collects the sub-integrations from I0 to I0 + N - 1, where I0 is a
+multiple of N and 16 <= N <= 255. The integration buffer holds, per cell, a 32-bit real
+sum, a 32-bit imaginary sum and an 8-bit weight (the number of sub-integrations in which
+the cell was accepted). 255 sums of 22-bit values fit in 30 bits.
+
+Each packet carries one channel of one integration as a 1392-byte UDP payload. Fields
+are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 1
+     - format version (1)
+   * - 1
+     - 1
+     - channel
+   * - 2
+     - 2
+     - integration length N of this integration
+   * - 4
+     - 8
+     - I0, first sub-integration of the integration
+   * - 12
+     - 2
+     - number of sub-integrations merged into it
+   * - 14
+     - 1
+     - flag multiple K
+   * - 15
+     - 1
+     - step shift S (bits 7:4) and warm-up length W (bits 3:0)
+   * - 16
+     - 2
+     - MAD floor F
+   * - 18
+     - 14
+     - reserved, zero
+   * - 32 + 10b
+     - 10
+     - cell of baseline b: real (int32), imaginary (int32), weight (uint16)
+
+The Ethernet frame around it is ordinary IPv4 and UDP: destination and source MAC,
+EtherType 0x0800, an IPv4 header with total length 1420, identification 0, the
+don't-fragment flag, TTL 64, protocol 17 and its header checksum, then the UDP header
+with length 1400 and checksum 0. MAC addresses, IP addresses and ports come from
+registers. With preamble, FCS and a 12-byte gap a packet takes 1458 bytes on the wire.
+
+Rates and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Figure
+   * - Spectrum period
+     - 1 / 390,625 spectra/s
+     - 2.56 us, 140.8 core cycles
+   * - Link payload
+     - 256 bytes per spectrum
+     - 800 Mb/s a link, 3.2 Gb/s in all
+   * - Link capacity
+     - 4 pairs x 480 Mb/s x 8/10, frames of 69 slots plus 2 idle slots
+     - 676,056 frames/s, 1.73 times the spectrum rate
+   * - Broadcast
+     - 1024 cycles per block of 8 spectra
+     - 128 of 140.8 cycles a spectrum (91 %)
+   * - Drain, statistics, merge
+     - 4352 cells per sub-integration, one per cycle
+     - 4352 of 4505.6 cycles (96.6 %)
+   * - Core slip budget
+     - 4505.6 - 4352
+     - 153 cycles per sub-integration
+   * - Highest sustained rate
+     - 55 MHz / 4352 x 32 spectra
+     - 404,411 spectra/s, 828 Mb/s a link
+   * - Bridge FIFO
+     - 1536 slots / 66 slots per frame
+     - 23 frames, 59 us
+   * - Pause threshold
+     - fewer than 4 frames (264 slots) free
+     - covers the frame in flight and one started within the 32-slot reaction time
+   * - Ethernet at N = 16
+     - 32 x 1458 bytes per 16 x 81.92 us
+     - 284.8 Mb/s, readout 373 us of 1311 us
+   * - Trace
+     - 800 Mb/s into 1.6 Gb/s of SDRAM
+     - 256 Mbit holds 0.33 s of one link
+
+Because the statistics unit takes 4352 of the 4505.6 cycles of a sub-integration,
+every bubble between units counts against the 153-cycle slip budget.
+
+Link receiver and bridge
+------------------------
+
+The forwarded 240 MHz clock enters on the bank's PCLK pair and drives an ECLKSYNCB and a
+CLKDIVF, which give the 120 MHz link clock. Each data pair goes through an IDDRX2F,
+four bits per link clock with Q0 the earliest bit. A gearbox per pair turns them into
+10-bit symbols, the pair aligns on K28.5, and the symbols are decoded with a disparity
+check. The four pairs are deskewed on the start slot. The framer checks the header and
+CRC while it writes the frame's 66 data slots (header and payload) into the bridge FIFO,
+and publishes the frame to the read side only when it ended good.
+
+The bridge FIFO holds 1536 slots in three EBRs and crosses into the core clock with
+Gray-coded pointers. ``pause`` is driven from the write side's own fill count, so it
+never underestimates the fill. It is asserted when fewer than four frames of space
+remain.
+
+The core side presents each link as a stream of items: frames, each with its spectrum
+number, and down items. The corner turn either drops the head item or takes a frame,
+and the bridge then streams the frame's 64 payload slots. A down item follows every
+frame that was published before the link was lost, so taking a link down never throws
+away a frame that arrived whole.
+
+Link loss and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link goes down when:
+
+* its heartbeat (a toggle from the link clock domain) is not seen for 10 us,
+* more than 15 code errors arrive within 4096 slots,
+* the frame timeout expires (default 40 us, counted only while the corner turn waits
+  for that link and the FIFO holds nothing published),
+* the host resets it or clears its enable bit.
+
+The link domain is then held in reset and ``pause`` is preset asynchronously, so no
+frame is accepted into logic in reset. Only the unpublished frame is lost. The core
+runs the edge-clock restart every 20 us (CLKDIVF held in reset and ECLKSYNCB stopped,
+then released in that order), because a heartbeat cannot show a returning clock while
+the divider is held. The link is up again once a heartbeat follows. ``pause`` is
+released when all four pairs are aligned on idle commas and the FIFO has room, before
+deskew, because a paused sender sends only idles and the first frame's start slot is
+what deskews the pairs.
+
+Realignment takes at most 10 us to detect (40 us by timeout), 20 us to restart, about
+20 us to align, 2.56 us to deskew and up to 63 spectra (161 us) to admission, about
+250 us in the worst case against the 1 ms limit.
+
+Corner turn and admission
+-------------------------
+
+The corner turn gathers eight spectra from the links that take part, transposes them
+and broadcasts them channel by channel. It keeps a position (the next spectrum to
+process, a multiple of 8) or is idle. Each link is in one of three states: waiting for
+the first frame of a new epoch, pending with an admission boundary B, or admitted.
+
+An epoch is the part of a link's item stream between two down items. When the first
+frame of an epoch, with spectrum f0, is read, the link's admission boundary is::
+
+   B = max(32 * START, 32 * ceil((f0 + 32) / 32))
+
+START is a register (sub-integration number). Frames of a link that is not admitted are
+read without waiting. Frames below B are dropped and a frame at or above B stays at the
+head. At every sub-integration boundary 32 sigma the corner turn:
+
+1. reads every link that is not admitted up to what it has published,
+2. waits until every admitted link, and every pending link with B <= 32 sigma, shows a
+   frame or a down item (the frame timeout applies), and takes the links with a down
+   item out,
+3. admits the pending links with B <= 32 sigma that show a frame,
+4. goes idle if no link is admitted, and
+5. jumps ahead if every admitted link's head frame is beyond this sub-integration, to
+   the sub-integration of the smallest head frame or pending B, whichever is lower.
+
+Otherwise the sub-integration is processed. For each spectrum s and each admitted link,
+a head frame equal to s is taken, a smaller one is dropped, a larger one means that s is
+missing, and a down item takes the link out at once. A link is valid for the
+sub-integration when it was admitted at its start and delivered all 32 frames. The
+idle corner turn starts again when a pending link's head reaches its B, at the lowest B
+of all pending links. Clearing ``CONTROL.run`` drops everything, returns every link to
+waiting for a new epoch and idles the corner turn.
+
+These rules give the same result as a rule without time, which the model uses. For each
+link, kept frames are the frames of an epoch that are at or above its B and above every
+earlier frame of that epoch. A sub-integration is processed when some link has a kept
+frame in it from an epoch with B at or below its start. A link is valid for it when all
+32 of its spectra are kept frames of one such epoch.
+
+Why the margin of 32 spectra is enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decisions above are made at moments that depend on timing, so we must show that a
+link whose first frame the corner turn has not yet seen can never be due for the
+sub-integration being decided. Links that are up publish spectrum numbers that differ by
+at most 16 at any instant (the specified link skew). The corner turn decides a
+sub-integration 32 sigma only after some admitted link published a frame at or beyond
+32 sigma. A link whose first frame f0 is published after that moment therefore has
+f0 >= 32 sigma - 16, and its B is at least 32 sigma + 32. The same holds for a jump and
+for leaving idle, because both wait for a published frame at or beyond the target.
+Step 1 closes the remaining window, in which a first frame is published but not yet
+read. Step 2 looks at a pending link's head before admitting it, because a link whose
+epoch ends before B would otherwise be admitted or not depending on when its down item
+is published, and a sub-integration in which no link has a frame would be processed in
+one run and skipped in another. The 16 spectra between skew and margin also cover the few cycles of pointer
+synchronization.
+
+Example: links 0 to 2 are at spectrum 3205 when link 3 realigns and publishes 3199 as
+its first frame. B is 32 ceil(3231 / 32) = 3232. Whether the corner turn is at 3200 or
+at 3216 when it reads that frame, link 3 joins at sub-integration 101, and frames 3199
+to 3231 are dropped in both cases.
+
+Start-up
+~~~~~~~~
+
+After a core reset every link waits for its first frame, START is 0 and ``run`` is 1, so
+the correlator starts by itself at the first boundary that the links reach. To make the
+first sub-integration independent of when the links align, the host clears ``run``,
+writes START with a sub-integration a few milliseconds ahead and sets ``run``. Every
+link that aligns before START then joins exactly at START.
+
+Storage and broadcast
+~~~~~~~~~~~~~~~~~~~~~
+
+The corner turn holds two blocks of eight spectra. Each link writes two EBRs of
+512 x 32, one with inputs 0 and 1 and one with inputs 2 and 3, at address
+{block, spectrum within block, channel}. All eight EBRs are read at one address to give
+the 16 samples of one channel and spectrum. A block is broadcast as one 256-bit word per
+cycle: for each channel, for each of the four baseline slots, the eight spectra, 1024
+cycles in all. Registered fan-out stages carry the bus to the lane groups.
+
+Correlation lanes
+-----------------
+
+A lane selects the two inputs of its current baseline, forms the product with three
+multipliers and sums eight spectra in a register. The sum is then added into the cell
+RAM. Each of the two banks is its own EBR, with a cell stored as two 36-bit words (real,
+imaginary), and bank sigma mod 2 accumulates sub-integration sigma. The first block of a
+sub-integration writes instead of adding, so no clear is needed.
+
+After the last block the drain reads the finished bank, one cell a cycle, round-robin
+over the 34 lanes (cell position p = 4c + q from 0 to 127, and for each p lanes 0 to
+33). Accumulation and drain never share an EBR. The first block of sub-integration
+sigma + 2 waits until the drain of sigma has ended, because it reuses that bank.
+
+Statistics and flagging
+-----------------------
+
+The statistics unit takes one cell a cycle together with its sub-integration's link
+valid bits. A cell is valid when the links of both its inputs are valid.
+
+Power format
+~~~~~~~~~~~~
+
+Powers, medians and MADs are stored as 16-bit codes with a 6-bit exponent E and a 10-bit
+mantissa M. Every value is an integer:
+
+* E = 0 stands for M itself (0 to 1023),
+* E >= 1 stands for (1024 + M) shifted left by E - 1.
+
+Encoding truncates. For x >= 1024 with its highest set bit at position e, E = e - 9 and
+M = (x >> (e - 10)) & 0x3FF. For example 5000 (highest bit 12) encodes as E = 3 and
+M = (5000 >> 2) & 0x3FF = 226, which decodes to 1250 << 2 = 5000. The values 5001 to
+5003 decode to 5000 as well.
+
+Update rule
+~~~~~~~~~~~
+
+The cell's power is p = re^2 + im^2 (below 2^44) and P is p after encoding and decoding.
+The state of each cell is the median code m, the MAD code d and a 4-bit count c, 36 bits
+in one word. Registers give the flag multiple K (k = K / 8), the step shift S, the floor
+F and the warm-up length W. For every valid cell:
+
+* With c = 0: m = enc(P), d = enc(max(P >> 3, F)), c = 1, not flagged.
+* Otherwise, with M and D the decoded m and d and delta = |P - M|:
+
+  * flagged when c >= W and 8 delta > K D,
+  * step = D >> S,
+  * M moves towards P by step, but never past P,
+  * D grows by step when delta > D and shrinks by step otherwise, and is then raised
+    to F if below it,
+  * m = enc(M), d = enc(D), c = min(c + 1, 15).
+
+Every valid cell updates its state, flagged or not. An invalid cell is neither flagged
+nor used. A cell is accepted when it is valid and not flagged. The floor keeps d from
+reaching zero, which would freeze the cell's median and flag every later value (design
+review finding 6).
+
+Timing of the loop
+~~~~~~~~~~~~~~~~~~
+
+A cell's state word comes back only after 4352 cycles, so the read-update-write pipeline
+can be as deep as timing needs and has no forwarding. After a core reset a sweep of 4352
+cycles clears the state RAM, and the corner turn waits for it.
+
+Merge and readout
+-----------------
+
+Integration control
+~~~~~~~~~~~~~~~~~~~
+
+N, K, S, F and W are used through shadow copies that are loaded only when an
+integration starts, so a register write never splits an integration. At the start of
+each processed sub-integration sigma the merge, which is either idle or inside an
+integration that started at I0 with length Na, does the following:
+
+1. Inside an integration with sigma >= I0 + Na, the integration is closed.
+2. When idle and sigma is a multiple of the N register, an integration starts with
+   I0 = sigma and Na = N, and the shadows are loaded.
+3. The statistics of sigma use the current shadows, also while the merge is idle.
+4. Inside an integration, sigma is merged, and after sigma = I0 + Na - 1 the integration
+   is closed.
+
+After a change of N the merge therefore skips sub-integrations until their number is a
+multiple of the new N. For example with N going from 16 to 17 at sub-integration 16,
+integration 0 closes after sub-integration 15, sub-integration 16 is not merged and the
+next integration starts at 17. The readout of integration 0 has 17 sub-integrations of
+time to finish. After a reset the merge is idle in the same way.
+
+Merging
+~~~~~~~
+
+The first sub-integration merged into an integration writes every cell: the sums with
+weight 1 when accepted, zeros when not. Later ones add accepted cells and increase their
+weights. The buffer has two banks of 4352 x 72 bits (weight, imaginary, real), each of
+18 EBRs, so the merge can read and write one bank while the readout reads the other.
+
+Closing and readout
+~~~~~~~~~~~~~~~~~~~
+
+Closing an integration swaps the banks, and the readout sends its 32 packets into the
+packet FIFO. The merge never waits for the readout. A readout that has not finished
+when the next swap comes is abandoned, its partial packet is dropped from the FIFO and
+its remaining packets are counted as lost. While the Ethernet domain is in reset the
+FIFO accepts nothing, and the readout skips the remaining packets of that integration
+and counts them. An integration is sent when it is closed, so after a link outage that
+stops all traffic the last integration waits for the next processed sub-integration.
+
+Ethernet
+--------
+
+The MAC sends only packets that are completely in the packet FIFO. It adds the preamble,
+the headers, the FCS and the inter-frame gap and drives RGMII at 1000 Mb/s. The packet
+FIFO has 2048 words of 32 bits in four EBRs, room for five packets. A small MDIO master
+on a divided clock (at most 2.5 MHz) sets up the PHY.
+
+Host port
+---------
+
+The SPI port runs in mode 0 and is sampled in the core clock, so SCLK is at most 10 MHz.
+A transfer is a command byte (0x02 write, 0x03 read), a 16-bit word address, one dummy
+byte on reads, and then 32-bit words, most significant bit first, with the address
+incremented after each word. The register map and the moment each write takes effect
+are in the interface description.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Used by
+   * - core
+     - 55 MHz
+     - first PLL from the 25 MHz oscillator
+     - chip core, SPI, registers
+   * - link 0 to 3
+     - 120 MHz
+     - forwarded clock through ECLKSYNCB and CLKDIVF
+     - receiver, bridge write side
+   * - link edge 0 to 3
+     - 240 MHz
+     - forwarded clock
+     - IDDRX2F
+   * - eth, eth90
+     - 125 MHz, 125 MHz at 90 degrees
+     - second PLL, VCO 500 MHz
+     - MAC; eth90 only forwards TXC
+   * - sdram
+     - 100 MHz
+     - second PLL
+     - SDRAM controller and its forwarded clock
+
+Every domain has its own reset, asserted asynchronously and released through a
+synchronizer. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Sources
+     - Effect of this reset alone
+   * - core
+     - reset pin, core PLL lock, RESET register bit 0
+     - Everything in the core restarts: every link is taken down, the statistics RAM is
+       cleared, the merge is idle and the readout's unpublished packet is dropped. The
+       MAC finishes the frame on the wire and sends the packets already complete in the
+       FIFO. The readout writes again only after the FIFO is empty on both sides.
+   * - link L
+     - core reset, RESET register bit 4 + L, LINK_ENABLE bit L clear, the link's loss
+       detector
+     - Link L drops its unpublished frame and goes down, with ``pause`` preset. Its
+       published frames are still read. Other links keep correlating.
+   * - eth
+     - second PLL lock, RESET register bit 8
+     - The frame on the wire is cut, the packet FIFO is emptied and accepts nothing, and
+       the readout skips and counts the rest of the current integration. Correlation
+       goes on.
+   * - sdram
+     - second PLL lock, RESET register bit 9
+     - A trace capture in progress stops. Correlation goes on.
+
+Verification
+------------
+
+The model (``model/``) is Python with integer arithmetic. It reads the item stream of
+every link, as logged at the corner turn, and gives the processed sub-integrations,
+their valid masks, the flags and the exact UDP payloads. The top-level testbench drives
+the serial pairs bit by bit with forwarded clocks of their own frequency offsets, and
+checks every packet against the model. The link protocol of pause, bridge and admission
+is model-checked in Murphi (see the link protocol model).

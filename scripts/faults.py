@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+"""Planted faults: draw faults into a committed table, then run each in a copy of the tree.
+
+`draw` adds rows to tests/faults/table.json and never changes or removes existing ones.
+`run` applies each row's fault to a fresh copy of the repository and runs the check that
+must catch it; a fault that the check does not catch, or that cannot be applied, fails.
+"""
+
+import argparse
+import difflib
+import json
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "faults", "table.json")
+
+# Fixed list of operators: name, pattern, replacement
+RTL_OPERATORS = [
+    ("eq-to-ne", r"==", "!="),
+    ("ne-to-eq", r"!=", "=="),
+    ("and-to-or", r"&&", "||"),
+    ("or-to-and", r"\|\|", "&&"),
+    ("ge-to-gt", r">=", ">"),
+    ("gt-to-ge", r"(?<=[\w\)\]]) > (?=[\w\(])", " >= "),
+    ("plus-to-minus", r"(?<=[\w\)\]]) \+ (?=[\w\(])", " - "),
+    ("minus-to-plus", r"(?<=[\w\)\]]) - (?=[\w\(])", " + "),
+    ("one-to-zero", r"1'b1", "1'b0"),
+    ("zero-to-one", r"1'b0", "1'b1"),
+]
+
+CONSTRAINT_OPERATORS = [
+    ("halve-frequency", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHz", None),
+    ("lvds-to-lvcmos", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
+]
+
+# Which check must catch a fault in a file, by file name prefix
+CHECKS = [
+    ("rtl/chip/tc_link", ["make", "test-unit-link"]),
+    ("rtl/chip/tc_corner_turn", ["make", "test-unit-core"]),
+    ("rtl/chip/tc_lane", ["make", "test-unit-core"]),
+    ("rtl/chip/tc_bcast", ["make", "test-unit-core"]),
+    ("rtl/chip/tc_stats", ["make", "test-unit-stats"]),
+    ("rtl/chip/tc_subint", ["make", "test-unit-stats"]),
+    ("rtl/chip/tc_merge", ["make", "test-unit-stats"]),
+    ("rtl/chip/tc_readout", ["make", "test-unit-stats"]),
+    ("rtl/chip/tc_spi", ["make", "test-unit-io"]),
+    ("rtl/chip/tc_regs", ["make", "test-unit-io"]),
+    ("rtl/chip/tc_pkt_fifo", ["make", "test-unit-io"]),
+    ("rtl/chip/tc_eth", ["make", "test-unit-io"]),
+    ("constraints/", ["make", "check-constraints"]),
+]
+
+SKIP_LINE = re.compile(r"^\s*(//|`|import|localparam|parameter|\$display|\$error|assert)")
+
+
+def check_for(path):
+    for prefix, command in CHECKS:
+        if path.startswith(prefix):
+            return command
+    return None
+
+
+def load_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE) as handle:
+        return json.load(handle)
+
+
+def save_table(rows):
+    os.makedirs(os.path.dirname(TABLE), exist_ok=True)
+    with open(TABLE, "w") as handle:
+        json.dump(rows, handle, indent=2)
+        handle.write("\n")
+
+
+def candidates(paths, operators):
+    found = []
+    for path in paths:
+        with open(os.path.join(ROOT, path)) as handle:
+            lines = handle.read().splitlines()
+        for number, line in enumerate(lines):
+            if SKIP_LINE.match(line):
+                continue
+            code = line.split("//")[0]
+            for name, pattern, _ in operators:
+                if re.search(pattern, code):
+                    found.append((path, number, name))
+    return found
+
+
+def draw(args):
+    rows = load_table()
+    rng = random.Random(args.seed)
+    rtl = sorted(p for p in tracked_files() if check_for(p) and p.endswith(".sv"))
+    constraints = sorted(p for p in tracked_files() if p.startswith("constraints/")
+                         and p.endswith(".lpf"))
+    taken = {(r["file"], r["line_text"], r["operator"]) for r in rows}
+    new_rows = []
+
+    def pick(pool, count):
+        rng.shuffle(pool)
+        picked = 0
+        for path, number, name in pool:
+            if picked >= count:
+                break
+            with open(os.path.join(ROOT, path)) as handle:
+                text = handle.read().splitlines()[number].strip()
+            if (path, text, name) in taken:
+                continue
+            taken.add((path, text, name))
+            new_rows.append({"file": path, "line_text": text, "operator": name})
+            picked += 1
+
+    pick(candidates(rtl, RTL_OPERATORS), args.rtl)
+    pick(candidates(constraints, CONSTRAINT_OPERATORS), args.constraints)
+
+    next_id = max([r["id"] for r in rows], default=0) + 1
+    for row in new_rows:
+        row["id"] = next_id
+        row["check"] = check_for(row["file"])
+        row["status"] = "active"
+        row["note"] = ""
+        next_id += 1
+        rows.append(row)
+        print("drew fault %d: %s %s on: %s" % (row["id"], row["file"], row["operator"],
+                                               row["line_text"]))
+    save_table(rows)
+
+
+def tracked_files():
+    output = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
+                            check=True).stdout
+    return output.split()
+
+
+def locate(lines, row):
+    """Find the row's line again, even if it moved or was lightly rewritten."""
+    target = row["line_text"]
+    exact = [i for i, line in enumerate(lines) if line.strip() == target]
+    if exact:
+        return exact[0]
+    best, best_ratio = None, 0.0
+    for i, line in enumerate(lines):
+        ratio = difflib.SequenceMatcher(None, line.strip(), target).ratio()
+        if ratio > best_ratio:
+            best, best_ratio = i, ratio
+    return best if best_ratio >= 0.75 else None
+
+
+def mutate(line, operator):
+    for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS:
+        if name != operator:
+            continue
+        code, sep, comment = line.partition("//")
+        if name == "halve-frequency":
+            match = re.search(pattern, code)
+            if not match:
+                return None
+            value = float(match.group(3)) / 2
+            new = code[:match.start(3)] + ("%g" % value) + code[match.end(3):]
+        else:
+            new, count = re.subn(pattern, replacement, code, count=1)
+            if count == 0:
+                return None
+        return new + sep + comment
+    raise ValueError("unknown operator %s" % operator)
+
+
+def run(args):
+    rows = [r for r in load_table() if r["status"] == "active"]
+    if len(rows) < 3:
+        print("fewer than three active planted faults in the table")
+        print("0 passed, 1 failed")
+        return 1
+    work = os.path.join(ROOT, "build", "faults")
+    caught = missed = 0
+    for row in rows:
+        if args.only and row["id"] not in args.only:
+            continue
+        tree = os.path.join(work, "fault%d" % row["id"])
+        if os.path.exists(tree):
+            shutil.rmtree(tree)
+        shutil.copytree(ROOT, tree, symlinks=False,
+                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+        os.makedirs(os.path.join(tree, "build"))
+        path = os.path.join(tree, row["file"])
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        index = locate(lines, row)
+        if index is None:
+            print("FAIL fault %d: line not found in %s: %s" % (row["id"], row["file"],
+                                                             row["line_text"]))
+            missed += 1
+            continue
+        new = mutate(lines[index], row["operator"])
+        if new is None or new == lines[index]:
+            print("FAIL fault %d: operator %s does not apply to: %s" %
+                  (row["id"], row["operator"], lines[index].strip()))
+            missed += 1
+            continue
+        lines[index] = new
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        log_path = os.path.join(work, "fault%d.log" % row["id"])
+        with open(log_path, "w") as log:
+            try:
+                code = subprocess.run(row["check"], cwd=tree, stdout=log,
+                                      stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+            except subprocess.TimeoutExpired:
+                code = None
+        if code is None:
+            print("FAIL fault %d: check %s timed out" % (row["id"], " ".join(row["check"])))
+            missed += 1
+        elif code != 0:
+            print("PASS fault %d caught by %s: %s %s" % (row["id"], " ".join(row["check"]),
+                                                        row["file"], row["operator"]))
+            caught += 1
+        else:
+            print("FAIL fault %d not caught by %s: %s %s on: %s" %
+                  (row["id"], " ".join(row["check"]), row["file"], row["operator"],
+                   row["line_text"]))
+            missed += 1
+    print("%d passed, %d failed" % (caught, missed))
+    return 0 if missed == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--rtl", type=int, default=2)
+    draw_parser.add_argument("--constraints", type=int, default=1)
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--only", type=int, nargs="*")
+    run_parser.add_argument("--timeout", type=int, default=1500)
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
