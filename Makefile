@@ -13,7 +13,7 @@ RTL_FPGA    = $(sort $(wildcard rtl/fpga/*.sv))
 SIM_ECP5    = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 
 .PHONY: all test lint lint-chip lint-fpga test-model test-units test-unit-link \
-        test-unit-core test-unit-stats test-unit-io test-top model flag-quality \
+        test-unit-core test-unit-stats test-unit-io test-unit-trace test-top model flag-quality \
         faults device clean
 
 all: test
@@ -41,7 +41,7 @@ flag-quality:
 	$(PYTHON) model/flag_quality.py
 
 # Unit testbenches
-test-units: test-unit-link test-unit-core test-unit-stats test-unit-io
+test-units: test-unit-link test-unit-core test-unit-stats test-unit-io test-unit-trace
 
 test-unit-link:
 	bash tb/unit/link/run.sh
@@ -54,6 +54,9 @@ test-unit-stats:
 
 test-unit-io:
 	bash tb/unit/io/run.sh
+
+test-unit-trace:
+	bash tb/unit/trace/run.sh
 
 # Top-level testbench, CI subset
 test-top:

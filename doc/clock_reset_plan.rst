@@ -18,7 +18,7 @@ osc            25 MHz     oscillator on B3 (ULC_GPLL1T_IN)            both PLLs 
 core           55 MHz     EHXPLL_UL, CLKOP                            chip core, registers, SPI, MDIO
 eth            125 MHz    EHXPLL_UR, CLKOP                            MAC, packet FIFO read side
 eth90          125 MHz    EHXPLL_UR, CLKOS, 90 degrees behind eth     RGMII TXC output cell only
-sdram          100 MHz    EHXPLL_UR, CLKOS2                           SDRAM clock output (controller to come)
+sdram          100 MHz    EHXPLL_UR, CLKOS2                           SDRAM controller, trace FIFO read side
 link edge L    240 MHz    forwarded clock of link L, ECLKSYNCB        IDDRX2F of link L
 link L         120 MHz    CLKDIVF of link L (edge clock / 2)          receiver, bridge write side, pause
 =============  =========  ==========================================  ==================================
@@ -112,6 +112,10 @@ core to eth                  packet FIFO write pointer                 handshake
 eth to core                  packet FIFO read pointer                  handshake (``tc_pkt_fifo``)
 core to eth                  Ethernet, IP and UDP header registers     handshake (``tc_eth``)
 eth to core                  packets sent                              handshake (``tc_eth``)
+core to sdram                trace FIFO write pointer                  gray code, ``tc_sync`` (``tc_trace_fifo``)
+sdram to core                trace FIFO read pointer                   gray code, ``tc_sync`` (``tc_trace_fifo``)
+core to sdram                flush and window requests, core alive     toggles through ``tc_sync``, words held
+sdram to core                port ready, flush and window done         toggles through ``tc_sync``, words held
 core to eth, sdram           RESET bits 8 and 9                        asynchronous assert, ``tc_reset_sync``
 PLL lock to every domain     lock                                      asynchronous assert, ``tc_reset_sync``
 eth to eth90                 none (TXC output cell has constant data)  none needed

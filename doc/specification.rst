@@ -473,6 +473,18 @@ the headers, the FCS and the inter-frame gap and drives RGMII at 1000 Mb/s. The 
 FIFO has 2048 words of 32 bits in four EBRs, room for five packets. A small MDIO master
 on a divided clock (at most 2.5 MHz) sets up the PHY.
 
+Trace capture
+-------------
+
+The trace copies the frames that the corner turn takes from one link into a 16-bit,
+256 Mbit SDR SDRAM at 100 MHz, for a look at the raw samples. The host arms it with a
+link and a first spectrum number. Each frame becomes a record of 66 words (the spectrum
+number and the 64 payload slots), which crosses into the SDRAM clock through a FIFO and
+is written in full-page bursts. The capture stops when the memory is full, at the first
+gap in spectrum numbers, or when the host aborts it, and it reports where and why. The
+host reads the records back through the SPI data window once the capture has stopped.
+The controller refreshes every 7.5 us with priority over bursts and uses CAS latency 3.
+
 Host port
 ---------
 

@@ -52,6 +52,8 @@ CHECKS = [
     ("rtl/chip/tc_regs", ["make", "test-unit-io"]),
     ("rtl/chip/tc_pkt_fifo", ["make", "test-unit-io"]),
     ("rtl/chip/tc_eth", ["make", "test-unit-io"]),
+    ("rtl/chip/tc_trace", ["make", "test-unit-trace"]),
+    ("rtl/chip/tc_sdram", ["make", "test-unit-trace"]),
     ("constraints/", ["make", "check-constraints"]),
 ]
 

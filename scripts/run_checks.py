@@ -25,6 +25,7 @@ CHECKS = [
     ("unit-core", ["make", "--no-print-directory", "test-unit-core"], 1200),
     ("unit-stats", ["make", "--no-print-directory", "test-unit-stats"], 1200),
     ("unit-io", ["make", "--no-print-directory", "test-unit-io"], 1200),
+    ("unit-trace", ["make", "--no-print-directory", "test-unit-trace"], 1200),
     ("top", ["make", "--no-print-directory", "test-top"], 3600),
     ("synth-pack", ["make", "--no-print-directory", "pack"], 3600),
     ("planted-faults", ["make", "--no-print-directory", "faults"], 3600),

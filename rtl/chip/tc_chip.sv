@@ -17,6 +17,10 @@ module tc_chip
   input  wire logic                 eth_clk,
   input  wire logic                 eth_rst_n,
 
+  // SDRAM clock and reset
+  input  wire logic                 sdram_clk,
+  input  wire logic                 sdram_rst_n,
+
   // Reset requests from the registers to the board reset
   output logic                      core_reset_request,
   output logic                      eth_reset_request,
@@ -49,13 +53,23 @@ module tc_chip
   output logic                      mdio_out,
   output logic                      mdio_oe,
   input  wire logic                 mdio_in,
-  output logic                      phy_rst_n
+  output logic                      phy_rst_n,
+
+  // Trace SDRAM
+  output logic                      sdram_cke,
+  output logic                      sdram_cs_n,
+  output logic                      sdram_ras_n,
+  output logic                      sdram_cas_n,
+  output logic                      sdram_we_n,
+  output logic      [1:0]           sdram_ba,
+  output logic      [12:0]          sdram_a,
+  output logic      [1:0]           sdram_dqm,
+  output logic      [15:0]          sdram_dq_out,
+  output logic                      sdram_dq_oe,
+  input  wire logic [15:0]          sdram_dq_in
 );
 
-  // The trace start and read address have no consumer in this build
-  /* verilator lint_off UNUSEDSIGNAL */
   config_t cfg;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Link receivers and bridges
   logic [NUM_LINKS-1:0]     item_valid;
@@ -123,7 +137,13 @@ module tc_chip
   logic [31:0]                frames_dropped [NUM_LINKS];
   logic [SUBINT_BITS-1:0]     corner_subint;
 
-  // The trace tap has no consumer in this build
+  // Trace tap of the frames the corner turn takes
+  logic [1:0]               trace_tap_link;
+  logic                     trace_take;
+  logic [SPECTRUM_BITS-1:0] trace_spectrum;
+  logic                     trace_slot_valid;
+  logic [31:0]              trace_slot_data;
+
   /* verilator lint_off PINCONNECTEMPTY */
   tc_corner_turn u_corner_turn (
     .clk             (clk),
@@ -156,12 +176,12 @@ module tc_chip
     .frames_dropped  (frames_dropped),
     .current_subint  (corner_subint),
     .idle            (),
-    .trace_link      (cfg.trace_link),
-    .trace_take      (),
-    .trace_spectrum  (),
-    .trace_slot_valid(),
+    .trace_link      (trace_tap_link),
+    .trace_take      (trace_take),
+    .trace_spectrum  (trace_spectrum),
+    .trace_slot_valid(trace_slot_valid),
     .trace_slot_index(),
-    .trace_slot_data ()
+    .trace_slot_data (trace_slot_data)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -317,8 +337,51 @@ module tc_chip
     };
   end
 
-  // Without a trace unit the trace status reads zero and a window read times out
-  /* verilator lint_off PINCONNECTEMPTY */
+  // Trace capture and SDRAM
+  logic                     trace_arm;
+  logic [31:0]              trace_status;
+  logic [31:0]              trace_frames;
+  logic [SPECTRUM_BITS-1:0] trace_stop_spectrum;
+  logic                     window_request;
+  logic [14:0]              window_address;
+  logic                     window_ready;
+  logic [31:0]              window_data;
+
+  tc_trace u_trace (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .arm                (trace_arm),
+    .trace_link         (cfg.trace_link),
+    .trace_start        (cfg.trace_start),
+    .read_base          (cfg.trace_read_addr),
+    .tap_link           (trace_tap_link),
+    .trace_take         (trace_take),
+    .trace_spectrum     (trace_spectrum),
+    .trace_slot_valid   (trace_slot_valid),
+    .trace_slot_data    (trace_slot_data),
+    .window_request     (window_request),
+    .window_address     (window_address),
+    .window_ready       (window_ready),
+    .window_data        (window_data),
+    .trace_status       (trace_status),
+    .trace_frames       (trace_frames),
+    .trace_stop_spectrum(trace_stop_spectrum),
+    .sdram_clk          (sdram_clk),
+    .sdram_rst_n        (sdram_rst_n),
+    .sdram_cke          (sdram_cke),
+    .sdram_cs_n         (sdram_cs_n),
+    .sdram_ras_n        (sdram_ras_n),
+    .sdram_cas_n        (sdram_cas_n),
+    .sdram_we_n         (sdram_we_n),
+    .sdram_ba           (sdram_ba),
+    .sdram_a            (sdram_a),
+    .sdram_dqm          (sdram_dqm),
+    .sdram_dq_out       (sdram_dq_out),
+    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_in        (sdram_dq_in)
+  );
+
+  // Registers
   tc_regs u_regs (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -328,7 +391,7 @@ module tc_chip
     .spi_miso           (spi_miso),
     .cfg                (cfg),
     .core_reset_request (core_reset_request),
-    .trace_arm          (),
+    .trace_arm          (trace_arm),
     .mdio_start         (mdio_start),
     .mdio_command       (mdio_command),
     .mdio_busy          (mdio_busy),
@@ -342,15 +405,14 @@ module tc_chip
     .packets_lost       (packets_lost),
     .packets_skipped    (packets_skipped),
     .link_status        (link_status),
-    .trace_status       (32'd0),
-    .trace_frames       (32'd0),
-    .trace_stop_spectrum(48'd0),
-    .window_request     (),
-    .window_address     (),
-    .window_ready       (1'b0),
-    .window_data        (32'd0)
+    .trace_status       (trace_status),
+    .trace_frames       (trace_frames),
+    .trace_stop_spectrum(trace_stop_spectrum),
+    .window_request     (window_request),
+    .window_address     (window_address),
+    .window_ready       (window_ready),
+    .window_data        (window_data)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   assign eth_reset_request   = cfg.eth_reset;
   assign sdram_reset_request = cfg.sdram_reset;

@@ -114,12 +114,16 @@ module tc_fpga_top (
   logic       rgmii_ctl_fall;
   logic       mdio_out;
   logic       mdio_oe;
+  logic [15:0] sdram_dq_out;
+  logic        sdram_dq_oe;
 
   tc_chip u_chip (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .eth_clk            (eth_clk),
     .eth_rst_n          (eth_rst_n),
+    .sdram_clk          (mem_clk),
+    .sdram_rst_n        (sdram_rst_n),
     .core_reset_request (core_reset_request),
     .eth_reset_request  (eth_reset_request),
     .sdram_reset_request(sdram_reset_request),
@@ -141,7 +145,18 @@ module tc_fpga_top (
     .mdio_out           (mdio_out),
     .mdio_oe            (mdio_oe),
     .mdio_in            (mdio),
-    .phy_rst_n          (phy_rst_n)
+    .phy_rst_n          (phy_rst_n),
+    .sdram_cke          (sdram_cke),
+    .sdram_cs_n         (sdram_cs_n),
+    .sdram_ras_n        (sdram_ras_n),
+    .sdram_cas_n        (sdram_cas_n),
+    .sdram_we_n         (sdram_we_n),
+    .sdram_ba           (sdram_ba),
+    .sdram_a            (sdram_a),
+    .sdram_dqm          (sdram_dqm),
+    .sdram_dq_out       (sdram_dq_out),
+    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_in        (sdram_dq)
   );
 
   // RGMII transmit
@@ -174,7 +189,7 @@ module tc_fpga_top (
   // MDIO
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-  // SDRAM held idle: clock enable low, deselected, data bus released
+  // SDRAM, clock forwarded inverted so the commands settle before its rising edge
   ODDRX1F u_oddr_sdram_clk (
     .SCLK(mem_clk),
     .RST (1'b0),
@@ -183,15 +198,7 @@ module tc_fpga_top (
     .Q   (sdram_clk)
   );
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-  assign sdram_dq    = 'z;
+  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 'z;
 
 endmodule
 

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who got only the requirements and
+the plan, and a second set of cases came from a later reading of the plan. The table
+keeps each fault that held, its fix, and the test or run that covers it. Top-level
+testbench cases are in ``tests/cases/top`` and run with ``make test-top``. Unit cases
+run with ``make test-units`` and model tests with ``make test-model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - All 34 lanes read their cell RAM for accumulation in one cycle while the drain
+       reads one lane every cycle, so one pseudo dual-port RAM per lane gets about 500
+       double requests per sub-integration, and a stall costs 512 cycles against a
+       slip budget of 153.
+     - high
+     - Each bank of a lane is its own EBR, so accumulation and drain never share one.
+     - Lane assertion that no EBR port is asked twice in a cycle (unit testbench of the
+       lanes); top-level case ``full_rate_backlogged`` (404,412 spectra/s, 828 Mb/s a
+       link).
+   * - A 1 us link reset while the corner turn has read 40 of a frame's 66 slots resets
+       the read pointer under the reader, and the next frame is merged as channels 19
+       to 31 of the old one. An Ethernet reset cuts a packet in the packet FIFO the
+       same way.
+     - high
+     - A link reset drops only the unpublished frame and takes the link down, and the
+       published frames are still read. The packet FIFO keeps published packets and
+       sends only complete ones.
+     - ``link_reset_frame_points`` (each link reset alone at several points of a frame
+       read), ``eth_reset_mid_packet``; unit cases of the link and the packet FIFO.
+   * - A cell flagged in an integration's first sub-integration is not written and
+       keeps the sums of two integrations earlier. After a core reset, or a change of N
+       just after a swap, sub-integrations are added onto an old integration and the
+       8-bit weight can wrap. A change of K in mid-drain splits a sub-integration
+       between two thresholds.
+     - high
+     - A fresh bank's first sub-integration writes every cell (zeros when rejected),
+       and N, K, S, F and W are used through shadows loaded at an integration start.
+     - ``flagged_cell_first_subint``, ``int_length_16_to_17``, ``int_length_16_to_32``,
+       ``core_reset_mid_integration``; unit cases of the merge (N and K written in and
+       one cycle after the start decision).
+   * - With the Ethernet domain held in reset for 1.3 ms just after a swap, the readout
+       stops, then the merge either overwrites the bank being read or waits, which fills
+       every bridge and lets the frame timeout take all four links down.
+     - high
+     - The merge never waits. An unfinished readout is abandoned at the next swap and
+       counted, the packet FIFO accepts nothing while the Ethernet domain is in reset,
+       and the frame timeout runs only while the corner turn waits for that link.
+     - ``eth_reset_across_swap`` (no link down, later integrations exact); unit case of
+       the readout stalled past a swap.
+   * - Link 2's forwarded clock stops. The restart waits for a heartbeat that cannot
+       toggle while the divider is held, and a loss with the clock present hangs the
+       same way.
+     - high
+     - The restart is released on a core timer every 20 us and the link stays down
+       until a heartbeat follows.
+     - ``clock_stop_realign``, ``alignment_loss_realign``, ``frame_timeout_realign``,
+       each with the measured time to realign (218 to 248 us, limit 1 ms).
+   * - An input that sends zeros at start-up gets m = d = 0, so its step is zero and
+       every later nonzero power is flagged, 11.8 % of all cells at weight zero.
+     - medium
+     - The MAD estimate is held at or above the floor register F at initialization and
+       at every update.
+     - Model test of the zero-power case; ``zero_input_then_noise``; flag-quality run
+       (flag rate below 1 % from the 30th sub-integration after the noise starts).
+   * - Two banks of 4352 x 72 bits need 36 EBRs against an estimate of 34.
+     - medium
+     - None. The merge and the readout need separate ports on separate banks, and the
+       estimate is not a limit. 137 of the device's 208 EBRs are used.
+     - Utilization table of the full-size run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - After an outage the sub-integration at which a link joins depends on whether a
+       pause held the corner turn back, so 58 baselines differ by one in weight between
+       two runs of one stream. Links that align at slightly different times after
+       power-up do the same.
+     - high
+     - A link is admitted at B = max(32 START, 32 ceil((f0 + 32) / 32)), a function of
+       its first frame f0 only. The 32-spectrum margin exceeds the specified link skew
+       of 16. START lets the host fix the first sub-integration after start-up.
+     - ``rejoin_timing_independent`` (one stream with two pause and skew timings gives
+       identical packets); corner-turn unit cases with real-time and backlogged arrival;
+       the link protocol model.
+   * - Taking a link down empties its bridge, so about eight whole frames published
+       before the loss are lost when the link was 30 us behind the others.
+     - high
+     - The down item follows every frame published before the loss, and the corner
+       turn reads them all.
+     - ``clock_lost_with_backlog`` (no published frame lost); link unit case of a
+       stopped clock.
+   * - With all four clocks stopped for 1 s, a corner turn that never waits free-runs
+       ahead, and one that stops steps through the gap at 13,786 spectra/s. Either
+       misses the 1 ms recovery. There is no rule for the first position after reset.
+     - high
+     - The corner turn goes idle when no link is admitted and leaves idle at the lowest
+       admission boundary. It jumps over sub-integrations in which no admitted link has
+       a frame. The merge closes and starts integrations from sub-integration numbers.
+     - ``all_links_lost`` (every link valid 151 us after the clocks return);
+       corner-turn unit case ``idle_and_jump``.
+   * - Pause follows only the fill count, so it falls during a link reset and the
+       sender sends frames into logic in reset. Holding pause until the link is up
+       would deadlock, because deskew needs a start slot.
+     - high
+     - Pause is preset asynchronously by the link reset and released once all four
+       pairs are aligned on idles and the FIFO has room, before deskew.
+     - ``link_reset_with_pause`` (none of 11 frames sent during the reset accepted);
+       link unit case of a reset in mid-frame.
+   * - A change of N from 16 to 17 at sub-integration 16 leaves the next integration
+       undefined, and one reading sends a short integration whose readout is then
+       abandoned.
+     - medium
+     - After a change of N, and after reset, the merge skips sub-integrations until one
+       is a multiple of the new N. Statistics go on, and the previous readout
+       completes.
+     - ``int_length_16_to_17``, ``int_length_16_to_32``; model tests of the change of N.
+   * - A core reset with 700 of 1392 bytes of a packet written either leaves a half
+       packet to be joined to later data, which gets a valid FCS, or pulls the data from
+       under the frame on the wire.
+     - high
+     - The MAC sends only packets completely stored. The unpublished packet is dropped
+       at a core reset, published ones are sent, and the readout writes again only
+       after the FIFO is empty on both sides.
+     - ``core_reset_mid_packet`` (no cut frame, every packet exact); packet FIFO unit
+       case of a core reset within a few cycles of a publish.

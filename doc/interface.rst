@@ -1,0 +1,437 @@
+Interface description
+=====================
+
+This is what the correlator shows at its pins and registers. It is meant to be enough
+to verify the design from, together with the formats and rules of the specification.
+Pins, banks and I/O standards are listed in the pin and bank plan, and the interface
+timing budgets in the interface timing description.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``clk_25m``
+     - in
+     - (reference)
+     - 25 MHz oscillator, reference of both PLLs
+   * - ``rst_pin_n``
+     - in
+     - (asynchronous)
+     - board reset, active low, resets every domain
+   * - ``link_clk[L]``
+     - in, LVDS
+     - 240 MHz
+     - forwarded clock of link L, center-aligned to the data
+   * - ``link_data[4L+k]``
+     - in, LVDS
+     - link L
+     - pair k of link L, 480 Mb/s, 8b/10b
+   * - ``link_pause[L]``
+     - out, LVDS
+     - link L
+     - pause request to the sender of link L, high asks it to start no new frame
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - core (oversampled)
+     - host SPI, mode 0, SCLK at most 10 MHz
+   * - ``spi_miso``
+     - out
+     - core
+     - host SPI data out, 0 while ``spi_cs_n`` is high and during a core reset
+   * - ``rgmii_txc``
+     - out
+     - eth90
+     - 125 MHz transmit clock, 90 degrees after the data
+   * - ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``
+     - out
+     - eth
+     - RGMII transmit data and control, double data rate
+   * - ``mdc``, ``mdio``
+     - out, inout
+     - core
+     - MDIO management, clause 22, MDC at 2.29 MHz
+   * - ``phy_rst_n``
+     - out
+     - core
+     - PHY reset, from PHY_CONTROL bit 0
+   * - ``sdram_*``
+     - out, inout
+     - sdram
+     - 16-bit SDR SDRAM at 100 MHz, clock forwarded on ``sdram_clk``
+
+Link frames
+-----------
+
+Each link carries the frames defined in the specification (Data formats, Link frames).
+The receiver expects:
+
+* 8b/10b symbols, bit ``a`` first, each pair with its own running disparity,
+* at least two idle slots (K28.5 on every pair) between frames,
+* spectrum numbers increasing on each link, never repeated,
+* no new frame started more than 32 slots after ``link_pause`` rises,
+* a link skew of at most 16 spectra between any two links that are up,
+* a forwarded clock within 100 ppm of 240 MHz.
+
+``link_pause`` rises when fewer than four frames of space are free in the link's bridge
+FIFO and whenever the link is in reset. It falls after a reset once all four pairs are
+aligned on idle commas, so a paused sender must keep sending idles.
+
+UDP packets
+-----------
+
+Each integration leaves as 32 packets in channel order, with the 1392-byte UDP payload
+of the specification (Data formats, Integrations and packets). The Ethernet, IPv4 and
+UDP headers take their addresses and ports from the registers below, as they were when
+the frame started. The IPv4 identification is 0 with the don't-fragment flag set, the
+TTL is 64 and the UDP checksum is 0. Frames are separated by a 13-byte gap, so a packet
+takes 1459 byte times on the wire.
+
+SPI transfers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - command
+     - 8
+     - 0x02 write, 0x03 read, any other value ends the transfer
+   * - address
+     - 16
+     - word address, most significant bit first
+   * - dummy
+     - 8
+     - reads only
+   * - data
+     - 32 per word
+     - most significant bit first, address incremented after each word
+
+A write takes effect when its 32nd bit is received. ``spi_mosi`` is sampled on the rising
+edge of ``spi_sclk`` and ``spi_miso`` changes just after it, in the core clock. SCLK high
+and low times and the setup of ``spi_cs_n`` must each be at least two core clocks
+(36.4 ns). A read word is sampled eight SCLK periods before its first bit, so a counter
+shows its value at that moment. While the core is in reset the port ignores SCLK, and a
+transfer that was in progress is dropped. The port then waits for ``spi_cs_n`` to rise
+before it takes a new command, so the first command after a reset must start with a
+new chip select.
+
+Registers
+---------
+
+All registers are 32 bits wide and in the core domain. Unused bits read 0, writes to
+read-only registers and unmapped addresses are ignored, and unmapped addresses read 0.
+A core reset, including one requested through RESET bit 0, returns every register to
+its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields and effect
+   * - 0x0000
+     - ID
+     - RO
+     - 0x54434F52
+     - "TCOR"
+   * - 0x0001
+     - VERSION
+     - RO
+     - 0x00010000
+     -
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0x1
+     - [0] run. Clearing it drops every link's items and idles the corner turn. Setting
+       it starts a new epoch on every link, with START applied.
+   * - 0x0003
+     - RESET
+     - RW
+     - 0x0
+     - [0] core reset request, a pulse that reads 0. [7:4] link L held in reset while
+       set. [8] eth domain held in reset. [9] sdram domain held in reset.
+   * - 0x0004
+     - LINK_ENABLE
+     - RW
+     - 0xF
+     - [3:0] a cleared bit holds that link in reset, as RESET [7:4] does
+   * - 0x0005
+     - START_LO
+     - RW
+     - 0
+     - START [31:0], sub-integration number used in the admission boundary of every
+       epoch whose first frame is read later
+   * - 0x0006
+     - START_HI
+     - RW
+     - 0
+     - [10:0] START [42:32]
+   * - 0x0007
+     - FRAME_TIMEOUT
+     - RW
+     - 2200
+     - [15:0] frame timeout in core cycles (2200 is 40 us)
+   * - 0x0008
+     - INT_LENGTH
+     - RW
+     - 16
+     - [7:0] N. A value below 16 is stored as 16. Used at the next integration start.
+   * - 0x0009
+     - FLAG_K
+     - RW
+     - 245
+     - [7:0] K, flag multiple k = K / 8. Used from the next integration start.
+   * - 0x000A
+     - STEP_SHIFT
+     - RW
+     - 2
+     - [3:0] S. Used from the next integration start.
+   * - 0x000B
+     - MAD_FLOOR
+     - RW
+     - 128
+     - [15:0] F. Used from the next integration start.
+   * - 0x000C
+     - WARMUP
+     - RW
+     - 15
+     - [3:0] W. Used from the next integration start.
+   * - 0x0010
+     - ETH_DST_MAC_HI
+     - RW
+     - 0xFFFF
+     - [15:0] destination MAC [47:32]
+   * - 0x0011
+     - ETH_DST_MAC_LO
+     - RW
+     - 0xFFFFFFFF
+     - destination MAC [31:0]
+   * - 0x0012
+     - ETH_SRC_MAC_HI
+     - RW
+     - 0x0200
+     - [15:0] source MAC [47:32]
+   * - 0x0013
+     - ETH_SRC_MAC_LO
+     - RW
+     - 0x00000001
+     - source MAC [31:0]
+   * - 0x0014
+     - IP_SRC
+     - RW
+     - 0xC0A8010A
+     - source IPv4 address (192.168.1.10)
+   * - 0x0015
+     - IP_DST
+     - RW
+     - 0xC0A80101
+     - destination IPv4 address (192.168.1.1)
+   * - 0x0016
+     - UDP_PORTS
+     - RW
+     - 0x12341234
+     - [31:16] source port, [15:0] destination port
+   * - 0x0018
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - writing starts a frame: [31:30] operation (01 write, 10 read, others ignored),
+       [29:25] PHY address, [24:20] register, [15:0] write data. Reads back the last
+       command. A command written while busy is ignored.
+   * - 0x0019
+     - MDIO_STATUS
+     - RO
+     - 0
+     - [16] busy, [15:0] data of the last read
+   * - 0x001A
+     - PHY_CONTROL
+     - RW
+     - 0x1
+     - [0] drives ``phy_rst_n``
+   * - 0x0020
+     - STATUS
+     - RO
+     -
+     - [0] statistics ready (clear sweep done), [1] packet FIFO accepting, [2] an
+       integration is open, [7:4] link L up
+   * - 0x0021
+     - SUBINT_LO
+     - RO
+     -
+     - [31:0] of the corner turn's current sub-integration. Reading it latches
+       SUBINT_HI.
+   * - 0x0022
+     - SUBINT_HI
+     - RO
+     -
+     - [10:0] the upper bits latched by the last SUBINT_LO read
+   * - 0x0023
+     - SUBINTS_DONE
+     - RO
+     - 0
+     - processed sub-integrations whose last cell passed the merge
+   * - 0x0024
+     - PACKETS_SENT
+     - RO
+     - 0
+     - frames sent complete on RGMII, counted in the eth domain and cleared only by an
+       eth reset, read as a synchronized snapshot
+   * - 0x0025
+     - PACKETS_LOST
+     - RO
+     - 0
+     - packets not sent because their readout was abandoned at a bank swap
+   * - 0x0026
+     - PACKETS_SKIPPED
+     - RO
+     - 0
+     - packets not sent because the packet FIFO was not accepting
+   * - 0x0040 + 8L
+     - LINK_FRAMES_GOOD
+     - RO
+     - 0
+     - frames of link L published whole
+   * - 0x0041 + 8L
+     - LINK_FRAMES_BAD
+     - RO
+     - 0
+     - frames of link L dropped by the receiver
+   * - 0x0042 + 8L
+     - LINK_CODE_ERRORS
+     - RO
+     - 0
+     - code and disparity errors on link L
+   * - 0x0043 + 8L
+     - LINK_DOWNS
+     - RO
+     - 0
+     - times link L went down
+   * - 0x0044 + 8L
+     - LINK_FRAMES_DROPPED
+     - RO
+     - 0
+     - frames of link L dropped by the corner turn: below the admission boundary, late,
+       duplicate, or read while ``run`` is clear
+   * - 0x0045 + 8L
+     - LINK_STATE
+     - RO
+     -
+     - [0] up, [1] aligned, [2] admitted, [3] pending
+   * - 0x0080
+     - TRACE_CONTROL
+     - RW
+     - 0
+     - [1:0] link to trace, latched when the capture is armed. Writing bit 31 arms the
+       capture when it is idle or done, and aborts it when it is armed or capturing. An
+       arm is ignored while the SDRAM side is not ready.
+   * - 0x0081
+     - TRACE_START_LO
+     - RW
+     - 0
+     - first spectrum number to capture [31:0]
+   * - 0x0082
+     - TRACE_START_HI
+     - RW
+     - 0
+     - [15:0] first spectrum number [47:32]
+   * - 0x0083
+     - TRACE_STATUS
+     - RO
+     -
+     - [1:0] state (0 idle, 1 armed, 2 capturing, 3 done), [2] SDRAM ready, [5:4]
+       latched link, [10:8] stop reason (0 none, 1 full, 2 gap, 3 abort, 4 SDRAM reset,
+       5 FIFO overrun), [31:16] window reads refused during a capture (saturating)
+   * - 0x0084
+     - TRACE_FRAMES
+     - RO
+     -
+     - records stored completely
+   * - 0x0085
+     - TRACE_STOP_LO
+     - RO
+     -
+     - [31:0] of the spectrum number of the frame that was refused (gap or full), or
+       else of the first frame not stored completely. Reading it latches TRACE_STOP_HI.
+   * - 0x0086
+     - TRACE_STOP_HI
+     - RO
+     -
+     - [15:0] the upper bits latched by the last TRACE_STOP_LO read
+   * - 0x0087
+     - TRACE_READ_ADDR
+     - RW
+     - 0
+     - base word address of the trace window
+   * - 0x8000 to 0xFFFF
+     - TRACE_WINDOW
+     - RO
+     -
+     - word TRACE_READ_ADDR + (address - 0x8000) of the trace memory, modulo its size.
+       Served only while the capture is idle or done.
+
+The trace memory holds one 66-word record per captured frame: word 0 is the spectrum
+number [31:0], word 1 its bits [47:32], and words 2 to 65 the frame's payload slots 0 to
+63 (byte k of a slot in bits 8k+7 to 8k). Records follow one another from word 0, and
+each 32-bit word takes two SDRAM columns, low half first. 256 Mbit holds 127,100 records,
+0.325 s of one link. A capture starts with the first frame taken by the corner turn
+whose spectrum number is at least TRACE_START, and stops when the next record would not
+fit or when a frame's spectrum number is not one more than the previous one.
+
+Counters are 32 bits and wrap. Counters of the link and eth domains are read as
+synchronized snapshots, so a value can be a few core cycles old.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Register write of N, K, S, F or W during an integration
+     - The integration keeps its shadow values. The new value is used from the next
+       integration start. A write in the same cycle as the start decision is used by
+       that integration, a write one cycle later is not.
+   * - Change of N
+     - The merge closes the open integration at its planned end and then skips
+       sub-integrations until one is a multiple of the new N. The readout of the closed
+       integration completes.
+   * - Two halves of a split value (START, MAC addresses)
+     - Each half takes effect on its own. Change them while the corner turn is stopped
+       or accept one packet with mixed headers.
+   * - SPI read of a counter while it increments
+     - The value sampled eight SCLK periods before the word's first bit is returned.
+       No increment is lost.
+   * - Readout still sending at the next bank swap
+     - The readout is abandoned, its partial packet is dropped from the FIFO, and the
+       packets not yet published count in PACKETS_LOST. The merge never waits.
+   * - Readout while the eth domain is in reset
+     - The packet being written is dropped and it and the rest of the integration count
+       in PACKETS_SKIPPED.
+   * - Core reset while a packet is being written
+     - The unpublished packet is dropped. Packets already published, and the frame on
+       the wire, are sent with good FCS. The readout writes again only after the FIFO
+       is empty on both sides.
+   * - Eth reset while a frame is on the wire
+     - The frame is cut (TX_EN falls) and the FIFO is emptied.
+   * - Link reset or loss while the corner turn reads the link's frame
+     - The frame being read and every other published frame are still delivered. The
+       link's down item follows them, and only the unpublished frame is lost.
+   * - A link returns while the others are paused or skewed
+     - Its admission boundary depends only on its first frame's spectrum number and
+       START, so the sub-integration where it joins does not depend on timing.
+   * - Trace window read during a capture
+     - Returns 0. The capture is not disturbed.
+   * - SPI transfer during a core reset
+     - Dropped. The port waits for ``spi_cs_n`` to rise before the next command.
