@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+"""Runs the top-level testbench cases against the bit-exact model."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+import time
+import traceback
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parents[2]
+sys.path.append(str(REPO / "model"))
+sys.path.append(str(Path(__file__).resolve().parent))
+
+CASES = REPO / "tests/cases/top"
+BUILD = REPO / "build/tb"
+TB_FILES = ["tb_code_pkg.sv", "tb_link_sender.sv", "tb_rgmii_monitor.sv", "tb_top.sv"]
+PS_PER_US = 1.0e6
+CELLS = 4352
+
+
+def default_sources():
+    """DUT sources in compile order, packages first."""
+    groups = [
+        ["rtl/chip/tc_pkg.sv"],
+        sorted((REPO / "rtl/lib/common").glob("*.sv")),
+        sorted((REPO / "rtl/lib/ecp5").glob("*.sv")),
+        sorted((REPO / "sim/ecp5").glob("*.sv")) + sorted((REPO / "sim/ecp5").glob("*.v")),
+        sorted((REPO / "rtl/chip").glob("*_pkg.sv")),
+        sorted((REPO / "rtl/chip").glob("*.sv")),
+        sorted((REPO / "rtl/fpga").glob("*.sv")),
+        sorted((REPO / "sim").glob("sdram_model.sv")),
+    ]
+    sources = []
+    for group in groups:
+        for path in group:
+            path = REPO / path
+            if path not in sources:
+                sources.append(path)
+    return sources
+
+
+def build(sources, defines, folder, jobs):
+    folder.mkdir(parents=True, exist_ok=True)
+    tb_dir = Path(__file__).resolve().parent
+    command = [
+        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-Wno-ZERODLY", "-Wno-MULTIDRIVEN",
+        "--timescale", "1ns/1ps", "--top-module", "tb_top", "-o", "Vtb_top",
+        "--Mdir", str(folder / "obj"), "--build-jobs", str(jobs), "-CFLAGS", "-O2",
+        "-I" + str(REPO / "rtl/chip"),
+    ]
+    if not any(s.name == "sdram_model.sv" for s in sources):
+        defines = defines + ["TB_NO_SDRAM"]
+    command += [f"+define+{d}" for d in defines]
+    command += [str(tb_dir / "tb_code_pkg.sv")] + [str(s) for s in sources]
+    command += [str(tb_dir / f) for f in TB_FILES[1:]]
+    with open(folder / "build.log", "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    return result.returncode == 0, folder / "obj/Vtb_top"
+
+
+# Events written by the testbench
+class Events:
+    def __init__(self, path):
+        self.lines = []
+        for raw in path.read_text().splitlines():
+            words = raw.split()
+            if len(words) >= 2 and words[0].isdigit():
+                self.lines.append((int(words[0]), words[1], words[2:]))
+
+    def of(self, kind):
+        return [(t, args) for t, k, args in self.lines if k == kind]
+
+    def mark(self, name):
+        times = [t for t, args in self.of("mark") if args[0] == name]
+        return times[0] if times else None
+
+
+def read_log_packets(path):
+    return [bytes.fromhex(line.split()[1]) for line in path.read_text().splitlines()
+            if line.startswith("packet ")]
+
+
+def in_order_subsequence(captured, expected):
+    """Index in expected of each captured packet, or None when out of order or unknown."""
+    positions = []
+    start = 0
+    for packet in captured:
+        try:
+            index = expected.index(packet, start)
+        except ValueError:
+            return None
+        positions.append(index)
+        start = index + 1
+    return positions
+
+
+def describe_packet(payload):
+    i0 = int.from_bytes(payload[4:12], "big")
+    return f"I0={i0} channel={payload[1]}"
+
+
+def check_run(case, folder, returncode):
+    """Checks of one simulation; returns failure reasons and figures for the report."""
+    from tcmodel import run as model_run
+    from tcmodel import packets as model_packets
+
+    expect = case.get("expect", {})
+    failures = []
+    figures = {}
+
+    events_path = folder / "events.txt"
+    if not events_path.exists():
+        return [f"simulation exited with {returncode} and wrote no events"], figures
+    events = Events(events_path)
+    ends = events.of("end")
+    if not ends:
+        failures.append(f"simulation did not finish (exit {returncode})")
+    if returncode != 0:
+        failures.append(f"simulation exit code {returncode}")
+    for t, args in events.of("error"):
+        failures.append(f"testbench at {t / PS_PER_US:.2f} us: {' '.join(args)}")
+    if len(failures) > 6:
+        failures = failures[:6] + [f"and {len(failures) - 6} more"]
+
+    # Model on the log
+    result = model_run.run_log(str(folder / "tb.log"))
+    captured = read_log_packets(folder / "tb.log")
+    expected = list(result.payloads)
+    figures["packets"] = len(captured)
+    figures["model_packets"] = len(expected)
+
+    if expect.get("allow_missing_packets"):
+        positions = in_order_subsequence(captured, expected)
+        if positions is None:
+            bad = next((p for p in captured if p not in expected), captured[0] if captured else b"")
+            failures.append(f"captured packet {describe_packet(bad)} is not a model packet in order")
+        else:
+            figures["packets_missing"] = (positions[-1] + 1 - len(captured)) if positions else 0
+    else:
+        for index, packet in enumerate(captured):
+            if index >= len(expected):
+                failures.append(f"packet {index} ({describe_packet(packet)}) beyond the model's "
+                                f"{len(expected)}")
+                break
+            if packet != expected[index]:
+                differing = sum(a != b for a, b in zip(packet, expected[index]))
+                failures.append(f"packet {index} ({describe_packet(packet)}) differs from the model "
+                                f"({describe_packet(expected[index])}) in {differing} bytes")
+                break
+        # the readout of the last closed integration may still be running at the end
+        if len(expected) - len(captured) > 64:
+            failures.append(f"{len(expected) - len(captured)} model packets never captured")
+    if len(captured) < expect.get("packets_min", 32):
+        failures.append(f"only {len(captured)} packets captured, "
+                        f"{expect.get('packets_min', 32)} expected")
+
+    # Full Ethernet frames against the model's header builder
+    for t, args in events.of("packet"):
+        frame = bytes.fromhex(args[2])
+        payload = frame[42:42 + 1392]
+        if payload not in expected:
+            continue
+        regs = result.packet_regs[expected.index(payload)]
+        if model_packets.ethernet_frame(payload, regs) != frame:
+            failures.append(f"Ethernet frame at {t / PS_PER_US:.1f} us differs from the model")
+            break
+
+    # Sub-ints and link-valid masks
+    # compared per reset segment, since a reset may cut the last sub-ints the model processed
+    releases = [t for t, _ in events.of("reset_release")]
+    observed = {}
+    for t, a in events.of("subint"):
+        segment = sum(1 for r in releases if r < t)
+        observed.setdefault(segment, []).append((int(a[0]), int(a[1])))
+    modelled = {}
+    for (sigma, mask), segment in zip(result.subints, result.segment_of_subint):
+        modelled.setdefault(segment, []).append((int(sigma), int(mask)))
+    figures["subints"] = sum(len(v) for v in observed.values())
+    for segment in sorted(set(observed) | set(modelled)):
+        seen, model_list = observed.get(segment, []), modelled.get(segment, [])
+        if seen != model_list[:len(seen)]:
+            index = next(i for i in range(len(model_list) + 1)
+                         if i >= len(seen) or i >= len(model_list) or seen[i] != model_list[i])
+            got = seen[index] if index < len(seen) else "nothing"
+            want = model_list[index] if index < len(model_list) else "nothing"
+            failures.append(f"sub-int {index} after reset {segment}: observed {got}, model {want}")
+        elif len(model_list) - len(seen) > 3:
+            failures.append(f"model processed {len(model_list)} sub-ints after reset {segment}, "
+                            f"{len(seen)} observed")
+
+    # Link downs
+    downs = {link: [t for t, a in events.of("item") if a[0] == str(link) and a[2] == "down"]
+             for link in range(4)}
+    no_down = expect.get("no_down", [])
+    if no_down == "all":
+        no_down = [0, 1, 2, 3]
+    for link in no_down:
+        # a link whose stream has ended is taken down by the frame timeout
+        sent = [t for t, a in events.of("sent") if a[0] == str(link)]
+        stream_end = sent[-1] if sent else 0
+        if events.mark("senders_stopped") is not None:
+            stream_end = min(stream_end, events.mark("senders_stopped"))
+        early = [t for t in downs[link] if t < stream_end]
+        if early:
+            failures.append(f"link {link} went down at {early[0] / PS_PER_US:.1f} us")
+    for link, count in expect.get("downs_min", {}).items():
+        if len(downs[int(link)]) < count:
+            failures.append(f"link {link}: {len(downs[int(link)])} down items, at least {count} "
+                            f"expected")
+
+    # Counters read over SPI
+    reads = {a[0]: int(a[1]) for _, a in events.of("read")}
+    read_times = {a[0]: t for t, a in events.of("read")}
+    for tag, (op, value) in expect.get("counters", {}).items():
+        if value == "sent" and tag in read_times:
+            # good frames the link's sender finished before the read
+            link = tag[-1]
+            value = sum(1 for t, a in events.of("sent")
+                        if a[0] == link and a[2] == "1" and t < read_times[tag])
+        if tag not in reads:
+            failures.append(f"counter {tag} was not read")
+            continue
+        got = reads[tag]
+        ok = {"eq": got == value, "ge": got >= value, "le": got <= value, "gt": got > value}[op]
+        if not ok:
+            failures.append(f"counter {tag} = {got}, expected {op} {value}")
+    figures["reads"] = reads
+
+    # No published frame lost
+    end_time = ends[0][0] if ends else 0
+    items = {link: set() for link in range(4)}
+    for _, a in events.of("item"):
+        if a[2] == "frame":
+            items[int(a[0])].add(int(a[3]))
+    margin = expect.get("lost_margin_us", 150.0) * PS_PER_US
+    for link in expect.get("no_lost_frames", []):
+        sent = [(t, int(a[1])) for t, a in events.of("sent") if a[0] == str(link) and a[2] == "1"]
+        window = expect.get("lost_window", {}).get(str(link))
+        lost = [s for t, s in sent if t < end_time - margin and s not in items[link]
+                and not (window and events.mark(window[0]) is not None
+                         and events.mark(window[0]) <= t <= events.mark(window[1]))]
+        if lost:
+            failures.append(f"link {link}: {len(lost)} frames sent whole never reached the corner "
+                            f"turn, first {lost[0]}")
+
+    # Realignment and rejoin times
+    subint_events = [(t, int(a[0]), int(a[1])) for t, a in events.of("subint")]
+    for rule in expect.get("realign", []):
+        if "from_frame" in rule:
+            # time the sender finished the damaged frame
+            link, spectrum = rule["from_frame"]
+            rule = dict(rule, **{"from": f"frame{spectrum}"})
+            start = next((t for t, a in events.of("sent")
+                          if a[0] == str(link) and a[1] == str(spectrum)), None)
+        else:
+            start = events.mark(rule["from"])
+        if start is None:
+            failures.append(f"start of {rule['from']} missing")
+            continue
+        link = rule["link"]
+        # the fault must cost the link a sub-int, then the link must be valid again
+        after = [(t, m >> link & 1) for t, _, m in subint_events if t > start]
+        lost = next((i for i, (_, valid) in enumerate(after) if not valid), None)
+        rejoin = None if lost is None else next((t for t, valid in after[lost:] if valid), None)
+        down = next((t for t, a in events.of("item")
+                     if t > start and a[0] == str(link) and a[2] == "down"), None)
+        first_item = None if down is None else next(
+            (t for t, a in events.of("item") if t > down and a[0] == str(link) and a[2] == "frame"),
+            None)
+        if lost is None:
+            failures.append(f"link {link} stayed valid after {rule['from']}")
+            continue
+        limit = rule.get("max_us", 1000.0)
+        if rejoin is None:
+            failures.append(f"link {link} not valid again after {rule['from']}")
+            continue
+        rejoin_us = (rejoin - start) / PS_PER_US
+        figures[f"rejoin_{rule['from']}_us"] = round(rejoin_us, 1)
+        if first_item is not None:
+            figures[f"first_frame_{rule['from']}_us"] = round((first_item - start) / PS_PER_US, 1)
+        if rejoin_us > limit:
+            failures.append(f"link {link} valid again {rejoin_us:.1f} us after {rule['from']}, "
+                            f"limit {limit} us")
+
+    resume = expect.get("corner_resume")
+    if resume:
+        start = events.mark(resume["from"])
+        lost_from = events.mark(resume.get("lost_from", resume["from"]))
+        after = [(t, m) for t, _, m in subint_events if lost_from is not None and t > lost_from]
+        cut = next((i for i, (_, m) in enumerate(after) if m != 0xF), None)
+        full = None if cut is None else next((t for t, m in after[cut:] if m == 0xF and t > start),
+                                             None)
+        if full is None:
+            failures.append(f"no sub-int with every link valid after {resume['from']}")
+        else:
+            figures["corner_resume_us"] = round((full - start) / PS_PER_US, 1)
+            if full - start > resume.get("max_us", 1000.0) * PS_PER_US:
+                failures.append(f"corner turn resumed {figures['corner_resume_us']} us after "
+                                f"{resume['from']}")
+
+    # Sustained rate
+    rate = expect.get("min_rate")
+    if rate:
+        tail = subint_events[rate.get("from_subint", 2):]
+        if len(tail) < 3:
+            failures.append(f"only {len(tail)} sub-ints for the rate measurement")
+        else:
+            sigmas = [s for _, s, _ in tail]
+            if any(b != a + 1 for a, b in zip(sigmas, sigmas[1:])):
+                failures.append("sub-ints skipped during the rate measurement")
+            if any(m != 0xF for _, _, m in tail):
+                failures.append("a link was invalid during the rate measurement")
+            seconds = (tail[-1][0] - tail[0][0]) / 1.0e12
+            spectra_per_s = 32 * (len(tail) - 1) / seconds
+            figures["spectra_per_s"] = round(spectra_per_s)
+            figures["mbit_per_link"] = round(spectra_per_s * 2048 / 1.0e6, 1)
+            if spectra_per_s < rate.get("spectra_per_s", 390625):
+                failures.append(f"sustained {spectra_per_s:.0f} spectra/s, below "
+                                f"{rate.get('spectra_per_s', 390625)}")
+
+    # Pause
+    pauses = {link: [(t, int(a[1])) for t, a in events.of("pause") if a[0] == str(link)]
+              for link in range(4)}
+    for link in expect.get("pause_seen", []):
+        if not any(v == 1 and t > 50 * PS_PER_US for t, v in pauses[link]):
+            failures.append(f"link {link} never paused its sender")
+    for link in expect.get("pause_during_reset", []):
+        on, off = events.mark(f"reset_link{link}_on"), events.mark(f"reset_link{link}_off")
+        if on is None or off is None:
+            failures.append(f"link {link} reset marks missing")
+            continue
+        level = 0
+        for t, v in pauses[link]:
+            if t <= on + 2 * PS_PER_US:
+                level = v
+        changes = [v for t, v in pauses[link] if on + 2 * PS_PER_US < t <= off]
+        if level != 1 or 0 in changes:
+            failures.append(f"link {link} pause not held while the link was in reset")
+        accepted = [int(a[1]) for t, a in events.of("sent") if a[0] == str(link)
+                    and on + 2 * PS_PER_US < t <= off and int(a[1]) in items[link]]
+        if accepted:
+            failures.append(f"link {link}: frame {accepted[0]} sent during reset was accepted")
+
+    # Ethernet frames cut by a reset
+    truncated = events.of("truncated")
+    figures["truncated"] = len(truncated)
+    if len(truncated) > expect.get("truncated_max", 0):
+        failures.append(f"{len(truncated)} Ethernet frames cut on the wire")
+
+    # Preconditions on the model, so the case shows what it is meant to
+    flags = result.flags
+    for rule in expect.get("model_flags", []):
+        sigma = rule["subint"]
+        count = int(flags[sigma].sum()) if sigma in flags else 0
+        figures[f"flags_{sigma}"] = count
+        if count < rule.get("min", 1):
+            failures.append(f"model flags {count} cells in sub-int {sigma}, the case needs "
+                            f"{rule.get('min', 1)}")
+    rule = expect.get("flag_rate")
+    if rule:
+        figures["peak_flag_rate"] = max((float(f.sum()) / CELLS for f in flags.values()), default=None)
+        late = [s for s in flags if s >= rule["from_subint"]]
+        if not late:
+            failures.append(f"no sub-int from {rule['from_subint']} for the flag rate")
+        else:
+            mean = sum(float(flags[s].sum()) for s in late) / (CELLS * len(late))
+            figures["late_flag_rate"] = round(mean, 5)
+            if mean >= rule.get("max", 0.01):
+                failures.append(f"mean flag rate {mean:.4f} over sub-ints {late[0]} to {late[-1]}")
+
+    return failures, figures
+
+
+def run_case(name, case, binary, limit_seconds):
+    variants = case.get("variants", [{"name": ""}])
+    runs = []
+    reasons = []
+    started = time.time()
+    import stimulus
+    for variant in variants:
+        folder = BUILD / name / variant["name"] if variant["name"] else BUILD / name
+        if folder.exists():
+            shutil.rmtree(folder)
+        try:
+            stimulus.prepare(case, variant, folder)
+        except Exception as exc:
+            reasons.append(f"stimulus: {exc}")
+            break
+        command = [str(binary), f"+dir={folder}", f"+max_us={case.get('max_us', 8000)}"]
+        try:
+            with open(folder / "sim.out", "w") as out:
+                proc = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
+                                      timeout=limit_seconds)
+            returncode = proc.returncode
+        except subprocess.TimeoutExpired:
+            reasons.append(f"simulation time-out after {limit_seconds} s")
+            break
+        try:
+            failures, figures = check_run(case, folder, returncode)
+        except Exception as exc:
+            failures = [f"check crashed: {type(exc).__name__}: {exc}"]
+            figures = {}
+            (folder / "check.err").write_text(traceback.format_exc())
+        label = f"[{variant['name']}] " if variant["name"] else ""
+        reasons += [label + f for f in failures]
+        runs.append((folder, figures))
+
+    if case.get("expect", {}).get("same_packets") and len(runs) == len(variants) > 1:
+        packet_sets = [read_log_packets(folder / "tb.log") for folder, _ in runs]
+        shortest = min(len(p) for p in packet_sets)
+        if shortest == 0:
+            reasons.append("no packets to compare between the timings")
+        for index in range(shortest):
+            if len({p[index] for p in packet_sets}) != 1:
+                reasons.append(f"packet {index} differs between the timings")
+                break
+    elapsed = time.time() - started
+    return name, reasons, [f for _, f in runs], elapsed
+
+
+def load_cases(suite, names):
+    cases = {}
+    for path in sorted(CASES.glob("*.json")):
+        case = json.loads(path.read_text())
+        cases[path.stem] = case
+    if names:
+        missing = [n for n in names if n not in cases]
+        selected = {n: cases[n] for n in names if n in cases}
+        return selected, missing
+    if suite == "all":
+        return cases, []
+    return {n: c for n, c in cases.items() if suite in c.get("suites", ["release"])}, []
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names (default: the suite)")
+    parser.add_argument("--suite", default="ci", choices=["ci", "release", "all"])
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--sources", help="file with the DUT sources, one a line")
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--timeout", type=int, default=1500, help="wall seconds per simulation")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+
+    cases, missing = load_cases(args.suite, args.cases)
+    if args.list:
+        for name, case in cases.items():
+            print(f"{name:40s} {','.join(case.get('suites', ['release'])):12s} "
+                  f"{case.get('description', '')}")
+        return 0
+
+    failed = [(name, "no such case") for name in missing]
+    passed = 0
+    for name, reason in failed:
+        print(f"FAIL {name}: {reason}")
+
+    if args.sources:
+        sources = [Path(line.strip()) for line in Path(args.sources).read_text().splitlines()
+                   if line.strip() and not line.startswith("#")]
+    else:
+        sources = default_sources()
+    binary = BUILD / "obj/Vtb_top"
+    if not args.no_build:
+        absent = [str(s) for s in sources if not s.exists()]
+        if absent:
+            ok = False
+            reason = f"missing source {absent[0]}"
+        else:
+            start = time.time()
+            ok, binary = build(sources, args.define, BUILD, min(args.jobs, 6))
+            reason = f"build failed, see {BUILD / 'build.log'}"
+            print(f"build {'done' if ok else 'failed'} in {time.time() - start:.0f} s", flush=True)
+        if not ok:
+            for name in cases:
+                print(f"FAIL {name}: {reason}")
+            print(f"0 passed, {len(cases) + len(failed)} failed")
+            return 1
+
+    try:
+        import stimulus  # noqa: F401
+        from tcmodel import run as _  # noqa: F401
+    except Exception as exc:
+        for name in cases:
+            print(f"FAIL {name}: model or stimulus cannot be loaded: {exc}")
+        print(f"0 passed, {len(cases) + len(failed)} failed")
+        return 1
+
+    summary = []
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_case, name, case, binary, args.timeout)
+                   for name, case in cases.items()]
+        for future in futures:
+            try:
+                name, reasons, figures, elapsed = future.result()
+            except Exception as exc:
+                name, reasons, figures, elapsed = "?", [f"runner crashed: {exc}"], [], 0.0
+            summary.append({"case": name, "reasons": reasons, "figures": figures,
+                            "seconds": round(elapsed, 1)})
+            if reasons:
+                failed.append((name, reasons[0]))
+                print(f"FAIL {name}: {'; '.join(reasons)}", flush=True)
+            else:
+                passed += 1
+                print(f"PASS {name}", flush=True)
+
+    (BUILD / "summary.json").write_text(json.dumps(summary, indent=1, default=str))
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,643 @@
+// Top-level testbench of tc_fpga_top
+`default_nettype none
+`timescale 1ps/1fs
+
+`ifndef TB_CHIP
+`define TB_CHIP dut.u_chip
+`endif
+`ifndef TB_CORE_CLK
+`define TB_CORE_CLK `TB_CHIP.clk
+`endif
+`ifndef TB_CORE_RST_N
+`define TB_CORE_RST_N `TB_CHIP.rst_n
+`endif
+
+module tb_top;
+
+  localparam int NUM_LINKS = 4;
+
+  // Board
+  logic        clk_25m = 1'b0;
+  logic        rst_pin_n = 1'b0;
+  logic [3:0]  link_clk;
+  logic [15:0] link_data;
+  wire  [3:0]  link_pause;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  wire         rgmii_txc;
+  wire  [3:0]  rgmii_txd;
+  wire         rgmii_tx_ctl;
+  wire         mdc;
+  wire         mdio;
+  wire         phy_rst_n;
+  wire         sdram_clk;
+  wire         sdram_cke;
+  wire         sdram_cs_n;
+  wire         sdram_ras_n;
+  wire         sdram_cas_n;
+  wire         sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_a;
+  wire  [1:0]  sdram_dqm;
+  wire  [15:0] sdram_dq;
+
+  always #20000 clk_25m = ~clk_25m;
+
+  tc_fpga_top dut (
+    .clk_25m      (clk_25m),
+    .rst_pin_n    (rst_pin_n),
+    .link_clk     (link_clk),
+    .link_data    (link_data),
+    .link_pause   (link_pause),
+    .spi_sclk     (spi_sclk),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_rst_n    (phy_rst_n),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dqm    (sdram_dqm),
+    .sdram_dq     (sdram_dq)
+  );
+
+`ifndef TB_NO_SDRAM
+  sdram_model u_sdram (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
+`endif
+
+  tb_rgmii_monitor u_rgmii (
+    .txc    (rgmii_txc),
+    .txd    (rgmii_txd),
+    .tx_ctl (rgmii_tx_ctl)
+  );
+
+  // Files
+  string case_dir;
+  int    log_file;
+  int    events_file;
+  int    errors = 0;
+
+  task automatic error(input string message);
+    errors++;
+    $fdisplay(events_file, "%0d error %s", $time, message);
+    $display("%0t ERROR %s", $time, message);
+  endtask
+
+  // Link senders
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_sender
+    wire [3:0] data;
+    wire       clk;
+    tb_link_sender #(.LINK(L)) u_sender (
+      .clk_out  (clk),
+      .data_out (data),
+      .pause_in (link_pause[L])
+    );
+    assign link_clk[L]          = clk;
+    assign link_data[4*L +: 4]  = data;
+  end
+
+  // Skew limit between senders. A sender stays within 12 spectra of the others, inside the
+  // 16 that the admission rule assumes, and one back from an outage rejoins near them.
+  longint next_of   [NUM_LINKS];
+  bit     active_of [NUM_LINKS];
+
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_skew_probe
+    always @(g_sender[L].u_sender.next_spectrum or g_sender[L].u_sender.active or
+             g_sender[L].u_sender.clock_run or g_sender[L].u_sender.hold) begin
+      next_of[L]   = g_sender[L].u_sender.next_spectrum;
+      active_of[L] = g_sender[L].u_sender.active && g_sender[L].u_sender.clock_run &&
+                     !g_sender[L].u_sender.hold;
+    end
+  end
+
+  function automatic longint skew_limit(input int link);
+    longint limit = 64'h7fff_ffff_ffff_ffff;
+    for (int m = 0; m < NUM_LINKS; m++)
+      if (m != link && active_of[m] && next_of[m] + 12 < limit) limit = next_of[m] + 12;
+    return limit;
+  endfunction
+
+  function automatic longint skew_floor(input int link);
+    longint floor_value = 64'h7fff_ffff_ffff_ffff;
+    for (int m = 0; m < NUM_LINKS; m++)
+      if (m != link && active_of[m] && next_of[m] - 4 < floor_value) floor_value = next_of[m] - 4;
+    return floor_value == 64'h7fff_ffff_ffff_ffff ? 0 : floor_value;
+  endfunction
+
+  always #10000 begin
+    g_sender[0].u_sender.limit_spectrum = skew_limit(0);
+    g_sender[1].u_sender.limit_spectrum = skew_limit(1);
+    g_sender[2].u_sender.limit_spectrum = skew_limit(2);
+    g_sender[3].u_sender.limit_spectrum = skew_limit(3);
+    g_sender[0].u_sender.floor_spectrum = skew_floor(0);
+    g_sender[1].u_sender.floor_spectrum = skew_floor(1);
+    g_sender[2].u_sender.floor_spectrum = skew_floor(2);
+    g_sender[3].u_sender.floor_spectrum = skew_floor(3);
+  end
+
+  // Frame the sender loaded, by spectrum
+  function automatic int frame_index(input int link, input longint spectrum);
+    case (link)
+      0: return g_sender[0].u_sender.index_of(spectrum);
+      1: return g_sender[1].u_sender.index_of(spectrum);
+      2: return g_sender[2].u_sender.index_of(spectrum);
+      default: return g_sender[3].u_sender.index_of(spectrum);
+    endcase
+  endfunction
+
+  function automatic string frame_payload(input int link, input int index);
+    case (link)
+      0: return g_sender[0].u_sender.payload_hex(index);
+      1: return g_sender[1].u_sender.payload_hex(index);
+      2: return g_sender[2].u_sender.payload_hex(index);
+      default: return g_sender[3].u_sender.payload_hex(index);
+    endcase
+  endfunction
+
+  function automatic bit sender_frame_good(input int link, input int index);
+    case (link)
+      0: return g_sender[0].u_sender.frame_good[index];
+      1: return g_sender[1].u_sender.frame_good[index];
+      2: return g_sender[2].u_sender.frame_good[index];
+      default: return g_sender[3].u_sender.frame_good[index];
+    endcase
+  endfunction
+
+  // Observation of the corner turn's item streams
+  longint last_item [NUM_LINKS] = '{-1, -1, -1, -1};
+  longint items_seen [NUM_LINKS] = '{0, 0, 0, 0};
+
+  task automatic log_item(input int link, input bit take, input bit is_down, input longint spectrum);
+    int index;
+    if (is_down) begin
+      if (take) error($sformatf("link %0d: take of a down item", link));
+      $fdisplay(log_file, "item %0d down", link);
+      $fdisplay(events_file, "%0d item %0d drop down", $time, link);
+      return;
+    end
+    index = frame_index(link, spectrum);
+    if (index < 0) begin
+      error($sformatf("link %0d: item for spectrum %0d that was never sent", link, spectrum));
+      return;
+    end
+    if (!sender_frame_good(link, index))
+      error($sformatf("link %0d: item for spectrum %0d that was sent damaged", link, spectrum));
+    if (spectrum <= last_item[link])
+      error($sformatf("link %0d: item %0d after item %0d", link, spectrum, last_item[link]));
+    last_item[link] = spectrum;
+    items_seen[link]++;
+    $fdisplay(log_file, "item %0d frame %0d %s", link, spectrum, frame_payload(link, index));
+    $fdisplay(events_file, "%0d item %0d %s frame %0d", $time, link, take ? "take" : "drop",
+              spectrum);
+  endtask
+
+  longint subint_count = 0;
+  longint last_subint = -1;
+  bit     subint_seen_since_reset = 0;
+
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_item_probe
+    always @(posedge `TB_CORE_CLK) begin
+      if (log_file != 0 && (`TB_CHIP.g_link[L].u_link.item_take === 1'b1 ||
+                            `TB_CHIP.g_link[L].u_link.item_drop === 1'b1)) begin
+        if (`TB_CHIP.g_link[L].u_link.item_valid !== 1'b1)
+          error($sformatf("link %0d: take or drop without a valid item", L));
+        else
+          log_item(L, `TB_CHIP.g_link[L].u_link.item_take === 1'b1,
+                   `TB_CHIP.g_link[L].u_link.item_is_down === 1'b1,
+                   longint'(`TB_CHIP.g_link[L].u_link.item_spectrum));
+      end
+    end
+  end
+
+  always @(posedge `TB_CORE_CLK) begin
+    if (log_file != 0 && `TB_CHIP.obs_subint_start === 1'b1) begin
+      last_subint = longint'(`TB_CHIP.obs_subint);
+      subint_count++;
+      subint_seen_since_reset = 1;
+      $fdisplay(log_file, "subint %0d %0d", `TB_CHIP.obs_subint, `TB_CHIP.obs_link_valid);
+      $fdisplay(events_file, "%0d subint %0d %0d", $time, `TB_CHIP.obs_subint,
+                `TB_CHIP.obs_link_valid);
+    end
+  end
+
+  // Core reset release
+  always @(posedge `TB_CORE_RST_N) begin
+    if (log_file != 0) begin
+      $fdisplay(log_file, "reset");
+      $fdisplay(events_file, "%0d reset_release core", $time);
+      subint_seen_since_reset = 0;
+    end
+  end
+
+  always @(negedge `TB_CORE_RST_N) begin
+    if (events_file != 0) $fdisplay(events_file, "%0d reset_assert core", $time);
+  end
+
+  // Pause pins
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_pause_probe
+    always @(link_pause[L]) begin
+      if (events_file != 0) $fdisplay(events_file, "%0d pause %0d %0d", $time, L, link_pause[L]);
+    end
+  end
+
+  function automatic logic item_take_seen(input int link);
+    case (link)
+      0: return `TB_CHIP.g_link[0].u_link.item_take;
+      1: return `TB_CHIP.g_link[1].u_link.item_take;
+      2: return `TB_CHIP.g_link[2].u_link.item_take;
+      default: return `TB_CHIP.g_link[3].u_link.item_take;
+    endcase
+  endfunction
+
+  // SPI host, mode 0
+  real spi_half_ps = 50000.0;
+
+  task automatic spi_shift(input logic [7:0] out_byte, output logic [7:0] in_byte);
+    for (int b = 7; b >= 0; b--) begin
+      spi_mosi = out_byte[b];
+      #(spi_half_ps);
+      spi_sclk = 1'b1;
+      in_byte[b] = spi_miso;
+      #(spi_half_ps);
+      spi_sclk = 1'b0;
+    end
+  endtask
+
+  task automatic spi_begin(input logic [7:0] command, input logic [15:0] address);
+    logic [7:0] unused;
+    spi_cs_n = 1'b0;
+    #(spi_half_ps);
+    spi_shift(command, unused);
+    spi_shift(address[15:8], unused);
+    spi_shift(address[7:0], unused);
+  endtask
+
+  task automatic spi_end();
+    spi_mosi = 1'b0;
+    #(spi_half_ps);
+    spi_cs_n = 1'b1;
+    #(4 * spi_half_ps);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] unused;
+    spi_begin(8'h02, address);
+    for (int k = 3; k >= 0; k--) spi_shift(value[8*k +: 8], unused);
+    spi_end();
+  endtask
+
+  // Write whose last bit lands a set number of core cycles after a take on one link
+  task automatic spi_write_at_take(input logic [15:0] address, input logic [31:0] value,
+                                   input int link, input int cycles);
+    logic [7:0] unused;
+    spi_begin(8'h02, address);
+    for (int b = 31; b >= 1; b--) begin
+      spi_mosi = value[b];
+      #(spi_half_ps);
+      spi_sclk = 1'b1;
+      #(spi_half_ps);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = value[0];
+    do @(posedge `TB_CORE_CLK); while (item_take_seen(link) !== 1'b1);
+    repeat (cycles) @(posedge `TB_CORE_CLK);
+    spi_sclk = 1'b1;
+    #(spi_half_ps);
+    spi_sclk = 1'b0;
+    spi_end();
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] in_byte;
+    spi_begin(8'h03, address);
+    spi_shift(8'h00, in_byte);
+    for (int k = 3; k >= 0; k--) begin
+      spi_shift(8'h00, in_byte);
+      value[8*k +: 8] = in_byte;
+    end
+    spi_end();
+  endtask
+
+  // Header fields the RGMII monitor expects
+  task automatic expect_header(input string name, input longint value);
+    if (name == "eth_dst_mac") u_rgmii.dst_mac = value[47:0];
+    if (name == "eth_src_mac") u_rgmii.src_mac = value[47:0];
+    if (name == "ip_src") u_rgmii.ip_src = value[31:0];
+    if (name == "ip_dst") u_rgmii.ip_dst = value[31:0];
+    if (name == "udp_src_port") u_rgmii.udp_src = value[15:0];
+    if (name == "udp_dst_port") u_rgmii.udp_dst = value[15:0];
+  endtask
+
+  // Director
+  int     script_file;
+
+  task automatic set_sender(input int link, input string field, input real value);
+    case (link)
+      0: begin
+           if (field == "ppm") g_sender[0].u_sender.ppm = value;
+           if (field == "latency") g_sender[0].u_sender.pause_latency = int'(value);
+           if (field == "paced") g_sender[0].u_sender.paced = value != 0.0;
+           if (field == "idle") g_sender[0].u_sender.min_idle = int'(value);
+           if (field == "delay") g_sender[0].u_sender.start_delay_ps = value;
+         end
+      1: begin
+           if (field == "ppm") g_sender[1].u_sender.ppm = value;
+           if (field == "latency") g_sender[1].u_sender.pause_latency = int'(value);
+           if (field == "paced") g_sender[1].u_sender.paced = value != 0.0;
+           if (field == "idle") g_sender[1].u_sender.min_idle = int'(value);
+           if (field == "delay") g_sender[1].u_sender.start_delay_ps = value;
+         end
+      2: begin
+           if (field == "ppm") g_sender[2].u_sender.ppm = value;
+           if (field == "latency") g_sender[2].u_sender.pause_latency = int'(value);
+           if (field == "paced") g_sender[2].u_sender.paced = value != 0.0;
+           if (field == "idle") g_sender[2].u_sender.min_idle = int'(value);
+           if (field == "delay") g_sender[2].u_sender.start_delay_ps = value;
+         end
+      default: begin
+           if (field == "ppm") g_sender[3].u_sender.ppm = value;
+           if (field == "latency") g_sender[3].u_sender.pause_latency = int'(value);
+           if (field == "paced") g_sender[3].u_sender.paced = value != 0.0;
+           if (field == "idle") g_sender[3].u_sender.min_idle = int'(value);
+           if (field == "delay") g_sender[3].u_sender.start_delay_ps = value;
+         end
+    endcase
+  endtask
+
+  task automatic set_skew(input int link, input int pair, input int bits);
+    case (link)
+      0: g_sender[0].u_sender.pair_skew[pair] = bits;
+      1: g_sender[1].u_sender.pair_skew[pair] = bits;
+      2: g_sender[2].u_sender.pair_skew[pair] = bits;
+      default: g_sender[3].u_sender.pair_skew[pair] = bits;
+    endcase
+  endtask
+
+  task automatic load_sender(input int link);
+    string path = $sformatf("%s/link%0d.txt", case_dir, link);
+    case (link)
+      0: begin g_sender[0].u_sender.events_file = events_file; g_sender[0].u_sender.load(path); end
+      1: begin g_sender[1].u_sender.events_file = events_file; g_sender[1].u_sender.load(path); end
+      2: begin g_sender[2].u_sender.events_file = events_file; g_sender[2].u_sender.load(path); end
+      default: begin g_sender[3].u_sender.events_file = events_file; g_sender[3].u_sender.load(path); end
+    endcase
+  endtask
+
+  // Sender controls by name
+  task automatic control_sender(input int link, input string what, input longint value);
+    case (link)
+      0: begin
+           if (what == "enable") g_sender[0].u_sender.enabled = 1;
+           if (what == "clock") g_sender[0].u_sender.clock_run = value != 0;
+           if (what == "hold") g_sender[0].u_sender.hold = value != 0;
+           if (what == "catch_up") g_sender[0].u_sender.catch_up = value != 0;
+           if (what == "stop_after") g_sender[0].u_sender.stop_after = int'(value);
+           if (what == "slip") g_sender[0].u_sender.slip_request = int'(value);
+           if (what == "ignore_pause") g_sender[0].u_sender.ignore_pause = value != 0;
+         end
+      1: begin
+           if (what == "enable") g_sender[1].u_sender.enabled = 1;
+           if (what == "clock") g_sender[1].u_sender.clock_run = value != 0;
+           if (what == "hold") g_sender[1].u_sender.hold = value != 0;
+           if (what == "catch_up") g_sender[1].u_sender.catch_up = value != 0;
+           if (what == "stop_after") g_sender[1].u_sender.stop_after = int'(value);
+           if (what == "slip") g_sender[1].u_sender.slip_request = int'(value);
+           if (what == "ignore_pause") g_sender[1].u_sender.ignore_pause = value != 0;
+         end
+      2: begin
+           if (what == "enable") g_sender[2].u_sender.enabled = 1;
+           if (what == "clock") g_sender[2].u_sender.clock_run = value != 0;
+           if (what == "hold") g_sender[2].u_sender.hold = value != 0;
+           if (what == "catch_up") g_sender[2].u_sender.catch_up = value != 0;
+           if (what == "stop_after") g_sender[2].u_sender.stop_after = int'(value);
+           if (what == "slip") g_sender[2].u_sender.slip_request = int'(value);
+           if (what == "ignore_pause") g_sender[2].u_sender.ignore_pause = value != 0;
+         end
+      default: begin
+           if (what == "enable") g_sender[3].u_sender.enabled = 1;
+           if (what == "clock") g_sender[3].u_sender.clock_run = value != 0;
+           if (what == "hold") g_sender[3].u_sender.hold = value != 0;
+           if (what == "catch_up") g_sender[3].u_sender.catch_up = value != 0;
+           if (what == "stop_after") g_sender[3].u_sender.stop_after = int'(value);
+           if (what == "slip") g_sender[3].u_sender.slip_request = int'(value);
+           if (what == "ignore_pause") g_sender[3].u_sender.ignore_pause = value != 0;
+         end
+    endcase
+  endtask
+
+  function automatic bit sender_clock_running(input int link);
+    case (link)
+      0: return g_sender[0].u_sender.clock_run;
+      1: return g_sender[1].u_sender.clock_run;
+      2: return g_sender[2].u_sender.clock_run;
+      default: return g_sender[3].u_sender.clock_run;
+    endcase
+  endfunction
+
+  task automatic wait_time(input real microseconds);
+    #(microseconds * 1.0e6);
+  endtask
+
+  task automatic wait_subints(input longint count, input real limit_us);
+    longint target = subint_count + count;
+    realtime limit_time = $realtime + limit_us * 1.0e6;
+    while (subint_count < target && $realtime < limit_time) #(100000);
+    if (subint_count < target) error($sformatf("time-out waiting for %0d sub-ints", count));
+  endtask
+
+  task automatic wait_packets(input int count, input real limit_us);
+    realtime limit_time = $realtime + limit_us * 1.0e6;
+    while (u_rgmii.packets < count && $realtime < limit_time) #(100000);
+    if (u_rgmii.packets < count) error($sformatf("time-out waiting for %0d packets", count));
+  endtask
+
+  // Wait for a hierarchical condition by polling, used for the first-cycle accesses
+  task automatic wait_core_reset_release(input real limit_us);
+    realtime limit_time = $realtime + limit_us * 1.0e6;
+    while (`TB_CORE_RST_N !== 1'b1 && $realtime < limit_time) @(posedge `TB_CORE_CLK);
+  endtask
+
+  task automatic run_script();
+    string      line, command, name, text;
+    int         code, link, pair, count;
+    longint     number;
+    logic [31:0] address, value, readback;
+    logic [31:0] address_2, value_2;
+    real        amount, limit;
+    longint     sigma;
+    longint     subints_before;
+
+    while (!$feof(script_file)) begin
+      line = "";
+      code = $fgets(line, script_file);
+      if (code == 0) break;
+      if (line.len() == 0 || line[0] == "#" || line == "\n") continue;
+      code = $sscanf(line, "%s", command);
+      $fdisplay(events_file, "%0d script %s", $time, line.substr(0, line.len() - 2));
+
+      if (command == "wait_us") begin
+        code = $sscanf(line, "%s %f", command, amount);
+        wait_time(amount);
+      end else if (command == "wait_subints") begin
+        code = $sscanf(line, "%s %d %f", command, number, limit);
+        wait_subints(number, limit);
+      end else if (command == "wait_packets") begin
+        code = $sscanf(line, "%s %d %f", command, count, limit);
+        wait_packets(count, limit);
+      end else if (command == "write") begin
+        code = $sscanf(line, "%s %h %h", command, address, value);
+        spi_write(address[15:0], value);
+      end else if (command == "reg") begin
+        // logged value in effect from the sub-int after the last one observed
+        code = $sscanf(line, "%s %s %d %h %h %h %h", command, name, number, address, value,
+                       address_2, value_2);
+        sigma = subint_seen_since_reset ? last_subint + 1 : 0;
+        subints_before = subint_count;
+        spi_write(address[15:0], value);
+        if (code == 7) spi_write(address_2[15:0], value_2);
+        if (subint_count != subints_before)
+          error($sformatf("register %s written across a sub-int start", name));
+        $fdisplay(log_file, "reg %0d %s %0d", sigma, name, number);
+        expect_header(name, number);
+        $fdisplay(events_file, "%0d reg %0d %s %0d", $time, sigma, name, number);
+      end else if (command == "restart") begin
+        code = $sscanf(line, "%s %d %h %h", command, number, address, value);
+        spi_write(address[15:0], value);
+        $fdisplay(log_file, "restart %0d", number);
+      end else if (command == "write_at_take") begin
+        code = $sscanf(line, "%s %h %h %d %d", command, address, value, link, count);
+        spi_write_at_take(address[15:0], value, link, count);
+        $fdisplay(events_file, "%0d write_at_take done", $time);
+      end else if (command == "wait_rgmii_frame") begin
+        code = $sscanf(line, "%s %f %f", command, amount, limit);
+        limit = $realtime + limit * 1.0e6;
+        while (!u_rgmii.in_frame && $realtime < limit) #(1000);
+        if (!u_rgmii.in_frame) error("time-out waiting for an Ethernet frame");
+        wait_time(amount);
+        $fdisplay(events_file, "%0d mark rgmii_frame", $time);
+      end else if (command == "read") begin
+        code = $sscanf(line, "%s %h %s", command, address, name);
+        spi_read(address[15:0], readback);
+        $fdisplay(events_file, "%0d read %s %0d", $time, name, readback);
+      end else if (command == "read_after_core_reset") begin
+        // SPI access that starts in the first core cycle after the reset is released
+        code = $sscanf(line, "%s %h %s %f", command, address, name, limit);
+        wait_core_reset_release(limit);
+        spi_read(address[15:0], readback);
+        $fdisplay(events_file, "%0d read %s %0d", $time, name, readback);
+      end else if (command == "pin_reset") begin
+        code = $sscanf(line, "%s %f", command, amount);
+        rst_pin_n = 1'b0;
+        wait_time(amount);
+        rst_pin_n = 1'b1;
+      end else if (command == "sender") begin
+        code = $sscanf(line, "%s %d %s %d", command, link, name, number);
+        control_sender(link, name, number);
+        $fdisplay(events_file, "%0d sender %0d %s %0d", $time, link, name, number);
+      end else if (command == "wait_clock_stop") begin
+        code = $sscanf(line, "%s %d %f", command, link, limit);
+        amount = $realtime + limit * 1.0e6;
+        while (sender_clock_running(link) && $realtime < amount) #(10000);
+        if (sender_clock_running(link)) error($sformatf("link %0d clock did not stop", link));
+        $fdisplay(events_file, "%0d clock_stopped %0d", $time, link);
+      end else if (command == "mark") begin
+        code = $sscanf(line, "%s %s", command, name);
+        $fdisplay(events_file, "%0d mark %s", $time, name);
+      end else if (command == "finish") begin
+        break;
+      end else begin
+        error($sformatf("unknown script command %s", command));
+        break;
+      end
+    end
+  endtask
+
+  // Settings and start
+  task automatic read_config();
+    int     fd, code, link;
+    string  field, path;
+    real    value;
+    int     skew [4];
+    path = {case_dir, "/config.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("ERROR cannot open %s", path);
+      $finish;
+    end
+    while (!$feof(fd)) begin
+      code = $fscanf(fd, "%d %s", link, field);
+      if (code != 2) break;
+      if (field == "skew") begin
+        code = $fscanf(fd, "%d %d %d %d\n", skew[0], skew[1], skew[2], skew[3]);
+        for (int p = 0; p < 4; p++) set_skew(link, p, skew[p]);
+      end else begin
+        code = $fscanf(fd, "%f\n", value);
+        set_sender(link, field, value);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  initial begin
+    real max_us;
+    if (!$value$plusargs("dir=%s", case_dir)) begin
+      $display("ERROR +dir=<case folder> missing");
+      $finish;
+    end
+    if (!$value$plusargs("max_us=%f", max_us)) max_us = 20000.0;
+    events_file = $fopen({case_dir, "/events.txt"}, "w");
+    log_file    = $fopen({case_dir, "/tb.log"}, "w");
+    script_file = $fopen({case_dir, "/script.txt"}, "r");
+    if (events_file == 0 || log_file == 0 || script_file == 0) begin
+      $display("ERROR cannot open the files of %s", case_dir);
+      $finish;
+    end
+    u_rgmii.log_file    = log_file;
+    u_rgmii.events_file = events_file;
+
+    read_config();
+    for (int l = 0; l < NUM_LINKS; l++) load_sender(l);
+
+    fork
+      begin
+        #(max_us * 1.0e6);
+        error("simulation time limit reached");
+      end
+      begin
+        run_script();
+      end
+    join_any
+
+    $fdisplay(events_file, "%0d end errors %0d rgmii_errors %0d packets %0d", $time, errors,
+              u_rgmii.errors, u_rgmii.packets);
+    $fclose(log_file);
+    $fclose(events_file);
+    $finish;
+  end
+
+endmodule
+
+`default_nettype wire
