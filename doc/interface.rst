@@ -75,7 +75,8 @@ The receiver expects:
 * at least two idle slots (K28.5 on every pair) between frames,
 * spectrum numbers increasing on each link, never repeated,
 * no new frame started more than 32 slots after ``link_pause`` rises,
-* a link skew of at most 16 spectra between any two links that are up,
+* no frame more than 16 spectra below the newest frame already sent on any link (link
+  skew),
 * a forwarded clock within 100 ppm of 240 MHz.
 
 ``link_pause`` rises when fewer than four frames of space are free in the link's bridge

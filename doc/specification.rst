@@ -306,8 +306,8 @@ Otherwise the sub-integration is processed. For each spectrum s and each admitte
 a head frame equal to s is taken, a smaller one is dropped, a larger one means that s is
 missing, and a down item takes the link out at once. A link is valid for the
 sub-integration when it was admitted at its start and delivered all 32 frames. The
-idle corner turn starts again when a pending link's head reaches its B, at the lowest B
-of all pending links. Clearing ``CONTROL.run`` drops everything, returns every link to
+idle corner turn starts again when a pending link's head reaches its B and every link
+has been read up to what it has published, at the lowest B of all pending links. Clearing ``CONTROL.run`` drops everything, returns every link to
 waiting for a new epoch and idles the corner turn.
 
 These rules give the same result as a rule without time, which the model uses. For each
@@ -321,8 +321,8 @@ Why the margin of 32 spectra is enough
 
 The decisions above are made at moments that depend on timing, so we must show that a
 link whose first frame the corner turn has not yet seen can never be due for the
-sub-integration being decided. Links that are up publish spectrum numbers that differ by
-at most 16 at any instant (the specified link skew). The corner turn decides a
+sub-integration being decided. No link publishes a frame more than 16 spectra below
+the newest frame already published on any link (the specified link skew). The corner turn decides a
 sub-integration 32 sigma only after some admitted link published a frame at or beyond
 32 sigma. A link whose first frame f0 is published after that moment therefore has
 f0 >= 32 sigma - 16, and its B is at least 32 sigma + 32. The same holds for a jump and

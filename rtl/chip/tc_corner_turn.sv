@@ -171,8 +171,10 @@ module tc_corner_turn
       fault_mask <= fault_mask | fault;
 
       unique case (seq_state)
+        // Every link must be read up before the lowest B is taken, or a first frame
+        // published just before the exit would join after its own boundary
         SEQ_IDLE: begin
-          if (run && |pending_ready) begin
+          if (run && |pending_ready && caught_up) begin
             seq_state <= SEQ_MIN;
             min_heads <= 1'b0;
             min_link  <= '0;
