@@ -120,6 +120,14 @@ module tb_trace;
     return trace_status[31:16];
   endfunction
 
+  // Unused status bits must read 0
+  bit status_unused_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && (trace_status[3] || trace_status[7:6] != 2'b00 || trace_status[15:11] != '0))
+      status_unused_seen <= 1'b1;
+  end
+
   // Stimulus changes and checks happen 1 ps after the edge, never at it
   task automatic tick(input int cycles = 1);
     repeat (cycles) begin
@@ -411,6 +419,7 @@ module tb_trace;
     $display("longest refresh interval %0d ps, %0d refreshes, longest window read %0d cycles",
              u_memory.refresh_interval_max, u_memory.refreshes, window_latency_max);
 
+    check(!status_unused_seen, "unused trace status bits stayed 0");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

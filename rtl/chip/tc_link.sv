@@ -1,0 +1,144 @@
+// Link receiver and speed bridge
+//
+// On the link clock each pair's 4 bits per clock become aligned symbols, the four pairs
+// are deskewed and decoded, and whole good frames are written into the bridge FIFO,
+// with pause driven from the write side's own fill. On the core clock the FIFO is read
+// as a stream of frame and down items, and the link state handles loss and restart.
+// The link reset drops only the unpublished frame, since the FIFO pointers and the
+// counters are reset by the core reset alone.
+`default_nettype none
+
+module tc_link #(
+  parameter int LINK = 0
+) (
+  // Core domain
+  input  wire logic        clk,
+  input  wire logic        rst_n,
+  input  wire logic        link_enable,
+  input  wire logic        link_reset,
+  input  wire logic [15:0] frame_timeout,
+
+  output logic             item_valid,
+  output logic             item_is_down,
+  output logic      [47:0] item_spectrum,
+  input  wire logic        item_take,
+  input  wire logic        item_drop,
+  output logic             slot_valid,
+  output logic      [5:0]  slot_index,
+  output logic      [31:0] slot_data,
+  input  wire logic        waiting,
+
+  output logic             eclk_stop,
+  output logic             div_reset,
+  output logic             up,
+  output logic             aligned,
+  output logic      [31:0] frames_good,
+  output logic      [31:0] frames_bad,
+  output logic      [31:0] code_errors,
+  output logic      [31:0] downs,
+
+  // Link clock domain
+  input  wire logic        link_clk,
+  input  wire logic [15:0] link_bits,      // pair k at [4k+3:4k], bit 4k earliest
+  output logic             link_rst_n,
+  output logic             pause
+);
+
+  logic link_run, link_bridge_rst_n;
+
+  tc_reset_sync u_link_reset (.clk(link_clk), .arst_n(link_run), .rst_n(link_rst_n));
+  tc_reset_sync u_bridge_reset (.clk(link_clk), .arst_n(rst_n), .rst_n(link_bridge_rst_n));
+
+  // Per pair gearbox and alignment
+  logic [3:0]  pair_aligned, symbol_valid, aligned_valid;
+  logic [39:0] symbols;
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    tc_link_align u_align (
+      .clk(link_clk), .rst_n(link_rst_n), .bits(link_bits[4*p +: 4]),
+      .symbol_valid(symbol_valid[p]), .symbol(symbols[10*p +: 10]),
+      .aligned(pair_aligned[p]));
+  end
+
+  assign aligned_valid = symbol_valid & pair_aligned;
+
+  // Deskew, decode and framing
+  logic        raw_valid, raw_slip, slot_in_valid, slip;
+  logic [39:0] raw_slot, slot_in;
+  logic [3:0]  code_error;
+  logic        frame_room, frame_begin, frame_open, write_valid, frame_publish, fill_high;
+  logic [31:0] write_data;
+  logic        frame_good;
+  logic [1:0]  frames_bad_step;
+
+  tc_link_deskew u_deskew (
+    .clk(link_clk), .rst_n(link_rst_n), .symbol_valid(aligned_valid), .symbol(symbols),
+    .slot_valid(raw_valid), .slot(raw_slot), .slip(raw_slip));
+
+  tc_link_decode u_decode (
+    .clk(link_clk), .rst_n(link_rst_n), .slot_valid(raw_valid), .slot(raw_slot),
+    .slip(raw_slip), .decoded_valid(slot_in_valid), .decoded(slot_in), .code_error(code_error),
+    .decoded_slip(slip));
+
+  tc_link_framer #(.LINK(LINK)) u_framer (
+    .clk(link_clk), .rst_n(link_rst_n), .slot_valid(slot_in_valid), .slot(slot_in), .slip(slip),
+    .frame_room(frame_room), .frame_begin(frame_begin), .frame_open(frame_open),
+    .write_valid(write_valid), .write_data(write_data), .frame_publish(frame_publish),
+    .frame_good(frame_good), .frames_bad(frames_bad_step));
+
+  // Pause is preset by the link reset and waits for all four pairs to align
+  logic all_aligned;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      all_aligned <= 1'b0;
+      pause       <= 1'b1;
+    end else begin
+      all_aligned <= &pair_aligned;
+      pause       <= !all_aligned || fill_high;
+    end
+  end
+
+  // Bridge
+  logic down_mark, down_pending, item_present;
+
+  tc_link_bridge u_bridge (
+    .link_clk(link_clk), .link_bridge_rst_n(link_bridge_rst_n),
+    .frame_begin(frame_begin), .frame_open(frame_open), .write_valid(write_valid),
+    .write_data(write_data), .frame_publish(frame_publish), .frame_room(frame_room),
+    .fill_high(fill_high),
+    .clk(clk), .rst_n(rst_n), .down_mark(down_mark), .down_pending(down_pending),
+    .item_present(item_present), .item_valid(item_valid), .item_is_down(item_is_down),
+    .item_spectrum(item_spectrum), .item_take(item_take), .item_drop(item_drop),
+    .slot_valid(slot_valid), .slot_index(slot_index), .slot_data(slot_data));
+
+  // Heartbeat runs whenever the link clock does, link reset or not
+  logic [4:0] heartbeat_count;
+
+  always_ff @(posedge link_clk or negedge link_bridge_rst_n) begin
+    if (!link_bridge_rst_n) heartbeat_count <= '0;
+    else                    heartbeat_count <= heartbeat_count + 5'd1;
+  end
+
+  // Link state and counters
+  logic error_burst;
+
+  tc_link_monitor u_monitor (
+    .clk(clk), .rst_n(rst_n), .link_enable(link_enable), .link_reset(link_reset),
+    .frame_timeout(frame_timeout), .waiting(waiting), .item_present(item_present),
+    .down_pending(down_pending), .heartbeat(heartbeat_count[4]), .error_burst(error_burst),
+    .link_run(link_run), .down_mark(down_mark), .eclk_stop(eclk_stop), .div_reset(div_reset),
+    .up(up), .downs(downs));
+
+  tc_link_counters u_counters (
+    .link_clk(link_clk), .link_rst_n(link_rst_n), .link_bridge_rst_n(link_bridge_rst_n),
+    .code_error(code_error), .frame_good(frame_good), .frames_bad_in(frames_bad_step),
+    .error_burst(error_burst),
+    .clk(clk), .rst_n(rst_n), .frames_good(frames_good), .frames_bad(frames_bad),
+    .code_errors(code_errors));
+
+  tc_sync u_aligned_sync (.clk(clk), .rst_n(rst_n), .d(all_aligned), .q(aligned));
+
+endmodule
+
+`default_nettype wire

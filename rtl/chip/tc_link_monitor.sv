@@ -1,0 +1,162 @@
+// Link state in the core domain: loss detection, down marker and edge clock restart
+//
+// While up, the link is taken down by a lost heartbeat, a code error burst, the frame
+// timeout, the host reset bit or a cleared enable. Going down asserts the link reset at
+// once and, after the frame count has settled, places the down marker. The edge clock
+// restart then runs every 20 us until the heartbeat comes back, and the link returns to
+// up when the marker has been read, which releases the link reset.
+`default_nettype none
+
+module tc_link_monitor (
+  input  wire logic        clk,
+  input  wire logic        rst_n,
+  input  wire logic        link_enable,
+  input  wire logic        link_reset,
+  input  wire logic [15:0] frame_timeout,
+  input  wire logic        waiting,
+  input  wire logic        item_present,
+  input  wire logic        down_pending,
+  input  wire logic        heartbeat,      // link clock domain
+  input  wire logic        error_burst,    // link clock domain
+
+  output logic             link_run,
+  output logic             down_mark,
+  output logic             eclk_stop,
+  output logic             div_reset,
+  output logic             up,
+  output logic      [31:0] downs
+);
+
+  localparam int SETTLE_CYCLES  = 8;
+  localparam int STEP_CYCLES    = 8;
+  localparam int RESTART_CYCLES = 4 * STEP_CYCLES;
+
+  typedef enum logic [2:0] {LINK_HOLD, LINK_RESTART, LINK_WAIT_CLOCK, LINK_READY, LINK_UP,
+                            LINK_SETTLE} link_state_t;
+
+  link_state_t state;
+  logic [10:0] timer;
+  logic [9:0]  heartbeat_age;
+  logic [1:0]  heartbeat_edges;
+  logic [15:0] timeout_count;
+  logic        heartbeat_sync, heartbeat_last, heartbeat_edge, heartbeat_lost;
+  logic        error_burst_sync, stay_down, timed_out;
+
+  tc_sync #(.WIDTH(2)) u_sync (
+    .clk(clk), .rst_n(rst_n), .d({heartbeat, error_burst}), .q({heartbeat_sync, error_burst_sync}));
+
+  assign heartbeat_edge = heartbeat_sync != heartbeat_last;
+  assign heartbeat_lost = heartbeat_age >= 10'(tc_pkg::HEARTBEAT_LOSS_CYCLES);
+  assign stay_down      = !link_enable || link_reset;
+  assign timed_out      = frame_timeout != '0 && timeout_count >= frame_timeout;
+
+  // Heartbeat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      heartbeat_last <= 1'b0;
+      heartbeat_age  <= '0;
+    end else begin
+      heartbeat_last <= heartbeat_sync;
+      if (heartbeat_edge)      heartbeat_age <= '0;
+      else if (!heartbeat_lost) heartbeat_age <= heartbeat_age + 10'd1;
+    end
+  end
+
+  // Frame timeout, counted only while the corner turn waits on an empty link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                             timeout_count <= '0;
+    else if (state != LINK_UP || item_present) timeout_count <= '0;
+    else if (waiting && !timed_out)         timeout_count <= timeout_count + 16'd1;
+  end
+
+  // Link state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= LINK_HOLD;
+      timer           <= '0;
+      heartbeat_edges <= '0;
+      link_run        <= 1'b0;
+      down_mark       <= 1'b0;
+      downs           <= '0;
+    end else begin
+      down_mark <= 1'b0;
+      timer     <= timer + 11'd1;
+
+      unique case (state)
+        LINK_HOLD: begin
+          timer <= '0;
+          if (!stay_down) state <= LINK_RESTART;
+        end
+
+        LINK_RESTART: begin
+          heartbeat_edges <= '0;
+          if (timer == 11'(RESTART_CYCLES - 1)) state <= LINK_WAIT_CLOCK;
+        end
+
+        // The divider was held, so only edges after the restart prove a clock
+        LINK_WAIT_CLOCK: begin
+          if (heartbeat_edge && heartbeat_edges != 2'd3) heartbeat_edges <= heartbeat_edges + 2'd1;
+          if (stay_down) begin
+            state <= LINK_HOLD;
+          end else if (heartbeat_edges >= 2'd2) begin
+            state <= LINK_READY;
+          end else if (timer == 11'(tc_pkg::RESTART_PERIOD_CYCLES - 1)) begin
+            timer <= '0;
+            state <= LINK_RESTART;
+          end
+        end
+
+        LINK_READY: begin
+          if (stay_down) begin
+            state <= LINK_HOLD;
+          end else if (heartbeat_lost) begin
+            timer <= '0;
+            state <= LINK_RESTART;
+          end else if (!down_pending) begin
+            link_run <= 1'b1;
+            state    <= LINK_UP;
+          end
+        end
+
+        LINK_UP: begin
+          timer <= '0;
+          if (stay_down || heartbeat_lost || error_burst_sync || timed_out) begin
+            link_run <= 1'b0;
+            state    <= LINK_SETTLE;
+          end
+        end
+
+        // Wait for the last frame count to cross before placing the marker
+        LINK_SETTLE: begin
+          if (timer == 11'(SETTLE_CYCLES - 1)) begin
+            down_mark <= 1'b1;
+            downs     <= downs + 32'd1;
+            timer     <= '0;
+            state     <= LINK_HOLD;
+          end
+        end
+
+        default: state <= LINK_HOLD;
+      endcase
+    end
+  end
+
+  // Restart sequence: divider reset, edge clock stop, divider release, clock release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_reset <= 1'b1;
+      eclk_stop <= 1'b0;
+    end else if (state == LINK_RESTART) begin
+      div_reset <= timer < 11'(2 * STEP_CYCLES);
+      eclk_stop <= timer >= 11'(STEP_CYCLES) && timer < 11'(3 * STEP_CYCLES);
+    end else begin
+      div_reset <= 1'b0;
+      eclk_stop <= 1'b0;
+    end
+  end
+
+  assign up = state == LINK_UP;
+
+endmodule
+
+`default_nettype wire
