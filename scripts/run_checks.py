@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Run the CI checks side by side and add up their results.
 
-A check passes when its command exits 0. A check whose output contains lines of the
-form "N passed, N failed" contributes those counts; one without such a line counts as
-one test. A check that crashes, times out or prints no result line while failing counts
+A check passes when its command exits 0. A check whose output contains a line of the
+form "N passed, N failed" contributes the counts of its last such line; one without
+such a line counts as one test. A check that crashes, times out or prints no result line while failing counts
 as failed.
 """
 
@@ -49,14 +49,15 @@ def run_check(name, command, timeout, log_dir):
         note = "could not start: %s" % error
     elapsed = time.time() - start
 
+    # The last result line is the check's total; earlier ones are its parts
     passed = failed = 0
     found = False
     with open(log_path, errors="replace") as log:
         for line in log:
             match = RESULT_LINE.match(line.strip())
             if match:
-                passed += int(match.group(1))
-                failed += int(match.group(2))
+                passed = int(match.group(1))
+                failed = int(match.group(2))
                 found = True
     if not found:
         passed, failed = (1, 0) if code == 0 else (0, 1)

@@ -22,9 +22,22 @@ verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style 
   tb/unit/link/tb_link_pkg.sv $rtl $models tb/unit/link/tb_link.sv > "$out/build.log" 2>&1 \
   || { cat "$out/build.log"; exit 1; }
 
-status=0
+# A run without its summary line counts as one failure
+passed=0
+failed=0
 for ppm in 100 -100; do
-  "$out/tb_link" +ppm=$ppm | tee "$out/run_$ppm.log"
-  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$ppm.log" | tail -n 1 | grep -q ' 0 failed$' || status=1
+  "$out/tb_link" +ppm=$ppm > "$out/run_$ppm.log" 2>&1 || true
+  grep -E '^FAIL' "$out/run_$ppm.log" | sed "s/^/$ppm ppm: /" || true
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$ppm.log" | tail -n 1 || true)
+  if [ -z "$summary" ]; then
+    tail -20 "$out/run_$ppm.log"
+    failed=$((failed + 1))
+    continue
+  fi
+  echo "$ppm ppm: $summary"
+  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 done
-exit $status
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
