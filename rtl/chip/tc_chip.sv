@@ -324,17 +324,11 @@ module tc_chip
   link_status_t link_status [NUM_LINKS];
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_status
-    assign link_status[link] = '{
-      up:             link_up[link],
-      aligned:        link_aligned[link],
-      admitted:       link_admitted[link],
-      pending:        link_pending[link],
-      frames_good:    frames_good[link],
-      frames_bad:     frames_bad[link],
-      code_errors:    code_errors[link],
-      downs:          link_downs[link],
-      frames_dropped: frames_dropped[link]
-    };
+    // Concatenation in field order, because Icarus rejects a named pattern
+    assign link_status[link] = {
+      link_up[link], link_aligned[link], link_admitted[link], link_pending[link],
+      frames_good[link], frames_bad[link], code_errors[link], link_downs[link],
+      frames_dropped[link]};
   end
 
   // Trace capture and SDRAM

@@ -42,21 +42,16 @@ module tc_eth (
     logic [15:0] udp_dst_port;
   } header_t;
 
-  localparam header_t HEADER_RESET = '{
-    eth_dst_mac:  tc_pkg::ETH_DST_MAC_RESET,
-    eth_src_mac:  tc_pkg::ETH_SRC_MAC_RESET,
-    ip_src:       tc_pkg::IP_SRC_RESET,
-    ip_dst:       tc_pkg::IP_DST_RESET,
-    udp_src_port: tc_pkg::UDP_SRC_PORT_RESET,
-    udp_dst_port: tc_pkg::UDP_DST_PORT_RESET};
+  // Concatenations in field order, because Icarus rejects named patterns
+  localparam header_t HEADER_RESET = {
+    tc_pkg::ETH_DST_MAC_RESET, tc_pkg::ETH_SRC_MAC_RESET, tc_pkg::IP_SRC_RESET,
+    tc_pkg::IP_DST_RESET, tc_pkg::UDP_SRC_PORT_RESET, tc_pkg::UDP_DST_PORT_RESET};
 
   header_t core_header;
   header_t eth_header;
   logic    eth_header_valid;
 
-  assign core_header = '{
-    eth_dst_mac: eth_dst_mac, eth_src_mac: eth_src_mac, ip_src: ip_src, ip_dst: ip_dst,
-    udp_src_port: udp_src_port, udp_dst_port: udp_dst_port};
+  assign core_header = {eth_dst_mac, eth_src_mac, ip_src, ip_dst, udp_src_port, udp_dst_port};
 
   // Header fields into the Ethernet clock
   tc_cdc_handshake #(.WIDTH($bits(header_t)), .RESET_VALUE(HEADER_RESET)) u_header_cross (

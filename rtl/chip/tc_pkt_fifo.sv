@@ -99,7 +99,7 @@ module tc_pkt_fifo #(
   assign pf_ready = write_alive && (!linked || discarding || !full);
 
   assign pf_accepting = linked;
-  assign write_word   = '{linked: linked, commit: commit_pointer};
+  assign write_word   = {linked, commit_pointer};
 
   logic publish;
 
@@ -188,7 +188,7 @@ module tc_pkt_fifo #(
   read_state_t      read_state;
   logic [PBITS-1:0] published;
 
-  assign read_word = '{state: read_state, pointer: read_pointer};
+  assign read_word = {read_state, read_pointer};
 
   always_ff @(posedge eth_clk or negedge eth_rst_n) begin
     if (!eth_rst_n) begin

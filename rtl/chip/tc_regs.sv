@@ -153,6 +153,18 @@ module tc_regs
 
   assign selected_link = link_status[bus_address[4:3]];
 
+  // Up bits through a copy of each element, because Icarus fails on a member select of
+  // an array element
+  logic [NUM_LINKS-1:0] links_up;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_up
+    /* verilator lint_off UNUSEDSIGNAL */
+    link_status_t status;  // only the up bit is read here
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign status         = link_status[link];
+    assign links_up[link] = status.up;
+  end
+
   always_comb begin
     register_value = '0;
     if (bus_address[15:5] == REG_LINK_BASE[15:5]) begin
@@ -192,9 +204,8 @@ module tc_regs
         REG_MDIO_COMMAND:    register_value = mdio_command;
         REG_MDIO_STATUS:     register_value = {15'b0, mdio_busy, mdio_read_data};
         REG_PHY_CONTROL:     register_value = {31'b0, cfg.phy_reset_n};
-        REG_STATUS:          register_value = {24'b0, link_status[3].up, link_status[2].up,
-                                               link_status[1].up, link_status[0].up, 1'b0,
-                                               integration_open, eth_ready, stats_ready};
+        REG_STATUS:          register_value = {24'b0, links_up, 1'b0, integration_open,
+                                               eth_ready, stats_ready};
         REG_SUBINT_LO:       register_value = current_subint[31:0];
         REG_SUBINT_HI:       register_value = 32'(subint_high);
         REG_SUBINTS_DONE:    register_value = subints_done;

@@ -157,7 +157,8 @@ module tc_sdram #(
           command             <= CMD_REFRESH;
           init_refresh_second <= 1'b1;
           wait_count          <= 4'(T_RFC - 1);
-          after_wait          <= init_refresh_second ? S_MODE : S_INIT_REFRESH;
+          if (init_refresh_second) after_wait <= S_MODE;
+          else                     after_wait <= S_INIT_REFRESH;
           state               <= S_WAIT;
         end
 

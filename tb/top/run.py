@@ -43,7 +43,7 @@ def default_sources():
     return sources
 
 
-def build(sources, defines, folder, jobs):
+def build(sources, defines, folder, jobs, includes=(), extra=()):
     folder.mkdir(parents=True, exist_ok=True)
     tb_dir = Path(__file__).resolve().parent
     command = [
@@ -52,7 +52,7 @@ def build(sources, defines, folder, jobs):
         "--timescale", "1ns/1ps", "--top-module", "tb_top", "-o", "Vtb_top",
         "--Mdir", str(folder / "obj"), "--build-jobs", str(jobs), "-CFLAGS", "-O2",
         "-I" + str(REPO / "rtl/chip"),
-    ]
+    ] + ["-I" + str(path) for path in includes] + list(extra)
     if not any(s.name == "sdram_model.sv" for s in sources):
         defines = defines + ["TB_NO_SDRAM"]
     command += [f"+define+{d}" for d in defines]
@@ -106,8 +106,12 @@ def describe_packet(payload):
     return f"I0={i0} channel={payload[1]}"
 
 
-def check_run(case, folder, returncode):
-    """Checks of one simulation; returns failure reasons and figures for the report."""
+def check_run(case, folder, returncode, reference=None):
+    """Checks of one simulation; returns failure reasons and figures for the report.
+
+    With a reference folder (a netlist run) the expected packets are those of the RTL run
+    of the same case, and the checks that need the chip's internal probes are left out.
+    """
     from tcmodel import run as model_run
     from tcmodel import packets as model_packets
 
@@ -124,15 +128,27 @@ def check_run(case, folder, returncode):
         failures.append(f"simulation did not finish (exit {returncode})")
     if returncode != 0:
         failures.append(f"simulation exit code {returncode}")
+    if ends:
+        end_fields = dict(zip(ends[0][1][0::2], ends[0][1][1::2]))
+        if "sdram_errors" not in end_fields:
+            failures.append("no SDRAM model in the build")
+        elif int(end_fields["sdram_errors"]) != 0:
+            failures.append(f"SDRAM model reported {end_fields['sdram_errors']} protocol faults")
     for t, args in events.of("error"):
         failures.append(f"testbench at {t / PS_PER_US:.2f} us: {' '.join(args)}")
     if len(failures) > 6:
         failures = failures[:6] + [f"and {len(failures) - 6} more"]
 
     # Model on the log
-    result = model_run.run_log(str(folder / "tb.log"))
     captured = read_log_packets(folder / "tb.log")
-    expected = list(result.payloads)
+    if reference is None:
+        result = model_run.run_log(str(folder / "tb.log"))
+        expected = list(result.payloads)
+    else:
+        result = None
+        if not reference.exists():
+            return failures + [f"reference log {reference} missing"], figures
+        expected = read_log_packets(reference)
     figures["packets"] = len(captured)
     figures["model_packets"] = len(expected)
 
@@ -160,6 +176,10 @@ def check_run(case, folder, returncode):
     if len(captured) < expect.get("packets_min", 32):
         failures.append(f"only {len(captured)} packets captured, "
                         f"{expect.get('packets_min', 32)} expected")
+
+    if result is None:
+        failures += check_common(case, events, folder, expect, figures)
+        return failures, figures
 
     # Full Ethernet frames against the model's header builder
     for t, args in events.of("packet"):
@@ -195,6 +215,10 @@ def check_run(case, folder, returncode):
             failures.append(f"model processed {len(model_list)} sub-ints after reset {segment}, "
                             f"{len(seen)} observed")
 
+    failures += check_common(case, events, folder, expect, figures)
+    failures += check_trace(case, events, folder, expect, figures)
+    failures += check_first_cycle(case, events, expect, figures)
+
     # Link downs
     downs = {link: [t for t, a in events.of("item") if a[0] == str(link) and a[2] == "down"]
              for link in range(4)}
@@ -214,24 +238,6 @@ def check_run(case, folder, returncode):
         if len(downs[int(link)]) < count:
             failures.append(f"link {link}: {len(downs[int(link)])} down items, at least {count} "
                             f"expected")
-
-    # Counters read over SPI
-    reads = {a[0]: int(a[1]) for _, a in events.of("read")}
-    read_times = {a[0]: t for t, a in events.of("read")}
-    for tag, (op, value) in expect.get("counters", {}).items():
-        if value == "sent" and tag in read_times:
-            # good frames the link's sender finished before the read
-            link = tag[-1]
-            value = sum(1 for t, a in events.of("sent")
-                        if a[0] == link and a[2] == "1" and t < read_times[tag])
-        if tag not in reads:
-            failures.append(f"counter {tag} was not read")
-            continue
-        got = reads[tag]
-        ok = {"eq": got == value, "ge": got >= value, "le": got <= value, "gt": got > value}[op]
-        if not ok:
-            failures.append(f"counter {tag} = {got}, expected {op} {value}")
-    figures["reads"] = reads
 
     # No published frame lost
     end_time = ends[0][0] if ends else 0
@@ -378,14 +384,148 @@ def check_run(case, folder, returncode):
     return failures, figures
 
 
-def run_case(name, case, binary, limit_seconds):
+def check_common(case, events, folder, expect, figures):
+    """Checks that need nothing but the pins: counters read over SPI."""
+    failures = []
+    # Counters read over SPI
+    reads = {a[0]: int(a[1]) for _, a in events.of("read")}
+    read_times = {a[0]: t for t, a in events.of("read")}
+    for tag, (op, value) in expect.get("counters", {}).items():
+        if value == "sent" and tag in read_times:
+            # good frames the link's sender finished before the read
+            link = tag[-1]
+            value = sum(1 for t, a in events.of("sent")
+                        if a[0] == link and a[2] == "1" and t < read_times[tag])
+        if tag not in reads:
+            failures.append(f"counter {tag} was not read")
+            continue
+        got = reads[tag]
+        ok = {"eq": got == value, "ge": got >= value, "le": got <= value, "gt": got > value}[op]
+        if not ok:
+            failures.append(f"counter {tag} = {got}, expected {op} {value}")
+    figures["reads"] = reads
+
+    return failures
+
+
+def stream_payloads(folder, link):
+    """Payload bytes of every frame in a link's stimulus file, by spectrum."""
+    payloads = {}
+    for line in (folder / f"link{link}.txt").read_text().splitlines():
+        words = line.split()
+        payloads[int(words[0])] = bytes.fromhex(words[7])[8:264]
+    return payloads
+
+
+def check_trace(case, events, folder, expect, figures):
+    """Trace records read through the window against the frames the corner turn took."""
+    failures = []
+    for rule in expect.get("trace", []):
+        tag, link = rule["tag"], rule["link"]
+        dumps = [(t, a) for t, a in events.of("trace") if a[0] == tag]
+        if not dumps:
+            failures.append(f"trace {tag} was not read")
+            continue
+        dump_time, args = dumps[0]
+        fields = {args[i]: int(args[i + 1]) for i in range(1, len(args) - 1, 2)}
+        status, frames, stop = fields["status"], fields["frames"], fields["stop"]
+        state, latched, reason = status & 3, status >> 4 & 3, status >> 8 & 7
+        figures[f"trace_{tag}"] = {"frames": frames, "stop": stop, "reason": reason}
+        if state != 3 or latched != link or reason != rule["reason"]:
+            failures.append(f"trace {tag}: status {status:#x} (state {state}, link {latched}, "
+                            f"reason {reason}), expected done, link {link}, reason {rule['reason']}")
+        if frames < rule.get("frames_min", 1):
+            failures.append(f"trace {tag}: {frames} records, at least {rule.get('frames_min', 1)} "
+                            f"expected")
+        if not rule.get("compare", True):
+            continue
+
+        arms = [t for t, a in events.of("mark") if a[0] == f"trace_arm{link}" and t < dump_time]
+        if not arms:
+            failures.append(f"trace {tag}: arm mark missing")
+            continue
+        takes = [int(a[3]) for t, a in events.of("item")
+                 if arms[-1] < t < dump_time and a[0] == str(link) and a[1] == "take"
+                 and a[2] == "frame" and int(a[3]) >= rule["start"]]
+        if not takes or len(takes) < frames:
+            failures.append(f"trace {tag}: {frames} records but only {len(takes)} takes")
+            continue
+        first = takes[0] if takes else None
+        if takes[:frames] != list(range(first, first + frames)):
+            failures.append(f"trace {tag}: the takes are not consecutive within the records")
+        if reason == 2:
+            if len(takes) <= frames or takes[frames] == first + frames:
+                failures.append(f"trace {tag}: stopped on a gap that the takes do not show")
+            elif stop != takes[frames]:
+                failures.append(f"trace {tag}: stop spectrum {stop}, refused take {takes[frames]}")
+        elif stop != first + frames:
+            failures.append(f"trace {tag}: stop spectrum {stop}, expected {first + frames}")
+
+        payloads = stream_payloads(folder, link)
+        records = {int(a[1]): [int(w, 16) for w in a[2:]]
+                   for _, a in events.of("trace_record") if a[0] == tag}
+        wrong = 0
+        if not records:
+            failures.append(f"trace {tag}: no records read")
+        for index in range(min(frames, len(records))):
+            spectrum = first + index
+            payload = payloads[spectrum]
+            want = [spectrum & 0xFFFFFFFF, spectrum >> 32] + [
+                int.from_bytes(payload[4 * j:4 * j + 4], "little") for j in range(64)]
+            got = records.get(index)
+            if got != want:
+                wrong += 1
+                if wrong == 1:
+                    words = sum(a != b for a, b in zip(got or [], want)) if got else 66
+                    failures.append(f"trace {tag}: record {index} (spectrum {spectrum}) differs "
+                                    f"in {words} words")
+        figures[f"trace_{tag}"]["records_checked"] = min(frames, len(records)) - wrong
+    return failures
+
+
+def check_first_cycle(case, events, expect, figures):
+    """Timing of the accesses placed at the end of an eth or link reset."""
+    failures = []
+    rule = expect.get("link_release")
+    if rule:
+        link = str(rule["link"])
+        releases = [t for t, a in events.of("link_reset_release") if a[0] == link]
+        off = events.mark(f"reset_link{link}_off")
+        release = next((t for t in releases if off is not None and t > off - 10 * PS_PER_US),
+                       None)
+        start = None if release is None else next(
+            (t for t, a in events.of("start") if a[0] == link and t > release - 50000), None)
+        if release is None or start is None:
+            failures.append(f"link {link}: reset release or frame start not seen")
+        else:
+            # link clock of 120 MHz, 8333 ps
+            figures["start_after_release_link_cycles"] = round((start - release) / 8333.3, 2)
+    if "eth_boundary" in expect:
+        marks = events.of("eth_boundary")
+        if not marks:
+            failures.append("eth boundary not reached")
+        else:
+            args = marks[0][1]
+            target, accept, first_write = int(args[1]), int(args[3]), int(args[5])
+            figures["eth_accept_offset"] = accept
+            figures["eth_first_write_offset"] = first_write
+            if first_write == -1000000:
+                figures["eth_outcome"] = "skipped"
+            else:
+                figures["eth_outcome"] = "sent"
+                if first_write < accept:
+                    failures.append("readout wrote before the packet FIFO accepted")
+    return failures
+
+
+def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
     variants = case.get("variants", [{"name": ""}])
     runs = []
     reasons = []
     started = time.time()
     import stimulus
     for variant in variants:
-        folder = BUILD / name / variant["name"] if variant["name"] else BUILD / name
+        folder = build_dir / name / variant["name"] if variant["name"] else build_dir / name
         if folder.exists():
             shutil.rmtree(folder)
         try:
@@ -393,7 +533,8 @@ def run_case(name, case, binary, limit_seconds):
         except Exception as exc:
             reasons.append(f"stimulus: {exc}")
             break
-        command = [str(binary), f"+dir={folder}", f"+max_us={case.get('max_us', 8000)}"]
+        command = [str(binary), f"+dir={folder}", f"+max_us={case.get('max_us', 8000)}",
+                   f"+verilator+coverage+file+{folder / 'coverage.dat'}"]
         try:
             with open(folder / "sim.out", "w") as out:
                 proc = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
@@ -403,7 +544,9 @@ def run_case(name, case, binary, limit_seconds):
             reasons.append(f"simulation time-out after {limit_seconds} s")
             break
         try:
-            failures, figures = check_run(case, folder, returncode)
+            reference_log = None if reference is None else \
+                reference / folder.relative_to(build_dir) / "tb.log"
+            failures, figures = check_run(case, folder, returncode, reference_log)
         except Exception as exc:
             failures = [f"check crashed: {type(exc).__name__}: {exc}"]
             figures = {}
@@ -449,7 +592,13 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--timeout", type=int, default=1500, help="wall seconds per simulation")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--build-dir", type=Path, default=BUILD, help="build and case folders")
+    parser.add_argument("--include", action="append", default=[], help="include folder")
+    parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--reference", type=Path,
+                        help="build folder of an RTL run whose packets are expected")
     args = parser.parse_args()
+    build_dir = args.build_dir.resolve()
 
     cases, missing = load_cases(args.suite, args.cases)
     if args.list:
@@ -468,7 +617,7 @@ def main():
                    if line.strip() and not line.startswith("#")]
     else:
         sources = default_sources()
-    binary = BUILD / "obj/Vtb_top"
+    binary = build_dir / "obj/Vtb_top"
     if not args.no_build:
         absent = [str(s) for s in sources if not s.exists()]
         if absent:
@@ -476,8 +625,10 @@ def main():
             reason = f"missing source {absent[0]}"
         else:
             start = time.time()
-            ok, binary = build(sources, args.define, BUILD, min(args.jobs, 6))
-            reason = f"build failed, see {BUILD / 'build.log'}"
+            extra = ["--coverage-line"] if args.coverage else []
+            ok, binary = build(sources, args.define, build_dir, min(args.jobs, 6), args.include,
+                               extra)
+            reason = f"build failed, see {build_dir / 'build.log'}"
             print(f"build {'done' if ok else 'failed'} in {time.time() - start:.0f} s", flush=True)
         if not ok:
             for name in cases:
@@ -496,7 +647,8 @@ def main():
 
     summary = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_case, name, case, binary, args.timeout)
+        futures = [pool.submit(run_case, name, case, binary, args.timeout, build_dir,
+                               args.reference.resolve() if args.reference else None)
                    for name, case in cases.items()]
         for future in futures:
             try:
@@ -512,7 +664,7 @@ def main():
                 passed += 1
                 print(f"PASS {name}", flush=True)
 
-    (BUILD / "summary.json").write_text(json.dumps(summary, indent=1, default=str))
+    (build_dir / "summary.json").write_text(json.dumps(summary, indent=1, default=str))
     print(f"{passed} passed, {len(failed)} failed")
     return 1 if failed else 0
 

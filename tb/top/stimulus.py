@@ -60,6 +60,11 @@ WRITE_ONLY = {"frame_timeout": "FRAME_TIMEOUT"}
 # Bits of the RESET register
 RESET_BITS = {"core": 0, "link0": 4, "link1": 5, "link2": 6, "link3": 7, "eth": 8, "sdram": 9}
 
+# TRACE_CONTROL arm bit, and TRACE_STATUS (mask, value) pairs to wait for
+TRACE_ARM = 1 << 31
+TRACE_WAIT = {"ready": (0x4, 0x4), "idle": (0x3, 0x0), "armed": (0x3, 0x1),
+              "capturing": (0x3, 0x2), "done": (0x3, 0x3)}
+
 COUNTERS = {
     "frames_good": "LINK_FRAMES_GOOD",
     "frames_bad": "LINK_FRAMES_BAD",
@@ -75,6 +80,8 @@ GLOBAL_COUNTERS = {
     "packets_lost": "PACKETS_LOST",
     "packets_skipped": "PACKETS_SKIPPED",
     "id": "ID",
+    "trace_status": "TRACE_STATUS",
+    "trace_frames": "TRACE_FRAMES",
 }
 
 
@@ -276,6 +283,45 @@ class ScriptWriter:
             out.append(f"sender {args[0]} catch_up 1")
             out.append(f"sender {args[0]} hold 0")
             out.append(f"mark release{args[0]}")
+        elif op == "trace_arm":
+            # trace_arm <link> <start spectrum>
+            link, start = int(args[0]), int(args[1])
+            out.append(f"write {ADDRESS['TRACE_START_LO']:x} {start & 0xFFFFFFFF:x}")
+            out.append(f"write {ADDRESS['TRACE_START_HI']:x} {start >> 32:x}")
+            out.append(f"write {ADDRESS['TRACE_CONTROL']:x} {TRACE_ARM | link:x}")
+            out.append(f"mark trace_arm{link}")
+        elif op == "trace_abort":
+            out.append(f"write {ADDRESS['TRACE_CONTROL']:x} {TRACE_ARM | int(args[0]):x}")
+            out.append("mark trace_abort")
+        elif op == "wait_trace":
+            # wait_trace <state name or ready> [limit us]
+            mask, value = TRACE_WAIT[args[0]]
+            limit = args[1] if len(args) > 1 else 3000
+            out.append(f"wait_trace {ADDRESS['TRACE_STATUS']:x} {mask:x} {value:x} {limit}")
+        elif op == "trace_dump":
+            # trace_dump <tag> [max words]
+            words = int(args[1]) if len(args) > 1 else 66 * 128
+            out.append(f"trace_dump {args[0]} {ADDRESS['TRACE_STATUS']:x} {words}")
+        elif op == "frame_at_link_release":
+            # frame_at_link_release <link> <delay ps>: clears the link's reset bit and has its
+            # sender start a frame <delay> after the reset synchronizer input rises
+            link = int(args[0])
+            self.reset_value &= ~(1 << RESET_BITS[f"link{link}"])
+            out.append(f"frame_at_link_release {link} {ADDRESS['RESET']:x} {self.reset_value:x} "
+                       f"{float(args[1])}")
+            out.append(f"mark reset_link{link}_off")
+        elif op == "measure_readout":
+            out.append(f"measure_readout {args[0]} {args[1] if len(args) > 1 else 3000}")
+        elif op == "measure_eth_release":
+            self.reset_value &= ~(1 << RESET_BITS["eth"])
+            out.append(f"measure_eth_release {ADDRESS['RESET']:x} {self.reset_value:x}")
+            out.append("mark reset_eth_off")
+        elif op == "eth_release_at_readout":
+            # eth_release_at_readout <last sub-int of the integration> <offset cycles>
+            self.reset_value &= ~(1 << RESET_BITS["eth"])
+            out.append(f"eth_release_at_readout {args[0]} {ADDRESS['RESET']:x} "
+                       f"{self.reset_value:x} {int(args[1])} 3000")
+            out.append("mark reset_eth_off")
         elif op == "ignore_pause":
             out.append(f"sender {args[0]} ignore_pause {args[1]}")
         elif op == "slip":
@@ -295,7 +341,8 @@ def prepare(case, variant, folder):
     write_streams(streams, folder)
     settings = write_config(case, variant, folder)
     script = ScriptWriter(streams)
+    # a variant can fill in fields of the script, written as {name}
     for step in case["script"]:
-        script.add(step)
+        script.add(step.format(**variant.get("params", {})))
     script.write(folder / "script.txt")
     return streams, settings

@@ -2,6 +2,10 @@
 `default_nettype none
 `timescale 1ps/1fs
 
+`ifdef TB_NETLIST
+`define TB_CORE_CLK dut.core_clk
+`define TB_CORE_RST_N dut.core_rst_n
+`endif
 `ifndef TB_CHIP
 `define TB_CHIP dut.u_chip
 `endif
@@ -74,16 +78,30 @@ module tb_top;
   );
 
 `ifndef TB_NO_SDRAM
+  // Board between the FPGA and the SDRAM. The clock and commands reach the device 4.5 ns
+  // late, because the read capture edge is placed for a round trip of 4.1 to 9.1 ns and
+  // reads unknown data with none. DQ has no delay, since Verilator cannot delay a
+  // tristate net, so the round trip is 4.5 ns.
+  wire        board_clk;
+  wire        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
+  wire [1:0]  board_ba, board_dqm;
+  wire [12:0] board_a;
+
+  assign #4500 board_clk = sdram_clk;
+  assign #4500 {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba,
+                board_dqm, board_a} = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                                       sdram_we_n, sdram_ba, sdram_dqm, sdram_a};
+
   sdram_model u_sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .a     (sdram_a),
-    .dqm   (sdram_dqm),
+    .clk   (board_clk),
+    .cke   (board_cke),
+    .cs_n  (board_cs_n),
+    .ras_n (board_ras_n),
+    .cas_n (board_cas_n),
+    .we_n  (board_we_n),
+    .ba    (board_ba),
+    .a     (board_a),
+    .dqm   (board_dqm),
     .dq    (sdram_dq)
   );
 `endif
@@ -218,6 +236,7 @@ module tb_top;
   longint last_subint = -1;
   bit     subint_seen_since_reset = 0;
 
+`ifndef TB_NETLIST
   for (genvar L = 0; L < NUM_LINKS; L++) begin : g_item_probe
     always @(posedge `TB_CORE_CLK) begin
       if (log_file != 0 && (`TB_CHIP.g_link[L].u_link.item_take === 1'b1 ||
@@ -255,6 +274,7 @@ module tb_top;
   always @(negedge `TB_CORE_RST_N) begin
     if (events_file != 0) $fdisplay(events_file, "%0d reset_assert core", $time);
   end
+`endif
 
   // Pause pins
   for (genvar L = 0; L < NUM_LINKS; L++) begin : g_pause_probe
@@ -263,6 +283,7 @@ module tb_top;
     end
   end
 
+`ifndef TB_NETLIST
   function automatic logic item_take_seen(input int link);
     case (link)
       0: return `TB_CHIP.g_link[0].u_link.item_take;
@@ -271,6 +292,48 @@ module tb_top;
       default: return `TB_CHIP.g_link[3].u_link.item_take;
     endcase
   endfunction
+
+  // Link reset synchronizer input and output, for the first-cycle cases
+  function automatic logic link_run_seen(input int link);
+    case (link)
+      0: return `TB_CHIP.g_link[0].u_link.link_run;
+      1: return `TB_CHIP.g_link[1].u_link.link_run;
+      2: return `TB_CHIP.g_link[2].u_link.link_run;
+      default: return `TB_CHIP.g_link[3].u_link.link_run;
+    endcase
+  endfunction
+
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_link_reset_probe
+    always @(posedge `TB_CHIP.link_rst_n[L]) begin
+      if (events_file != 0) $fdisplay(events_file, "%0d link_reset_release %0d", $time, L);
+    end
+  end
+
+  // Core cycle count, and the cycles at which the packet FIFO starts accepting and the
+  // readout writes its first word after it
+  longint core_cycle = 0;
+  longint accept_cycle = -1;
+  longint first_write_cycle = -1;
+  bit     accepting_before = 1'b0;
+
+  always @(posedge `TB_CORE_CLK) begin
+    core_cycle++;
+    if (`TB_CHIP.pf_accepting === 1'b1 && !accepting_before) begin
+      accept_cycle      = core_cycle;
+      first_write_cycle = -1;
+    end
+    if (`TB_CHIP.pf_valid === 1'b1 && first_write_cycle < 0) first_write_cycle = core_cycle;
+    accepting_before = `TB_CHIP.pf_accepting === 1'b1;
+  end
+`else
+  function automatic logic item_take_seen(input int link);
+    return 1'b0;
+  endfunction
+
+  function automatic logic link_run_seen(input int link);
+    return 1'b0;
+  endfunction
+`endif
 
   // SPI host, mode 0
   real spi_half_ps = 50000.0;
@@ -338,6 +401,49 @@ module tb_top;
       spi_shift(8'h00, in_byte);
       value[8*k +: 8] = in_byte;
     end
+    spi_end();
+  endtask
+
+  // Burst read of the trace window, one event line per 66-word record
+  task automatic spi_read_records(input string tag, input int words);
+    logic [7:0]  in_byte;
+    logic [31:0] value;
+    string       record;
+    spi_begin(8'h03, 16'h8000);
+    spi_shift(8'h00, in_byte);
+    record = "";
+    for (int w = 0; w < words; w++) begin
+      for (int k = 3; k >= 0; k--) begin
+        spi_shift(8'h00, in_byte);
+        value[8*k +: 8] = in_byte;
+      end
+      record = {record, $sformatf(" %08x", value)};
+      if (w % 66 == 65 || w == words - 1) begin
+        $fdisplay(events_file, "%0d trace_record %s %0d%s", $time, tag, w / 66, record);
+        record = "";
+      end
+    end
+    spi_end();
+  endtask
+
+  // SPI write whose last SCLK edge is on a core clock edge chosen by the caller
+  task automatic spi_write_hold_last(input logic [15:0] address, input logic [31:0] value);
+    spi_begin(8'h02, address);
+    for (int b = 31; b >= 1; b--) begin
+      spi_mosi = value[b];
+      #(spi_half_ps);
+      spi_sclk = 1'b1;
+      #(spi_half_ps);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = value[0];
+    #(spi_half_ps);
+  endtask
+
+  task automatic spi_write_finish();
+    spi_sclk = 1'b1;
+    #(spi_half_ps);
+    spi_sclk = 1'b0;
     spi_end();
   endtask
 
@@ -480,6 +586,9 @@ module tb_top;
     while (`TB_CORE_RST_N !== 1'b1 && $realtime < limit_time) @(posedge `TB_CORE_CLK);
   endtask
 
+  longint readout_delay = 0;
+  longint release_delay = 0;
+
   task automatic run_script();
     string      line, command, name, text;
     int         code, link, pair, count;
@@ -563,6 +672,91 @@ module tb_top;
         while (sender_clock_running(link) && $realtime < amount) #(10000);
         if (sender_clock_running(link)) error($sformatf("link %0d clock did not stop", link));
         $fdisplay(events_file, "%0d clock_stopped %0d", $time, link);
+      end else if (command == "wait_trace") begin
+        // poll TRACE_STATUS until (status & mask) == value
+        code = $sscanf(line, "%s %h %h %h %f", command, address, value, value_2, limit);
+        amount = $realtime + limit * 1.0e6;
+        readback = '0;
+        do begin
+          spi_read(address[15:0], readback);
+          if ((readback & value) == value_2) break;
+          #(5.0e6);
+        end while ($realtime < amount);
+        if ((readback & value) != value_2)
+          error($sformatf("time-out waiting for trace status %h under %h, read %h", value_2, value,
+                          readback));
+        $fdisplay(events_file, "%0d trace_status %0d", $time, readback);
+      end else if (command == "trace_dump") begin
+        // status, frames and stop spectrum, then the complete records through the window
+        code = $sscanf(line, "%s %s %h %d", command, name, address, count);
+        spi_read(address[15:0], readback);
+        spi_read(address[15:0] + 16'd1, value);
+        spi_read(address[15:0] + 16'd2, address_2);
+        spi_read(address[15:0] + 16'd3, value_2);
+        $fdisplay(events_file, "%0d trace %s status %0d frames %0d stop %0d", $time, name,
+                  readback, value, {16'(value_2), address_2});
+        if (value * 66 < count) count = value * 66;
+        if (count > 0) spi_read_records(name, count);
+      end else if (command == "frame_at_link_release") begin
+        // the sender starts a frame a set time after the link reset synchronizer is released
+        code = $sscanf(line, "%s %d %h %h %f", command, link, address, value, amount);
+        fork
+          begin
+            automatic int  release_link = link;
+            automatic real delay_ps     = amount;
+            while (link_run_seen(release_link) === 1'b1) #(1000);
+            while (link_run_seen(release_link) !== 1'b1) #(1000);
+            #(delay_ps);
+            control_sender(release_link, "ignore_pause", 1);
+            control_sender(release_link, "hold", 0);
+            $fdisplay(events_file, "%0d mark link_run_rise_plus_delay", $time);
+          end
+        join_none
+        spi_write(address[15:0], value);
+`ifndef TB_NETLIST
+      end else if (command == "measure_readout") begin
+        // core cycles from the drain start of a sub-int to the next first word of a packet
+        code = $sscanf(line, "%s %d %f", command, sigma, limit);
+        amount = $realtime + limit * 1.0e6;
+        while (!(`TB_CHIP.obs_subint_start === 1'b1 && longint'(`TB_CHIP.obs_subint) == sigma)
+               && $realtime < amount)
+          @(posedge `TB_CORE_CLK);
+        number = core_cycle;
+        while (`TB_CHIP.pf_valid !== 1'b1 && $realtime < amount) @(posedge `TB_CORE_CLK);
+        readout_delay = core_cycle - number;
+        if ($realtime >= amount) error($sformatf("no readout after sub-int %0d", sigma));
+        $fdisplay(events_file, "%0d readout_delay %0d", $time, readout_delay);
+      end else if (command == "measure_eth_release") begin
+        // core cycles from the last SCLK edge of the release write to pf_accepting
+        code = $sscanf(line, "%s %h %h", command, address, value);
+        spi_write_hold_last(address[15:0], value);
+        @(posedge `TB_CORE_CLK);
+        number = core_cycle;
+        accept_cycle = -1;
+        spi_write_finish();
+        amount = $realtime + 100.0e6;
+        while (accept_cycle < 0 && $realtime < amount) @(posedge `TB_CORE_CLK);
+        if (accept_cycle < 0) error("packet FIFO not accepting after the eth reset");
+        release_delay = accept_cycle - number;
+        $fdisplay(events_file, "%0d release_delay %0d", $time, release_delay);
+      end else if (command == "eth_release_at_readout") begin
+        // release the eth reset so that the FIFO starts accepting <offset> core cycles
+        // after the readout of the integration closed by sub-int <sigma> would start
+        code = $sscanf(line, "%s %d %h %h %d %f", command, sigma, address, value, count, limit);
+        amount = $realtime + limit * 1.0e6;
+        spi_write_hold_last(address[15:0], value);
+        while (!(`TB_CHIP.obs_subint_start === 1'b1 && longint'(`TB_CHIP.obs_subint) == sigma)
+               && $realtime < amount)
+          @(posedge `TB_CORE_CLK);
+        number = core_cycle;
+        repeat (readout_delay - release_delay + count - 1) @(posedge `TB_CORE_CLK);
+        accept_cycle = -1;
+        spi_write_finish();
+        #(200.0e6);
+        $fdisplay(events_file, "%0d eth_boundary target %0d accept %0d first_write %0d", $time,
+                  count, accept_cycle - number - readout_delay,
+                  first_write_cycle < 0 ? -1000000 : first_write_cycle - number - readout_delay);
+`endif
       end else if (command == "mark") begin
         code = $sscanf(line, "%s %s", command, name);
         $fdisplay(events_file, "%0d mark %s", $time, name);
@@ -631,8 +825,13 @@ module tb_top;
       end
     join_any
 
+`ifndef TB_NO_SDRAM
+    $fdisplay(events_file, "%0d end errors %0d rgmii_errors %0d packets %0d sdram_errors %0d",
+              $time, errors, u_rgmii.errors, u_rgmii.packets, u_sdram.protocol_errors);
+`else
     $fdisplay(events_file, "%0d end errors %0d rgmii_errors %0d packets %0d", $time, errors,
               u_rgmii.errors, u_rgmii.packets);
+`endif
     $fclose(log_file);
     $fclose(events_file);
     $finish;
