@@ -45,10 +45,10 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
-$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(LPF)
+$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(LPF) flow/regions.py
 	mkdir -p $(SHELL_BUILD)/seed$*
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
-	  --threads 1 --seed $* --report $@.tmp \
+	  --pre-place flow/regions.py --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \
 	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > /dev/null 2>&1; \
