@@ -27,13 +27,8 @@ if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then
   finish
 fi
 
-# Icarus 13 rejects '{default: ...} in tc_link_decode.sv, so we compile a copy with the
-# two elements written out until the source changes
-sed "s/code *<= '{default: '0};/code[0] <= '0; code[1] <= '0;/" rtl/chip/tc_link_decode.sv \
-  > "$out/tc_link_decode.sv"
-
 sources="rtl/chip/tc_pkg.sv rtl/lib/common/*.sv rtl/lib/ecp5/*.sv sim/ecp5/*.sv sim/ecp5/*.v
-  $(ls rtl/chip/*.sv | grep -v -e tc_pkg.sv -e tc_link_decode.sv) $out/tc_link_decode.sv
+  $(ls rtl/chip/*.sv | grep -v -e tc_pkg.sv)
   rtl/fpga/*.sv tb/release/tb_icarus.sv"
 
 # shellcheck disable=SC2086
