@@ -182,7 +182,8 @@ The Ethernet frame around it is ordinary IPv4 and UDP: destination and source MA
 EtherType 0x0800, an IPv4 header with total length 1420, identification 0, the
 don't-fragment flag, TTL 64, protocol 17 and its header checksum, then the UDP header
 with length 1400 and checksum 0. MAC addresses, IP addresses and ports come from
-registers. With preamble, FCS and a 12-byte gap a packet takes 1458 bytes on the wire.
+registers. With preamble, FCS and the MAC's 13-byte gap a packet takes 1459 bytes on the
+wire.
 
 Rates and margins
 -----------------
@@ -221,8 +222,8 @@ Rates and margins
      - fewer than 4 frames (264 slots) free
      - covers the frame in flight and one started within the 32-slot reaction time
    * - Ethernet at N = 16
-     - 32 x 1458 bytes per 16 x 81.92 us
-     - 284.8 Mb/s, readout 373 us of 1311 us
+     - 32 x 1459 bytes per 16 x 81.92 us
+     - 285.0 Mb/s, readout 373 us of 1311 us
    * - Trace
      - 800 Mb/s into 1.6 Gb/s of SDRAM
      - 256 Mbit holds 0.33 s of one link
@@ -241,10 +242,17 @@ check. The four pairs are deskewed on the start slot. The framer checks the head
 CRC while it writes the frame's 66 data slots (header and payload) into the bridge FIFO,
 and publishes the frame to the read side only when it ended good.
 
-The bridge FIFO holds 1536 slots in three EBRs and crosses into the core clock with
-Gray-coded pointers. ``pause`` is driven from the write side's own fill count, so it
-never underestimates the fill. It is asserted when fewer than four frames of space
-remain.
+Alignment slips a pair by one bit per symbol until K28.5 shows, which relies on the
+sender idling while ``pause`` is high, and it is not redone while the link is up. The
+deskew queues are four symbols deep per pair. Code and disparity errors count only once
+the pairs are deskewed, because before that an idle stream can look wrong in any slot.
+
+The bridge FIFO holds 23 frames (1536 slots in three EBRs) and crosses into the core
+clock with Gray-coded frame counts. ``pause`` is driven from the write side's own fill
+count, so it never underestimates the fill. It is asserted once 20 frames are held,
+counting the frame being written, which leaves room for the frame in flight and one
+more that the sender may start within its 32-slot reaction time. A frame that starts
+while 23 are held has no room and is counted as bad.
 
 The core side presents each link as a stream of items: frames, each with its spectrum
 number, and down items. The corner turn either drops the head item or takes a frame,
@@ -260,7 +268,7 @@ A link goes down when:
 * its heartbeat (a toggle from the link clock domain) is not seen for 10 us,
 * more than 15 code errors arrive within 4096 slots,
 * the frame timeout expires (default 40 us, counted only while the corner turn waits
-  for that link and the FIFO holds nothing published),
+  for that link and the FIFO holds nothing published, and disabled by the value 0),
 * the host resets it or clears its enable bit.
 
 The link domain is then held in reset and ``pause`` is preset asynchronously, so no
@@ -469,7 +477,10 @@ Ethernet
 --------
 
 The MAC sends only packets that are completely in the packet FIFO. It adds the preamble,
-the headers, the FCS and the inter-frame gap and drives RGMII at 1000 Mb/s. The packet
+the headers, the FCS and a 13-byte inter-frame gap and drives RGMII at 1000 Mb/s, so a
+packet takes 1459 byte times and an integration at N = 16 needs 373 us of the 1311 us
+available. The header fields cross from the registers as one word and are taken at
+each frame start. The packet
 FIFO has 2048 words of 32 bits in four EBRs, room for five packets. A small MDIO master
 on a divided clock (at most 2.5 MHz) sets up the PHY.
 
