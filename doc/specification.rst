@@ -178,6 +178,9 @@ are big-endian.
      - 10
      - cell of baseline b: real (int32), imaginary (int32), weight (uint16)
 
+The reserved header bytes leave room for a per-channel count of flagged cells, which a
+later release adds without changing the packet length.
+
 The Ethernet frame around it is ordinary IPv4 and UDP: destination and source MAC,
 EtherType 0x0800, an IPv4 header with total length 1420, identification 0, the
 don't-fragment flag, TTL 64, protocol 17 and its header checksum, then the UDP header
