@@ -11,9 +11,6 @@ YOSYS_DATDIR = $(shell yosys-config --datdir)
 SLANG_FLAGS  =
 READ_SOURCES = read_slang $(SLANG_FLAGS) -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top tc_fpga_top
 
-# Placement regions for the link receivers (empty to place without them)
-PNR_REGIONS = flow/regions.py
-
 # The committed seed must close; the others are run beside it for comparison
 PNR_SEED        = 1
 PNR_OTHER_SEEDS = 2 3 4
@@ -48,10 +45,10 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
-$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(LPF) flow/regions.py
+$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(LPF)
 	mkdir -p $(SHELL_BUILD)/seed$*
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
-	  $(if $(PNR_REGIONS),--pre-place $(PNR_REGIONS)) --threads 1 --seed $* --report $@.tmp \
+	  --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \
 	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > /dev/null 2>&1; \

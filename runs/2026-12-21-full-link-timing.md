@@ -57,11 +57,21 @@ period of its capturing clock.
 
 ![placement, seed 1 of run B](2026-12-21-full-8df060c-seed1.png)
 
-## Next
+## Placement regions, tried and dropped
 
-The link logic of links 0 and 1 still lands far from bank 6 on some seeds. A pre-place
-script (`flow/regions.py`) now keeps each receiver in a region at its bank's edge, and
-the release run uses it on all four seeds.
+Because links 0 and 1 still land far from bank 6 on some seeds, we tried a pre-place
+script that constrained every cell of `u_chip.g_link[L].u_link` to a rectangle at its
+bank's edge (X 1 to 30 or 98 to 125, Y 28 to 64) on commit 385b34f, four seeds. The
+static placer reached its strict legalisation and stayed there:
+
+```
+Info: Strict legalising 39880 cells...
+```
+
+for more than 30 minutes on all four seeds, where the run without regions leaves that
+step within a minute, so we stopped the runs and removed the script. The release run
+places without regions; the margin of links 0 and 1 comes from the receiver's own
+pipelining.
 
 Not checked here: the timing of the pins into the IDDRX2F cells, which nextpnr does not
 analyse (see the interface timing budgets).
