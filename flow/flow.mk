@@ -28,7 +28,17 @@ check-constraints:
 # Synthesis
 synth: $(TOP_JSON)
 
-$(TOP_JSON): $(RTL_SYNTH) flow/synth.ys
+# Stages rerun when the content of their inputs changes, not their dates
+.PHONY: FORCE
+FORCE:
+
+$(SHELL_BUILD)/synth.stamp: FORCE
+	$(PYTHON) flow/stamp.py $@ $(RTL_SYNTH) flow/synth.ys
+
+$(SHELL_BUILD)/pnr.stamp: FORCE
+	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk
+
+$(TOP_JSON): $(SHELL_BUILD)/synth.stamp
 	mkdir -p $(SHELL_BUILD)
 	cd $(SHELL_BUILD) && yosys -q -l synth.log \
 	  -p "$(READ_SOURCES) $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
@@ -45,7 +55,7 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
-$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(LPF)
+$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp
 	mkdir -p $(SHELL_BUILD)/seed$*
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
 	  --threads 1 --seed $* --report $@.tmp \
@@ -62,7 +72,10 @@ pnr-seeds:
 # Utilization per unit, from a run that keeps the hierarchy
 units: $(SHELL_BUILD)/units.json
 
-$(SHELL_BUILD)/units.json: $(RTL_SYNTH) flow/synth_units.ys
+$(SHELL_BUILD)/units.stamp: FORCE
+	$(PYTHON) flow/stamp.py $@ $(RTL_SYNTH) flow/synth_units.ys
+
+$(SHELL_BUILD)/units.json: $(SHELL_BUILD)/units.stamp
 	mkdir -p $(SHELL_BUILD)
 	cd $(SHELL_BUILD) && yosys -q -l synth_units.log \
 	  -p "$(READ_SOURCES) --keep-hierarchy $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
