@@ -28,6 +28,7 @@ CHECKS = [
     ("unit-trace", ["make", "--no-print-directory", "test-unit-trace"], 1200),
     ("top", ["make", "--no-print-directory", "test-top"], 3600),
     ("four-state", ["bash", "tb/release/icarus.sh"], 1200),
+    ("netlist-core", ["bash", "tb/release/netlist_core.sh"], 1800),
     ("synth-pack", ["make", "--no-print-directory", "pack"], 3600),
     ("planted-faults", ["make", "--no-print-directory", "faults"], 3600),
 ]

@@ -6,7 +6,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/verif/netlist
 case_name=smoke
 synth=1
-[ "${1:-}" = "--no-synth" ] && synth=0
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --no-synth)  synth=0 ;;
+    --build-dir) out=$(mkdir -p "$2" && cd "$2" && pwd); shift ;;
+    *) echo "usage: $0 [--no-synth] [--build-dir folder]"; exit 2 ;;
+  esac
+  shift
+done
 mkdir -p "$out"
 cd "$root"
 
@@ -54,9 +61,12 @@ start=$(date +%s)
 python3 tb/top/run.py "$case_name" --jobs 2 --build-dir "$out/rtl" > "$out/rtl.out" 2>&1
 verdict $? "$case_name on the RTL ($(( $(date +%s) - start )) s)"
 
-# Netlist with the installed cell models, plus ours for the primitives they lack
+# Netlist with the installed cell models, plus ours for the primitives they lack. The
+# installed DP16KD is an empty blackbox, so our model is listed first and Verilator keeps
+# the first definition of a module. Every EBR would read zero otherwise.
 {
   echo "$out/netlist.v"
+  echo tb/release/DP16KD.v
   echo "$datdir/cells_sim.v"
   echo "$datdir/../simcells.v"
   ls sim/ecp5/*.sv sim/ecp5/*.v
@@ -70,4 +80,7 @@ python3 tb/top/run.py "$case_name" --jobs 2 --build-dir "$out/gate" --sources "$
   > "$out/gate.out" 2>&1
 verdict $? "$case_name on the netlist ($(( $(date +%s) - start )) s)"
 cat "$out/gate.out"
+
+grep -q "MODDUP: .*cells_sim.v:.*'DP16KD'" "$out/gate/build.log"
+verdict $? "installed DP16KD blackbox replaced by tb/release/DP16KD.v"
 finish

@@ -97,7 +97,7 @@ FAIL smoke: testbench at 2636.00 us: time-out waiting for 32 packets; only 0 pac
      32 expected; counter packets_sent = 0, expected eq 32
 ```
 
-The links work in the netlist: every pause falls after alignment, FRAMES_GOOD of link 0 reads 700 of 700 and FRAMES_BAD 0, and SPI reads and writes are right. The corner turn never admits a link. A second run of the same binary read STATUS 0xF3 (statistics ready, eth ready, every link up, no integration open), LINK_STATE 0xB on links 0 and 1 (up, aligned, pending but not admitted), SUBINTS_DONE 0, and LINK_FRAMES_DROPPED 140 of 143 frames at 376 us and 270 at 703 us. Frames at or above the admission boundary (4032 for a first frame of 4000) are dropped as well, so the netlist's admission compare or boundary differs from the RTL's. START, CONTROL and INT_LENGTH read back their reset values. The cause is not found yet. The candidates are a construct in tc_corner_turn or tc_corner_turn_link that read_slang and synth_ecp5 map differently from Verilator, and a difference between the installed cell models (CCU2C carry chains of the 48-bit compares) and our MULT18X18D model on the one hand and the RTL on the other. A gate-level run of the corner turn alone, with its item streams driven directly, is the next step, and it builds in a fraction of the time.
+The links work in the netlist: every pause falls after alignment, FRAMES_GOOD of link 0 reads 700 of 700 and FRAMES_BAD 0, and SPI reads and writes are right. The corner turn never admits a link. A second run of the same binary read STATUS 0xF3 (statistics ready, eth ready, every link up, no integration open), LINK_STATE 0xB on links 0 and 1 (up, aligned, pending but not admitted), SUBINTS_DONE 0, and LINK_FRAMES_DROPPED 140 of 143 frames at 376 us and 270 at 703 us. Frames at or above the admission boundary (4032 for a first frame of 4000) are dropped as well, so the netlist's admission compare or boundary differs from the RTL's. START, CONTROL and INT_LENGTH read back their reset values. The reading of this symptom above was wrong. The installed cell library declares DP16KD as an empty blackbox, so every EBR of the netlist read zero in the simulation, and every frame reached the corner turn with spectrum number 0. With our own DP16KD model the netlist smoke case passes (`2026-12-21-netlist-mismatch.md`).
 
 ## Checks seen to fail
 
@@ -116,5 +116,5 @@ The links work in the netlist: every pause falls after alignment, FRAMES_GOOD of
 * The Ethernet first-cycle case hit only offset 0, and its three variants take 181 s together, above the 3 minute limit for one case in CI. Splitting the variants into cases would fix the time.
 * The SDRAM round trip is fixed at 4.5 ns. The ends of the budget (4.1 and 9.1 ns) are not simulated at the top level.
 * The Icarus run uses a patched copy of tc_link_decode.sv until the source drops its `'{default: '0}`.
-* The smoke case fails on the netlist (above), so the release item "smoke test passes on the synthesized netlist" is not met.
+* The smoke case failed on the netlist until the simulation got a DP16KD model. It now passes (`2026-12-21-netlist-mismatch.md`).
 * The MDIO master is covered at 47.5 % of its lines, because no top-level case drives it.
