@@ -14,7 +14,7 @@ SIM_ECP5    = $(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v))
 
 .PHONY: all test lint lint-chip lint-fpga test-model test-units test-unit-link \
         test-unit-core test-unit-stats test-unit-io test-unit-trace test-top model flag-quality \
-        faults device clean
+        faults device release clean
 
 all: test
 
@@ -71,6 +71,12 @@ model:
 	bash protocol/run.sh
 
 include flow/flow.mk
+
+# Every release result from committed files, outside CI
+release: device model flag-quality
+	bash tb/release/coverage.sh
+	bash tb/release/netlist.sh
+	$(PYTHON) tb/top/run.py --suite release
 
 clean:
 	rm -rf $(BUILD)/*

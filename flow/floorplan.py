@@ -12,7 +12,7 @@ import zlib
 # Cell name pattern to unit and colour, first match wins
 UNITS = [
     (r"g_link_io\[", "link I/O", (255, 140, 0)),
-    (r"g_link\[", "link receiver and bridge", (230, 60, 40)),
+    (r"^u_chip\.g_link\[", "link receiver and bridge", (230, 60, 40)),
     (r"u_corner_turn|g_bcast|bcast", "corner turn and broadcast", (60, 120, 230)),
     (r"u_lane_array", "lanes", (60, 180, 75)),
     (r"u_stats_merge\.u_stats\b|u_stats\.", "statistics", (145, 30, 180)),

@@ -41,6 +41,7 @@ Other targets, outside CI:
 | `make flag-quality` | flag tuning and measurement on the model, about 2 minutes |
 | `make device` | full-size flow: synthesis, place and route on four seeds, bitstream, reports |
 | `make units` | synthesis that keeps the hierarchy, for utilization per unit |
+| `make release` | everything above, plus line coverage, the smoke case on the synthesized netlist and the release list of top-level cases |
 
 ## Status
 
