@@ -45,8 +45,8 @@ Other targets, outside CI:
 
 ## Status
 
-The figures below come from commit 8df060c and later commits up to the one that
-changes this section, as each run record says.
+The figures below come from commit d78d2c0 (device runs) and from the commits named in
+each run record. Later commits change no RTL or constraints.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -55,15 +55,17 @@ changes this section, as each run record says.
 | Sustained link rate | met in simulation | 404,412 spectra/s, 828 Mb/s a link with backlogged senders (`full_rate_backlogged`) |
 | Realignment without reset under 1 ms | met in simulation | 151 to 248 us after clock stop, alignment loss, frame timeout and all links lost |
 | Flag quality on the model | met | 0.19 % of noise-only cells flagged after warm-up, 99.9998 % of autos and 100 % of crosses of common bursts caught (`runs/2026-12-21-flag-quality.md`) |
-| Every clock met, hold too, on the committed seed and another | met on seeds 1 and 3 of commit 8df060c | `runs/2026-12-21-full-link-timing.md` |
-| Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings |
-| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`, routed crossing delays in the run records |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 64.8 to 83.0 MHz, links 125.9 to 171.9 MHz, eth 153.9 to 165.3 MHz, sdram 131.1 to 154.3 MHz (`runs/2026-12-21-release-device.md`) |
+| Bitstream packs | met | 1,260,304 bytes from seed 1 |
+| Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
+| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`, routed crossing delays of at most 5.63 ns in the release run |
 | Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst` |
-| Line coverage of the RTL at 90 % | met | 94.4 % (2,050 of 2,172 lines) |
-| Four-state run shows no unknown control output | met | `tb/release/icarus.sh` |
-| Smoke test on the synthesized netlist | not met | the netlist admits no link (see known issues) |
+| Line coverage of the RTL at 90 % | met | 94.4 % (2,050 of 2,172 lines), commit 4a64ffb |
+| Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI |
+| Smoke test on the synthesized netlist | met | 32 of 32 packets equal to the RTL run (`runs/2026-12-21-netlist-mismatch.md`); the corner turn's netlist runs its unit bench in CI |
 | Link protocol model-checked | met | two Murphi models, 9.2 M and 1.4 M states (`runs/2026-12-21-protocol-model.md`) |
-| Planted faults caught by CI | met | 4 active faults, 1 listed as equivalent (`tests/faults/table.json`) |
+| Planted faults caught by CI | met | 4 active faults caught, 1 listed as equivalent (`tests/faults/table.json`) |
+| CI time | 7 min 38 s in a clean clone | 976 passed, 0 failed |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (upper bounds, the
 flat netlist is about 10 % smaller), against the estimates of the requirements:
@@ -86,40 +88,38 @@ The whole placed design uses 36,266 of 83,640 TRELLIS_COMB, 29,589 flip-flops, 1
 
 Each item says why it is open.
 
-1. The smoke case fails on the synthesized netlist: every link aligns and its frames
-   are published, but the corner turn never admits a link and drops every frame
-   (`runs/2026-12-21-release-verification.md`). The RTL passes the same case.
-2. nextpnr does not analyse the paths from the pins into the IDDRX2F cells, so the
+1. nextpnr does not analyse the paths from the pins into the IDDRX2F cells, so the
    480 Mb/s capture window rests on the budget in `doc/interface_timing.rst`, whose
    device and board figures are assumed.
-3. The SDRAM read capture has 0.3 ns of setup margin at the slow end of the assumed
-   board and device figures, and RGMII transmit 0.1 ns with the PHY's own transmit
-   delay off. Neither is timed by nextpnr.
-4. The static placer never finished out of context on units with block RAM (one EBR
+2. The SDRAM read capture has 0.3 ns of setup margin at the slow end of the assumed
+   board and device figures, and it needs a board round trip of at least 4.1 ns. RGMII
+   transmit has 0.1 ns with the PHY's own transmit delay off. Neither is timed by
+   nextpnr, and the testbench models one fixed board delay of 4.5 ns.
+3. The static placer never finished out of context on units with block RAM (one EBR
    stays stacked on another), so those unit figures come from the HeAP placer. The
    whole design places with the static placer.
-5. The first three sub-integrations after warm-up flag 1.61 %, 1.27 % and 1.09 % of
+4. The first three sub-integrations after warm-up flag 1.61 %, 1.27 % and 1.09 % of
    noise-only cells one by one (0.75 % over the first ten). The MAD estimate starts at
    P/8, four to five times below a cross power's MAD, and K = 245 is close to the
    register's limit of 255.
-6. An input that sends zeros at start-up keeps its cells flagged for about 23
+5. An input that sends zeros at start-up keeps its cells flagged for about 23
    sub-integrations after warm-up before the rate falls below 1 %.
-7. The link receivers use 6,032 LUT4 against the estimate of 5,200, mostly in the
+6. The link receivers use 6,032 LUT4 against the estimate of 5,200, mostly in the
    deskew queues, and the merge uses 36 EBRs against 34 (its two banks need separate
    ports).
-8. Cells whose links are invalid carry stale sums in the lanes; they are never used,
+7. Cells whose links are invalid carry stale sums in the lanes; they are never used,
    but they can be unknown in a four-state simulation.
-9. The corner turn assumes that a bridge shows its next item within 12 core cycles of a
+8. The corner turn assumes that a bridge shows its next item within 12 core cycles of a
    take or drop. The link bench checks the bridge's one-cycle gap, and the Murphi
    pipeline model covers the rule, but no assertion in the chip checks it.
-10. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit and
-    the START term, and liveness is argued, not machine-checked.
-11. The trace unit bench uses a reduced memory, so a full 256 Mbit capture, bank
+9. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit and
+   the START term, and liveness is argued, not machine-checked.
+10. The trace unit bench uses a reduced memory, so a full 256 Mbit capture, bank
     crossings and the top of memory have not been simulated.
-12. PACKETS_SENT restarts from zero after an Ethernet reset.
-13. A core reset that arrives on the clock edge of a packet FIFO pointer update could
+11. PACKETS_SENT restarts from zero after an Ethernet reset.
+12. A core reset that arrives on the clock edge of a packet FIFO pointer update could
     tear the pointers that are kept through the reset; nothing detects it.
-14. The top-level case `eth_reset_first_cycle` takes about 3 minutes, the longest of the
+13. The top-level case `eth_reset_first_cycle` takes about 3 minutes, the longest of the
     suite.
-15. MDIO is covered only by its unit bench (47.5 % of `tc_mdio` lines in the top-level
+14. MDIO is covered only by its unit bench (47.5 % of `tc_mdio` lines in the top-level
     coverage run).
