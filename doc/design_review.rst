@@ -141,3 +141,44 @@ Second review
        after the FIFO is empty on both sides.
      - ``core_reset_mid_packet`` (no cut frame, every packet exact); packet FIFO unit
        case of a core reset within a few cycles of a publish.
+
+Link protocol model
+-------------------
+
+The Murphi models of the link protocol found three faults in the admission rules and one
+missing rule before the corner turn was final. Their traces use sub-integrations of two
+spectra with the skew at its margin, so the full-size cases below put the same situations
+in front of the RTL without being able to force the exact interleaving.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The corner turn leaves idle at the B of the first link whose head reaches it,
+       while another link's earlier first frame is published but not yet read, and skips
+       a sub-integration that the timeless rule processes.
+     - high
+     - Idle is left only once every link is read up to what it has published.
+     - Both Murphi models; corner-turn unit case ``staggered_start``.
+   * - Two pending links are admitted at one boundary while one of them has an empty
+       FIFO, and the jump test reads a head that does not exist.
+     - high
+     - A link admitted at a boundary is waited for like any admitted link before the
+       jump and process decisions.
+     - Murphi messages model; corner-turn unit case ``late_first_at_boundary``.
+   * - A link that was silent while the others were up publishes an old first frame
+       after another link went down, so the bound between links that are up together
+       does not stop it from joining behind the corner turn.
+     - medium
+     - The link skew is specified against the newest frame published on any link.
+     - Murphi messages model (its senders keep the new bound).
+   * - An admitted link resends an old frame, and at the next boundary the stale head
+       counts as a frame, so a sub-integration with no frame is processed.
+     - medium
+     - Frames of an admitted link older than the position are dropped before the
+       boundary wait ends.
+     - Murphi pipeline model; corner-turn unit case ``resend_and_gap``.

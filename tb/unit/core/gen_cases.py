@@ -309,6 +309,39 @@ def stats_wait():
     return case
 
 
+# Cases from the link protocol model's counterexamples
+
+def staggered_start():
+    # Links start within the skew at different spectra, so their B differ
+    case = Case("staggered_start", 9)
+    case.gap_percent = 5
+    for link, first in enumerate((0, 16, 8, 8)):
+        case.paced(link, range(first, 32 * 6), 0)
+    return case
+
+
+def late_first_at_boundary():
+    # Link 1 joins at B = 96, but its frames from 96 on arrive ten spectra late, so the
+    # corner turn must wait for its head at the boundary instead of jumping past it
+    case = Case("late_first_at_boundary", 10)
+    case.gap_percent = 5
+    for link in (0, 2, 3):
+        case.paced(link, range(0, 32 * 7), 0)
+    case.paced(1, range(40, 96), 0)
+    case.paced(1, range(96, 32 * 7), 10)
+    return case
+
+
+def resend_and_gap():
+    # One link resends 63 and then jumps to 128; the stale head must not start sub-int 2
+    case = Case("resend_and_gap", 11)
+    case.gap_percent = 5
+    case.paced(0, range(0, 64), 0)
+    case.frame(0, 63, 64 * SPECTRUM_CYCLES + 90)
+    case.paced(0, range(128, 192), 0)
+    return case
+
+
 CASES = {
     "full_load": full_load,
     "paced_skew": paced_skew,
@@ -320,6 +353,9 @@ CASES = {
     "idle_and_jump": idle_and_jump,
     "restart": restart,
     "stats_wait": stats_wait,
+    "staggered_start": staggered_start,
+    "late_first_at_boundary": late_first_at_boundary,
+    "resend_and_gap": resend_and_gap,
 }
 
 
