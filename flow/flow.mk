@@ -43,6 +43,8 @@ $(TOP_JSON): $(SHELL_BUILD)/synth.stamp
 	cd $(SHELL_BUILD) && yosys -q -l synth.log \
 	  -p "$(READ_SOURCES) $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
 	      script $(CURDIR)/flow/synth.ys; write_json $(notdir $@)"
+	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth.log \
+	  || { rm -f $@; echo "synthesis: ABC failed"; exit 1; }
 
 # Pack only, for CI
 pack: check-constraints $(TOP_JSON)
@@ -80,6 +82,8 @@ $(SHELL_BUILD)/units.json: $(SHELL_BUILD)/units.stamp
 	cd $(SHELL_BUILD) && yosys -q -l synth_units.log \
 	  -p "$(READ_SOURCES) --keep-hierarchy $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
 	      script $(CURDIR)/flow/synth_units.ys; tee -q -o $(notdir $@) stat -json -top tc_fpga_top"
+	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth_units.log \
+	  || { rm -f $@; echo "synthesis per unit: ABC failed"; exit 1; }
 
 report:
 	$(PYTHON) flow/report.py run --units $(SHELL_BUILD)/units.json \
