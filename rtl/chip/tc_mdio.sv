@@ -32,12 +32,25 @@ module tc_mdio #(
   assign unused_command_bits = command[19:16];
 
   // Management clock, 55 MHz / 24 = 2.29 MHz
+  logic mdc_free;
   logic mdc_enable;
 
   tc_clock_div #(.RATIO(MDC_RATIO)) u_mdc_div (
-    .clk(clk), .rst_n(rst_n), .div_clk(mdc), .div_enable(mdc_enable));
+    .clk(clk), .rst_n(rst_n), .div_clk(mdc_free), .div_enable(mdc_enable));
 
-  // The edges are taken from mdc itself. The divider's enable marks a rising
+  // MDC runs at the pin only during a frame. The gate changes only while the divided
+  // clock is low, so every pulse at the pin is whole, and a core reset while the bus
+  // is idle cannot cut a pulse short.
+  logic mdc_gate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)         mdc_gate <= 1'b0;
+    else if (!mdc_free) mdc_gate <= busy;
+  end
+
+  assign mdc = mdc_free && mdc_gate;
+
+  // The edges are taken from the divided clock itself. The divider's enable marks a rising
   // edge only in the FPGA body and is always high in the other.
   logic unused_mdc_enable;
   assign unused_mdc_enable = mdc_enable;
@@ -46,8 +59,8 @@ module tc_mdio #(
   logic mdc_rose;
   logic mdc_fell;
 
-  assign mdc_rose = mdc && !mdc_last;
-  assign mdc_fell = !mdc && mdc_last;
+  assign mdc_rose = mdc_free && !mdc_last;
+  assign mdc_fell = !mdc_free && mdc_last;
 
   logic mdio_sync;
 
@@ -75,7 +88,7 @@ module tc_mdio #(
       mdio_out  <= 1'b1;
       mdio_oe   <= 1'b0;
     end else begin
-      mdc_last <= mdc;
+      mdc_last <= mdc_free;
 
       // A command written while busy, or with another opcode, is dropped
       if (start && !busy && (command[31:30] == OP_WRITE || command[31:30] == OP_READ)) begin

@@ -17,7 +17,8 @@ sys.path.append(str(Path(__file__).resolve().parent))
 
 CASES = REPO / "tests/cases/top"
 BUILD = REPO / "build/tb"
-TB_FILES = ["tb_code_pkg.sv", "tb_link_sender.sv", "tb_rgmii_monitor.sv", "tb_top.sv"]
+TB_FILES = ["tb_code_pkg.sv", "tb_link_sender.sv", "tb_rgmii_monitor.sv", "tb_mdio_phy.sv",
+            "tb_top.sv"]
 PS_PER_US = 1.0e6
 CELLS = 4352
 
@@ -404,6 +405,19 @@ def check_common(case, events, folder, expect, figures):
         if not ok:
             failures.append(f"counter {tag} = {got}, expected {op} {value}")
     figures["reads"] = reads
+
+    # MDIO frames as the PHY saw them on the pins
+    if "mdio_frames" in expect:
+        seen = [(a[0], int(a[1]), int(a[2]), int(a[3], 16)) for _, a in events.of("mdio")]
+        wanted = [(op, phy, register, int(str(data), 0))
+                  for op, phy, register, data in expect["mdio_frames"]]
+        figures["mdio_frames"] = len(seen)
+        for index in range(max(len(seen), len(wanted))):
+            got = seen[index] if index < len(seen) else "nothing"
+            want = wanted[index] if index < len(wanted) else "nothing"
+            if got != want:
+                failures.append(f"MDIO frame {index}: seen {got}, expected {want}")
+                break
 
     return failures
 

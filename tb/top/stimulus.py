@@ -82,7 +82,11 @@ GLOBAL_COUNTERS = {
     "id": "ID",
     "trace_status": "TRACE_STATUS",
     "trace_frames": "TRACE_FRAMES",
+    "mdio_status": "MDIO_STATUS",
 }
+
+MDIO_OPS = {"write": 0b01, "read": 0b10}
+MDIO_BUSY = 1 << 16
 
 
 def spectrum_samples(seed, spectrum, data):
@@ -244,9 +248,21 @@ class ScriptWriter:
             start = int(args[0], 0)
             out.append(self.register("start_subint", start))
             out.append(f"restart {start} {ADDRESS['CONTROL']:x} 1")
+        elif op == "read" and args[0] in GLOBAL_COUNTERS:
+            # read <register> [tag], the tag tells repeated reads apart
+            address, tag = self.counter(args[0])
+            out.append(f"read {address:x} {args[1] if len(args) > 1 else tag}")
         elif op == "read":
             address, tag = self.counter(args[0], int(args[1]) if len(args) > 1 else None)
             out.append(f"read {address:x} {tag}")
+        elif op == "mdio":
+            # mdio <write|read> <phy> <register> [data]
+            data = int(args[3], 0) if len(args) > 3 else 0
+            word = MDIO_OPS[args[0]] << 30 | int(args[1]) << 25 | int(args[2]) << 20 | data
+            out.append(f"write {ADDRESS['MDIO_COMMAND']:x} {word:x}")
+        elif op == "wait_mdio":
+            limit = args[0] if args else 200
+            out.append(f"wait_reg {ADDRESS['MDIO_STATUS']:x} {MDIO_BUSY:x} 0 {limit}")
         elif op == "read_after_core_reset":
             address, tag = self.counter(args[0], int(args[1]) if len(args) > 1 else None)
             out.append(f"read_after_core_reset {address:x} {tag} 500")

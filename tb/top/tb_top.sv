@@ -112,6 +112,12 @@ module tb_top;
     .tx_ctl (rgmii_tx_ctl)
   );
 
+  tb_mdio_phy #(.ADDRESS(5'd1)) u_phy (
+    .mdc       (mdc),
+    .mdio      (mdio),
+    .phy_rst_n (phy_rst_n)
+  );
+
   // Files
   string case_dir;
   int    log_file;
@@ -672,8 +678,8 @@ module tb_top;
         while (sender_clock_running(link) && $realtime < amount) #(10000);
         if (sender_clock_running(link)) error($sformatf("link %0d clock did not stop", link));
         $fdisplay(events_file, "%0d clock_stopped %0d", $time, link);
-      end else if (command == "wait_trace") begin
-        // poll TRACE_STATUS until (status & mask) == value
+      end else if (command == "wait_trace" || command == "wait_reg") begin
+        // poll a status register until (status & mask) == value
         code = $sscanf(line, "%s %h %h %h %f", command, address, value, value_2, limit);
         amount = $realtime + limit * 1.0e6;
         readback = '0;
@@ -683,9 +689,10 @@ module tb_top;
           #(5.0e6);
         end while ($realtime < amount);
         if ((readback & value) != value_2)
-          error($sformatf("time-out waiting for trace status %h under %h, read %h", value_2, value,
-                          readback));
-        $fdisplay(events_file, "%0d trace_status %0d", $time, readback);
+          error($sformatf("time-out waiting for status %h under %h at %h, read %h", value_2,
+                          value, address[15:0], readback));
+        if (command == "wait_reg") $fdisplay(events_file, "%0d reg_status %0d", $time, readback);
+        else                       $fdisplay(events_file, "%0d trace_status %0d", $time, readback);
       end else if (command == "trace_dump") begin
         // status, frames and stop spectrum, then the complete records through the window
         code = $sscanf(line, "%s %s %h %d", command, name, address, count);
@@ -811,6 +818,7 @@ module tb_top;
     end
     u_rgmii.log_file    = log_file;
     u_rgmii.events_file = events_file;
+    u_phy.events_file   = events_file;
 
     read_config();
     for (int l = 0; l < NUM_LINKS; l++) load_sender(l);
