@@ -245,6 +245,27 @@ module tc_link_bridge (
     end
   end
 
+`ifndef SYNTHESIS
+  // The corner turn takes a link as read up once no item has shown for 12 cycles after its
+  // take or drop (SETTLE_CYCLES in tc_corner_turn_link), so a published item must not stay
+  // hidden that long. Keep ITEM_GAP_LIMIT equal to SETTLE_CYCLES.
+  localparam int ITEM_GAP_LIMIT = 12;
+
+  int item_gap;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_gap <= 0;
+    end else if (item_present && !item_valid && !streaming) begin
+      if (item_gap < ITEM_GAP_LIMIT) item_gap <= item_gap + 1;
+      if (item_gap == ITEM_GAP_LIMIT - 1)
+        $error("tc_link_bridge: published item hidden for %0d cycles", ITEM_GAP_LIMIT);
+    end else begin
+      item_gap <= 0;
+    end
+  end
+`endif
+
 endmodule
 
 `default_nettype wire
