@@ -67,19 +67,21 @@ each run record. Later commits change no RTL or constraints.
 | Planted faults caught by CI | met | 4 active faults caught, 1 listed as equivalent (`tests/faults/table.json`) |
 | CI time | 7 min 38 s in a clean clone | 976 passed, 0 failed |
 
-Utilization per unit, from the synthesis that keeps the hierarchy (upper bounds, the
-flat netlist is about 10 % smaller), against the estimates of the requirements:
+Utilization per unit, from the synthesis that keeps the hierarchy (`make units`, commit
+b399b6f; upper bounds, because nothing is optimized across unit boundaries), against the
+estimates of the requirements:
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18X18D | Estimate |
 |---|---|---|---|---|---|---|
-| LVDS link receiver and speed bridge (4) | 6,032 (out of context) | 5,200 | 12 | 12 | 0 | 0 |
-| Corner turn and sample broadcast | 3,070 | 3,000 | 8 | 8 | 0 | 0 |
-| Correlation lanes (34) | 17,371 | 22,100 | 68 | 68 | 102 | 102 |
-| Running statistics and flagging | 2,501 | 5,000 | 9 | 10 | 7 | 8 |
-| Merge, integration buffer, readout | 2,482 | 2,500 | 36 | 34 | 0 | 0 |
-| Ethernet MAC and packetizer | 1,000 | 2,500 | 4 | 4 | 0 | 0 |
-| Trace capture and SDRAM controller | 1,493 | 3,500 | 4 | 8 | 0 | 0 |
-| Host SPI port, registers, MDIO | 1,563 | 1,500 | 0 | 0 | 0 | 0 |
+| LVDS link receiver and speed bridge (4) | 6,292 | 5,200 | 12 | 12 | 0 | 0 |
+| Corner turn and sample broadcast | 3,218 | 3,000 | 8 | 8 | 0 | 0 |
+| Correlation lanes (34) | 18,654 | 22,100 | 68 | 68 | 102 | 102 |
+| Running statistics and flagging | 2,567 | 5,000 | 9 | 10 | 7 | 8 |
+| Merge, integration buffer, readout | 2,925 | 2,500 | 36 | 34 | 0 | 0 |
+| Ethernet MAC and packetizer | 1,114 | 2,500 | 4 | 4 | 0 | 0 |
+| Trace capture and SDRAM controller | 1,366 | 3,500 | 4 | 8 | 0 | 0 |
+| Host SPI port, registers, clock wrappers | 1,515 | 1,500 | 0 | 0 | 0 | 0 |
+| Total | 37,651 | 45,300 | 141 | 144 | 109 | 110 |
 
 The whole placed design uses 36,266 of 83,640 TRELLIS_COMB, 29,589 flip-flops, 141 of
 208 DP16KD and 109 of 156 MULT18X18D (seed 1 of commit 8df060c).
@@ -104,14 +106,14 @@ Each item says why it is open.
    register's limit of 255.
 5. An input that sends zeros at start-up keeps its cells flagged for about 23
    sub-integrations after warm-up before the rate falls below 1 %.
-6. The link receivers use 6,032 LUT4 against the estimate of 5,200, mostly in the
+6. The link receivers use 6,292 LUT4 against the estimate of 5,200, mostly in the
    deskew queues, and the merge uses 36 EBRs against 34 (its two banks need separate
    ports).
 7. Cells whose links are invalid carry stale sums in the lanes; they are never used,
    but they can be unknown in a four-state simulation.
-8. The corner turn assumes that a bridge shows its next item within 12 core cycles of a
-   take or drop. The link bench checks the bridge's one-cycle gap, and the Murphi
-   pipeline model covers the rule, but no assertion in the chip checks it.
+8. The corner turn counts a link as read up after 12 quiet cycles. A simulation
+   assertion in the bridge checks that no published item stays hidden that long, but
+   the limit is a copy of the corner turn's parameter, not tied to it.
 9. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit and
    the START term, and liveness is argued, not machine-checked.
 10. The trace unit bench uses a reduced memory, so a full 256 Mbit capture, bank
@@ -119,7 +121,9 @@ Each item says why it is open.
 11. PACKETS_SENT restarts from zero after an Ethernet reset.
 12. A core reset that arrives on the clock edge of a packet FIFO pointer update could
     tear the pointers that are kept through the reset; nothing detects it.
-13. The top-level case `eth_reset_first_cycle` takes about 3 minutes, the longest of the
-    suite.
-14. MDIO is covered only by its unit bench (47.5 % of `tc_mdio` lines in the top-level
-    coverage run).
+13. The per-unit synthesis flattens the trace unit into one module, because ABC9 stops on
+    an internal assertion (`Abc_LitIsCompl`) when `tc_trace_capture` is mapped alone.
+    The flat synthesis that makes the bitstream maps it without trouble.
+14. The gate-level simulation needs our own DP16KD model, because the installed cell
+    library declares the block RAM as an empty blackbox; the netlist scripts check that
+    our model is the one used.

@@ -41,6 +41,9 @@ link_reset_first_cycle resets link 1 with its sender held, then releases the res
 | Case | Result | Wall time (s) | Figures |
 |---|---|---|---|
 | eth_reset_first_cycle (3 variants) | pass | 181 | accept offset 0, first write +1, 64 packets, 0 cut frames |
+
+The case was later split into `eth_reset_first_cycle_offset1` to `_offset3`, one variant
+each, which take 37 to 46 s apiece.
 | link_reset_first_cycle (3 variants) | pass | 99 | start set at -1.25, -1.25 and +1.25 link cycles, valid again after 218 us |
 
 ## Four-state run in Icarus
