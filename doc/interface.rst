@@ -55,7 +55,8 @@ Ports
    * - ``mdc``, ``mdio``
      - out, inout
      - core
-     - MDIO management, clause 22, MDC at 2.29 MHz
+     - MDIO management, clause 22, MDC at 2.29 MHz during a frame and low between
+       frames
    * - ``phy_rst_n``
      - out
      - core
