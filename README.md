@@ -45,27 +45,27 @@ Other targets, outside CI:
 
 ## Status
 
-The figures below come from commit d78d2c0 (device runs) and from the commits named in
-each run record. Later commits change no RTL or constraints.
+The device figures come from commit b399b6f, the others from the commits named in each
+run record. Later commits change no RTL or constraints.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Bit-exact with the model | met in simulation | top-level testbench, 26 cases, every packet and every drained sub-integration equal to the model (`runs/2026-12-21-release-verification.md`) |
+| Bit-exact with the model | met in simulation | top-level testbench, 29 cases, every packet and every drained sub-integration equal to the model (`runs/2026-12-21-release-verification.md`) |
 | Full size (16 inputs, 32 channels, 34 lanes, 136 baselines) | met | every top-level case and the device runs are full size |
 | Sustained link rate | met in simulation | 404,412 spectra/s, 828 Mb/s a link with backlogged senders (`full_rate_backlogged`) |
 | Realignment without reset under 1 ms | met in simulation | 151 to 248 us after clock stop, alignment loss, frame timeout and all links lost |
 | Flag quality on the model | met | 0.19 % of noise-only cells flagged after warm-up, 99.9998 % of autos and 100 % of crosses of common bursts caught (`runs/2026-12-21-flag-quality.md`) |
-| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 64.8 to 83.0 MHz, links 125.9 to 171.9 MHz, eth 153.9 to 165.3 MHz, sdram 131.1 to 154.3 MHz (`runs/2026-12-21-release-device.md`) |
-| Bitstream packs | met | 1,260,304 bytes from seed 1 |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 75.1 to 82.1 MHz, links 143.5 to 166.3 MHz, eth 127.1 to 175.1 MHz, sdram 146.8 to 158.5 MHz (`runs/2026-12-21-release-device.md`) |
+| Bitstream packs | met | 1,251,805 bytes from seed 1 |
 | Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
-| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`, routed crossing delays of at most 5.63 ns in the release run |
+| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`, routed crossing delays of at most 5.60 ns in the release run |
 | Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst` |
 | Line coverage of the RTL at 90 % | met | 94.4 % (2,050 of 2,172 lines), commit 4a64ffb |
 | Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI |
 | Smoke test on the synthesized netlist | met | 32 of 32 packets equal to the RTL run (`runs/2026-12-21-netlist-mismatch.md`); the corner turn's netlist runs its unit bench in CI |
 | Link protocol model-checked | met | two Murphi models, 9.2 M and 1.4 M states (`runs/2026-12-21-protocol-model.md`) |
 | Planted faults caught by CI | met | 4 active faults caught, 1 listed as equivalent (`tests/faults/table.json`) |
-| CI time | 7 min 38 s in a clean clone | 976 passed, 0 failed |
+| CI time | 6 min 51 s in a clean clone | 1023 passed, 0 failed |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units`, commit
 b399b6f; upper bounds, because nothing is optimized across unit boundaries), against the
@@ -83,8 +83,8 @@ estimates of the requirements:
 | Host SPI port, registers, clock wrappers | 1,515 | 1,500 | 0 | 0 | 0 | 0 |
 | Total | 37,651 | 45,300 | 141 | 144 | 109 | 110 |
 
-The whole placed design uses 36,266 of 83,640 TRELLIS_COMB, 29,589 flip-flops, 141 of
-208 DP16KD and 109 of 156 MULT18X18D (seed 1 of commit 8df060c).
+The whole placed design uses 36,309 of 83,640 TRELLIS_COMB, 29,590 flip-flops, 141 of
+208 DP16KD and 109 of 156 MULT18X18D (seed 1 of commit b399b6f).
 
 ## Known issues
 
@@ -127,3 +127,6 @@ Each item says why it is open.
 14. The gate-level simulation needs our own DP16KD model, because the installed cell
     library declares the block RAM as an empty blackbox; the netlist scripts check that
     our model is the one used.
+15. The Ethernet clock closes with 1.7 % of margin on the committed seed 1 (127.1 MHz),
+    because that seed split the Ethernet unit across the die; the other seeds give it
+    29 % or more. Link 1 and the core keep at least 25 % and 37 % on every seed.

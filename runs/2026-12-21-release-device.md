@@ -1,9 +1,8 @@
 # Full-size run on four seeds
 
 This is the release run of the whole design: synthesis, place and route on the
-committed seed 1 and on seeds 2, 3 and 4 side by side, and the bitstream. It was made
-from a clean export of commit d78d2c0, placed without regions (`PNR_REGIONS=`), whose
-RTL, constraints and nextpnr command are those of the later commits that record it.
+committed seed 1 and on seeds 2, 3 and 4 side by side, and the bitstream, from a clean
+export of commit b399b6f.
 
 ```
 make synth
@@ -13,8 +12,8 @@ ecppack --compress --input build/shell/seed1/tc_fpga_top.config --bit build/shel
 ```
 
 yosys 0.69 (read_slang, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 with
-`--placer static`, one core per seed. The seeds took 20 to 33 minutes each (routing
-10 to 24 minutes of that), with up to eight nextpnr runs sharing the machine.
+`--placer static`, one core per seed. Synthesis took about 5 minutes and the seeds 25 to
+33 minutes each (routing 12 to 20 minutes of that), with CI running beside them.
 
 ## Timing
 
@@ -24,24 +23,34 @@ no log has it. `report.py` ends with `report: 4 passed, 0 failed`.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core | 55 | 64.78 | 68.82 | 79.08 | 82.97 |
-| eth | 125 | 165.26 | 155.93 | 159.80 | 153.94 |
-| sdram | 100 | 154.27 | 135.32 | 150.35 | 131.13 |
-| link 0 | 120 | 146.39 | 156.37 | 151.19 | 144.20 |
-| link 1 | 120 | 125.90 | 127.81 | 139.86 | 137.04 |
-| link 2 | 120 | 152.37 | 161.45 | 157.18 | 171.53 |
-| link 3 | 120 | 171.88 | 152.88 | 154.73 | 160.93 |
+| core | 55 | 78.90 | 82.05 | 79.03 | 75.14 |
+| eth | 125 | 127.11 | 161.47 | 175.07 | 168.95 |
+| sdram | 100 | 152.35 | 154.87 | 146.82 | 158.48 |
+| link 0 | 120 | 143.47 | 151.81 | 155.40 | 146.31 |
+| link 1 | 120 | 158.65 | 150.47 | 154.44 | 150.01 |
+| link 2 | 120 | 157.48 | 166.25 | 158.96 | 157.06 |
+| link 3 | 120 | 157.70 | 155.04 | 153.59 | 160.46 |
 
-The tightest figures are the core clock on seed 1 (18 % margin) and link 1 on seeds 1
-and 2 (5 % and 6 %). The core path on seed 1 runs from a MAD register of the statistics
-unit into its update logic, 3.46 ns of logic and 11.98 ns of routing:
+The tightest figure is the Ethernet clock on seed 1, 127.11 MHz against 125 (1.7 %
+margin). Its path runs from the MAC's read enable through four LUTs, with 1.29 ns of
+logic and 6.57 ns of routing, because this seed spread the Ethernet unit away from its
+packet FIFO. The other seeds give it 29 % or more, and the unit alone reached 198 MHz.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source u_chip.u_stats_merge.u_stats.d_value[15]_TRELLIS_FF_Q_19.Q
-Info: 3.46 ns logic, 11.98 ns routing
+Info:   clk-to-q  0.40  0.40 Source u_chip.u_eth.u_tx.rd_enable_TRELLIS_FF_Q_DI_..._TRELLIS_FF_Q_2.Q
+Info: 1.29 ns logic, 6.57 ns routing
 ```
 
-Link 1's path starts in its deskew queue, 1.84 ns of logic and 6.11 ns of routing.
+The previous release candidate (commit d78d2c0, the same RTL but for the gated MDC and a
+simulation assertion) gave core 64.78 to 82.97 MHz and link 1 125.90 to 139.86 MHz on
+the same four seeds, also with every clock met. The seed-to-seed spread of each clock is
+of the same size as these changes, so the run gives no reason to move anything.
+
+| Clock, worst of four seeds | d78d2c0 | b399b6f |
+|---|---|---|
+| core | 64.78 | 75.14 |
+| eth | 153.94 | 127.11 |
+| link 1 | 125.90 | 150.01 |
 
 ## Clock crossings
 
@@ -49,18 +58,17 @@ Every crossing is synchronized by design (see the clock and reset plan). The lar
 routed delays of seed 1, each well below the period of its capturing clock:
 
 ```
-crossing <async> -> posedge $glbnet$core_clk: 5.63 ns
-crossing posedge $glbnet$core_clk -> posedge $glbnet$link_div_clk[1]: 4.99 ns
-crossing posedge $glbnet$core_clk -> posedge $glbnet$eth_clk: 1.67 ns
-crossing posedge $glbnet$eth_clk -> posedge $glbnet$core_clk: 2.94 ns
-crossing posedge $glbnet$mem_clk -> posedge $glbnet$core_clk: 1.43 ns
+crossing posedge $glbnet$eth_clk -> posedge $glbnet$core_clk: 5.60 ns
+crossing posedge $glbnet$core_clk -> posedge $glbnet$link_div_clk[1]: 5.50 ns
+crossing <async> -> posedge $glbnet$core_clk: 5.28 ns
+crossing posedge $glbnet$link_div_clk[1] -> <async>: 5.18 ns
 ```
 
 ## Utilization (seed 1)
 
 ```
-TRELLIS_COMB  36278 /  83640
-TRELLIS_FF    29589 /  83640
+TRELLIS_COMB  36309 /  83640
+TRELLIS_FF    29590 /  83640
 DP16KD          141 /    208
 MULT18X18D      109 /    156
 EHXPLLL           2 /      4
@@ -68,13 +76,14 @@ TRELLIS_IO       78 /    365
 CLKDIVF           4 /      4
 ```
 
-The bitstream packs: `ecppack --compress` wrote 1,260,304 bytes in 3 s.
+The bitstream packs: `ecppack --compress` wrote 1,251,805 bytes.
 
 ![placement, seed 1](2026-12-21-release-seed1.png)
 
-The lanes (green) take the left half, the link receivers (red) sit at the left and right
-edges with links 0 and 1 near bank 6, and the corner turn (blue), statistics (purple) and
-merge (magenta) sit between them.
+The lanes (green) take the left half and the link receivers (red) sit towards the left
+and right edges. The corner turn (blue) and statistics (purple) sit between them with the
+merge (magenta) below. On this seed part of the Ethernet unit (cyan) landed at the left
+edge, far from the rest of it at the top, which is the long route of its worst path.
 
 ## Not checked
 
