@@ -83,8 +83,12 @@ The receiver expects:
 * a forwarded clock within 100 ppm of 240 MHz.
 
 ``link_pause`` rises when fewer than four frames of space are free in the link's bridge
-FIFO, when the link stops ahead of a reset and whenever the link is in reset. It falls after a reset once all four pairs are
-aligned on idle commas, so a paused sender must keep sending idles.
+FIFO, when the link stops ahead of a reset and whenever the link is in reset. It falls
+after a reset once the link's pairs are trained and all four are aligned on idle commas,
+so a paused sender must keep sending idles. A training holds ``link_pause`` for up to
+0.5 ms (237 us at the reset values). A sender held off for more than 100 us drops the
+spectra that it could not start and, when ``link_pause`` falls, resumes at the current
+spectrum. Shorter pauses, which back-pressure causes, never make it drop a spectrum.
 
 UDP packets
 -----------
@@ -345,6 +349,33 @@ its reset value.
      - RO
      - 0
      - packets not sent because the packet FIFO was not accepting
+   * - 0x0030
+     - TRAIN_ENABLE
+     - RW
+     - 0xF
+     - [3:0] link L trains its pairs at every realignment. A cleared bit holds each of the
+       link's delays at its initial value (11 taps) from the next realignment on.
+   * - 0x0031
+     - TRAIN_RETRAIN
+     - WO
+     - 0
+     - writing 1 to bit L (of [3:0]) takes link L down once, and it trains again. Reads
+       0. Ignored for a link that is held in reset or not up.
+   * - 0x0032
+     - TRAIN_STEP
+     - RW
+     - 2
+     - [4:0] taps between sweep positions, stored clamped to 1 to 16
+   * - 0x0033
+     - TRAIN_WINDOW
+     - RW
+     - 128
+     - [7:0] symbols checked at each position, stored clamped to 16 to 128
+   * - 0x0034
+     - TRAIN_MIN_EYE
+     - RW
+     - 16
+     - [6:0] narrowest passing run in taps, stored clamped to 1 to 127
    * - 0x0040 + 8L
      - LINK_FRAMES_GOOD
      - RO
@@ -375,7 +406,24 @@ its reset value.
      - LINK_STATE
      - RO
      -
-     - [0] up, [1] aligned, [2] admitted, [3] pending
+     - [0] up, [1] aligned, [2] admitted, [3] pending, [4] training, [10:8] cause of
+       the last down (0 none since the core reset, 1 heartbeat, 2 error burst, 3
+       low-rate errors, 4 frame timeout, 5 training failure, 6 host reset or enable
+       cleared, 7 retrain command)
+   * - 0x0046 + 8L
+     - LINK_TRAININGS
+     - RO
+     - 0
+     - [15:0] trainings of link L completed, [31:16] of them failed (each saturating)
+   * - 0x00C0 + 4L + k
+     - PAIR_EYE
+     - RO
+     - 0
+     - pair k of link L in the last completed training: [6:0] left edge, [14:8] right
+       edge, [22:16] chosen tap, [23] passed (widest run at least MIN_EYE), [31:24]
+       trainings that this pair failed (saturating). Edges and the chosen tap are tap
+       numbers. A pair with no passing position shows left 0, right 0, chosen 0 and
+       [23] clear. The fields of one training are written together.
    * - 0x0080
      - TRACE_CONTROL
      - RW
@@ -496,5 +544,19 @@ Where requests meet
        START, so the sub-integration where it joins does not depend on timing.
    * - Trace window read during a capture
      - Returns 0. The capture is not disturbed.
+   * - Write of TRAIN_STEP, TRAIN_WINDOW, TRAIN_MIN_EYE or TRAIN_ENABLE during a training
+     - The training in progress keeps the values it started with. The next training
+       uses the new ones.
+   * - Retrain command during a training of that link
+     - The link goes down, which ends the training, and a new training starts after
+       the restart. The pair results keep the last completed training.
+   * - Link or core reset during a training
+     - The training ends and every delay of the link is loaded with its initial
+       value. A link reset keeps the pair results and counts, a core reset clears them.
+       A new training starts when the link reset is released.
+   * - Read of PAIR_EYE as a training completes
+     - Returns either the earlier or the new result of that pair, never a mix. Pairs
+       of one link complete together, so reading its four registers in a row can span
+       a completion, which LINK_TRAININGS shows.
    * - SPI transfer during a core reset
      - Dropped. The port waits for ``spi_cs_n`` to rise before the next command.

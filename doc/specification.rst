@@ -235,6 +235,9 @@ A link goes down when:
 
 * its heartbeat (a toggle from the link clock domain) is not seen for 10 us,
 * more than 15 code errors arrive within 4096 slots,
+* at least one code error arrives in each of two consecutive windows of 4096 slots (the
+  low-rate rule below),
+* training fails (see Trained capture),
 * the frame timeout expires (default 40 us, counted only while the corner turn waits
   for that link and the FIFO holds nothing published, and disabled by the value 0),
 * the host resets it or clears its enable bit.
@@ -246,14 +249,157 @@ preset, so no frame is accepted into logic in reset. Only the unpublished frame 
 lost. The core
 runs the edge-clock restart every 20 us (CLKDIVF held in reset and ECLKSYNCB stopped,
 then released in that order), because a heartbeat cannot show a returning clock while
-the divider is held. The link is up again once a heartbeat follows. ``pause`` is
-released when all four pairs are aligned on idle commas and the FIFO has room, before
-deskew, because a paused sender sends only idles and the first frame's start slot is
-what deskews the pairs.
+the divider is held. The link is up again once a heartbeat follows. Each pair's delay
+is then trained (below), and ``pause`` is released when training has finished, all four
+pairs are aligned on idle commas and the FIFO has room. This is before deskew, because a
+paused sender sends only idles and the first frame's start slot is what deskews the
+pairs. The host can also take a link down with a retrain command, which counts as a
+down like the others.
 
-Realignment takes at most 10 us to detect (40 us by timeout), 20 us to restart, about
-20 us to align, 2.56 us to deskew and up to 63 spectra (161 us) to admission, about
-250 us in the worst case against the 1 ms limit.
+Low-rate error rule
+^^^^^^^^^^^^^^^^^^^
+
+A pair that drifts towards an edge of its eye makes sparse errors long before it meets
+the burst rule, and each error costs a frame and with it the link's sub-integration. The
+windows of 4096 deskewed slots (85.3 us) are therefore also used for a second rule. A
+window in which at least one code error arrived sets a mark, a window without errors
+clears it, and an error window that ends with the mark set takes the link down. At
+about 4 errors per window (one pair a few taps inside its eye edge) the link goes down
+within 171 us and trains again. A single error, or errors in windows that are never
+adjacent, never take the link down. Errors before the first deskewed slot after a
+reset are not counted, so training never feeds this rule.
+
+Trained capture
+~~~~~~~~~~~~~~~
+
+Every data pair passes a delay line of 128 taps of about 25 ps (3.2 ns, longer than the
+2.083 ns unit interval) before its input gearing. In the FPGA this is the pin's DELAYF.
+The delay can be loaded with its initial value, which is the fixed delay of the earlier
+releases (11 taps), or moved one tap up or down at a time, and the line reports when it
+sits at an end. The tap delay, the tap count, the initial value and the settling time
+are assumed figures (see the interface timing budget).
+
+A trainer in each link's clock domain works on the link's four pairs at once. It runs
+after every release of the link reset, while ``pause`` is held, so the sender sends only
+K28.5 idles:
+
+1. Each pair's delay is loaded and then moved down until the line reports its lower end
+   (at most 127 moves), so the sweep starts at tap 0.
+2. For each position p = 0, STEP, 2 STEP, ... up to 127, the delay is moved to p, the
+   trainer waits TRAIN_SETTLE_CYCLES (32 link clocks), restarts the pair's comma
+   aligner and gives it TRAIN_LOCK_SYMBOLS (32 symbols) to lock. It then checks WINDOW
+   aligned symbols of the pair itself. Each must be K28.5 with the running disparity
+   opposite to the one before (the two forms of K28.5 alternate), and anything else is
+   an error. A position passes when the aligner locked in time and the window had no
+   error.
+3. Each pair keeps the widest run of consecutive passing positions. Its left edge is the
+   run's first position and its right edge its last. Between two runs of equal width
+   the lower one is kept. Because the range is longer than a unit interval, the sweep
+   can see two eyes, and the widest run decides.
+4. Each pair's delay is moved to its chosen tap, (left + right) / 2 rounded down, the
+   trainer waits the settling time, and the pair's aligner locks once more.
+
+A run's width is right - left + STEP taps. Training fails when a pair's widest run is
+narrower than MIN_EYE taps. No position passes on a pair whose data is static or missing, so
+that case fails too. A failed training is a down cause of the link monitor like the
+heartbeat, the error rules and the frame timeout: the link goes down, runs the edge-clock
+restart and trains again at once, while the other links keep correlating. A pair whose
+data is missing during training is picked up again within the realignment limit once
+its data returns.
+
+The trainer's own symbol checks stay out of LINK_CODE_ERRORS and out of both error
+rules, because they are made ahead of the deskew, and the deskew passes nothing while the
+sender idles. The errors that training moves through are expected. A bit slip that the
+chosen delay brings (a move across a bit boundary) is absorbed by the aligner and the
+deskew queues as any skew between pairs is. Training never changes what a frame holds,
+only when a link is up, so the results still depend only on the frames that arrive
+whole.
+
+Training is a step of realignment, never continuous, because a move of a delay in use
+can corrupt symbols. The host can retrain a link (it goes down for the time of one
+training), clear the link's training enable to fall back to the fixed delay of the
+earlier releases, and read every pair's left edge, right edge, chosen tap and failure
+count. With training disabled, each delay is held at its initial value and the sweep is
+skipped.
+
+Sweep time
+^^^^^^^^^^
+
+A symbol takes 2.5 link clocks (48 M symbols/s). A position costs 2 STEP link clocks of
+moves, the settling time, at most the lock limit and the window::
+
+   position = 2 STEP + 32 + 2.5 x 32 + 2.5 WINDOW     link clocks
+   sweep    = ceil(128 / STEP) x position
+
+At the reset values (STEP 2, WINDOW 128) a position is 436 link clocks (3.63 us) and the
+sweep of 64 positions 232 us. The descent to tap 0 and the move back to the chosen tap
+take at most 2 x 127 moves of 2 link clocks and two settling times, 4.8 us together with
+the last lock, so a training takes 237 us. WINDOW is clamped to 16 to 128 symbols and
+STEP to 1 to 16 taps. The longest setting (STEP 1, WINDOW 128) gives 128 positions of
+434 link clocks, a sweep of 463 us and a training of 468 us. MIN_EYE is clamped to 1 to
+127 taps. Its reset value of 16 taps (0.4 ns) is about a fifth of the unit interval,
+well below the eye of about 50 taps that the assumed setup and hold window and a matched
+board leave. The step of 2 taps (50 ps) puts each edge within 50 ps, 2.4 % of the unit
+interval.
+
+Realignment time
+^^^^^^^^^^^^^^^^
+
+Realignment is measured up to the drain of the first valid sub-integration of the link,
+because that is where a test can see it. In the worst case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Detection by the slowest rule (two error windows)
+     - 171 us
+   * - Stop, reset and edge-clock restart (one restart period)
+     - 20 us
+   * - Descent, sweep, move to the chosen tap and last lock
+     - 237 us (468 us at the longest setting)
+   * - Deskew on the next start slot
+     - 2.6 us
+   * - Admission at the next boundary (up to 63 spectra)
+     - 161 us
+   * - First valid sub-integration to its drain (32 spectra and the drain)
+     - 100 us
+   * - Total
+     - 692 us (923 us)
+
+Both are within the 1 ms limit. A pair whose data is missing when a training starts
+and returns during it makes that training fail, unless its eye lies in the part of the
+sweep after the return. The failure is known at the end of the sweep, the link goes
+down and restarts within about 5 us while its clock runs, and the next training
+succeeds. Counted from the return of the data, the link is then valid within
+237 + 5 + 237 + 2.6 + 161 + 100 = 743 us at the reset values. A realignment without
+training (enable cleared) takes about 250 us as before.
+
+Sender hold-off
+^^^^^^^^^^^^^^^
+
+Training holds ``pause`` for about 0.5 ms, far longer than any pause that back-pressure
+causes. The longest of those is one frame timeout of another link (40 us) plus the link
+skew of 16 spectra (41 us). A sender held off for longer than 100 us therefore drops
+the spectra that it could not start and resumes, when ``pause`` falls, at the current
+spectrum, as it does after its clock stops. This keeps the link skew of 16 spectra on
+which admission relies (see Why the margin of 32 spectra is enough), and a link that
+returns from training is admitted at the boundary after the current spectrum. A
+FRAME_TIMEOUT above its reset value can make back-pressure pauses longer than 100 us.
+The sender then drops spectra that the corner turn would have taken, which costs the
+link's sub-integrations but never changes a result.
+
+Reset during training
+^^^^^^^^^^^^^^^^^^^^^
+
+A link reset (from a down, the host's reset bit, a cleared enable or a retrain) ends a
+training in progress. The link reset loads every delay with its initial value, and the
+pair results keep the snapshot of the last completed training. The next release of the
+link reset starts a new training. A core reset also clears the pair results, the
+failure counts and the training registers to their reset values. Training settings are
+taken when a training starts and held until it ends, so a register write during a
+training is used by the next one.
 
 Corner turn and admission
 -------------------------
