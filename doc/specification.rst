@@ -449,6 +449,154 @@ A cell's state word comes back only after 4352 cycles, so the read-update-write 
 can be as deep as timing needs and has no forwarding. After a core reset a sweep of 4352
 cycles clears the state RAM, and the corner turn waits for it.
 
+Bursts independent on each input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst that is common to all inputs adds correlated power, so every cross it touches
+rises to about 3,200 times its mean noise power and is always flagged. A burst that is
+independent on each input adds no correlated power. In the model's test signal it is a
+complex Gaussian of ten times the noise power, drawn separately for every input and
+lasting one sub-integration. At the reset values every auto of such a burst is flagged,
+but only 85.8 % of its crosses. No target applies to these bursts, and here we work out
+how many of them any rule that looks at one cell alone could catch.
+
+Take a cross of inputs i and j with samples a_k and b_k. For given a_k, the sum
+V = sum of a_k conj(b_k) over the 32 spectra is a complex Gaussian of variance s A. Here
+s = 4 v_i v_j, where v is the variance of one part of an input sample after rounding to
+integers (sigma^2 + 1/12 for noise of sigma LSB rms, and 11 sigma^2 + 1/12 with a burst
+added), and A = sum of \|a_k\|^2 / (2 v_i) is Gamma distributed with shape 32. The power
+p = \|V\|^2 is therefore exponential for a given A, and over A it follows
+
+::
+
+   P(p > u s) = E[exp(-u / A)] = 2 u^16 K_32(2 sqrt(u)) / 31!
+
+where K_32 is the modified Bessel function of the second kind. The mean power is 32 s. A
+burst changes only s, so noise and bursts share one law at different scales. The
+truncation of P to 11 significant bits moves a threshold by under 0.1 % and is left out.
+With 6 LSB rms of noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cross
+     - v of the inputs (LSB^2)
+     - s
+     - Mean power
+     - Scale against noise
+   * - Noise only
+     - 36.08, 36.08
+     - 5,208
+     - 166,657
+     - 1
+   * - Burst on one input
+     - 396.08, 36.08
+     - 57,168
+     - 1,829,376
+     - 10.98
+   * - Burst on both inputs
+     - 396.08, 396.08
+     - 627,528
+     - 20,080,896
+     - 120.49
+
+The noise power has a median of 113,189 and a MAD of 79,181 (0.679 and 0.475 of the
+mean, against 0.693 and 0.481 for an exponential law). An auto grows by the same 120.5
+under a burst on its input, but its power is the square of a sum of 32 spectra and
+spreads by only 2/sqrt(32) of its mean. The cross sum of independent bursts keeps a mean
+of zero, and its power spreads as widely as its mean. For example, with an exact median
+and MAD, K = 214 would flag a cross above 13.39 mean noise powers, and 10.8 % of the
+powers of a burst on both inputs stay below that.
+
+At a given false-flag rate, the most powerful test on one statistic flags where the
+likelihood ratio f1(p) / f0(p) exceeds a threshold. Because a burst only scales the law,
+that ratio rises with p (checked numerically from 0.05 s to 3000 s). The best test
+therefore flags every power above one fixed threshold and never a low one. The lower
+side of the flag rule could only cost catches, but it never acts, because M - k D was
+negative in all 10.1 million cross states of the runs below. A cell's median and MAD
+come from earlier sub-integrations and do not depend on the current one, so a rule with
+any such state is a randomized test on the current power. No per-cell rule can thus beat
+the fixed threshold at its own false-flag rate, and that threshold needs the cell's
+noise power to be known exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - False flags per cross
+     - Best catch, burst on both inputs
+     - Best catch, burst on one input
+   * - 0.01 %
+     - 91.7 %
+     - 39.0 %
+   * - 0.1 %
+     - 93.9 %
+     - 50.2 %
+   * - 1 %
+     - 96.0 %
+     - 64.0 %
+
+Catching 99 % of the bursts on both inputs takes a threshold of 1.17 mean noise powers,
+which flags 30.5 % of noise crosses. The 99 % that the target asks of common bursts is
+therefore out of reach for independent bursts under any per-cell rule.
+
+The flag rule does not have a fixed threshold. With an exact median and MAD, K = 214
+would flag 7.9e-6 of noise crosses, but the running estimates wander. After warm-up the
+MAD of a noise cross lies between 0.18 and 0.80 mean noise powers in nine cases out of
+ten (median 0.39). The 5 % of cells with the lowest MAD at the time make two thirds of
+the false flags, and the lowest quarter 96 %. The model flags 0.140 % of noise crosses
+after warm-up, and the law evaluated at each cell's own median and MAD gives 0.141 %.
+This is the false-flag rate of K = 214.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts
+     - False flags at the cells' states
+     - Caught by the rule
+     - Best catch at that rate
+   * - Isolated, on both inputs
+     - 0.140 %
+     - 90.3 %
+     - 94.2 %
+   * - Every fourth sub-integration, on both inputs
+     - 0.016 %
+     - 85.8 %
+     - 92.1 %
+   * - Isolated, on one input
+     - 0.140 %
+     - 36.2 %
+     - 52.0 %
+   * - Every fourth sub-integration, on one input
+     - 0.024 %
+     - 25.1 %
+     - 43.0 %
+
+The bursts every fourth sub-integration are laid out as in the flag quality runs. The
+isolated ones are tested against the states of noise runs and never applied. The 85.8 %
+is thus 6.3 points below the best catch at the rule's false-flag rate at those times,
+and 8.4 points below the best at the 0.140 % of K = 214. Two effects make up the gap. A
+fixed threshold is the best use of a false-flag budget, while a wandering one spends its
+false flags where it happens to be low and gains few catches there. That costs 3.9
+points on an isolated burst. Every cell also updates its state, flagged or not, so a
+burst raises its median and MAD by D/4, and three noise sub-integrations do not bring
+them back before the next burst. At burst times the median MAD is 0.60 mean noise powers
+instead of 0.39, and the stricter rule costs another 4.5 points. A lower K moves along
+the rule's own curve. K = 133 flags 0.713 % of noise crosses and catches 90.6 % of the
+bursts every fourth sub-integration, where the best is 95.7 %.
+
+A rule that also looked at the autos of a cross's two inputs would catch these bursts,
+because every auto of a burst was flagged (102,400 of 102,400 with bursts on all inputs
+and 6,400 of 6,400 with input 0 alone), but it would no longer work on one cell.
+
+The figures come from ``python3 model/flag_bound.py`` with the reset values, in about a
+minute. The noise runs use seeds 4401 to 4416 (80 sub-integrations each), and their
+isolated bursts seeds 4481 to 4496. Bursts on all inputs use seeds 4431 and 4432, and
+bursts on input 0 alone seeds 4471 and 4472, each run 432 sub-integrations long with a
+burst every fourth sub-integration from 32 on. The model's cross powers pass the law's
+1 % point at 1.001 % (noise) and 0.987 % (bursts on both inputs), and the rule's flags
+agree with the law at the cells' states within 1.3 standard deviations in every class
+of cells. ``tests/model/test_flag_bound.py`` repeats both checks on a short run.
+
 Merge and readout
 -----------------
 
