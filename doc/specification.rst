@@ -457,8 +457,8 @@ rises to about 3,200 times its mean noise power and is always flagged. A burst t
 independent on each input adds no correlated power. In the model's test signal it is a
 complex Gaussian of ten times the noise power, drawn separately for every input and
 lasting one sub-integration. At the reset values every auto of such a burst is flagged,
-but only 85.8 % of its crosses. The catch target above is set for common bursts, and here
-we work out how many independent ones any rule that looks at one cell alone could
+but only 85.8 % of its crosses. The catch target above is set for common bursts, and
+here we work out how many independent ones any rule that looks at one cell alone could
 catch.
 
 Take a cross of inputs i and j with samples a_k and b_k. For given a_k, the sum
