@@ -14,6 +14,10 @@ module tb_reset_keep #(
   input int                    events_file
 );
 
+  // Totals for a testbench that reads them at its end
+  int errors = 0;
+  int checks = 0;
+
   // Value before the latest edge, read ahead of the design's own updates, and the times of
   // the last two edges
   logic [WIDTH-1:0] before_edge;
@@ -52,6 +56,7 @@ module tb_reset_keep #(
         watching = 1'b0;
         if (!skipped) begin
           if (value !== at_assertion) report("changed at the first edge after its reset asserted");
+          checks++;
           if (events_file != 0) $fdisplay(events_file, "%0d reset_keep %s", $time, NAME);
         end
       end
@@ -59,6 +64,7 @@ module tb_reset_keep #(
   end
 
   task automatic report(input string message);
+    errors++;
     $display("%0t ERROR %s %s", $time, NAME, message);
     if (events_file != 0) $fdisplay(events_file, "%0d error %s %s", $time, NAME, message);
   endtask
