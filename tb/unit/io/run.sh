@@ -11,8 +11,11 @@ common="$root/rtl/chip/tc_pkg.sv $root/rtl/lib/common/tc_sync.sv $root/rtl/lib/c
 lib="$common $root/rtl/lib/generic/tc_sram_dc.sv $root/rtl/lib/generic/tc_clock_div.sv"
 fpga="$common $root/rtl/lib/ecp5/tc_sram_dc.sv $root/rtl/lib/ecp5/tc_clock_div.sv"
 regs="$root/rtl/chip/tc_spi_slave.sv $root/rtl/chip/tc_regs.sv"
-eth="$root/rtl/chip/tc_cdc_handshake.sv $root/rtl/chip/tc_pkt_fifo.sv $root/rtl/chip/tc_eth_fcs.sv
+handshake=$root/rtl/chip/tc_cdc_handshake.sv
+eth_rest="$root/rtl/chip/tc_pkt_fifo.sv $root/rtl/chip/tc_eth_fcs.sv
   $root/rtl/chip/tc_eth_ip_checksum.sv $root/rtl/chip/tc_eth_tx.sv $root/rtl/chip/tc_eth.sv"
+eth="$handshake $eth_rest"
+keep=$root/tb/top/tb_reset_keep.sv
 mdio="$root/rtl/chip/tc_mdio.sv"
 
 passed=0
@@ -38,8 +41,8 @@ done
 for bench in tb_regs tb_eth tb_eth_fpga tb_mdio tb_mdio_fpga; do
   case $bench in
     tb_regs)      top=tb_regs; rtl="$lib $regs" ;;
-    tb_eth)       top=tb_eth;  rtl="$lib $eth" ;;
-    tb_eth_fpga)  top=tb_eth;  rtl="$fpga $eth" ;;
+    tb_eth)       top=tb_eth;  rtl="$lib $eth $keep" ;;
+    tb_eth_fpga)  top=tb_eth;  rtl="$fpga $eth $keep" ;;
     tb_mdio)      top=tb_mdio; rtl="$lib $mdio" ;;
     tb_mdio_fpga) top=tb_mdio; rtl="$fpga $mdio" ;;
   esac

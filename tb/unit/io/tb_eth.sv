@@ -58,6 +58,52 @@ module tb_eth;
     .rgmii_txd_rise(rgmii_txd_rise), .rgmii_txd_fall(rgmii_txd_fall),
     .rgmii_ctl_rise(rgmii_ctl_rise), .rgmii_ctl_fall(rgmii_ctl_fall));
 
+  // Holding registers kept through the resets
+  tb_reset_keep #(.NAME("header crossing")) u_keep_header (
+    .clk(core_clk), .rst_n(core_rst_n), .cleared(1'b0),
+    .value(dut.u_header_cross.held), .events_file(0));
+
+  tb_reset_keep #(.NAME("packet FIFO write crossing")) u_keep_write (
+    .clk(core_clk), .rst_n(dut.u_fifo.write_rst_n), .cleared(1'b0),
+    .value(dut.u_fifo.u_write_cross.held), .events_file(0));
+
+  tb_reset_keep #(.NAME("packets sent crossing")) u_keep_sent (
+    .clk(eth_clk), .rst_n(eth_rst_n), .cleared(1'b0),
+    .value(dut.u_packets_sent_cross.held), .events_file(0));
+
+  // Copies of the three crossings with the hold tied low, on the same clocks, resets and
+  // words. A copy loads where its original would load without the stop, so the reset cases
+  // below time their resets on the copies, and the copies' own checks must fire there.
+  // Every copy is 256 bits wide with its word zero-extended, which leaves its timing alone.
+  localparam int COPY_BITS = 256;
+
+  tc_cdc_handshake #(.WIDTH(COPY_BITS)) u_free_header (
+    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_hold(1'b0),
+    .src_data(COPY_BITS'(dut.core_header)),
+    .dst_clk(eth_clk), .dst_rst_n(eth_rst_n), .dst_data(), .dst_valid());
+
+  tc_cdc_handshake #(.WIDTH(COPY_BITS)) u_free_write (
+    .src_clk(core_clk), .src_rst_n(dut.u_fifo.write_rst_n), .src_hold(1'b0),
+    .src_data(COPY_BITS'(dut.u_fifo.write_word)),
+    .dst_clk(eth_clk), .dst_rst_n(eth_rst_n), .dst_data(), .dst_valid());
+
+  tc_cdc_handshake #(.WIDTH(COPY_BITS)) u_free_sent (
+    .src_clk(eth_clk), .src_rst_n(eth_rst_n), .src_hold(1'b0),
+    .src_data(COPY_BITS'(dut.eth_packets_sent)),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_data(), .dst_valid());
+
+  tb_reset_keep #(.NAME("hold-free header copy")) u_keep_free_header (
+    .clk(core_clk), .rst_n(core_rst_n), .cleared(1'b0),
+    .value(u_free_header.held), .events_file(0));
+
+  tb_reset_keep #(.NAME("hold-free write copy")) u_keep_free_write (
+    .clk(core_clk), .rst_n(dut.u_fifo.write_rst_n), .cleared(1'b0),
+    .value(u_free_write.held), .events_file(0));
+
+  tb_reset_keep #(.NAME("hold-free packets sent copy")) u_keep_free_sent (
+    .clk(eth_clk), .rst_n(eth_rst_n), .cleared(1'b0),
+    .value(u_free_sent.held), .events_file(0));
+
   // Results
   int passed = 0;
   int failed = 0;
@@ -303,7 +349,18 @@ module tb_eth;
   // packet at that edge has recorded it as published.
   task automatic core_reset(input int cycles);
     stop_write_side();
-    #2 core_rst_n = 1'b0;
+    #2 assert_core_reset(cycles);
+  endtask
+
+  task automatic eth_reset(input int cycles);
+    stop_write_side();
+    @(posedge eth_clk);
+    #1 assert_eth_reset(cycles);
+  endtask
+
+  // Reset at once, then release it and the stop
+  task automatic assert_core_reset(input int cycles);
+    core_rst_n = 1'b0;
     if (trace) $display("%0t core reset", $time);
     spoiled = 1'b1;
     repeat (cycles) @(posedge core_clk);
@@ -311,10 +368,8 @@ module tb_eth;
     write_stop = 1'b0;
   endtask
 
-  task automatic eth_reset(input int cycles);
-    stop_write_side();
-    @(posedge eth_clk);
-    #1 eth_rst_n = 1'b0;
+  task automatic assert_eth_reset(input int cycles);
+    eth_rst_n = 1'b0;
     if (trace) $display("%0t Ethernet reset", $time);
     spoiled = 1'b1;
     expected = {};
@@ -322,6 +377,94 @@ module tb_eth;
     repeat (cycles) @(posedge eth_clk);
     #1 eth_rst_n = 1'b1;
     write_stop = 1'b0;
+  endtask
+
+  // Resets timed onto loads of the holding registers
+  typedef enum {HEADER, WRITE, SENT} crossing_t;
+
+  function automatic int free_errors(input crossing_t crossing);
+    case (crossing)
+      HEADER:  return u_keep_free_header.errors;
+      WRITE:   return u_keep_free_write.errors;
+      default: return u_keep_free_sent.errors;
+    endcase
+  endfunction
+
+  // The last word is taken at an edge at which the write copy loads, so the copy keeps the
+  // commit pointer from before the publish, and the stop follows that edge.
+  task automatic publish_then_stop();
+    packet_t p;
+    p = make_packet();
+    spoiled = !pf_accepting;
+    for (int w = 0; w < WORDS - 1; w++) put_word(p.words[w], 1'b0);
+    do @(negedge core_clk); while (!(pf_ready && u_free_write.src_load));
+    pf_valid = 1'b1;
+    pf_data = p.words[WORDS - 1];
+    pf_last = 1'b1;
+    @(posedge core_clk);
+    #1 pf_valid = 1'b0;
+    pf_last = 1'b0;
+    #1 write_stop = 1'b1;
+    if (!spoiled) expected.push_back(p);
+  endtask
+
+  // The stop starts right after a load of the hold-free copy, and the word of the crossing
+  // changes as the stop begins or while it is up. The reset asserts 2 ps after the fourth
+  // core edge of the stop, as on the board. A try lands when the copy loads the new word at
+  // the last edge before the reset, which its own check reports, and the original must keep
+  // its old word through that edge. Whether the next load of the copy falls on that edge
+  // depends on the phase of the two clocks, so a try that misses is repeated.
+  bit writing_port = 1'b0;
+
+  task automatic timed_reset(input crossing_t crossing, input bit ethernet, input string name);
+    bit landed = 1'b0;
+    int tries = 0;
+    int errors_before;
+
+    while (!landed && tries < 32) begin
+      tries++;
+      wait (pf_accepting);
+      errors_before = free_errors(crossing);
+
+      // Stop after a load, with the word changing
+      case (crossing)
+        HEADER: begin
+          do @(negedge core_clk); while (!u_free_header.src_load);
+          @(posedge core_clk);
+          #2 write_stop = 1'b1;
+          writing_port = 1'b1;
+          fork
+            while (writing_port) begin
+              #1 udp_src_port = udp_src_port + 16'd1;
+              @(posedge core_clk);
+            end
+          join_none
+        end
+        WRITE: publish_then_stop();
+        // The stop is placed a different number of bytes before the frame ends in each try
+        SENT: begin
+          send_packet();
+          wait_frame_bytes(FRAME_BYTES - tries % 12);
+          do @(negedge eth_clk); while (!u_free_sent.src_load);
+          @(posedge core_clk);
+          #2 write_stop = 1'b1;
+        end
+      endcase
+
+      repeat (4) @(posedge core_clk);
+      writing_port = 1'b0;
+      #2;
+      if (ethernet) assert_eth_reset(10);
+      else          assert_core_reset(5);
+      landed = free_errors(crossing) == errors_before + 1;
+
+      wait (pf_accepting);
+      send_packet();
+      wait_drained();
+    end
+
+    $display("%s: reset on a load after %0d tries", name, tries);
+    check(landed, $sformatf("%s: no reset on a load in %0d tries", name, tries));
   endtask
 
   bit writer_running = 1'b0;
@@ -541,6 +684,25 @@ module tb_eth;
       check(frames_good > good_before && frames_bad == 0,
             $sformatf("random reset round %0d kind %0d, bad frames %0d", round, kind, frames_bad));
     end
+
+    // Each reset lands on a load of one holding register
+    timed_reset(HEADER, 1'b0, "header crossing, core reset");
+    timed_reset(WRITE, 1'b0, "write crossing, core reset");
+    timed_reset(WRITE, 1'b1, "write crossing, Ethernet reset");
+    timed_reset(SENT, 1'b1, "packets sent crossing, Ethernet reset");
+
+    // Kept state over every reset of the bench
+    check(u_keep_header.errors == 0 && u_keep_header.checks > 0,
+          $sformatf("header crossing held, %0d errors in %0d checks",
+                    u_keep_header.errors, u_keep_header.checks));
+    check(u_keep_write.errors == 0 && u_keep_write.checks > 0,
+          $sformatf("write crossing held, %0d errors in %0d checks",
+                    u_keep_write.errors, u_keep_write.checks));
+    check(u_keep_sent.errors == 0 && u_keep_sent.checks > 0,
+          $sformatf("packets sent crossing held, %0d errors in %0d checks",
+                    u_keep_sent.errors, u_keep_sent.checks));
+    $display("kept-state checks: header %0d, write %0d, packets sent %0d",
+             u_keep_header.checks, u_keep_write.checks, u_keep_sent.checks);
 
     check(gap_violations == 0, $sformatf("inter-frame gap violations %0d", gap_violations));
     check(error_cycles == 0, $sformatf("TX_ER cycles %0d", error_cycles));
