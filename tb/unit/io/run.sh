@@ -68,5 +68,33 @@ for bench in tb_regs tb_eth tb_eth_fpga tb_mdio tb_mdio_fpga; do
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 done
 
+# Self-test: with the hold taken out of the crossings, the Ethernet bench must see each
+# holding register change at the edge before a reset
+scratch=$out/no_hold
+mkdir -p "$scratch"
+sed 's/ && !src_hold;$/;/' "$handshake" > "$scratch/tc_cdc_handshake.sv"
+if cmp -s "$handshake" "$scratch/tc_cdc_handshake.sv"; then
+  echo "FAIL no-hold self-test: no src_hold term found in tc_cdc_handshake.sv"
+  failed=$((failed + 1))
+elif ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       --top-module tb_eth -Mdir "$scratch/obj" $lib "$scratch/tc_cdc_handshake.sv" $eth_rest \
+       "$keep" "$here/tb_eth.sv" > "$scratch/build.log" 2>&1; then
+  echo "FAIL no-hold self-test: build failed"
+  tail -20 "$scratch/build.log"
+  failed=$((failed + 1))
+else
+  timeout 170 "$scratch/obj/Vtb_eth" > "$scratch/run.log" 2>&1
+  for name in "header crossing" "packet FIFO write crossing" "packets sent crossing"; do
+    seen=$(grep -c "ERROR $name changed at the edge before its reset asserted" "$scratch/run.log")
+    if [ "$seen" -gt 0 ]; then
+      echo "no-hold self-test, $name: fired $seen times"
+      passed=$((passed + 1))
+    else
+      echo "FAIL no-hold self-test, $name: never fired"
+      failed=$((failed + 1))
+    fi
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
