@@ -163,9 +163,13 @@ heartbeat counter, ``tc_sync``          link L        link reset         Free ru
 stages of the read count and the stop                                    enable from the link reset.
 ======================================  ============  =================  =================================================
 
-The top-level testbench checks the FIFO pointers and all four holding registers, and
-each link's bridge write side and counters, in every case. A change at the last edge
-before the reset asserts, or at the first edge after it, fails the case.
+The top-level testbench checks the FIFO pointers, the three holding registers that have
+a hold (header, packet FIFO write and packets sent), and each link's bridge write side
+and counters, in every case. A change at the last edge before the reset asserts, or at
+the first edge after it, fails the case. The read crossing's register has no hold and
+is not checked. Because a load lands on a reset edge only by chance in those cases, the
+Ethernet unit bench aims four resets at loads of the three holding registers, and a
+build with the hold removed must see each check fire.
 
 What a lost PLL lock leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
