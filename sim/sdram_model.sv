@@ -91,6 +91,7 @@ module sdram_model #(
   logic [1:0]  dqm_previous;
   logic [15:0] dq_out;
   logic [1:0]  dq_enable;
+  bit          driving;
 
   assign dq[7:0]  = dq_enable[0] ? dq_out[7:0]  : 8'bz;
   assign dq[15:8] = dq_enable[1] ? dq_out[15:8] : 8'bz;
@@ -112,6 +113,7 @@ module sdram_model #(
     writing              = 0;
     burst_bank           = 0;
     dq_enable            = 0;
+    driving              = 0;
     dqm_previous         = '1;
     previous_edge        = -1;
     for (int bank = 0; bank < 4; bank++) begin
@@ -310,13 +312,18 @@ module sdram_model #(
       end
     end
 
-    // Output for the next edge: old word held for tOH, new word valid from tAC
+    // Output for the next edge: old word held for tOH, new word valid from tAC. Nothing is
+    // scheduled while the outputs stay off, which makes the full-size runs about a third
+    // faster.
     drive_data      = pipe_data[0];
     drive_enable    = pipe_valid[0] ? ~dqm_previous : 2'b00;
     dqm_previous    = dqm;
-    dq_enable      <= #(T_OH) drive_enable;
-    dq_out         <= #(T_OH) 'x;
-    dq_out         <= #(T_AC) drive_data;
+    if (drive_enable != 2'b00 || driving) begin
+      dq_enable <= #(T_OH) drive_enable;
+      dq_out    <= #(T_OH) 'x;
+      dq_out    <= #(T_AC) drive_data;
+    end
+    driving = drive_enable != 2'b00;
   end
   /* verilator lint_on BLKSEQ */
 
