@@ -1,5 +1,5 @@
 #!/bin/sh
-# Full-size trace capture into a 256 Mbit SDRAM model, outside CI
+# Full-size trace capture into a 256 Mbit SDRAM model and its readback, outside CI
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -7,31 +7,39 @@ out=$root/build/trace/full
 mkdir -p "$out"
 cd "$root"
 
-common="rtl/lib/common/tc_sync.sv rtl/lib/common/tc_reset_sync.sv"
-trace="rtl/chip/tc_sdram.sv rtl/chip/tc_trace_fifo.sv rtl/chip/tc_trace_port.sv
-       rtl/chip/tc_trace_capture.sv rtl/chip/tc_trace.sv"
+common="rtl/lib/common/tc_sync.sv rtl/lib/common/tc_reset_sync.sv rtl/lib/ecp5/tc_sram_dc.sv"
+controller="rtl/chip/tc_sdram.sv rtl/chip/tc_trace_fifo.sv rtl/chip/tc_trace_port.sv"
+capture="rtl/chip/tc_trace_capture.sv rtl/chip/tc_trace.sv"
+bench="tb/unit/trace/tb_trace_stream_pkg.sv sim/sdram_model.sv tb/unit/trace/tb_sdram_board.sv"
 
+build() {
+  top=$1
+  shift
+  if ! verilator --binary --timing --timescale 1ps/1fs -O2 -CFLAGS -O2 --build-jobs 2 \
+       -Wno-fatal -Wno-lint -Wno-style --top-module "$top" -Mdir "$out/$top" -o "$top" \
+       "$@" > "$out/$top.build.log" 2>&1; then
+    echo "FAIL $top: build failed"
+    tail -30 "$out/$top.build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+}
+
+# Builds
 start=$(date +%s)
-if ! verilator --binary --timing --timescale 1ps/1fs -O2 -CFLAGS -O2 --build-jobs 2 \
-     -Wno-fatal -Wno-lint -Wno-style --top-module tb_trace_full -Mdir "$out/obj" -o tb_trace_full \
-     $common rtl/lib/ecp5/tc_sram_dc.sv $trace sim/sdram_model.sv \
-     tb/unit/trace/tb_trace_full.sv > "$out/build.log" 2>&1; then
-  echo "FAIL tb_trace_full: build failed"
-  tail -30 "$out/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+build tb_trace_full $common $controller $capture $bench tb/unit/trace/tb_trace_full.sv
 echo "build done in $(( $(date +%s) - start )) s"
 
+# Arguments go to the bench, for example +corrupt_word=4500001
 start=$(date +%s)
-timeout 3600 "$out/obj/tb_trace_full" > "$out/run.log" 2>&1
-code=$?
+timeout 7200 "$out/tb_trace_full/tb_trace_full" "$@" > "$out/run.log" 2>&1
+capture_code=$?
+echo "capture and readback took $(( $(date +%s) - start )) s, exit $capture_code"
+
+# Results
+. tb/unit/trace/results.sh
 cat "$out/run.log"
-echo "simulation took $(( $(date +%s) - start )) s, exit $code"
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -1)
-if [ -z "$summary" ]; then
-  echo "FAIL tb_trace_full: no summary line"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-[ "$code" -eq 0 ] && echo "$summary" | grep -q ' 0 failed$'
+add_results "$out/run.log"
+[ "$capture_code" -ne 0 ] && [ "$failed" -eq 0 ] && failed=1
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -4,20 +4,15 @@
 
 module tb_trace_full;
 
+  import tb_trace_stream_pkg::*;
+
   localparam time CORE_PERIOD  = 18182;  // 55 MHz
   localparam time SDRAM_PERIOD = 10000;  // 100 MHz
-
-  localparam time CLOCK_OUT_DELAY = 4500;
-  localparam time PIN_OUT_DELAY   = 4500;
-  localparam time RETURN_DELAY    = 1000;
 
   // Capacity of the chip's trace memory: 2**23 words of 32 bits, a 2-word spectrum
   // number, then 64 words a record
   localparam int     MEMORY_WORDS = 2**23;
-  localparam int     HEADER_WORDS = 2;
-  localparam int     RECORD_WORDS = 64;
   localparam int     FULL_RECORDS = (MEMORY_WORDS - HEADER_WORDS) / RECORD_WORDS;
-  localparam int     BANK_WORDS   = MEMORY_WORDS / 4;
   localparam int     ROWS         = 4 * 8192;
 
   // Corner turn pace with backlogged senders: 32 spectra per 4352 core cycles, sent as
@@ -27,9 +22,7 @@ module tb_trace_full;
   localparam int     BLOCK_FRAMES = 8;
   localparam int     FRAME_CYCLES = 70;
 
-  // The low word of the spectrum number wraps during the capture
-  localparam logic [47:0] FIRST_SPECTRUM = 48'h0002_FFFF_8000;
-  localparam int          EARLY_FRAMES   = 20;
+  localparam int     EARLY_FRAMES = 20;
 
   logic clk = 1'b0;
   logic sdram_clk = 1'b0;
@@ -63,27 +56,8 @@ module tb_trace_full;
 
   tc_trace dut (.*);
 
-  // Board, with the delays of the unit bench. The device clock is the inverted sdram
-  // clock, as the output DDR cell sends it.
-  logic        device_clk;
-  logic [21:0] device_control;
-  logic        device_dq_oe;
-  logic [15:0] device_dq_out;
-  wire  [15:0] device_dq;
-
-  assign #(CLOCK_OUT_DELAY) device_clk = ~sdram_clk;
-  assign #(PIN_OUT_DELAY) device_control = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
-                                            sdram_we_n, sdram_ba, sdram_dqm, sdram_a};
-  assign #(PIN_OUT_DELAY) {device_dq_oe, device_dq_out} = {sdram_dq_oe, sdram_dq_out};
-  assign device_dq = device_dq_oe ? device_dq_out : 16'bz;
-  assign #(RETURN_DELAY) sdram_dq_in = device_dq;
-
-  // Full 4 x 8192 x 512 x 16 device with 64 ms retention
-  sdram_model u_memory (
-    .clk(device_clk), .cke(device_control[21]), .cs_n(device_control[20]),
-    .ras_n(device_control[19]), .cas_n(device_control[18]), .we_n(device_control[17]),
-    .ba(device_control[16:15]), .dqm(device_control[14:13]), .a(device_control[12:0]),
-    .dq(device_dq));
+  // Board and the full 4 x 8192 x 512 x 16 device with 64 ms retention
+  tb_sdram_board u_board (.*);
 
   // Results
   int passed = 0;
@@ -98,12 +72,6 @@ module tb_trace_full;
       $display("FAIL %s", what);
     end
   endtask
-
-  function automatic logic [31:0] payload_word(input logic [47:0] spectrum, input int slot);
-    logic [31:0] word;
-    word = spectrum[31:0] * 32'h0100_0193 + 32'(slot) * 32'h9E37_79B9 + {spectrum[47:32], 16'h0};
-    return {word[15:0], word[31:16]} ^ 32'(slot);
-  endfunction
 
   // Tap source
   bit          source_on = 1'b0;
@@ -177,50 +145,63 @@ module tb_trace_full;
     end
   end
 
-  // Window read through the core side
-  task automatic window_read(input int word, output logic [31:0] data, output bit answered);
-    @(posedge clk);
-    #1;
-    window_request <= 1'b1;
-    window_address <= 15'(word);
-    @(posedge clk);
-    #1;
-    window_request <= 1'b0;
-    answered = 1'b0;
-    data     = '0;
-    for (int cycle = 0; cycle < 64 && !answered; cycle++) begin
-      if (window_ready) begin
-        answered = 1'b1;
-        data     = window_data;
-      end else begin
-        @(posedge clk);
-        #1;
-      end
-    end
-  endtask
+  // Readback of every stored word through the window, as a host dumps the memory: read_base
+  // steps in blocks of 32768 words and the next read goes out in the cycle after an answer
+  localparam int READ_WORDS   = HEADER_WORDS + FULL_RECORDS * RECORD_WORDS;
+  localparam int READ_TIMEOUT = 64;
 
-  task automatic check_records(input int first, input int count, input string where);
-    logic [31:0] data;
-    bit          answered;
-    int          wrong;
-    logic [47:0] spectrum;
-    wrong = 0;
-    for (int record = first; record < first + count; record++) begin
-      read_base = 32'(HEADER_WORDS + record * RECORD_WORDS);
-      spectrum  = FIRST_SPECTRUM + 48'(record);
-      for (int word = 0; word < RECORD_WORDS; word++) begin
-        window_read(word, data, answered);
-        if (!answered || data !== payload_word(spectrum, word)) begin
-          if (wrong < 3)
-            $display("  record %0d word %0d read %h (answered %0d), written %h", record, word,
-                     data, answered, payload_word(spectrum, word));
-          wrong++;
+  bit     reading = 1'b0;
+  bit     read_done = 1'b0;
+  bit     read_waiting = 1'b0;
+  int     read_index = 0;
+  int     read_wait = 0;
+  int     read_wait_max = 0;
+  int     header_wrong = 0;
+  int     record_wrong = 0;
+  int     unanswered = 0;
+  int     first_wrong_record = -1;
+  int     last_wrong_record = -1;
+
+  always @(posedge clk) begin
+    logic [31:0] expected;
+    window_request <= 1'b0;
+    if (reading && !read_done) begin
+      if (read_waiting && (window_ready || read_wait == READ_TIMEOUT)) begin
+        expected = stream_word(read_index);
+        if (!window_ready || window_data !== expected) begin
+          if (header_wrong + record_wrong + unanswered < 5)
+            $display("  word %0d (record %0d, slot %0d) read %h, written %h%s", read_index,
+                     (read_index - HEADER_WORDS) / RECORD_WORDS,
+                     (read_index - HEADER_WORDS) % RECORD_WORDS, window_data, expected,
+                     window_ready ? "" : ", no answer");
+          if (!window_ready) unanswered++;
+          else if (read_index < HEADER_WORDS) header_wrong++;
+          else record_wrong++;
+          if (read_index >= HEADER_WORDS) begin
+            if (first_wrong_record < 0)
+              first_wrong_record = (read_index - HEADER_WORDS) / RECORD_WORDS;
+            last_wrong_record = (read_index - HEADER_WORDS) / RECORD_WORDS;
+          end
         end
+        if (read_wait > read_wait_max) read_wait_max = read_wait;
+        read_index++;
+        read_waiting = 1'b0;
+        if (read_index == READ_WORDS) read_done = 1'b1;
+        if (read_index % (16384 * RECORD_WORDS) == 0)
+          $display("%.3f ms: %0d of %0d words read back", $realtime / 1.0e9, read_index,
+                   READ_WORDS);
+      end else if (read_waiting) begin
+        read_wait++;
+      end
+      if (!read_waiting && !read_done) begin
+        read_base      <= 32'(read_index) & ~32'h7FFF;
+        window_address <= 15'(read_index);
+        window_request <= 1'b1;
+        read_waiting    = 1'b1;
+        read_wait       = 1;
       end
     end
-    check(wrong == 0, $sformatf("records %0d to %0d (%s) read back equal, %0d of %0d words differ",
-                                first, first + count - 1, where, wrong, count * RECORD_WORDS));
-  endtask
+  end
 
   task automatic stop_early();
     $display("%0d passed, %0d failed", passed, failed);
@@ -229,10 +210,11 @@ module tb_trace_full;
 
   // Stimulus and checks
   real    capture_seconds, link_mbps, offered_efficiency, busy_efficiency, length_800;
-  int     rows_written, boundary;
-  logic [31:0] header_low, header_high;
-  bit          header_low_answered, header_high_answered;
+  int     rows_written;
   longint refreshes_before;
+  realtime read_start;
+  int     corrupt_word, corrupt_bit = 0, corrupt_address;
+  logic [15:0] corrupt_half;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -258,7 +240,7 @@ module tb_trace_full;
     check(trace_status[1:0] == 2'd1 && tap_link == 2'd3, "armed on link 3");
     if (trace_status[1:0] != 2'd1) stop_early();
 
-    refreshes_before = u_memory.refreshes;
+    refreshes_before = u_board.u_memory.refreshes;
     counting  = 1'b1;
     source_on = 1'b1;
     wait (trace_status[1:0] == 2'd3);
@@ -278,14 +260,15 @@ module tb_trace_full;
     // Every row of every bank written, refresh kept up, no protocol fault
     rows_written = 0;
     for (int bank = 0; bank < 4; bank++)
-      for (int row = 0; row < 8192; row++) rows_written += int'(u_memory.row_written[bank][row]);
+      for (int row = 0; row < 8192; row++)
+        rows_written += int'(u_board.u_memory.row_written[bank][row]);
     check(rows_written == ROWS, $sformatf("%0d of %0d rows written", rows_written, ROWS));
-    check(u_memory.refresh_interval_max <= 64'd7_812_500,
+    check(u_board.u_memory.refresh_interval_max <= 64'd7_812_500,
           $sformatf("%0d refreshes during the capture, longest interval %.3f us",
-                    u_memory.refreshes - refreshes_before,
-                    real'(u_memory.refresh_interval_max) / 1.0e6));
-    check(u_memory.protocol_errors == 0,
-          $sformatf("%0d SDRAM protocol faults", u_memory.protocol_errors));
+                    u_board.u_memory.refreshes - refreshes_before,
+                    real'(u_board.u_memory.refresh_interval_max) / 1.0e6));
+    check(u_board.u_memory.protocol_errors == 0,
+          $sformatf("%0d SDRAM protocol faults", u_board.u_memory.protocol_errors));
 
     // Rates, up to the refused take or else to the end of the capture
     check(stop_time > 0.0, "take of the first record that does not fit seen");
@@ -310,32 +293,50 @@ module tb_trace_full;
           $sformatf("capture length at 800 Mb/s %.4f s, a third of a second needed",
                     length_800));
 
-    // Readback of the spectrum number, then records at the ends and around every bank
-    // boundary, the middle one of each three straddling it
-    read_base = '0;
-    window_read(0, header_low, header_low_answered);
-    window_read(1, header_high, header_high_answered);
-    check(header_low_answered && header_high_answered &&
-          {header_high, header_low} === {16'h0000, FIRST_SPECTRUM},
-          $sformatf("first spectrum number %h in words 0 and 1, %h captured",
-                    {header_high[15:0], header_low}, FIRST_SPECTRUM));
-    check_records(0, 4, "bottom of memory, first row crossing");
-    for (int bank = 1; bank < 4; bank++) begin
-      boundary = (bank * BANK_WORDS - HEADER_WORDS) / RECORD_WORDS;
-      check_records(boundary - 1, 3, $sformatf("around the start of bank %0d", bank));
+    // A flipped bit in the stored data must fail the readback
+    if ($value$plusargs("corrupt_word=%d", corrupt_word)) begin
+      void'($value$plusargs("corrupt_bit=%d", corrupt_bit));
+      corrupt_address = 2 * corrupt_word + corrupt_bit / 16;
+      corrupt_half    = u_board.u_memory.memory[corrupt_address];
+      corrupt_half[corrupt_bit % 16] = !corrupt_half[corrupt_bit % 16];
+      u_board.u_memory.memory[corrupt_address] = corrupt_half;
+      $display("bit %0d of stored word %0d flipped in the SDRAM model", corrupt_bit, corrupt_word);
     end
-    check_records(FULL_RECORDS - 2, 2, "top of memory");
-    check(u_memory.protocol_errors == 0,
-          $sformatf("%0d SDRAM protocol faults after the readback", u_memory.protocol_errors));
+
+    // Every word of the capture read back through the window
+    read_start = $realtime;
+    reading    = 1'b1;
+    wait (read_done);
+    reading    = 1'b0;
+    $display("%0d words read back in %.3f ms of simulated time, longest answer %0d core cycles",
+             READ_WORDS, ($realtime - read_start) / 1.0e9, read_wait_max);
+    check(unanswered == 0, $sformatf("%0d of %0d window reads unanswered", unanswered,
+                                     READ_WORDS));
+    check(header_wrong == 0,
+          $sformatf("first spectrum number %h in words 0 and 1, %0d of 2 words differ",
+                    FIRST_SPECTRUM, header_wrong));
+    check(record_wrong == 0,
+          $sformatf("records 0 to %0d read back equal, %0d of %0d words differ%s",
+                    FULL_RECORDS - 1, record_wrong, FULL_RECORDS * RECORD_WORDS,
+                    record_wrong == 0 ? "" : $sformatf(" (records %0d to %0d)",
+                                                       first_wrong_record, last_wrong_record)));
+    check(u_board.u_memory.refresh_interval_max <= 64'd7_812_500,
+          $sformatf("%0d refreshes in all, longest interval %.3f us",
+                    u_board.u_memory.refreshes,
+                    real'(u_board.u_memory.refresh_interval_max) / 1.0e6));
+    check(u_board.u_memory.protocol_errors == 0,
+          $sformatf("%0d SDRAM protocol faults after the readback",
+                    u_board.u_memory.protocol_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
-  // Time limit, 0.5 s of simulated time
+  // Time limit, 4 s of simulated time
   initial begin
-    #500_000_000_000;
-    $display("FAIL time limit at %.3f ms, %0d records stored", $realtime / 1.0e9, trace_frames);
+    #4_000_000_000_000;
+    $display("FAIL time limit at %.3f ms, %0d records stored, %0d words read back",
+             $realtime / 1.0e9, trace_frames, read_index);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
