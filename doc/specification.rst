@@ -591,6 +591,17 @@ in memory rather than in a register, so that a dump of the memory is complete on
 and the register map does not grow. It costs one record of the 131,072 that would fit
 without it.
 
+The write efficiency is payload bits written over 16 bits x 100 MHz x time, with
+refresh, row changes and bank crossings included, while the source offers more than the
+SDRAM can take. It must be at least 70 % (1.12 Gb/s). Only the 64 payload words of each
+record count, not the two words of spectrum number, because the requirement is stated
+for one link's payload. Every burst opens its row and precharges it at the end, which
+costs 5 cycles per 512-beat row, and a refresh cuts the burst it meets and costs 12
+cycles. A refresh comes every 754 cycles (750 on the timer and 4 to close the burst),
+so the controller can reach (754 - 12) x 512 / 517 / 754 = 97.5 %, or 1.56 Gb/s. A capture of one link offers
+only 828 Mb/s, so during a capture the same ratio is 51.8 %, set by the link and not by
+the controller.
+
 Host port
 ---------
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lint, then the trace and SDRAM controller testbench
+# Lint, then the trace and SDRAM controller testbench and the write efficiency run
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -38,12 +38,28 @@ if ! verilator --binary --timing --timescale 1ps/1fs -j 2 -Wno-fatal -Wno-lint -
   exit 1
 fi
 
+. tb/unit/trace/results.sh
+
 timeout 170 "$out/obj/tb_trace" > "$out/run.log" 2>&1
 cat "$out/run.log"
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -1)
-if [ -z "$summary" ]; then
-  echo "FAIL tb_trace: no summary line"
-  exit 1
+add_results "$out/run.log"
+
+# Write efficiency with a source that never runs dry, over the first bank crossing
+if verilator --binary --timing --timescale 1ps/1fs -O2 -CFLAGS -O2 --build-jobs 2 -Wno-fatal \
+     -Wno-lint -Wno-style --top-module tb_sdram_rate -Mdir "$out/rate" -o tb_sdram_rate $common \
+     rtl/lib/ecp5/tc_sram_dc.sv rtl/chip/tc_sdram.sv rtl/chip/tc_trace_fifo.sv \
+     rtl/chip/tc_trace_port.sv tb/unit/trace/tb_trace_stream_pkg.sv sim/sdram_model.sv \
+     tb/unit/trace/tb_sdram_board.sv tb/unit/trace/tb_sdram_rate.sv \
+     > "$out/rate_build.log" 2>&1; then
+  timeout 170 "$out/rate/tb_sdram_rate" > "$out/rate.log" 2>&1
+  cat "$out/rate.log"
+  add_results "$out/rate.log"
+else
+  echo "FAIL tb_sdram_rate: build failed"
+  tail -30 "$out/rate_build.log"
+  failed=$((failed + 1))
 fi
-echo "$summary" | grep -q ' 0 failed$' || status=1
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] || status=1
 exit $status

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Full-size trace capture into a 256 Mbit SDRAM model and its readback, outside CI
+# Full-size trace capture and readback, and the SDRAM write efficiency, outside CI
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -28,18 +28,30 @@ build() {
 # Builds
 start=$(date +%s)
 build tb_trace_full $common $controller $capture $bench tb/unit/trace/tb_trace_full.sv
-echo "build done in $(( $(date +%s) - start )) s"
+build tb_sdram_rate $common $controller $bench tb/unit/trace/tb_sdram_rate.sv
+echo "builds done in $(( $(date +%s) - start )) s"
 
-# Arguments go to the bench, for example +corrupt_word=4500001
+# Capture with readback, and the efficiency run over all but the top 16 rows, side by side.
+# Arguments go to the capture bench, for example +corrupt_word=4500001.
 start=$(date +%s)
-timeout 7200 "$out/tb_trace_full/tb_trace_full" "$@" > "$out/run.log" 2>&1
+timeout 7200 "$out/tb_trace_full/tb_trace_full" "$@" > "$out/run.log" 2>&1 &
+capture_pid=$!
+timeout 1800 "$out/tb_sdram_rate/tb_sdram_rate" +window_words=8384512 > "$out/rate.log" 2>&1
+rate_code=$?
+echo "efficiency run took $(( $(date +%s) - start )) s, exit $rate_code"
+wait $capture_pid
 capture_code=$?
 echo "capture and readback took $(( $(date +%s) - start )) s, exit $capture_code"
 
 # Results
 . tb/unit/trace/results.sh
-cat "$out/run.log"
-add_results "$out/run.log"
-[ "$capture_code" -ne 0 ] && [ "$failed" -eq 0 ] && failed=1
+for log in "$out/run.log" "$out/rate.log"; do
+  echo "--- $log"
+  cat "$log"
+  add_results "$log"
+done
+if [ "$capture_code" -ne 0 ] || [ "$rate_code" -ne 0 ]; then
+  [ "$failed" -eq 0 ] && failed=1
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
