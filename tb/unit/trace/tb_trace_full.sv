@@ -170,10 +170,10 @@ module tb_trace_full;
         expected = stream_word(read_index);
         if (!window_ready || window_data !== expected) begin
           if (header_wrong + record_wrong + unanswered < 5)
-            $display("  word %0d (record %0d, slot %0d) read %h, written %h%s", read_index,
-                     (read_index - HEADER_WORDS) / RECORD_WORDS,
+            $display("  word %0d (record %0d, slot %0d) read %h, written %h, answered %0d",
+                     read_index, (read_index - HEADER_WORDS) / RECORD_WORDS,
                      (read_index - HEADER_WORDS) % RECORD_WORDS, window_data, expected,
-                     window_ready ? "" : ", no answer");
+                     window_ready);
           if (!window_ready) unanswered++;
           else if (read_index < HEADER_WORDS) header_wrong++;
           else record_wrong++;
