@@ -598,9 +598,9 @@ record count, not the two words of spectrum number, because the requirement is s
 for one link's payload. Every burst opens its row and precharges it at the end, which
 costs 5 cycles per 512-beat row, and a refresh cuts the burst it meets and costs 12
 cycles. A refresh comes every 754 cycles (750 on the timer and 4 to close the burst),
-so the controller can reach (754 - 12) x 512 / 517 / 754 = 97.5 %, or 1.56 Gb/s. A capture of one link offers
-only 828 Mb/s, so during a capture the same ratio is 51.8 %, set by the link and not by
-the controller.
+so the controller can reach (754 - 12) x 512 / 517 / 754 = 97.5 %, or 1.56 Gb/s. A
+capture of one link offers only 828 Mb/s, so during a capture the same ratio is 51.8 %,
+set by the link and not by the controller.
 
 Host port
 ---------
