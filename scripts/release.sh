@@ -27,13 +27,17 @@ run_step device make device &
 (
   run_step coverage bash tb/release/coverage.sh
   run_step netlist bash tb/release/netlist.sh
-  run_step trace-full bash tb/unit/trace/run_full.sh
   run_step four-state bash tb/release/icarus.sh
 ) &
 
 (
   run_step top-release python3 tb/top/run.py --suite release --jobs 3
   run_step flag-quality python3 model/flag_quality.py
+) &
+
+# The full trace readback is the longest simulation, so it has a chain of its own
+(
+  run_step trace-full bash tb/unit/trace/run_full.sh
   run_step protocol-model bash protocol/run.sh
 ) &
 
