@@ -49,7 +49,7 @@ def build(sources, defines, folder, jobs, includes=(), extra=()):
     folder.mkdir(parents=True, exist_ok=True)
     tb_dir = Path(__file__).resolve().parent
     command = [
-        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-Wno-ZERODLY", "-Wno-MULTIDRIVEN",
         "--timescale", "1ns/1ps", "--top-module", "tb_top", "-o", "Vtb_top",
         "--Mdir", str(folder / "obj"), "--build-jobs", str(jobs), "-CFLAGS", "-O2",
@@ -135,6 +135,15 @@ def same_header(packet, candidates):
     return next((c for c in candidates if c[1] == packet[1] and c[4:12] == packet[4:12]), None)
 
 
+def simulator_errors(folder):
+    """Assertion and error lines that the simulator printed, in order."""
+    path = folder / "sim.out"
+    if not path.exists():
+        return ["simulator output missing"]
+    lines = path.read_text(errors="replace").splitlines()
+    return [line.strip() for line in lines if "%Error" in line or "%Fatal" in line]
+
+
 def check_run(case, folder, returncode, reference=None):
     """Checks of one simulation; returns failure reasons and figures for the report.
 
@@ -148,9 +157,14 @@ def check_run(case, folder, returncode, reference=None):
     failures = []
     figures = {}
 
+    # A failed assertion stops Verilator at once, so its message is the first reason
+    errors = simulator_errors(folder)
+    if errors:
+        failures.append("simulator: " + " / ".join(errors[:2]))
+
     events_path = folder / "events.txt"
     if not events_path.exists():
-        return [f"simulation exited with {returncode} and wrote no events"], figures
+        return failures + [f"simulation exited with {returncode} and wrote no events"], figures
     events = Events(events_path)
     ends = events.of("end")
     if not ends:
