@@ -692,6 +692,12 @@ def check_trace(case, events, folder, expect, figures):
         words = [w for index in sorted(lines) for w in lines[index]]
         records = {index: words[2 + 64 * index:66 + 64 * index]
                    for index in range((len(words) - 2) // 64)}
+        # A dump reads every stored record unless the case names a shorter length
+        wanted = min(frames, rule["records"]) if "records" in rule else frames
+        figures[f"trace_{tag}"]["records_read"] = len(records)
+        if len(records) != wanted or len(words) != 2 + 64 * len(records):
+            failures.append(f"trace {tag}: {len(words)} words read, {len(records)} whole records, "
+                            f"{wanted} expected of {frames} stored")
         wrong = 0
         if not records:
             failures.append(f"trace {tag}: no records read")
@@ -830,6 +836,70 @@ def load_cases(suite, names):
     return {n: c for n, c in cases.items() if suite in c.get("suites", ["release"])}, []
 
 
+def self_test():
+    """The trace and simulator checks on made-up runs, each of which must pass or fail."""
+    import tempfile
+
+    link, first, stored = 2, 4190, 3
+    frames = {s: bytes((s + i) & 0xFF for i in range(268))
+              for s in range(first, first + stored + 1)}
+    words = [first & 0xFFFFFFFF, first >> 32]
+    for spectrum in range(first, first + stored):
+        payload = frames[spectrum][8:264]
+        words += [int.from_bytes(payload[4 * j:4 * j + 4], "little") for j in range(64)]
+    damaged = list(words)
+    damaged[2 + 64 + 5] ^= 1
+    rule = {"tag": "self", "link": link, "start": first, "reason": 3}
+
+    def events_text(dumped):
+        lines = [f"100 mark trace_arm{link}"]
+        lines += [f"{200 + i} item {link} take frame {s}" for i, s in enumerate(sorted(frames))]
+        status = 3 | link << 4 | 3 << 8
+        lines.append(f"1000 trace self status {status} frames {stored} stop {first + stored}")
+        for index in range(0, len(dumped), 66):
+            text = " ".join(f"{w:08x}" for w in dumped[index:index + 66])
+            lines.append(f"1001 trace_record self {index // 66} {text}")
+        return "\n".join(lines) + "\n"
+
+    trials = [
+        ("whole dump", words, rule, True),
+        ("dump one record short", words[:-64], rule, False),
+        ("dump ending inside a record", words[:-10], rule, False),
+        ("word of record 1 changed", damaged, rule, False),
+        ("short dump of a case that names its length", words[:2 + 64 * 2],
+         dict(rule, records=2), True),
+    ]
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch)
+        (folder / f"link{link}.txt").write_text(
+            "".join(f"{s} 1 0 -1 0 0 0 {b.hex()}\n" for s, b in frames.items()))
+        outcomes = []
+        for name, dumped, trial_rule, should_pass in trials:
+            (folder / "events.txt").write_text(events_text(dumped))
+            reasons = check_trace({}, Events(folder / "events.txt"), folder,
+                                  {"trace": [trial_rule]}, {})
+            outcomes.append((f"trace check, {name}", reasons, should_pass))
+
+        # Verilator's message for a failed immediate assertion, without an end line
+        (folder / "events.txt").unlink()
+        (folder / "sim.out").write_text(
+            "[2071500000] %Error: tc_pkt_fifo.sv:261: Assertion failed in "
+            "tb_top.dut.u_chip.u_eth.u_fifo: packet FIFO: read at the published pointer 12\n"
+            "%Error: /rtl/chip/tc_pkt_fifo.sv:261: Verilog $stop\nAborting...\n")
+        reasons, _ = check_run({}, folder, 1)
+        named = reasons[:1] if reasons and "Assertion failed" in reasons[0] else []
+        outcomes.append(("simulator check, failed assertion named first", named, False))
+
+    for name, reasons, should_pass in outcomes:
+        ok = not reasons if should_pass else bool(reasons)
+        passed, failed = passed + ok, failed + (not ok)
+        verdict = "passes" if not reasons else f"fails ({reasons[0]})"
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {verdict}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: the suite)")
@@ -845,7 +915,11 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
     parser.add_argument("--reference", type=Path,
                         help="build folder of an RTL run whose packets are expected")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run the trace and simulator checks on made-up runs")
     args = parser.parse_args()
+    if args.self_test:
+        return self_test()
     build_dir = args.build_dir.resolve()
 
     cases, missing = load_cases(args.suite, args.cases)
