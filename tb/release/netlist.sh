@@ -81,6 +81,13 @@ python3 tb/top/run.py "$case_name" --jobs 2 --build-dir "$out/gate" --sources "$
 verdict $? "$case_name on the netlist ($(( $(date +%s) - start )) s)"
 cat "$out/gate.out"
 
+# Counts of the netlist packets rebuilt from the flags of the model run on the RTL log
+summary=$out/gate/summary.json
+checked=$(python3 -c 'import json, sys
+print(json.load(open(sys.argv[1]))[0]["figures"][0]["counts_checked"])' "$summary" 2>/dev/null)
+[ "${checked:-0}" -ge 32 ]
+verdict $? "flagged-cell counts of ${checked:-no} netlist packets rebuilt from the model's flags"
+
 grep -q "MODDUP: .*cells_sim.v:.*'DP16KD'" "$out/gate/build.log"
 verdict $? "installed DP16KD blackbox replaced by tb/release/DP16KD.v"
 finish

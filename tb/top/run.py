@@ -226,6 +226,8 @@ def check_run(case, folder, returncode, reference=None):
 
     if result is None:
         failures += check_common(case, events, folder, expect, figures)
+        failures += check_flag_counts(expect, captured, model_run.run_log(str(reference)),
+                                      reference, figures)
         return failures, figures
 
     # Full Ethernet frames against the model's header builder
@@ -417,7 +419,7 @@ def check_run(case, folder, returncode, reference=None):
         if count < rule.get("min", 1):
             failures.append(f"model flags {count} cells in sub-int {sigma}, the case needs "
                             f"{rule.get('min', 1)}")
-    failures += check_flag_counts(expect, captured, result, figures)
+    failures += check_flag_counts(expect, captured, result, folder / "tb.log", figures)
 
     rule = expect.get("flag_rate")
     if rule:
@@ -445,36 +447,55 @@ def header_count(packet):
             "count": int.from_bytes(packet[18:20], "big"), "weights": weights}
 
 
-def check_flag_counts(expect, captured, result, figures):
+def model_segments(result, log_path):
+    """Model results of each core reset segment, whose sub-int numbers a reset can repeat."""
+    if len(set(result.segment_of_subint)) <= 1:
+        return [result]
+    from tcmodel import run as model_run
+
+    with open(log_path) as log:
+        segments, _, _ = model_run.parse_log(log)
+    parts = []
+    for number, segment in enumerate(segments):
+        part = model_run.ModelResult()
+        model_run.run_segment(segment, part, number)
+        parts.append(part)
+    return parts
+
+
+def check_flag_counts(expect, captured, result, log_path, figures):
     """Flagged-cell counts of the captured packets, rebuilt from the model's per-cell flags.
 
     Every count must equal the flags of its channel summed over the integration's drained
     sub-ints, and flagged plus accepted plus invalid cells must fill every merged sub-int.
     Neither check reads the model's own count, so a count lost in both still fails.
     """
-    rules = expect.get("flag_counts")
-    if rules is None:
-        return []
-    from tcmodel.correlator import BASELINES, cell_ok
+    from tcmodel.correlator import BASELINES, CHANNELS, cell_ok
 
-    if len(set(result.segment_of_subint)) > 1:
-        return ["flag counts are checked only in a run without a core reset"]
     failures = []
-    masks = dict(result.subints)
+    parts = model_segments(result, log_path)
 
     def cells(channel):
         return slice(channel * BASELINES, (channel + 1) * BASELINES)
 
-    # Every packet
+    def drained_in(sigma):
+        return [part for part in parts if sigma in dict(part.subints)]
+
+    # Every packet, against the segment whose model closed its integration
     headers = [header_count(packet) for packet in captured]
     wrong = []
     for header in headers:
         channel, i0 = header["channel"], header["i0"]
+        name = f"I0={i0} channel={channel}"
+        owners = [part for part in parts if any(i.i0 == i0 for i in part.integrations)]
+        if len(owners) != 1:
+            wrong.append(f"packet {name}: {len(owners)} model segments closed its integration")
+            continue
+        masks, flags = dict(owners[0].subints), owners[0].flags
         drained = [s for s in range(i0, i0 + header["length"]) if s in masks]
-        flagged = sum(int(result.flags[s][cells(channel)].sum()) for s in drained)
+        flagged = sum(int(flags[s][cells(channel)].sum()) for s in drained)
         invalid = sum(BASELINES - int(cell_ok(masks[s]).sum()) for s in drained)
         rest = BASELINES * header["merged"] - header["weights"] - header["count"]
-        name = f"I0={i0} channel={channel}"
         if header["merged"] != len(drained):
             wrong.append(f"packet {name} merged {header['merged']} sub-ints, "
                          f"{len(drained)} were drained")
@@ -489,19 +510,24 @@ def check_flag_counts(expect, captured, result, figures):
         failures.append(f"and {len(wrong) - 3} more packets with a wrong count")
     figures["counts_checked"] = len(headers)
     figures["count_max"] = max((h["count"] for h in headers), default=None)
+    if "count_max" in expect and figures["count_max"] != expect["count_max"]:
+        failures.append(f"largest count {figures['count_max']}, the case needs "
+                        f"{expect['count_max']}")
 
     # Sub-ints the case is about
-    for rule in rules:
+    for rule in expect.get("flag_counts", []):
         sigma = rule["subint"]
-        if sigma not in masks:
-            failures.append(f"sub-int {sigma} was never drained")
+        owners = drained_in(sigma)
+        if len(owners) != 1:
+            failures.append(f"sub-int {sigma} was drained in {len(owners)} segments")
             continue
+        masks = dict(owners[0].subints)
         link = rule.get("invalid_link")
         if link is not None and masks[sigma] >> link & 1:
             failures.append(f"link {link} was valid in sub-int {sigma}")
         channel = rule.get("channel")
-        flags = result.flags[sigma] if channel is None else result.flags[sigma][cells(channel)]
-        flagged = int(flags.sum())
+        flags = owners[0].flags[sigma]
+        flagged = int(flags.sum() if channel is None else flags[cells(channel)].sum())
         covering = [h for h in headers if h["i0"] <= sigma < h["i0"] + h["length"]
                     and (channel is None or h["channel"] == channel)]
         where = "" if channel is None else f" of channel {channel}"
@@ -521,6 +547,35 @@ def check_flag_counts(expect, captured, result, figures):
         if any(h["count"] < flagged for h in covering if channel is not None):
             failures.append(f"count {covering[0]['count']}{where} misses the {flagged} flags "
                             f"of sub-int {sigma}")
+
+    # Bursts in one channel: only that channel's packets of their integrations count
+    rule = expect.get("confined_burst")
+    if rule:
+        channel = rule["channel"]
+        integrations = set()
+        for sigma in rule["subints"]:
+            owners = drained_in(sigma)
+            if len(owners) != 1:
+                failures.append(f"sub-int {sigma} was drained in {len(owners)} segments")
+                continue
+            per_channel = owners[0].flags[sigma].reshape(CHANNELS, BASELINES).sum(axis=1)
+            outside = int(per_channel.sum() - per_channel[channel])
+            if per_channel[channel] == 0 or outside:
+                failures.append(f"model flags {per_channel[channel]} cells of channel {channel} "
+                                f"and {outside} of the others in sub-int {sigma}")
+            covering = {h["i0"] for h in headers if h["i0"] <= sigma < h["i0"] + h["length"]}
+            if not covering:
+                failures.append(f"no packet covers sub-int {sigma}")
+            integrations |= covering
+        for i0 in sorted(integrations):
+            packets = [h for h in headers if h["i0"] == i0]
+            counted = sorted(h["channel"] for h in packets if h["count"])
+            figures[f"confined_counts_{i0}"] = {h["channel"]: h["count"] for h in packets
+                                                if h["count"]}
+            if len(packets) != CHANNELS or counted != [channel]:
+                failures.append(f"integration {i0}: {len(packets)} packets, counts in channels "
+                                f"{counted}, expected {CHANNELS} packets and counts in channel "
+                                f"{channel} only")
     return failures
 
 

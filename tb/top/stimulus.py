@@ -97,6 +97,10 @@ def spectrum_samples(seed, spectrum, data):
     burst = data.get("burst")
     if burst is not None and spectrum // SPECTRA_PER_SUBINT in burst["subints"]:
         common = rng.normal(0.0, sigma * np.sqrt(burst.get("power", 10.0)), size=(32, 1, 2))
+        if "channels" in burst:
+            confined = np.zeros((32, 1, 1))
+            confined[burst["channels"]] = 1.0
+            common = common * confined
         values = values + common
     samples = np.clip(np.rint(values), -128, 127).astype(np.int64)
     for zero in data.get("zero_inputs", []):
