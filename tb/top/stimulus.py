@@ -106,6 +106,12 @@ def spectrum_samples(seed, spectrum, data):
     for zero in data.get("zero_inputs", []):
         if spectrum < zero["until"]:
             samples[:, zero["input"], :] = 0
+
+    # One channel alternates between a constant sample and zero from one sub-int to the next
+    square = data.get("square")
+    if square is not None:
+        level = square["level"] if spectrum // SPECTRA_PER_SUBINT % 2 == 0 else 0
+        samples[square["channel"], :, :] = [level, 0]
     return samples
 
 

@@ -12,7 +12,7 @@ module tb_link_sender
   input  wire logic  pause_in
 );
 
-  localparam int MAX_FRAMES = 8192;
+  localparam int MAX_FRAMES = 8448;
   localparam int FRAME_BYTES = 268;
 
   // Stimulus
