@@ -33,6 +33,10 @@ module tc_chip
   input  wire logic [15:0]          link_bits [NUM_LINKS],
   output logic      [NUM_LINKS-1:0] link_rst_n,
   output logic      [NUM_LINKS-1:0] link_pause,
+  output logic      [3:0]           link_delay_load_n [NUM_LINKS],
+  output logic      [3:0]           link_delay_move [NUM_LINKS],
+  output logic      [3:0]           link_delay_direction [NUM_LINKS],
+  input  wire logic [3:0]           link_delay_limit [NUM_LINKS],
 
   // Edge-clock restart, core clock
   output logic      [NUM_LINKS-1:0] eclk_stop,
@@ -118,7 +122,11 @@ module tc_chip
       .link_clk     (link_clk[link]),
       .link_bits    (link_bits[link]),
       .link_rst_n   (link_rst_n[link]),
-      .pause        (link_pause[link])
+      .pause        (link_pause[link]),
+      .delay_load_n (link_delay_load_n[link]),
+      .delay_move   (link_delay_move[link]),
+      .delay_direction(link_delay_direction[link]),
+      .delay_limit  (link_delay_limit[link])
     );
   end
 

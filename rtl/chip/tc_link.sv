@@ -43,8 +43,20 @@ module tc_link #(
   input  wire logic        link_clk,
   input  wire logic [15:0] link_bits,      // pair k at [4k+3:4k], bit 4k earliest
   output logic             link_rst_n,
-  output logic             pause
+  output logic             pause,
+  output logic      [3:0]  delay_load_n,
+  output logic      [3:0]  delay_move,
+  output logic      [3:0]  delay_direction,
+  input  wire logic [3:0]  delay_limit
 );
+
+  // Input delays held at their loaded value, the fixed delay of the earlier releases
+  logic [3:0] unused_delay_limit;
+
+  assign delay_load_n       = 4'b0000;
+  assign delay_move         = 4'b0000;
+  assign delay_direction    = 4'b0000;
+  assign unused_delay_limit = delay_limit;
 
   logic link_run, link_bridge_rst_n;
 

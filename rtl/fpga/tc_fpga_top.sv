@@ -96,18 +96,26 @@ module tc_fpga_top (
   logic [NUM_LINKS-1:0] link_pause_int;
   logic [NUM_LINKS-1:0] eclk_stop;
   logic [NUM_LINKS-1:0] div_reset;
+  logic [3:0]           link_delay_load_n [NUM_LINKS];
+  logic [3:0]           link_delay_move [NUM_LINKS];
+  logic [3:0]           link_delay_direction [NUM_LINKS];
+  logic [3:0]           link_delay_limit [NUM_LINKS];
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link_io
     tc_link_io u_link_io (
-      .clk_pin   (link_clk[link]),
-      .data_pins (link_data[4*link +: 4]),
-      .pause_pin (link_pause[link]),
-      .eclk_stop (eclk_stop[link]),
-      .div_reset (div_reset[link]),
-      .link_clk  (link_div_clk[link]),
-      .link_rst_n(link_rst_n[link]),
-      .link_bits (link_bits[link]),
-      .pause     (link_pause_int[link])
+      .clk_pin        (link_clk[link]),
+      .data_pins      (link_data[4*link +: 4]),
+      .pause_pin      (link_pause[link]),
+      .eclk_stop      (eclk_stop[link]),
+      .div_reset      (div_reset[link]),
+      .link_clk       (link_div_clk[link]),
+      .link_rst_n     (link_rst_n[link]),
+      .link_bits      (link_bits[link]),
+      .pause          (link_pause_int[link]),
+      .delay_load_n   (link_delay_load_n[link]),
+      .delay_move     (link_delay_move[link]),
+      .delay_direction(link_delay_direction[link]),
+      .delay_limit    (link_delay_limit[link])
     );
   end
 
@@ -137,6 +145,10 @@ module tc_fpga_top (
     .link_bits          (link_bits),
     .link_rst_n         (link_rst_n),
     .link_pause         (link_pause_int),
+    .link_delay_load_n  (link_delay_load_n),
+    .link_delay_move    (link_delay_move),
+    .link_delay_direction(link_delay_direction),
+    .link_delay_limit   (link_delay_limit),
     .eclk_stop          (eclk_stop),
     .div_reset          (div_reset),
     .spi_sclk           (spi_sclk),

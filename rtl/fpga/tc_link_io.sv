@@ -12,7 +12,11 @@ module tc_link_io (
   output logic             link_clk,
   output logic      [15:0] link_bits,    // pair k at [4k+3:4k], bit 4k earliest
   input  wire logic        link_rst_n,
-  input  wire logic        pause
+  input  wire logic        pause,
+  input  wire logic [3:0]  delay_load_n,   // per pair, link clock domain
+  input  wire logic [3:0]  delay_move,
+  input  wire logic [3:0]  delay_direction,
+  output logic      [3:0]  delay_limit     // CFLAG, not synchronized
 );
 
   logic edge_clk;
@@ -23,15 +27,16 @@ module tc_link_io (
     .CLKI(edge_clk), .RST(div_reset), .ALIGNWD(1'b0), .CDIVX(link_clk));
 
   // The gearing cells share the divider reset, so the word phase is fixed by the restart.
-  // Each pair is delayed in its own IOLOGIC to match the edge clock's insertion, which the
-  // centered receive figures of the data sheet assume.
+  // Each pair is delayed in its own IOLOGIC, and the link trains the delay to the middle
+  // of the pair's eye.
   for (genvar k = 0; k < 4; k++) begin : g_pair
     logic data_delayed;
 
-    // nextpnr takes a numeric DEL_VALUE over the mode's own tap count, and the installed
-    // cell library defaults it to 0, so the value is named in the form that defers to the mode
-    DELAYG #(.DEL_MODE("ECLK_CENTERED"), .DEL_VALUE("DELAY0")) u_delay (
-      .A(data_pins[k]), .Z(data_delayed));
+    // LOADN restores DEL_VALUE. The 11 taps are what nextpnr programs for ECLK_CENTERED,
+    // so a delay held in load matches the fixed delay of the earlier releases.
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(11)) u_delay (
+      .A(data_pins[k]), .LOADN(delay_load_n[k]), .MOVE(delay_move[k]),
+      .DIRECTION(delay_direction[k]), .Z(data_delayed), .CFLAG(delay_limit[k]));
 
     IDDRX2F u_iddr (
       .D(data_delayed), .SCLK(link_clk), .ECLK(edge_clk), .RST(div_reset), .ALIGNWD(1'b0),

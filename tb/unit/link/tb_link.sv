@@ -45,7 +45,7 @@ module tb_link;
   logic       pause_pin;
 
   // Sub-bit skew on top of the whole-bit skew, well inside the half bit of margin
-  assign #(0.000) data_pins[0] = data_raw[0];
+  assign          data_pins[0] = data_raw[0];
   assign #(0.150) data_pins[1] = data_raw[1];
   assign #(0.400) data_pins[2] = data_raw[2];
   assign #(0.250) data_pins[3] = data_raw[3];
