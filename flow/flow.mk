@@ -46,13 +46,17 @@ $(TOP_JSON): $(SHELL_BUILD)/synth.stamp
 	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth.log \
 	  || { rm -f $@; echo "synthesis: ABC failed"; exit 1; }
 
+# Link input delay controls: held while tc_link ties LOADN low, routed once the link trainer
+# drives them
+LINK_DELAY_CONTROLS = held
+
 # Pack only, for CI
 pack: check-constraints $(TOP_JSON)
 	rm -f $(SHELL_BUILD)/packed.json
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --pack-only \
 	  --write $(SHELL_BUILD)/packed.json \
 	  -l $(SHELL_BUILD)/pack.log > /dev/null 2>&1; echo $$? > $(SHELL_BUILD)/pack.exit_code
-	$(PYTHON) flow/report.py pack $(SHELL_BUILD)
+	$(PYTHON) flow/report.py pack --delay-controls $(LINK_DELAY_CONTROLS) $(SHELL_BUILD)
 
 # Place and route, one seed (make pnr SEED=3)
 SEED ?= $(PNR_SEED)
@@ -88,8 +92,8 @@ $(SHELL_BUILD)/units.json: $(SHELL_BUILD)/units.stamp
 	  || { rm -f $@; echo "synthesis per unit: ABC failed"; exit 1; }
 
 report:
-	$(PYTHON) flow/report.py run --units $(SHELL_BUILD)/units.json \
-	  $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s))
+	$(PYTHON) flow/report.py run --delay-controls $(LINK_DELAY_CONTROLS) \
+	  --units $(SHELL_BUILD)/units.json $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s))
 
 bitstream: $(SHELL_BUILD)/tc_fpga_top.bit
 

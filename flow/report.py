@@ -13,10 +13,20 @@ from spec_clocks import SpecError, read_targets, table_errors
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCK_TABLE = os.path.join(ROOT, "constraints", "clock_table.csv")
 
-# Link data pairs, each with its input delay in the IOLOGIC of its IDDRX2F. nextpnr turns
-# DEL_MODE "ECLK_CENTERED" into 11 taps, so any other value means the mode was lost.
+# Link data pairs, each with a DELAYF in the IOLOGIC of its IDDRX2F. LOADN restores 11 taps,
+# which is what nextpnr programs for DEL_MODE "ECLK_CENTERED", the fixed delay of release 1.1.
 LINK_PAIRS = 16
-ECLK_CENTERED_TAPS = 11
+LOADED_TAPS = 11
+DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
+CONSTANT_DRIVERS = {"$PACKER_GND": "0", "$PACKER_VCC": "1"}
+SOURCE_NAMES = {None: "open", "0": "tied low", "1": "tied high", "logic": "driven by logic"}
+
+# Allowed drivers of the delay controls: logic once the link trainer drives them, or
+# constants with LOADN low while every delay sits at its loaded value
+CONTROL_SOURCES = {
+    "routed": {"LOADN": {"logic"}, "MOVE": {"logic"}, "DIRECTION": {"logic"}},
+    "held": {"LOADN": {"0"}, "MOVE": {"0", "1"}, "DIRECTION": {"0", "1"}},
+}
 
 # Clocks that only drive PLLs or I/O cells have no register paths of their own
 NO_PATH_CLOCKS = {"osc", "eth90", "link0_edge", "link1_edge", "link2_edge", "link3_edge"}
@@ -156,34 +166,67 @@ def parameter_value(text):
         raise Failure("parameter value not understood: %r" % text)
 
 
-def link_delays(json_path):
-    """Count the IDDRX2F IOLOGICs and those with the centered input delay."""
+def output_drivers(module):
+    """Net bit to the name of the cell that drives it."""
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    return drivers
+
+
+def control_source(bits, drivers):
+    """'logic', '0' or '1' for the driver of an IOLOGIC input, None when open."""
+    if not bits or len(bits) != 1:
+        return None
+    bit = bits[0]
+    if bit in ("0", "1"):
+        return bit
+    driver = drivers.get(bit)
+    if driver is None:
+        return None
+    return CONSTANT_DRIVERS.get(driver, "logic")
+
+
+def link_delays(json_path, controls):
+    """Judge the input delay in every IDDRX2 IOLOGIC, a line of text for each fault."""
     design = json.loads(read_text(json_path))
     modules = list(design.get("modules", {}).values())
     require(len(modules) == 1, "%s has no single top module" % json_path)
-    geared = delayed = 0
-    for cell in modules[0]["cells"].values():
+    drivers = output_drivers(modules[0])
+    geared, problems = 0, []
+    for name, cell in sorted(modules[0]["cells"].items()):
         parameters = cell.get("parameters", {})
         if cell["type"] != "IOLOGIC" or parameters.get("IDDRXN.MODE", "").strip() != "IDDRX2":
             continue
         geared += 1
         value = parameters.get("DELAY.DEL_VALUE")
-        require(value is not None, "%s: an IDDRX2 IOLOGIC has no DELAY.DEL_VALUE" % json_path)
-        if parameter_value(value) == ECLK_CENTERED_TAPS:
-            delayed += 1
-    return geared, delayed
+        require(value is not None, "%s: %s has no DELAY.DEL_VALUE" % (json_path, name))
+        if parameter_value(value) != LOADED_TAPS:
+            problems.append("%s loads %d taps" % (name, parameter_value(value)))
+        for port in DELAY_CONTROLS:
+            source = control_source(cell.get("connections", {}).get(port), drivers)
+            if source not in CONTROL_SOURCES[controls][port]:
+                problems.append("%s %s is %s" % (name, port, SOURCE_NAMES[source]))
+    return geared, problems
 
 
-def check_link_delays(json_path, failures):
-    geared, delayed = link_delays(json_path)
-    print("link pairs geared in IOLOGIC: %d, with the ECLK_CENTERED delay (%d taps): %d" %
-          (geared, ECLK_CENTERED_TAPS, delayed))
-    if geared != LINK_PAIRS or delayed != LINK_PAIRS:
-        failures.append("%d of %d link pairs have the centered input delay in their IOLOGIC" %
-                        (delayed, LINK_PAIRS))
+def check_link_delays(json_path, controls, failures):
+    geared, problems = link_delays(json_path, controls)
+    expected = {"routed": "LOADN, MOVE and DIRECTION driven by logic",
+                "held": "LOADN tied low, MOVE and DIRECTION tied"}[controls]
+    print("link pairs geared in IOLOGIC: %d, expected %d taps loaded and %s" %
+          (geared, LOADED_TAPS, expected))
+    for problem in problems:
+        print("  " + problem)
+    if geared != LINK_PAIRS or problems:
+        failures.append("%d link pairs geared in IOLOGIC, %d faults in their input delays" %
+                        (geared, len(problems)))
 
 
-def timing(run_dir, clocks):
+def timing(run_dir, clocks, controls):
     log = read_text(os.path.join(run_dir, "nextpnr.log"))
     report = json.loads(read_text(os.path.join(run_dir, "report.json")))
     for section in ("fmax", "utilization"):
@@ -226,7 +269,7 @@ def timing(run_dir, clocks):
                        log[final:])
     for line in bad_warnings(log):
         failures.append(line)
-    check_link_delays(os.path.join(run_dir, "routed.json"), failures)
+    check_link_delays(os.path.join(run_dir, "routed.json"), controls, failures)
     exit_code = read_text(os.path.join(run_dir, "exit_code")).strip() \
         if os.path.exists(os.path.join(run_dir, "exit_code")) else "?"
     if exit_code != "0":
@@ -234,7 +277,7 @@ def timing(run_dir, clocks):
     return rows, hold_count, cross, report["utilization"], failures
 
 
-def pack_check(build):
+def pack_check(build, controls):
     log = read_text(os.path.join(build, "pack.log"))
     exit_code = read_text(os.path.join(build, "pack.exit_code")).strip()
     failures = [line.strip() for line in log.splitlines() if line.startswith("ERROR")]
@@ -247,16 +290,18 @@ def pack_check(build):
         if re.search(r"Promoted '.*' to bank \d+ ECLK\d", line):
             print(line.replace("Info: ", ""))
     netlist = json.loads(read_text(os.path.join(build, "tc_fpga_top.json")))
-    delay_cells = {name for module in netlist["modules"].values()
-                   for name, cell in module.get("cells", {}).items()
-                   if cell["type"] in ("DELAYG", "DELAYF")}
+    cells = [(name, cell["type"]) for module in netlist["modules"].values()
+             for name, cell in module.get("cells", {}).items()]
+    delay_cells = {name for name, kind in cells if kind == "DELAYF"}
+    fixed_cells = {name for name, kind in cells if kind == "DELAYG"}
     packed = set(re.findall(r"IOLOGIC component (\S+) connected to PIO Bel", log))
-    print("delay cells in the netlist: %d, packed into an IOLOGIC: %d" %
-          (len(delay_cells), len(delay_cells & packed)))
-    if len(delay_cells) != LINK_PAIRS or not delay_cells <= packed:
-        failures.append("%d delay cells, %d of them packed into an IOLOGIC, for %d link pairs" %
-                        (len(delay_cells), len(delay_cells & packed), LINK_PAIRS))
-    check_link_delays(os.path.join(build, "packed.json"), failures)
+    print("DELAYF cells in the netlist: %d, packed into an IOLOGIC: %d, DELAYG cells: %d" %
+          (len(delay_cells), len(delay_cells & packed), len(fixed_cells)))
+    if len(delay_cells) != LINK_PAIRS or not delay_cells <= packed or fixed_cells:
+        failures.append("%d DELAYF cells, %d of them packed into an IOLOGIC, and %d DELAYG "
+                        "cells for %d link pairs" % (len(delay_cells), len(delay_cells & packed),
+                                                     len(fixed_cells), LINK_PAIRS))
+    check_link_delays(os.path.join(build, "packed.json"), controls, failures)
     usage = re.search(r"Device utilisation:(.*?)\n\n", log, re.S)
     require(usage is not None, "pack log has no device utilisation table")
     print(usage.group(0).rstrip())
@@ -272,7 +317,8 @@ def run_report(args):
     for run_dir in args.runs:
         print("== %s" % run_dir)
         try:
-            rows, hold_count, cross, utilization, failures = timing(run_dir, clocks)
+            rows, hold_count, cross, utilization, failures = timing(run_dir, clocks,
+                                                                    args.delay_controls)
         except Failure as error:
             print("FAIL %s" % error)
             failed += 1
@@ -323,12 +369,16 @@ def main():
     pack = sub.add_parser("pack")
     pack.add_argument("build")
     run = sub.add_parser("run")
+    for command in (pack, run):
+        command.add_argument("--delay-controls", choices=("held", "routed"), required=True,
+                             help="held: the link input delays sit in load, routed: logic "
+                                  "drives LOADN, MOVE and DIRECTION")
     run.add_argument("--units")
     run.add_argument("runs", nargs="+")
     args = parser.parse_args()
     try:
         if args.command == "pack":
-            return pack_check(args.build)
+            return pack_check(args.build, args.delay_controls)
         return run_report(args)
     except Failure as error:
         print("FAIL %s" % error)
