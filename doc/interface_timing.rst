@@ -98,59 +98,136 @@ Each link forwards a 240 MHz clock, center-aligned with 480 Mb/s DDR data on fou
 pairs, so the unit interval is 2.083 ns and each data edge is 1.042 ns from the
 nearest clock edge at the sender. The clock enters on a PCLK pair and reaches the
 IDDRX2F cells through ECLKSYNCB and the bank's edge clock tree. Each data pair goes
-through a DELAYG in ``ECLK_CENTERED`` mode on its way to the IDDRX2F, and both cells sit
-in the IOLOGIC of the pair's own pin.
+through a DELAYF on its way to the IDDRX2F, and both cells sit in the IOLOGIC of the
+pair's own pin.
 
-We need the delay cell because the two paths into the capture register are far from
-equal. The clock passes the PCLK input buffer, ECLKSYNCB and the edge clock tree, while
-without the cell the data would go straight from its pad into the IDDRX2F. The capture
-edge would then fall late by the whole insertion delay of the clock path, eating into
-the hold side of the window. The data sheet gives no figure for that insertion on its
-own, but any insertion above the 0.42 ns of hold margin below would make a pair capture
-the following bit, and the delay moves with temperature. The ECP5 and ECP5-5G
-High-Speed I/O Interface guide says in its External Interface Description that a
-centered interface has to balance the clock and data delays up to the first register,
-and its Receive Centered Interface example for GDDRX2_RX.ECLK.Centered uses the setup
-and hold of 0.32 ns that we take below. That these figures hold for the interface with
-the data delayed in ``ECLK_CENTERED`` mode, and only then, is *assumed*, because the
-notes of the data sheet's table could not be read for this budget.
+The two paths into the capture register are far from equal. The clock passes the PCLK
+input buffer, ECLKSYNCB and the edge clock tree, while the data passes only its delay
+cell, and the sender and the board add their own skew between clock and data. The first
+two releases matched the clock insertion with a fixed delay (DELAYG in ``ECLK_CENTERED``
+mode) and relied on the data sheet's centered receive figures, which asked the board to
+match each data pair to its clock pair within 0.10 ns. From release 1.2 the link trains
+the delay of each pair on the board and samples in the middle of the eye it finds. The
+insertion delay, the sender skew and the board skew then add up to one static offset per
+pair, which the delay range has to cover.
 
-nextpnr 0.11.1 accepts DELAYG, packs it into the IOLOGIC of the pin that drives it and
-turns ``ECLK_CENTERED`` into a fixed value of 11 taps (``DELAY.DEL_VALUE``). Whether
-the vendor's tools program the same tap count for this mode is *assumed*. Note that
-nextpnr lets a numeric ``DEL_VALUE`` override the mode, and the installed cell library
-gives it the numeric default 0, so ``tc_link_io`` names the value ``"DELAY0"``, which
-defers to the mode. ``make pack`` and the device report count the IOLOGICs in IDDRX2
-mode and fail unless all 16 carry the 11 taps.
+Input delay cell
+~~~~~~~~~~~~~~~~
 
-==================================================================  ==========
-Figure                                                              Value
-==================================================================  ==========
-unit interval                                                       2.083
-half unit interval, clock edge to data edge                         1.042
-IDDRX2F setup, hold, data delayed in ``ECLK_CENTERED`` (*assumed*)  0.32, 0.32
-sender clock-to-data skew (*assumed*)                               0.15
-board skew between the clock pair and a data pair (*assumed*)       0.10
-clock and data jitter, peak, half each side (*assumed*)             0.05
-==================================================================  ==========
+The tap delay, the tap count and what LOADN restores are taken from the vendor's
+behavioural simulation library, because the tables of the data sheet and of the ECP5 and
+ECP5-5G High-Speed I/O Interface guide could not be read for this budget. All of them are
+*assumed*.
 
-================  =================================  ======
-Check             Budget                             Margin
-================  =================================  ======
-setup at IDDRX2F  1.042 - 0.32 - 0.15 - 0.10 - 0.05  0.42
-hold at IDDRX2F   1.042 - 0.32 - 0.15 - 0.10 - 0.05  0.42
-================  =================================  ======
+==========================  =======================  ========================
+Figure                      Value                    Source
+==========================  =======================  ========================
+tap delay                   25 ps                    *assumed*
+taps                        128 (0 to 127)           *assumed*
+delay range                 0 to 3.175 ns            127 x 25 ps
+value restored by LOADN     11 taps (0.275 ns)       ``DEL_VALUE``, *assumed*
+settling time after a move  32 link clocks (267 ns)  *assumed*
+==========================  =======================  ========================
 
-The budget holds per pair against its own forwarded clock only, so the board must match
-each data pair to the clock pair within 0.10 ns. Skew between the four data pairs of a
-link is not part of it. Each pair is comma-aligned on its own bit boundary in the
-gearbox, and the deskew queues line the pairs up again on the start set, so skew of up
-to three symbols (62.5 ns) between pairs is absorbed.
+``tc_link_io`` sets ``DEL_MODE "USER_DEFINED"`` and ``DEL_VALUE 11``. nextpnr 0.11.1
+programs ``ECLK_CENTERED`` as 11 taps and the bitstream has no field for the mode, so a
+delay held in load gives exactly the capture of release 1.1. We name the value rather
+than the mode because the vendor library restores ``DEL_VALUE`` only in
+``USER_DEFINED`` mode. nextpnr packs each DELAYF into the IOLOGIC of the pin that drives
+it, writes ``DEL_VALUE`` as the IOLOGIC's ``DELAY.DEL_VALUE`` and keeps LOADN, MOVE,
+DIRECTION and CFLAG as IOLOGIC pins, which general routing reaches from the fabric.
+Whether the vendor's tools program the same 11 taps for ``ECLK_CENTERED`` is *assumed*.
 
-nextpnr does not time the paths from the pins into the IDDRX2F cells, so this budget is
-the only check of the capture window. The simulation model of DELAYG passes the data
-through without delay, because the models of ECLKSYNCB and CLKDIVF have no insertion
-delay either, and the testbench therefore sees the matched capture.
+The controls come from registers in the link clock, one set per pair
+(``delay_load_n``, ``delay_move``, ``delay_direction`` and ``delay_limit`` of
+``tc_link_io``). They follow these rules:
+
+==============  ==========================================================================
+Signal          Rule
+==============  ==========================================================================
+LOADN           Low restores the loaded value and holds it. Moves are ignored while it is low.
+MOVE            A move is made on the falling edge. MOVE must stay high for at least one
+                link clock.
+DIRECTION       Low adds a tap and high removes one. It is taken at the falling edge of
+                MOVE, so it must be set at least one link clock earlier.
+CFLAG           High at tap 127 with DIRECTION low or at tap 0 with DIRECTION high, and a
+                move in that direction is then ignored. It is not synchronized.
+==============  ==========================================================================
+
+``tc_link`` holds LOADN low until the trainer drives it, and the trainer holds it low
+again when the host clears its enable bit, so both cases capture at the loaded 11 taps.
+The settling time of a move is not in any figure we could read. We take 32 link clocks,
+which is about 13 symbols, so it costs a small part of the roughly 200 symbols that a
+sweep position gets. The pack check fails unless all 16 IDDRX2 IOLOGICs load 11 taps and
+their controls are driven as ``LINK_DELAY_CONTROLS`` in the device flow expects, tied
+with LOADN low (``held``) or from logic (``routed``).
+
+Capture window
+~~~~~~~~~~~~~~
+
+The IDDRX2F setup and hold of 0.32 ns come from the Receive Centered Interface example
+for GDDRX2_RX.ECLK.Centered in the High-Speed I/O Interface guide. That these figures
+hold with a trained DELAYF in the data path is *assumed*. Training removes every static
+offset, so the eye that the trainer finds is the unit interval less the window and the
+jitter.
+
+==================================================  ==========
+Figure                                              Value
+==================================================  ==========
+unit interval                                       2.083
+IDDRX2F setup, hold (*assumed*)                     0.32, 0.32
+clock and data jitter, peak, each side (*assumed*)  0.05
+eye at the IDDRX2F, 2.083 - 2 x 0.32 - 2 x 0.05     1.343
+==================================================  ==========
+
+The eye repeats every unit interval and the delay range is 1.52 unit intervals long, so
+every offset leaves the middle of some eye inside the range. A whole eye of 1.343 ns only
+fits if it starts within the first 3.175 - 1.343 = 1.832 ns, which is less than a unit
+interval. For the worst offset the range cuts the eye at each end to the same width, and
+the widest run of passing taps is then (3.175 - 2.083 + 1.343) / 2 = 1.218 ns. The trainer
+takes the middle of that run, 0.063 ns from the middle of the eye.
+
+==================================  ================================  ======
+Check                               Budget                            Margin
+==================================  ================================  ======
+setup at IDDRX2F, worst offset      1.218 / 2 - 0.025 (one tap step)  0.58
+hold at IDDRX2F, worst offset       1.218 / 2 - 0.025 (one tap step)  0.58
+==================================  ================================  ======
+
+The board therefore no longer has to match a data pair to its clock pair. A trained
+delay of more than about half a unit interval makes the pair capture its neighbouring
+bit, which the comma aligner absorbs, and skew between the four pairs of a link is
+absorbed by the deskew queues up to three symbols (62.5 ns). Drift after training, for
+example with temperature, shows up as sparse symbol errors, which the low-rate error rule
+turns into a retraining.
+
+Simulation models
+~~~~~~~~~~~~~~~~~
+
+The simulation models of DELAYF and IDDRX2F use the same figures. DELAYF delays its input
+by the tap count times 25 ps and follows LOADN, MOVE, DIRECTION and CFLAG as above.
+IDDRX2F replaces a bit with a random one when its data input changes within the setup
+time before or the hold time after a sampling edge of ECLK, and counts the replaced bits
+in ``window_violations``. The clock models have no insertion delay, so in a testbench the
+eye of a pair sits at other taps than on the board. For example, a pair without skew
+changes its data 1.042 ns before each clock edge, passes at taps 0 to 28 and 55 to 112,
+and trains to tap 83 or 84. At the loaded 11 taps it has 0.45 ns of setup margin.
+
+======================  =======  ================================================
+Plusarg                 Default  Meaning
+======================  =======  ================================================
+``+iddr_setup_ps=N``    320      setup window before each ECLK edge
+``+iddr_hold_ps=N``     320      hold window after each ECLK edge, under half an
+                                 ECLK period
+``+iddr_seed=N``        1        seed of the random bits, mixed with each
+                                 instance's path
+======================  =======  ================================================
+
+A testbench must not drive the data pins through a zero delay (``assign #0``), because
+Verilator 5.046 then fails to wake the DELAYF model on the data edge.
+
+nextpnr does not time the paths from the pins into the IDDRX2F cells, so this budget and
+the training are the only checks of the capture window.
 
 Pause outputs
 -------------
