@@ -292,3 +292,78 @@ and 3,184 for release 1.1, both with 36 EBRs.
        context with the change before its RTL lands.
      - Out-of-context synthesis of the merge with the change; per-unit utilization table
        of the full-size run, against 3,217 LUT4.
+
+Checks found weak in release 1.1
+--------------------------------
+
+A reading of release 1.1's sources and run records found checks that could not fail
+where they should, or that covered less than the status table suggested. Each row below
+names the check that now fails on the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The top-level build has no ``--assert``, so the RTL assertions were taken not to
+       run at top level. Verilator 5.046 builds them in by default and a failure stops
+       the case, but the runner reported only that the simulation did not finish.
+     - low
+     - ``--assert`` in the build, and the simulator's ``%Error`` and ``%Fatal`` lines
+       are the first reason of the case.
+     - ``top-self-test``; a planted packet FIFO assertion fails ``smoke``
+       (``runs/2026-12-21-top-assertions.md``).
+   * - A trace dump that stops before TRACE_FRAMES passes, because the runner compares
+       only the records the dump holds (``sdram_reset_mid_traffic`` reads 4 of 13).
+     - medium
+     - Every stored record is expected unless the case names ``records``, and a dump
+       that ends inside a record fails.
+     - ``top-self-test`` (short and cut dumps fail); ``sdram_reset_mid_traffic``.
+   * - The full-size trace run read back words 0 and 1 and 16 of 131,071 records, so
+       one flipped bit in record 70,312 passed.
+     - medium
+     - The run reads all 8,388,546 stored words back through the trace unit's window
+       and compares each one.
+     - ``tb/unit/trace/run_full.sh``, seen failing with ``+corrupt_word=4500001
+       +corrupt_bit=21`` (``runs/2026-12-21-trace-readback.md``).
+   * - The SDRAM efficiency was shown only for a one-link capture (51.8 %, capped by the
+       link's 828 Mb/s) and as 96.7 % of the cycles with work, so a controller below
+       70 % at full load (a refresh every 30 cycles gives 64 %) would have passed.
+     - medium
+     - A source that never runs dry offers 1,760 Mb/s to the trace FIFO, and payload
+       bits over 16 bits x 100 MHz x time must reach 70 %. The controller reaches
+       97.46 % (1.559 Gb/s).
+     - ``tb_sdram_rate`` in ``make test-unit-trace`` (one bank crossing) and in
+       ``tb/unit/trace/run_full.sh`` (the whole device), seen failing with
+       ``-GREFRESH_CYCLES=30`` and ``+source_gap=1``.
+   * - With the hold of the Ethernet crossings tied low, the kept-state checks on the
+       header, packet FIFO write and packets-sent registers never fired, because a load
+       changes a register at the reset edge only when its word changed within the last
+       handshake round trip (3 or 4 core cycles against a stop of 4).
+     - medium
+     - The Ethernet unit bench aims four resets, with the board's stop timing, at loads
+       of hold-free copies of the crossings, and a build with the hold removed must see
+       each check fire.
+     - ``tb/unit/io/run.sh`` (timed resets and the no-hold self-test,
+       ``runs/2026-12-21-eth-reset-hold.md``).
+   * - The count rebuild from per-cell flags ran in three cases only, not across a core
+       reset or on the netlist, and no burst was confined to one channel, so a count
+       that model and RTL both got wrong there would pass.
+     - medium
+     - The rebuild runs in every packet of every case, per reset segment, and on the
+       netlist from the RTL run's flags. One case confines its bursts to one channel,
+       and one reaches the largest count.
+     - Every top-level case; ``tb/release/netlist.sh``; ``count_one_channel``;
+       ``count_largest_n255`` (34,680, release list) (``runs/2026-12-21-count-checks.md``).
+   * - One-sub-integration bursts of ten times the noise power, independent on each
+       input, are caught on 85.8 % of crosses at K = 214, and a burst on one input on
+       25.1 % of that input's crosses.
+     - medium
+     - None in the flag rule. No per-cell test reaches 99 %: the best is 94.2 % at the
+       rule's 0.140 % false flags and 96.0 % at 1 %, because the cross sum keeps a zero
+       mean. Every auto of these bursts is flagged.
+     - ``tests/model/test_flag_bound.py``; ``python3 model/flag_bound.py``
+       (``runs/2026-12-21-flag-bound.md``).
