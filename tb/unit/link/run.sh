@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds and runs the link unit testbench at +100 and -100 ppm
+# Builds and runs the link unit testbench at +100 and -100 ppm, and the bridge stop testbench
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -39,6 +39,19 @@ for ppm in 100 -100; do
   passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 done
+
+# Link clock stopped across its link reset
+verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  -Mdir "$out/stop" -o tb_bridge_stop --top-module tb_bridge_stop \
+  tb/unit/link/tb_link_pkg.sv $rtl tb/unit/link/tb_bridge_stop.sv > "$out/stop_build.log" 2>&1 \
+  || { cat "$out/stop_build.log"; exit 1; }
+"$out/stop/tb_bridge_stop" > "$out/run_stop.log" 2>&1 || true
+grep -E '^ *FAIL' "$out/run_stop.log" | sed 's/^ */bridge stop: /' || true
+stop=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_stop.log" | tail -n 1 || true)
+[ -n "$stop" ] || { tail -20 "$out/run_stop.log"; stop="0 passed, 1 failed"; }
+echo "bridge stop: $stop"
+passed=$((passed + $(echo "$stop" | cut -d' ' -f1)))
+failed=$((failed + $(echo "$stop" | cut -d' ' -f3)))
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
