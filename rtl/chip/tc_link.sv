@@ -148,7 +148,7 @@ module tc_link #(
     .frame_begin(kept_begin), .frame_open(frame_open), .write_valid(kept_write),
     .write_data(write_data), .frame_publish(kept_publish), .frame_room(frame_room),
     .fill_high(fill_high),
-    .clk(clk), .rst_n(rst_n), .down_mark(down_mark), .link_up(up), .down_pending(down_pending),
+    .clk(clk), .rst_n(rst_n), .down_mark(down_mark), .down_pending(down_pending),
     .item_present(item_present), .item_valid(item_valid), .item_is_down(item_is_down),
     .item_spectrum(item_spectrum), .item_take(item_take), .item_drop(item_drop),
     .slot_valid(slot_valid), .slot_index(slot_index), .slot_data(slot_data));

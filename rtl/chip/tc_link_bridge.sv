@@ -4,8 +4,7 @@
 // exchange only gray-coded frame counts, advanced by the writer when it publishes a
 // frame and by the reader after a drop or a streamed frame. The read side shows the head
 // frame's spectrum number as an item and streams its 64 payload slots on a take. A down
-// marker is shown once every published frame has been read, and a frame counted after the
-// marker is dropped unseen until the link is up again.
+// marker is shown once every published frame has been read.
 `default_nettype none
 
 module tc_link_bridge (
@@ -24,7 +23,6 @@ module tc_link_bridge (
   input  wire logic        clk,
   input  wire logic        rst_n,
   input  wire logic        down_mark,
-  input  wire logic        link_up,
   output logic             down_pending,
   output logic             item_present,
   output logic             item_valid,
@@ -64,37 +62,32 @@ module tc_link_bridge (
   logic [5:0]       write_count, write_gray, write_gray_core, write_count_core;
   logic [5:0]       read_count, read_gray, read_gray_link;
 
-  // Write side inputs. The framer's outputs are cleared by the link reset, which can
-  // assert at any moment relative to the link clock once that clock has stopped. Each
-  // one is therefore caught in a single flop that only the bridge reset clears, and the
-  // kept registers take nothing else, so a reset at an edge decides a whole update.
-  logic             staged_begin, staged_write, staged_publish;
-  logic [31:0]      staged_data;
-
-  always_ff @(posedge link_clk or negedge link_bridge_rst_n) begin
-    if (!link_bridge_rst_n) {staged_begin, staged_write, staged_publish} <= '0;
-    else                    {staged_begin, staged_write, staged_publish} <= {frame_begin, write_valid, frame_publish};
-  end
-
-  always_ff @(posedge link_clk) staged_data <= write_data;
-
-  // Write side
+  // Write side. The published count is kept only in Gray code, and the base of the frame
+  // being written waits in the spare entry of base_pair, which the count's parity selects.
+  // A publish therefore changes exactly one flop. When the link clock returns just as the
+  // link reset clears frame_publish, that flop settles old or new and the count and base
+  // stay whole, where a binary count and a base register could be left half updated.
   logic [ABITS-1:0] write_address, write_base;
+  logic [ABITS-1:0] base_pair [2];
+  logic             parity;
   logic [5:0]       read_count_link, occupied;
 
   tc_sync #(.WIDTH(6)) u_read_sync (
     .clk(link_clk), .rst_n(link_bridge_rst_n), .d(read_gray), .q(read_gray_link));
 
+  assign parity      = ^write_gray;
+  assign write_count = from_gray(write_gray);
+  assign write_base  = base_pair[parity];
+
   // Room and fill are registered and lag a publish by two clocks, which is harmless
-  // because the next start set is at least two slots behind the end set. A staged
-  // publish counts at once, so the stage adds nothing to that lag.
-  assign occupied = write_count + 6'(staged_publish) - read_count_link;
+  // because the next start set is at least two slots behind the end set
+  assign occupied = write_count - read_count_link;
 
   always_ff @(posedge link_clk or negedge link_bridge_rst_n) begin
     if (!link_bridge_rst_n) begin
       write_address   <= '0;
-      write_base      <= '0;
-      write_count     <= '0;
+      base_pair[0]    <= '0;
+      base_pair[1]    <= '0;
       write_gray      <= '0;
       read_count_link <= '0;
       frame_room      <= 1'b0;
@@ -102,13 +95,13 @@ module tc_link_bridge (
     end else begin
       // The framer writes exactly 66 slots before it publishes, so the address after
       // the last write is the next frame's base
-      if (staged_begin)      write_address <= write_base;
-      else if (staged_write) write_address <= next_address(write_address);
-      if (staged_publish) begin
-        write_base  <= write_address;
-        write_count <= write_count + 6'd1;
-        write_gray  <= to_gray(write_count + 6'd1);
+      if (frame_begin) begin
+        write_address <= write_base;
+      end else if (write_valid) begin
+        write_address      <= next_address(write_address);
+        base_pair[!parity] <= next_address(write_address);
       end
+      if (frame_publish) write_gray <= to_gray(write_count + 6'd1);
       read_count_link <= from_gray(read_gray_link);
       frame_room      <= occupied < 6'(FRAMES);
       fill_high       <= occupied + 6'(frame_open) >= 6'(PAUSE_FILL);
@@ -121,7 +114,7 @@ module tc_link_bridge (
   logic [31:0]      read_data;
 
   tc_sram_dc #(.WIDTH(32), .DEPTH(DEPTH)) u_store (
-    .wclk(link_clk), .we(staged_write), .waddr(write_address), .wdata(staged_data),
+    .wclk(link_clk), .we(write_valid), .waddr(write_address), .wdata(write_data),
     .rclk(clk), .re(read_enable), .raddr(read_address), .rdata(read_data));
 
   // Read side. The headers of up to two published frames are fetched ahead, so that one
@@ -166,19 +159,9 @@ module tc_link_bridge (
   // most significant byte of the spectrum number
   assign fetched_spectrum = {fetched_high, read_data[7:0], read_data[15:8]};
 
-  // A frame counted after the down marker was published after the link reset asserted,
-  // which a link clock that stopped with a publish staged and came back late can do. It
-  // is dropped unseen until the link is up again, so that no frame of a lost epoch can
-  // follow its down item.
-  logic [5:0] late_from;
-  logic       late_armed, late_head, discard;
-
-  assign late_head = late_armed && 6'(read_count - late_from) < 6'(write_count_core - late_from);
-  assign discard   = late_head && queued != 2'd0 && !item_valid && !streaming;
-
   // The head frame is done after a drop or when its last slot has come back
   assign install = fetch_state == FETCH_SECOND;
-  assign consume = (item_valid && item_drop && !item_is_down) || last_return || discard;
+  assign consume = (item_valid && item_drop && !item_is_down) || last_return;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,21 +212,12 @@ module tc_link_bridge (
       read_count     <= '0;
       read_gray      <= '0;
       down_pending   <= 1'b0;
-      late_armed     <= 1'b0;
-      late_from      <= '0;
       item_valid     <= 1'b0;
       item_is_down   <= 1'b0;
     end else begin
       return_payload <= stream_read;
       return_index   <= stream_count[5:0];
-
-      if (down_mark) begin
-        down_pending <= 1'b1;
-        late_armed   <= 1'b1;
-        late_from    <= write_count_core;
-      end else if (link_up) begin
-        late_armed <= 1'b0;
-      end
+      if (down_mark) down_pending <= 1'b1;
 
       if (stream_read) begin
         stream_address <= next_address(stream_address);
@@ -270,7 +244,7 @@ module tc_link_bridge (
           stream_address <= next_address(next_address(head_base));
         end
       end else if (!streaming) begin
-        if (queued != 2'd0 && !late_head) begin
+        if (queued != 2'd0) begin
           item_valid   <= 1'b1;
           item_is_down <= 1'b0;
         end else if (down_pending && unread == '0) begin

@@ -83,14 +83,20 @@ module tb_bridge_stop;
   endfunction
 
   function automatic void begin_case(input string name);
-    {case_name, case_errors, shown} = {name, 0, 0};
+    case_name   = name;
+    case_errors = 0;
+    shown       = 0;
     $display("case %s", name);
   endfunction
 
   function automatic void end_case();
-    if (case_errors == 0) passed++;
-    else failed++;
-    $display(case_errors == 0 ? "  pass %s" : "  failed %s", case_name);
+    if (case_errors == 0) begin
+      passed++;
+      $display("  pass %s", case_name);
+    end else begin
+      failed++;
+      $display("  failed %s", case_name);
+    end
   endfunction
 
   function automatic void summary(input int unfinished);
@@ -214,8 +220,8 @@ module tb_bridge_stop;
   // Tear model on the kept write side of the bridge
   typedef struct packed {
     logic [10:0] address;
-    logic [10:0] base;
-    logic [5:0]  count;
+    logic [10:0] base_even;
+    logic [10:0] base_odd;
     logic [5:0]  gray;
   } kept_t;
 
@@ -226,10 +232,10 @@ module tb_bridge_stop;
 
   function automatic kept_t kept_now();
     kept_t value;
-    value.address = u_link.u_bridge.write_address;
-    value.base    = u_link.u_bridge.write_base;
-    value.count   = u_link.u_bridge.write_count;
-    value.gray    = u_link.u_bridge.write_gray;
+    value.address   = u_link.u_bridge.write_address;
+    value.base_even = u_link.u_bridge.base_pair[0];
+    value.base_odd  = u_link.u_bridge.base_pair[1];
+    value.gray      = u_link.u_bridge.write_gray;
     return value;
   endfunction
 
@@ -245,13 +251,14 @@ module tb_bridge_stop;
       #0.001;
       changed = kept_now() ^ previous;
       if (changed != '0) begin
-        torn = kept_now() ^ (changed & kept_t'(34'({$urandom(), $urandom()})));
+        torn = kept_now() ^ (changed & kept_t'({$urandom(), $urandom()}));
         u_link.u_bridge.write_address = torn.address;
-        u_link.u_bridge.write_base    = torn.base;
-        u_link.u_bridge.write_count   = torn.count;
+        u_link.u_bridge.base_pair[0]  = torn.base_even;
+        u_link.u_bridge.base_pair[1]  = torn.base_odd;
         u_link.u_bridge.write_gray    = torn.gray;
         tears++;
-        $display("  kept registers torn from %h to %h, return at %0.3f ns", previous, torn, return_offset);
+        $display("  return at %0.3f ns: kept registers %h to %h, torn to %h", return_offset,
+                 previous, previous ^ changed, torn);
       end
     end
   end
@@ -410,7 +417,7 @@ module tb_bridge_stop;
              first + real'(count - 1) * step, failing);
     $display("  stopped frame read after %0d returns and dropped after %0d", kept, count - kept);
     $display("  %0d frames counted in by the write side, %0d read", published - first_published, reads);
-    $display("  %0d resets within %0.1f ns of an edge that took a bridge input, %0d kept registers torn",
+    $display("  %0d resets within %0.1f ns of an edge that took a bridge input, tear model applied %0d times",
              window_hits - hits, TEAR_WINDOW, tears - torn);
     end_case();
   endtask
