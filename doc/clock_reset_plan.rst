@@ -150,8 +150,10 @@ request stretch, ``u_core_stop``,       core          core reset         Reset o
                                                                          core reset clears right after a core edge, and a
                                                                          stop that has begun runs to its reset anyway.
 bridge ``write_address``,               link L        link reset         Their enables (``frame_begin``, ``write_valid``,
-``write_base``, ``write_count``,                                         ``frame_publish``) and the frame store's write
-``write_gray`` and the frame store                                       enable are gated by the stop in the link clock.
+``base_pair``, ``write_gray`` and the                                    ``frame_publish``) and the frame store's write
+frame store                                                              enable are gated by the stop in the link clock.
+                                                                         A publish changes one flop, which keeps them whole
+                                                                         when the reset comes without an acknowledge.
 bridge ``read_count_link``,             link L        link reset         Recomputed every cycle from synchronized or kept
 ``frame_room``, ``fill_high``                                            values, so a wrong value lasts one cycle and only
                                                                          reaches ``pause``, which is preset anyway.
@@ -167,6 +169,43 @@ The top-level testbench checks the FIFO pointers and all four holding registers,
 each link's bridge write side and counters, in every case. A change at the last edge
 before the reset asserts, or at the first edge after it, fails the case.
 
+A link clock that stops before its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stopped link clock cannot acknowledge the stop, so the link reset asserts 8 core
+cycles after it, and the clock may come back at any moment, including within a
+nanosecond of that assertion. The framer's outputs are then cleared just as the bridge
+samples them, and the stop does not help, because its synchronizer needs two link edges
+to pass it. The bridge is therefore built so that this race leaves whole pointers. Its
+frame count is kept only as the Gray code ``write_gray``, from which the binary
+``write_count`` is decoded. The base of the frame being written waits in the spare
+entry of ``base_pair``, which every slot write moves along, and the parity of the count
+selects the current entry as ``write_base``. A publish changes exactly one flop, and the
+racing reset leaves either the old count and base or the new ones.
+
+For example, the publish that takes the count from 17 to 18 moves ``write_gray`` from
+011001 to 011011 and touches nothing else, so that frame is either published whole ahead
+of the down item or dropped with the link reset. A frame start or slot write that races
+can leave ``write_address`` or the spare base wrong, but only within the frame that the
+reset drops, and the next frame start and its writes set both again.
+
+Two assumptions remain. The flop that races must settle within the rest of its 8.3 ns
+period, which we accept for an event that needs the clock to return within about a
+nanosecond of the reset. The other five bits of the count must not glitch while
+``frame_publish`` falls. Their logic does not depend on it, and we assume that a LUT
+does not glitch when an input moves that does not change its output. The link counters
+still take ``frame_good``, ``frames_bad`` and ``code_error`` straight from the framer
+and the decoder, so the same race can leave a wrong value in LINK_FRAMES_GOOD,
+LINK_FRAMES_BAD or LINK_CODE_ERRORS, but not in anything that reaches the corner turn.
+
+The bridge stop testbench (``tb/unit/link/tb_bridge_stop.sv``) stops the link clock at
+a publish and brings it back at 328 points around and after the link reset, after a
+host reset and after a heartbeat loss. A tear model splits the bridge's kept registers
+whenever the reset lands within 1 ns after an edge that took a framer output, keeping
+the old value in a random half of the bits that changed. Every return must read on the
+core side as the stopped frame or nothing, then one down item and the frames sent
+afterwards, each whole and in order.
+
 What a lost PLL lock leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -178,9 +217,7 @@ is then emptied on both sides and the pointers are cleared, so no frame can be s
 from a torn address. When the second PLL loses lock, the Ethernet and SDRAM resets
 assert at once. The FIFO pointers are cleared by the same reset, ``in_packet`` and
 ``discarding`` can at worst drop the next packet, and PACKETS_SENT can show one wrong
-snapshot until the next crossing. A forwarded link clock can also stop at any moment.
-If it stops for longer than the 8-cycle bound and returns just as the link reset
-asserts, a bridge pointer can still be torn, and nothing detects that.
+snapshot until the next crossing.
 
 Clock crossings
 ---------------
