@@ -62,11 +62,11 @@ module tc_link_bridge (
   logic [5:0]       write_count, write_gray, write_gray_core, write_count_core;
   logic [5:0]       read_count, read_gray, read_gray_link;
 
-  // Write side. The published count is kept only in Gray code, and the base of the frame
-  // being written waits in the spare entry of base_pair, which the count's parity selects.
-  // A publish therefore changes exactly one flop. When the link clock returns just as the
-  // link reset clears frame_publish, that flop settles old or new and the count and base
-  // stay whole, where a binary count and a base register could be left half updated.
+  // Write side. The published count is kept in Gray code, and the base of the frame being
+  // written waits in the spare entry of base_pair, which the count's parity selects. A
+  // publish therefore changes exactly one kept flop. When the link clock returns just as
+  // the link reset clears frame_publish, that flop settles old or new and the count and
+  // base stay whole, where a binary count and a base register could be left half updated.
   logic [ABITS-1:0] write_address, write_base;
   logic [ABITS-1:0] base_pair [2];
   logic             parity;
@@ -75,9 +75,8 @@ module tc_link_bridge (
   tc_sync #(.WIDTH(6)) u_read_sync (
     .clk(link_clk), .rst_n(link_bridge_rst_n), .d(read_gray), .q(read_gray_link));
 
-  assign parity      = ^write_gray;
-  assign write_count = from_gray(write_gray);
-  assign write_base  = base_pair[parity];
+  assign parity     = ^write_gray;
+  assign write_base = base_pair[parity];
 
   // Room and fill are registered and lag a publish by two clocks, which is harmless
   // because the next start set is at least two slots behind the end set
@@ -89,6 +88,7 @@ module tc_link_bridge (
       base_pair[0]    <= '0;
       base_pair[1]    <= '0;
       write_gray      <= '0;
+      write_count     <= '0;
       read_count_link <= '0;
       frame_room      <= 1'b0;
       fill_high       <= 1'b1;
@@ -102,9 +102,14 @@ module tc_link_bridge (
         base_pair[!parity] <= next_address(write_address);
       end
       if (frame_publish) write_gray <= to_gray(write_count + 6'd1);
+
+      // The binary count keeps the Gray decode off the room and fill paths. It is rebuilt
+      // from write_gray on every clock without a publish, so a racing publish can leave it
+      // wrong for one clock, while the framer is in reset.
+      write_count     <= frame_publish ? write_count + 6'd1 : from_gray(write_gray);
       read_count_link <= from_gray(read_gray_link);
       frame_room      <= occupied < 6'(FRAMES);
-      fill_high       <= occupied + 6'(frame_open) >= 6'(PAUSE_FILL);
+      fill_high       <= occupied >= (frame_open ? 6'(PAUSE_FILL - 1) : 6'(PAUSE_FILL));
     end
   end
 

@@ -222,6 +222,7 @@ module tb_bridge_stop;
     logic [10:0] address;
     logic [10:0] base_even;
     logic [10:0] base_odd;
+    logic [5:0]  count;
     logic [5:0]  gray;
   } kept_t;
 
@@ -235,6 +236,7 @@ module tb_bridge_stop;
     value.address   = u_link.u_bridge.write_address;
     value.base_even = u_link.u_bridge.base_pair[0];
     value.base_odd  = u_link.u_bridge.base_pair[1];
+    value.count     = u_link.u_bridge.write_count;
     value.gray      = u_link.u_bridge.write_gray;
     return value;
   endfunction
@@ -251,10 +253,11 @@ module tb_bridge_stop;
       #0.001;
       changed = kept_now() ^ previous;
       if (changed != '0) begin
-        torn = kept_now() ^ (changed & kept_t'({$urandom(), $urandom()}));
+        torn = kept_now() ^ (changed & kept_t'($bits(kept_t)'({$urandom(), $urandom()})));
         u_link.u_bridge.write_address = torn.address;
         u_link.u_bridge.base_pair[0]  = torn.base_even;
         u_link.u_bridge.base_pair[1]  = torn.base_odd;
+        u_link.u_bridge.write_count   = torn.count;
         u_link.u_bridge.write_gray    = torn.gray;
         tears++;
         $display("  return at %0.3f ns: kept registers %h to %h, torn to %h", return_offset,
