@@ -155,8 +155,9 @@ frame store                                                              enable 
                                                                          A publish changes one flop, which keeps them whole
                                                                          when the reset comes without an acknowledge.
 bridge ``read_count_link``,             link L        link reset         Recomputed every cycle from synchronized or kept
-``frame_room``, ``fill_high``                                            values, so a wrong value lasts one cycle and only
-                                                                         reaches ``pause``, which is preset anyway.
+``write_count``, ``frame_room``,                                         values (``write_count`` in every cycle without a
+``fill_high``                                                            publish), so a wrong value lasts one cycle and
+                                                                         only reaches ``pause``, which is preset anyway.
 link counters (frames good and bad,     link L        link reset         Their increments are gated by the stop.
 code errors)
 link counter snapshot and acknowledge   link L        link reset         Driven by the request from the core, which the
@@ -177,21 +178,23 @@ cycles after it, and the clock may come back at any moment, including within a
 nanosecond of that assertion. The framer's outputs are then cleared just as the bridge
 samples them, and the stop does not help, because its synchronizer needs two link edges
 to pass it. The bridge is therefore built so that this race leaves whole pointers. Its
-frame count is kept only as the Gray code ``write_gray``, from which the binary
-``write_count`` is decoded. The base of the frame being written waits in the spare
-entry of ``base_pair``, which every slot write moves along, and the parity of the count
-selects the current entry as ``write_base``. A publish changes exactly one flop, and the
-racing reset leaves either the old count and base or the new ones.
+frame count is kept as the Gray code ``write_gray``. The base of the frame being written
+waits in the spare entry of ``base_pair``, which every slot write moves along, and the
+parity of the count selects the current entry as ``write_base``. A publish changes
+exactly one of these flops, and the racing reset leaves either the old count and base or
+the new ones. The binary ``write_count`` beside it only feeds ``frame_room`` and
+``fill_high``, and it is rebuilt from ``write_gray`` in every cycle without a publish,
+so a racing publish can leave it wrong for one cycle while the framer is in reset.
 
 For example, the publish that takes the count from 17 to 18 moves ``write_gray`` from
-011001 to 011011 and touches nothing else, so that frame is either published whole ahead
+011001 to 011011 and no other kept flop, so that frame is either published whole ahead
 of the down item or dropped with the link reset. A frame start or slot write that races
 can leave ``write_address`` or the spare base wrong, but only within the frame that the
 reset drops, and the next frame start and its writes set both again.
 
 Two assumptions remain. The flop that races must settle within the rest of its 8.3 ns
 period, which we accept for an event that needs the clock to return within about a
-nanosecond of the reset. The other five bits of the count must not glitch while
+nanosecond of the reset. The other five bits of ``write_gray`` must not glitch while
 ``frame_publish`` falls. Their logic does not depend on it, and we assume that a LUT
 does not glitch when an input moves that does not change its output. The link counters
 still take ``frame_good``, ``frames_bad`` and ``code_error`` straight from the framer

@@ -216,15 +216,15 @@ deskew queues are four symbols deep per pair. Code and disparity errors count on
 the pairs are deskewed, because before that an idle stream can look wrong in any slot.
 
 The bridge FIFO holds 23 frames (1536 slots in three EBRs) and crosses into the core
-clock with Gray-coded frame counts. The write side keeps its count only in Gray code and
-prepares the next frame's base ahead of the publish, so a publish changes a single flop.
-A link clock that comes back just as its link reset asserts therefore leaves the frame
-being published either published whole ahead of the down item or dropped, and never a
-torn pointer. ``pause`` is driven from the write side's own fill count, so it never
-underestimates the fill. It is asserted once 20 frames are held, counting the frame
-being written, which leaves room for the frame in flight and one more that the sender
-may start within its 32-slot reaction time. A frame that starts while 23 are held has no
-room and is counted as bad.
+clock with Gray-coded frame counts. The write side keeps its published count in Gray
+code and prepares the next frame's base ahead of the publish, so a publish changes a
+single kept flop. A link clock that comes back just as its link reset asserts therefore
+leaves the frame being published either published whole ahead of the down item or
+dropped, and never a torn pointer. ``pause`` is driven from the write side's own fill
+count, so it never underestimates the fill. It is asserted once 20 frames are held,
+counting the frame being written, which leaves room for the frame in flight and one more
+that the sender may start within its 32-slot reaction time. A frame that starts while 23
+are held has no room and is counted as bad.
 
 The core side presents each link as a stream of items: frames, each with its spectrum
 number, and down items. The corner turn either drops the head item or takes a frame,
