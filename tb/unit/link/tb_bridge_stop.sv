@@ -270,13 +270,15 @@ module tb_bridge_stop;
     if (rst_n && $realtime - edge_time < TEAR_WINDOW && input_high) window_hits++;
   end
 
-  // Frames counted in by the write side, read ahead of the bridge's updates
-  logic [5:0] count_seen = '0;
+  // Frames counted in by the write side, from the Gray count that crosses to the core
+  logic [5:0] count_seen = '0, count_now;
   int         published = 0;
 
   always @(posedge link_clk) begin
-    if (rst_n) published += int'(6'(u_link.u_bridge.write_count - count_seen));
-    count_seen = u_link.u_bridge.write_count;
+    count_now[5] = u_link.u_bridge.write_gray[5];
+    for (int i = 4; i >= 0; i--) count_now[i] = count_now[i+1] ^ u_link.u_bridge.write_gray[i];
+    if (rst_n) published += int'(6'(count_now - count_seen));
+    count_seen = count_now;
   end
 
   // --------------------------------------------------------------------------------
