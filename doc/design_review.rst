@@ -367,3 +367,16 @@ names the check that now fails on the case.
        mean. Every auto of these bursts is flagged.
      - ``tests/model/test_flag_bound.py``; ``python3 model/flag_bound.py``
        (``runs/2026-12-21-flag-bound.md``).
+   * - Link 2's clock stops right after its framer raises ``frame_publish``, the link is
+       taken down, and 8 core cycles later the link reset asserts without an
+       acknowledge just as the clock returns. ``write_base``, ``write_count`` and
+       ``write_gray`` take the falling publish bit by bit, and the read side then shows
+       stale slots as frames, loses frames or shows the stopped frame after its down
+       item.
+     - medium
+     - The count is kept in Gray code and the next frame's base waits in a spare
+       register picked by the count's parity, so a publish changes one kept flop. The
+       binary count for room and fill is rebuilt from the Gray code every cycle.
+     - Link unit bench ``tb_bridge_stop`` (328 returns around and after the link reset
+       with a tear model, every item compared; the old bridge fails it)
+       (``runs/2026-12-21-bridge-torn-pointer.md``).
