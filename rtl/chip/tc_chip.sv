@@ -33,6 +33,10 @@ module tc_chip
   input  wire logic [15:0]          link_bits [NUM_LINKS],
   output logic      [NUM_LINKS-1:0] link_rst_n,
   output logic      [NUM_LINKS-1:0] link_pause,
+  output logic      [3:0]           link_delay_load_n [NUM_LINKS],
+  output logic      [3:0]           link_delay_move [NUM_LINKS],
+  output logic      [3:0]           link_delay_direction [NUM_LINKS],
+  input  wire logic [3:0]           link_delay_limit [NUM_LINKS],
 
   // Edge-clock restart, core clock
   output logic      [NUM_LINKS-1:0] eclk_stop,
@@ -89,6 +93,12 @@ module tc_chip
   logic [31:0]              frames_bad [NUM_LINKS];
   logic [31:0]              code_errors [NUM_LINKS];
   logic [31:0]              link_downs [NUM_LINKS];
+  logic [2:0]               down_cause [NUM_LINKS];
+  logic [NUM_LINKS-1:0]     link_training;
+  logic [15:0]              trainings [NUM_LINKS];
+  logic [15:0]              trainings_failed [NUM_LINKS];
+  logic [31:0]              pair_eye [NUM_LINKS][4];
+  logic [NUM_LINKS-1:0]     train_retrain;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     tc_link #(.LINK(link)) u_link (
@@ -98,6 +108,11 @@ module tc_chip
       .link_enable  (cfg.link_enable[link]),
       .link_reset   (cfg.link_reset[link]),
       .frame_timeout(cfg.frame_timeout),
+      .train_enable (cfg.train_enable[link]),
+      .train_retrain(train_retrain[link]),
+      .train_step   (cfg.train_step),
+      .train_window (cfg.train_window),
+      .train_min_eye(cfg.train_min_eye),
       .item_valid   (item_valid[link]),
       .item_is_down (item_is_down[link]),
       .item_spectrum(item_spectrum[link]),
@@ -115,10 +130,19 @@ module tc_chip
       .frames_bad   (frames_bad[link]),
       .code_errors  (code_errors[link]),
       .downs        (link_downs[link]),
+      .down_cause   (down_cause[link]),
+      .training     (link_training[link]),
+      .trainings    (trainings[link]),
+      .trainings_failed(trainings_failed[link]),
+      .pair_eye     (pair_eye[link]),
       .link_clk     (link_clk[link]),
       .link_bits    (link_bits[link]),
       .link_rst_n   (link_rst_n[link]),
-      .pause        (link_pause[link])
+      .pause        (link_pause[link]),
+      .delay_load_n (link_delay_load_n[link]),
+      .delay_move   (link_delay_move[link]),
+      .delay_direction(link_delay_direction[link]),
+      .delay_limit  (link_delay_limit[link])
     );
   end
 
@@ -331,8 +355,10 @@ module tc_chip
     // Concatenation in field order, because Icarus rejects a named pattern
     assign link_status[link] = {
       link_up[link], link_aligned[link], link_admitted[link], link_pending[link],
+      link_training[link], down_cause[link],
       frames_good[link], frames_bad[link], code_errors[link], link_downs[link],
-      frames_dropped[link]};
+      frames_dropped[link], trainings[link], trainings_failed[link],
+      pair_eye[link][3], pair_eye[link][2], pair_eye[link][1], pair_eye[link][0]};
   end
 
   // Trace capture and SDRAM
@@ -390,6 +416,7 @@ module tc_chip
     .cfg                (cfg),
     .core_reset_request (core_reset_request),
     .trace_arm          (trace_arm),
+    .train_retrain      (train_retrain),
     .mdio_start         (mdio_start),
     .mdio_command       (mdio_command),
     .mdio_busy          (mdio_busy),

@@ -4,9 +4,11 @@
 // are deskewed and decoded, and whole good frames are written into the bridge FIFO,
 // with pause driven from the write side's own fill. On the core clock the FIFO is read
 // as a stream of frame and down items, and the link state handles loss and restart.
-// The link reset drops only the unpublished frame, since the FIFO pointers and the
-// counters are reset by the core reset alone. A stop, synchronized into the link clock
-// and acknowledged back, freezes them before the link reset asserts.
+// After every link reset the trainer finds each pair's eye while pause holds the sender
+// on idles. The link reset drops only the unpublished frame, since the FIFO pointers,
+// the counters and the training results are reset by the core reset alone. A stop,
+// synchronized into the link clock and acknowledged back, freezes them before the link
+// reset asserts.
 `default_nettype none
 
 module tc_link #(
@@ -19,6 +21,11 @@ module tc_link #(
   input  wire logic        link_enable,
   input  wire logic        link_reset,
   input  wire logic [15:0] frame_timeout,
+  input  wire logic        train_enable,
+  input  wire logic        train_retrain,
+  input  wire logic [4:0]  train_step,
+  input  wire logic [7:0]  train_window,
+  input  wire logic [6:0]  train_min_eye,
 
   output logic             item_valid,
   output logic             item_is_down,
@@ -38,12 +45,21 @@ module tc_link #(
   output logic      [31:0] frames_bad,
   output logic      [31:0] code_errors,
   output logic      [31:0] downs,
+  output logic      [2:0]  down_cause,
+  output logic             training,
+  output logic      [15:0] trainings,
+  output logic      [15:0] trainings_failed,
+  output logic      [31:0] pair_eye [4],       // PAIR_EYE register words
 
   // Link clock domain
   input  wire logic        link_clk,
   input  wire logic [15:0] link_bits,      // pair k at [4k+3:4k], bit 4k earliest
   output logic             link_rst_n,
-  output logic             pause
+  output logic             pause,
+  output logic      [3:0]  delay_load_n,
+  output logic      [3:0]  delay_move,
+  output logic      [3:0]  delay_direction,
+  input  wire logic [3:0]  delay_limit     // CFLAG, asynchronous
 );
 
   logic link_run, link_bridge_rst_n;
@@ -61,17 +77,49 @@ module tc_link #(
     .clk(clk), .rst_n(rst_n), .d(stop_seen), .q(stop_acknowledge));
 
   // Per pair gearbox and alignment
-  logic [3:0]  pair_aligned, symbol_valid, aligned_valid;
+  logic [3:0]  pair_aligned, symbol_valid, aligned_valid, search;
   logic [39:0] symbols;
 
   for (genvar p = 0; p < 4; p++) begin : g_pair
     tc_link_align u_align (
-      .clk(link_clk), .rst_n(link_rst_n), .bits(link_bits[4*p +: 4]),
+      .clk(link_clk), .rst_n(link_rst_n), .bits(link_bits[4*p +: 4]), .search(search[p]),
       .symbol_valid(symbol_valid[p]), .symbol(symbols[10*p +: 10]),
       .aligned(pair_aligned[p]));
   end
 
-  assign aligned_valid = symbol_valid & pair_aligned;
+  // Training settings cross as static values. The core copy changes only while the link
+  // is not up, and the trainer reads it once, after the link reset synchronizer has let
+  // go, at least two link clock periods after the copy last changed.
+  tc_pkg::train_config_t train_settings;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)         train_settings <= tc_pkg::TRAIN_CONFIG_RESET;
+    else if (!up)       train_settings <= {train_enable, train_step, train_window, train_min_eye};
+  end
+
+  // Trainer
+  logic              train_hold, train_active, train_failed, train_done;
+  tc_pkg::pair_eye_t [3:0] train_eye;
+
+  tc_link_train u_train (
+    .clk(link_clk), .rst_n(link_rst_n), .settings(train_settings),
+    .symbol_valid(symbol_valid), .symbols(symbols), .aligned(pair_aligned),
+    .delay_limit(delay_limit), .search(search), .delay_load_n(delay_load_n),
+    .delay_move(delay_move), .delay_direction(delay_direction),
+    .hold(train_hold), .active(train_active), .failed(train_failed), .done(train_done),
+    .eye(train_eye));
+
+  // Nothing reaches the deskew while the trainer moves the delays, so a start set made
+  // up of errors cannot lock it. The gate is registered to keep it off the path from the
+  // symbols into the deskew queues, and it opens one clock after a pair aligns.
+  logic [3:0] deskew_aligned;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) deskew_aligned <= '0;
+    else             deskew_aligned <= pair_aligned & ~{4{train_hold}};
+  end
+
+  assign aligned_valid = symbol_valid & deskew_aligned;
 
   // Deskew, decode and framing
   logic        raw_valid, raw_slip, slot_in_valid, slip;
@@ -114,8 +162,8 @@ module tc_link #(
     .write_valid(write_valid), .write_data(write_data), .frame_publish(frame_publish),
     .frame_good(frame_good), .frames_bad(frames_bad_step));
 
-  // Pause rises with the stop, is preset by the link reset and waits for all four pairs
-  // to align
+  // Pause rises with the stop, is preset by the link reset and waits for the training
+  // and for all four pairs to align
   logic all_aligned;
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -124,7 +172,7 @@ module tc_link #(
       pause       <= 1'b1;
     end else begin
       all_aligned <= &pair_aligned;
-      pause       <= !all_aligned || fill_high || stop_seen;
+      pause       <= !all_aligned || train_hold || fill_high || stop_seen;
     end
   end
 
@@ -161,22 +209,72 @@ module tc_link #(
     else                    heartbeat_count <= heartbeat_count + 5'd1;
   end
 
+  // Training results, kept through a link reset and written to the core as one word
+  // per training
+  logic                    result_toggle, result_seen;
+  tc_pkg::pair_eye_t [3:0] result_eye, crossed_eye;
+  logic                    crossed_toggle, crossed_valid;
+
+  always_ff @(posedge link_clk or negedge link_bridge_rst_n) begin
+    if (!link_bridge_rst_n) begin
+      result_toggle <= 1'b0;
+      result_eye    <= '0;
+    end else if (train_done && !stop_seen) begin
+      result_toggle <= !result_toggle;
+      result_eye    <= train_eye;
+    end
+  end
+
+  tc_cdc_handshake #(.WIDTH(89)) u_result_cross (
+    .src_clk(link_clk), .src_rst_n(link_bridge_rst_n), .src_hold(stop_seen),
+    .src_data({result_toggle, result_eye}),
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_data({crossed_toggle, crossed_eye}),
+    .dst_valid(crossed_valid));
+
+  logic [3:0] crossed_passed;
+
+  for (genvar p = 0; p < 4; p++) begin : g_crossed
+    assign crossed_passed[p] = crossed_eye[p].passed;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_seen      <= 1'b0;
+      trainings        <= '0;
+      trainings_failed <= '0;
+      for (int p = 0; p < 4; p++) pair_eye[p] <= '0;
+    end else if (crossed_valid && crossed_toggle != result_seen) begin
+      result_seen <= crossed_toggle;
+      if (trainings != '1) trainings <= trainings + 16'd1;
+      if (crossed_passed != '1 && trainings_failed != '1) trainings_failed <= trainings_failed + 16'd1;
+      for (int p = 0; p < 4; p++) begin
+        pair_eye[p][23:0] <= {crossed_passed[p], crossed_eye[p].chosen, 1'b0,
+                              crossed_eye[p].right, 1'b0, crossed_eye[p].left};
+        if (!crossed_passed[p] && pair_eye[p][31:24] != '1)
+          pair_eye[p][31:24] <= pair_eye[p][31:24] + 8'd1;
+      end
+    end
+  end
+
+  tc_sync u_training_sync (.clk(clk), .rst_n(rst_n), .d(train_active), .q(training));
+
   // Link state and counters
-  logic error_burst;
+  logic error_burst, low_rate;
 
   tc_link_monitor u_monitor (
     .clk(clk), .rst_n(rst_n), .core_stop(core_stop), .link_enable(link_enable),
     .link_reset(link_reset), .frame_timeout(frame_timeout), .waiting(waiting),
     .item_present(item_present), .down_pending(down_pending), .heartbeat(heartbeat_count[4]),
-    .error_burst(error_burst),
+    .error_burst(error_burst), .low_rate(low_rate), .train_failed(train_failed),
+    .retrain(train_retrain),
     .stop_acknowledge(stop_acknowledge), .link_stop(link_stop), .link_run(link_run),
     .down_mark(down_mark), .eclk_stop(eclk_stop), .div_reset(div_reset),
-    .up(up), .downs(downs));
+    .up(up), .downs(downs), .down_cause(down_cause));
 
   tc_link_counters u_counters (
     .link_clk(link_clk), .link_rst_n(link_rst_n), .link_bridge_rst_n(link_bridge_rst_n),
     .code_error(kept_code_error), .frame_good(kept_good), .frames_bad_in(kept_bad),
-    .error_burst(error_burst),
+    .error_burst(error_burst), .low_rate(low_rate),
     .clk(clk), .rst_n(rst_n), .frames_good(frames_good), .frames_bad(frames_bad),
     .code_errors(code_errors));
 

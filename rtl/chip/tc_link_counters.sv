@@ -1,4 +1,4 @@
-// Link counters, code error burst detector and their snapshot into the core domain
+// Link counters, code error rules and their snapshot into the core domain
 `default_nettype none
 
 module tc_link_counters (
@@ -9,6 +9,7 @@ module tc_link_counters (
   input  wire logic        frame_good,
   input  wire logic [1:0]  frames_bad_in,
   output logic             error_burst,
+  output logic             low_rate,
 
   input  wire logic        clk,
   input  wire logic        rst_n,
@@ -25,6 +26,7 @@ module tc_link_counters (
   logic [2:0]  error_step;
   logic [13:0] window;
   logic [4:0]  window_errors;
+  logic        error_mark, window_end, window_had_errors;
   logic        request, request_link, acknowledge, acknowledge_core;
 
   assign error_step = 3'(code_error[0]) + 3'(code_error[1]) + 3'(code_error[2]) + 3'(code_error[3]);
@@ -42,14 +44,21 @@ module tc_link_counters (
     end
   end
 
-  // Burst detector over fixed windows
+  // Burst and low-rate rules over fixed windows. The low-rate rule marks a window with
+  // errors and fires when the next one has errors too. It also counts the errors of the
+  // window's last clock, which the burst count leaves out.
+  assign window_end        = window == 14'(WINDOW_CYCLES - 1);
+  assign window_had_errors = window_errors != '0 || code_error != '0;
+
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       window        <= '0;
       window_errors <= '0;
       error_burst   <= 1'b0;
+      error_mark    <= 1'b0;
+      low_rate      <= 1'b0;
     end else begin
-      if (window == 14'(WINDOW_CYCLES - 1)) begin
+      if (window_end) begin
         window        <= '0;
         window_errors <= '0;
       end else begin
@@ -57,6 +66,11 @@ module tc_link_counters (
         if (!window_errors[4]) window_errors <= window_errors + 5'(error_step);
       end
       if (window_errors > 5'(tc_pkg::CODE_ERROR_LIMIT)) error_burst <= 1'b1;
+
+      if (window_end) begin
+        error_mark <= window_had_errors;
+        if (error_mark && window_had_errors) low_rate <= 1'b1;
+      end
     end
   end
 

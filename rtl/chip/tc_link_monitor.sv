@@ -1,7 +1,8 @@
 // Link state in the core domain: loss detection, down marker and edge clock restart
 //
-// While up, the link is taken down by a lost heartbeat, a code error burst, the frame
-// timeout, the host reset bit or a cleared enable. Going down first raises the stop and
+// While up, the link is taken down by a lost heartbeat, either code error rule, a failed
+// training, the frame timeout, the host reset bit, a cleared enable or a retrain command,
+// and the cause is kept for the host. Going down first raises the stop and
 // asserts the link reset once the link clock has acknowledged it, or after STOP_CYCLES if
 // that clock has stopped. After the frame count has settled it places the down marker.
 // The edge clock restart then runs every 20 us until the heartbeat comes back, and the
@@ -20,6 +21,9 @@ module tc_link_monitor (
   input  wire logic        down_pending,
   input  wire logic        heartbeat,      // link clock domain
   input  wire logic        error_burst,    // link clock domain
+  input  wire logic        low_rate,       // link clock domain
+  input  wire logic        train_failed,   // link clock domain
+  input  wire logic        retrain,
   input  wire logic        stop_acknowledge,
 
   output logic             link_stop,
@@ -28,7 +32,8 @@ module tc_link_monitor (
   output logic             eclk_stop,
   output logic             div_reset,
   output logic             up,
-  output logic      [31:0] downs
+  output logic      [31:0] downs,
+  output logic      [2:0]  down_cause
 );
 
   localparam int SETTLE_CYCLES  = 8;
@@ -45,16 +50,30 @@ module tc_link_monitor (
   logic [1:0]  heartbeat_edges;
   logic [15:0] timeout_count;
   logic        heartbeat_sync, heartbeat_last, heartbeat_edge, heartbeat_lost;
-  logic        error_burst_sync, stay_down, timed_out;
+  logic        error_burst_sync, low_rate_sync, train_failed_sync, stay_down, timed_out;
   logic        acknowledge_cleared;
+  logic [2:0]  cause;
 
-  tc_sync #(.WIDTH(2)) u_sync (
-    .clk(clk), .rst_n(rst_n), .d({heartbeat, error_burst}), .q({heartbeat_sync, error_burst_sync}));
+  tc_sync #(.WIDTH(4)) u_sync (
+    .clk(clk), .rst_n(rst_n), .d({heartbeat, error_burst, low_rate, train_failed}),
+    .q({heartbeat_sync, error_burst_sync, low_rate_sync, train_failed_sync}));
 
   assign heartbeat_edge = heartbeat_sync != heartbeat_last;
   assign heartbeat_lost = heartbeat_age >= 10'(tc_pkg::HEARTBEAT_LOSS_CYCLES);
   assign stay_down      = !link_enable || link_reset;
   assign timed_out      = frame_timeout != '0 && timeout_count >= frame_timeout;
+
+  // Down cause, the lowest number when several meet
+  always_comb begin
+    if (heartbeat_lost)         cause = tc_pkg::DOWN_HEARTBEAT;
+    else if (error_burst_sync)  cause = tc_pkg::DOWN_BURST;
+    else if (low_rate_sync)     cause = tc_pkg::DOWN_LOW_RATE;
+    else if (timed_out)         cause = tc_pkg::DOWN_TIMEOUT;
+    else if (train_failed_sync) cause = tc_pkg::DOWN_TRAINING;
+    else if (stay_down)         cause = tc_pkg::DOWN_HOST;
+    else if (retrain)           cause = tc_pkg::DOWN_RETRAIN;
+    else                        cause = tc_pkg::DOWN_NONE;
+  end
 
   // Heartbeat
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,6 +105,7 @@ module tc_link_monitor (
       link_run            <= 1'b0;
       down_mark           <= 1'b0;
       downs               <= '0;
+      down_cause          <= tc_pkg::DOWN_NONE;
     end else begin
       down_mark <= 1'b0;
       timer     <= timer + 11'd1;
@@ -130,9 +150,10 @@ module tc_link_monitor (
         LINK_UP: begin
           timer               <= '0;
           acknowledge_cleared <= 1'b0;
-          if (stay_down || heartbeat_lost || error_burst_sync || timed_out) begin
-            link_stop <= 1'b1;
-            state     <= LINK_STOP;
+          if (cause != tc_pkg::DOWN_NONE) begin
+            link_stop  <= 1'b1;
+            down_cause <= cause;
+            state      <= LINK_STOP;
           end
         end
 

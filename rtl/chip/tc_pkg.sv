@@ -30,6 +30,8 @@ package tc_pkg;
   localparam logic [7:0] K_IDLE  = 8'hBC;  // K28.5
   localparam logic [7:0] K_START = 8'hFB;  // K27.7
   localparam logic [7:0] K_END   = 8'hFD;  // K29.7
+  localparam logic [9:0] COMMA_MINUS = 10'b0101111100;  // K28.5, 001111 1010 sent a first
+  localparam logic [9:0] COMMA_PLUS  = 10'b1010000011;  // 110000 0101
   localparam logic [7:0] FRAME_VERSION  = 8'h01;
   localparam logic [7:0] PACKET_VERSION = 8'h02;
 
@@ -38,6 +40,21 @@ package tc_pkg;
   localparam int RESTART_PERIOD_CYCLES = 1100;  // 20 us
   localparam int CODE_ERROR_LIMIT      = 15;
   localparam int CODE_ERROR_WINDOW     = 4096;  // slots
+
+  // Trained capture, in link clocks and symbols
+  localparam int TRAIN_TAPS          = 128;
+  localparam int TRAIN_SETTLE_CYCLES = 32;
+  localparam int TRAIN_LOCK_SYMBOLS  = 32;
+
+  // Causes of the last down, as LINK_STATE shows them
+  localparam logic [2:0] DOWN_NONE      = 3'd0;
+  localparam logic [2:0] DOWN_HEARTBEAT = 3'd1;
+  localparam logic [2:0] DOWN_BURST     = 3'd2;
+  localparam logic [2:0] DOWN_LOW_RATE  = 3'd3;
+  localparam logic [2:0] DOWN_TIMEOUT   = 3'd4;
+  localparam logic [2:0] DOWN_TRAINING  = 3'd5;
+  localparam logic [2:0] DOWN_HOST      = 3'd6;
+  localparam logic [2:0] DOWN_RETRAIN   = 3'd7;
 
   // The corner turn counts a link as read up after this many cycles without an item, so the
   // bridge must never hide a published item for as long
@@ -104,7 +121,13 @@ package tc_pkg;
   localparam logic [15:0] REG_PACKETS_SENT   = 16'h0024;
   localparam logic [15:0] REG_PACKETS_LOST   = 16'h0025;
   localparam logic [15:0] REG_PACKETS_SKIPPED= 16'h0026;
+  localparam logic [15:0] REG_TRAIN_ENABLE   = 16'h0030;
+  localparam logic [15:0] REG_TRAIN_RETRAIN  = 16'h0031;
+  localparam logic [15:0] REG_TRAIN_STEP     = 16'h0032;
+  localparam logic [15:0] REG_TRAIN_WINDOW   = 16'h0033;
+  localparam logic [15:0] REG_TRAIN_MIN_EYE  = 16'h0034;
   localparam logic [15:0] REG_LINK_BASE      = 16'h0040;  // + 8 * link
+  localparam logic [15:0] REG_PAIR_EYE_BASE  = 16'h00C0;  // + 4 * link + pair
   localparam logic [15:0] REG_TRACE_CONTROL  = 16'h0080;
   localparam logic [15:0] REG_TRACE_START_LO = 16'h0081;
   localparam logic [15:0] REG_TRACE_START_HI = 16'h0082;
@@ -122,6 +145,7 @@ package tc_pkg;
   localparam int LINK_DOWNS          = 3;
   localparam int LINK_FRAMES_DROPPED = 4;
   localparam int LINK_STATE          = 5;
+  localparam int LINK_TRAININGS      = 6;
 
   // Reset values
   localparam logic [31:0] ID_VALUE           = 32'h54434F52;  // "TCOR"
@@ -139,6 +163,14 @@ package tc_pkg;
   localparam logic [31:0] IP_DST_RESET       = 32'hC0A8_0101;  // 192.168.1.1
   localparam logic [15:0] UDP_SRC_PORT_RESET = 16'd4660;
   localparam logic [15:0] UDP_DST_PORT_RESET = 16'd4660;
+  localparam logic [4:0]  TRAIN_STEP_MIN     = 5'd1;
+  localparam logic [4:0]  TRAIN_STEP_MAX     = 5'd16;
+  localparam logic [4:0]  TRAIN_STEP_RESET   = 5'd2;
+  localparam logic [7:0]  TRAIN_WINDOW_MIN   = 8'd16;
+  localparam logic [7:0]  TRAIN_WINDOW_MAX   = 8'd128;
+  localparam logic [7:0]  TRAIN_WINDOW_RESET = 8'd128;
+  localparam logic [6:0]  TRAIN_MIN_EYE_MIN  = 7'd1;
+  localparam logic [6:0]  TRAIN_MIN_EYE_RESET= 7'd16;
 
   // Flagging parameters as one bundle, so shadows load together
   typedef struct packed {
@@ -152,6 +184,25 @@ package tc_pkg;
   // Concatenation in field order, because Icarus rejects a named pattern here
   localparam flag_params_t FLAG_PARAMS_RESET = {
     INT_LENGTH_RESET, FLAG_K_RESET, STEP_SHIFT_RESET, MAD_FLOOR_RESET, WARMUP_RESET};
+
+  // Training settings of one link, static while the link runs
+  typedef struct packed {
+    logic       enable;
+    logic [4:0] step;
+    logic [7:0] window;
+    logic [6:0] min_eye;
+  } train_config_t;
+
+  localparam train_config_t TRAIN_CONFIG_RESET = {
+    1'b1, TRAIN_STEP_RESET, TRAIN_WINDOW_RESET, TRAIN_MIN_EYE_RESET};
+
+  // One pair in the last completed training
+  typedef struct packed {
+    logic [6:0] left;
+    logic [6:0] right;
+    logic [6:0] chosen;
+    logic       passed;
+  } pair_eye_t;
 
   // Core-domain configuration from the register file
   typedef struct packed {
@@ -173,6 +224,10 @@ package tc_pkg;
     logic [1:0]             trace_link;
     logic [47:0]            trace_start;
     logic [31:0]            trace_read_addr;
+    logic [NUM_LINKS-1:0]   train_enable;
+    logic [4:0]             train_step;
+    logic [7:0]             train_window;
+    logic [6:0]             train_min_eye;
   } config_t;
 
   // Per-link status and counters
@@ -181,11 +236,16 @@ package tc_pkg;
     logic        aligned;
     logic        admitted;
     logic        pending;
+    logic        training;
+    logic [2:0]  down_cause;
     logic [31:0] frames_good;
     logic [31:0] frames_bad;
     logic [31:0] code_errors;
     logic [31:0] downs;
     logic [31:0] frames_dropped;
+    logic [15:0] trainings;
+    logic [15:0] trainings_failed;
+    logic [3:0][31:0] pair_eye;
   } link_status_t;
 
 endpackage

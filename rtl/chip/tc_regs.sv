@@ -22,6 +22,7 @@ module tc_regs
   output config_t          cfg,
   output logic             core_reset_request,
   output logic             trace_arm,
+  output logic [NUM_LINKS-1:0] train_retrain,
   output logic             mdio_start,
   output logic      [31:0] mdio_command,
 
@@ -52,6 +53,7 @@ module tc_regs
   localparam logic                 RUN_RESET         = 1'b1;
   localparam logic [NUM_LINKS-1:0] LINK_ENABLE_RESET = '1;
   localparam logic                 PHY_RESET_N_RESET = 1'b1;
+  localparam logic [NUM_LINKS-1:0] TRAIN_ENABLE_RESET = '1;
 
   // A window read not answered within this many cycles reads as zero
   localparam int WINDOW_TIMEOUT = 32;
@@ -73,6 +75,19 @@ module tc_regs
     .bus_write_data(bus_write_data),
     .bus_read_valid(bus_read_valid), .bus_read_data(bus_read_data));
 
+  // Training settings are stored clamped, so no setting can take a sweep past its budget
+  function automatic logic [4:0] clamp_step(input logic [4:0] value);
+    if (value < TRAIN_STEP_MIN) return TRAIN_STEP_MIN;
+    if (value > TRAIN_STEP_MAX) return TRAIN_STEP_MAX;
+    return value;
+  endfunction
+
+  function automatic logic [7:0] clamp_window(input logic [7:0] value);
+    if (value < TRAIN_WINDOW_MIN) return TRAIN_WINDOW_MIN;
+    if (value > TRAIN_WINDOW_MAX) return TRAIN_WINDOW_MAX;
+    return value;
+  endfunction
+
   // Writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,13 +103,19 @@ module tc_regs
       cfg.udp_src_port    <= UDP_SRC_PORT_RESET;
       cfg.udp_dst_port    <= UDP_DST_PORT_RESET;
       cfg.phy_reset_n     <= PHY_RESET_N_RESET;
+      cfg.train_enable    <= TRAIN_ENABLE_RESET;
+      cfg.train_step      <= TRAIN_STEP_RESET;
+      cfg.train_window    <= TRAIN_WINDOW_RESET;
+      cfg.train_min_eye   <= TRAIN_MIN_EYE_RESET;
       core_reset_request  <= 1'b0;
       trace_arm           <= 1'b0;
+      train_retrain       <= '0;
       mdio_start          <= 1'b0;
       mdio_command        <= '0;
     end else begin
       core_reset_request <= 1'b0;
       trace_arm          <= 1'b0;
+      train_retrain      <= '0;
       mdio_start         <= 1'b0;
 
       if (bus_write) begin
@@ -132,6 +153,13 @@ module tc_regs
             mdio_start   <= 1'b1;
           end
           REG_PHY_CONTROL:    cfg.phy_reset_n <= bus_write_data[0];
+          REG_TRAIN_ENABLE:   cfg.train_enable <= bus_write_data[NUM_LINKS-1:0];
+          REG_TRAIN_RETRAIN:  train_retrain <= bus_write_data[NUM_LINKS-1:0];
+          REG_TRAIN_STEP:     cfg.train_step <= clamp_step(bus_write_data[4:0]);
+          REG_TRAIN_WINDOW:   cfg.train_window <= clamp_window(bus_write_data[7:0]);
+          REG_TRAIN_MIN_EYE:
+            cfg.train_min_eye <= bus_write_data[6:0] < TRAIN_MIN_EYE_MIN ? TRAIN_MIN_EYE_MIN
+                                                                          : bus_write_data[6:0];
           REG_TRACE_CONTROL: begin
             cfg.trace_link <= bus_write_data[1:0];
             trace_arm      <= bus_write_data[TRACE_ARM_BIT];
@@ -149,21 +177,29 @@ module tc_regs
   logic [SUBINT_BITS-33:0] subint_high;
   logic [15:0]             trace_stop_high;
   logic [31:0]             register_value;
-  link_status_t            selected_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  link_status_t            selected_link;  // its pair words are read below, by another address
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign selected_link = link_status[bus_address[4:3]];
 
-  // Up bits through a copy of each element, because Icarus fails on a member select of
-  // an array element
+  // Up bits and PAIR_EYE words through a copy of each element, because Icarus fails on
+  // a member select of an array element
   logic [NUM_LINKS-1:0] links_up;
+  logic [3:0][31:0]     pair_eyes [NUM_LINKS];
+  logic [31:0]          pair_eye_word;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_up
     /* verilator lint_off UNUSEDSIGNAL */
-    link_status_t status;  // only the up bit is read here
+    link_status_t status;  // only the up bit and the pair words are read here
     /* verilator lint_on UNUSEDSIGNAL */
-    assign status         = link_status[link];
-    assign links_up[link] = status.up;
+    assign status          = link_status[link];
+    assign links_up[link]  = status.up;
+    assign pair_eyes[link] = status.pair_eye;
   end
+
+  // Link at address bits [3:2], pair at [1:0]
+  assign pair_eye_word = pair_eyes[bus_address[3:2]][bus_address[1:0]];
 
   always_comb begin
     register_value = '0;
@@ -174,10 +210,15 @@ module tc_regs
         LINK_CODE_ERRORS:    register_value = selected_link.code_errors;
         LINK_DOWNS:          register_value = selected_link.downs;
         LINK_FRAMES_DROPPED: register_value = selected_link.frames_dropped;
-        LINK_STATE:          register_value = {28'b0, selected_link.pending, selected_link.admitted,
-                                               selected_link.aligned, selected_link.up};
+        LINK_STATE:          register_value = {21'b0, selected_link.down_cause, 3'b0,
+                                               selected_link.training, selected_link.pending,
+                                               selected_link.admitted, selected_link.aligned,
+                                               selected_link.up};
+        LINK_TRAININGS:      register_value = {selected_link.trainings_failed, selected_link.trainings};
         default: ;
       endcase
+    end else if (bus_address[15:4] == REG_PAIR_EYE_BASE[15:4]) begin
+      register_value = pair_eye_word;
     end else begin
       case (bus_address)
         REG_ID:              register_value = ID_VALUE;
@@ -220,6 +261,10 @@ module tc_regs
         REG_TRACE_STOP_LO:   register_value = trace_stop_spectrum[31:0];
         REG_TRACE_STOP_HI:   register_value = {16'b0, trace_stop_high};
         REG_TRACE_READ_ADDR: register_value = cfg.trace_read_addr;
+        REG_TRAIN_ENABLE:    register_value = 32'(cfg.train_enable);
+        REG_TRAIN_STEP:      register_value = 32'(cfg.train_step);
+        REG_TRAIN_WINDOW:    register_value = 32'(cfg.train_window);
+        REG_TRAIN_MIN_EYE:   register_value = 32'(cfg.train_min_eye);
         default: ;
       endcase
     end

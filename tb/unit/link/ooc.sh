@@ -12,7 +12,8 @@ sources="rtl/chip/tc_pkg.sv rtl/lib/common/tc_sync.sv rtl/lib/common/tc_reset_sy
   rtl/lib/ecp5/tc_sram_dc.sv rtl/chip/tc_link_8b10b.sv rtl/chip/tc_link_align.sv
   rtl/chip/tc_link_deskew.sv rtl/chip/tc_link_decode.sv rtl/chip/tc_link_crc.sv
   rtl/chip/tc_link_framer.sv rtl/chip/tc_link_bridge.sv rtl/chip/tc_link_monitor.sv
-  rtl/chip/tc_link_counters.sv rtl/chip/tc_link.sv"
+  rtl/chip/tc_link_counters.sv rtl/chip/tc_cdc_handshake.sv rtl/chip/tc_link_train.sv
+  rtl/chip/tc_link.sv"
 
 yosys -q -l "$out/synth.log" -p "read_slang $(echo $sources) --top tc_link;
   synth_ecp5 -nowidelut -top tc_link -json $out/tc_link.json;

@@ -11,7 +11,7 @@ rtl="rtl/chip/tc_pkg.sv rtl/lib/common/tc_sync.sv rtl/lib/common/tc_reset_sync.s
      rtl/lib/generic/tc_sram_dc.sv rtl/chip/tc_link_8b10b.sv rtl/chip/tc_link_align.sv
      rtl/chip/tc_link_deskew.sv rtl/chip/tc_link_decode.sv rtl/chip/tc_link_crc.sv rtl/chip/tc_link_framer.sv
      rtl/chip/tc_link_bridge.sv rtl/chip/tc_link_monitor.sv rtl/chip/tc_link_counters.sv
-     rtl/chip/tc_link.sv"
+     rtl/chip/tc_cdc_handshake.sv rtl/chip/tc_link_train.sv rtl/chip/tc_link.sv"
 models="sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v sim/ecp5/DELAYG.v sim/ecp5/IDDRX2F.v
         rtl/fpga/tc_link_io.sv"
 

@@ -9,6 +9,7 @@ module tb_link;
   localparam real CORE_PERIOD = 1000.0 / 55.0;
   localparam real PIPELINE = 150.0;     // ns from the last bit sent to the frame's publication
   localparam real MARGIN = 300.0;       // ns either side of a reset edge where a frame is not judged
+  localparam real TRAINING_US = 250.0;  // added to every bring-up by the training at its reset settings
   localparam int  SKEW_BITS [4] = '{0, 17, 6, 11};
 
   // Clocks and resets
@@ -69,13 +70,17 @@ module tb_link;
 
   tc_link #(.LINK(LINK)) u_link (
     .clk(core_clk), .core_stop(core_stop), .rst_n(rst_n), .link_enable(link_enable), .link_reset(host_reset || slot_reset),
-    .frame_timeout(16'd2200),
+    .frame_timeout(16'd2200), .train_enable(1'b1), .train_retrain(1'b0),
+    .train_step(tc_pkg::TRAIN_STEP_RESET), .train_window(tc_pkg::TRAIN_WINDOW_RESET),
+    .train_min_eye(tc_pkg::TRAIN_MIN_EYE_RESET),
     .item_valid(item_valid), .item_is_down(item_is_down), .item_spectrum(item_spectrum),
     .item_take(item_take), .item_drop(item_drop),
     .slot_valid(slot_valid), .slot_index(slot_index), .slot_data(slot_data), .waiting(waiting),
     .eclk_stop(eclk_stop), .div_reset(div_reset), .up(up), .aligned(aligned),
     .frames_good(frames_good), .frames_bad(frames_bad), .code_errors(code_errors), .downs(downs),
-    .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause));
+    .down_cause(), .training(), .trainings(), .trainings_failed(), .pair_eye(),
+    .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause),
+    .delay_load_n(), .delay_move(), .delay_direction(), .delay_limit(4'b0000));
 
   // Results
   int passed = 0, failed = 0, case_errors = 0;
@@ -536,7 +541,7 @@ module tb_link;
       if (pause_pin !== 1'b1 && !aligned && !(&u_link.pair_aligned)) pause_early = 1'b1;
     end
     check(!pause_early, "pause released before the pairs aligned");
-    wait_up(200.0);
+    wait_up(200.0 + TRAINING_US);
     consume = 1'b1;
     end_case();
   endtask
@@ -640,8 +645,8 @@ module tb_link;
     // The first cycle after the reset register clears is also the first read
     consume = 1'b1;
     wait_items(first_item + 1, 10.0);
-    wait_idle_sender(200.0);
-    wait_up(50.0);
+    wait_idle_sender(200.0 + TRAINING_US);
+    wait_up(50.0 + TRAINING_US);
     cycles(400);
     check(!pause_dropped, "pause released while the link was in reset");
     expect_items(first_sent, first_item, event_time, 1'b1);
@@ -660,7 +665,7 @@ module tb_link;
     wait_items(first_item + 4, 20.0);
     check(!reset_at_slot, "reset was not applied during the read");
     repeat (3) queue_frame();
-    wait_up(100.0);
+    wait_up(100.0 + TRAINING_US);
     wait_items(first_item + 7, 50.0);
     wait_idle_sender(10.0);
     cycles(200);
@@ -732,7 +737,7 @@ module tb_link;
       check(received[first_item].time_seen - start >= 2200 * CORE_PERIOD
             && received[first_item].time_seen - start <= 2250 * CORE_PERIOD,
             $sformatf("down after %0.2f us", (received[first_item].time_seen - start) / 1000.0));
-    wait_up(100.0);
+    wait_up(100.0 + TRAINING_US);
     repeat (4) queue_frame();
     wait_items(first_item + 5, 50.0);
     wait_idle_sender(10.0);
@@ -749,7 +754,7 @@ module tb_link;
     idle_errors = 20;
     start = $realtime;
     while (received.size() == first_item && $realtime - start < 20000.0) @(posedge core_clk);
-    wait_up(100.0);
+    wait_up(100.0 + TRAINING_US);
     repeat (3) queue_frame();
     wait_items(first_item + 4, 50.0);
     wait_idle_sender(10.0);
@@ -771,7 +776,7 @@ module tb_link;
     cycles(int'(30000.0 / CORE_PERIOD));
     check(!up && pause_pin === 1'b1, "link not held down while disabled");
     link_enable <= 1'b1;
-    wait_up(100.0);
+    wait_up(100.0 + TRAINING_US);
     wait_idle_sender(100.0);
     cycles(400);
     expect_items(first_sent, first_item, event_time, 1'b1);
@@ -807,7 +812,7 @@ module tb_link;
     release item_drop;
     first_item = received.size();
     consume = 1'b1;
-    wait_up(100.0);
+    wait_up(100.0 + TRAINING_US);
     wait_idle_sender(200.0);
     cycles(400);
     begin
@@ -849,7 +854,7 @@ module tb_link;
   end
 
   initial begin
-    #5ms;
+    #7ms;
     $display("  FAIL watchdog at %0.1f us in %s", $realtime / 1000.0, case_name);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
