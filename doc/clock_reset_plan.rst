@@ -159,6 +159,11 @@ link counters (frames good and bad,     link L        link reset         Their i
 code errors)
 link counter snapshot and acknowledge   link L        link reset         Driven by the request from the core, which the
                                                                          link reset does not touch.
+training result and its toggle          link L        link reset         Written once per training, and the write is
+(``tc_link``)                                                            gated by the stop in the link clock.
+``held`` of the training result         link L        link reset,        Loaded only from the kept result, and
+crossing (``tc_cdc_handshake``, no                    core reset         ``src_hold`` (the stop) blocks every load ahead
+reset)                                                                   of a core reset.
 heartbeat counter, ``tc_sync``          link L        link reset         Free running or plain synchronizers, with no
 stages of the read count and the stop                                    enable from the link reset.
 ======================================  ============  =================  =================================================
@@ -195,7 +200,13 @@ Crossing                     Signals                                   Synchroni
 ===========================  ========================================  ======================================
 link L to core               bridge write pointer                      gray code, ``tc_sync`` in core clock
 core to link L               bridge read pointer                       gray code, ``tc_sync`` in link clock
-link L to core               heartbeat toggle, code error burst        ``tc_sync`` (``tc_link_monitor``)
+link L to core               heartbeat toggle, code error burst,       ``tc_sync`` (``tc_link_monitor``)
+                             low-rate errors, training failure
+link L to core               training in progress                      ``tc_sync`` (``tc_link``)
+link L to core               training results of the four pairs        handshake (``tc_link``), one word per
+                                                                       training
+core to link L               training settings                         static copy (``tc_link``), see below
+pins to link L               delay line end flags (CFLAG)              ``tc_sync`` (``tc_link_train``)
 link L to core               comma alignment of all pairs              ``tc_sync`` (``tc_link``)
 link L to core               frame and error counters                  snapshot handshake (``tc_link_counters``)
 core to link L               link run, bridge reset                    ``tc_reset_sync`` in link clock
@@ -222,4 +233,30 @@ pins to core                 MDIO input                                ``tc_sync
 
 The IDDRX2F cells take the serial data from the pins on the edge clock and hand it to
 the link clock inside the I/O cell, so the pair from the edge clock to the link clock
-is fixed by the CLKDIVF and needs no synchronizer in the fabric.
+is fixed by the CLKDIVF and needs no synchronizer in the fabric. The delay lines are
+moved by LOADN, MOVE and DIRECTION registers in the link clock, so they need none
+either.
+
+Training settings and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The training settings (TRAIN_ENABLE bit L, TRAIN_STEP, TRAIN_WINDOW and TRAIN_MIN_EYE)
+are 21 bits that the link domain reads once per training, so they cross as static
+values instead of through a handshake. ``tc_link`` keeps a core-domain copy that follows
+the registers only while the link is not up. The link goes up in the same core cycle in
+which the copy last changes, and the trainer takes its settings in its first link clock
+out of reset, after the three stages of the link reset synchronizer. The copy has
+therefore been still for at least two link clock periods (16.7 ns) when it is sampled,
+and it stays still until the link goes down again. That is the bound that the routed
+delay of these paths must meet. A register write while the link is up is used by the
+next training, as the specification requires.
+
+The results of a training (left edge, right edge, chosen tap and pass bit of each pair,
+88 bits) are written into a link-domain register with a toggle bit when the training
+ends, and this word crosses through ``tc_cdc_handshake``. The core side updates the
+PAIR_EYE fields, the pair failure counts and LINK_TRAININGS in the cycle in which it sees
+the toggle change, so a host read never mixes two trainings. Trainings end at least a
+few microseconds apart, far longer than one round of the handshake (about ten core
+cycles), so no result is missed. The result register and the source side of the
+handshake are reset only with the core (through the link's bridge reset), so the last
+results survive a link reset.
