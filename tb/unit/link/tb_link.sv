@@ -46,7 +46,7 @@ module tb_link;
   logic       pause_pin;
 
   // Sub-bit skew on top of the whole-bit skew, well inside the half bit of margin
-  assign #(0.000) data_pins[0] = data_raw[0];
+  assign          data_pins[0] = data_raw[0];
   assign #(0.150) data_pins[1] = data_raw[1];
   assign #(0.400) data_pins[2] = data_raw[2];
   assign #(0.250) data_pins[3] = data_raw[3];
@@ -62,10 +62,13 @@ module tb_link;
   logic [31:0] slot_data;
   logic        up, aligned;
   logic [31:0] frames_good, frames_bad, code_errors, downs;
+  logic [3:0]  delay_load_n, delay_move, delay_direction, delay_limit;
 
   tc_link_io u_io (
     .clk_pin(fwd_clk), .data_pins(data_pins), .pause_pin(pause_pin),
     .eclk_stop(eclk_stop), .div_reset(div_reset),
+    .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
+    .delay_limit(delay_limit),
     .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause));
 
   tc_link #(.LINK(LINK)) u_link (
@@ -80,7 +83,8 @@ module tb_link;
     .frames_good(frames_good), .frames_bad(frames_bad), .code_errors(code_errors), .downs(downs),
     .down_cause(), .training(), .trainings(), .trainings_failed(), .pair_eye(),
     .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause),
-    .delay_load_n(), .delay_move(), .delay_direction(), .delay_limit(4'b0000));
+    .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
+    .delay_limit(delay_limit));
 
   // Results
   int passed = 0, failed = 0, case_errors = 0;
