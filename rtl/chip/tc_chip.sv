@@ -97,10 +97,14 @@ module tc_chip
   logic [NUM_LINKS-1:0]     link_training;
   logic [15:0]              trainings [NUM_LINKS];
   logic [15:0]              trainings_failed [NUM_LINKS];
-  logic [31:0]              pair_eye [NUM_LINKS][4];
+  logic [3:0][31:0]         pair_eyes [NUM_LINKS];
   logic [NUM_LINKS-1:0]     train_retrain;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    logic [31:0] pair_eye [4];
+
+    assign pair_eyes[link] = {pair_eye[3], pair_eye[2], pair_eye[1], pair_eye[0]};
+
     tc_link #(.LINK(link)) u_link (
       .clk          (clk),
       .core_stop    (core_stop),
@@ -134,7 +138,7 @@ module tc_chip
       .training     (link_training[link]),
       .trainings    (trainings[link]),
       .trainings_failed(trainings_failed[link]),
-      .pair_eye     (pair_eye[link]),
+      .pair_eye     (pair_eye),
       .link_clk     (link_clk[link]),
       .link_bits    (link_bits[link]),
       .link_rst_n   (link_rst_n[link]),
@@ -357,8 +361,7 @@ module tc_chip
       link_up[link], link_aligned[link], link_admitted[link], link_pending[link],
       link_training[link], down_cause[link],
       frames_good[link], frames_bad[link], code_errors[link], link_downs[link],
-      frames_dropped[link], trainings[link], trainings_failed[link],
-      pair_eye[link][3], pair_eye[link][2], pair_eye[link][1], pair_eye[link][0]};
+      frames_dropped[link], trainings[link], trainings_failed[link], pair_eyes[link]};
   end
 
   // Trace capture and SDRAM

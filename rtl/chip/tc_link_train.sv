@@ -292,7 +292,8 @@ module tc_link_train
           if (count == window) begin
             count     <= '0;
             direction <= 1'b0;
-            state     <= next_tap > LAST_TAP ? TRAIN_CHOOSE : TRAIN_MOVE;
+            if (next_tap > LAST_TAP) state <= TRAIN_CHOOSE;
+            else                     state <= TRAIN_MOVE;
           end
         end
 
