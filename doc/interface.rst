@@ -547,6 +547,8 @@ Where requests meet
    * - Write of TRAIN_STEP, TRAIN_WINDOW, TRAIN_MIN_EYE or TRAIN_ENABLE during a training
      - The training in progress keeps the values it started with. The next training
        uses the new ones.
+   * - Two down causes in the same core cycle
+     - The link goes down once, and LINK_STATE [10:8] shows the lower cause number.
    * - Retrain command during a training of that link
      - The link goes down, which ends the training, and a new training starts after
        the restart. The pair results keep the last completed training.

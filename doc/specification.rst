@@ -261,13 +261,14 @@ Low-rate error rule
 
 A pair that drifts towards an edge of its eye makes sparse errors long before it meets
 the burst rule, and each error costs a frame and with it the link's sub-integration. The
-windows of 4096 deskewed slots (85.3 us) are therefore also used for a second rule. A
-window in which at least one code error arrived sets a mark, a window without errors
-clears it, and an error window that ends with the mark set takes the link down. At
-about 4 errors per window (one pair a few taps inside its eye edge) the link goes down
-within 171 us and trains again. A single error, or errors in windows that are never
-adjacent, never take the link down. Errors before the first deskewed slot after a
-reset are not counted, so training never feeds this rule.
+burst rule's windows of 4096 slots (85.3 us), which run back to back from the release of
+the link reset, are therefore also used for a second rule. A window in which at least
+one code error arrived sets a mark, a window without errors clears it, and an error
+window that ends with the mark set takes the link down. At about 4 errors per window
+(one pair a few taps inside its eye edge) the link goes down within 171 us and trains
+again. A single error, or errors in windows that are never adjacent, never take the link
+down. Errors before the first deskewed slot after a reset are not counted, so training
+never feeds this rule.
 
 Trained capture
 ~~~~~~~~~~~~~~~
@@ -287,11 +288,11 @@ K28.5 idles:
    (at most 127 moves), so the sweep starts at tap 0.
 2. For each position p = 0, STEP, 2 STEP, ... up to 127, the delay is moved to p, the
    trainer waits TRAIN_SETTLE_CYCLES (32 link clocks), restarts the pair's comma
-   aligner and gives it TRAIN_LOCK_SYMBOLS (32 symbols) to lock. It then checks WINDOW
-   aligned symbols of the pair itself. Each must be K28.5 with the running disparity
-   opposite to the one before (the two forms of K28.5 alternate), and anything else is
-   an error. A position passes when the aligner locked in time and the window had no
-   error.
+   aligner and gives it TRAIN_LOCK_SYMBOLS (32 symbols) to lock. It then checks the
+   pair's aligned symbols itself for WINDOW symbol times. Each must be K28.5 with the
+   running disparity opposite to the one before (the two forms of K28.5 alternate), and
+   anything else is an error. A position passes when the aligner locked in time and the
+   window had no error.
 3. Each pair keeps the widest run of consecutive passing positions. Its left edge is the
    run's first position and its right edge its last. Between two runs of equal width
    the lower one is kept. Because the range is longer than a unit interval, the sweep
