@@ -760,6 +760,9 @@ module tb_top;
             control_sender(release_link, "ignore_pause", 1);
             control_sender(release_link, "hold", 0);
             $fdisplay(events_file, "%0d mark link_run_rise_plus_delay", $time);
+            // Only the frame started here ignores pause, so the link can train behind it
+            #(2.0e6);
+            control_sender(release_link, "ignore_pause", 0);
           end
         join_none
         spi_write(address[15:0], value);
