@@ -559,6 +559,7 @@ Where requests meet
    * - Read of PAIR_EYE as a training completes
      - Returns either the earlier or the new result of that pair, never a mix. Pairs
        of one link complete together, so reading its four registers in a row can span
-       a completion, which LINK_TRAININGS shows.
+       a completion, which LINK_TRAININGS shows. LINK_STATE [4] clears only once the
+       new results and counts can be read.
    * - SPI transfer during a core reset
      - Dropped. The port waits for ``spi_cs_n`` to rise before the next command.

@@ -256,7 +256,19 @@ module tc_link #(
     end
   end
 
-  tc_sync u_training_sync (.clk(clk), .rst_n(rst_n), .d(train_active), .q(training));
+  // The training bit falls only once the core holds the training's results, so a host
+  // that sees it clear reads the new PAIR_EYE words
+  logic result_seen_link, train_busy;
+
+  tc_sync u_result_seen_sync (
+    .clk(link_clk), .rst_n(link_bridge_rst_n), .d(result_seen), .q(result_seen_link));
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) train_busy <= 1'b0;
+    else             train_busy <= train_active || train_done || result_toggle != result_seen_link;
+  end
+
+  tc_sync u_training_sync (.clk(clk), .rst_n(rst_n), .d(train_busy), .q(training));
 
   // Link state and counters
   logic error_burst, low_rate;

@@ -272,9 +272,10 @@ module tc_link_train
           end
         end
 
+        // The full lock time every time, so a training always takes the same time
         TRAIN_LOCK: begin
           if (tick) count <= count + 8'd1;
-          if (&aligned_seen || count == 8'(TRAIN_LOCK_SYMBOLS)) begin
+          if (count == 8'(TRAIN_LOCK_SYMBOLS)) begin
             count <= '0;
             if (returning) begin
               hold   <= 1'b0;
