@@ -93,8 +93,18 @@ module tc_chip
   logic [31:0]              frames_bad [NUM_LINKS];
   logic [31:0]              code_errors [NUM_LINKS];
   logic [31:0]              link_downs [NUM_LINKS];
+  logic [2:0]               down_cause [NUM_LINKS];
+  logic [NUM_LINKS-1:0]     link_training;
+  logic [15:0]              trainings [NUM_LINKS];
+  logic [15:0]              trainings_failed [NUM_LINKS];
+  logic [3:0][31:0]         pair_eyes [NUM_LINKS];
+  logic [NUM_LINKS-1:0]     train_retrain;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    logic [31:0] pair_eye [4];
+
+    assign pair_eyes[link] = {pair_eye[3], pair_eye[2], pair_eye[1], pair_eye[0]};
+
     tc_link #(.LINK(link)) u_link (
       .clk          (clk),
       .core_stop    (core_stop),
@@ -102,6 +112,11 @@ module tc_chip
       .link_enable  (cfg.link_enable[link]),
       .link_reset   (cfg.link_reset[link]),
       .frame_timeout(cfg.frame_timeout),
+      .train_enable (cfg.train_enable[link]),
+      .train_retrain(train_retrain[link]),
+      .train_step   (cfg.train_step),
+      .train_window (cfg.train_window),
+      .train_min_eye(cfg.train_min_eye),
       .item_valid   (item_valid[link]),
       .item_is_down (item_is_down[link]),
       .item_spectrum(item_spectrum[link]),
@@ -119,6 +134,11 @@ module tc_chip
       .frames_bad   (frames_bad[link]),
       .code_errors  (code_errors[link]),
       .downs        (link_downs[link]),
+      .down_cause   (down_cause[link]),
+      .training     (link_training[link]),
+      .trainings    (trainings[link]),
+      .trainings_failed(trainings_failed[link]),
+      .pair_eye     (pair_eye),
       .link_clk     (link_clk[link]),
       .link_bits    (link_bits[link]),
       .link_rst_n   (link_rst_n[link]),
@@ -339,8 +359,9 @@ module tc_chip
     // Concatenation in field order, because Icarus rejects a named pattern
     assign link_status[link] = {
       link_up[link], link_aligned[link], link_admitted[link], link_pending[link],
+      link_training[link], down_cause[link],
       frames_good[link], frames_bad[link], code_errors[link], link_downs[link],
-      frames_dropped[link]};
+      frames_dropped[link], trainings[link], trainings_failed[link], pair_eyes[link]};
   end
 
   // Trace capture and SDRAM
@@ -398,6 +419,7 @@ module tc_chip
     .cfg                (cfg),
     .core_reset_request (core_reset_request),
     .trace_arm          (trace_arm),
+    .train_retrain      (train_retrain),
     .mdio_start         (mdio_start),
     .mdio_command       (mdio_command),
     .mdio_busy          (mdio_busy),

@@ -150,10 +150,11 @@ module tb_top;
 
   for (genvar L = 0; L < NUM_LINKS; L++) begin : g_skew_probe
     always @(g_sender[L].u_sender.next_spectrum or g_sender[L].u_sender.active or
-             g_sender[L].u_sender.clock_run or g_sender[L].u_sender.hold) begin
+             g_sender[L].u_sender.clock_run or g_sender[L].u_sender.hold or
+             g_sender[L].u_sender.out_of_limit) begin
       next_of[L]   = g_sender[L].u_sender.next_spectrum;
       active_of[L] = g_sender[L].u_sender.active && g_sender[L].u_sender.clock_run &&
-                     !g_sender[L].u_sender.hold;
+                     !g_sender[L].u_sender.hold && !g_sender[L].u_sender.out_of_limit;
     end
   end
 
@@ -759,6 +760,9 @@ module tb_top;
             control_sender(release_link, "ignore_pause", 1);
             control_sender(release_link, "hold", 0);
             $fdisplay(events_file, "%0d mark link_run_rise_plus_delay", $time);
+            // Only the frame started here ignores pause, so the link can train behind it
+            #(2.0e6);
+            control_sender(release_link, "ignore_pause", 0);
           end
         join_none
         spi_write(address[15:0], value);
