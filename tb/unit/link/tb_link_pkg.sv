@@ -116,6 +116,34 @@ package tb_link_pkg;
     if (fault == FAULT_NO_END)    for (int p = 0; p < 4; p++) slots[68][p] = {1'b1, 8'hBC};
   endfunction
 
+  // Case bookkeeping for benches that print one pass or FAIL line per case
+  int    cases_passed = 0, cases_failed = 0, case_errors = 0;
+  string case_name = "";
+
+  function automatic void fail(input string message);
+    $display("  FAIL %s: %s (t=%0.1f us)", case_name, message, $realtime / 1000.0);
+    case_errors++;
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition) fail(message);
+  endfunction
+
+  function automatic void begin_case(input string name);
+    case_name   = name;
+    case_errors = 0;
+    $display("case %s", name);
+  endfunction
+
+  function automatic void end_case();
+    if (case_errors != 0) begin
+      cases_failed++;
+      return;
+    end
+    cases_passed++;
+    $display("  pass %s", case_name);
+  endfunction
+
 endpackage
 
 `default_nettype wire

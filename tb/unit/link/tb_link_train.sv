@@ -1,0 +1,968 @@
+// Trained capture unit testbench
+`default_nettype none
+
+module tb_link_train;
+  import tb_link_pkg::*;
+
+  localparam int  LINK = 1;
+  localparam int  PAUSE_LATENCY_SLOTS = 32;
+  localparam real CORE_PERIOD = 1000.0 / 55.0;
+  localparam int  SKEW_BITS [4] = '{0, 13, 4, 9};
+
+  // Delay line and capture window as the device models have them (ns)
+  localparam real TAP = 0.025;
+  localparam int  TAPS = 128;
+  localparam int  INITIAL_TAP = 11;
+  localparam real SETUP = 0.32;
+  localparam real HOLD = 0.32;
+
+  // Every pin, clock included, sits this far behind the sender, so that an early data edge
+  // never needs a negative delay
+  localparam real BOARD_DELAY = 1.0;
+
+  // Peak data edge jitter either side, as in the link input budget
+  localparam real JITTER = 0.025;
+
+  // Training registers at their reset values
+  localparam int STEP_RESET = 2;
+  localparam int WINDOW_RESET = 128;
+  localparam int MIN_EYE_RESET = 16;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic tb_rst_n = 1'b0;
+  logic rst_n;
+  logic core_stop = 1'b1;
+  real  ui;
+  int   ppm, seed;
+  bit   full;
+
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+
+  tc_reset_sync u_core_reset (.clk(core_clk), .arst_n(tb_rst_n), .rst_n(rst_n));
+
+  // Line side
+  logic       fwd_clk = 1'b0;
+  logic       clk_pin = 1'b0;
+  logic [3:0] data_pins = '0;
+  logic       pause_pin;
+  real        pair_skew [4] = '{default: 0.0};
+  real        pair_jitter [4] = '{default: 0.0};
+  bit         pair_static [4] = '{default: 1'b0};
+
+  // Device under test
+  logic        eclk_stop, div_reset, link_clk, link_rst_n, pause;
+  logic [15:0] link_bits;
+  logic [3:0]  delay_loadn, delay_move, delay_direction, delay_cflag;
+  logic        link_enable = 1'b1, host_reset = 1'b0, waiting = 1'b0;
+  logic        item_valid, item_is_down, item_take = 1'b0, item_drop = 1'b0;
+  logic [47:0] item_spectrum;
+  logic        slot_valid;
+  logic [5:0]  slot_index;
+  logic [31:0] slot_data;
+  logic        up, aligned;
+  logic [31:0] frames_good, frames_bad, code_errors, downs;
+
+  logic        train_enable = 1'b1, train_retrain = 1'b0;
+  logic [4:0]  train_step = 5'(STEP_RESET);
+  logic [7:0]  train_window = 8'(WINDOW_RESET);
+  logic [6:0]  train_min_eye = 7'(MIN_EYE_RESET);
+  logic        training;
+  logic [2:0]  down_cause;
+  logic [15:0] trainings, trainings_failed;
+  logic [31:0] pair_eye [4];
+
+  tc_link_io u_io (
+    .clk_pin(clk_pin), .data_pins(data_pins), .pause_pin(pause_pin),
+    .eclk_stop(eclk_stop), .div_reset(div_reset),
+    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .delay_cflag(delay_cflag),
+    .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause));
+
+  tc_link #(.LINK(LINK)) u_link (
+    .clk(core_clk), .core_stop(core_stop), .rst_n(rst_n), .link_enable(link_enable),
+    .link_reset(host_reset), .frame_timeout(16'd2200),
+    .train_enable(train_enable), .train_retrain(train_retrain), .train_step(train_step),
+    .train_window(train_window), .train_min_eye(train_min_eye),
+    .item_valid(item_valid), .item_is_down(item_is_down), .item_spectrum(item_spectrum),
+    .item_take(item_take), .item_drop(item_drop),
+    .slot_valid(slot_valid), .slot_index(slot_index), .slot_data(slot_data), .waiting(waiting),
+    .eclk_stop(eclk_stop), .div_reset(div_reset), .up(up), .aligned(aligned),
+    .training(training), .down_cause(down_cause), .trainings(trainings),
+    .trainings_failed(trainings_failed), .pair_eye(pair_eye),
+    .frames_good(frames_good), .frames_bad(frames_bad), .code_errors(code_errors), .downs(downs),
+    .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause),
+    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .delay_cflag(delay_cflag));
+
+  // PAIR_EYE fields
+  function automatic int eye_left(input int k);    return int'(pair_eye[k][6:0]);   endfunction
+  function automatic int eye_right(input int k);   return int'(pair_eye[k][14:8]);  endfunction
+  function automatic int eye_chosen(input int k);  return int'(pair_eye[k][22:16]); endfunction
+  function automatic bit eye_passed(input int k);  return pair_eye[k][23];          endfunction
+  function automatic int eye_failures(input int k); return int'(pair_eye[k][31:24]); endfunction
+
+  // --------------------------------------------------------------------------------
+  // Sender
+  typedef struct {
+    longint  spectrum;
+    realtime start_time;
+  } sent_t;
+
+  longint     frame_queue [$];
+  sent_t      sent [$];
+  bit         bit_queue [4][$];
+  logic       sender_rd [4] = '{default: 1'b0};
+  logic       last_bit [4] = '{default: 1'b0};
+  bit         pause_line [$];
+  bit         in_frame = 1'b0;
+  int         frame_slot = 0, idle_count = 0;
+  longint     slot_number = 0;
+  longint     error_slots [$];
+  logic [8:0] frame_slots [69][4];
+  longint     next_spectrum = 64'h0000_0AB0_0000_1000;
+
+  function automatic void queue_frames(input int count);
+    repeat (count) begin
+      frame_queue.push_back(next_spectrum);
+      next_spectrum++;
+    end
+  endfunction
+
+  function automatic void send_symbol(input int p, input logic [8:0] value, input bit broken);
+    logic [10:0] encoded;
+    if (broken) encoded = {sender_rd[p], 10'h3FF};
+    else        encoded = encode(value[7:0], value[8], sender_rd[p]);
+    sender_rd[p] = encoded[10];
+    for (int i = 0; i < 10; i++) bit_queue[p].push_back(encoded[i]);
+  endfunction
+
+  function automatic void next_slot();
+    logic [8:0] idle = {1'b1, 8'hBC};
+    bit         paused, broken;
+
+    pause_line.push_back(pause_pin);
+    paused = pause_line[0];
+    if (pause_line.size() > PAUSE_LATENCY_SLOTS) void'(pause_line.pop_front());
+
+    if (!in_frame && idle_count >= 2 && frame_queue.size() != 0 && !paused) begin
+      sent_t record;
+      record.spectrum   = frame_queue.pop_front();
+      record.start_time = $realtime;
+      build_frame(record.spectrum, LINK, FAULT_NONE, frame_slots);
+      sent.push_back(record);
+      in_frame   = 1'b1;
+      frame_slot = 0;
+    end
+
+    broken = error_slots.size() != 0 && error_slots[0] == slot_number;
+    if (broken) void'(error_slots.pop_front());
+
+    if (in_frame) begin
+      for (int p = 0; p < 4; p++) send_symbol(p, frame_slots[frame_slot][p], 1'b0);
+      frame_slot++;
+      if (frame_slot == 69) begin
+        in_frame   = 1'b0;
+        idle_count = 0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) send_symbol(p, idle, broken && p == 0);
+      idle_count++;
+    end
+    slot_number++;
+  endfunction
+
+  function automatic real uniform(input real peak);
+    return (real'($urandom) / 4294967296.0 * 2.0 - 1.0) * peak;
+  endfunction
+
+  // Each data edge is scheduled on its own, so edges that are closer together than the
+  // delay are all kept
+  task automatic drive_pin(input int p, input logic value, input real delay);
+    fork
+      begin
+        #(delay) data_pins[p] = value;
+      end
+    join_none
+  endtask
+
+  task automatic drive_clock(input logic value);
+    fork
+      begin
+        #(BOARD_DELAY) clk_pin = value;
+      end
+    join_none
+  endtask
+
+  // Serializer: the clock edge sits in the middle of every bit
+  int bit_phase = 0;
+
+  initial begin
+    if (!$value$plusargs("ppm=%d", ppm)) ppm = 100;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    full = $test$plusargs("full");
+    void'($urandom(seed));
+    ui = 1000.0 / 480.0 / (1.0 + real'(ppm) * 1.0e-6);
+    for (int p = 0; p < 4; p++) repeat (SKEW_BITS[p]) bit_queue[p].push_back(1'b0);
+    forever begin
+      #(ui / 2.0);
+      fwd_clk = ~fwd_clk;
+      drive_clock(fwd_clk);
+      #(ui / 2.0);
+      if (bit_phase == 0) next_slot();
+      bit_phase = (bit_phase + 1) % 10;
+      for (int p = 0; p < 4; p++) begin
+        logic value;
+        value = bit_queue[p].pop_front();
+        if (pair_static[p]) value = 1'b0;
+        if (value != last_bit[p]) begin
+          last_bit[p] = value;
+          drive_pin(p, value, BOARD_DELAY + pair_skew[p] + uniform(pair_jitter[p]));
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------------
+  // Consumer: takes every frame and checks its payload
+  longint received [$];
+  int     downs_seen = 0, payload_errors = 0, expected_index = 0;
+  bit     streaming = 1'b0, cooldown = 1'b0;
+  longint streamed;
+
+  always @(posedge core_clk) begin
+    item_take <= 1'b0;
+    item_drop <= 1'b0;
+
+    if (slot_valid) begin
+      logic [31:0] expected;
+      for (int k = 0; k < 4; k++) expected[8*k +: 8] = payload_byte(streamed, 4 * int'(slot_index) + k);
+      if (!streaming || int'(slot_index) != expected_index || slot_data != expected) payload_errors++;
+      expected_index++;
+      if (expected_index == 64) streaming = 1'b0;
+    end
+
+    if (cooldown) begin
+      cooldown = 1'b0;
+    end else if (item_valid && !streaming && rst_n) begin
+      if (item_is_down) begin
+        downs_seen++;
+        item_drop <= 1'b1;
+      end else begin
+        received.push_back(longint'(item_spectrum));
+        item_take      <= 1'b1;
+        streaming      = 1'b1;
+        streamed       = longint'(item_spectrum);
+        expected_index = 0;
+      end
+      cooldown = 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------------
+  // Idle check on the captured bits: each pair must show K28.5 in alternating disparity
+  // once it has found a comma. It sees the pins through the delay lines and the gearing
+  // only, so it judges a pair whatever the receiver behind it does.
+  localparam logic [9:0] COMMA_MINUS = 10'b0101111100;
+  localparam logic [9:0] COMMA_PLUS  = 10'b1010000011;
+
+  bit         idle_check = 1'b0;
+  logic [9:0] idle_history [4];
+  bit         idle_locked [4];
+  int         idle_phase [4], idle_symbols [4], idle_errors [4];
+  logic [9:0] idle_expected [4];
+
+  always @(posedge link_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!idle_check) begin
+        idle_locked[p]  = 1'b0;
+        idle_phase[p]   = 0;
+        idle_symbols[p] = 0;
+        idle_errors[p]  = 0;
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          idle_history[p] = {link_bits[4*p + i], idle_history[p][9:1]};
+          if (!idle_locked[p]) begin
+            if (idle_phase[p] < 10) begin
+              idle_phase[p]++;
+            end else if (idle_history[p] == COMMA_MINUS || idle_history[p] == COMMA_PLUS) begin
+              idle_locked[p]   = 1'b1;
+              idle_phase[p]    = 0;
+              idle_expected[p] = idle_history[p] == COMMA_MINUS ? COMMA_PLUS : COMMA_MINUS;
+            end
+          end else if (++idle_phase[p] == 10) begin
+            idle_phase[p] = 0;
+            idle_symbols[p]++;
+            if (idle_history[p] != idle_expected[p]) idle_errors[p]++;
+            idle_expected[p] = idle_expected[p] == COMMA_MINUS ? COMMA_PLUS : COMMA_MINUS;
+          end
+        end
+      end
+    end
+  end
+
+  // Checks the idle stream of every pair for the given number of symbols and returns
+  // which pairs were clean
+  task automatic idle_verdict(input int symbols, output bit clean [4]);
+    realtime start = $realtime;
+    idle_check = 1'b1;
+    while ($realtime - start < real'(symbols + 20) * 10.0 * ui) @(posedge core_clk);
+    idle_check = 1'b0;
+    for (int p = 0; p < 4; p++) clean[p] = idle_locked[p] && idle_errors[p] == 0 && idle_symbols[p] >= symbols;
+  endtask
+
+  // --------------------------------------------------------------------------------
+  // Expected eyes
+
+  // Where the pair's data edges fall after the capture edge, in ns within one bit
+  function automatic real edge_phase(input real skew, input real tap);
+    real x = skew + tap * TAP - ui / 2.0;
+    return x - ui * $floor(x / ui);
+  endfunction
+
+  // A position passes when no edge, moved by up to the jitter, falls in the window
+  function automatic bit position_clear(input real skew, input int tap, input real jitter);
+    real x = edge_phase(skew, real'(tap));
+    return x >= HOLD + jitter && x <= ui - SETUP - jitter;
+  endfunction
+
+  function automatic bit position_closed(input real skew, input int tap, input real jitter);
+    real x = edge_phase(skew, real'(tap));
+    return x < HOLD - jitter || x > ui - SETUP + jitter;
+  endfunction
+
+  // Runs of passing delay on the continuous tap scale, clipped to the sweep
+  typedef struct {
+    real left;
+    real right;
+  } run_t;
+
+  function automatic void nominal_runs(input real skew, input int step, output run_t runs [$]);
+    real c = skew - ui / 2.0;
+    real last = real'(((TAPS - 1) / step) * step);
+    runs = {};
+    for (int k = -1; k < 4; k++) begin
+      run_t r;
+      r.left  = (HOLD - c + real'(k) * ui) / TAP;
+      r.right = (ui - SETUP - c + real'(k) * ui) / TAP;
+      if (r.right < 0.0 || r.left > last) continue;
+      if (r.left < 0.0) r.left = 0.0;
+      if (r.right > last) r.right = last;
+      runs.push_back(r);
+    end
+  endfunction
+
+  // Measured results of one training, kept for the edge comparison
+  typedef struct {
+    string label;
+    real   skew;
+    real   jitter;
+    int    step;
+    int    left, right, chosen;
+    bit    passed;
+  } measured_t;
+
+  measured_t measured [$];
+
+  function automatic void record_training(input string label, input int step);
+    for (int k = 0; k < 4; k++) begin
+      measured_t m;
+      m.label  = $sformatf("%s pair %0d", label, k);
+      m.skew   = pair_skew[k];
+      m.jitter = pair_jitter[k];
+      m.step   = step;
+      m.left   = eye_left(k);
+      m.right  = eye_right(k);
+      m.chosen = eye_chosen(k);
+      m.passed = eye_passed(k);
+      measured.push_back(m);
+    end
+  endfunction
+
+  // The measured run must match one nominal run that is within the jitter and one step of
+  // the widest. With the tap count rounded down for the chosen tap, the bounds are
+  //   left   in [a - j, a + j + STEP)
+  //   right  in (b - j - STEP, b + j]
+  //   chosen in (m - j - STEP/2 - 1, m + j + STEP/2)
+  // for a nominal run [a, b] with middle m and j the jitter in taps.
+  localparam real BOUNDARY = 0.2;   // taps, for the model's own rounding at the window edge
+
+  function automatic string judge_training(input measured_t m);
+    run_t  runs [$];
+    real   j = m.jitter / TAP + BOUNDARY;
+    real   step = real'(m.step);
+    real   widest = 0.0;
+    string verdict = "";
+
+    nominal_runs(m.skew, m.step, runs);
+    foreach (runs[i]) if (runs[i].right - runs[i].left > widest) widest = runs[i].right - runs[i].left;
+    if (!m.passed) return "no passing run reported";
+    foreach (runs[i]) begin
+      real a = runs[i].left, b = runs[i].right, middle = (a + b) / 2.0;
+      if (runs[i].right - runs[i].left < widest - 2.0 * (j + step)) continue;
+      if (real'(m.left) >= a - j && real'(m.left) < a + j + step
+          && real'(m.right) > b - j - step && real'(m.right) <= b + j
+          && real'(m.chosen) > middle - j - step / 2.0 - 1.0 && real'(m.chosen) < middle + j + step / 2.0)
+        return "";
+      verdict = {verdict, $sformatf(" [%0.1f, %0.1f] middle %0.1f", a, b, middle)};
+    end
+    return $sformatf("left %0d right %0d chosen %0d, expected within %0.1f taps of%s", m.left,
+                     m.right, m.chosen, j + step, verdict);
+  endfunction
+
+  // --------------------------------------------------------------------------------
+  // Helpers
+  task automatic cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_us(input real us);
+    #(us * 1000.0);
+  endtask
+
+  realtime training_start, training_end;
+
+  // Waits for a training to start and end, and returns its length in us (0 when none)
+  task automatic wait_training(input real start_limit_us, input real length_limit_us,
+                               output real length_us);
+    realtime start = $realtime;
+    length_us = 0.0;
+    while (!training && $realtime - start < start_limit_us * 1000.0) @(posedge core_clk);
+    if (!training) return;
+    training_start = $realtime;
+    while (training && $realtime - training_start < length_limit_us * 1000.0) @(posedge core_clk);
+    training_end = $realtime;
+    length_us = (training_end - training_start) / 1000.0;
+  endtask
+
+  task automatic wait_link_open(input real timeout_us);
+    realtime start = $realtime;
+    while (!(up && aligned && !pause_pin) && $realtime - start < timeout_us * 1000.0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_sender(input real timeout_us);
+    realtime start = $realtime;
+    while ((in_frame || frame_queue.size() != 0) && $realtime - start < timeout_us * 1000.0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic link_reset_pulse();
+    @(posedge core_clk);
+    host_reset <= 1'b1;
+    cycles(60);
+    host_reset <= 1'b0;
+  endtask
+
+  task automatic retrain_pulse();
+    @(posedge core_clk);
+    train_retrain <= 1'b1;
+    @(posedge core_clk);
+    train_retrain <= 1'b0;
+  endtask
+
+  typedef struct {
+    int good, bad, errors, downs, trainings, failures;
+  } counts_t;
+
+  task automatic snapshot(output counts_t c);
+    cycles(40);
+    c.good      = int'(frames_good);
+    c.bad       = int'(frames_bad);
+    c.errors    = int'(code_errors);
+    c.downs     = int'(downs);
+    c.trainings = int'(trainings);
+    c.failures  = int'(trainings_failed);
+  endtask
+
+  // Sends frames and requires every one back whole, with no code error and no down
+  task automatic expect_clean_frames(input int count);
+    counts_t earlier, later;
+    int      first = received.size();
+    snapshot(earlier);
+    queue_frames(count);
+    wait_sender(100.0);
+    cycles(400);
+    snapshot(later);
+    check(received.size() - first == count,
+          $sformatf("%0d of %0d frames received", received.size() - first, count));
+    for (int i = first; i < received.size(); i++)
+      if (received[i] != sent[sent.size() - count + i - first].spectrum) begin
+        fail($sformatf("frame %0d is spectrum %0h", i - first, received[i]));
+        break;
+      end
+    check(later.good - earlier.good == count, $sformatf("frames_good +%0d", later.good - earlier.good));
+    check(later.bad == earlier.bad, $sformatf("frames_bad +%0d", later.bad - earlier.bad));
+    check(later.errors == earlier.errors, $sformatf("code_errors +%0d", later.errors - earlier.errors));
+    check(later.downs == earlier.downs, $sformatf("downs +%0d", later.downs - earlier.downs));
+    check(payload_errors == 0, $sformatf("%0d payload slot errors", payload_errors));
+  endtask
+
+  // Sends frames where the link is expected to fail, and requires that it does not carry
+  // them cleanly, then forgets whatever the sender still holds
+  task automatic expect_broken_link(input int count, input real wait_limit_us);
+    counts_t earlier, later;
+    int      first = received.size();
+    snapshot(earlier);
+    queue_frames(count);
+    wait_us(wait_limit_us);
+    while (in_frame) @(posedge core_clk);
+    frame_queue.delete();
+    cycles(400);
+    snapshot(later);
+    check(received.size() - first < count || later.errors != earlier.errors
+          || later.bad != earlier.bad || later.downs != earlier.downs,
+          "link carried every frame cleanly outside its window");
+  endtask
+
+  // Trains and requires a passing result, clean idles on every pair and clean frames
+  task automatic train_and_check(input string label, input int step);
+    real     length;
+    counts_t earlier, later;
+    bit      clean [4];
+    snapshot(earlier);
+    wait_training(200.0, 1000.0, length);
+    check(length > 0.0, "no training started");
+    wait_link_open(50.0);
+    check(up && aligned && !pause_pin, "link did not open after training");
+    snapshot(later);
+    check(later.trainings == earlier.trainings + 1,
+          $sformatf("trainings +%0d", later.trainings - earlier.trainings));
+    check(later.failures == earlier.failures,
+          $sformatf("failed trainings +%0d", later.failures - earlier.failures));
+    check(later.downs == earlier.downs, "down during a passing training");
+    $display("  %s: training %0.1f us, eyes %0d-%0d-%0d %0d-%0d-%0d %0d-%0d-%0d %0d-%0d-%0d", label,
+             length, eye_left(0), eye_chosen(0), eye_right(0), eye_left(1), eye_chosen(1),
+             eye_right(1), eye_left(2), eye_chosen(2), eye_right(2), eye_left(3), eye_chosen(3),
+             eye_right(3));
+    record_training(label, step);
+    idle_verdict(256, clean);
+    for (int p = 0; p < 4; p++)
+      check(clean[p], $sformatf("pair %0d idles not clean after training (%0d errors in %0d symbols)",
+                                p, idle_errors[p], idle_symbols[p]));
+    expect_clean_frames(12);
+  endtask
+
+  // --------------------------------------------------------------------------------
+  // Cases
+
+  task automatic case_startup();
+    begin_case("startup_training");
+    core_stop  = 1'b1;
+    tb_rst_n   = 1'b0;
+    #500;
+    check(pause_pin === 1'b1, "pause not preset in reset");
+    @(posedge core_clk);
+    tb_rst_n  <= 1'b1;
+    core_stop <= 1'b0;
+    train_and_check("startup", STEP_RESET);
+    end_case();
+  endtask
+
+  // Skews across the delay range in quarter bits, rotated over the pairs so that every pair
+  // meets every skew. The grid is placed so that the fixed delay's window edges fall
+  // between grid points.
+  task automatic case_skew_sweep();
+    real grid [$];
+    real fixed_center = ui / 2.0 + (HOLD - SETUP) / 2.0 - real'(INITIAL_TAP) * TAP;
+    real spacing = full ? ui / 16.0 : ui / 4.0;
+    real first = fixed_center - spacing * $floor(fixed_center / spacing);
+
+    begin_case("skew_sweep");
+    for (real s = first; s <= real'(TAPS) * TAP; s += spacing) grid.push_back(s);
+    for (int r = 0; r < grid.size(); r++) begin
+      bit fixed_ok [4], fixed_bad [4], clean [4], all_ok = 1'b1;
+      real length;
+
+      host_reset <= 1'b1;
+      cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        pair_skew[p]   = grid[(r + p) % grid.size()];
+        pair_jitter[p] = JITTER;
+        fixed_ok[p]    = position_clear(pair_skew[p], INITIAL_TAP, JITTER + BOUNDARY * TAP);
+        fixed_bad[p]   = position_closed(pair_skew[p], INITIAL_TAP, JITTER + BOUNDARY * TAP);
+        all_ok &= fixed_ok[p];
+        check(fixed_ok[p] || fixed_bad[p], $sformatf("skew %0.3f ns at the fixed delay's window edge",
+                                                     pair_skew[p]));
+      end
+      cycles(40);
+      host_reset <= 1'b0;
+      train_and_check($sformatf("skews %0.3f %0.3f %0.3f %0.3f", pair_skew[0], pair_skew[1],
+                                pair_skew[2], pair_skew[3]), STEP_RESET);
+
+      // Same skews at the fixed delay
+      train_enable <= 1'b0;
+      link_reset_pulse();
+      wait_training(80.0, 10.0, length);
+      check(length == 0.0, "training ran with the enable cleared");
+      wait_link_open(60.0);
+      idle_verdict(256, clean);
+      for (int p = 0; p < 4; p++) begin
+        if (fixed_ok[p])
+          check(clean[p], $sformatf("fixed delay: pair %0d at %0.3f ns has %0d idle errors", p,
+                                    pair_skew[p], idle_errors[p]));
+        else if (fixed_bad[p])
+          check(!clean[p], $sformatf("fixed delay: pair %0d at %0.3f ns clean outside its window",
+                                     p, pair_skew[p]));
+      end
+      if (all_ok) expect_clean_frames(8);
+      else        expect_broken_link(4, 60.0);
+      train_enable <= 1'b1;
+    end
+    $display("  %0d skew sets from %0.3f ns in steps of %0.3f ns", grid.size(), first, spacing);
+    end_case();
+  endtask
+
+  // Finds a skew whose sweep at the given step shows exactly two runs of which the lower is
+  // wider (want 0), the upper is wider (want 1) or both are equal (want 2), with every
+  // position clear of the window edges by the margin. An exact tie at a step of 2 leaves
+  // only about a fifth of a tap of play, so the tie is searched with half the usual margin.
+  function automatic real two_eye_skew(input int want, input int step, input real margin);
+    for (int i = 0; i < 2000; i++) begin
+      real skew = ui * real'(i) / 2000.0;
+      int  runs [$], widths [$], run = 0;
+      bit  robust = 1'b1, last_pass = 1'b0;
+      for (int p = 0; p < TAPS; p += step) begin
+        bit pass = position_clear(skew, p, margin * TAP);
+        if (!pass && !position_closed(skew, p, margin * TAP)) robust = 1'b0;
+        if (pass && !last_pass) widths.push_back(0);
+        if (pass) widths[widths.size() - 1] += step;
+        last_pass = pass;
+      end
+      if (!robust || widths.size() != 2 || widths[0] < MIN_EYE_RESET || widths[1] < MIN_EYE_RESET)
+        continue;
+      if (want == 0 && widths[0] > widths[1] + 4 * step) return skew;
+      if (want == 1 && widths[1] > widths[0] + 4 * step) return skew;
+      if (want == 2 && widths[0] == widths[1]) return skew;
+    end
+    return -1.0;
+  endfunction
+
+  task automatic case_two_eyes();
+    real skews [4];
+    begin_case("two_eyes");
+    skews[0] = two_eye_skew(0, STEP_RESET, BOUNDARY);
+    skews[1] = two_eye_skew(1, STEP_RESET, BOUNDARY);
+    skews[2] = two_eye_skew(2, STEP_RESET, BOUNDARY / 2.0);
+    skews[3] = skews[2] + ui;
+    for (int p = 0; p < 4; p++) check(skews[p] >= 0.0, $sformatf("no two-eye skew for pair %0d", p));
+    host_reset <= 1'b1;
+    cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      pair_skew[p]   = skews[p];
+      pair_jitter[p] = 0.0;
+    end
+    cycles(40);
+    host_reset <= 1'b0;
+    train_and_check("two eyes", STEP_RESET);
+
+    // Pair 0 wider low, pair 1 wider high, pairs 2 and 3 tied and resolved low
+    begin
+      run_t runs [$];
+      for (int p = 0; p < 4; p++) begin
+        real a, b;
+        nominal_runs(pair_skew[p], STEP_RESET, runs);
+        check(runs.size() == 2, $sformatf("pair %0d: %0d nominal runs", p, runs.size()));
+        if (runs.size() != 2) continue;
+        a = p == 1 ? runs[1].left : runs[0].left;
+        b = p == 1 ? runs[1].right : runs[0].right;
+        check(real'(eye_left(p)) > a - 1.0 - BOUNDARY && real'(eye_left(p)) < a + STEP_RESET + BOUNDARY
+              && real'(eye_right(p)) > b - STEP_RESET - BOUNDARY && real'(eye_right(p)) < b + BOUNDARY,
+              $sformatf("pair %0d took run %0d-%0d, expected [%0.1f, %0.1f]", p, eye_left(p),
+                        eye_right(p), a, b));
+        check(eye_chosen(p) == (eye_left(p) + eye_right(p)) / 2,
+              $sformatf("pair %0d chose %0d in run %0d-%0d", p, eye_chosen(p), eye_left(p), eye_right(p)));
+      end
+    end
+    end_case();
+  endtask
+
+  // Pair 2 jittered so that its eye is narrower than MIN_EYE: every training fails, the
+  // link stays closed and the failures are counted until the jitter goes
+  task automatic case_closed_eye();
+    counts_t earlier, later;
+    real     length;
+    int      first = received.size(), trained = 0;
+    bit      opened = 1'b0;
+    realtime start;
+
+    begin_case("closed_eye");
+    host_reset <= 1'b1;
+    cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      pair_skew[p]   = 0.3 + 0.4 * real'(p);
+      pair_jitter[p] = JITTER;
+    end
+    pair_jitter[2] = 0.62;
+    cycles(40);
+    snapshot(earlier);
+    host_reset <= 1'b0;
+    queue_frames(4);
+
+    start = $realtime;
+    while ($realtime - start < 800_000.0) begin
+      @(posedge core_clk);
+      if (!pause_pin) opened = 1'b1;
+      if (training && !trained[0]) trained++;
+      if (!training && trained[0]) trained++;
+    end
+    snapshot(later);
+    $display("  %0d trainings started, %0d failed, %0d downs, cause %0d, pair 2 failures %0d",
+             (trained + 1) / 2, later.failures - earlier.failures, later.downs - earlier.downs,
+             down_cause, eye_failures(2));
+    check(!opened, "pause released with a closed eye");
+    check(received.size() == first, "frames received with a closed eye");
+    check(later.failures - earlier.failures >= 2,
+          $sformatf("%0d failed trainings in 800 us", later.failures - earlier.failures));
+    check(later.trainings - earlier.trainings == later.failures - earlier.failures,
+          "a training passed with a closed eye");
+    check(later.downs - earlier.downs >= later.failures - earlier.failures,
+          $sformatf("%0d downs for %0d failures", later.downs - earlier.downs,
+                    later.failures - earlier.failures));
+    check(down_cause == 3'd5, $sformatf("down cause %0d, expected 5", down_cause));
+    check(!eye_passed(2), "pair 2 reported passing");
+    check(eye_failures(2) >= 2, $sformatf("pair 2 failures %0d", eye_failures(2)));
+    for (int p = 0; p < 4; p++)
+      if (p != 2) check(eye_passed(p), $sformatf("pair %0d failed with its eye open", p));
+
+    // The link is picked up again once the jitter is gone
+    pair_jitter[2] = JITTER;
+    start = $realtime;
+    while (!(up && aligned && !pause_pin) && $realtime - start < 700_000.0) @(posedge core_clk);
+    check(up && aligned && !pause_pin, "link not back within two trainings of the jitter going");
+    $display("  link open %0.1f us after the jitter went", ($realtime - start) / 1000.0);
+    wait_sender(50.0);
+    cycles(400);
+    check(received.size() - first == 4, $sformatf("%0d of 4 held frames received", received.size() - first));
+    record_training("after closed eye", STEP_RESET);
+    end_case();
+  endtask
+
+  task automatic case_eye_edges();
+    int judged = 0;
+    begin_case("eye_edges");
+    foreach (measured[i]) begin
+      string verdict = judge_training(measured[i]);
+      judged++;
+      if (verdict != "") fail({measured[i].label, ": ", verdict});
+    end
+    check(judged >= 32, $sformatf("only %0d pair trainings judged", judged));
+    $display("  %0d pair trainings judged", judged);
+    end_case();
+  endtask
+
+  // One code error in each of two consecutive 4096-slot windows takes the link down, a
+  // single error and errors in windows that are never adjacent do not. Errors 4096 slots
+  // apart always fall in consecutive windows and errors 10240 slots apart never do,
+  // wherever the windows start.
+  localparam int WINDOW_SLOTS = 4096;
+
+  realtime down_times [$];
+
+  always @(negedge up) down_times.push_back($realtime);
+
+  task automatic wait_slot(input longint slot);
+    while (slot_number <= slot) @(posedge core_clk);
+  endtask
+
+  task automatic case_low_rate();
+    counts_t earlier, later;
+    longint  base;
+    realtime adjacent_time;
+    int      first_down;
+    real     window_us;
+
+    begin_case("low_rate_errors");
+    window_us = real'(WINDOW_SLOTS) * 10.0 * ui / 1000.0;
+    expect_clean_frames(2);
+    snapshot(earlier);
+    first_down = down_times.size();
+    base = slot_number + 200;
+    error_slots = '{base, base + 10240, base + 20480, base + 20480 + WINDOW_SLOTS};
+
+    // Single error, then one two and a half windows later
+    wait_slot(base + 20480 - 100);
+    snapshot(later);
+    check(down_times.size() == first_down, "down on errors in windows that were never adjacent");
+    check(later.errors - earlier.errors == 2,
+          $sformatf("code_errors +%0d after two single errors", later.errors - earlier.errors));
+
+    // A third error and one exactly a window later
+    wait_slot(base + 20480 + WINDOW_SLOTS);
+    adjacent_time = $realtime;
+    while (down_times.size() == first_down && $realtime - adjacent_time < 2.0 * window_us * 1000.0)
+      @(posedge core_clk);
+    check(down_times.size() == first_down + 1, "no down within two windows of the adjacent error");
+    if (down_times.size() > first_down) begin
+      realtime delay = down_times[first_down] - adjacent_time;
+      $display("  down %0.1f us after the adjacent error, %0.1f us after the one before (window %0.1f us)",
+               delay / 1000.0, (delay / 1000.0) + window_us, window_us);
+      check(delay > 0.0, "down before the adjacent error arrived");
+      check(delay <= (window_us + 2.0) * 1000.0, "down later than the end of the error's window");
+    end
+    cycles(100);
+    snapshot(later);
+    check(later.errors - earlier.errors == 4, $sformatf("code_errors +%0d, expected +4",
+                                                        later.errors - earlier.errors));
+    check(down_cause == 3'd3, $sformatf("down cause %0d, expected 3", down_cause));
+    train_and_check("after low-rate down", STEP_RESET);
+    end_case();
+  endtask
+
+  // Training settings, the enable, a retrain command and a reset in mid-training
+  task automatic case_settings();
+    real       length, length_next;
+    counts_t   earlier, later;
+    logic [31:0] eyes_before [4];
+    bit        loadn_held = 1'b1, moved = 1'b0;
+    realtime   start;
+
+    begin_case("train_settings");
+
+    // Settings written during a training are used by the next one
+    retrain_pulse();
+    cycles(100);
+    check(down_cause == 3'd7, $sformatf("down cause %0d after a retrain command", down_cause));
+    wait_training(200.0, 20.0, length);
+    train_step   <= 5'd4;
+    train_window <= 8'd64;
+    wait_training(0.0, 1000.0, length);
+    length += 20.0;
+    wait_link_open(50.0);
+    link_reset_pulse();
+    check(down_cause == 3'd6, $sformatf("down cause %0d after a host reset", down_cause));
+    wait_training(200.0, 1000.0, length_next);
+    $display("  training at step 2 with a write of step 4 in it: %0.1f us, the next one %0.1f us",
+             length, length_next);
+    check(length > 220.0, "the training in progress took the new step");
+    check(length_next > 60.0 && length_next < 90.0, "the next training did not take the new step");
+    check(eye_left(0) % 4 == 0 && eye_right(0) % 4 == 0, "edges not on the step of 4");
+    train_step   <= 5'(STEP_RESET);
+    train_window <= 8'(WINDOW_RESET);
+    wait_link_open(50.0);
+
+    // A link reset in mid-training ends it and keeps the last results
+    link_reset_pulse();
+    wait_training(200.0, 100.0, length);
+    snapshot(earlier);
+    for (int k = 0; k < 4; k++) eyes_before[k] = pair_eye[k];
+    host_reset <= 1'b1;
+    cycles(20);
+    check(!training, "training not ended by the link reset");
+    for (int k = 0; k < 4; k++) check(delay_loadn[k] === 1'b0, $sformatf("pair %0d delay not loaded in reset", k));
+    cycles(200);
+    host_reset <= 1'b0;
+    snapshot(later);
+    check(later.trainings == earlier.trainings && later.failures == earlier.failures,
+          "a cut training was counted");
+    for (int k = 0; k < 4; k++)
+      check(pair_eye[k] == eyes_before[k], $sformatf("pair %0d result changed by a cut training", k));
+    train_and_check("after a cut training", STEP_RESET);
+
+    // A retrain command for a link held in reset is ignored
+    snapshot(earlier);
+    host_reset <= 1'b1;
+    cycles(20);
+    retrain_pulse();
+    cycles(100);
+    host_reset <= 1'b0;
+    wait_training(200.0, 1000.0, length);
+    wait_link_open(50.0);
+    snapshot(later);
+    check(later.downs - earlier.downs == 1, $sformatf("downs +%0d for one reset and an ignored retrain",
+                                                     later.downs - earlier.downs));
+    check(down_cause == 3'd6, $sformatf("down cause %0d, expected 6", down_cause));
+
+    // Clearing the enable changes nothing until the next realignment, which then keeps
+    // every delay at its initial value with no training
+    snapshot(earlier);
+    for (int k = 0; k < 4; k++) eyes_before[k] = pair_eye[k];
+    train_enable <= 1'b0;
+    start = $realtime;
+    begin
+      logic [7:0] controls = {delay_loadn, delay_move};
+      while ($realtime - start < 20_000.0) begin
+        @(posedge link_clk);
+        if ({delay_loadn, delay_move} !== controls) moved = 1'b1;
+      end
+    end
+    snapshot(later);
+    check(!moved, "delays changed when the enable was cleared on a running link");
+    check(later.downs == earlier.downs, "down when the enable was cleared");
+
+    host_reset <= 1'b1;
+    cycles(20);
+    for (int p = 0; p < 4; p++) pair_skew[p] = 0.05 * real'(p);
+    cycles(40);
+    host_reset <= 1'b0;
+    start = $realtime;
+    while (!(up && aligned && !pause_pin) && $realtime - start < 100_000.0) begin
+      @(posedge link_clk);
+      if (link_rst_n && (delay_loadn !== 4'h0 || delay_move !== 4'h0)) loadn_held = 1'b0;
+      if (training) moved = 1'b1;
+    end
+    check(up && aligned && !pause_pin, "link not open at the fixed delay");
+    $display("  open at the fixed delay %0.1f us after the reset", ($realtime - start) / 1000.0);
+    check(!moved, "training ran with the enable cleared");
+    check(loadn_held, "delays not held loaded with the enable cleared");
+    expect_clean_frames(8);
+    snapshot(later);
+    check(later.trainings == earlier.trainings, "a skipped training was counted");
+    for (int k = 0; k < 4; k++)
+      check(pair_eye[k] == eyes_before[k], $sformatf("pair %0d result changed without training", k));
+
+    train_enable <= 1'b1;
+    link_reset_pulse();
+    train_and_check("enable set again", STEP_RESET);
+    end_case();
+  endtask
+
+  // Training time at the reset values and at the longest setting
+  task automatic case_sweep_time();
+    real length;
+    begin_case("sweep_time");
+    link_reset_pulse();
+    wait_training(200.0, 1000.0, length);
+    $display("  STEP 2, WINDOW 128: %0.1f us against 237 us", length);
+    check(length > 237.0 * 0.97 && length < 237.0 * 1.03, "training time off 237 us by more than 3 %");
+    wait_link_open(50.0);
+
+    train_step   <= 5'd1;
+    train_window <= 8'd128;
+    link_reset_pulse();
+    wait_training(200.0, 1000.0, length);
+    $display("  STEP 1, WINDOW 128: %0.1f us against 468 us", length);
+    check(length > 468.0 * 0.97 && length < 468.0 * 1.03, "training time off 468 us by more than 3 %");
+    wait_link_open(50.0);
+    record_training("step 1", 1);
+    expect_clean_frames(4);
+    train_step <= 5'(STEP_RESET);
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------------
+  initial begin
+    #1;
+    $display("trained capture unit test, %0d ppm, seed %0d%s", ppm, seed, full ? ", full sweep" : "");
+    case_startup();
+    case_skew_sweep();
+    case_two_eyes();
+    case_sweep_time();
+    case_eye_edges();
+    case_closed_eye();
+    case_low_rate();
+    case_settings();
+    $display("%0d passed, %0d failed", cases_passed, cases_failed);
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $display("  FAIL watchdog at %0.1f us in %s", $realtime / 1000.0, case_name);
+    $display("%0d passed, %0d failed", cases_passed, cases_failed + 1);
+    $finish;
+  end
+
+endmodule
+
+`default_nettype wire
