@@ -40,5 +40,26 @@ for ppm in 100 -100; do
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 done
 
+# Trained capture bench at +100 ppm. TRAIN_FULL=1 sweeps the skews in sixteenths of a bit
+# instead of quarters, which takes several minutes and is left out of CI.
+mkdir -p "$out/train"
+verilator --binary --timing --timescale 1ns/1fs --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  -Mdir "$out/train" -o tb_link_train --top-module tb_link_train \
+  tb/unit/link/tb_link_pkg.sv $rtl $models tb/unit/link/tb_link_train.sv > "$out/train/build.log" 2>&1 \
+  || { cat "$out/train/build.log"; exit 1; }
+
+train_log="$out/train/run.log"
+"$out/train/tb_link_train" +ppm=100 +seed=1 ${TRAIN_FULL:+"+full"} > "$train_log" 2>&1 || true
+grep -E '^ *FAIL' "$train_log" | sed 's/^ */train: /' || true
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$train_log" | tail -n 1 || true)
+if [ -z "$summary" ]; then
+  tail -20 "$train_log"
+  failed=$((failed + 1))
+else
+  echo "train: $summary"
+  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

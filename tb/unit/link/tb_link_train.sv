@@ -9,12 +9,10 @@ module tb_link_train;
   localparam real CORE_PERIOD = 1000.0 / 55.0;
   localparam int  SKEW_BITS [4] = '{0, 13, 4, 9};
 
-  // Delay line and capture window as the device models have them (ns)
+  // Delay line as the DELAYF model has it (ns)
   localparam real TAP = 0.025;
   localparam int  TAPS = 128;
   localparam int  INITIAL_TAP = 11;
-  localparam real SETUP = 0.32;
-  localparam real HOLD = 0.32;
 
   // Every pin, clock included, sits this far behind the sender, so that an early data edge
   // never needs a negative delay
@@ -37,6 +35,9 @@ module tb_link_train;
   int   ppm, seed;
   bit   full;
 
+  // Capture window of the IDDRX2F model, which reads the same plusargs (ns)
+  real  setup_time, hold_time;
+
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
   tc_reset_sync u_core_reset (.clk(core_clk), .arst_n(tb_rst_n), .rst_n(rst_n));
@@ -53,7 +54,7 @@ module tb_link_train;
   // Device under test
   logic        eclk_stop, div_reset, link_clk, link_rst_n, pause;
   logic [15:0] link_bits;
-  logic [3:0]  delay_loadn, delay_move, delay_direction, delay_cflag;
+  logic [3:0]  delay_load_n, delay_move, delay_direction, delay_limit;
   logic        link_enable = 1'b1, host_reset = 1'b0, waiting = 1'b0;
   logic        item_valid, item_is_down, item_take = 1'b0, item_drop = 1'b0;
   logic [47:0] item_spectrum;
@@ -75,8 +76,8 @@ module tb_link_train;
   tc_link_io u_io (
     .clk_pin(clk_pin), .data_pins(data_pins), .pause_pin(pause_pin),
     .eclk_stop(eclk_stop), .div_reset(div_reset),
-    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-    .delay_cflag(delay_cflag),
+    .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
+    .delay_limit(delay_limit),
     .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause));
 
   tc_link #(.LINK(LINK)) u_link (
@@ -92,8 +93,8 @@ module tb_link_train;
     .trainings_failed(trainings_failed), .pair_eye(pair_eye),
     .frames_good(frames_good), .frames_bad(frames_bad), .code_errors(code_errors), .downs(downs),
     .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause),
-    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-    .delay_cflag(delay_cflag));
+    .delay_load_n(delay_load_n), .delay_move(delay_move), .delay_direction(delay_direction),
+    .delay_limit(delay_limit));
 
   // PAIR_EYE fields
   function automatic int eye_left(input int k);    return int'(pair_eye[k][6:0]);   endfunction
@@ -104,13 +105,8 @@ module tb_link_train;
 
   // --------------------------------------------------------------------------------
   // Sender
-  typedef struct {
-    longint  spectrum;
-    realtime start_time;
-  } sent_t;
-
   longint     frame_queue [$];
-  sent_t      sent [$];
+  longint     sent [$];
   bit         bit_queue [4][$];
   logic       sender_rd [4] = '{default: 1'b0};
   logic       last_bit [4] = '{default: 1'b0};
@@ -146,11 +142,8 @@ module tb_link_train;
     if (pause_line.size() > PAUSE_LATENCY_SLOTS) void'(pause_line.pop_front());
 
     if (!in_frame && idle_count >= 2 && frame_queue.size() != 0 && !paused) begin
-      sent_t record;
-      record.spectrum   = frame_queue.pop_front();
-      record.start_time = $realtime;
-      build_frame(record.spectrum, LINK, FAULT_NONE, frame_slots);
-      sent.push_back(record);
+      sent.push_back(frame_queue.pop_front());
+      build_frame(sent[$], LINK, FAULT_NONE, frame_slots);
       in_frame   = 1'b1;
       frame_slot = 0;
     end
@@ -201,6 +194,13 @@ module tb_link_train;
     if (!$value$plusargs("ppm=%d", ppm)) ppm = 100;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     full = $test$plusargs("full");
+    setup_time = 0.32;
+    hold_time  = 0.32;
+    begin
+      int picoseconds;
+      if ($value$plusargs("iddr_setup_ps=%d", picoseconds)) setup_time = real'(picoseconds) / 1000.0;
+      if ($value$plusargs("iddr_hold_ps=%d", picoseconds)) hold_time = real'(picoseconds) / 1000.0;
+    end
     void'($urandom(seed));
     ui = 1000.0 / 480.0 / (1.0 + real'(ppm) * 1.0e-6);
     for (int p = 0; p < 4; p++) repeat (SKEW_BITS[p]) bit_queue[p].push_back(1'b0);
@@ -226,7 +226,7 @@ module tb_link_train;
   // --------------------------------------------------------------------------------
   // Consumer: takes every frame and checks its payload
   longint received [$];
-  int     downs_seen = 0, payload_errors = 0, expected_index = 0;
+  int     payload_errors = 0, expected_index = 0;
   bit     streaming = 1'b0, cooldown = 1'b0;
   longint streamed;
 
@@ -246,7 +246,6 @@ module tb_link_train;
       cooldown = 1'b0;
     end else if (item_valid && !streaming && rst_n) begin
       if (item_is_down) begin
-        downs_seen++;
         item_drop <= 1'b1;
       end else begin
         received.push_back(longint'(item_spectrum));
@@ -323,12 +322,12 @@ module tb_link_train;
   // A position passes when no edge, moved by up to the jitter, falls in the window
   function automatic bit position_clear(input real skew, input int tap, input real jitter);
     real x = edge_phase(skew, real'(tap));
-    return x >= HOLD + jitter && x <= ui - SETUP - jitter;
+    return x >= hold_time + jitter && x <= ui - setup_time - jitter;
   endfunction
 
   function automatic bit position_closed(input real skew, input int tap, input real jitter);
     real x = edge_phase(skew, real'(tap));
-    return x < HOLD - jitter || x > ui - SETUP + jitter;
+    return x < hold_time - jitter || x > ui - setup_time + jitter;
   endfunction
 
   // Runs of passing delay on the continuous tap scale, clipped to the sweep
@@ -343,8 +342,8 @@ module tb_link_train;
     runs = {};
     for (int k = -1; k < 4; k++) begin
       run_t r;
-      r.left  = (HOLD - c + real'(k) * ui) / TAP;
-      r.right = (ui - SETUP - c + real'(k) * ui) / TAP;
+      r.left  = (hold_time - c + real'(k) * ui) / TAP;
+      r.right = (ui - setup_time - c + real'(k) * ui) / TAP;
       if (r.right < 0.0 || r.left > last) continue;
       if (r.left < 0.0) r.left = 0.0;
       if (r.right > last) r.right = last;
@@ -421,18 +420,34 @@ module tb_link_train;
   endtask
 
   realtime training_start, training_end;
+  real     results_lag;
+  real     reset_lengths [$];
+
+  task automatic wait_training_start(input real limit_us);
+    realtime start = $realtime;
+    while (!training && $realtime - start < limit_us * 1000.0) @(posedge core_clk);
+    training_start = $realtime;
+  endtask
+
+  task automatic wait_training_end(input real limit_us, output real length_us);
+    while (training && $realtime - training_start < limit_us * 1000.0) @(posedge core_clk);
+    training_end = $realtime;
+    length_us = (training_end - training_start) / 1000.0;
+  endtask
 
   // Waits for a training to start and end, and returns its length in us (0 when none)
   task automatic wait_training(input real start_limit_us, input real length_limit_us,
                                output real length_us);
-    realtime start = $realtime;
     length_us = 0.0;
-    while (!training && $realtime - start < start_limit_us * 1000.0) @(posedge core_clk);
-    if (!training) return;
-    training_start = $realtime;
-    while (training && $realtime - training_start < length_limit_us * 1000.0) @(posedge core_clk);
-    training_end = $realtime;
-    length_us = (training_end - training_start) / 1000.0;
+    wait_training_start(start_limit_us);
+    if (training) wait_training_end(length_limit_us, length_us);
+  endtask
+
+  // Results cross after the training bit falls, so they are read once the count moves
+  task automatic wait_results(input int previous);
+    realtime start = $realtime;
+    while (int'(trainings) == previous && $realtime - start < 10_000.0) @(posedge core_clk);
+    check(int'(trainings) != previous, "training count did not move within 10 us of the training");
   endtask
 
   task automatic wait_link_open(input real timeout_us);
@@ -487,7 +502,7 @@ module tb_link_train;
     check(received.size() - first == count,
           $sformatf("%0d of %0d frames received", received.size() - first, count));
     for (int i = first; i < received.size(); i++)
-      if (received[i] != sent[sent.size() - count + i - first].spectrum) begin
+      if (received[i] != sent[sent.size() - count + i - first]) begin
         fail($sformatf("frame %0d is spectrum %0h", i - first, received[i]));
         break;
       end
@@ -523,6 +538,9 @@ module tb_link_train;
     snapshot(earlier);
     wait_training(200.0, 1000.0, length);
     check(length > 0.0, "no training started");
+    if (step == STEP_RESET) reset_lengths.push_back(length);
+    wait_results(earlier.trainings);
+    results_lag = ($realtime - training_end) / 1000.0;
     wait_link_open(50.0);
     check(up && aligned && !pause_pin, "link did not open after training");
     snapshot(later);
@@ -531,8 +549,8 @@ module tb_link_train;
     check(later.failures == earlier.failures,
           $sformatf("failed trainings +%0d", later.failures - earlier.failures));
     check(later.downs == earlier.downs, "down during a passing training");
-    $display("  %s: training %0.1f us, eyes %0d-%0d-%0d %0d-%0d-%0d %0d-%0d-%0d %0d-%0d-%0d", label,
-             length, eye_left(0), eye_chosen(0), eye_right(0), eye_left(1), eye_chosen(1),
+    $display("  %s: training %0.1f us, results %0.2f us later, eyes %0d-%0d-%0d %0d-%0d-%0d %0d-%0d-%0d %0d-%0d-%0d",
+             label, length, results_lag, eye_left(0), eye_chosen(0), eye_right(0), eye_left(1), eye_chosen(1),
              eye_right(1), eye_left(2), eye_chosen(2), eye_right(2), eye_left(3), eye_chosen(3),
              eye_right(3));
     record_training(label, step);
@@ -564,7 +582,7 @@ module tb_link_train;
   // between grid points.
   task automatic case_skew_sweep();
     real grid [$];
-    real fixed_center = ui / 2.0 + (HOLD - SETUP) / 2.0 - real'(INITIAL_TAP) * TAP;
+    real fixed_center = ui / 2.0 + (hold_time - setup_time) / 2.0 - real'(INITIAL_TAP) * TAP;
     real spacing = full ? ui / 16.0 : ui / 4.0;
     real first = fixed_center - spacing * $floor(fixed_center / spacing);
 
@@ -636,6 +654,26 @@ module tb_link_train;
       if (want == 2 && widths[0] == widths[1]) return skew;
     end
     return -1.0;
+  endfunction
+
+  // A skew from the given one on, in 1 ps steps, whose positions at the step are all clear
+  // of the window edges, with the width of its widest run
+  function automatic real robust_skew(input int step, input real from, output int width);
+    for (int i = 0; i < 2000; i++) begin
+      real skew = from + real'(i) * 0.001;
+      bit  robust = 1'b1;
+      int  run = 0;
+      width = 0;
+      for (int p = 0; p < TAPS; p += step) begin
+        bit pass = position_clear(skew, p, BOUNDARY * TAP);
+        if (!pass && !position_closed(skew, p, BOUNDARY * TAP)) robust = 1'b0;
+        run = pass ? run + step : 0;
+        if (run > width) width = run;
+      end
+      if (robust) return skew;
+    end
+    width = 0;
+    return from;
   endfunction
 
   task automatic case_two_eyes();
@@ -725,12 +763,24 @@ module tb_link_train;
     for (int p = 0; p < 4; p++)
       if (p != 2) check(eye_passed(p), $sformatf("pair %0d failed with its eye open", p));
 
-    // The link is picked up again once the jitter is gone
+    // The jitter goes as a failed training ends, so that the next training sees a clean pair
+    // from its start and the link opens after it
+    while (!training) @(posedge core_clk);
+    while (training) @(posedge core_clk);
     pair_jitter[2] = JITTER;
+    snapshot(earlier);
     start = $realtime;
-    while (!(up && aligned && !pause_pin) && $realtime - start < 700_000.0) @(posedge core_clk);
-    check(up && aligned && !pause_pin, "link not back within two trainings of the jitter going");
+    while (!(up && aligned && !pause_pin) && $realtime - start < 300_000.0) @(posedge core_clk);
+    check(up && aligned && !pause_pin, "link not back after the first training without the jitter");
     $display("  link open %0.1f us after the jitter went", ($realtime - start) / 1000.0);
+
+    // The failed training's count can still be crossing, so wait for a passing one
+    start = $realtime;
+    while (int'(trainings) - int'(trainings_failed) == earlier.trainings - earlier.failures
+           && $realtime - start < 10_000.0)
+      @(posedge core_clk);
+    check(int'(trainings) - int'(trainings_failed) == earlier.trainings - earlier.failures + 1,
+          "no passing training counted");
     wait_sender(50.0);
     cycles(400);
     check(received.size() - first == 4, $sformatf("%0d of 4 held frames received", received.size() - first));
@@ -830,13 +880,18 @@ module tb_link_train;
     length += 20.0;
     wait_link_open(50.0);
     link_reset_pulse();
+    cycles(100);
     check(down_cause == 3'd6, $sformatf("down cause %0d after a host reset", down_cause));
+    snapshot(earlier);
     wait_training(200.0, 1000.0, length_next);
+    wait_results(earlier.trainings);
     $display("  training at step 2 with a write of step 4 in it: %0.1f us, the next one %0.1f us",
              length, length_next);
     check(length > 220.0, "the training in progress took the new step");
     check(length_next > 60.0 && length_next < 90.0, "the next training did not take the new step");
-    check(eye_left(0) % 4 == 0 && eye_right(0) % 4 == 0, "edges not on the step of 4");
+    for (int k = 0; k < 4; k++)
+      check(eye_left(k) % 4 == 0 && eye_right(k) % 4 == 0,
+            $sformatf("pair %0d edges %0d and %0d not on the step of 4", k, eye_left(k), eye_right(k)));
     train_step   <= 5'(STEP_RESET);
     train_window <= 8'(WINDOW_RESET);
     wait_link_open(50.0);
@@ -847,9 +902,11 @@ module tb_link_train;
     snapshot(earlier);
     for (int k = 0; k < 4; k++) eyes_before[k] = pair_eye[k];
     host_reset <= 1'b1;
+    start = $realtime;
+    while (training && $realtime - start < 2000.0) @(posedge core_clk);
+    check(!training, "training not ended within 2 us of the link reset");
     cycles(20);
-    check(!training, "training not ended by the link reset");
-    for (int k = 0; k < 4; k++) check(delay_loadn[k] === 1'b0, $sformatf("pair %0d delay not loaded in reset", k));
+    check(delay_load_n === 4'h0, $sformatf("delays not loaded in reset (LOADN %b)", delay_load_n));
     cycles(200);
     host_reset <= 1'b0;
     snapshot(later);
@@ -880,10 +937,10 @@ module tb_link_train;
     train_enable <= 1'b0;
     start = $realtime;
     begin
-      logic [7:0] controls = {delay_loadn, delay_move};
+      logic [7:0] controls = {delay_load_n, delay_move};
       while ($realtime - start < 20_000.0) begin
         @(posedge link_clk);
-        if ({delay_loadn, delay_move} !== controls) moved = 1'b1;
+        if ({delay_load_n, delay_move} !== controls) moved = 1'b1;
       end
     end
     snapshot(later);
@@ -896,15 +953,20 @@ module tb_link_train;
     cycles(40);
     host_reset <= 1'b0;
     start = $realtime;
-    while (!(up && aligned && !pause_pin) && $realtime - start < 100_000.0) begin
-      @(posedge link_clk);
-      if (link_rst_n && (delay_loadn !== 4'h0 || delay_move !== 4'h0)) loadn_held = 1'b0;
-      if (training) moved = 1'b1;
+    begin
+      logic [3:0] last_move = delay_move;
+      while (!(up && aligned && !pause_pin) && $realtime - start < 100_000.0) begin
+        @(posedge link_clk);
+        if (link_rst_n && delay_load_n !== 4'h0) loadn_held = 1'b0;
+        if (|(last_move & ~delay_move & delay_load_n)) moved = 1'b1;
+        if (training) moved = 1'b1;
+        last_move = delay_move;
+      end
     end
     check(up && aligned && !pause_pin, "link not open at the fixed delay");
     $display("  open at the fixed delay %0.1f us after the reset", ($realtime - start) / 1000.0);
-    check(!moved, "training ran with the enable cleared");
-    check(loadn_held, "delays not held loaded with the enable cleared");
+    check(!moved, "a delay moved or training ran with the enable cleared");
+    check(loadn_held, "LOADN not held with the enable cleared");
     expect_clean_frames(8);
     snapshot(later);
     check(later.trainings == earlier.trainings, "a skipped training was counted");
@@ -914,28 +976,93 @@ module tb_link_train;
     train_enable <= 1'b1;
     link_reset_pulse();
     train_and_check("enable set again", STEP_RESET);
+
+    // The widest settings and the MIN_EYE boundary: a run exactly MIN_EYE wide passes and
+    // one tap more fails the pair
+    begin
+      int widths [4], narrowest = TAPS;
+      host_reset <= 1'b1;
+      cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        pair_skew[p]   = robust_skew(16, 0.3 + 0.45 * real'(p), widths[p]);
+        pair_jitter[p] = 0.0;
+        if (widths[p] < narrowest) narrowest = widths[p];
+      end
+      train_step    <= 5'd16;
+      train_window  <= 8'd16;
+      train_min_eye <= 7'(narrowest);
+      cycles(40);
+      host_reset <= 1'b0;
+      train_and_check($sformatf("step 16, window 16, MIN_EYE %0d", narrowest), 16);
+      for (int k = 0; k < 4; k++) begin
+        check(eye_left(k) % 16 == 0 && eye_right(k) % 16 == 0,
+              $sformatf("pair %0d edges %0d and %0d not on the step of 16", k, eye_left(k), eye_right(k)));
+        check(eye_right(k) - eye_left(k) + 16 == widths[k],
+              $sformatf("pair %0d run %0d-%0d, expected %0d taps wide", k, eye_left(k), eye_right(k),
+                        widths[k]));
+      end
+
+      snapshot(earlier);
+      train_min_eye <= 7'(narrowest + 1);
+      retrain_pulse();
+      wait_training(200.0, 100.0, length);
+      wait_results(earlier.trainings);
+      snapshot(later);
+      check(later.failures - earlier.failures == 1,
+            $sformatf("failed trainings +%0d with MIN_EYE %0d", later.failures - earlier.failures,
+                      narrowest + 1));
+      for (int k = 0; k < 4; k++)
+        check(eye_passed(k) == (widths[k] > narrowest),
+              $sformatf("pair %0d with a %0d-tap run %s at MIN_EYE %0d", k, widths[k],
+                        eye_passed(k) ? "passed" : "failed", narrowest + 1));
+      train_step    <= 5'(STEP_RESET);
+      train_window  <= 8'(WINDOW_RESET);
+      train_min_eye <= 7'(MIN_EYE_RESET);
+      while (training) @(posedge core_clk);
+      train_and_check("settings back at reset", STEP_RESET);
+    end
     end_case();
   endtask
 
-  // Training time at the reset values and at the longest setting
+  // Training time at the reset values and at the longest setting. For the longest time
+  // pair 3 carries no data, so that every position waits out the lock limit, and pairs 0
+  // to 2 sit a third of a bit apart, so that at every position one of them locks and the
+  // window is checked. Those trainings fail on pair 3 and the link trains again at once.
   task automatic case_sweep_time();
-    real length;
+    real     length, longest = 0.0;
+    counts_t earlier, later;
     begin_case("sweep_time");
-    link_reset_pulse();
-    wait_training(200.0, 1000.0, length);
-    $display("  STEP 2, WINDOW 128: %0.1f us against 237 us", length);
-    check(length > 237.0 * 0.97 && length < 237.0 * 1.03, "training time off 237 us by more than 3 %");
-    wait_link_open(50.0);
+    foreach (reset_lengths[i]) if (reset_lengths[i] > longest) longest = reset_lengths[i];
+    $display("  longest of %0d passing trainings at STEP 2, WINDOW 128: %0.1f us", reset_lengths.size(),
+             longest);
+    check(longest <= 237.0 * 1.01, "a training took longer than 237 us");
 
-    train_step   <= 5'd1;
-    train_window <= 8'd128;
-    link_reset_pulse();
+    host_reset <= 1'b1;
+    cycles(20);
+    for (int p = 0; p < 3; p++) begin
+      pair_skew[p]   = 0.25 + ui * real'(p) / 3.0;
+      pair_jitter[p] = JITTER;
+    end
+    pair_static[3] = 1'b1;
+    snapshot(earlier);
+    host_reset <= 1'b0;
+    wait_training_start(200.0);
+    train_step <= 5'd1;
+    wait_training_end(1000.0, length);
+    $display("  STEP 2, WINDOW 128, pair 3 static: %0.1f us against 237 us", length);
+    check(length > 237.0 * 0.97 && length < 237.0 * 1.03, "training time off 237 us by more than 3 %");
+
     wait_training(200.0, 1000.0, length);
-    $display("  STEP 1, WINDOW 128: %0.1f us against 468 us", length);
+    pair_static[3] = 1'b0;
+    $display("  STEP 1, WINDOW 128, pair 3 static: %0.1f us against 468 us", length);
     check(length > 468.0 * 0.97 && length < 468.0 * 1.03, "training time off 468 us by more than 3 %");
-    wait_link_open(50.0);
-    record_training("step 1", 1);
-    expect_clean_frames(4);
+    wait_results(earlier.trainings + 1);
+    snapshot(later);
+    check(later.trainings - earlier.trainings == 2 && later.failures - earlier.failures == 2,
+          $sformatf("%0d trainings and %0d failures with pair 3 static, expected 2 of each",
+                    later.trainings - earlier.trainings, later.failures - earlier.failures));
+
+    train_and_check("step 1", 1);
     train_step <= 5'(STEP_RESET);
     end_case();
   endtask
@@ -948,10 +1075,10 @@ module tb_link_train;
     case_skew_sweep();
     case_two_eyes();
     case_sweep_time();
-    case_eye_edges();
     case_closed_eye();
     case_low_rate();
     case_settings();
+    case_eye_edges();
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     $finish;
   end
