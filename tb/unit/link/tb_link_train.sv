@@ -429,10 +429,18 @@ module tb_link_train;
     training_start = $realtime;
   endtask
 
+  // Pause must stay high all through a training. The training bit crosses into the core
+  // clock, so an opening within 0.5 us of its fall is left to that crossing.
   task automatic wait_training_end(input real limit_us, output real length_us);
-    while (training && $realtime - training_start < limit_us * 1000.0) @(posedge core_clk);
+    realtime opened = 0;
+    while (training && $realtime - training_start < limit_us * 1000.0) begin
+      if (pause_pin !== 1'b1) opened = $realtime;
+      @(posedge core_clk);
+    end
     training_end = $realtime;
     length_us = (training_end - training_start) / 1000.0;
+    if (opened != 0 && training_end - opened > 500.0)
+      fail($sformatf("pause low %0.1f us into a training", (opened - training_start) / 1000.0));
   endtask
 
   // Waits for a training to start and end, and returns its length in us (0 when none)
@@ -720,11 +728,12 @@ module tb_link_train;
   task automatic case_closed_eye();
     counts_t earlier, later;
     real     length;
-    int      first = received.size(), trained = 0;
+    int      first = received.size(), trained = 0, failures_before [4];
     bit      opened = 1'b0;
     realtime start;
 
     begin_case("closed_eye");
+    for (int k = 0; k < 4; k++) failures_before[k] = eye_failures(k);
     host_reset <= 1'b1;
     cycles(20);
     for (int p = 0; p < 4; p++) begin
@@ -760,8 +769,11 @@ module tb_link_train;
     check(down_cause == 3'd5, $sformatf("down cause %0d, expected 5", down_cause));
     check(!eye_passed(2), "pair 2 reported passing");
     check(eye_failures(2) >= 2, $sformatf("pair 2 failures %0d", eye_failures(2)));
-    for (int p = 0; p < 4; p++)
-      if (p != 2) check(eye_passed(p), $sformatf("pair %0d failed with its eye open", p));
+    for (int p = 0; p < 4; p++) begin
+      if (p == 2) continue;
+      check(eye_passed(p), $sformatf("pair %0d failed with its eye open", p));
+      check(eye_failures(p) == failures_before[p], $sformatf("pair %0d failure count moved", p));
+    end
 
     // The jitter goes as a failed training ends, so that the next training sees a clean pair
     // from its start and the link opens after it
@@ -1021,6 +1033,20 @@ module tb_link_train;
       while (training) @(posedge core_clk);
       train_and_check("settings back at reset", STEP_RESET);
     end
+
+    // A core reset clears the results and counts that a link reset keeps
+    core_stop <= 1'b1;
+    cycles(4);
+    tb_rst_n <= 1'b0;
+    cycles(20);
+    tb_rst_n  <= 1'b1;
+    core_stop <= 1'b0;
+    cycles(40);
+    check(trainings == 0 && trainings_failed == 0,
+          $sformatf("core reset left %0d trainings and %0d failures", trainings, trainings_failed));
+    for (int k = 0; k < 4; k++)
+      check(pair_eye[k] == 0, $sformatf("core reset left pair %0d at %h", k, pair_eye[k]));
+    train_and_check("after a core reset", STEP_RESET);
     end_case();
   endtask
 
@@ -1061,6 +1087,7 @@ module tb_link_train;
     check(later.trainings - earlier.trainings == 2 && later.failures - earlier.failures == 2,
           $sformatf("%0d trainings and %0d failures with pair 3 static, expected 2 of each",
                     later.trainings - earlier.trainings, later.failures - earlier.failures));
+    check(pair_eye[3][23:0] == '0, $sformatf("static pair 3 shows %h, expected no run", pair_eye[3]));
 
     train_and_check("step 1", 1);
     train_step <= 5'(STEP_RESET);
@@ -1070,7 +1097,8 @@ module tb_link_train;
   // --------------------------------------------------------------------------------
   initial begin
     #1;
-    $display("trained capture unit test, %0d ppm, seed %0d%s", ppm, seed, full ? ", full sweep" : "");
+    $display("trained capture unit test, %0d ppm, seed %0d", ppm, seed);
+    if (full) $display("full skew sweep");
     case_startup();
     case_skew_sweep();
     case_two_eyes();
