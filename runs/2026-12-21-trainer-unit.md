@@ -116,7 +116,7 @@ error checks alone miss this fault, as the design review expected.
    realignment budget uses, and the worst case is within 1.5 % of it.
 2. The specification's "4.8 us together with the last lock" leaves out the last lock.
    2 x 127 moves of 2 link clocks and two settling times are 572 link clocks (4.77 us),
-   and the lock adds 80 (0.67 us), so the longest training is 237.9 us, and 468.4 us at
+   and the lock adds 80 (0.67 us), so the longest training is 238.0 us, and 468.4 us at
    STEP 1.
 3. The low-rate windows were specified as 4096 deskewed slots. The trainer uses the burst
    rule's windows, which run from the release of the link reset, and the specification
