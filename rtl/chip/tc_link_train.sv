@@ -43,7 +43,7 @@ module tc_link_train
   logic [6:0]   tap;
   logic [7:0]   next_tap, count;
   logic [2:0]   phase, update_step;
-  logic         tick, any_failed, updating;
+  logic         tick, any_failed, updating, count_end;
   logic [3:0]   limit_seen;
 
   tc_sync #(.WIDTH(4)) u_limit_sync (.clk(clk), .rst_n(rst_n), .d(delay_limit), .q(limit_seen));
@@ -147,7 +147,7 @@ module tc_link_train
     if (!rst_n) begin
       updating    <= 1'b0;
       update_step <= '0;
-    end else if (state == TRAIN_WINDOW && count == window) begin
+    end else if (state == TRAIN_WINDOW && count_end) begin
       updating    <= 1'b1;
       update_step <= '0;
     end else if (updating) begin
@@ -219,6 +219,7 @@ module tc_link_train
       tap        <= '0;
       next_tap   <= '0;
       count      <= '0;
+      count_end  <= 1'b0;
       arrived    <= '0;
       hold       <= 1'b1;
       active     <= 1'b0;
@@ -233,6 +234,17 @@ module tc_link_train
       next_tap   <= 8'(tap) + 8'(step);
       if (updating && update_step == 3'd7 && !next_tap[7]) tap <= next_tap[6:0];
 
+      // The end of each count is registered to keep the comparators out of the state
+      // logic. Every exit clears it, and a move step starts with a gap clock, so it is
+      // never seen stale.
+      unique case (state)
+        TRAIN_MOVE:   count_end <= direction ? &limit_seen || count == LAST_TAP : count == 8'(step);
+        TRAIN_SETTLE: count_end <= count == 8'(TRAIN_SETTLE_CYCLES - 2);
+        TRAIN_LOCK:   count_end <= count == 8'(TRAIN_LOCK_SYMBOLS);
+        TRAIN_WINDOW: count_end <= count == window;
+        default:      count_end <= 1'b0;
+      endcase
+
       unique case (state)
         // Settings are taken once, the core holds them still until the next link reset
         TRAIN_START: begin
@@ -240,9 +252,10 @@ module tc_link_train
           window  <= settings.window;
           min_eye <= settings.min_eye;
           if (settings.enable) begin
-            load_n <= 1'b1;
-            active <= 1'b1;
-            state  <= TRAIN_MOVE;
+            load_n   <= 1'b1;
+            active   <= 1'b1;
+            move_gap <= 1'b1;
+            state    <= TRAIN_MOVE;
           end else begin
             hold  <= 1'b0;
             state <= TRAIN_IDLE;
@@ -253,9 +266,10 @@ module tc_link_train
         // follow the limit flag through its synchronizer are ignored by the line.
         TRAIN_MOVE: begin
           if (!move_gap) begin
-            if (direction ? &limit_seen || count == LAST_TAP : count == 8'(step)) begin
-              count <= '0;
-              state <= TRAIN_SETTLE;
+            if (count_end) begin
+              count     <= '0;
+              count_end <= 1'b0;
+              state     <= TRAIN_SETTLE;
             end else begin
               delay_move <= '1;
               move_gap   <= 1'b1;
@@ -266,17 +280,19 @@ module tc_link_train
 
         TRAIN_SETTLE: begin
           count <= count + 8'd1;
-          if (count == 8'(TRAIN_SETTLE_CYCLES - 1)) begin
-            count <= '0;
-            state <= TRAIN_LOCK;
+          if (count_end) begin
+            count     <= '0;
+            count_end <= 1'b0;
+            state     <= TRAIN_LOCK;
           end
         end
 
         // The full lock time every time, so a training always takes the same time
         TRAIN_LOCK: begin
           if (tick) count <= count + 8'd1;
-          if (count == 8'(TRAIN_LOCK_SYMBOLS)) begin
-            count <= '0;
+          if (count_end) begin
+            count     <= '0;
+            count_end <= 1'b0;
             if (returning) begin
               hold   <= 1'b0;
               active <= 1'b0;
@@ -290,9 +306,11 @@ module tc_link_train
 
         TRAIN_WINDOW: begin
           if (tick) count <= count + 8'd1;
-          if (count == window) begin
+          if (count_end) begin
             count     <= '0;
+            count_end <= 1'b0;
             direction <= 1'b0;
+            move_gap  <= 1'b1;
             if (next_tap > LAST_TAP) state <= TRAIN_CHOOSE;
             else                     state <= TRAIN_MOVE;
           end
