@@ -245,6 +245,14 @@ module tc_link_train
         default:      count_end <= 1'b0;
       endcase
 
+      // Clocks while settling, symbol times while locking and checking
+      if (state == TRAIN_SETTLE || (tick && (state == TRAIN_LOCK || state == TRAIN_WINDOW)))
+        count <= count + 8'd1;
+      if (count_end && !move_gap) begin
+        count     <= '0;
+        count_end <= 1'b0;
+      end
+
       unique case (state)
         // Settings are taken once, the core holds them still until the next link reset
         TRAIN_START: begin
@@ -267,9 +275,7 @@ module tc_link_train
         TRAIN_MOVE: begin
           if (!move_gap) begin
             if (count_end) begin
-              count     <= '0;
-              count_end <= 1'b0;
-              state     <= TRAIN_SETTLE;
+              state <= TRAIN_SETTLE;
             end else begin
               delay_move <= '1;
               move_gap   <= 1'b1;
@@ -278,21 +284,11 @@ module tc_link_train
           end
         end
 
-        TRAIN_SETTLE: begin
-          count <= count + 8'd1;
-          if (count_end) begin
-            count     <= '0;
-            count_end <= 1'b0;
-            state     <= TRAIN_LOCK;
-          end
-        end
+        TRAIN_SETTLE: if (count_end) state <= TRAIN_LOCK;
 
         // The full lock time every time, so a training always takes the same time
         TRAIN_LOCK: begin
-          if (tick) count <= count + 8'd1;
           if (count_end) begin
-            count     <= '0;
-            count_end <= 1'b0;
             if (returning) begin
               hold   <= 1'b0;
               active <= 1'b0;
@@ -305,10 +301,7 @@ module tc_link_train
         end
 
         TRAIN_WINDOW: begin
-          if (tick) count <= count + 8'd1;
           if (count_end) begin
-            count     <= '0;
-            count_end <= 1'b0;
             direction <= 1'b0;
             move_gap  <= 1'b1;
             if (next_tap > LAST_TAP) state <= TRAIN_CHOOSE;
