@@ -53,6 +53,18 @@ module tb_link_sender
   realtime pace_origin = 0;
   longint first_spectrum = 0;
 
+  // Sub-bit timing of each data pair against the forwarded clock
+  real         pair_delay_ps [4] = '{0.0, 0.0, 0.0, 0.0};
+  real         jitter_ps = 0.0;
+  int unsigned jitter_state = 32'h1234_5678;
+  bit          pair_static [4] = '{0, 0, 0, 0};
+  logic        static_level [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  // Long hold-off
+  realtime holdoff_limit_ps = 100.0e6;
+  realtime holdoff_since = -1.0;
+  bit      held_long = 0;
+
   logic [9:0]  pair_symbol [4];
   logic        pair_rd [4];
   logic [63:0] pair_history [4];
@@ -151,6 +163,77 @@ module tb_link_sender
     return 1'b1;
   endfunction
 
+  // The current spectrum is the one the sender would be starting now had it not been held
+  // off. A paced sender reads it from its own time base. A backlogged sender has none, so it
+  // goes where a sender back from a clock stop goes, 4 spectra below the slowest running one.
+  function automatic longint current_spectrum();
+    if (paced)
+      return first_spectrum + longint'($floor(($realtime - pace_origin) * (1.0 + ppm * 1.0e-6) /
+                                              2.56e6));
+    return floor_spectrum;
+  endfunction
+
+  // A sender held off by pause for more than 100 us drops what it could not start and
+  // resumes at the current spectrum. It leaves the skew limiter as soon as pause holds it,
+  // because the limiter would stop the other senders 12 spectra (31 us) later and their
+  // frame timeouts (40 us) would take those links down before the 100 us had passed.
+  task automatic hold_off_step();
+    longint resume, first_dropped;
+    int     dropped;
+    bit     held;
+
+    held = enabled && !hold && frame_slot < 0 && current < frame_count &&
+           pause_history[pause_latency - 1] && !ignore_pause;
+    if (held) begin
+      active = 1'b0;
+      if (holdoff_since < 0.0) holdoff_since = $realtime;
+      if (!held_long && $realtime - holdoff_since > holdoff_limit_ps) begin
+        held_long = 1'b1;
+        if (events_file != 0) $fdisplay(events_file, "%0d holdoff_long %0d %0d", $time, LINK,
+                                        frame_spectrum[current]);
+      end
+      return;
+    end
+    holdoff_since = -1.0;
+    if (!held_long || pause_history[pause_latency - 1]) return;
+
+    held_long = 1'b0;
+    resume = current_spectrum();
+    first_dropped = frame_spectrum[current];
+    dropped = 0;
+    while (current < frame_count && frame_spectrum[current] < resume) begin
+      frame_good[current] = 1'b0;
+      current++;
+      dropped++;
+    end
+    if (current < frame_count) next_spectrum = frame_spectrum[current];
+    if (events_file != 0)
+      $fdisplay(events_file, "%0d holdoff_resume %0d %0d %0d %0d", $time, LINK, dropped,
+                first_dropped, resume);
+  endtask
+
+  // Timing settings from the director; a negative static level releases the pair
+  task automatic set_timing(input string field, input int pair, input real value);
+    if (field == "pair_delay") pair_delay_ps[pair] = value;
+    if (field == "jitter") jitter_ps = value;
+    if (field == "jitter_seed") jitter_state = int'(value) * 32'h9E37_79B9 + LINK + 1;
+    if (field == "pair_static") begin
+      pair_static[pair]  = value >= 0.0;
+      static_level[pair] = value > 0.0;
+    end
+  endtask
+
+  function automatic real jitter_sample();
+    real sum = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      jitter_state ^= jitter_state << 13;
+      jitter_state ^= jitter_state >> 17;
+      jitter_state ^= jitter_state << 5;
+      sum += real'(jitter_state) / 4294967296.0 - 0.5;
+    end
+    return sum * 0.5 * jitter_ps;
+  endfunction
+
   // Build the next slot on every pair
   task automatic next_slot();
     logic [31:0] word;
@@ -159,6 +242,7 @@ module tb_link_sender
 
     pause_history = {pause_history[62:0], pause_in};
     if (flush_slots > 0) flush_slots--;
+    hold_off_step();
 
     // after an outage, frames the other links have left behind are never sent
     if (frame_slot < 0 && catch_up)
@@ -211,6 +295,30 @@ module tb_link_sender
     end
   endtask
 
+  // A pair with a sub-bit delay or jitter changes from its own queue, so its delay may be
+  // longer than a bit. Pairs without either change with the serializer as before.
+  localparam int QUEUE_DEPTH = 16;
+  realtime queue_at   [4][QUEUE_DEPTH];
+  logic    queue_bit  [4][QUEUE_DEPTH];
+  int      queue_head [4] = '{0, 0, 0, 0};
+  int      queue_tail [4] = '{0, 0, 0, 0};
+  bit      pair_direct [4];
+
+  task automatic push_edge(input int pair, input realtime at, input logic value);
+    queue_at[pair][queue_tail[pair]]  = at;
+    queue_bit[pair][queue_tail[pair]] = value;
+    queue_tail[pair] = (queue_tail[pair] + 1) % QUEUE_DEPTH;
+  endtask
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    initial forever begin
+      if (queue_head[p] == queue_tail[p]) @(queue_tail[p]);
+      if (queue_at[p][queue_head[p]] > $realtime) #(queue_at[p][queue_head[p]] - $realtime);
+      data_out[p] = queue_bit[p][queue_head[p]];
+      queue_head[p] = (queue_head[p] + 1) % QUEUE_DEPTH;
+    end
+  end
+
   // Serializer: data changes on the bit boundary and a clock edge follows half a bit later
   initial begin
     real    bit_ps;
@@ -232,6 +340,7 @@ module tb_link_sender
       if (!clock_run) begin
         // a frame cut by the stop can never arrive whole
         if (frame_slot >= 0) frame_good[current] = 1'b0;
+        holdoff_since = -1.0;
         wait (clock_run);
         edge_time = $realtime;
         // the pause samples taken before the stop are stale
@@ -255,7 +364,7 @@ module tb_link_sender
 
       for (int p = 0; p < 4; p++) begin
         pair_history[p] = {pair_history[p][62:0], pair_symbol[p][9 - bit_index]};
-        next_bits[p] = pair_history[p][pair_skew[p]];
+        next_bits[p] = pair_static[p] ? static_level[p] : pair_history[p][pair_skew[p]];
       end
       bit_index++;
 
@@ -266,8 +375,15 @@ module tb_link_sender
       end
 
       edge_time += bit_ps;
+      for (int p = 0; p < 4; p++) begin
+        pair_direct[p] = pair_delay_ps[p] == 0.0 && jitter_ps == 0.0 &&
+                         queue_head[p] == queue_tail[p];
+        if (!pair_direct[p])
+          push_edge(p, edge_time - bit_ps / 2.0 + pair_delay_ps[p] + jitter_sample(), next_bits[p]);
+      end
       #(edge_time - bit_ps / 2.0 - $realtime);
-      data_out = next_bits;
+      for (int p = 0; p < 4; p++)
+        if (pair_direct[p]) data_out[p] = next_bits[p];
       #(edge_time - $realtime);
       clk_out = ~clk_out;
     end

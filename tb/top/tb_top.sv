@@ -811,10 +811,170 @@ module tb_top;
         $fdisplay(events_file, "%0d mark %s", $time, name);
       end else if (command == "finish") begin
         break;
+      end else if (is_training_command(command)) begin
+        run_training_command(line);
       end else begin
         error($sformatf("unknown script command %s", command));
         break;
       end
+    end
+  endtask
+
+  // Trained capture: sender timing
+  real capture_setup_ps = 0.0;
+  real capture_hold_ps  = 0.0;
+  real tap_ps           = 0.0;
+  real delay_set  [NUM_LINKS][4];
+  real jitter_set [NUM_LINKS];
+
+  function automatic bit is_timing_field(input string field);
+    return field == "jitter" || field == "jitter_seed" || field == "capture_setup" ||
+           field == "capture_hold" || field == "tap";
+  endfunction
+
+  task automatic sender_timing(input int link, input string field, input int pair,
+                               input real value);
+    case (link)
+      0: g_sender[0].u_sender.set_timing(field, pair, value);
+      1: g_sender[1].u_sender.set_timing(field, pair, value);
+      2: g_sender[2].u_sender.set_timing(field, pair, value);
+      default: g_sender[3].u_sender.set_timing(field, pair, value);
+    endcase
+  endtask
+
+  task automatic set_pair_delay(input int link, input int pair, input real delay_ps);
+    delay_set[link][pair] = delay_ps;
+    sender_timing(link, "pair_delay", pair, delay_ps);
+  endtask
+
+  task automatic set_sender_timing(input int link, input string field, input real value);
+    if (field == "capture_setup") capture_setup_ps = value;
+    if (field == "capture_hold") capture_hold_ps = value;
+    if (field == "tap") tap_ps = value;
+    if (field == "jitter") jitter_set[link] = value;
+    sender_timing(link, field, 0, value);
+  endtask
+
+  // Trained capture: director commands
+`ifndef TB_NETLIST
+  function automatic logic link_reset_released(input int link);
+    case (link)
+      0: return `TB_CHIP.link_rst_n[0];
+      1: return `TB_CHIP.link_rst_n[1];
+      2: return `TB_CHIP.link_rst_n[2];
+      default: return `TB_CHIP.link_rst_n[3];
+    endcase
+  endfunction
+`else
+  function automatic logic link_reset_released(input int link);
+    return 1'b0;
+  endfunction
+`endif
+
+  function automatic bit is_training_command(input string command);
+    return command == "pair_delay" || command == "pair_static" || command == "drift" ||
+           command == "read_burst" || command == "read_burst_after" ||
+           command == "wait_pause" || command == "wait_link_release" ||
+           command == "wait_at_least";
+  endfunction
+
+  task automatic spi_read_burst(input logic [15:0] address, input int count, input string tag);
+    logic [7:0]  in_byte;
+    logic [31:0] value;
+    spi_begin(8'h03, address);
+    spi_shift(8'h00, in_byte);
+    for (int w = 0; w < count; w++) begin
+      for (int k = 3; k >= 0; k--) begin
+        spi_shift(8'h00, in_byte);
+        value[8*k +: 8] = in_byte;
+      end
+      $fdisplay(events_file, "%0d read %s_%0d %0d", $time, tag, w, value);
+    end
+    spi_end();
+  endtask
+
+  // Delay that puts a pair's data edges the given distance inside its eye edge, taken
+  // from the tap that training chose, so that only the jitter tail reaches the window
+  task automatic drift_pair(input int link, input int pair, input logic [15:0] eye_address,
+                            input string side, input real reach_ps);
+    logic [31:0] eye;
+    real unit, phase, target, delay;
+    int  chosen;
+    spi_read(eye_address, eye);
+    chosen = int'(eye[22:16]);
+    unit   = 1.0e6 / 480.0;
+    delay  = delay_set[link][pair];
+    phase  = unit / 2.0 + delay + chosen * tap_ps;
+    phase  = phase - unit * $floor(phase / unit);
+    if (side == "hold") target = capture_hold_ps + jitter_set[link] - reach_ps;
+    else                target = unit - capture_setup_ps - jitter_set[link] + reach_ps;
+    delay = delay + target - phase;
+    if (delay < 0.0) delay += unit;
+    set_pair_delay(link, pair, delay);
+    $fdisplay(events_file, "%0d drift %0d %0d chosen %0d delay %0.1f", $time, link, pair, chosen,
+              delay);
+  endtask
+
+  task automatic run_training_command(input string line);
+    string       command, tag, side, when;
+    int          code, link, pair, count, level;
+    real         amount, limit;
+    logic [31:0] address, mask, minimum, readback;
+    realtime     deadline;
+
+    code = $sscanf(line, "%s", command);
+    if (command == "pair_delay") begin
+      code = $sscanf(line, "%s %d %d %f", command, link, pair, amount);
+      set_pair_delay(link, pair, amount);
+    end else if (command == "pair_static") begin
+      code = $sscanf(line, "%s %d %d %d", command, link, pair, level);
+      sender_timing(link, "pair_static", pair, real'(level));
+    end else if (command == "drift") begin
+      code = $sscanf(line, "%s %d %d %h %s %f", command, link, pair, address, side, amount);
+      drift_pair(link, pair, address[15:0], side, amount);
+    end else if (command == "read_burst") begin
+      code = $sscanf(line, "%s %h %d %s", command, address, count, tag);
+      spi_read_burst(address[15:0], count, tag);
+    end else if (command == "read_burst_after") begin
+      // read_burst_after <core | link> <link> <address> <words> <tag> <limit us>: the
+      // transfer starts in the first core cycle after that reset has ended
+      code = $sscanf(line, "%s %s %d %h %d %s %f", command, when, link, address, count, tag,
+                     limit);
+      deadline = $realtime + limit * 1.0e6;
+      if (when == "core") wait_core_reset_release(limit);
+      else
+        while (link_reset_released(link) !== 1'b1 && $realtime < deadline)
+          @(posedge `TB_CORE_CLK);
+      if ($realtime >= deadline) error($sformatf("time-out waiting for the %s reset to end", when));
+      @(posedge `TB_CORE_CLK);
+      $fdisplay(events_file, "%0d mark %s_released", $time, when);
+      spi_read_burst(address[15:0], count, tag);
+    end else if (command == "wait_pause") begin
+      code = $sscanf(line, "%s %d %d %f", command, link, level, limit);
+      deadline = $realtime + limit * 1.0e6;
+      while (link_pause[link] !== 1'(level) && $realtime < deadline) #(10000);
+      if (link_pause[link] !== 1'(level))
+        error($sformatf("time-out waiting for pause %0d on link %0d", level, link));
+    end else if (command == "wait_link_release") begin
+      code = $sscanf(line, "%s %d %f", command, link, limit);
+      deadline = $realtime + limit * 1.0e6;
+      while (link_reset_released(link) === 1'b1 && $realtime < deadline) #(10000);
+      while (link_reset_released(link) !== 1'b1 && $realtime < deadline) #(10000);
+      if ($realtime >= deadline) error($sformatf("time-out waiting for link %0d to leave reset", link));
+    end else if (command == "wait_at_least") begin
+      // wait_at_least <address> <mask> <minimum> <limit us>: polls until the masked value
+      // reaches the minimum
+      code = $sscanf(line, "%s %h %h %h %f", command, address, mask, minimum, limit);
+      deadline = $realtime + limit * 1.0e6;
+      do begin
+        spi_read(address[15:0], readback);
+        if ((readback & mask) >= minimum) break;
+        #(5.0e6);
+      end while ($realtime < deadline);
+      if ((readback & mask) < minimum)
+        error($sformatf("time-out waiting for %h under %h at %h to reach %h", readback, mask,
+                        address[15:0], minimum));
+      $fdisplay(events_file, "%0d reg_status %0d", $time, readback);
     end
   endtask
 
@@ -824,6 +984,7 @@ module tb_top;
     string  field, path;
     real    value;
     int     skew [4];
+    real    delays [4];
     path = {case_dir, "/config.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -836,6 +997,12 @@ module tb_top;
       if (field == "skew") begin
         code = $fscanf(fd, "%d %d %d %d\n", skew[0], skew[1], skew[2], skew[3]);
         for (int p = 0; p < 4; p++) set_skew(link, p, skew[p]);
+      end else if (field == "pair_delay") begin
+        code = $fscanf(fd, "%f %f %f %f\n", delays[0], delays[1], delays[2], delays[3]);
+        for (int p = 0; p < 4; p++) set_pair_delay(link, p, delays[p]);
+      end else if (is_timing_field(field)) begin
+        code = $fscanf(fd, "%f\n", value);
+        set_sender_timing(link, field, value);
       end else begin
         code = $fscanf(fd, "%f\n", value);
         set_sender(link, field, value);
