@@ -49,7 +49,7 @@ def build(sources, defines, folder, jobs, includes=(), extra=()):
     folder.mkdir(parents=True, exist_ok=True)
     tb_dir = Path(__file__).resolve().parent
     command = [
-        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-Wno-ZERODLY", "-Wno-MULTIDRIVEN",
         "--timescale", "1ns/1ps", "--top-module", "tb_top", "-o", "Vtb_top",
         "--Mdir", str(folder / "obj"), "--build-jobs", str(jobs), "-CFLAGS", "-O2",
@@ -135,6 +135,15 @@ def same_header(packet, candidates):
     return next((c for c in candidates if c[1] == packet[1] and c[4:12] == packet[4:12]), None)
 
 
+def simulator_errors(folder):
+    """Assertion and error lines that the simulator printed, in order."""
+    path = folder / "sim.out"
+    if not path.exists():
+        return ["simulator output missing"]
+    lines = path.read_text(errors="replace").splitlines()
+    return [line.strip() for line in lines if "%Error" in line or "%Fatal" in line]
+
+
 def check_run(case, folder, returncode, reference=None):
     """Checks of one simulation; returns failure reasons and figures for the report.
 
@@ -148,9 +157,14 @@ def check_run(case, folder, returncode, reference=None):
     failures = []
     figures = {}
 
+    # A failed assertion stops Verilator at once, so its message is the first reason
+    errors = simulator_errors(folder)
+    if errors:
+        failures.append("simulator: " + " / ".join(errors[:2]))
+
     events_path = folder / "events.txt"
     if not events_path.exists():
-        return [f"simulation exited with {returncode} and wrote no events"], figures
+        return failures + [f"simulation exited with {returncode} and wrote no events"], figures
     events = Events(events_path)
     ends = events.of("end")
     if not ends:
@@ -212,6 +226,8 @@ def check_run(case, folder, returncode, reference=None):
 
     if result is None:
         failures += check_common(case, events, folder, expect, figures)
+        failures += check_flag_counts(expect, captured, model_run.run_log(str(reference)),
+                                      reference, figures)
         return failures, figures
 
     # Full Ethernet frames against the model's header builder
@@ -403,7 +419,7 @@ def check_run(case, folder, returncode, reference=None):
         if count < rule.get("min", 1):
             failures.append(f"model flags {count} cells in sub-int {sigma}, the case needs "
                             f"{rule.get('min', 1)}")
-    failures += check_flag_counts(expect, captured, result, figures)
+    failures += check_flag_counts(expect, captured, result, folder / "tb.log", figures)
 
     rule = expect.get("flag_rate")
     if rule:
@@ -431,36 +447,55 @@ def header_count(packet):
             "count": int.from_bytes(packet[18:20], "big"), "weights": weights}
 
 
-def check_flag_counts(expect, captured, result, figures):
+def model_segments(result, log_path):
+    """Model results of each core reset segment, whose sub-int numbers a reset can repeat."""
+    if len(set(result.segment_of_subint)) <= 1:
+        return [result]
+    from tcmodel import run as model_run
+
+    with open(log_path) as log:
+        segments, _, _ = model_run.parse_log(log)
+    parts = []
+    for number, segment in enumerate(segments):
+        part = model_run.ModelResult()
+        model_run.run_segment(segment, part, number)
+        parts.append(part)
+    return parts
+
+
+def check_flag_counts(expect, captured, result, log_path, figures):
     """Flagged-cell counts of the captured packets, rebuilt from the model's per-cell flags.
 
     Every count must equal the flags of its channel summed over the integration's drained
     sub-ints, and flagged plus accepted plus invalid cells must fill every merged sub-int.
     Neither check reads the model's own count, so a count lost in both still fails.
     """
-    rules = expect.get("flag_counts")
-    if rules is None:
-        return []
-    from tcmodel.correlator import BASELINES, cell_ok
+    from tcmodel.correlator import BASELINES, CHANNELS, cell_ok
 
-    if len(set(result.segment_of_subint)) > 1:
-        return ["flag counts are checked only in a run without a core reset"]
     failures = []
-    masks = dict(result.subints)
+    parts = model_segments(result, log_path)
 
     def cells(channel):
         return slice(channel * BASELINES, (channel + 1) * BASELINES)
 
-    # Every packet
+    def drained_in(sigma):
+        return [part for part in parts if sigma in dict(part.subints)]
+
+    # Every packet, against the segment whose model closed its integration
     headers = [header_count(packet) for packet in captured]
     wrong = []
     for header in headers:
         channel, i0 = header["channel"], header["i0"]
+        name = f"I0={i0} channel={channel}"
+        owners = [part for part in parts if any(i.i0 == i0 for i in part.integrations)]
+        if len(owners) != 1:
+            wrong.append(f"packet {name}: {len(owners)} model segments closed its integration")
+            continue
+        masks, flags = dict(owners[0].subints), owners[0].flags
         drained = [s for s in range(i0, i0 + header["length"]) if s in masks]
-        flagged = sum(int(result.flags[s][cells(channel)].sum()) for s in drained)
+        flagged = sum(int(flags[s][cells(channel)].sum()) for s in drained)
         invalid = sum(BASELINES - int(cell_ok(masks[s]).sum()) for s in drained)
         rest = BASELINES * header["merged"] - header["weights"] - header["count"]
-        name = f"I0={i0} channel={channel}"
         if header["merged"] != len(drained):
             wrong.append(f"packet {name} merged {header['merged']} sub-ints, "
                          f"{len(drained)} were drained")
@@ -475,19 +510,24 @@ def check_flag_counts(expect, captured, result, figures):
         failures.append(f"and {len(wrong) - 3} more packets with a wrong count")
     figures["counts_checked"] = len(headers)
     figures["count_max"] = max((h["count"] for h in headers), default=None)
+    if "count_max" in expect and figures["count_max"] != expect["count_max"]:
+        failures.append(f"largest count {figures['count_max']}, the case needs "
+                        f"{expect['count_max']}")
 
     # Sub-ints the case is about
-    for rule in rules:
+    for rule in expect.get("flag_counts", []):
         sigma = rule["subint"]
-        if sigma not in masks:
-            failures.append(f"sub-int {sigma} was never drained")
+        owners = drained_in(sigma)
+        if len(owners) != 1:
+            failures.append(f"sub-int {sigma} was drained in {len(owners)} segments")
             continue
+        masks = dict(owners[0].subints)
         link = rule.get("invalid_link")
         if link is not None and masks[sigma] >> link & 1:
             failures.append(f"link {link} was valid in sub-int {sigma}")
         channel = rule.get("channel")
-        flags = result.flags[sigma] if channel is None else result.flags[sigma][cells(channel)]
-        flagged = int(flags.sum())
+        flags = owners[0].flags[sigma]
+        flagged = int(flags.sum() if channel is None else flags[cells(channel)].sum())
         covering = [h for h in headers if h["i0"] <= sigma < h["i0"] + h["length"]
                     and (channel is None or h["channel"] == channel)]
         where = "" if channel is None else f" of channel {channel}"
@@ -507,6 +547,35 @@ def check_flag_counts(expect, captured, result, figures):
         if any(h["count"] < flagged for h in covering if channel is not None):
             failures.append(f"count {covering[0]['count']}{where} misses the {flagged} flags "
                             f"of sub-int {sigma}")
+
+    # Bursts in one channel: only that channel's packets of their integrations count
+    rule = expect.get("confined_burst")
+    if rule:
+        channel = rule["channel"]
+        integrations = set()
+        for sigma in rule["subints"]:
+            owners = drained_in(sigma)
+            if len(owners) != 1:
+                failures.append(f"sub-int {sigma} was drained in {len(owners)} segments")
+                continue
+            per_channel = owners[0].flags[sigma].reshape(CHANNELS, BASELINES).sum(axis=1)
+            outside = int(per_channel.sum() - per_channel[channel])
+            if per_channel[channel] == 0 or outside:
+                failures.append(f"model flags {per_channel[channel]} cells of channel {channel} "
+                                f"and {outside} of the others in sub-int {sigma}")
+            covering = {h["i0"] for h in headers if h["i0"] <= sigma < h["i0"] + h["length"]}
+            if not covering:
+                failures.append(f"no packet covers sub-int {sigma}")
+            integrations |= covering
+        for i0 in sorted(integrations):
+            packets = [h for h in headers if h["i0"] == i0]
+            counted = sorted(h["channel"] for h in packets if h["count"])
+            figures[f"confined_counts_{i0}"] = {h["channel"]: h["count"] for h in packets
+                                                if h["count"]}
+            if len(packets) != CHANNELS or counted != [channel]:
+                failures.append(f"integration {i0}: {len(packets)} packets, counts in channels "
+                                f"{counted}, expected {CHANNELS} packets and counts in channel "
+                                f"{channel} only")
     return failures
 
 
@@ -678,6 +747,12 @@ def check_trace(case, events, folder, expect, figures):
         words = [w for index in sorted(lines) for w in lines[index]]
         records = {index: words[2 + 64 * index:66 + 64 * index]
                    for index in range((len(words) - 2) // 64)}
+        # A dump reads every stored record unless the case names a shorter length
+        wanted = min(frames, rule["records"]) if "records" in rule else frames
+        figures[f"trace_{tag}"]["records_read"] = len(records)
+        if len(records) != wanted or len(words) != 2 + 64 * len(records):
+            failures.append(f"trace {tag}: {len(words)} words read, {len(records)} whole records, "
+                            f"{wanted} expected of {frames} stored")
         wrong = 0
         if not records:
             failures.append(f"trace {tag}: no records read")
@@ -816,6 +891,70 @@ def load_cases(suite, names):
     return {n: c for n, c in cases.items() if suite in c.get("suites", ["release"])}, []
 
 
+def self_test():
+    """The trace and simulator checks on made-up runs, each of which must pass or fail."""
+    import tempfile
+
+    link, first, stored = 2, 4190, 3
+    frames = {s: bytes((s + i) & 0xFF for i in range(268))
+              for s in range(first, first + stored + 1)}
+    words = [first & 0xFFFFFFFF, first >> 32]
+    for spectrum in range(first, first + stored):
+        payload = frames[spectrum][8:264]
+        words += [int.from_bytes(payload[4 * j:4 * j + 4], "little") for j in range(64)]
+    damaged = list(words)
+    damaged[2 + 64 + 5] ^= 1
+    rule = {"tag": "self", "link": link, "start": first, "reason": 3}
+
+    def events_text(dumped):
+        lines = [f"100 mark trace_arm{link}"]
+        lines += [f"{200 + i} item {link} take frame {s}" for i, s in enumerate(sorted(frames))]
+        status = 3 | link << 4 | 3 << 8
+        lines.append(f"1000 trace self status {status} frames {stored} stop {first + stored}")
+        for index in range(0, len(dumped), 66):
+            text = " ".join(f"{w:08x}" for w in dumped[index:index + 66])
+            lines.append(f"1001 trace_record self {index // 66} {text}")
+        return "\n".join(lines) + "\n"
+
+    trials = [
+        ("whole dump", words, rule, True),
+        ("dump one record short", words[:-64], rule, False),
+        ("dump ending inside a record", words[:-10], rule, False),
+        ("word of record 1 changed", damaged, rule, False),
+        ("short dump of a case that names its length", words[:2 + 64 * 2],
+         dict(rule, records=2), True),
+    ]
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch)
+        (folder / f"link{link}.txt").write_text(
+            "".join(f"{s} 1 0 -1 0 0 0 {b.hex()}\n" for s, b in frames.items()))
+        outcomes = []
+        for name, dumped, trial_rule, should_pass in trials:
+            (folder / "events.txt").write_text(events_text(dumped))
+            reasons = check_trace({}, Events(folder / "events.txt"), folder,
+                                  {"trace": [trial_rule]}, {})
+            outcomes.append((f"trace check, {name}", reasons, should_pass))
+
+        # Verilator's message for a failed immediate assertion, without an end line
+        (folder / "events.txt").unlink()
+        (folder / "sim.out").write_text(
+            "[2071500000] %Error: tc_pkt_fifo.sv:261: Assertion failed in "
+            "tb_top.dut.u_chip.u_eth.u_fifo: packet FIFO: read at the published pointer 12\n"
+            "%Error: /rtl/chip/tc_pkt_fifo.sv:261: Verilog $stop\nAborting...\n")
+        reasons, _ = check_run({}, folder, 1)
+        named = reasons[:1] if reasons and "Assertion failed" in reasons[0] else []
+        outcomes.append(("simulator check, failed assertion named first", named, False))
+
+    for name, reasons, should_pass in outcomes:
+        ok = not reasons if should_pass else bool(reasons)
+        passed, failed = passed + ok, failed + (not ok)
+        verdict = "passes" if not reasons else f"fails ({reasons[0]})"
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {verdict}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: the suite)")
@@ -831,7 +970,11 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
     parser.add_argument("--reference", type=Path,
                         help="build folder of an RTL run whose packets are expected")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run the trace and simulator checks on made-up runs")
     args = parser.parse_args()
+    if args.self_test:
+        return self_test()
     build_dir = args.build_dir.resolve()
 
     cases, missing = load_cases(args.suite, args.cases)
