@@ -268,6 +268,7 @@ def check_run(case, folder, returncode, reference=None):
     failures += check_wire_rate(expect, events, captured, expected, figures)
     failures += check_trace(case, events, folder, expect, figures)
     failures += check_first_cycle(case, events, expect, figures)
+    failures += check_training(case, events, folder, expect, figures)
 
     # Link downs
     downs = {link: [t for t, a in events.of("item") if a[0] == str(link) and a[2] == "down"]
@@ -806,6 +807,240 @@ def check_first_cycle(case, events, expect, figures):
                 figures["eth_outcome"] = "sent"
                 if first_write < accept:
                     failures.append("readout wrote before the packet FIFO accepted")
+    return failures
+
+
+def training_settings(case):
+    """STEP and MIN_EYE that the last training used, from the case's own register writes."""
+    step, min_eye = 2, 16
+    for line in case["script"]:
+        words = line.split()
+        if words[:2] == ["reset", "core"]:
+            step, min_eye = 2, 16
+        elif words[:2] == ["train_set", "step"]:
+            step = min(max(int(words[2], 0), 1), 16)
+        elif words[:2] == ["train_set", "min_eye"]:
+            min_eye = min(max(int(words[2], 0), 1), 127)
+    return step, min_eye
+
+
+def sender_timing(folder, events):
+    """Per link: ppm, jitter and each pair's delay as it stood at the end of the run."""
+    timing = {link: {"delays": [0.0] * 4, "jitter": 0.0, "ppm": 0.0} for link in range(4)}
+    for line in (folder / "config.txt").read_text().splitlines():
+        words = line.split()
+        link = int(words[0])
+        if words[1] == "pair_delay":
+            timing[link]["delays"] = [float(w) for w in words[2:6]]
+        elif words[1] in ("jitter", "ppm"):
+            timing[link][words[1]] = float(words[2])
+    for _, args in events.of("script"):
+        if args[0] == "pair_delay":
+            timing[int(args[1])]["delays"][int(args[2])] = float(args[3])
+    for _, args in events.of("drift"):
+        timing[int(args[0])]["delays"][int(args[1])] = float(args[5])
+    return timing
+
+
+def training_windows(events, link, extra):
+    """Times in which frames of a link may be lost: every pause longer than 10 us (a down and
+    its training), from 2 us before it rises, and the case's own windows."""
+    windows = []
+    rise = None
+    for t, args in events.of("pause"):
+        if args[0] != str(link):
+            continue
+        if args[1] == "1" and rise is None:
+            rise = t
+        elif args[1] == "0" and rise is not None:
+            if t - rise > 10 * PS_PER_US:
+                windows.append((rise - 2 * PS_PER_US, t))
+            rise = None
+    if rise is not None:
+        windows.append((rise - 2 * PS_PER_US, float("inf")))
+    for rule in extra:
+        if rule.get("link", link) != link:
+            continue
+        start, end = events.mark(rule["from"]), events.mark(rule["to"])
+        if start is not None and end is not None:
+            windows.append((start, end))
+    return windows
+
+
+def check_training(case, events, folder, expect, figures):
+    """Trained capture: frames kept, downs explained, no errors after training, edges found."""
+    rule = expect.get("training")
+    if rule is None:
+        return []
+    import eye
+
+    failures = []
+    reads = {a[0]: int(a[1]) for _, a in events.of("read")}
+    end_time = max((t for t, _, _ in events.lines), default=0)
+
+    def word(tag):
+        if tag not in reads:
+            failures.append(f"register read {tag} missing")
+            return None
+        return reads[tag]
+
+    # No frame sent whole is lost outside the training windows
+    for window in rule.get("windows", []):
+        for name in (window["from"], window["to"]):
+            if events.mark(name) is None:
+                failures.append(f"mark {name} of a loss window missing")
+    items = {link: set() for link in range(4)}
+    for _, a in events.of("item"):
+        if a[2] == "frame":
+            items[int(a[0])].add(int(a[3]))
+    starts = {(a[0], a[1]): t for t, a in events.of("start")}
+    margin = expect.get("lost_margin_us", 150.0) * PS_PER_US
+    lost_total = {}
+    for link in range(4):
+        windows = training_windows(events, link, rule.get("windows", []))
+        sent = [(starts.get((a[0], a[1]), t), t, int(a[1])) for t, a in events.of("sent")
+                if a[0] == str(link) and a[2] == "1"]
+        lost = [s for begin, end, s in sent if end < end_time - margin and s not in items[link]
+                and not any(w0 <= end and begin <= w1 for w0, w1 in windows)]
+        lost_total[link] = len(lost)
+        if lost:
+            failures.append(f"link {link}: {len(lost)} frames sent whole outside training never "
+                            f"reached the corner turn, first {lost[0]}")
+    figures["frames_lost_outside_training"] = lost_total
+
+    # Downs and their cause, from LINK_DOWNS and LINK_STATE read at the end
+    downs = rule.get("downs", {})
+    causes = rule.get("cause", {})
+    for link in range(4):
+        count = word(f"link{link}_end_3")
+        state = word(f"link{link}_end_5")
+        if count is None or state is None:
+            continue
+        figures[f"downs{link}"] = count
+        wanted = downs.get(str(link), 0)
+        if isinstance(wanted, list):
+            ok = wanted[0] <= count <= wanted[1]
+        else:
+            ok = count == wanted
+        if not ok:
+            failures.append(f"link {link}: LINK_DOWNS {count}, expected {wanted}")
+        cause = state >> 8 & 7
+        if str(link) in causes and cause != causes[str(link)]:
+            failures.append(f"link {link}: cause of the last down {cause}, expected "
+                            f"{causes[str(link)]}")
+        if state & 1 == 0:
+            failures.append(f"link {link} not up at the end (LINK_STATE {state:#x})")
+
+    # Trainings completed and failed, from LINK_TRAININGS at the end
+    for link, (completed, failed) in rule.get("trainings", {}).items():
+        value = word(f"link{link}_end_6")
+        if value is None:
+            continue
+        got = (value & 0xFFFF, value >> 16)
+        figures[f"trainings{link}"] = list(got)
+        if got[0] != completed or not (failed[0] <= got[1] <= failed[1]
+                                       if isinstance(failed, list) else got[1] == failed):
+            failures.append(f"link {link}: trainings {got[0]} completed, {got[1]} failed, "
+                            f"expected {completed} and {failed}")
+
+    # No code error once the last training has completed
+    tag = rule.get("errors_from")
+    if tag:
+        for link in range(4):
+            before, after = word(f"link{link}_{tag}_2"), word(f"link{link}_end_2")
+            if before is not None and after is not None and after != before:
+                failures.append(f"link {link}: {after - before} code errors after training")
+
+    # Exact register values and values kept across a reset
+    for tag, value in rule.get("reads", {}).items():
+        got = word(tag)
+        if got is not None and got != value:
+            failures.append(f"{tag} read {got:#x}, expected {value:#x}")
+    for first, second in rule.get("same", []):
+        pairs = [(t, t.replace(first, second, 1)) for t in reads if t.startswith(first + "_")]
+        if not pairs:
+            failures.append(f"no reads tagged {first}")
+        for tag, other in pairs:
+            if word(other) is not None and reads[tag] != reads[other]:
+                failures.append(f"{other} read {reads[other]:#x}, {tag} read {reads[tag]:#x}")
+
+    # First-cycle reads start one core cycle (18.2 ns) after the reset ends
+    for when in ("core", "link0", "link1", "link2", "link3"):
+        mark = events.mark(f"{when}_released")
+        if mark is None:
+            continue
+        ends = [t for t, a in events.of("reset_release") if t <= mark] if when == "core" else \
+            [t for t, a in events.of("link_reset_release") if a[0] == when[4:] and t <= mark]
+        if not ends or mark - ends[-1] > 2 * 18182:
+            failures.append(f"the read after the {when} reset started "
+                            f"{(mark - ends[-1]) / 1000.0 if ends else float('nan'):.1f} ns after it")
+
+    # Hold-off: the listed links drop and resume, the others never hold off that long
+    holdoff = rule.get("holdoff")
+    if holdoff:
+        start = events.mark(holdoff["from"])
+        resumed = {int(a[0]) for t, a in events.of("holdoff_resume")
+                   if start is not None and t > start and int(a[1]) > 0}
+        figures["holdoff_links"] = sorted(resumed)
+        if start is None or resumed != set(holdoff["links"]):
+            failures.append(f"links {sorted(resumed)} dropped spectra after a long hold-off, "
+                            f"expected {holdoff['links']}")
+
+    # Valid within the limit of a reset or a returning pair
+    subints = [(t, int(a[1])) for t, a in events.of("subint")]
+    for check in rule.get("valid_within", []):
+        start = events.mark(check["from"])
+        link = check["link"]
+        valid = None if start is None else next(
+            (t for t, mask in subints if t > start and mask >> link & 1), None)
+        if valid is None:
+            failures.append(f"link {link} never valid after {check['from']}")
+            continue
+        figures[f"valid_{check['from']}_link{link}_us"] = round((valid - start) / PS_PER_US, 1)
+        if valid - start > check.get("max_us", 1000.0) * PS_PER_US:
+            failures.append(f"link {link} valid {(valid - start) / PS_PER_US:.1f} us after "
+                            f"{check['from']}")
+
+    # Edges and chosen tap of every pair against the programmed delay
+    check = rule.get("eyes")
+    if check:
+        step, min_eye = training_settings(case)
+        capture = eye.capture_figures()
+        timing = sender_timing(folder, events)
+        table = {}
+        for link in check["links"]:
+            for pair in range(4):
+                value = word(f"eyes_{check['tag']}_{4 * link + pair}")
+                if value is None:
+                    continue
+                got = eye.decode(value)
+                sender = timing[link]
+                want = eye.expected_eye(sender["delays"][pair], capture, step, sender["jitter"],
+                                        sender["ppm"])
+                name = f"{link}.{pair}"
+                table[name] = [got["left"], got["right"], got["chosen"], want["left"],
+                               want["right"], want["chosen"]]
+                width = got["right"] - got["left"] + step
+                wrong = []
+                if not got["passed"]:
+                    wrong.append("not passed")
+                if got["failures"] != check.get("failures", {}).get(name, 0):
+                    wrong.append(f"{got['failures']} failed trainings, expected "
+                                 f"{check.get('failures', {}).get(name, 0)}")
+                if got["passed"] != (width >= min_eye):
+                    wrong.append(f"passed bit {got['passed']} for a run {width} taps wide")
+                if got["left"] % step or got["right"] % step:
+                    wrong.append(f"edges off the grid of STEP {step}")
+                if got["chosen"] != (got["left"] + got["right"]) // 2:
+                    wrong.append("chosen tap not the middle of its edges")
+                for field in ("left", "right", "chosen"):
+                    if abs(got[field] - want[field]) > want["tolerance"]:
+                        wrong.append(f"{field} {got[field]} against {want[field]} "
+                                     f"+-{want['tolerance']}")
+                if wrong:
+                    failures.append(f"pair {name} (delay {sender['delays'][pair]:.0f} ps): "
+                                    f"{', '.join(wrong)}")
+        figures["eyes"] = table
     return failures
 
 

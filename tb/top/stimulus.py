@@ -224,6 +224,8 @@ class ScriptWriter:
         return index
 
     def add(self, text):
+        if training_step(self, text):
+            return
         words = text.split()
         op, args = words[0], words[1:]
         out = self.lines
@@ -239,6 +241,8 @@ class ScriptWriter:
             out.extend(f"sender {link} hold 1" for link in links)
             out.extend(f"sender {link} enable 1" for link in links)
             out.append("wait_us 30")
+            # the streams start once every link has trained, so none loses its first spectra
+            out.extend(f"wait_pause {link} 0 1500" for link in links)
             out.extend(f"sender {link} hold 0" for link in links)
         elif op == "stop_senders":
             out.extend(f"sender {link} hold 1" for link in range(NUM_LINKS))
@@ -360,12 +364,116 @@ class ScriptWriter:
         path.write_text("\n".join(self.lines + ["finish"]) + "\n")
 
 
+# Trained capture registers
+TRAIN_ADDRESS = {"enable": 0x0030, "retrain": 0x0031, "step": 0x0032, "window": 0x0033,
+                 "min_eye": 0x0034}
+LINK_BLOCK = 0x0040
+LINK_BLOCK_WORDS = 7
+PAIR_EYE = 0x00C0
+TIMING_DEFAULTS = {"pair_delay": [[0.0] * 4] * NUM_LINKS, "jitter": [0.0] * NUM_LINKS}
+
+
+def uses_timing(case):
+    links = case.get("links", {})
+    return "training" in case.get("expect", {}) or any(key in links for key in TIMING_DEFAULTS)
+
+
+def write_sender_timing(case, variant, folder):
+    """Sub-bit delays, jitter and the capture figures that the drift command needs."""
+    if not uses_timing(case):
+        return
+    import eye
+
+    settings = {key: list(value) for key, value in TIMING_DEFAULTS.items()}
+    for source in (case.get("links", {}), variant.get("links", {})):
+        for key in TIMING_DEFAULTS:
+            if key in source:
+                settings[key] = list(source[key])
+    figures = eye.capture_figures()
+    unit = eye.unit_interval_ps()
+    with open(folder / "config.txt", "a") as out:
+        for link in range(NUM_LINKS):
+            delays = [float(d) for d in settings["pair_delay"][link]]
+            jitter = float(settings["jitter"][link])
+            if min(delays) < 0.0 or jitter >= unit / 4.0:
+                raise ValueError(f"link {link}: delays {delays} and jitter {jitter} ps out of range")
+            out.write(f"{link} pair_delay {' '.join(str(d) for d in delays)}\n")
+            out.write(f"{link} jitter {jitter}\n")
+            out.write(f"{link} jitter_seed {case.get('seed', 1)}\n")
+        out.write(f"0 capture_setup {float(figures['setup_ps'])}\n")
+        out.write(f"0 capture_hold {float(figures['hold_ps'])}\n")
+        out.write(f"0 tap {float(figures['tap_ps'])}\n")
+
+
+def read_group(name):
+    """Address and length of a register group read in one burst."""
+    if name == "eyes":
+        return PAIR_EYE, 16
+    if name == "train":
+        return TRAIN_ADDRESS["enable"], len(TRAIN_ADDRESS)
+    if name.startswith("link"):
+        return LINK_BLOCK + 8 * int(name[4:]), LINK_BLOCK_WORDS
+    raise ValueError(f"unknown register group {name}")
+
+
+# Steps that go to the director as written, each followed by a mark named after them
+MARKED_STEPS = {
+    "pair_delay": "pair_delay{0}_{1}",
+    "wait_pause": "pause{0}_{1}",
+    "wait_link_release": "link_release{0}",
+}
+
+
+def training_step(writer, text):
+    """Script steps of the training cases; False for a step that is not one of them."""
+    words = text.split()
+    op, args = words[0], words[1:]
+    out = writer.lines
+    if op in MARKED_STEPS:
+        out.append(text)
+        out.append("mark " + MARKED_STEPS[op].format(*args))
+    elif op == "retrain":
+        out.append(f"write {TRAIN_ADDRESS['retrain']:x} {1 << int(args[0]):x}")
+        out.append(f"mark retrain{args[0]}")
+    elif op == "train_set":
+        out.append(f"write {TRAIN_ADDRESS[args[0]]:x} {int(args[1], 0):x}")
+    elif op == "read_group":
+        # read_group <eyes | train | link<L>> <tag>: events read <group>_<tag>_<word>
+        address, count = read_group(args[0])
+        out.append(f"read_burst {address:x} {count} {args[0]}_{args[1]}")
+    elif op == "read_after":
+        # read_after <core | link<L>> <group> <tag>: the burst starts in the first core cycle
+        # after that reset ends
+        address, count = read_group(args[1])
+        when, link = ("core", 0) if args[0] == "core" else ("link", int(args[0][4:]))
+        out.append(f"read_burst_after {when} {link} {address:x} {count} {args[1]}_{args[2]} 1500")
+    elif op == "wait_trained":
+        # wait_trained <link> <completed trainings> <limit us>
+        address = LINK_BLOCK + 8 * int(args[0]) + LINK_BLOCK_WORDS - 1
+        out.append(f"wait_at_least {address:x} ffff {int(args[1]):x} {args[2]}")
+        out.append(f"mark trained{args[0]}")
+    elif op == "pair_static":
+        # pair_static <link> <pair> <0 | 1 | off>
+        level = -1 if args[2] == "off" else int(args[2])
+        out.append(f"pair_static {args[0]} {args[1]} {level}")
+        out.append(f"mark static{args[0]}_{args[1]}_{args[2]}")
+    elif op == "drift":
+        # drift <link> <pair> <hold | setup> <reach ps>
+        link, pair = int(args[0]), int(args[1])
+        out.append(f"drift {link} {pair} {PAIR_EYE + 4 * link + pair:x} {args[2]} {float(args[3])}")
+        out.append(f"mark drift{link}")
+    else:
+        return False
+    return True
+
+
 def prepare(case, variant, folder):
     """Writes every stimulus file of one run and returns the streams and settings."""
     folder.mkdir(parents=True, exist_ok=True)
     streams = build_streams(case)
     write_streams(streams, folder)
     settings = write_config(case, variant, folder)
+    write_sender_timing(case, variant, folder)
     script = ScriptWriter(streams)
     # a variant can fill in fields of the script, written as {name}
     for step in case["script"]:

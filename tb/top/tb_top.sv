@@ -947,7 +947,8 @@ module tb_top;
           @(posedge `TB_CORE_CLK);
       if ($realtime >= deadline) error($sformatf("time-out waiting for the %s reset to end", when));
       @(posedge `TB_CORE_CLK);
-      $fdisplay(events_file, "%0d mark %s_released", $time, when);
+      $fdisplay(events_file, "%0d mark %s_released", $time,
+                when == "core" ? when : $sformatf("link%0d", link));
       spi_read_burst(address[15:0], count, tag);
     end else if (command == "wait_pause") begin
       code = $sscanf(line, "%s %d %d %f", command, link, level, limit);
