@@ -895,12 +895,20 @@ def check_training(case, events, folder, expect, figures):
             items[int(a[0])].add(int(a[3]))
     starts = {(a[0], a[1]): t for t, a in events.of("start")}
     margin = expect.get("lost_margin_us", 150.0) * PS_PER_US
+    core_resets = [t for t, _ in events.of("reset_assert")]
     lost_total = {}
     for link in range(4):
         windows = training_windows(events, link, rule.get("windows", []))
         sent = [(starts.get((a[0], a[1]), t), t, int(a[1])) for t, a in events.of("sent")
                 if a[0] == str(link) and a[2] == "1"]
+        # a core reset empties the bridge FIFO, so the frames still queued there are gone
+        queued = set()
+        for reset in core_resets:
+            read = max((int(a[3]) for t, a in events.of("item")
+                        if t < reset and a[0] == str(link) and a[2] == "frame"), default=-1)
+            queued |= {s for _, end, s in sent if end < reset and s > read}
         lost = [s for begin, end, s in sent if end < end_time - margin and s not in items[link]
+                and s not in queued
                 and not any(w0 <= end and begin <= w1 for w0, w1 in windows)]
         lost_total[link] = len(lost)
         if lost:
@@ -1015,9 +1023,13 @@ def check_training(case, events, folder, expect, figures):
                     continue
                 got = eye.decode(value)
                 sender = timing[link]
-                want = eye.expected_eye(sender["delays"][pair], capture, step, sender["jitter"],
-                                        sender["ppm"])
                 name = f"{link}.{pair}"
+                try:
+                    want = eye.expected_eye(sender["delays"][pair], capture, step,
+                                            sender["jitter"], sender["ppm"])
+                except ValueError as exc:
+                    failures.append(f"pair {name}: {exc}")
+                    continue
                 table[name] = [got["left"], got["right"], got["chosen"], want["left"],
                                want["right"], want["chosen"]]
                 width = got["right"] - got["left"] + step
