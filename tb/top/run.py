@@ -859,12 +859,17 @@ def training_windows(events, link, extra):
     if rise is not None:
         windows.append((rise - 2 * PS_PER_US, float("inf")))
     for rule in extra:
-        if rule.get("link", link) != link:
-            continue
-        start, end = events.mark(rule["from"]), events.mark(rule["to"])
-        if start is not None and end is not None:
-            windows.append((start, end))
+        if rule.get("link", link) == link and case_window(events, rule):
+            windows.append(case_window(events, rule))
     return windows
+
+
+def case_window(events, rule):
+    """From a mark to the first later mark of the other name, or None."""
+    start = events.mark(rule["from"])
+    end = None if start is None else next(
+        (t for t, a in events.of("mark") if a[0] == rule["to"] and t > start), None)
+    return None if end is None else (start, end)
 
 
 def check_training(case, events, folder, expect, figures):
@@ -886,9 +891,8 @@ def check_training(case, events, folder, expect, figures):
 
     # No frame sent whole is lost outside the training windows
     for window in rule.get("windows", []):
-        for name in (window["from"], window["to"]):
-            if events.mark(name) is None:
-                failures.append(f"mark {name} of a loss window missing")
+        if case_window(events, window) is None:
+            failures.append(f"loss window {window['from']} to {window['to']} not found")
     items = {link: set() for link in range(4)}
     for _, a in events.of("item"):
         if a[2] == "frame":

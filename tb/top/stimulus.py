@@ -241,8 +241,7 @@ class ScriptWriter:
             out.extend(f"sender {link} hold 1" for link in links)
             out.extend(f"sender {link} enable 1" for link in links)
             out.append("wait_us 30")
-            # the streams start once every link has trained, so none loses its first spectra
-            out.extend(f"wait_pause {link} 0 1500" for link in links)
+            out.append(f"wait_first_training {sum(1 << link for link in links):x} 1500")
             out.extend(f"sender {link} hold 0" for link in links)
         elif op == "stop_senders":
             out.extend(f"sender {link} hold 1" for link in range(NUM_LINKS))

@@ -875,7 +875,7 @@ module tb_top;
     return command == "pair_delay" || command == "pair_static" || command == "drift" ||
            command == "read_burst" || command == "read_burst_after" ||
            command == "wait_pause" || command == "wait_link_release" ||
-           command == "wait_at_least";
+           command == "wait_at_least" || command == "wait_first_training";
   endfunction
 
   task automatic spi_read_burst(input logic [15:0] address, input int count, input string tag);
@@ -956,6 +956,18 @@ module tb_top;
       while (link_pause[link] !== 1'(level) && $realtime < deadline) #(10000);
       if (link_pause[link] !== 1'(level))
         error($sformatf("time-out waiting for pause %0d on link %0d", level, link));
+    end else if (command == "wait_first_training") begin
+      // The senders idle until every link has trained, and their time base moves on by the
+      // same time, so the streams start as they did when the links aligned within 30 us
+      code = $sscanf(line, "%s %h %f", command, mask, limit);
+      deadline = $realtime + limit * 1.0e6;
+      amount = $realtime;
+      while ((link_pause & mask[3:0]) !== 4'b0000 && $realtime < deadline) #(10000);
+      if ((link_pause & mask[3:0]) !== 4'b0000)
+        error("time-out waiting for the first training of the enabled links");
+      for (int l = 0; l < NUM_LINKS; l++)
+        if (mask[l]) sender_timing(l, "pace_shift", 0, $realtime - amount);
+      $fdisplay(events_file, "%0d first_training %0.0f", $time, $realtime - amount);
     end else if (command == "wait_link_release") begin
       code = $sscanf(line, "%s %d %f", command, link, limit);
       deadline = $realtime + limit * 1.0e6;
