@@ -62,6 +62,8 @@ module tb_link_sender
 
   // Long hold-off
   realtime holdoff_limit_ps = 100.0e6;
+  realtime limiter_leave_ps = 20.0e6;
+  longint  newest_spectrum = -1;
   realtime holdoff_since = -1.0;
   bit      held_long = 0;
 
@@ -164,19 +166,19 @@ module tb_link_sender
   endfunction
 
   // The current spectrum is the one the sender would be starting now had it not been held
-  // off. A paced sender reads it from its own time base. A backlogged sender has none, so it
-  // goes where a sender back from a clock stop goes, 4 spectra below the slowest running one.
+  // off. A paced sender reads it from its own time base. A backlogged sender has none and
+  // takes the newest spectrum that another sender in the skew limiter has reached.
   function automatic longint current_spectrum();
     if (paced)
       return first_spectrum + longint'($floor(($realtime - pace_origin) * (1.0 + ppm * 1.0e-6) /
                                               2.56e6));
-    return floor_spectrum;
+    return newest_spectrum >= 0 ? newest_spectrum : frame_spectrum[current];
   endfunction
 
   // A sender held off by pause for more than 100 us drops what it could not start and
-  // resumes at the current spectrum. It leaves the skew limiter as soon as pause holds it,
-  // because the limiter would stop the other senders 12 spectra (31 us) later and their
-  // frame timeouts (40 us) would take those links down before the 100 us had passed.
+  // resumes at the current spectrum. It leaves the skew limiter after 20 us, because the
+  // limiter stops a sender 12 spectra ahead of it at once, and that sender's link would go
+  // down on its frame timeout (40 us) long before the 100 us had passed.
   task automatic hold_off_step();
     longint resume, first_dropped;
     int     dropped;
@@ -185,8 +187,8 @@ module tb_link_sender
     held = enabled && !hold && frame_slot < 0 && current < frame_count &&
            pause_history[pause_latency - 1] && !ignore_pause;
     if (held) begin
-      active = 1'b0;
       if (holdoff_since < 0.0) holdoff_since = $realtime;
+      if ($realtime - holdoff_since > limiter_leave_ps) active = 1'b0;
       if (!held_long && $realtime - holdoff_since > holdoff_limit_ps) begin
         held_long = 1'b1;
         if (events_file != 0) $fdisplay(events_file, "%0d holdoff_long %0d %0d", $time, LINK,

@@ -855,6 +855,18 @@ module tb_top;
     sender_timing(link, field, 0, value);
   endtask
 
+  // Newest spectrum of the senders in the skew limiter, where a backlogged sender resumes
+  function automatic longint newest_other(input int link);
+    longint newest = -1;
+    for (int m = 0; m < NUM_LINKS; m++)
+      if (m != link && active_of[m] && next_of[m] > newest) newest = next_of[m];
+    return newest;
+  endfunction
+
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_newest
+    always #10000 g_sender[L].u_sender.newest_spectrum = newest_other(L);
+  end
+
   // Trained capture: director commands
 `ifndef TB_NETLIST
   function automatic logic link_reset_released(input int link);
