@@ -42,17 +42,6 @@ module tb_link_sender
   int   slip_request = 0;
   bit   ignore_pause = 0;
 
-  // A sender held off for longer than 100 us drops the spectra that it could not start
-  // and resumes near the other links, as after a clock stop. It stops holding the other
-  // senders back after 20 us of pause, half a frame timeout, so that a link that trains
-  // cannot time the others out through the skew limit.
-  localparam int LIMIT_SLOTS    = 960;
-  localparam int HOLD_OFF_SLOTS = 4800;
-
-  int     paused_slots = 0;
-  bit     held_off = 0;
-  bit     out_of_limit = 0;
-
   // Shared with the other senders for the skew limit
   bit     active = 0;
   longint next_spectrum = 0;
@@ -257,17 +246,6 @@ module tb_link_sender
     pause_history = {pause_history[62:0], pause_in};
     if (flush_slots > 0) flush_slots--;
     hold_off_step();
-
-    if (pause_history[pause_latency - 1] && !ignore_pause) begin
-      if (paused_slots < HOLD_OFF_SLOTS) paused_slots++;
-      else held_off = 1'b1;
-      out_of_limit = paused_slots >= LIMIT_SLOTS;
-    end else begin
-      paused_slots = 0;
-      if (held_off) catch_up = 1'b1;
-      held_off     = 1'b0;
-      out_of_limit = 1'b0;
-    end
 
     // after an outage, frames the other links have left behind are never sent
     if (frame_slot < 0 && catch_up)

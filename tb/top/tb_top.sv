@@ -150,11 +150,10 @@ module tb_top;
 
   for (genvar L = 0; L < NUM_LINKS; L++) begin : g_skew_probe
     always @(g_sender[L].u_sender.next_spectrum or g_sender[L].u_sender.active or
-             g_sender[L].u_sender.clock_run or g_sender[L].u_sender.hold or
-             g_sender[L].u_sender.out_of_limit) begin
+             g_sender[L].u_sender.clock_run or g_sender[L].u_sender.hold) begin
       next_of[L]   = g_sender[L].u_sender.next_spectrum;
       active_of[L] = g_sender[L].u_sender.active && g_sender[L].u_sender.clock_run &&
-                     !g_sender[L].u_sender.hold && !g_sender[L].u_sender.out_of_limit;
+                     !g_sender[L].u_sender.hold;
     end
   end
 
