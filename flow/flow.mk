@@ -46,9 +46,9 @@ $(TOP_JSON): $(SHELL_BUILD)/synth.stamp
 	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth.log \
 	  || { rm -f $@; echo "synthesis: ABC failed"; exit 1; }
 
-# Link input delay controls: held while tc_link ties LOADN low, routed once the link trainer
-# drives them
-LINK_DELAY_CONTROLS = held
+# Link input delay controls: the trainer drives LOADN, MOVE and DIRECTION, so each must be
+# routed from logic (held is for a netlist that ties LOADN low)
+LINK_DELAY_CONTROLS = routed
 
 # Pack only, for CI
 pack: check-constraints $(TOP_JSON)
