@@ -31,6 +31,8 @@ RTL_OPERATORS = [
     ("minus-to-plus", r"(?<=[\w\)\]]) - (?=[\w\(])", " + "),
     ("one-to-zero", r"1'b1", "1'b0"),
     ("zero-to-one", r"1'b0", "1'b1"),
+    ("midpoint-to-left", r"\(8'\((\w+)(\[\w+\])\) \+ 8'\((\w+)(\[\w+\])\)\) >> 1",
+     r"(8'(\1\2) + 8'(\1\2)) >> 1"),
 ]
 
 CONSTRAINT_OPERATORS = [
