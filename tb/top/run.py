@@ -1017,6 +1017,7 @@ def check_training(case, events, folder, expect, figures):
     check = rule.get("eyes")
     if check:
         step, min_eye = training_settings(case)
+        step = rule.get("step", step)
         capture = eye.capture_figures()
         timing = sender_timing(folder, events)
         table = {}
@@ -1057,6 +1058,15 @@ def check_training(case, events, folder, expect, figures):
                     failures.append(f"pair {name} (delay {sender['delays'][pair]:.0f} ps): "
                                     f"{', '.join(wrong)}")
         figures["eyes"] = table
+
+        # A STEP written during a training must not reach it, so some edge is off its grid
+        kept = check.get("kept_step")
+        if kept:
+            edges = [v for name, row in table.items() if int(name[0]) in kept["links"]
+                     for v in row[:2]]
+            if not edges or all(v % kept["written"] == 0 for v in edges):
+                failures.append(f"every edge of links {kept['links']} is a multiple of the STEP "
+                                f"{kept['written']} written during the training")
     return failures
 
 
