@@ -86,7 +86,7 @@ The receiver expects:
 FIFO, when the link stops ahead of a reset and whenever the link is in reset. It falls
 after a reset once the link's pairs are trained and all four are aligned on idle commas,
 so a paused sender must keep sending idles. A training holds ``link_pause`` for up to
-0.5 ms (237 us at the reset values). A sender held off for more than 100 us drops the
+0.5 ms (238 us at the reset values). A sender held off for more than 100 us drops the
 spectra that it could not start and, when ``link_pause`` falls, resumes at the current
 spectrum. Shorter pauses, which back-pressure causes, never make it drop a spectrum.
 

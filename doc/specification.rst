@@ -338,8 +338,9 @@ moves, the settling time, at most the lock limit and the window::
 
 At the reset values (STEP 2, WINDOW 128) a position is 436 link clocks (3.63 us) and the
 sweep of 64 positions 232 us. The descent to tap 0 and the move back to the chosen tap
-take at most 2 x 127 moves of 2 link clocks and two settling times, 4.8 us together with
-the last lock, so a training takes 237 us. WINDOW is clamped to 16 to 128 symbols and
+take at most 2 x 127 moves of 2 link clocks and two settling times (572 link clocks,
+4.8 us), and the last lock up to 80 more, so a training takes at most 238 us. Positions
+at which no pair locks end early, so a training is often shorter. WINDOW is clamped to 16 to 128 symbols and
 STEP to 1 to 16 taps. The longest setting (STEP 1, WINDOW 128) gives 128 positions of
 434 link clocks, a sweep of 463 us and a training of 468 us. MIN_EYE is clamped to 1 to
 127 taps. Its reset value of 16 taps (0.4 ns) is about a fifth of the unit interval,
@@ -363,7 +364,7 @@ because that is where a test can see it. In the worst case:
    * - Stop, reset and edge-clock restart (one restart period)
      - 20 us
    * - Descent, sweep, move to the chosen tap and last lock
-     - 237 us (468 us at the longest setting)
+     - 238 us (468 us at the longest setting)
    * - Deskew on the next start slot
      - 2.6 us
    * - Admission at the next boundary (up to 63 spectra)
@@ -371,14 +372,14 @@ because that is where a test can see it. In the worst case:
    * - First valid sub-integration to its drain (32 spectra and the drain)
      - 100 us
    * - Total
-     - 692 us (923 us)
+     - 693 us (923 us)
 
 Both are within the 1 ms limit. A pair whose data is missing when a training starts
 and returns during it makes that training fail, unless its eye lies in the part of the
 sweep after the return. The failure is known at the end of the sweep, the link goes
 down and restarts within about 5 us while its clock runs, and the next training
 succeeds. Counted from the return of the data, the link is then valid within
-237 + 5 + 237 + 2.6 + 161 + 100 = 743 us at the reset values. A realignment without
+238 + 5 + 238 + 2.6 + 161 + 100 = 745 us at the reset values. A realignment without
 training (enable cleared) takes about 250 us as before.
 
 Sender hold-off
