@@ -339,9 +339,9 @@ moves, the settling time, at most the lock limit and the window::
 At the reset values (STEP 2, WINDOW 128) a position is 436 link clocks (3.63 us) and the
 sweep of 64 positions 232 us. The descent to tap 0 and the move back to the chosen tap
 take at most 2 x 127 moves of 2 link clocks and two settling times (572 link clocks,
-4.8 us), and the last lock up to 80 more, so a training takes at most 238 us. Positions
-at which no pair locks end early, so a training is often shorter. WINDOW is clamped to 16 to 128 symbols and
-STEP to 1 to 16 taps. The longest setting (STEP 1, WINDOW 128) gives 128 positions of
+4.8 us), and the last lock up to 80 more, so a training takes at most 238 us. Every
+position waits the full lock time, so a training takes about the same time wherever the
+eyes lie. WINDOW is clamped to 16 to 128 symbols and STEP to 1 to 16 taps. The longest setting (STEP 1, WINDOW 128) gives 128 positions of
 434 link clocks, a sweep of 463 us and a training of 468 us. MIN_EYE is clamped to 1 to
 127 taps. Its reset value of 16 taps (0.4 ns) is about a fifth of the unit interval,
 well below the eye of about 50 taps that the assumed setup and hold window and a matched
