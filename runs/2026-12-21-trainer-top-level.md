@@ -176,7 +176,8 @@ in the fixed-delay run (LINK_STATE 0x703). This is the behaviour of release 1.1 
 ## CI time
 
 train_skew_jitter_short is the only training case in the CI suite, at 100 s of wall time
-with three cases at a time, which is about 35 s of suite time. The whole CI top-level suite
+with three cases at a time. That adds about a third of it, 35 s, to the suite, which is an
+estimate, since the suite was not run again without it. The whole CI top-level suite
 took 23 min 47 s (3,901 s of case time). Most of the growth is not in these cases. The smoke
 case took 35 s on the tree before the trained capture and 53 to 113 s after it, depending on
 the load of the machine. In one pair of runs it took 113 s, and 60 s in a scratch build whose
