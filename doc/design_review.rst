@@ -380,3 +380,83 @@ names the check that now fails on the case.
      - Link unit bench ``tb_bridge_stop`` (328 returns around and after the link reset
        with a tear model, every item compared; the old bridge fails it)
        (``runs/2026-12-21-bridge-torn-pointer.md``).
+
+Trained capture
+---------------
+
+The third release's plan for trained capture was reviewed in the same way, against the
+requirements and the whole plan, with the second release's specification of the link
+receiver, its timing budget and the testbench sender for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A 700 us sweep holds link 3's ``pause`` while links 0 to 2 run at spectrum 4000,
+       and link 3 returns with f0 = 3727, below a boundary already passed, so its
+       validity depends on timing. In the testbench the paused sender kept the others in
+       the skew limiter until their frame timeouts took all three down.
+     - high
+     - A sender held off for more than 100 us drops the spectra that it could not start
+       and resumes at the current spectrum. The testbench sender follows the rule and
+       leaves the skew limiter after 20 us of pause, before another link's 40 us frame
+       timeout.
+     - ``train_one_link_while_running`` (links 0 to 2 never down, only link 3's sender
+       drops spectra, link 3 valid 495.7 us after its clock returns, every packet equal
+       to the model).
+   * - Errors are counted only behind the deskew, which passes nothing while a paused
+       sender idles, so every sweep position passes on one comma and a pair with a bit
+       error rate of 1e-3 is released with a wide eye.
+     - high
+     - The trainer checks each pair's aligned symbols ahead of the deskew for WINDOW
+       symbol times, every one K28.5 of alternating disparity. These checks stay out of
+       LINK_CODE_ERRORS and both error rules.
+     - Unit case ``closed_eye`` of ``tb_link_train`` (every training fails with cause 5,
+       ``pause`` never released, only the jittered pair's count moves).
+   * - Link 2's clock runs but pair 1 is static during training. The sweep finds no eye,
+       ``pause`` stays high, and nothing takes the link down, so it stays out after the
+       data returns.
+     - high
+     - A training failure is a down cause of the link monitor, and the link restarts and
+       trains again at once.
+     - ``train_static_pair`` (first training fails with cause 5, the link is valid
+       615.1 us after the data returns); unit case ``sweep_time``.
+   * - One pair at about 4 errors per 4096-slot window loses about 2.2 frames per
+       sub-integration, so its link is valid in about 12 % of them, while the burst rule
+       fires about once in 17 s.
+     - medium
+     - A low-rate rule takes the link down on an error in each of two consecutive
+       windows, within 171 us, and that time is in the realignment arithmetic of the
+       specification.
+     - ``train_drift_retrain`` (down with cause 3 after 8 code errors, valid again
+       539.0 us later); unit case ``low_rate_errors``.
+   * - The model takes the frames that arrive whole, so a trainer that picks the left
+       edge of its run loses frames and still matches every packet, and wrong edges pass
+       because nothing reads them.
+     - medium
+     - Every training case requires no lost frame and no down outside training, no code
+       error after it, and every pair's edges and chosen tap within one STEP plus the
+       jitter of the values computed from the sender's delay and the capture model's
+       window.
+     - The nine ``train_*`` cases and the unit case ``eye_edges``; planted fault 8 (the
+       chosen tap set to the left edge) is caught by ``make test-unit-link``
+       (``runs/2026-12-21-trainer-unit.md``, ``runs/2026-12-21-trainer-top-level.md``).
+   * - A trained delay whose controls nextpnr ties off does nothing on the board, and a
+       netlist that holds LOADN low cannot show it.
+     - medium
+     - The pack check requires a DELAYF in the IOLOGIC of each of the 16 data pairs,
+       loading 11 taps, with LOADN, MOVE and DIRECTION routed from logic.
+     - ``make pack`` in CI, seen failing on a constant MOVE and on a DELAYG left in
+       (``runs/2026-12-21-delayf-device.md``).
+   * - Capture models without timing cannot fail, so a fixed delay and a trained one
+       look the same in simulation.
+     - medium
+     - The DELAYF model delays its input by the taps times 25 ps, and the IDDRX2F model
+       captures a seeded random bit when the data changes within 0.32 ns of a sampling
+       edge.
+     - Unit case ``skew_sweep`` (the fixed delay fails outside its window, the trained
+       one passes from 0.25 to 2.85 ns of skew); ``train_disabled``.
