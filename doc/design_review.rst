@@ -203,7 +203,8 @@ the first release.
        by the clock's insertion delay, a large part of the 1.042 ns half unit interval.
      - high
      - Every data pair passes a DELAYG in ECLK_CENTERED mode inside its IOLOGIC, and the
-       budget carries the insertion delay and the data sheet's conditions.
+       budget carries the insertion delay and the data sheet's conditions. Release 1.2
+       replaces it with a trained DELAYF that loads the same 11 taps.
      - ``make pack`` fails unless all 16 pairs carry the delay; link section of the
        interface timing budget; ``runs/2026-12-21-link-input-delay.md``.
    * - The first three sub-integrations after warm-up flag 1.61 %, 1.27 % and 1.09 % of

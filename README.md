@@ -49,6 +49,7 @@ Other targets, outside CI:
 |---|---|---|---|
 | 1.0 | fe69923 | link input delay cells, stop ahead of each reset, first MAD per cell kind, registered Ethernet read path, one spectrum number per trace capture, clock targets from the specification, register stage in front of the 8b/10b decoders | `runs/2026-12-21-release-1.0.md` |
 | 1.1 | 4af3490 | flagged-cell count in every packet (packet format version 2), closed again on the pins of 1.0 | `runs/2026-12-21-release-1.1.md` |
+| 1.2 | 17976fe | trained capture on every data pair (DELAYF, per-link trainer, low-rate error rule, training registers and per-pair results), bridge count that a racing reset cannot tear, and the checks found weak in 1.1 | `runs/2026-12-21-release-1.2.md` |
 
 | Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) |
 |---|---|---|
@@ -123,53 +124,68 @@ The whole placed design uses 36,907 of 83,640 TRELLIS_COMB, 29,917 flip-flops, 1
 
 Each item says why it is open.
 
-1. nextpnr does not time the paths from the pins into the IDDRX2F cells. Each data pair
-   passes a DELAYG in ECLK_CENTERED mode (11 taps in nextpnr) to match the edge clock's
-   insertion delay. That the data sheet's 0.32 ns setup and hold apply with this delay,
-   and that the vendor's tools use the same tap count, are assumed, so the capture window
-   rests on the budget in `doc/interface_timing.rst`.
-2. nextpnr lets a numeric DEL_VALUE override DEL_MODE, and the installed cell library
-   defaults it to 0, so `tc_link_io` sets `DEL_VALUE "DELAY0"` and `make pack` fails unless
-   all 16 pairs carry the 11 taps.
+1. nextpnr does not time the paths from the pins into the IDDRX2F cells or from the fabric
+   into the DELAYF controls. The 25 ps tap, the 128 taps, the 11 taps that LOADN restores
+   and the settling time of 32 link clocks are taken from the vendor's simulation library,
+   and the 0.32 ns setup and hold from the High-Speed I/O guide's figures as the budget
+   assumes them, so the trained capture window rests on the budget in
+   `doc/interface_timing.rst` (0.58 ns either side at the worst offset after training).
+2. The link trainer is 291 LUT4 a link (231 LUT4 and 30 CCU2C with the hierarchy kept)
+   against the plan's 150 to 250, and one link receiver grew by 431 LUT4 to 1,941 out of
+   context (`runs/2026-12-21-trainer-ooc.md`). The registered inputs, the result
+   handshake of 89 bits and the per-pair ring of results account for most of it.
 3. The SDRAM read capture has 0.3 ns of setup margin at the slow end of the assumed
    board and device figures, and it needs a board round trip of at least 4.1 ns. RGMII
    transmit has 0.1 ns with the PHY's own transmit delay off. Neither is timed by
    nextpnr, and the testbench models one fixed board delay of 4.5 ns.
 4. The static placer never finished out of context on units with block RAM (one EBR
-   stays stacked on another), so those unit figures come from the HeAP placer. The
-   whole design places with the static placer.
-5. Bursts that are independent on each input are caught on 85.8 % of crosses. K = 214 is
-   set by the zero-input recovery: K = 133 would catch about 90 %, but the top-level case
-   `zero_input_then_noise` failed with it. Flag quality was measured at one noise level
-   with equal input powers.
+   stays stacked on another), so those unit figures, and every out-of-context figure of
+   the link with the trainer, come from the HeAP placer. The whole design places with the
+   static placer.
+5. Bursts that are independent on each input are caught on every auto but on only 85.8 %
+   of crosses. No rule that looks at one cell can catch 99 % of them, because the burst
+   leaves the cross sum at zero mean and its power keeps an exponential spread. At the
+   0.140 % of noise crosses that K = 214 flags, the best per-cell test catches 94.2 %, and
+   96.0 % at 1 % (`python3 model/flag_bound.py`, `runs/2026-12-21-flag-bound.md`). The
+   wandering threshold of the running median and MAD costs 3.9 points of the gap, and the
+   measurement layout, with a burst every fourth sub-integration raising the MAD before the
+   next, costs 4.5. K = 214 is set by the zero-input recovery: K = 133 would catch 90.6 %,
+   but the top-level case `zero_input_then_noise` failed with it. A burst on one input only
+   is caught on 25.1 % of that input's crosses. Flag quality was measured at one noise
+   level with equal input powers.
 6. An input that sends zeros at start-up keeps the array over 1 % flagged for 31
    sub-integrations after its noise starts, and its own cells for 36, because its MAD
    grows from the floor by a quarter each sub-integration.
-7. The link receivers use 6,392 LUT4 against the estimate of 5,200, mostly in the deskew
-   queues, and the merge uses 36 EBRs against 34 (its two banks need separate ports).
+7. The link receivers use more LUT4 than the estimate (see the utilization table), mostly
+   in the deskew queues and now the trainers, and the merge uses 36 EBRs against 34 (its
+   two banks need separate ports).
 8. Cells whose links are invalid carry stale sums in the lanes; they are never used,
    but they can be unknown in a four-state simulation.
-9. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit and
-   the START term, and liveness is argued, not machine-checked.
-10. The full-size trace run reads back the spectrum number and 16 of the 131,071 records,
-    on the trace unit alone. Through the corner turn and the SPI window only 40 records
-    are compared (`trace_capture_gap`), and the top-level runner does not fail a dump that
-    stops short of TRACE_FRAMES. The SDRAM write efficiency defined as payload bits over
-    16 bits x 100 MHz x capture time is 51.8 %, below the specification's 70 %, because one
-    link offers only 828 of the SDRAM's 1,600 Mb/s. The controller writes in 96.7 % of the
-    cycles in which it has work.
+9. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit, the
+   START term and training, and liveness is argued, not machine-checked.
+10. The full-size trace run reads back every stored word, but on the trace unit alone.
+    Through the corner turn and the SPI window only 40 records are compared
+    (`trace_capture_gap`). The SDRAM efficiency is measured with the bench in place of the
+    capture on the core side of the trace FIFO, because the capture cannot be held off and
+    stops on overrun when it is offered more than the SDRAM takes.
 11. PACKETS_SENT restarts from zero after an Ethernet reset.
 12. A lost PLL lock resets its domains with no stop ahead of the reset. A lost core lock
     therefore also resets the Ethernet domain, which empties the packet FIFO. A lost
     Ethernet lock can drop one packet and show one wrong PACKETS_SENT value. A link clock
     that stops for more than eight core cycles and returns just as its link reset asserts
-    can still tear a bridge pointer, and nothing detects it.
-13. The kept-state checks on the three holding registers of the Ethernet crossings never
-    fired in the whole design, even with their hold removed, because a load lands on the
-    reset edge only by chance. The checker itself is shown to fail on bad inputs by
-    `tb/top/keep_check`.
-14. The top-level testbench is built without `--assert`, so the RTL's own assertions (the
-    packet FIFO's read side, the lanes) run only in the unit benches.
+    can leave a wrong LINK_FRAMES_GOOD, LINK_FRAMES_BAD or LINK_CODE_ERRORS value. The
+    bridge's pointers stay whole, because a publish changes a single flop of its Gray
+    count (`runs/2026-12-21-bridge-torn-pointer.md`); that rests on the racing flop
+    settling within the rest of its period, which no simulation can show.
+13. The sender's hold-off of 100 us does not cover every training that the registers
+    allow. STEP 16 and WINDOW 16 give trainings of about 17 us, and one of 41 to 100 us
+    keeps the sender's spectra, which then lag the others by more than the 16 spectra of
+    link skew. A link retrained at STEP 4 and WINDOW 64 (79.7 us) came back 30 spectra
+    behind another link in a trial run, which still matched the model. At the reset values
+    a training takes about 238 us.
+14. With training disabled, a link whose pairs align on idles but never deskew stays up
+    with no down cause, as in release 1.1. A pair that loses its data between the sweep
+    and the last lock keeps `pause` high without a down cause.
 15. The Ethernet unit's worst path is the packet RAM output, which has no output register,
     into the MAC's `fetched_word`, so its margin depends on where the RAM blocks are placed.
     Nothing in the flow checks the logic depth of the read enable, which the read-path change
@@ -180,20 +196,23 @@ Each item says why it is open.
 17. The gate-level simulation needs our own DP16KD model, because the installed cell
     library declares the block RAM as an empty blackbox; the netlist scripts check that
     our model is the one used.
-18. The top-level check that rebuilds the flagged-cell count from the model's per-cell flags
-    is not applied across a core reset or to the netlist run, and the stimulus has no burst
-    confined to one channel. The largest count (34,680) is shown only in the merge unit
-    bench. The model tests of the count do not cover the Ethernet reset or an abandoned
-    readout, because the model has no readout timing; the top-level cases for those
-    compare every packet, count included.
+18. The model tests of the flagged-cell count do not cover the Ethernet reset or an
+    abandoned readout, because the model has no readout timing; the top-level cases for
+    those compare every packet, count included. The largest count (34,680) is reached at
+    top level only in the release list (`count_largest_n255`), not in CI.
 19. Release 1.0 missed the 10 % margin on its committed seed: link 1 reached 126.73 MHz on
-    seed 1 (5.6 %), and 123.95 to 136.99 MHz on the others. Two fixes were tried at the cause
-    of the path seen each time: the registered Ethernet read path and a register stage in
-    front of the 8b/10b decoders. After the second, the worst link 1 path of that seed runs
-    inside the deskew queues. Release 1.1 keeps every clock at least 12 % above its target
-    on all four seeds, but link 1 is still the closest clock, so a later change can lose it.
+    seed 1 (5.6 %). Releases 1.1 and 1.2 keep every clock at least 10 % above its target
+    on the committed seed, but link 1 and link 0 remain the closest clocks, so a later
+    change can lose it.
 20. The release 1.0 run's device step stopped at the per-unit table, because the report
     script had no unit for the new reset stop module (`tc_reset_stop`), after every seed, the
     bitstream and the clock report had finished. The table in its record comes from
     re-reading that run's own synthesis output with the script of release 1.1, whose run
     printed its table itself.
+21. The DELAYF and IDDRX2F models with timing about halve the speed of the top-level
+    simulation, so the CI time grew (see the status table). Training itself adds about
+    5 % of simulated time to a case.
+22. The training cases run with the capture model's default seed and with data-edge jitter
+    only, and none runs on the synthesized netlist. The TRAIN_STEP, TRAIN_WINDOW and
+    TRAIN_MIN_EYE clamps are checked at top level (`train_core_reset_mid_training`) but in
+    no unit bench.

@@ -159,7 +159,7 @@ every case started 80 spectra behind and ran backlogged for milliseconds, which 
 No difference between the RTL and the specification was found in what the cases check:
 down causes 1, 3, 5, 6 and 7, the counts of LINK_DOWNS and LINK_TRAININGS, reset and clamped
 register values, the kept and cleared PAIR_EYE words, the step grid and middle, and every
-realignment below the specification's arithmetic (692 us with the low-rate rule, 743 us
+realignment below the specification's arithmetic (693 us with the low-rate rule, 745 us
 from a returning pair).
 
 The hold-off threshold does not cover every training the registers allow. A training of 41
