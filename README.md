@@ -31,7 +31,8 @@ make test
 This is what CI runs (`.ci/run`). It lints the RTL, runs the model's unit tests, the
 unit testbenches, the top-level testbench against the model, synthesis of the whole
 design with a pack-only check for the device, the constraint check and the planted
-faults, the kept-state checker's own test, and ends with `N passed, N failed`.
+faults, the kept-state checker's own test and the runner's self-test of its trace check,
+and ends with `N passed, N failed`.
 
 Other targets, outside CI:
 
@@ -41,7 +42,9 @@ Other targets, outside CI:
 | `make flag-quality` | flag tuning and measurement on the model, about 2 minutes; exits 1 when a flag target is missed |
 | `make device` | full-size flow: synthesis, place and route on four seeds, bitstream, reports |
 | `make units` | synthesis that keeps the hierarchy, for utilization per unit |
-| `make release` | everything above, plus line coverage, the smoke case on the synthesized netlist, the four-state run, the release list of top-level cases (with the full-length Ethernet rate case) and the full-size trace run, side by side; about 1 to 2 hours, ending with one line per step |
+| `make release` | everything above, plus line coverage, the smoke case on the synthesized netlist, the four-state run, the release list of top-level cases (with the full-length Ethernet rate case, the training cases and the largest flagged-cell count) and the full-size trace run with every word read back and the SDRAM efficiency, side by side; about 1 to 1.5 hours, ending with one line per step |
+| `python3 model/flag_bound.py` | best per-cell catch of independent bursts at the rule's false-flag rate, about 1 minute |
+| `TRAIN_FULL=1 bash tb/unit/link/run.sh` | the link unit benches with the trained capture's skew sweep in sixteenths of a bit |
 
 ## Releases
 
@@ -51,74 +54,80 @@ Other targets, outside CI:
 | 1.1 | 4af3490 | flagged-cell count in every packet (packet format version 2), closed again on the pins of 1.0 | `runs/2026-12-21-release-1.1.md` |
 | 1.2 | 17976fe | trained capture on every data pair (DELAYF, per-link trainer, low-rate error rule, training registers and per-pair results), bridge count that a racing reset cannot tear, and the checks found weak in 1.1 | `runs/2026-12-21-release-1.2.md` |
 
-| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) |
-|---|---|---|
-| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 |
-| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 |
-| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 |
-| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) |
-| Hold violations, four seeds | 0 | 0 |
-| Bitstream (bytes) | 1,260,995 | 1,266,123 |
-| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 |
-| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) |
-| Netlist smoke, four-state run | pass, pass | pass, pass |
-| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed |
-| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 |
-| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s |
+| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) |
+|---|---|---|---|
+| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 |
+| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 |
+| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 |
+| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) |
+| Hold violations, four seeds | 0 | 0 | 0 |
+| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 |
+| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 |
+| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 |
+| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) |
+| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass |
+| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed |
+| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
+| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back |
+| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) |
 
 Each release was run with `make release` as one command from a clean clone of its commit.
-The status below takes its figures from the release 1.1 run unless a row names another
-record. Later commits change only documents and run records.
+The status below takes its figures from the release 1.2 run (`runs/2026-12-21-release-1.2.md`)
+unless a row names another record. Later commits change only documents and run records.
 
 ## Status
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Bit-exact with the model | met in simulation | top-level testbench, 33 cases in the release list, every packet (flagged-cell count included) and every drained sub-integration equal to the model; counts also rebuilt from the model's per-cell flags in three count cases (`runs/2026-12-21-count-top-level.md`) |
+| Bit-exact with the model | met in simulation | top-level testbench, 44 cases in the release list, every packet (flagged-cell count included) and every drained sub-integration equal to the model; every count also rebuilt from the model's per-cell flags in every case, across core resets and on the netlist smoke run (`runs/2026-12-21-count-checks.md`) |
 | Full size (16 inputs, 32 channels, 34 lanes, 136 baselines) | met | every top-level case and the device runs are full size |
-| Sustained link rate | met in simulation | `full_rate_backlogged` passed its check of at least 390,625 spectra/s with no frame lost in both release runs; 404,412 spectra/s, 828 Mb/s a link, in `runs/2026-12-21-top-testbench.md` |
+| Sustained link rate | met in simulation | `full_rate_backlogged`: 404,412 spectra/s, 828.2 Mb/s a link, no frame lost |
 | Ethernet under 300 Mb/s at N = 16 | met in simulation | 295.02 Mb/s on the wire, 281.47 Mb/s of UDP payload over eight integrations at the RGMII pins, 256 of 256 packets equal to the model, PACKETS_LOST and PACKETS_SKIPPED 0 (`ethernet_rate_n16`) |
-| One link's trace for a third of a second in 256 Mbit | met in simulation | 131,071 records, 0.3355 s at 800 Mb/s, captured at 828 Mb/s through every row, bank crossing and refresh, stopped on full at exactly the count that fits (`tb/unit/trace/run_full.sh`, trace unit alone, same RTL) |
-| SDRAM at 70 % efficiency | met by the controller, not by the defined figure | the controller writes in 96.7 % of the cycles in which it has work; payload over 16 bits x 100 MHz x capture time is 51.8 %, set by the one link's 828 Mb/s (known issue 10) |
-| Realignment without reset under 1 ms | met in simulation | the clock-stop, alignment-loss, frame-timeout and all-links-lost cases pass their under-1 ms checks in both release runs; 151 to 248 us in `runs/2026-12-21-top-testbench.md` |
-| Flag quality on the model | met | worst single sub-integration after warm-up 0.177 % of noise-only cells, 0.124 % over all sub-integrations after warm-up, 100 % of one-sub-integration bursts common to all 16 inputs at ten times the noise power caught (autos and crosses, also right after warm-up); bursts independent on each input caught on 85.8 % of crosses; K = 214 of 255; new measurement seeds (`runs/2026-12-21-flag-first-mad.md`) |
-| Flagged-cell count in every packet (format version 2) | met in simulation | model tests from the specification (`test_count`), merge unit case up to 34,680, three top-level count cases |
-| Merge growth for the count under a tenth | met | 3,184 LUT4 against 2,938 at release 1.0 (8.4 %, limit 3,231) and no EBR added, `make units` |
-| Every clock met, hold too, on the committed seed and others | met on all four seeds | release 1.1: core 78.4 to 79.0 MHz, links 134.9 to 174.7 MHz, eth 151.6 to 178.5 MHz, sdram 134.4 to 139.7 MHz, no hold violation |
-| Every clock at least 10 % above target on the committed seed | met in release 1.1, missed in release 1.0 | release 1.1 seed 1: link 1 at 137.06 MHz is the closest (14 %); release 1.0 seed 1 had link 1 at 126.73 MHz (5.6 %) |
-| Closed again on the pins of release 1.0 | met | no change to `constraints/` between the two release commits; the LOCATE and IOBUF lines of the LPF and the pin table are identical |
-| Bitstream packs | met | 1,266,123 bytes from seed 1 of release 1.1 |
+| One link's trace for a third of a second in 256 Mbit | met in simulation | 131,071 records, 0.3355 s at 800 Mb/s, captured at 828 Mb/s through every row, bank crossing and refresh, stopped on full, and all 8,388,544 record words read back equal through the trace unit's window (`tb/unit/trace/run_full.sh`, trace unit alone, known issue 10, `runs/2026-12-21-trace-readback.md`) |
+| SDRAM at 70 % efficiency | met in simulation | payload bits over 16 bits x 100 MHz x time 97.46 % (1.559 Gb/s) with a source that never runs dry, over 3 bank crossings and 22,819 refreshes (`tb/unit/trace/run_full.sh`), and over one bank crossing in CI; a one-link capture gives 51.8 % by the same ratio, set by its 828 Mb/s, with the controller writing in 96.7 % of the cycles that have work |
+| Realignment without reset under 1 ms | met in simulation | every realigning case of the release list passed its under-1 ms check, the longest 615.1 us (`train_static_pair`, from the return of the pair's data); the specification's worst case with training is 693 us at the reset values |
+| Trained capture on every data pair | met in simulation, budget assumed | nine top-level training cases: every pair's edges and chosen tap (PAIR_EYE) within one step plus the jitter of the values computed from the sender's delay and the capture model's window, no frame lost or link down outside training, no code error after it (`runs/2026-12-21-trainer-top-level.md`); unit bench `tb_link_train` 8 passed over 0.25 to 2.85 ns of skew, where the fixed delay fails outside its window (`runs/2026-12-21-trainer-unit.md`); planted fault 8 (chosen tap at the left edge) caught; tap figures assumed (known issue 1) |
+| Training failure, low-rate errors and retrain as down causes | met in simulation | `train_static_pair` (cause 5, valid 615.1 us after the data returns), `train_drift_retrain` (cause 3, valid 539.0 us later), `train_retrain_command` (cause 7), unit cases `closed_eye` and `low_rate_errors` |
+| A link training while the others run | met in simulation | `train_one_link_while_running`: links 0 to 2 never down, only link 3's sender drops spectra under the 100 us hold-off rule, every packet equal to the model |
+| Flag quality on the model | met | worst single sub-integration after warm-up 0.177 % of noise-only cells, 0.124 % over all sub-integrations after warm-up, 100 % of one-sub-integration bursts common to all 16 inputs at ten times the noise power caught (autos and crosses, also right after warm-up); bursts independent on each input caught on 85.8 % of crosses, where the best per-cell test at the rule's 0.140 % false flags catches 94.2 % (known issue 5, `runs/2026-12-21-flag-bound.md`); K = 214 of 255 (`runs/2026-12-21-flag-first-mad.md`) |
+| Flagged-cell count in every packet (format version 2) | met in simulation | model tests (`test_count`), merge unit case up to 34,680; at top level every count rebuilt from the per-cell flags, `count_one_channel` (counts only in channel 17) and `count_largest_n255` (34,680) |
+| Merge growth for the count under a tenth | met | 3,193 LUT4 against 2,938 at release 1.0 (8.7 %, limit 3,231) and no EBR added, `make units` |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 78.3 to 81.2 MHz, links 135.5 to 163.3 MHz, eth 160.0 to 181.7 MHz, sdram 132.8 to 150.0 MHz, no hold violation |
+| Every clock at least 10 % above target on the committed seed | met in releases 1.1 and 1.2, missed in release 1.0 | release 1.2 seed 1: link 0 at 141.44 MHz is the closest (17.9 %); release 1.0 seed 1 had link 1 at 126.73 MHz (5.6 %) |
+| Closed again on the pins of release 1.1 | met | no change to `constraints/` between the release commits of 1.1 and 1.2; the LOCATE and IOBUF lines of the LPF hash to the same value as in releases 1.0 and 1.1 |
+| Bitstream packs | met | 1,324,366 bytes from seed 1 |
 | Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
-| Link capture with matched input delay | met in the netlist, budget partly assumed | 16 DELAYG in ECLK_CENTERED mode with 11 taps each, checked after packing; the data sheet's conditions are assumed (known issue 1) |
+| Link input delay in the netlist | met in the netlist, budget partly assumed | 16 DELAYF loading 11 taps, LOADN, MOVE and DIRECTION routed from logic, checked after packing in CI and in the release (`runs/2026-12-21-delayf-device.md`, known issue 1) |
 | Clock targets held once | met | the flow reads the targets from the specification's clock table; a halved clock in the clock table is planted fault 6 |
-| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`; largest routed crossing delay on seed 1 of release 1.1 is 5.62 ns |
-| State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs; kept-state checker in every top-level case, and its own test in CI (`runs/2026-12-21-reset-stop.md`) |
-| Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst` |
-| Line coverage of the RTL at 90 % | met | 95.5 % (2,159 of 2,260 lines) in release 1.1 |
+| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`; largest routed crossing delay on seed 1 is 6.34 ns (core to link 3, the training settings), below the 8.33 ns link period |
+| State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs; kept-state checker in every top-level case, and its own test in CI (`runs/2026-12-21-reset-stop.md`); the three Ethernet holding registers with four resets aimed at their loads, each check seen to fire with the hold removed (`runs/2026-12-21-eth-reset-hold.md`); a link clock that returns at its link reset leaves the bridge pointers whole in 328 returns with a tear model (`runs/2026-12-21-bridge-torn-pointer.md`) |
+| RTL assertions in the top-level testbench | met in simulation | built with `--assert`, a failed assertion is the first reason of its case; a planted packet FIFO assertion fails `smoke` (`runs/2026-12-21-top-assertions.md`) |
+| Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst`; the board matching requirement of the links is now the delay range of the trained DELAYF |
+| Line coverage of the RTL at 90 % | met | 95.1 % (2,426 of 2,552 lines) |
 | Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI and in the release |
-| Smoke test on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts included) passes on the synthesized netlist in release 1.1 |
-| Link protocol model-checked | met | two Murphi models, 9.2 M and 1.4 M states, in each release run |
-| Planted faults caught by CI | met | 6 active faults caught, 1 listed as equivalent; row 6 is a halved clock in the clock table, row 7 is in the merge's channel count (`tests/faults/table.json`) |
-| CI time | 8 min 36 s in a clean clone with an empty HOME (commit bc7e594, with the release 1.1 run beside it) | 1770 passed, 0 failed |
+| Smoke test on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts rebuilt from the flags) on the synthesized netlist |
+| Link protocol model-checked | met | two Murphi models, 9.2 M and 1.4 M states, in each release run; training is not modelled (known issue 9) |
+| Planted faults caught by CI | met | 7 active faults caught, 1 listed as equivalent; row 6 is a halved clock in the clock table, row 7 is in the merge's channel count, row 8 puts the trainer's chosen tap on the left edge (`tests/faults/table.json`) |
+| CI time | 14 min 45 s in a clean clone with an empty HOME (commit d7125b9, the release's netlist step running beside it) | 1828 passed, 0 failed; the top-level suite is the longest check at 754 s (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
-release 1.1 run; upper bounds, because nothing is optimized across unit boundaries),
+release 1.2 run; upper bounds, because nothing is optimized across unit boundaries),
 against the estimates of the requirements:
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18X18D | Estimate |
 |---|---|---|---|---|---|---|
-| LVDS link receiver and speed bridge (4) | 6,392 | 5,200 | 12 | 12 | 0 | 0 |
-| Corner turn and sample broadcast | 3,222 | 3,000 | 8 | 8 | 0 | 0 |
-| Correlation lanes (34) | 18,654 | 22,100 | 68 | 68 | 102 | 102 |
-| Running statistics and flagging | 2,687 | 5,000 | 9 | 10 | 7 | 8 |
-| Merge, integration buffer, readout | 3,184 | 2,500 | 36 | 34 | 0 | 0 |
-| Ethernet MAC and packetizer | 1,136 | 2,500 | 4 | 4 | 0 | 0 |
+| LVDS link receiver and speed bridge (4) | 8,251 | 5,200 | 12 | 12 | 0 | 0 |
+| Corner turn and sample broadcast | 3,201 | 3,000 | 8 | 8 | 0 | 0 |
+| Correlation lanes (34) | 18,652 | 22,100 | 68 | 68 | 102 | 102 |
+| Running statistics and flagging | 2,695 | 5,000 | 9 | 10 | 7 | 8 |
+| Merge, integration buffer, readout | 3,193 | 2,500 | 36 | 34 | 0 | 0 |
+| Ethernet MAC and packetizer | 1,135 | 2,500 | 4 | 4 | 0 | 0 |
 | Trace capture and SDRAM controller | 1,360 | 3,500 | 4 | 8 | 0 | 0 |
-| Host SPI port, registers, clock wrappers | 1,536 | 1,500 | 0 | 0 | 0 | 0 |
-| Total | 38,171 | 45,300 | 141 | 144 | 109 | 110 |
+| Host SPI port, registers, clock wrappers | 2,116 | 1,500 | 0 | 0 | 0 | 0 |
+| Total | 40,603 | 45,300 | 141 | 144 | 109 | 110 |
 
-The whole placed design uses 36,907 of 83,640 TRELLIS_COMB, 29,917 flip-flops, 141 of
-208 DP16KD and 109 of 156 MULT18X18D (seed 1 of release 1.1).
+The whole placed design uses 39,443 of 83,640 TRELLIS_COMB, 33,153 flip-flops, 141 of
+208 DP16KD and 109 of 156 MULT18X18D (seed 1).
 
 ## Known issues
 
