@@ -83,7 +83,7 @@ unless a row names another record. Later commits change only documents and run r
 | Full size (16 inputs, 32 channels, 34 lanes, 136 baselines) | met | every top-level case and the device runs are full size |
 | Sustained link rate | met in simulation | `full_rate_backlogged`: 404,412 spectra/s, 828.2 Mb/s a link, no frame lost |
 | Ethernet under 300 Mb/s at N = 16 | met in simulation | 295.02 Mb/s on the wire, 281.47 Mb/s of UDP payload over eight integrations at the RGMII pins, 256 of 256 packets equal to the model, PACKETS_LOST and PACKETS_SKIPPED 0 (`ethernet_rate_n16`) |
-| One link's trace for a third of a second in 256 Mbit | met in simulation | 131,071 records, 0.3355 s at 800 Mb/s, captured at 828 Mb/s through every row, bank crossing and refresh, stopped on full, and all 8,388,544 record words read back equal through the trace unit's window (`tb/unit/trace/run_full.sh`, trace unit alone, known issue 10, `runs/2026-12-21-trace-readback.md`) |
+| One link's trace for a third of a second in 256 Mbit | met in simulation | 131,071 records, 0.3355 s at 800 Mb/s, captured at 828 Mb/s through every row, bank crossing and refresh, stopped on full, and all 8,388,544 record words read back equal through the trace unit's window, 961 s of simulation for capture and readback in the release run (`tb/unit/trace/run_full.sh`, trace unit alone, known issue 10, `runs/2026-12-21-trace-readback.md`) |
 | SDRAM at 70 % efficiency | met in simulation | payload bits over 16 bits x 100 MHz x time 97.46 % (1.559 Gb/s) with a source that never runs dry, over 3 bank crossings and 22,819 refreshes (`tb/unit/trace/run_full.sh`), and over one bank crossing in CI; a one-link capture gives 51.8 % by the same ratio, set by its 828 Mb/s, with the controller writing in 96.7 % of the cycles that have work |
 | Realignment without reset under 1 ms | met in simulation | every realigning case of the release list passed its under-1 ms check, the longest 615.1 us (`train_static_pair`, from the return of the pair's data); the specification's worst case with training is 693 us at the reset values |
 | Trained capture on every data pair | met in simulation, budget assumed | nine top-level training cases: every pair's edges and chosen tap (PAIR_EYE) within one step plus the jitter of the values computed from the sender's delay and the capture model's window, no frame lost or link down outside training, no code error after it (`runs/2026-12-21-trainer-top-level.md`); unit bench `tb_link_train` 8 passed over 0.25 to 2.85 ns of skew, where the fixed delay fails outside its window (`runs/2026-12-21-trainer-unit.md`); planted fault 8 (chosen tap at the left edge) caught; tap figures assumed (known issue 1) |
