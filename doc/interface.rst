@@ -84,11 +84,14 @@ The receiver expects:
 
 ``link_pause`` rises when fewer than four frames of space are free in the link's bridge
 FIFO, when the link stops ahead of a reset and whenever the link is in reset. It falls
-after a reset once the link's pairs are trained and all four are aligned on idle commas,
-so a paused sender must keep sending idles. A training holds ``link_pause`` for up to
-0.5 ms (238 us at the reset values). A sender held off for more than 100 us drops the
-spectra that it could not start and, when ``link_pause`` falls, resumes at the current
-spectrum. Shorter pauses, which back-pressure causes, never make it drop a spectrum.
+after a reset once the link's pairs are trained, the minimum hold of 128 us has passed
+and all four are aligned on idle commas, so a paused sender must keep sending idles.
+Every realignment holds ``link_pause`` for 128 to 238 us after the link reset. A sender
+held off for more than 100 us drops the spectra that it could not start and, when
+``link_pause`` falls, resumes at the current spectrum. Shorter pauses, which
+back-pressure causes (at most 91 us with the largest FRAME_TIMEOUT), never make it drop
+a spectrum. A link that publishes no frame for 136.5 us goes down and trains again, so a
+sender that idles for longer than that while it is not paused costs a realignment.
 
 UDP packets
 -----------
@@ -233,7 +236,9 @@ its reset value.
      - FRAME_TIMEOUT
      - RW
      - 2200
-     - [15:0] frame timeout in core cycles (2200 is 40 us)
+     - [15:0] frame timeout in core cycles (2200 is 40 us), stored clamped to at most
+       2750 (50 us). The value 0 disables the timeout and gives up the link skew bound
+       (specification, Sender hold-off).
    * - 0x0008
      - INT_LENGTH
      - RW
@@ -365,7 +370,7 @@ its reset value.
      - TRAIN_STEP
      - RW
      - 2
-     - [4:0] taps between sweep positions, stored clamped to 1 to 16
+     - [4:0] taps between sweep positions, stored clamped to 2 to 16
    * - 0x0033
      - TRAIN_WINDOW
      - RW
@@ -406,10 +411,10 @@ its reset value.
      - LINK_STATE
      - RO
      -
-     - [0] up, [1] aligned, [2] admitted, [3] pending, [4] training, [10:8] cause of
+     - [0] up, [1] aligned, [2] admitted, [3] pending, [4] training, [11:8] cause of
        the last down (0 none since the core reset, 1 heartbeat, 2 error burst, 3
        low-rate errors, 4 frame timeout, 5 training failure, 6 host reset or enable
-       cleared, 7 retrain command)
+       cleared, 7 retrain command, 8 watchdog: no frame published for 136.5 us)
    * - 0x0046 + 8L
      - LINK_TRAININGS
      - RO
@@ -548,7 +553,7 @@ Where requests meet
      - The training in progress keeps the values it started with. The next training
        uses the new ones.
    * - Two down causes in the same core cycle
-     - The link goes down once, and LINK_STATE [10:8] shows the lower cause number.
+     - The link goes down once, and LINK_STATE [11:8] shows the lower cause number.
    * - Retrain command during a training of that link
      - The link goes down, which ends the training, and a new training starts after
        the restart. The pair results keep the last completed training.

@@ -242,8 +242,10 @@ A link goes down when:
 * at least one code error arrives in each of two consecutive windows of 4096 slots (the
   low-rate rule below),
 * training fails (see Trained capture),
-* the frame timeout expires (default 40 us, counted only while the corner turn waits
-  for that link and the FIFO holds nothing published, and disabled by the value 0),
+* the frame timeout expires (default 40 us, at most 50 us, counted only while the corner
+  turn waits for that link and the FIFO holds nothing published, and disabled by the
+  value 0),
+* the link publishes no frame for the watchdog time of 136.5 us (see Link watchdog),
 * the host resets it or clears its enable bit.
 
 The link first raises its stop, which freezes the bridge's write side and the link
@@ -254,8 +256,9 @@ lost. The core
 runs the edge-clock restart every 20 us (CLKDIVF held in reset and ECLKSYNCB stopped,
 then released in that order), because a heartbeat cannot show a returning clock while
 the divider is held. The link is up again once a heartbeat follows. Each pair's delay
-is then trained (below), and ``pause`` is released when training has finished, all four
-pairs are aligned on idle commas and the FIFO has room. This is before deskew, because a
+is then trained (below), and ``pause`` is released when training has finished, the
+minimum hold has passed (see Sender hold-off), all four pairs are aligned on idle commas
+and the FIFO has room. This is before deskew, because a
 paused sender sends only idles and the first frame's start slot is what deskews the
 pairs. The host can also take a link down with a retrain command, which counts as a
 down like the others.
@@ -341,8 +344,11 @@ sweep of 64 positions 232 us. The descent to tap 0 and the move back to the chos
 take at most 2 x 127 moves of 2 link clocks and two settling times (572 link clocks,
 4.8 us), and the last lock up to 80 more, so a training takes at most 238 us. Every
 position waits the full lock time, so a training takes about the same time wherever the
-eyes lie. WINDOW is clamped to 16 to 128 symbols and STEP to 1 to 16 taps. The longest setting (STEP 1, WINDOW 128) gives 128 positions of
-434 link clocks, a sweep of 463 us and a training of 468 us. MIN_EYE is clamped to 1 to
+eyes lie. WINDOW is clamped to 16 to 128 symbols and STEP to 2 to 16 taps, so the reset
+values are also the longest setting. A step of 1 tap would give 128 positions of 434 link
+clocks and a training of 468 us, and a pair that needs two trainings would then take
+1205 us to come back (see Realignment time). The shortest setting (STEP 16, WINDOW 16)
+gives 8 positions of 144 link clocks and a training of about 17 us. MIN_EYE is clamped to 1 to
 127 taps. Its reset value of 16 taps (0.4 ns) is about a fifth of the unit interval,
 well below the eye of about 50 taps that the assumed setup and hold window and a matched
 board leave. The step of 2 taps (50 ps) puts each edge within 50 ps, 2.4 % of the unit
@@ -363,8 +369,9 @@ because that is where a test can see it. In the worst case:
      - 171 us
    * - Stop, reset and edge-clock restart (one restart period)
      - 20 us
-   * - Descent, sweep, move to the chosen tap and last lock
-     - 238 us (468 us at the longest setting)
+   * - Descent, sweep, move to the chosen tap and last lock, or the minimum hold if
+       that is longer
+     - 238 us
    * - Deskew on the next start slot
      - 2.6 us
    * - Admission at the next boundary (up to 63 spectra)
@@ -372,29 +379,95 @@ because that is where a test can see it. In the worst case:
    * - First valid sub-integration to its drain (32 spectra and the drain)
      - 100 us
    * - Total
-     - 693 us (923 us)
+     - 693 us
 
-Both are within the 1 ms limit. A pair whose data is missing when a training starts
-and returns during it makes that training fail, unless its eye lies in the part of the
-sweep after the return. The failure is known at the end of the sweep, the link goes
-down and restarts within about 5 us while its clock runs, and the next training
-succeeds. Counted from the return of the data, the link is then valid within
-238 + 5 + 238 + 2.6 + 161 + 100 = 745 us at the reset values. A realignment without
-training (enable cleared) takes about 250 us as before.
+The other cases differ in what starts the count and in the hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Counted from
+     - Time
+   * - Loss found by the slowest rule, reset values
+     - the first error
+     - 171 + 20 + 238 + 2.6 + 161 + 100 = 693 us
+   * - Training disabled, or a short training (STEP 16, WINDOW 16, 17 us)
+     - the first error
+     - 171 + 20 + 128 + 2.6 + 161 + 100 = 583 us
+   * - A pair silent after the sweep, taken down by the watchdog
+     - the end of the training
+     - 136.5 + 20 + 238 + 2.6 + 161 + 100 = 658 us
+   * - Two trainings, the first failed by a pair whose data returns after the sweep
+       passed its eye
+     - the return of the data
+     - 238 + 5 + 238 + 2.6 + 161 + 100 = 745 us
+
+Every case is within the 1 ms limit. In the last one the failure is known at the end of
+the sweep, and the link goes down and restarts within about 5 us while its clock runs.
+A pair whose data returns before the watchdog expires simply aligns, ``pause`` falls and
+the link is valid within about 265 us of the return. STEP is clamped to at least 2
+because a training at STEP 1 (468 us) would make the two-training case 1205 us.
 
 Sender hold-off
 ^^^^^^^^^^^^^^^
 
-Training holds ``pause`` for about 0.5 ms, far longer than any pause that back-pressure
-causes. The longest of those is one frame timeout of another link (40 us) plus the link
-skew of 16 spectra (41 us). A sender held off for longer than 100 us therefore drops
-the spectra that it could not start and resumes, when ``pause`` falls, at the current
-spectrum, as it does after its clock stops. This keeps the link skew of 16 spectra on
-which admission relies (see Why the margin of 32 spectra is enough), and a link that
-returns from training is admitted at the boundary after the current spectrum. A
-FRAME_TIMEOUT above its reset value can make back-pressure pauses longer than 100 us.
-The sender then drops spectra that the corner turn would have taken, which costs the
-link's sub-integrations but never changes a result.
+A sender held off for longer than 100 us drops the spectra that it could not start and
+resumes, when ``pause`` falls, at the current spectrum, as it does after its clock stops.
+A realignment must always trigger this, and back-pressure never, so that every sender
+stays within the link skew of 16 spectra on which admission relies (see Why the margin
+of 32 spectra is enough).
+
+Every realignment therefore holds ``pause`` for at least the minimum hold of 15,360 link
+clocks (128.0 us), counted from the release of the link reset. Training, alignment and
+the FIFO's room can hold it longer, and never shorter. The 28 us above the hold-off
+cover the path from ``pause`` to the sender's logic (well under 1 us) and the sender's
+own measurement of 100 us with a clock within 100 ppm, with a wide margin. Without the
+minimum hold a training of 17 us (STEP 16, WINDOW 16), or no training at all, would let
+the sender keep its spectra, and it would come back with frames as old as the outage.
+
+The longest pause that back-pressure causes is one frame timeout of another link plus
+the link skew (41 us). FRAME_TIMEOUT is therefore stored clamped to at most 2750 core
+cycles (50.0 us), which gives 91 us, 9 us below the hold-off. At 130 us, for example, a
+sender 16 spectra ahead fills its FIFO after 7.7 us and one at the back after 48.6 us,
+so when a third link times out the first has been held 122 us and drops while the
+second has been held 81 us and keeps its spectra, and they publish 47 spectra apart.
+
+The value 0 disables the frame timeout. The corner turn then waits on a silent link
+until its watchdog or heartbeat takes it down, back-pressure pauses can exceed 100 us,
+senders drop different numbers of spectra, and the link skew (with the timing
+independence of admission built on it) is no longer guaranteed.
+
+The link skew is checked in every top-level case: no link publishes a frame more than
+16 spectra below the newest frame already published on any link since the last core
+reset. A core reset empties the FIFOs and starts the count again. Cases with
+FRAME_TIMEOUT 0, and cases whose senders break the link skew on purpose, are the only
+exceptions.
+
+Link watchdog
+^^^^^^^^^^^^^
+
+A link can be up and hold ``pause`` without any other rule taking it down: a pair whose
+data stops between the sweep and the last lock never aligns, pairs aligned on idles are
+never deskewed while the sender sends no frame, and a sender can idle on purpose. A
+watchdog in the link clock domain counts the link clocks in which no frame is published.
+It starts at the later of the end of training and the end of the minimum hold, whether
+or not ``pause`` has fallen, restarts at every published frame, and does not advance
+while the FIFO is above its pause level, because the sender is then held by the core
+and not by the link. When the count reaches 16,384 link clocks (136.5 us) the link goes
+down with the watchdog's cause.
+
+The time has to cover the first frame after a hold. Once ``pause`` falls the sender
+starts its next spectrum within one frame period (2.56 us), that frame's start slot
+deskews the pairs and the frame is published at its end, so a frame comes within about
+three periods (7.7 us) of the last lock. The watchdog is also kept above the longest
+frame timeout plus the link skew (50 + 41 = 91 us) with margin, so a link that the
+corner turn waits for is taken down by its frame timeout when that is enabled. We take
+the power of two in link clocks above that, 16,384.
+
+A sender that only idles makes its link go down once per restart, hold and watchdog
+time: about 1 + 238 + 136.5 = 376 us at the reset values and 1 + 128 + 136.5 = 266 us
+with training disabled, each counted in LINK_DOWNS. The other links keep correlating.
 
 Reset during training
 ^^^^^^^^^^^^^^^^^^^^^
