@@ -93,7 +93,7 @@ module tc_chip
   logic [31:0]              frames_bad [NUM_LINKS];
   logic [31:0]              code_errors [NUM_LINKS];
   logic [31:0]              link_downs [NUM_LINKS];
-  logic [2:0]               down_cause [NUM_LINKS];
+  logic [3:0]               down_cause [NUM_LINKS];
   logic [NUM_LINKS-1:0]     link_training;
   logic [15:0]              trainings [NUM_LINKS];
   logic [15:0]              trainings_failed [NUM_LINKS];

@@ -5,7 +5,9 @@
 // with pause driven from the write side's own fill. On the core clock the FIFO is read
 // as a stream of frame and down items, and the link state handles loss and restart.
 // After every link reset the trainer finds each pair's eye while pause holds the sender
-// on idles. The link reset drops only the unpublished frame, since the FIFO pointers,
+// on idles, for at least the minimum hold, so the sender always drops what it could not
+// send. A watchdog then takes the link down when no frame is published for 136.5 us.
+// The link reset drops only the unpublished frame, since the FIFO pointers,
 // the counters and the training results are reset by the core reset alone. A stop,
 // synchronized into the link clock and acknowledged back, freezes them before the link
 // reset asserts.
@@ -45,7 +47,7 @@ module tc_link #(
   output logic      [31:0] frames_bad,
   output logic      [31:0] code_errors,
   output logic      [31:0] downs,
-  output logic      [2:0]  down_cause,
+  output logic      [3:0]  down_cause,
   output logic             training,
   output logic      [15:0] trainings,
   output logic      [15:0] trainings_failed,
@@ -162,8 +164,25 @@ module tc_link #(
     .write_valid(write_valid), .write_data(write_data), .frame_publish(frame_publish),
     .frame_good(frame_good), .frames_bad(frames_bad_step));
 
-  // Pause rises with the stop, is preset by the link reset and waits for the training
-  // and for all four pairs to align
+  // Minimum hold. It must outlast the sender's 100 us hold-off, so a sender never comes
+  // back from a realignment with spectra older than the link skew.
+  localparam int HOLD_BITS = $clog2(tc_pkg::LINK_MIN_HOLD_CYCLES);
+
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 hold_done;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      hold_count <= '0;
+      hold_done  <= 1'b0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + 1'b1;
+      hold_done  <= hold_count == HOLD_BITS'(tc_pkg::LINK_MIN_HOLD_CYCLES - 1);
+    end
+  end
+
+  // Pause rises with the stop, is preset by the link reset and waits for the hold, the
+  // training and for all four pairs to align
   logic all_aligned;
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -172,7 +191,7 @@ module tc_link #(
       pause       <= 1'b1;
     end else begin
       all_aligned <= &pair_aligned;
-      pause       <= !all_aligned || train_hold || fill_high || stop_seen;
+      pause       <= !all_aligned || train_hold || !hold_done || fill_high || stop_seen;
     end
   end
 
@@ -200,6 +219,26 @@ module tc_link #(
     .item_present(item_present), .item_valid(item_valid), .item_is_down(item_is_down),
     .item_spectrum(item_spectrum), .item_take(item_take), .item_drop(item_drop),
     .slot_valid(slot_valid), .slot_index(slot_index), .slot_data(slot_data));
+
+  // Watchdog. It starts once both the hold and the training are over, whether or not
+  // pause has fallen, and stands still while the core holds the sender through the FIFO.
+  localparam int WATCHDOG_BITS = $clog2(tc_pkg::LINK_WATCHDOG_CYCLES);
+
+  logic [WATCHDOG_BITS-1:0] watchdog_count;
+  logic                     watchdog_expired;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      watchdog_count   <= '0;
+      watchdog_expired <= 1'b0;
+    end else if (kept_publish) begin
+      watchdog_count <= '0;
+    end else if (hold_done && !train_hold && !fill_high && !stop_seen && !watchdog_expired) begin
+      watchdog_count <= watchdog_count + 1'b1;
+      if (watchdog_count == WATCHDOG_BITS'(tc_pkg::LINK_WATCHDOG_CYCLES - 1))
+        watchdog_expired <= 1'b1;
+    end
+  end
 
   // Heartbeat runs whenever the link clock does, link reset or not
   logic [4:0] heartbeat_count;
@@ -278,6 +317,7 @@ module tc_link #(
     .link_reset(link_reset), .frame_timeout(frame_timeout), .waiting(waiting),
     .item_present(item_present), .down_pending(down_pending), .heartbeat(heartbeat_count[4]),
     .error_burst(error_burst), .low_rate(low_rate), .train_failed(train_failed),
+    .watchdog(watchdog_expired),
     .retrain(train_retrain),
     .stop_acknowledge(stop_acknowledge), .link_stop(link_stop), .link_run(link_run),
     .down_mark(down_mark), .eclk_stop(eclk_stop), .div_reset(div_reset),

@@ -1,8 +1,8 @@
 // Link state in the core domain: loss detection, down marker and edge clock restart
 //
 // While up, the link is taken down by a lost heartbeat, either code error rule, a failed
-// training, the frame timeout, the host reset bit, a cleared enable or a retrain command,
-// and the cause is kept for the host. Going down first raises the stop and
+// training, the frame timeout, the host reset bit, a cleared enable, a retrain command or
+// the link's watchdog, and the cause is kept for the host. Going down first raises the stop and
 // asserts the link reset once the link clock has acknowledged it, or after STOP_CYCLES if
 // that clock has stopped. After the frame count has settled it places the down marker.
 // The edge clock restart then runs every 20 us until the heartbeat comes back, and the
@@ -23,6 +23,7 @@ module tc_link_monitor (
   input  wire logic        error_burst,    // link clock domain
   input  wire logic        low_rate,       // link clock domain
   input  wire logic        train_failed,   // link clock domain
+  input  wire logic        watchdog,       // link clock domain
   input  wire logic        retrain,
   input  wire logic        stop_acknowledge,
 
@@ -33,7 +34,7 @@ module tc_link_monitor (
   output logic             div_reset,
   output logic             up,
   output logic      [31:0] downs,
-  output logic      [2:0]  down_cause
+  output logic      [3:0]  down_cause
 );
 
   localparam int SETTLE_CYCLES  = 8;
@@ -50,13 +51,13 @@ module tc_link_monitor (
   logic [1:0]  heartbeat_edges;
   logic [15:0] timeout_count;
   logic        heartbeat_sync, heartbeat_last, heartbeat_edge, heartbeat_lost;
-  logic        error_burst_sync, low_rate_sync, train_failed_sync, stay_down, timed_out;
-  logic        acknowledge_cleared;
-  logic [2:0]  cause;
+  logic        error_burst_sync, low_rate_sync, train_failed_sync, watchdog_sync;
+  logic        stay_down, timed_out, acknowledge_cleared;
+  logic [3:0]  cause;
 
-  tc_sync #(.WIDTH(4)) u_sync (
-    .clk(clk), .rst_n(rst_n), .d({heartbeat, error_burst, low_rate, train_failed}),
-    .q({heartbeat_sync, error_burst_sync, low_rate_sync, train_failed_sync}));
+  tc_sync #(.WIDTH(5)) u_sync (
+    .clk(clk), .rst_n(rst_n), .d({heartbeat, error_burst, low_rate, train_failed, watchdog}),
+    .q({heartbeat_sync, error_burst_sync, low_rate_sync, train_failed_sync, watchdog_sync}));
 
   assign heartbeat_edge = heartbeat_sync != heartbeat_last;
   assign heartbeat_lost = heartbeat_age >= 10'(tc_pkg::HEARTBEAT_LOSS_CYCLES);
@@ -72,6 +73,7 @@ module tc_link_monitor (
     else if (train_failed_sync) cause = tc_pkg::DOWN_TRAINING;
     else if (stay_down)         cause = tc_pkg::DOWN_HOST;
     else if (retrain)           cause = tc_pkg::DOWN_RETRAIN;
+    else if (watchdog_sync)     cause = tc_pkg::DOWN_WATCHDOG;
     else                        cause = tc_pkg::DOWN_NONE;
   end
 

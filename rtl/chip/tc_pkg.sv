@@ -46,15 +46,20 @@ package tc_pkg;
   localparam int TRAIN_SETTLE_CYCLES = 32;
   localparam int TRAIN_LOCK_SYMBOLS  = 32;
 
+  // Realignment bounds, in link clocks (120 MHz)
+  localparam int LINK_MIN_HOLD_CYCLES = 15360;  // 128.0 us
+  localparam int LINK_WATCHDOG_CYCLES = 16384;  // 136.5 us
+
   // Causes of the last down, as LINK_STATE shows them
-  localparam logic [2:0] DOWN_NONE      = 3'd0;
-  localparam logic [2:0] DOWN_HEARTBEAT = 3'd1;
-  localparam logic [2:0] DOWN_BURST     = 3'd2;
-  localparam logic [2:0] DOWN_LOW_RATE  = 3'd3;
-  localparam logic [2:0] DOWN_TIMEOUT   = 3'd4;
-  localparam logic [2:0] DOWN_TRAINING  = 3'd5;
-  localparam logic [2:0] DOWN_HOST      = 3'd6;
-  localparam logic [2:0] DOWN_RETRAIN   = 3'd7;
+  localparam logic [3:0] DOWN_NONE      = 4'd0;
+  localparam logic [3:0] DOWN_HEARTBEAT = 4'd1;
+  localparam logic [3:0] DOWN_BURST     = 4'd2;
+  localparam logic [3:0] DOWN_LOW_RATE  = 4'd3;
+  localparam logic [3:0] DOWN_TIMEOUT   = 4'd4;
+  localparam logic [3:0] DOWN_TRAINING  = 4'd5;
+  localparam logic [3:0] DOWN_HOST      = 4'd6;
+  localparam logic [3:0] DOWN_RETRAIN   = 4'd7;
+  localparam logic [3:0] DOWN_WATCHDOG  = 4'd8;
 
   // The corner turn counts a link as read up after this many cycles without an item, so the
   // bridge must never hide a published item for as long
@@ -151,6 +156,7 @@ package tc_pkg;
   localparam logic [31:0] ID_VALUE           = 32'h54434F52;  // "TCOR"
   localparam logic [31:0] VERSION_VALUE      = 32'h0001_0000;
   localparam logic [15:0] FRAME_TIMEOUT_RESET= 16'd2200;      // 40 us
+  localparam logic [15:0] FRAME_TIMEOUT_MAX  = 16'd2750;      // 50 us
   localparam logic [7:0]  INT_LENGTH_MIN     = 8'd16;
   localparam logic [7:0]  INT_LENGTH_RESET   = 8'd16;
   localparam logic [7:0]  FLAG_K_RESET       = 8'd214;
@@ -163,7 +169,7 @@ package tc_pkg;
   localparam logic [31:0] IP_DST_RESET       = 32'hC0A8_0101;  // 192.168.1.1
   localparam logic [15:0] UDP_SRC_PORT_RESET = 16'd4660;
   localparam logic [15:0] UDP_DST_PORT_RESET = 16'd4660;
-  localparam logic [4:0]  TRAIN_STEP_MIN     = 5'd1;
+  localparam logic [4:0]  TRAIN_STEP_MIN     = 5'd2;
   localparam logic [4:0]  TRAIN_STEP_MAX     = 5'd16;
   localparam logic [4:0]  TRAIN_STEP_RESET   = 5'd2;
   localparam logic [7:0]  TRAIN_WINDOW_MIN   = 8'd16;
@@ -237,7 +243,7 @@ package tc_pkg;
     logic        admitted;
     logic        pending;
     logic        training;
-    logic [2:0]  down_cause;
+    logic [3:0]  down_cause;
     logic [31:0] frames_good;
     logic [31:0] frames_bad;
     logic [31:0] code_errors;

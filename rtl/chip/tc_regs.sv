@@ -82,6 +82,11 @@ module tc_regs
     return value;
   endfunction
 
+  // Back-pressure must stay under the sender's hold-off, so the timeout has a ceiling
+  function automatic logic [15:0] clamp_timeout(input logic [15:0] value);
+    return value > FRAME_TIMEOUT_MAX ? FRAME_TIMEOUT_MAX : value;
+  endfunction
+
   function automatic logic [7:0] clamp_window(input logic [7:0] value);
     if (value < TRAIN_WINDOW_MIN) return TRAIN_WINDOW_MIN;
     if (value > TRAIN_WINDOW_MAX) return TRAIN_WINDOW_MAX;
@@ -130,7 +135,7 @@ module tc_regs
           REG_LINK_ENABLE:    cfg.link_enable <= bus_write_data[NUM_LINKS-1:0];
           REG_START_LO:       cfg.start_subint[31:0] <= bus_write_data;
           REG_START_HI:       cfg.start_subint[SUBINT_BITS-1:32] <= bus_write_data[SUBINT_BITS-33:0];
-          REG_FRAME_TIMEOUT:  cfg.frame_timeout <= bus_write_data[15:0];
+          REG_FRAME_TIMEOUT:  cfg.frame_timeout <= clamp_timeout(bus_write_data[15:0]);
           REG_INT_LENGTH:
             cfg.flag.int_length <= (bus_write_data[7:0] < INT_LENGTH_MIN) ? INT_LENGTH_MIN
                                                                            : bus_write_data[7:0];
@@ -210,7 +215,7 @@ module tc_regs
         LINK_CODE_ERRORS:    register_value = selected_link.code_errors;
         LINK_DOWNS:          register_value = selected_link.downs;
         LINK_FRAMES_DROPPED: register_value = selected_link.frames_dropped;
-        LINK_STATE:          register_value = {21'b0, selected_link.down_cause, 3'b0,
+        LINK_STATE:          register_value = {20'b0, selected_link.down_cause, 3'b0,
                                                selected_link.training, selected_link.pending,
                                                selected_link.admitted, selected_link.aligned,
                                                selected_link.up};

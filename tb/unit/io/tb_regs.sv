@@ -309,6 +309,7 @@ module tb_regs;
       if (registers[i].write_mask != 0 && registers[i].address != 16'h0003) begin
         automatic logic [31:0] pattern = 32'hA5C3_9E71 ^ (32'(registers[i].address) * 32'h0101_0101);
         if (registers[i].address == 16'h0008) pattern = 32'h0000_00C8;
+        if (registers[i].address == 16'h0007) pattern = 32'h0000_0ABD;
         write1(registers[i].address, pattern);
         read1(registers[i].address, value);
         check_word(value, pattern & registers[i].write_mask, {"write ", registers[i].name});

@@ -73,6 +73,10 @@ module tb_bridge_stop;
     .code_errors(), .downs(),
     .link_clk(link_clk), .link_bits(link_bits), .link_rst_n(link_rst_n), .pause(pause));
 
+  // The minimum hold is skipped here, because it would only add 128 us of idles to each
+  // of the 328 returns. The trained-capture bench checks it.
+  initial force u_link.hold_done = 1'b1;
+
   // Results, with at most four failures shown per return time
   int    passed = 0, failed = 0, case_errors = 0, shown = 0;
   string case_name;

@@ -69,7 +69,7 @@ module tb_link_train;
   logic [7:0]  train_window = 8'(WINDOW_RESET);
   logic [6:0]  train_min_eye = 7'(MIN_EYE_RESET);
   logic        training;
-  logic [2:0]  down_cause;
+  logic [3:0]  down_cause;
   logic [15:0] trainings, trainings_failed;
   logic [31:0] pair_eye [4];
 
@@ -549,7 +549,7 @@ module tb_link_train;
     if (step == STEP_RESET) reset_lengths.push_back(length);
     wait_results(earlier.trainings);
     results_lag = ($realtime - training_end) / 1000.0;
-    wait_link_open(50.0);
+    wait_link_open(150.0);
     check(up && aligned && !pause_pin, "link did not open after training");
     snapshot(later);
     check(later.trainings == earlier.trainings + 1,
@@ -823,6 +823,20 @@ module tb_link_train;
 
   always @(negedge up) down_times.push_back($realtime);
 
+  // A frame every 40 us keeps the watchdog fed through the long error windows. Frames
+  // keep clear of the error slots, so every error still lands on an idle.
+  bit trickle = 1'b0;
+
+  always begin
+    #40us;
+    if (trickle && up && !pause_pin && !in_frame && frame_queue.size() == 0) begin
+      bit clear = 1'b1;
+      foreach (error_slots[i])
+        if (error_slots[i] >= slot_number && error_slots[i] < slot_number + 200) clear = 1'b0;
+      if (clear) queue_frames(1);
+    end
+  end
+
   task automatic wait_slot(input longint slot);
     while (slot_number <= slot) @(posedge core_clk);
   endtask
@@ -837,6 +851,7 @@ module tb_link_train;
     begin_case("low_rate_errors");
     window_us = real'(WINDOW_SLOTS) * 10.0 * ui / 1000.0;
     expect_clean_frames(2);
+    trickle = 1'b1;
     snapshot(earlier);
     first_down = down_times.size();
     base = slot_number + 200;
@@ -867,6 +882,7 @@ module tb_link_train;
     check(later.errors - earlier.errors == 4, $sformatf("code_errors +%0d, expected +4",
                                                         later.errors - earlier.errors));
     check(down_cause == 3'd3, $sformatf("down cause %0d, expected 3", down_cause));
+    trickle = 1'b0;
     train_and_check("after low-rate down", STEP_RESET);
     end_case();
   endtask
@@ -967,7 +983,7 @@ module tb_link_train;
     start = $realtime;
     begin
       logic [3:0] last_move = delay_move;
-      while (!(up && aligned && !pause_pin) && $realtime - start < 100_000.0) begin
+      while (!(up && aligned && !pause_pin) && $realtime - start < 200_000.0) begin
         @(posedge link_clk);
         if (link_rst_n && delay_load_n !== 4'h0) loadn_held = 1'b0;
         if (|(last_move & ~delay_move & delay_load_n)) moved = 1'b1;
