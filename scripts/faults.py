@@ -118,6 +118,11 @@ def added_lines(revision):
     return added
 
 
+def line_at(path, number):
+    with open(os.path.join(ROOT, path)) as handle:
+        return handle.read().splitlines()[number]
+
+
 def draw(args):
     rows = load_table()
     rng = random.Random(args.seed)
@@ -149,6 +154,10 @@ def draw(args):
             found = [(path, number, name) for path, number, name in found
                      if (path, number) in added]
         return found
+
+    # A named line gets one fault, its operator drawn from those that apply to it
+    for text in args.on:
+        pick([c for c in pool(rtl, RTL_OPERATORS) if text in line_at(c[0], c[1])], 1)
 
     pick(pool(rtl, RTL_OPERATORS), args.rtl)
     pick(pool(constraints, CONSTRAINT_OPERATORS), args.constraints)
@@ -276,6 +285,8 @@ def main():
     draw_parser.add_argument("--clock-table", type=int, default=0)
     draw_parser.add_argument("--changed-since", metavar="COMMIT",
                              help="draw only from lines added since this commit")
+    draw_parser.add_argument("--on", metavar="TEXT", action="append", default=[],
+                             help="draw one fault on a line containing TEXT (repeatable)")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", type=int, nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1500)
