@@ -3,18 +3,21 @@ Link protocol model check
 
 The link pause, the bridge FIFO and the corner-turn admission together decide which frames
 reach the lanes, so we model-checked them in Murphi before the bridge and corner-turn RTL
-was written. There are two models in ``protocol/``. The first, ``link_messages.m``, works
+was written. There are three models in ``protocol/``. The first, ``link_messages.m``, works
 at the level of messages: frames on the wire, the pause level, published items, down
 items, and the take and drop commands of the corner turn. Any message that arrives in a
 state that does not expect it is an error. The second, ``admission_pipeline.m``, runs the
 corner turn and the read side of two bridges cycle by cycle, with the take and drop pulses
 registered as the RTL will have them. Both compare everything the corner turn decides with
 the timeless rule of the specification, computed from ghost copies of each link's item
-stream.
+stream. The third, ``link_skew.m``, counts time in spectra and checks that the link skew
+holds across back-pressure and realignment (see Link skew model below).
 
-Run both with ``protocol/run.sh``. The script translates each model with ``rumur``, compiles it with ``cc -O2 -mcx16``, runs
-it for at most 300 s on two threads and exits non-zero on any error, a missing tool, a
-compile failure or a run that is cut off.
+Run them with ``protocol/run.sh`` (``make model``). The script translates each model with
+``rumur``, compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s and exits non-zero
+on any error, a missing tool, a compile failure or a run that is cut off. It also runs the
+failing variants of the skew model and fails if one of them passes or stops on another
+error. The messages model runs beside the others, so two runs share the machine at a time.
 
 Sizes
 -----
@@ -204,3 +207,242 @@ What the models leave out
   pipeline model (its arrivals are arbitrary within the skew bound).
 * The liveness check of ``rumur`` took more than five minutes on the messages model. No
   deadlock together with the argument above is used instead.
+
+Link skew model
+---------------
+
+The two models above count spectra but not time, so they take the link skew of 16 spectra
+as given. Whether it holds depends on how long ``pause`` stays high, and that is set by
+the sender's hold-off, the frame timeout, the minimum hold of a realignment and the
+watchdog. We checked this in a third model, ``link_skew.m``, rather than giving the
+messages model a clock, because that model already needs two minutes at two links and a
+skew of one spectrum. The skew model runs at the chip's own figures and leaves the order
+of items within a spectrum to the two other models.
+
+Time and sizes
+~~~~~~~~~~~~~~
+
+One step of the model is one spectrum (2.56 us). In a step every sender starts its frames,
+each frame that reaches an up link is published, the corner turn processes at most one
+spectrum, the realignment counters advance and the time base moves on by one spectrum.
+Spectrum numbers are held relative to the current spectrum of the common time base,
+together with the phase of the time base within a sub-integration, so the state space is
+finite and the sub-integration boundaries are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Chip
+     - Model
+   * - Links
+     - 4
+     - 3
+   * - Lag of a sender behind the time base
+     - 0 to 16 spectra
+     - 0, 8 or 16 spectra, the smallest one 0
+   * - Frames a sender starts per spectrum
+     - 1, up to 1.73 while it catches up
+     - 1, and 2 while it catches up
+   * - Sender hold-off
+     - 100 us
+     - a pause of 40 spectra drops, 39 (99.8 us) keeps
+   * - Bridge FIFO
+     - 23 frames, ``pause`` from 20 held
+     - same
+   * - Corner turn
+     - 404,411 spectra/s, 1.035 per spectrum
+     - 1 spectrum a step, reads, drops and jumps at once
+   * - FRAME_TIMEOUT
+     - at most 2750 core cycles (50.0 us)
+     - 20 spectra (51.2 us)
+   * - Link reset before its release
+     - up to one restart period (20 us)
+     - 1 spectrum, 2 after a frame timeout
+   * - Training
+     - 5 us (disabled), 17 us (STEP 16, WINDOW 16) up to 238 us
+     - 2, 7, 35 or 93 spectra (5.1, 17.9, 89.6 and 238 us)
+   * - Minimum hold from the release of the link reset
+     - 15,360 link clocks (128 us)
+     - 50 spectra
+   * - Watchdog
+     - 16,384 link clocks (136.5 us)
+     - 54 spectra
+   * - Sub-integration
+     - 32 spectra
+     - 32 spectra
+
+The frame timeout and the watchdog are rounded up to whole spectra. This lengthens the
+back-pressure pauses, so the model is a little harsher than the chip there.
+
+A sender whose ``pause`` is low starts its oldest spectrum not yet started, and a second
+one if it is behind and the FIFO is still below its pause level. When ``pause`` falls
+after being held for more than 39 spectra, the sender drops what it owes and starts at the
+current spectrum. ``pause`` is high while the link is down, in reset, training or in its
+minimum hold, and while 20 or more frames are held. The corner turn follows the admission
+rules of the specification. Its frame timeout counts the steps in which it waits on an
+empty admitted link (or on a pending link due at the boundary) and takes that link down
+when it reaches FRAME_TIMEOUT. The watchdog counts the steps without a published frame
+once the later of training and minimum hold has ended, except while ``pause`` is held for
+FIFO room only, and takes the link down at 54.
+
+Every run starts the three links together and the corner turn admits them as at start-up.
+One event may then happen at any step: a pair loses its data while the link stays up (the
+sender goes on sending and nothing is published), or a link is lost. A link that goes down
+for any reason (the event, the frame timeout or the watchdog) trains for one of the four
+lengths, and a silent pair may still be silent after its realignment, so the watchdog
+takes the link down again and again.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - No link publishes a frame more than 16 spectra below the newest frame already
+       published on any link
+     - Assertion at every published frame (left out when ``CHECK_SKEW`` is false).
+   * - A returning link's first frame is never due for a sub-integration already decided
+     - At the first frame f0 of every epoch, B = 32 ceil((f0 + 32) / 32) must lie above
+       the start of the last sub-integration that the corner turn has processed, jumped
+       over or left idle to. START is taken as 0 because it can only raise B.
+   * - The watchdog takes down only a link whose pair is silent
+     - Assertion when the watchdog expires.
+   * - No frame finds the bridge FIFO full
+     - Assertion at every published frame.
+
+The model runs with FRAME_TIMEOUT at its largest allowed value. With FRAME_TIMEOUT 0 a
+silent admitted link stalls the corner turn until the watchdog takes it down after
+136.5 us, which splits the senders as the 130 us variant below does. This is the allowed
+exception to the skew bound and is not modelled.
+
+Failing variants
+~~~~~~~~~~~~~~~~
+
+``run.sh`` makes copies of the model with other constants and expects each copy to stop
+on a given assertion. They run on one thread, so the search is breadth-first and each
+trace below is the shortest one. In these copies the event waits until every link is
+admitted, so that each trace starts from steady traffic and can be turned into a
+top-level testbench case. Times are counted from the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Constants
+     - Expected failure
+   * - ``link_skew_no_hold``
+     - ``VARIANT`` 1 (no minimum hold)
+     - skew bound
+   * - ``link_skew_no_hold_admission``
+     - ``VARIANT`` 1, ``CHECK_SKEW`` false
+     - first frame due for a decided sub-integration
+   * - ``link_skew_timeout_130us``
+     - ``VARIANT`` 2 (FRAME_TIMEOUT 51 spectra, 130.6 us)
+     - skew bound
+
+Without the minimum hold, a short training lets a sender keep its spectra. Links 1 and 2
+run at lag 0 and link 0 at lag 16. Link 0 is lost just after publishing spectrum 32 (links
+1 and 2 have published 48), and it trains with training disabled. Its ``pause`` falls
+7.7 us after the loss, so the sender was held for 3 spectra and keeps them. Its first
+frame is spectrum 33, while links 1 and 2 have published 51, so it is 18 spectra below
+the newest frame.
+
+The same variant also breaks admission once the training is long enough. All three links
+run at lag 0, link 2 is lost just after publishing spectrum 60 and trains for 89.6 us.
+Its ``pause`` falls after 92.2 us (36 spectra), below the sender's hold-off, so its first
+frame is spectrum 61 while the others have published 97. The corner turn has already
+decided the sub-integration that starts at 96, and the first frame gives
+B = 32 ceil(93 / 32) = 96, so whether link 2 counts for that sub-integration would depend
+on when its first frame is read.
+
+With FRAME_TIMEOUT at 130 us, a silent link splits the other senders. Link A runs at
+lag 0, links B and C at lag 8, and C's pair goes silent while the corner turn is at C's
+next spectrum 33. A's FIFO, 9 frames ahead of the corner turn, reaches its pause level
+after 30.7 us and B's after 51.2 us. C's frame timeout takes it down after 130.6 us, and
+``pause`` falls for A and B at 133.1 us. A was held for 102.4 us and drops its spectra,
+B was held for 81.9 us and keeps them. A then starts spectrum 93 and B spectrum 53, 40
+spectra below. With lags 0, 16 and 16, as in the design review's case, a single
+exploratory run found the same split with B 48 spectra below A. With two threads the
+search found another failure first: all three links at lag 0, A and B are both held for
+about 80 us and keep their spectra, and C returns after its minimum hold at the current spectrum. A's
+next frame is then 31 spectra below C's first.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``link_skew`` (2 threads)
+     - 850,341
+     - 33 s
+     - no error
+   * - ``link_skew_no_hold`` (1 thread)
+     - 3,590
+     - under 1 s
+     - skew bound fails
+   * - ``link_skew_no_hold_admission`` (1 thread)
+     - 83,895
+     - 6 s
+     - first frame due for a decided sub-integration
+   * - ``link_skew_timeout_130us`` (1 thread)
+     - 40,482
+     - 2 s
+     - skew bound fails
+
+The times are from the ``make model`` run that this section was written from, on a shared
+machine with the messages model running beside them. The whole ``make model`` took
+2 min 4 s. The two other assertions were seen to fail on deliberately broken copies: a
+watchdog that counts from the release of the link reset takes down a link in training,
+and a sender that ignores the FIFO's pause level overflows the bridge.
+
+Two runs outside ``make model`` say more about the margins. With FRAME_TIMEOUT at 130 us
+and the skew check left out, the admission check held over 7,184,576 states (400 s on two
+threads, events in steady traffic only). A returning link always goes through the minimum
+hold, so its sender drops and its first frame is current, even when an admitted link is
+40 spectra behind. The clamp of FRAME_TIMEOUT is therefore what keeps the skew bound that
+the testbench checks, and the minimum hold is what keeps admission.
+
+With two events per run (lags 0 or 16, one thread) the specified settings fail the skew
+bound after 11,238,885 states and 647 s. Times here count from start-up. All three links
+run at lag 0. Link C's pair is silent from the start, and link B's pair goes silent at
+84 us, just after B publishes spectrum 32, while the corner turn waits for C at the first
+boundary. C's frame timeout takes it down at 133 us, the corner turn processes spectrum 32 and waits on B, whose frame timeout
+takes it down at 187 us. Link A's pause was held for 20 spectra, fell for one spectrum
+and was held for 19 more, so A's sender never reached its hold-off and kept 21 spectra.
+C returns at 266 us after its minimum hold at the current spectrum 103, and A's next
+frame is 83, 20 spectra below. The hold-off limits one continuous pause, so consecutive
+frame timeouts of two links add up in a sender's backlog. The specification will have to
+either list two silent links as an exception to the skew bound or bound the sender's
+backlog instead of its pause. This run is not part of ``make model`` because it takes
+over ten minutes.
+
+What the skew model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Timing inside a spectrum: the frame in flight and the 32-slot reaction time of the
+  pause, the heartbeat, the 20 us restart period, the deskew and the sender's own reaction.
+  A link reset lasts one spectrum. The pause level of 20 frames is therefore not tested
+  here (the messages model covers it at its size).
+* Slot-level FIFO pointers and their synchronization, which the 16 spectra between skew
+  and margin are meant to cover.
+* The core's blocks of 8 spectra and the broadcast. The corner turn processes one spectrum
+  a step instead of 1.035, so after a long wait it never catches up and a sender that kept
+  its spectra stays behind until its link goes down. This is pessimistic for the fill of
+  the FIFOs.
+* Core stalls other than a wait on a link. A stall of the core between about 108 and
+  149 us would split two senders 16 spectra apart as a long frame timeout does, so the
+  core's slip budget must keep every stall well below the hold-off.
+* Clock drift between the senders and the core (the lags are fixed), and a fourth link.
+* Lags other than 0, 8 and 16 spectra, training lengths other than the four listed, and
+  sender catch-up at 1.73 frames per spectrum (the model takes 2).
+* FRAME_TIMEOUT 0, START above 0, bad frames, code errors and the error rules, which all
+  end in the same down as the events here.
+* More than one event per run in ``make model`` (see the two-event run above).

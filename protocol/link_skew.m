@@ -75,7 +75,7 @@ var
   events: 0..MAXEVENTS;
 
 ------------------------------------------------------------------------
--- Helpers
+-- Queue, boundaries and pause
 
 -- training of 5 us (disabled), 17 us (STEP 16, WINDOW 16), 90 us and 238 us
 function train_length(k: train_t): 0..MAXTRAIN;
