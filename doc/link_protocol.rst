@@ -419,10 +419,11 @@ takes it down at 187 us. Link A's pause was held for 20 spectra, fell for one sp
 and was held for 19 more, so A's sender never reached its hold-off and kept 21 spectra.
 C returns at 266 us after its minimum hold at the current spectrum 103, and A's next
 frame is 83, 20 spectra below. The hold-off limits one continuous pause, so consecutive
-frame timeouts of two links add up in a sender's backlog. The specification will have to
-either list two silent links as an exception to the skew bound or bound the sender's
-backlog instead of its pause. This run is not part of ``make model`` because it takes
-over ten minutes.
+frame timeouts of two links add up in a sender's backlog. The specification lists two
+frame timeouts in turn as an exception to the skew bound (Sender hold-off), because
+bounding the sender's backlog instead of its pause would change the sender interface.
+This run is not part of ``make model`` because it takes over ten minutes, and its
+admission check was not run with two events.
 
 What the skew model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -441,8 +441,14 @@ independence of admission built on it) is no longer guaranteed.
 The link skew is checked in every top-level case: no link publishes a frame more than
 16 spectra below the newest frame already published on any link since the last core
 reset. A core reset empties the FIFOs and starts the count again. Cases with
-FRAME_TIMEOUT 0, and cases whose senders break the link skew on purpose, are the only
-exceptions.
+FRAME_TIMEOUT 0, and cases whose senders break the link skew on purpose, are exceptions.
+
+Two frame timeouts in turn are the third exception. A sender held once for each of them,
+with a short release between, stays under the hold-off both times and keeps its
+spectra, so it can fall more than 16 spectra behind. The link skew model shows a sender
+20 spectra behind in this way (see the link protocol model). Admission needs the bound
+only for the first frame of an epoch, and a returning link always passes the minimum
+hold and resumes at the current spectrum, so the admission rules still hold there.
 
 Link watchdog
 ^^^^^^^^^^^^^
