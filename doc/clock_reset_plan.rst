@@ -245,7 +245,8 @@ Crossing                     Signals                                   Synchroni
 link L to core               bridge write pointer                      gray code, ``tc_sync`` in core clock
 core to link L               bridge read pointer                       gray code, ``tc_sync`` in link clock
 link L to core               heartbeat toggle, code error burst,       ``tc_sync`` (``tc_link_monitor``)
-                             low-rate errors, training failure
+                             low-rate errors, training failure,
+                             watchdog expired
 link L to core               training in progress                      ``tc_sync`` (``tc_link``)
 link L to core               training results of the four pairs        handshake (``tc_link``), one word per
                                                                        training
