@@ -22,8 +22,14 @@ Reads use CAS latency 3. At 100 MHz either CAS latency is allowed for -6A, -7E a
 class parts, but CL = 2 runs the -6A and -75 grades exactly at their 10 ns limit and
 their CL = 2 access time is 6 to 7.5 ns, which would close the read window below. At
 CL = 3 all three grades have a 5.4 ns access time and at least 2.5 ns of clock margin.
-Read data is captured in a fabric register on the rising edge CL + 1 cycles after the
-READ command was registered (``READ_CAPTURE`` in ``tc_sdram``).
+Read data is captured on the rising edge CL + 1 cycles after the READ command was
+registered (``READ_CAPTURE`` in ``tc_sdram``), in the input register of each DQ pin's I/O
+cell. In the chip RTL this register is the plain flop ``dq_capture``, so the ASIC keeps
+its own choice of cell. The synthesis script marks the 16 flops that read the DQ pins as
+I/O registers, nextpnr packs each one into the IOLOGIC of its pin, and the pack check
+fails unless every DQ pin has its input register there on ``mem_clk``. An ECP5 I/O cell
+has one clock for its input, output and enable registers. The DQ output data and enable
+registers stay in the fabric, and they are on ``mem_clk`` as well.
 
 Device figures (Micron-class 256 Mbit SDR SDRAM data sheet, AC operating conditions
 table, worst of the -6A, -7E and -75 grades, *assumed* for the part fitted):
@@ -53,9 +59,16 @@ Figure                                                       Range
 internal clock to SDRAM CLK pin through the output DDR cell  2.5 to 5.0
 output delay of a command or data pin minus that of CLK      -0.5 to 2.0
 board trace, each way, and mismatch between traces           0.3 to 0.8, 0.2
-DQ pin to the capture register input                         1.0 to 2.5
-capture register setup, hold                                 0.2, 0.0
+DQ pin to the I/O cell input register (LVCMOS33 input)       0.6 to 1.0
+I/O cell input register setup, hold                          0.32, 0.26
 ===========================================================  ===============
+
+The two I/O cell figures come from the speed grade 8 timing model that nextpnr reads from
+the Project Trellis database, which gives 0.92 to 0.97 ns from an LVCMOS33 pad to the
+IOLOGIC and a setup of 0.317 ns and a hold of 0.258 ns for its input register. That model
+has a single corner, so we take the fast end 0.3 ns below it for a fast part and round the
+slow end up. Both stay *assumed* until the vendor's timing report for these pins is read.
+The input path no longer crosses the fabric, so placement and routing cannot change it.
 
 Commands, addresses and write data (half a period from launch to the device edge):
 
@@ -69,22 +82,32 @@ hold at the SDRAM   5.0 - 0.5 - 0.2 = 4.3  3.5
 Read capture. With the READ registered at time 0, the device edges fall at 5 + 10 k ns
 and word 0 is driven after edge k = 2, so at the capture register it is valid from
 30.4 + r to 38.0 + r, where r is the round trip (clock out, both board traces and the
-DQ input path). The capture edge is at 40.
+DQ input path). The capture edge is at 40. For example, at the middle of the range
+(r = 5.65) word 0 is valid from 36.05 to 43.65, and the edge at 40 falls 3.95 ns after
+it starts.
 
-=============================  =====================  ======
-Check                          Budget                 Margin
-=============================  =====================  ======
-round trip r                   4.1 to 9.1             -
-setup at the capture register  40 - 30.4 - 9.1 - 0.2  0.3
-hold at the capture register   38.0 + 4.1 - 40 - 0.0  2.1
-=============================  =====================  ======
+=============================  ========================  ======
+Check                          Budget                    Margin
+=============================  ========================  ======
+round trip r                   3.7 to 7.6                -
+setup at the capture register  40 - 30.4 - 7.6 - 0.32    1.68
+hold at the capture register   38.0 + 3.7 - 40 - 0.26    1.44
+=============================  ========================  ======
 
-The read window only fits if r stays between 2.0 and 9.4 ns. The setup margin is thin at
-the slow end of the assumed ranges, so the full-chip run must report the DQ input paths
-and the clock output path, and the DQ inputs should be placed in the I/O cell registers
-if the fabric path turns out long. The unit testbench drives its SDRAM model through a
-4.5 ns clock path and a 1.0 ns return path (r = 5.5) with the tAC and tOH above, so a
-capture one cycle early or late reads unknown data there.
+The read window fits for r between 40 - 38.0 + 0.26 = 2.26 and 40 - 30.4 - 0.32 = 9.28 ns,
+which leaves 7.0 ns for a round trip that spreads over 3.9 ns. With the capture in the
+fabric (DQ path 1.0 to 2.5, setup 0.2, hold 0.0) the round trip was 4.1 to 9.1 and the
+margins 0.3 and 2.1, so the smaller margin grows from 0.3 to 1.44 ns.
+
+Both margins are above 1 ns, so no separate capture clock is used. A clock from the
+second PLL at a static phase could only shift the window, while the round trip already
+sits near its middle (5.65 against 5.77), and it would add a crossing into ``mem_clk``
+to every read.
+
+Simulation has no setup or hold at the register, so there the window is r from 2.0 to
+9.6 ns. The unit testbench drives its SDRAM model through a 4.5 ns clock path and a
+1.0 ns return path (r = 5.5) with the tAC and tOH above, so a capture one cycle early or
+late reads unknown data there.
 
 Refresh is issued every 750 cycles (7.5 us) and has priority over a write burst, which
 it ends with BURST TERMINATE. The longest interval seen in the unit testbench is

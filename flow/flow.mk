@@ -16,7 +16,8 @@ PNR_SEED        = 1
 PNR_OTHER_SEEDS = 2 3 4
 PNR_SEEDS       = $(PNR_SEED) $(PNR_OTHER_SEEDS)
 
-.PHONY: synth pack check-constraints lpf pnr pnr-seeds units report bitstream floorplan
+.PHONY: synth pack pack-self-test check-constraints lpf pnr pnr-seeds units report bitstream \
+        floorplan
 
 # Constraints
 lpf:
@@ -57,6 +58,22 @@ pack: check-constraints $(TOP_JSON)
 	  --write $(SHELL_BUILD)/packed.json \
 	  -l $(SHELL_BUILD)/pack.log > /dev/null 2>&1; echo $$? > $(SHELL_BUILD)/pack.exit_code
 	$(PYTHON) flow/report.py pack --delay-controls $(LINK_DELAY_CONTROLS) $(SHELL_BUILD)
+
+# Pack check on a netlist with one DQ flop left unmarked, which nextpnr leaves in the fabric
+# and the check must report. Kept out of CI so that it never synthesizes beside the pack
+# check; make pack runs a quicker self-test on edited copies of its own packed netlist.
+SELF_TEST_BUILD = $(SHELL_BUILD)/self_test
+SELF_TEST_PIN   = 5
+
+pack-self-test: $(TOP_JSON)
+	mkdir -p $(SELF_TEST_BUILD)
+	rm -f $(SELF_TEST_BUILD)/packed.json
+	$(PYTHON) flow/report.py unmark-dq --pin $(SELF_TEST_PIN) $(TOP_JSON) \
+	  $(SELF_TEST_BUILD)/tc_fpga_top.json
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SELF_TEST_BUILD)/tc_fpga_top.json --lpf $(LPF) \
+	  --pack-only --write $(SELF_TEST_BUILD)/packed.json \
+	  -l $(SELF_TEST_BUILD)/pack.log > /dev/null 2>&1; echo $$? > $(SELF_TEST_BUILD)/pack.exit_code
+	$(PYTHON) flow/report.py pack-self-test --pin $(SELF_TEST_PIN) $(SELF_TEST_BUILD)
 
 # Place and route, one seed (make pnr SEED=3)
 SEED ?= $(PNR_SEED)

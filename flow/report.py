@@ -28,6 +28,12 @@ CONTROL_SOURCES = {
     "held": {"LOADN": {"0"}, "MOVE": {"0", "1"}, "DIRECTION": {"0", "1"}},
 }
 
+# SDRAM data pins, each read by the input register of its own I/O cell in the sdram clock
+DQ_PORT = "sdram_dq"
+DQ_PINS = 16
+DQ_CLOCK = "sdram"
+DQ_SELF_TEST_PINS = (5, 11)
+
 # Clocks that only drive PLLs or I/O cells have no register paths of their own
 NO_PATH_CLOCKS = {"osc", "eth90", "link0_edge", "link1_edge", "link2_edge", "link3_edge"}
 
@@ -226,6 +232,205 @@ def check_link_delays(json_path, controls, failures):
                         (geared, len(problems)))
 
 
+def net_names(module):
+    """Net bit to its names, with the global buffer prefix taken off."""
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, set()).add(name.replace("$glbnet$", ""))
+    return names
+
+
+def top_module(json_path):
+    design = json.loads(read_text(json_path))
+    modules = list(design.get("modules", {}).values())
+    require(len(modules) == 1, "%s has no single top module" % json_path)
+    return modules[0]
+
+
+def dq_pads(module):
+    """I/O buffer name and cell of each DQ pin, None where the pin has none."""
+    port = module["ports"].get(DQ_PORT)
+    require(port is not None, "the netlist has no port %s" % DQ_PORT)
+    require(len(port["bits"]) == DQ_PINS, "%s has %d bits" % (DQ_PORT, len(port["bits"])))
+    pads = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_IO":
+            for bit in cell["connections"].get("B", []):
+                pads[bit] = (name, cell)
+    return [pads.get(bit) for bit in port["bits"]]
+
+
+def dq_captures(module, clock_net):
+    """Find the input register of every DQ pin: one row per pin and a line per fault."""
+    names = net_names(module)
+
+    # Every cell input on each net
+    loads = {}
+    for name, cell in module["cells"].items():
+        for pin, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(pin) == "input":
+                for bit in bits:
+                    loads.setdefault(bit, []).append((name, pin))
+
+    rows, problems = [], []
+    for index, pad in enumerate(dq_pads(module)):
+        pin = "%s[%d]" % (DQ_PORT, index)
+        if pad is None:
+            problems.append("%s has no I/O buffer" % pin)
+            continue
+        pio = pad[1]
+        output = pio["connections"].get("O", [])
+        if len(output) != 1:
+            problems.append("%s: input buffer output is open" % pin)
+            continue
+        users = loads.get(output[0], [])
+        in_io = [name for name, port in users
+                 if module["cells"][name]["type"] in ("IOLOGIC", "SIOLOGIC") and port == "PADDI"]
+        fabric = ["%s.%s" % (name, port) for name, port in users if name not in in_io]
+        if fabric:
+            problems.append("%s drives the fabric (%s)" % (pin, ", ".join(sorted(fabric))))
+        if len(in_io) != 1:
+            problems.append("%s reaches %d IOLOGIC cells" % (pin, len(in_io)))
+            continue
+        iologic = module["cells"][in_io[0]]
+        parameters = iologic.get("parameters", {})
+        bel = iologic.get("attributes", {}).get("BEL", "?")
+        pio_bel = pio.get("attributes", {}).get("BEL", "?")
+        clock_bits = iologic["connections"].get("CLK", [])
+        clock = sorted(names.get(clock_bits[0], {"open"})) if clock_bits else ["open"]
+        register = parameters.get("FF.INREGMODE", "").strip()
+        faults = []
+        if parameters.get("MODE", "").strip() != "IREG_OREG" or register != "FF":
+            faults.append("no input register (MODE %s, FF.INREGMODE %s)" %
+                          (parameters.get("MODE", "-").strip(), register or "-"))
+        if not any(name == clock_net or name.endswith("." + clock_net) for name in clock):
+            faults.append("clocked by %s" % ", ".join(clock))
+        if not iologic["connections"].get("INFF"):
+            faults.append("INFF unused")
+        if bel.rsplit("/", 1)[0] != pio_bel.rsplit("/", 1)[0]:
+            faults.append("IOLOGIC at %s, pin at %s" % (bel, pio_bel))
+        problems += ["%s: %s" % (pin, fault) for fault in faults]
+        rows.append((pin, bel, register or "-", ", ".join(clock),
+                     "FAIL" if faults else "PASS"))
+    return rows, problems
+
+
+def clock_object(clocks, label):
+    objects = [c["object"] for c in clocks if c["clock"] == label]
+    require(len(objects) == 1, "the clock table has no %s clock" % label)
+    return objects[0]
+
+
+def check_dq_captures(json_path, clocks, failures):
+    clock_net = clock_object(clocks, DQ_CLOCK)
+    rows, problems = dq_captures(top_module(json_path), clock_net)
+    captured = sum(1 for row in rows if row[-1] == "PASS")
+    print("SDRAM DQ pins read by an IOLOGIC input register on %s: %d, expected %d" %
+          (clock_net, captured, DQ_PINS))
+    for pin, bel, register, clock, status in rows:
+        print("  %-12s %-20s INREGMODE %-4s CLK %-12s %s" % (pin, bel, register, clock, status))
+    for problem in problems:
+        print("  " + problem)
+    if captured != DQ_PINS or problems:
+        failures.append("%d of %d DQ pins captured in their IOLOGIC, %d faults" %
+                        (captured, DQ_PINS, len(problems)))
+        return False
+    return True
+
+
+def pin_faults(problems, index):
+    pin = "%s[%d]" % (DQ_PORT, index)
+    return [p for p in problems if p.startswith(pin + " ") or p.startswith(pin + ":")]
+
+
+def dq_iologic(module, index):
+    """Name and cell of the IOLOGIC that reads DQ pin index."""
+    pad = dq_pads(module)[index]
+    require(pad is not None, "%s[%d] has no I/O buffer" % (DQ_PORT, index))
+    output = pad[1]["connections"]["O"]
+    for name, cell in module["cells"].items():
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC") and cell["connections"].get("PADDI") == output:
+            return name, cell
+    raise Failure("%s[%d] has no IOLOGIC to mutate" % (DQ_PORT, index))
+
+
+def dq_self_test(json_path, clocks):
+    """Run the DQ check on two faulty copies of the packed netlist, which it must reject."""
+    clock_net = clock_object(clocks, DQ_CLOCK)
+    other_net = clock_object(clocks, "eth")
+    results = []
+
+    # One register left in the fabric, as nextpnr leaves a flop it cannot pack: the
+    # IOLOGIC goes and a TRELLIS_FF reads the input buffer
+    module = top_module(json_path)
+    name, iologic = dq_iologic(module, DQ_SELF_TEST_PINS[0])
+    connections = iologic["connections"]
+    del module["cells"][name]
+    module["cells"]["self_test_capture"] = {
+        "type": "TRELLIS_FF",
+        "port_directions": {"DI": "input", "CLK": "input", "Q": "output"},
+        "connections": {"DI": connections["PADDI"], "CLK": connections["CLK"],
+                        "Q": connections["INFF"]},
+    }
+    results.append(("register in the fabric", DQ_SELF_TEST_PINS[0], module))
+
+    # One register on the Ethernet clock
+    module = top_module(json_path)
+    name, iologic = dq_iologic(module, DQ_SELF_TEST_PINS[1])
+    bits = [net["bits"] for net_name, net in module["netnames"].items()
+            if net_name.replace("$glbnet$", "") == other_net]
+    require(bits, "the netlist has no net %s" % other_net)
+    iologic["connections"]["CLK"] = bits[0]
+    results.append(("register on %s" % other_net, DQ_SELF_TEST_PINS[1], module))
+
+    failures = []
+    for fault, index, module in results:
+        rows, problems = dq_captures(module, clock_net)
+        caught = pin_faults(problems, index)
+        pin = "%s[%d]" % (DQ_PORT, index)
+        print("self-test, %s at %s: %s" % (fault, pin, "; ".join(caught) or "not caught"))
+        if not caught or len(caught) != len(problems):
+            failures.append("self-test: %s at %s %s" %
+                            (fault, pin, "not caught" if not caught else "also faulted others"))
+    return failures
+
+
+def unmark_dq(source, target, index):
+    """Copy a synthesized netlist with the I/O register mark taken off one DQ flop."""
+    design = json.loads(read_text(source))
+    module = design["modules"].get("tc_fpga_top")
+    require(module is not None, "%s has no module tc_fpga_top" % source)
+    bit = module["ports"][DQ_PORT]["bits"][index]
+    flops = [cell for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF" and
+             cell["connections"].get("DI") == [bit] and "syn_useioff" in cell["attributes"]]
+    require(len(flops) == 1, "%d marked flops read %s[%d] in %s" %
+            (len(flops), DQ_PORT, index, source))
+    del flops[0]["attributes"]["syn_useioff"]
+    flops[0]["attributes"].pop("ioff_dir", None)
+    with open(target, "w") as handle:
+        json.dump(design, handle)
+    print("%s[%d]: %s written without syn_useioff" % (DQ_PORT, index, target))
+    return 0
+
+
+def pack_self_test(build, index):
+    """The DQ check on a packed netlist with one unmarked flop must fault that pin alone."""
+    exit_code = read_text(os.path.join(build, "pack.exit_code")).strip()
+    require(exit_code == "0", "nextpnr exit code %s on the unmarked netlist" % exit_code)
+    clocks = read_clocks()
+    rows, problems = dq_captures(top_module(os.path.join(build, "packed.json")),
+                                 clock_object(clocks, DQ_CLOCK))
+    caught = pin_faults(problems, index)
+    for problem in problems:
+        print(("caught " if problem in caught else "unexpected ") + problem)
+    passed = sum(1 for row in rows if row[-1] == "PASS")
+    print("DQ pins still in their IOLOGIC: %d of %d" % (passed, DQ_PINS))
+    good = bool(caught) and len(caught) == len(problems) and passed == DQ_PINS - 1
+    print("pack self-test: %d passed, %d failed" % (1 if good else 0, 0 if good else 1))
+    return 0 if good else 1
+
+
 def timing(run_dir, clocks, controls):
     log = read_text(os.path.join(run_dir, "nextpnr.log"))
     report = json.loads(read_text(os.path.join(run_dir, "report.json")))
@@ -270,6 +475,7 @@ def timing(run_dir, clocks, controls):
     for line in bad_warnings(log):
         failures.append(line)
     check_link_delays(os.path.join(run_dir, "routed.json"), controls, failures)
+    check_dq_captures(os.path.join(run_dir, "routed.json"), clocks, failures)
     exit_code = read_text(os.path.join(run_dir, "exit_code")).strip() \
         if os.path.exists(os.path.join(run_dir, "exit_code")) else "?"
     if exit_code != "0":
@@ -302,6 +508,12 @@ def pack_check(build, controls):
                         "cells for %d link pairs" % (len(delay_cells), len(delay_cells & packed),
                                                      len(fixed_cells), LINK_PAIRS))
     check_link_delays(os.path.join(build, "packed.json"), controls, failures)
+    # The self-test mutates a netlist that passes, so it waits for one
+    clocks = read_clocks()
+    if check_dq_captures(os.path.join(build, "packed.json"), clocks, failures):
+        failures += dq_self_test(os.path.join(build, "packed.json"), clocks)
+    else:
+        print("self-test not run, the netlist itself fails the DQ check")
     usage = re.search(r"Device utilisation:(.*?)\n\n", log, re.S)
     require(usage is not None, "pack log has no device utilisation table")
     print(usage.group(0).rstrip())
@@ -375,10 +587,21 @@ def main():
                                   "drives LOADN, MOVE and DIRECTION")
     run.add_argument("--units")
     run.add_argument("runs", nargs="+")
+    unmark = sub.add_parser("unmark-dq")
+    unmark.add_argument("--pin", type=int, required=True)
+    unmark.add_argument("source")
+    unmark.add_argument("target")
+    self_test = sub.add_parser("pack-self-test")
+    self_test.add_argument("--pin", type=int, required=True)
+    self_test.add_argument("build")
     args = parser.parse_args()
     try:
         if args.command == "pack":
             return pack_check(args.build, args.delay_controls)
+        if args.command == "unmark-dq":
+            return unmark_dq(args.source, args.target, args.pin)
+        if args.command == "pack-self-test":
+            return pack_self_test(args.build, args.pin)
         return run_report(args)
     except Failure as error:
         print("FAIL %s" % error)

@@ -1,4 +1,11 @@
 # Synthesis of tc_fpga_top, run after read_slang has elaborated the sources
 hierarchy -check -top tc_fpga_top
 synth_ecp5 -nowidelut -top tc_fpga_top
+
+# SDRAM read capture in the DQ input registers
+# The capture flops of tc_sdram are the only loads of the DQ pins. Marking them here lets
+# nextpnr pack each one into the IOLOGIC of its pin, so the chip RTL keeps a plain register.
+select -assert-count 16 w:sdram_dq %co1:+[DI] t:TRELLIS_FF %i
+setattr -set syn_useioff 1 -set ioff_dir "input" w:sdram_dq %co1:+[DI] t:TRELLIS_FF %i
+
 tee -o stat.txt stat

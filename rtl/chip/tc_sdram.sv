@@ -272,7 +272,8 @@ module tc_sdram #(
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
 
-  // Read capture
+  // Read capture. In the FPGA prototype dq_capture is placed in the input registers of
+  // the DQ pins, so it must stay the only load of sdram_dq_in, clocked by clk.
   logic [READ_CAPTURE+1:0] read_shift;
   logic [15:0]             dq_capture;
 
