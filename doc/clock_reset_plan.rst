@@ -17,7 +17,7 @@ Clock          Frequency  Source                                      Used by
 osc            25 MHz     oscillator on B3 (ULC_GPLL1T_IN)            both PLLs only
 core           55 MHz     EHXPLL_UL, CLKOP                            chip core, registers, SPI, MDIO
 eth            125 MHz    EHXPLL_UR, CLKOP                            MAC, packet FIFO read side
-eth90          125 MHz    EHXPLL_UR, CLKOS, 90 degrees behind eth     RGMII TXC output cell only
+eth90          125 MHz    EHXPLL_UR, CLKOS, 1.75 ns behind eth        RGMII TXC output cell only
 sdram          100 MHz    EHXPLL_UR, CLKOS2                           SDRAM controller, trace FIFO read side
 link edge L    240 MHz    forwarded clock of link L, ECLKSYNCB        IDDRX2F of link L
 link L         120 MHz    CLKDIVF of link L (edge clock / 2)          receiver, bridge write side, pause
@@ -41,14 +41,17 @@ taken from CLKOP in both PLLs, so the VCO runs at CLKOP times CLKOP_DIV.
 PLL            CLKI_DIV  CLKFB_DIV  PFD        VCO    Outputs (divider, phase)
 =============  ========  =========  =========  =====  ===========================
 EHXPLL_UL      5         11         5 MHz      605    CLKOP 55 MHz (11)
-EHXPLL_UR      1         5          25 MHz     500    CLKOP 125 MHz (4), CLKOS 125 MHz (4, +1 VCO cycle), CLKOS2 100 MHz (5)
+EHXPLL_UR      1         5          25 MHz     500    CLKOP 125 MHz (4), CLKOS 125 MHz (4, +7/8 VCO cycle), CLKOS2 100 MHz (5)
 =============  ========  =========  =========  =====  ===========================
 
 For example, the core PLL divides 25 MHz by 5 to a 5 MHz phase detector and
 multiplies by 11 through the CLKOP divider of 11, which puts the VCO at 605 MHz and
 CLKOP at 55 MHz. In the second PLL one VCO period is 2 ns, a quarter of the 8 ns eth
-period, so CLKOS runs with a coarse phase (CPHASE) one step later than CLKOP, which is
-the 90 degrees that RGMII transmit needs. The PLLs are placed with BEL attributes,
+period. A coarse phase step (CPHASE) delays an output by one VCO period and a fine step
+(FPHASE) by an eighth of one (0.25 ns), both counted from CLKOP. CLKOS has the CPHASE of
+CLKOP and an FPHASE of 7, so it runs 1.75 ns (78.75 degrees) after CLKOP. That is one
+fine step short of 90 degrees and puts TXC near the middle of the PHY's window, as the
+RGMII budget in the interface timing document shows. The PLLs are placed with BEL attributes,
 because nextpnr would otherwise put the second one in the lower-left corner, nearest
 to the oscillator pin after the upper-left one.
 

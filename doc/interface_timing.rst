@@ -273,30 +273,33 @@ RGMII transmit
 --------------
 
 TXD[3:0] and TX_CTL leave output DDR cells clocked by ``eth_clk``. TXC leaves an
-identical cell clocked by ``eth90_clk``, which the PLL places one VCO period (2.0 ns)
-later, so the PHY sees data that changes 2.0 ns before each TXC edge. This is the
-delayed-clock timing of RGMII version 1.3, and the PHY's own transmit clock delay must
-be switched off (by strap or over MDIO).
+identical cell clocked by ``eth90_clk``, which the PLL places 7/8 of a VCO period
+(1.75 ns) later, so the PHY sees data that changes 1.75 ns before each TXC edge. This is
+the delayed-clock timing of RGMII version 1.3, and the PHY's own transmit clock delay
+must be switched off (by strap or over MDIO).
 
 ===================================================================  ==========
 Figure                                                               Value
 ===================================================================  ==========
 TskewR, data to clock at the receiver (RGMII 1.3, timing)            1.0 to 2.6
-PLL phase step between CLKOP and CLKOS                               2.0
+PLL phase step between CLKOP and CLKOS (7 fine steps of 0.25)        1.75
 PLL phase error between the two outputs (*assumed*)                  ±0.10
-output cell and buffer mismatch, TXC against data (*assumed*) ±0.30
+output cell and buffer mismatch, TXC against data (*assumed*)        ±0.30
 board mismatch, TXC against data (*assumed*)                         ±0.10
 ===================================================================  ==========
 
-========================  ========================  ======
-Check                     Budget                    Margin
-========================  ========================  ======
-smallest skew at the PHY  2.0 - 0.5 = 1.5 (>= 1.0)  0.5
-largest skew at the PHY   2.0 + 0.5 = 2.5 (<= 2.6)  0.1
-========================  ========================  ======
+========================  ==========================  ======
+Check                     Budget                      Margin
+========================  ==========================  ======
+smallest skew at the PHY  1.75 - 0.5 = 1.25 (>= 1.0)  0.25
+largest skew at the PHY   1.75 + 0.5 = 2.25 (<= 2.6)  0.35
+========================  ==========================  ======
 
-The upper margin is small. If the board adds delay to TXC the phase of CLKOS must move
-back by one fine phase step, which the PLL allows without a new VCO frequency.
+The middle of the PHY's window is 1.8 ns, and 1.75 ns is the nearest setting that the
+PLL's fine steps of 0.25 ns give at a 500 MHz VCO. One step later (2.0 ns, the 90 degrees
+of the first releases) left 0.5 and 0.1 ns. The margins rest on the three figures marked
+*assumed*. If a measured board skew of TXC against the data differs from them, CLKOS can
+move by further fine steps without a new VCO frequency.
 
 SPI
 ---

@@ -9,8 +9,10 @@ module tc_pll_eth (
   output logic      locked
 );
 
-  // Feedback from CLKOP: 25 / 1 * 5 = 125 MHz, VCO 125 * 4 = 500 MHz. CLKOS is one VCO
-  // period (2 ns, 90 degrees at 125 MHz) behind CLKOP, counted from CLKOP_CPHASE.
+  // Feedback from CLKOP: 25 / 1 * 5 = 125 MHz, VCO 125 * 4 = 500 MHz. CLKOS is 7/8 of a
+  // VCO period (1.75 ns) behind CLKOP: no coarse step over CLKOP_CPHASE and seven fine
+  // steps of 0.25 ns. This puts TXC one fine step before the 90 degree point, in the
+  // middle of the PHY's window.
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   // Unused PLL outputs stay open
   /* verilator lint_off PINCONNECTEMPTY */
@@ -25,8 +27,8 @@ module tc_pll_eth (
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOP_CPHASE  (1),
     .CLKOP_FPHASE  (0),
-    .CLKOS_CPHASE  (2),
-    .CLKOS_FPHASE  (0),
+    .CLKOS_CPHASE  (1),
+    .CLKOS_FPHASE  (7),
     .CLKOS2_CPHASE (1),
     .CLKOS2_FPHASE (0),
     .FEEDBK_PATH   ("CLKOP"),
