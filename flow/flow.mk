@@ -60,8 +60,8 @@ pack: check-constraints $(TOP_JSON)
 	$(PYTHON) flow/report.py pack --delay-controls $(LINK_DELAY_CONTROLS) $(SHELL_BUILD)
 
 # Pack check on a netlist with one DQ flop left unmarked, which nextpnr leaves in the fabric
-# and the check must report. Kept out of CI so that it never synthesizes beside the pack
-# check; make pack runs a quicker self-test on edited copies of its own packed netlist.
+# and the check must report. It stays out of CI so that it never synthesizes beside the pack
+# check, which runs a quicker self-test on edited copies of its own packed netlist.
 SELF_TEST_BUILD = $(SHELL_BUILD)/self_test
 SELF_TEST_PIN   = 5
 

@@ -261,6 +261,12 @@ def dq_pads(module):
     return [pads.get(bit) for bit in port["bits"]]
 
 
+def placement(cell):
+    """The BEL of a cell: constrained ones carry BEL, placed ones NEXTPNR_BEL."""
+    attributes = cell.get("attributes", {})
+    return attributes.get("NEXTPNR_BEL", attributes.get("BEL"))
+
+
 def dq_captures(module, clock_net):
     """Find the input register of every DQ pin: one row per pin and a line per fault."""
     names = net_names(module)
@@ -295,8 +301,7 @@ def dq_captures(module, clock_net):
             continue
         iologic = module["cells"][in_io[0]]
         parameters = iologic.get("parameters", {})
-        bel = iologic.get("attributes", {}).get("BEL", "?")
-        pio_bel = pio.get("attributes", {}).get("BEL", "?")
+        bel, pio_bel = placement(iologic), placement(pio)
         clock_bits = iologic["connections"].get("CLK", [])
         clock = sorted(names.get(clock_bits[0], {"open"})) if clock_bits else ["open"]
         register = parameters.get("FF.INREGMODE", "").strip()
@@ -308,7 +313,7 @@ def dq_captures(module, clock_net):
             faults.append("clocked by %s" % ", ".join(clock))
         if not iologic["connections"].get("INFF"):
             faults.append("INFF unused")
-        if bel.rsplit("/", 1)[0] != pio_bel.rsplit("/", 1)[0]:
+        if bel is None or pio_bel is None or bel.rsplit("/", 1)[0] != pio_bel.rsplit("/", 1)[0]:
             faults.append("IOLOGIC at %s, pin at %s" % (bel, pio_bel))
         problems += ["%s: %s" % (pin, fault) for fault in faults]
         rows.append((pin, bel, register or "-", ", ".join(clock),
@@ -329,7 +334,8 @@ def check_dq_captures(json_path, clocks, failures):
     print("SDRAM DQ pins read by an IOLOGIC input register on %s: %d, expected %d" %
           (clock_net, captured, DQ_PINS))
     for pin, bel, register, clock, status in rows:
-        print("  %-12s %-20s INREGMODE %-4s CLK %-12s %s" % (pin, bel, register, clock, status))
+        print("  %-12s %-20s INREGMODE %-4s CLK %-12s %s" % (pin, bel or "-", register, clock,
+                                                              status))
     for problem in problems:
         print("  " + problem)
     if captured != DQ_PINS or problems:
