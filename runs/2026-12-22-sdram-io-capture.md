@@ -96,10 +96,11 @@ Both read margins are above 1 ns, so no separate capture clock was added.
 
 `make lint` is clean, `make test-unit-trace` gives 56 passed, 0 failed (81 s),
 `tb/unit/io/run.sh` gives 383 passed, 0 failed (148 s) and the top-level CI suite
-(`tb/top/run.py --suite ci`) 34 passed, 0 failed (34 min on two jobs), all on the RTL of
-these commits.
+(`tb/top/run.py --suite ci`) 34 passed, 0 failed (34 min on two jobs). The four-state run
+(`tb/release/icarus.sh`), whose PLL model now starts CLKOS at the fine phase, gives 2 passed,
+0 failed (83 s). All of these ran on the RTL of these commits.
 
-Not run: seeds 2 to 4 and the four-seed report, the per-unit synthesis, the netlist and
-four-state simulations, the planted faults and the release testbench list. The I/O cell
+Not run: seeds 2 to 4 and the four-seed report, the per-unit synthesis, the netlist
+simulations, the planted faults and the release testbench list. The I/O cell
 figures come from the timing model that nextpnr reads and are not the vendor's report. No
 testbench yet sweeps the SDRAM round trip or checks the RGMII window at the pins.
