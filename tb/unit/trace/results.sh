@@ -14,3 +14,14 @@ add_results() {
     failed=$((failed + ${count%% *}))
   fi
 }
+
+# A check of the run script itself
+verdict() {
+  if [ "$1" -eq 0 ]; then
+    echo "PASS $2"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $2"
+    failed=$((failed + 1))
+  fi
+}

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Lint, then the trace and SDRAM controller testbench and the write efficiency run
+# Lint, then the trace and SDRAM controller testbench, the write efficiency run and the
+# read capture sweep of the board round trip
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -59,6 +60,11 @@ else
   tail -30 "$out/rate_build.log"
   failed=$((failed + 1))
 fi
+
+# Read capture across the board round trip, four-state
+sh tb/unit/trace/sweep.sh > "$out/sweep.log" 2>&1
+cat "$out/sweep.log"
+add_results "$out/sweep.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || status=1
