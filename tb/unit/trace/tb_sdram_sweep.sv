@@ -3,15 +3,17 @@
 `timescale 1ps/1fs
 
 module tb_sdram_sweep #(
-  // Device and capture register figures of the interface timing budget
+  // Device and I/O cell input register figures of the interface timing budget. The input
+  // delay is the fast end of the cell's path, and any value in its range gives the same
+  // results, because r is stepped as a whole.
   parameter longint T_AC          = 5400,
   parameter longint T_OH          = 3000,
-  parameter longint CAPTURE_SETUP = 200,
-  parameter longint CAPTURE_HOLD  = 0,
-  parameter longint INPUT_DELAY   = 1000,
+  parameter longint CAPTURE_SETUP = 320,
+  parameter longint CAPTURE_HOLD  = 260,
+  parameter longint INPUT_DELAY   = 600,
   // Round trip r that the budget covers
-  parameter longint BUDGET_LOW    = 4100,
-  parameter longint BUDGET_HIGH   = 9100
+  parameter longint BUDGET_LOW    = 3700,
+  parameter longint BUDGET_HIGH   = 7600
 );
 
   localparam time SDRAM_PERIOD = 10000;  // 100 MHz
