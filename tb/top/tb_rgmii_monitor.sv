@@ -132,30 +132,116 @@ module tb_rgmii_monitor (
     end
   endtask
 
-  // DDR sampling, low nibble and TX_EN on the rising edge
-  always @(posedge txc) begin
-    low_nibble  <= txd;
-    enable_rise <= tx_ctl;
+  // Pins as the PHY sees them. +rgmii_txc_shift_ps moves TXC against the data (later if
+  // positive, earlier if negative) to show the skew check failing.
+  longint     txc_shift = 0;
+  logic       txc_phy = 1'b0;
+  logic [3:0] txd_phy = '0;
+  logic       tx_ctl_phy = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("rgmii_txc_shift_ps=%d", txc_shift)) txc_shift = 0;
+    if (txc_shift != 0) $display("rgmii: TXC shifted by %0d ps against the data", txc_shift);
   end
 
-  always @(negedge txc) begin
-    enable_fall = tx_ctl ^ enable_rise;
+  always @(txc) begin
+    if (txc_shift > 0) txc_phy <= #(txc_shift) txc;
+    else               txc_phy = txc;
+  end
+
+  always @(txd, tx_ctl) begin
+    if (txc_shift < 0) {txd_phy, tx_ctl_phy} <= #(-txc_shift) {txd, tx_ctl};
+    else               {txd_phy, tx_ctl_phy} = {txd, tx_ctl};
+  end
+
+  // Data to clock skew at the PHY, TskewR of RGMII 1.3. Every change of TXD or TX_CTL is
+  // timed to the next TXC edge. Changes count only while TXC runs (its last two edges
+  // within a period), because the data settles from reset while the PLL is still locking.
+  // An edge that finds the value it found at the edge before is skipped, so the zero-width
+  // glitches of the DDR cell model at its own clock edges are not counted.
+  localparam longint SKEW_MIN   = 1000;
+  localparam longint SKEW_MAX   = 2600;
+  localparam longint TXC_PERIOD = 8000;
+
+  longint txc_time = -1;
+  longint txc_time_before = -1;
+  longint first_change = -1;
+  longint last_change = -1;
+  longint skew_smallest = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint skew_largest = -1;
+  int     skew_edges = 0;
+  int     skew_violations = 0;
+  int     txc_edges = 0;
+  int     frame_skew_edges = 0;
+  logic [4:0] sampled_before = '0;
+
+  always @(txd_phy, tx_ctl_phy) begin
+    if (txc_time_before >= 0 && txc_time - txc_time_before <= TXC_PERIOD &&
+        longint'($time) - txc_time <= TXC_PERIOD) begin
+      if (first_change < 0) first_change = $time;
+      last_change = $time;
+    end
+  end
+
+  always @(txc_phy) begin
+    longint skew_short;
+    longint skew_long;
+    txc_time_before = txc_time;
+    txc_time        = $time;
+    txc_edges++;
+    if (last_change >= 0 && {txd_phy, tx_ctl_phy} != sampled_before) begin
+      skew_short = txc_time - last_change;
+      skew_long  = txc_time - first_change;
+      skew_edges++;
+      if (skew_short < skew_smallest) skew_smallest = skew_short;
+      if (skew_long > skew_largest) skew_largest = skew_long;
+      if (skew_short < SKEW_MIN || skew_long > SKEW_MAX) begin
+        skew_violations++;
+        if (skew_violations <= 3)
+          report($sformatf("data to TXC skew %0d to %0d ps, outside %0d to %0d ps", skew_short,
+                           skew_long, SKEW_MIN, SKEW_MAX));
+      end
+    end
+    first_change   = -1;
+    last_change    = -1;
+    sampled_before = {txd_phy, tx_ctl_phy};
+  end
+
+  final begin
+    if (skew_edges == 0)
+      $display("rgmii skew: no TXC edge sampled a change (%0d edges)", txc_edges);
+    else
+      $display("rgmii skew: %0d of %0d TXC edges sampled a change, skew %0d to %0d ps, %0d outside %0d to %0d ps",
+               skew_edges, txc_edges, skew_smallest, skew_largest, skew_violations, SKEW_MIN,
+               SKEW_MAX);
+  end
+
+  // DDR sampling, low nibble and TX_EN on the rising edge
+  always @(posedge txc_phy) begin
+    low_nibble  <= txd_phy;
+    enable_rise <= tx_ctl_phy;
+  end
+
+  always @(negedge txc_phy) begin
+    enable_fall = tx_ctl_phy ^ enable_rise;
     if (enable_rise) begin
       if (!in_frame) begin
-        in_frame    = 1;
-        cut         = 0;
-        length      = 0;
-        gap_before  = gap_cycles;
-        frame_start = $time;
+        in_frame         = 1;
+        cut              = 0;
+        length           = 0;
+        gap_before       = gap_cycles;
+        frame_start      = $time;
+        frame_skew_edges = skew_edges;
       end
       if (enable_fall) cut = 1;
-      if (length < MAX_BYTES) frame[length] = {txd, low_nibble};
+      if (length < MAX_BYTES) frame[length] = {txd_phy, low_nibble};
       length++;
     end else begin
       if (enable_fall) report("TX_ER without TX_EN");
       if (in_frame) begin
         in_frame = 0;
         gap_cycles = 0;
+        if (skew_edges == frame_skew_edges) report("frame sent with no TXD change timed to TXC");
         if (armed) check_frame();
       end
       gap_cycles++;
