@@ -49,7 +49,7 @@ Ports
    * - ``rgmii_txc``
      - out
      - eth90
-     - 125 MHz transmit clock, 90 degrees after the data
+     - 125 MHz transmit clock, 1.75 ns after the data
    * - ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``
      - out
      - eth

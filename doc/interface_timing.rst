@@ -104,10 +104,13 @@ second PLL at a static phase could only shift the window, while the round trip a
 sits near its middle (5.65 against 5.77), and it would add a crossing into ``mem_clk``
 to every read.
 
-Simulation has no setup or hold at the register, so there the window is r from 2.0 to
-9.6 ns. The unit testbench drives its SDRAM model through a 4.5 ns clock path and a
-1.0 ns return path (r = 5.5) with the tAC and tOH above, so a capture one cycle early or
-late reads unknown data there.
+The round-trip sweep bench (``tb/unit/trace/tb_sdram_sweep.sv``, four-state, in Icarus)
+runs the controller against the SDRAM model with the tAC and tOH above and turns any DQ
+bit that changes within the register's setup or hold into an unknown. In steps of 0.1 ns
+it passes for r from 2.3 to 9.2 ns and fails at 2.2 ns (hold) and 9.3 ns (setup), which
+matches the window above to within the step, and every point of the budget's range
+passes (``runs/2026-12-22-sdram-round-trip.md``). The trace benches drive the model
+through a 4.5 ns clock path and a 1.0 ns return path (r = 5.5).
 
 Refresh is issued every 750 cycles (7.5 us) and has priority over a write burst, which
 it ends with BURST TERMINATE. The longest interval seen in the unit testbench is

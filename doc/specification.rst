@@ -1023,7 +1023,7 @@ Clocks and resets
      - MAC
    * - ``eth90``
      - 125 MHz
-     - second PLL, 90 degrees after ``eth``
+     - second PLL, 1.75 ns (seven fine steps) after ``eth``
      - RGMII TXC only
    * - ``sdram``
      - 100 MHz
