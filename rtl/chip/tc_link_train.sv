@@ -196,10 +196,19 @@ module tc_link_train
     else        threshold <= 8'(min_eye) > 8'(step) ? 7'(min_eye - 7'(step)) : 7'd0;
   end
 
-  logic [3:0] arrived, reached;
+  // The compare with the chosen tap is registered, because it otherwise heads the
+  // longest path into the sequence. The tap and the ring are still for at least one
+  // clock before every use: a return move is followed by a gap clock, and the choice
+  // ends with a clock without rotation.
+  logic [3:0] arrived, reached, at_chosen;
 
   for (genvar p = 0; p < 4; p++) begin : g_pair
-    assign reached[p] = arrived[p] || tap == chosen[p];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) at_chosen[p] <= 1'b0;
+      else        at_chosen[p] <= tap == chosen[p];
+    end
+
+    assign reached[p] = arrived[p] || at_chosen[p];
     assign eye[p]     = {left[p], right[p], chosen[p], passed[p]};
   end
 

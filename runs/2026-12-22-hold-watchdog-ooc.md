@@ -40,9 +40,23 @@ The two 14-bit counts and their compares add 93 TRELLIS_COMB and 45 flip-flops t
 Neither is on a worst path. On seed 1 the worst link path is the trainer's own, from a
 register of the widest-run search through nine LUTs into the clock enable of the sweep
 direction, which this change does not touch, and it misses the 160 MHz target by 2 %
-(30 % above the link clock). On seed 2 the link passes at 163.67 MHz. We left the trainer
-path as it is for this release; the whole-device runs decide, and they kept every link at
-least 13 % above 120 MHz in release 1.2.
+(30 % above the link clock). On seed 2 the link passes at 163.67 MHz. A place and route of
+the whole design on seed 1 with the SDRAM capture change (`runs/2026-12-22-sdram-io-capture.md`)
+put link 0 at 125.80 MHz through the same trainer path, 4.8 % above its clock.
+
+The path starts at the return to the chosen taps, where each pair compares the tap with
+its chosen tap, all four must agree, and the result enables the moves, the tap count and
+the state. We registered the four compares. The tap and the ring of results are still for
+at least one clock before each use (a return move is followed by a gap clock, and the
+choice ends with a clock without rotation), so the trainer behaves as before, and its
+unit bench passes all 8 cases.
+
+| Netlist | Seed | link_clk (MHz) | clk (MHz) |
+|---|---|---|---|
+| compare with the chosen tap registered | 1 | 170.94 | 124.58 |
+| compare with the chosen tap registered | 2 | 168.86 | 117.90 |
+
+The worst link path on seed 1 is now in an 8b/10b decoder.
 
 ## Not checked
 
