@@ -142,6 +142,16 @@ module tb_regs;
 
   register_t registers [$];
 
+  task automatic check_stored(input logic [15:0] address, input logic [31:0] written,
+                              input logic [31:0] stored);
+    logic [31:0] value;
+    string       name = $sformatf("%04h", address);
+    foreach (registers[i]) if (registers[i].address == address) name = registers[i].name;
+    write1(address, written);
+    read1(address, value);
+    check_word(value, stored, $sformatf("%s written %08h", name, written));
+  endtask
+
   task automatic add(input logic [15:0] address, input logic [31:0] reset_value,
                      input logic [31:0] write_mask, input string name);
     register_t entry;
@@ -203,7 +213,23 @@ module tb_regs;
     add(REG_TRACE_STOP_LO,   32'h0123_4567,                     32'h0,         "TRACE_STOP_LO");
     add(REG_TRACE_STOP_HI,   32'h0000_ABCD,                     32'h0,         "TRACE_STOP_HI");
     add(REG_TRACE_READ_ADDR, 32'h0000_0000,                     32'hFFFF_FFFF, "TRACE_READ_ADDR");
+    add(REG_TRAIN_ENABLE,    32'h0000_000F,                     32'h0000_000F, "TRAIN_ENABLE");
+    add(REG_TRAIN_RETRAIN,   32'h0000_0000,                     32'h0,         "TRAIN_RETRAIN");
+    add(REG_TRAIN_STEP,      32'd2,                             32'h0000_001F, "TRAIN_STEP");
+    add(REG_TRAIN_WINDOW,    32'd128,                           32'h0000_00FF, "TRAIN_WINDOW");
+    add(REG_TRAIN_MIN_EYE,   32'd16,                            32'h0000_007F, "TRAIN_MIN_EYE");
   end
+
+  // Registers stored clamped get a pattern inside their range in the write sweep
+  function automatic logic [31:0] sweep_pattern(input logic [15:0] address);
+    case (address)
+      REG_FRAME_TIMEOUT: return 32'hA5C3_0A5C;
+      REG_INT_LENGTH:    return 32'h0000_00C8;
+      REG_TRAIN_STEP:    return 32'hA5C3_9EE9;
+      REG_TRAIN_WINDOW:  return 32'hA5C3_9E4D;
+      default:           return 32'hA5C3_9E71 ^ (32'(address) * 32'h0101_0101);
+    endcase
+  endfunction
 
   // Link status inputs
   initial begin
@@ -307,8 +333,7 @@ module tb_regs;
     // Write every writable register with a pattern, then read it back
     foreach (registers[i]) begin
       if (registers[i].write_mask != 0 && registers[i].address != 16'h0003) begin
-        automatic logic [31:0] pattern = 32'hA5C3_9E71 ^ (32'(registers[i].address) * 32'h0101_0101);
-        if (registers[i].address == 16'h0008) pattern = 32'h0000_00C8;
+        automatic logic [31:0] pattern = sweep_pattern(registers[i].address);
         write1(registers[i].address, pattern);
         read1(registers[i].address, value);
         check_word(value, pattern & registers[i].write_mask, {"write ", registers[i].name});
@@ -339,6 +364,55 @@ module tb_regs;
     write1(16'h0008, 32'd17);
     read1(16'h0008, value);
     check_word(value, 32'd17, "INT_LENGTH 17");
+
+    // Training settings and the frame timeout beyond both ends of their clamps, and
+    // TRAIN_ENABLE with bits set above its field
+    check_stored(REG_TRAIN_STEP,     32'd0,         32'd2);
+    check_stored(REG_TRAIN_STEP,     32'd1,         32'd2);
+    check_stored(REG_TRAIN_STEP,     32'd2,         32'd2);
+    check_stored(REG_TRAIN_STEP,     32'd9,         32'd9);
+    check_stored(REG_TRAIN_STEP,     32'd16,        32'd16);
+    check_stored(REG_TRAIN_STEP,     32'd17,        32'd16);
+    check_stored(REG_TRAIN_STEP,     32'd31,        32'd16);
+    check_stored(REG_TRAIN_STEP,     32'hFFFF_FFE1, 32'd2);
+    check_stored(REG_TRAIN_WINDOW,   32'd0,         32'd16);
+    check_stored(REG_TRAIN_WINDOW,   32'd15,        32'd16);
+    check_stored(REG_TRAIN_WINDOW,   32'd16,        32'd16);
+    check_stored(REG_TRAIN_WINDOW,   32'd77,        32'd77);
+    check_stored(REG_TRAIN_WINDOW,   32'd128,       32'd128);
+    check_stored(REG_TRAIN_WINDOW,   32'd129,       32'd128);
+    check_stored(REG_TRAIN_WINDOW,   32'd255,       32'd128);
+    check_stored(REG_TRAIN_WINDOW,   32'h0000_0110, 32'd16);
+    check_stored(REG_TRAIN_MIN_EYE,  32'd0,         32'd1);
+    check_stored(REG_TRAIN_MIN_EYE,  32'd1,         32'd1);
+    check_stored(REG_TRAIN_MIN_EYE,  32'd50,        32'd50);
+    check_stored(REG_TRAIN_MIN_EYE,  32'd127,       32'd127);
+    check_stored(REG_TRAIN_MIN_EYE,  32'h0000_0080, 32'd1);
+    check_stored(REG_TRAIN_MIN_EYE,  32'hFFFF_FFFF, 32'd127);
+    check_stored(REG_FRAME_TIMEOUT,  32'd0,         32'd0);
+    check_stored(REG_FRAME_TIMEOUT,  32'd1,         32'd1);
+    check_stored(REG_FRAME_TIMEOUT,  32'd2200,      32'd2200);
+    check_stored(REG_FRAME_TIMEOUT,  32'd2750,      32'd2750);
+    check_stored(REG_FRAME_TIMEOUT,  32'd2751,      32'd2750);
+    check_stored(REG_FRAME_TIMEOUT,  32'd7150,      32'd2750);
+    check_stored(REG_FRAME_TIMEOUT,  32'd65535,     32'd2750);
+    check_stored(REG_FRAME_TIMEOUT,  32'h0001_0000, 32'd0);
+    check_stored(REG_FRAME_TIMEOUT,  32'hFFFF_0ABE, 32'd2750);
+    check_stored(REG_TRAIN_ENABLE,   32'hFFFF_FFF5, 32'h5);
+    check_stored(REG_TRAIN_ENABLE,   32'h0000_0130, 32'h0);
+    check_stored(REG_TRAIN_ENABLE,   32'h0000_00FA, 32'hA);
+
+    // The stored values are the ones the links get
+    write1(REG_TRAIN_STEP, 32'd1);
+    write1(REG_TRAIN_WINDOW, 32'd200);
+    write1(REG_TRAIN_MIN_EYE, 32'd0);
+    write1(REG_FRAME_TIMEOUT, 32'd7150);
+    write1(REG_TRAIN_ENABLE, 32'hFFFF_FFF6);
+    check(cfg.train_step == 5'd2 && cfg.train_window == 8'd128 && cfg.train_min_eye == 7'd1
+          && cfg.frame_timeout == 16'd2750 && cfg.train_enable == 4'h6,
+          $sformatf("clamped settings reach the links as step %0d, window %0d, MIN_EYE %0d, timeout %0d, enable %h",
+                    cfg.train_step, cfg.train_window, cfg.train_min_eye, cfg.frame_timeout,
+                    cfg.train_enable));
 
     // Auto-increment write across three registers
     words = {32'h0A00_0001, 32'h0A00_0002, 32'hABCD_4321};
