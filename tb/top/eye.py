@@ -62,7 +62,16 @@ def eyes(delay_ps, figures, ppm=0.0):
     return runs
 
 
-def expected_eye(delay_ps, figures, step, jitter_ps=0.0, ppm=0.0):
+def edge_jitter(jitter_ps, clock_jitter_ps=0.0):
+    """Peak movement of a data edge against the capture edge.
+
+    The sender draws the data edges and the forwarded clock's edges independently, so the
+    two peaks add.
+    """
+    return jitter_ps + clock_jitter_ps
+
+
+def expected_eye(delay_ps, figures, step, jitter_ps=0.0, ppm=0.0, clock_jitter_ps=0.0):
     """Left edge, right edge and chosen tap of the widest run, with the tolerance in taps.
 
     The trainer only visits multiples of STEP and jitter closes the eye by up to its peak on
@@ -71,7 +80,7 @@ def expected_eye(delay_ps, figures, step, jitter_ps=0.0, ppm=0.0):
     such a delay is refused, because the trainer could rightly pick either.
     """
     runs = eyes(delay_ps, figures, ppm)
-    tolerance = step + math.ceil(jitter_ps / figures["tap_ps"])
+    tolerance = step + math.ceil(edge_jitter(jitter_ps, clock_jitter_ps) / figures["tap_ps"])
     if not runs:
         raise ValueError(f"no eye at a delay of {delay_ps} ps")
     ranked = sorted(runs, key=lambda run: (-(run[1] - run[0]), run[0]))
@@ -85,11 +94,12 @@ def expected_eye(delay_ps, figures, step, jitter_ps=0.0, ppm=0.0):
             "runs": runs}
 
 
-def fixed_delay_passes(delay_ps, figures, jitter_ps=0.0, ppm=0.0):
+def fixed_delay_passes(delay_ps, figures, jitter_ps=0.0, ppm=0.0, clock_jitter_ps=0.0):
     """Whether the untrained initial tap keeps the pair's data edges out of the window."""
     unit = unit_interval_ps(ppm)
     phase = math.fmod(unit / 2.0 + delay_ps + figures["initial_tap"] * figures["tap_ps"], unit)
-    return figures["hold_ps"] + jitter_ps < phase < unit - figures["setup_ps"] - jitter_ps
+    jitter = edge_jitter(jitter_ps, clock_jitter_ps)
+    return figures["hold_ps"] + jitter < phase < unit - figures["setup_ps"] - jitter
 
 
 def decode(word):

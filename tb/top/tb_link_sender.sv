@@ -53,10 +53,13 @@ module tb_link_sender
   realtime pace_origin = 0;
   longint first_spectrum = 0;
 
-  // Sub-bit timing of each data pair against the forwarded clock
+  // Sub-bit timing of each data pair against the forwarded clock, and jitter of the
+  // clock's own edges
   real         pair_delay_ps [4] = '{0.0, 0.0, 0.0, 0.0};
   real         jitter_ps = 0.0;
   int unsigned jitter_state = 32'h1234_5678;
+  real         clock_jitter_ps = 0.0;
+  int unsigned clock_jitter_state = 32'h8765_4321;
   bit          pair_static [4] = '{0, 0, 0, 0};
   logic        static_level [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
@@ -219,22 +222,31 @@ module tb_link_sender
     if (field == "pair_delay") pair_delay_ps[pair] = value;
     if (field == "jitter") jitter_ps = value;
     if (field == "pace_shift") pace_origin += value;
-    if (field == "jitter_seed") jitter_state = int'(value) * 32'h9E37_79B9 + LINK + 1;
+    if (field == "clock_jitter") clock_jitter_ps = value;
+    if (field == "jitter_seed") begin
+      jitter_state       = int'(value) * 32'h9E37_79B9 + LINK + 1;
+      clock_jitter_state = int'(value) * 32'h85EB_CA6B + LINK + 1;
+    end
     if (field == "pair_static") begin
       pair_static[pair]  = value >= 0.0;
       static_level[pair] = value > 0.0;
     end
   endtask
 
-  function automatic real jitter_sample();
+  // Sum of four uniform draws, within the peak either side
+  function automatic real jitter_draw(inout int unsigned state, input real peak);
     real sum = 0.0;
     for (int i = 0; i < 4; i++) begin
-      jitter_state ^= jitter_state << 13;
-      jitter_state ^= jitter_state >> 17;
-      jitter_state ^= jitter_state << 5;
-      sum += real'(jitter_state) / 4294967296.0 - 0.5;
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      sum += real'(state) / 4294967296.0 - 0.5;
     end
-    return sum * 0.5 * jitter_ps;
+    return sum * 0.5 * peak;
+  endfunction
+
+  function automatic real jitter_sample();
+    return jitter_draw(jitter_state, jitter_ps);
   endfunction
 
   // Build the next slot on every pair
@@ -345,6 +357,13 @@ module tb_link_sender
     wait (enabled);
     current   = 0;
     bit_ps    = 1.0e6 / 480.0 / (1.0 + ppm * 1.0e-6);
+
+    // A clock edge may not pass the data changes half a bit either side of it
+    if (jitter_ps + clock_jitter_ps >= bit_ps / 4.0) begin
+      $display("ERROR sender %0d: jitter %0.1f ps and clock jitter %0.1f ps reach a quarter bit",
+               LINK, jitter_ps, clock_jitter_ps);
+      $finish;
+    end
     if (start_delay_ps > 0.0) #(start_delay_ps);
     edge_time = $realtime;
     pace_origin = $realtime;
@@ -404,7 +423,8 @@ module tb_link_sender
           data_out[p] = next_bits[p];
           queued_level[p] = next_bits[p];
         end
-      advance_to(edge_time);
+      advance_to(clock_jitter_ps == 0.0 ? edge_time
+                                        : edge_time + jitter_draw(clock_jitter_state, clock_jitter_ps));
       clk_out = ~clk_out;
     end
   end
