@@ -1,5 +1,6 @@
 #!/bin/sh
-# Builds and runs the link unit testbench at +100 and -100 ppm, the bridge stop and the trained capture testbenches
+# Builds and runs the link unit testbench at +100 and -100 ppm, the bridge stop testbench, and
+# the trained capture testbench with its minimum hold and watchdog cases
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -23,21 +24,25 @@ verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style 
   tb/unit/link/tb_link_pkg.sv $rtl $models tb/unit/link/tb_link.sv > "$out/build.log" 2>&1 \
   || { cat "$out/build.log"; exit 1; }
 
-# A run without its summary line counts as one failure
+# Adds one log's summary line to the totals. A run without it counts as one failure.
 passed=0
 failed=0
-for ppm in 100 -100; do
-  "$out/tb_link" +ppm=$ppm > "$out/run_$ppm.log" 2>&1 || true
-  grep -E '^FAIL' "$out/run_$ppm.log" | sed "s/^/$ppm ppm: /" || true
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$ppm.log" | tail -n 1 || true)
+tally() {
+  grep -E '^ *FAIL' "$2" | sed "s/^ */$1: /" || true
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$2" | tail -n 1 || true)
   if [ -z "$summary" ]; then
-    tail -20 "$out/run_$ppm.log"
+    tail -20 "$2"
     failed=$((failed + 1))
-    continue
+    return
   fi
-  echo "$ppm ppm: $summary"
+  echo "$1: $summary"
   passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+}
+
+for ppm in 100 -100; do
+  "$out/tb_link" +ppm=$ppm > "$out/run_$ppm.log" 2>&1 || true
+  tally "$ppm ppm" "$out/run_$ppm.log"
 done
 
 # Link clock stopped across its link reset
@@ -46,12 +51,7 @@ verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style 
   tb/unit/link/tb_link_pkg.sv $rtl tb/unit/link/tb_bridge_stop.sv > "$out/stop_build.log" 2>&1 \
   || { cat "$out/stop_build.log"; exit 1; }
 "$out/stop/tb_bridge_stop" > "$out/run_stop.log" 2>&1 || true
-grep -E '^ *FAIL' "$out/run_stop.log" | sed 's/^ */bridge stop: /' || true
-stop=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run_stop.log" | tail -n 1 || true)
-[ -n "$stop" ] || { tail -20 "$out/run_stop.log"; stop="0 passed, 1 failed"; }
-echo "bridge stop: $stop"
-passed=$((passed + $(echo "$stop" | cut -d' ' -f1)))
-failed=$((failed + $(echo "$stop" | cut -d' ' -f3)))
+tally "bridge stop" "$out/run_stop.log"
 
 # Trained capture bench at +100 ppm. TRAIN_FULL=1 sweeps the skews in sixteenths of a bit
 # instead of quarters, which takes several minutes and is left out of CI.
@@ -61,18 +61,17 @@ verilator --binary --timing --timescale 1ns/1fs --assert -Wno-fatal -Wno-lint -W
   tb/unit/link/tb_link_pkg.sv $rtl $models tb/unit/link/tb_link_train.sv > "$out/train/build.log" 2>&1 \
   || { cat "$out/train/build.log"; exit 1; }
 
+# The minimum hold and watchdog cases run at -100 ppm beside the training cases, on the
+# same binary
 train_log="$out/train/run.log"
+hold_log="$out/train/hold.log"
+"$out/train/tb_link_train" +ppm=-100 +seed=2 +group=hold > "$hold_log" 2>&1 &
+hold_pid=$!
 "$out/train/tb_link_train" +ppm=100 +seed=1 ${TRAIN_FULL:+"+full"} > "$train_log" 2>&1 || true
-grep -E '^ *FAIL' "$train_log" | sed 's/^ */train: /' || true
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$train_log" | tail -n 1 || true)
-if [ -z "$summary" ]; then
-  tail -20 "$train_log"
-  failed=$((failed + 1))
-else
-  echo "train: $summary"
-  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
-  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
-fi
+wait "$hold_pid" || true
+
+tally train "$train_log"
+tally hold "$hold_log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,4 @@
-// Trained capture unit testbench
+// Trained capture, minimum hold and link watchdog unit testbench
 `default_nettype none
 
 module tb_link_train;
@@ -34,6 +34,7 @@ module tb_link_train;
   real  ui;
   int   ppm, seed;
   bit   full;
+  string group;
 
   // Capture window of the IDDRX2F model, which reads the same plusargs (ns)
   real  setup_time, hold_time;
@@ -194,6 +195,7 @@ module tb_link_train;
     if (!$value$plusargs("ppm=%d", ppm)) ppm = 100;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     full = $test$plusargs("full");
+    if (!$value$plusargs("group=%s", group)) group = "train";
     setup_time = 0.32;
     hold_time  = 0.32;
     begin
@@ -224,10 +226,10 @@ module tb_link_train;
   end
 
   // --------------------------------------------------------------------------------
-  // Consumer: takes every frame and checks its payload
+  // Consumer: takes every frame and checks its payload, unless it is stalled
   longint received [$];
   int     payload_errors = 0, expected_index = 0;
-  bit     streaming = 1'b0, cooldown = 1'b0;
+  bit     streaming = 1'b0, cooldown = 1'b0, consume = 1'b1;
   longint streamed;
 
   always @(posedge core_clk) begin
@@ -244,7 +246,7 @@ module tb_link_train;
 
     if (cooldown) begin
       cooldown = 1'b0;
-    end else if (item_valid && !streaming && rst_n) begin
+    end else if (item_valid && !streaming && rst_n && consume) begin
       if (item_is_down) begin
         item_drop <= 1'b1;
       end else begin
@@ -621,7 +623,7 @@ module tb_link_train;
       link_reset_pulse();
       wait_training(80.0, 10.0, length);
       check(length == 0.0, "training ran with the enable cleared");
-      wait_link_open(60.0);
+      wait_link_open(200.0);
       idle_verdict(256, clean);
       for (int p = 0; p < 4; p++) begin
         if (fixed_ok[p])
@@ -1110,19 +1112,375 @@ module tb_link_train;
     end_case();
   endtask
 
+
+  // --------------------------------------------------------------------------------
+  // Minimum hold and link watchdog
+
+  // Both counted in link clocks. Pause is registered behind the end of the hold, so it
+  // falls one clock after it. The watchdog's expiry flag (u_link.watchdog_expired, the
+  // one signal of the RTL that the bench reads for this) rises at the edge that counts
+  // the last clock.
+  localparam int MIN_HOLD_CYCLES = 15_360;
+  localparam int WATCHDOG_CYCLES = 16_384;
+  localparam int PAUSE_LAG = 1;
+  localparam int EXPIRY_LAG = 0;
+
+  // The down crosses into the core clock, so `up` falls a few link clocks after the expiry
+  localparam int CROSSING_CYCLES = 12;
+  localparam int DOWN_WATCHDOG = 8;
+
+  // Link clock edges are numbered, and every event is dated by the edge at which the
+  // link's flops changed. The bench samples before those flops update, so a change seen
+  // at edge k happened at edge k - 1. The watchdog below is the specification's, fed with
+  // what the link's own flops see at each edge.
+  longint link_edge = 0;
+  longint release_edge = -1, train_end_edge = -1, pause_fall_edge = -1;
+  longint watchdog_start = -1, expiry_edge = -1, last_publish_edge = -1, up_fall_edge = -1;
+  longint expiry_flag_edge = -1;
+  int     releases = 0, releases_at_down = 0, watchdog_count = 0, frozen_cycles = 0;
+  logic   seen_rst_n = 1'b0, seen_train_hold = 1'b1, seen_pause = 1'b1, seen_expiry = 1'b0;
+
+  always @(posedge link_clk) begin
+    link_edge++;
+
+    if (link_rst_n !== seen_rst_n) begin
+      seen_rst_n = link_rst_n;
+      if (link_rst_n === 1'b1) begin
+        release_edge     = link_edge - 1;
+        train_end_edge   = -1;
+        pause_fall_edge  = -1;
+        watchdog_start   = -1;
+        expiry_edge      = -1;
+        expiry_flag_edge = -1;
+        watchdog_count   = 0;
+        frozen_cycles    = 0;
+        seen_train_hold  = 1'b1;
+        seen_pause       = 1'b1;
+        releases++;
+      end
+    end
+
+    if (link_rst_n === 1'b1) begin
+      if (seen_train_hold && u_link.train_hold === 1'b0) train_end_edge = link_edge - 1;
+      seen_train_hold = u_link.train_hold;
+      if (seen_pause && pause === 1'b0 && pause_fall_edge < 0) pause_fall_edge = link_edge - 1;
+      seen_pause = pause;
+      if (watchdog_start < 0 && train_end_edge >= 0)
+        watchdog_start = train_end_edge > release_edge + MIN_HOLD_CYCLES ? train_end_edge
+                                                                        : release_edge + MIN_HOLD_CYCLES;
+      if (u_link.kept_publish) last_publish_edge = link_edge;
+      if (watchdog_start >= 0 && link_edge > watchdog_start && expiry_edge < 0) begin
+        if (u_link.kept_publish)  watchdog_count = 0;
+        else if (u_link.fill_high) frozen_cycles++;
+        else                       watchdog_count++;
+        if (watchdog_count == WATCHDOG_CYCLES) expiry_edge = link_edge;
+      end
+      if (!seen_expiry && u_link.watchdog_expired === 1'b1 && expiry_flag_edge < 0)
+        expiry_flag_edge = link_edge - 1;
+      seen_expiry = u_link.watchdog_expired === 1'b1;
+    end
+  end
+
+  // The link restarts within a few microseconds of a down, so the watchdog's state is kept
+  // as it stood at the down
+  longint down_start, down_expiry, down_flag;
+  int     down_frozen;
+
+  always @(negedge up) begin
+    up_fall_edge     = link_edge;
+    releases_at_down = releases;
+    down_start       = watchdog_start;
+    down_expiry      = expiry_edge;
+    down_flag        = expiry_flag_edge;
+    down_frozen      = frozen_cycles;
+  end
+
+  task automatic wait_release(input int previous, input real limit_us);
+    realtime start = $realtime;
+    while (releases == previous && $realtime - start < limit_us * 1000.0) @(posedge core_clk);
+    check(releases != previous, $sformatf("no release of the link reset within %0.0f us", limit_us));
+  endtask
+
+  // Pause must not fall before the hold has passed, and must fall as soon as the hold and
+  // the training have both ended
+  task automatic check_hold(input string label);
+    realtime start = $realtime;
+    longint  expected;
+    while (pause_fall_edge < 0 && $realtime - start < 400_000.0) @(posedge link_clk);
+    if (pause_fall_edge < 0) begin
+      fail($sformatf("%s: pause still high %0.0f us after the release", label,
+                     ($realtime - start) / 1000.0));
+      return;
+    end
+    expected = (train_end_edge > release_edge + MIN_HOLD_CYCLES ? train_end_edge
+                                                                : release_edge + MIN_HOLD_CYCLES) + PAUSE_LAG;
+    $display("  %s: pause fell %0d link clocks after the release (training ended at %0d)", label,
+             pause_fall_edge - release_edge, train_end_edge - release_edge);
+    check(pause_fall_edge - release_edge >= MIN_HOLD_CYCLES,
+          $sformatf("%s: pause fell %0d link clocks after the release, inside the hold of %0d", label,
+                    pause_fall_edge - release_edge, MIN_HOLD_CYCLES));
+    check(pause_fall_edge == expected,
+          $sformatf("%s: pause fell at link clock %0d after the release, expected %0d", label,
+                    pause_fall_edge - release_edge, expected - release_edge));
+  endtask
+
+  // The link must stay up until the watchdog expires, then go down with its cause.
+  // Frames still in the sender's queue are forgotten at the down.
+  task automatic check_watchdog_down(input string label, input counts_t earlier);
+    realtime start = $realtime;
+    counts_t later;
+    while (up && $realtime - start < 800_000.0) @(posedge core_clk);
+    if (up) begin
+      fail($sformatf("%s: no down within %0.0f us", label, ($realtime - start) / 1000.0));
+      return;
+    end
+    cycles(20);
+    snapshot(later);
+    $display("  %s: down %0d link clocks after the watchdog start (expiry at %0d, %0d frozen), cause %0d",
+             label, up_fall_edge - down_start, down_expiry - down_start, down_frozen, down_cause);
+    check(down_start >= 0 && down_expiry >= 0,
+          $sformatf("%s: link went down before the watchdog could expire, %0d link clocks after the release",
+                    label, up_fall_edge - release_edge));
+    check(down_expiry < 0 || (up_fall_edge >= down_expiry && up_fall_edge <= down_expiry + CROSSING_CYCLES),
+          $sformatf("%s: up fell at link clock %0d, the watchdog expires at %0d", label,
+                    up_fall_edge - down_start, down_expiry - down_start));
+    check(down_flag == down_expiry + EXPIRY_LAG,
+          $sformatf("%s: expiry flag at link clock %0d after the watchdog start, expected %0d", label,
+                    down_flag - down_start, down_expiry + EXPIRY_LAG - down_start));
+    check(int'(down_cause) == DOWN_WATCHDOG, $sformatf("%s: down cause %0d, expected %0d", label,
+                                                      down_cause, DOWN_WATCHDOG));
+    check(later.downs - earlier.downs == 1, $sformatf("%s: downs +%0d, expected +1", label,
+                                                     later.downs - earlier.downs));
+    frame_queue.delete();
+  endtask
+
+  // Skews around the middle of the fixed delay's window, which the 11 taps capture cleanly
+  task automatic fixed_delay_skews();
+    real middle = ui + (hold_time - setup_time) / 2.0 - real'(INITIAL_TAP) * TAP;
+    for (int p = 0; p < 4; p++) begin
+      pair_skew[p]   = middle + 0.05 * (real'(p) - 1.5);
+      pair_jitter[p] = 0.0;
+      pair_static[p] = 1'b0;
+      check(position_clear(pair_skew[p], INITIAL_TAP, 0.2), $sformatf("pair %0d at %0.3f ns not clear at the fixed delay",
+                                                                     p, pair_skew[p]));
+    end
+  endtask
+
+  // +case=<name> runs the start-up case and that one alone
+  function automatic bit selected(input string name);
+    string only;
+    return !$value$plusargs("case=%s", only) || only == name;
+  endfunction
+
+  // Settings are taken by the link while it is not up, so a host reset applies them
+  task automatic restart_with(input bit enable, input int step, input int window,
+                              output counts_t earlier);
+    int previous;
+    consume       = 1'b1;
+    frame_queue.delete();
+    train_enable  <= enable;
+    train_step    <= 5'(step);
+    train_window  <= 8'(window);
+    train_min_eye <= 7'(MIN_EYE_RESET);
+    cycles(4);
+    previous = releases;
+    link_reset_pulse();
+    wait_release(previous, 100.0);
+    snapshot(earlier);
+  endtask
+
+  task automatic case_hold_untrained();
+    counts_t earlier, later;
+    realtime aligned_at = 0;
+    begin_case("hold_untrained");
+    core_stop = 1'b1;
+    tb_rst_n  = 1'b0;
+    fixed_delay_skews();
+    train_enable = 1'b0;
+    #500;
+    @(posedge core_clk);
+    tb_rst_n  <= 1'b1;
+    core_stop <= 1'b0;
+    wait_release(0, 100.0);
+    snapshot(earlier);
+    fork
+      begin
+        while (!aligned) @(posedge core_clk);
+        aligned_at = $realtime;
+      end
+    join_none
+    check_hold("no training");
+    check(aligned_at != 0 && aligned_at < $realtime - 50_000.0,
+          "pairs not aligned well before the hold ended");
+    check(train_end_edge >= 0 && train_end_edge - release_edge < 8,
+          $sformatf("trainer hold fell %0d link clocks after the release with training disabled",
+                    train_end_edge - release_edge));
+
+    // An idle sender: the watchdog counts from the end of the hold
+    check_watchdog_down("idle sender", earlier);
+
+    // The link comes back up with the same hold, and frames keep it up
+    wait_release(releases_at_down, 100.0);
+    check_hold("after the watchdog");
+    expect_clean_frames(6);
+    snapshot(later);
+    check(later.trainings == earlier.trainings, "a training ran with training disabled");
+    end_case();
+  endtask
+
+  task automatic case_hold_short_training();
+    counts_t earlier, later;
+    begin_case("hold_short_training");
+    restart_with(1'b1, 16, 16, earlier);
+    check_hold("STEP 16, WINDOW 16");
+    check(train_end_edge > release_edge && train_end_edge < release_edge + MIN_HOLD_CYCLES / 4,
+          $sformatf("short training ended %0d link clocks after the release", train_end_edge - release_edge));
+    check_watchdog_down("idle sender", earlier);
+    snapshot(later);
+    check(later.trainings - earlier.trainings == 1 && later.failures == earlier.failures,
+          $sformatf("trainings +%0d, failed +%0d, expected one passing", later.trainings - earlier.trainings,
+                    later.failures - earlier.failures));
+    wait_release(releases_at_down, 100.0);
+    check_hold("after the watchdog");
+    expect_clean_frames(6);
+    end_case();
+  endtask
+
+  // At the reset values training outlasts the hold, and the watchdog counts from its end
+  task automatic case_watchdog_after_training();
+    counts_t earlier;
+    begin_case("watchdog_after_training");
+    restart_with(1'b1, STEP_RESET, WINDOW_RESET, earlier);
+    check_hold("STEP 2, WINDOW 128");
+    check(train_end_edge > release_edge + MIN_HOLD_CYCLES,
+          $sformatf("training ended %0d link clocks after the release, inside the hold",
+                    train_end_edge - release_edge));
+    check(pause_fall_edge - train_end_edge < 16,
+          $sformatf("pause fell %0d link clocks after the training", pause_fall_edge - train_end_edge));
+    check(watchdog_start == train_end_edge, "watchdog start is not the end of training");
+    check_watchdog_down("idle sender", earlier);
+    end_case();
+  endtask
+
+  // Every published frame starts the count again
+  task automatic case_watchdog_restarted();
+    counts_t earlier;
+    longint  first_publish;
+    begin_case("watchdog_restarted_by_frames");
+    restart_with(1'b0, STEP_RESET, WINDOW_RESET, earlier);
+    check_hold("no training");
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_us(60.0);
+      check(up, $sformatf("link down before frame burst %0d", burst));
+      expect_clean_frames(2);
+      if (burst == 0) first_publish = last_publish_edge;
+    end
+    check(last_publish_edge - watchdog_start > WATCHDOG_CYCLES,
+          $sformatf("last frame published %0d link clocks after the watchdog start, not past its time",
+                    last_publish_edge - watchdog_start));
+    check_watchdog_down("after the last frame", earlier);
+    check(down_expiry == last_publish_edge + WATCHDOG_CYCLES,
+          $sformatf("watchdog expiry %0d link clocks after the last publish", down_expiry - last_publish_edge));
+    end_case();
+  endtask
+
+  // A reader that stops holds the FIFO above its pause level, and the watchdog stands
+  // still for three of its times. Once the reader takes the frames, the count goes on
+  // from the last frame.
+  task automatic case_watchdog_stalled_reader();
+    counts_t earlier, later;
+    int      first;
+    realtime start;
+    begin_case("watchdog_stalled_reader");
+    restart_with(1'b0, STEP_RESET, WINDOW_RESET, earlier);
+    check_hold("no training");
+    first   = received.size();
+    consume = 1'b0;
+    queue_frames(30);
+    wait_us(50.0);
+    check(u_link.fill_high === 1'b1 && pause === 1'b1, "FIFO not above its pause level with the reader stopped");
+    check(frame_queue.size() > 0, "sender never held off");
+    wait_us(3.0 * real'(WATCHDOG_CYCLES) / 120.0);
+    snapshot(later);
+    check(up && later.downs == earlier.downs, "link went down while the reader was stalled");
+    $display("  %0d link clocks frozen with the FIFO above its pause level, count %0d", frozen_cycles,
+             watchdog_count);
+    check(frozen_cycles > 3 * WATCHDOG_CYCLES - 2000, $sformatf("only %0d link clocks frozen", frozen_cycles));
+    consume = 1'b1;
+    start = $realtime;
+    while (received.size() - first < 30 && $realtime - start < 100_000.0) @(posedge core_clk);
+    snapshot(later);
+    check(received.size() - first == 30,
+          $sformatf("%0d of 30 frames received after the stall (good +%0d, bad +%0d, %0d still queued)",
+                    received.size() - first, later.good - earlier.good, later.bad - earlier.bad,
+                    frame_queue.size()));
+    check_watchdog_down("after the stall", earlier);
+    end_case();
+  endtask
+
+  // Pair 1 goes silent once the sweep is over, so its last lock fails. The training
+  // passes, pause stays high and only the watchdog takes the link down.
+  task automatic case_pair_silent_after_sweep();
+    counts_t earlier, later;
+    int      phase = 0;
+    realtime start;
+    begin_case("pair_silent_after_sweep");
+    for (int p = 0; p < 4; p++) begin
+      pair_skew[p]   = 0.3 + 0.4 * real'(p);
+      pair_jitter[p] = JITTER;
+      pair_static[p] = 1'b0;
+    end
+    restart_with(1'b1, STEP_RESET, WINDOW_RESET, earlier);
+
+    // The first move down (DELAYF DIRECTION 1) after the sweep's moves up starts the
+    // return to the chosen tap
+    start = $realtime;
+    while (phase < 2 && $realtime - start < 300_000.0) begin
+      @(posedge link_clk);
+      if (delay_move[0] && delay_direction[0] == 1'b0) phase = 1;
+      if (delay_move[0] && delay_direction[0] == 1'b1 && phase == 1) begin
+        pair_static[1] = 1'b1;
+        phase = 2;
+      end
+    end
+    check(phase == 2, "no move back after the sweep");
+    $display("  pair 1 silent %0.1f us after the release", real'(link_edge - release_edge) / 120.0);
+
+    while (train_end_edge < 0 && $realtime - start < 300_000.0) @(posedge core_clk);
+    cycles(100);
+    check(!aligned && pause === 1'b1, "link aligned without pair 1");
+    check(watchdog_start == train_end_edge, "watchdog start is not the end of training");
+    check_watchdog_down("silent pair", earlier);
+    pair_static[1] = 1'b0;
+    snapshot(later);
+    check(later.trainings - earlier.trainings == 1 && later.failures == earlier.failures,
+          "the training with pair 1 silent after the sweep did not pass");
+    train_and_check("pair 1 back", STEP_RESET);
+    end_case();
+  endtask
+
   // --------------------------------------------------------------------------------
   initial begin
     #1;
-    $display("trained capture unit test, %0d ppm, seed %0d", ppm, seed);
+    $display("trained capture unit test, %0d ppm, seed %0d, %s cases", ppm, seed, group);
     if (full) $display("full skew sweep");
-    case_startup();
-    case_skew_sweep();
-    case_two_eyes();
-    case_sweep_time();
-    case_closed_eye();
-    case_low_rate();
-    case_settings();
-    case_eye_edges();
+    if (group == "hold") begin
+      case_hold_untrained();
+      if (selected("hold_short_training")) case_hold_short_training();
+      if (selected("watchdog_after_training")) case_watchdog_after_training();
+      if (selected("watchdog_restarted_by_frames")) case_watchdog_restarted();
+      if (selected("watchdog_stalled_reader")) case_watchdog_stalled_reader();
+      if (selected("pair_silent_after_sweep")) case_pair_silent_after_sweep();
+    end else begin
+      case_startup();
+      case_skew_sweep();
+      case_two_eyes();
+      case_sweep_time();
+      case_closed_eye();
+      case_low_rate();
+      case_settings();
+      case_eye_edges();
+    end
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     $finish;
   end
