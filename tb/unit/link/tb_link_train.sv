@@ -1,7 +1,18 @@
 // Trained capture, minimum hold and link watchdog unit testbench
 `default_nettype none
 
-module tb_link_train;
+module tb_link_train #(
+  // Minimum hold and watchdog, both in link clocks. Pause is registered behind the end of
+  // the hold, so it falls one clock after it. The watchdog's expiry flag
+  // (u_link.watchdog_expired, the one signal of the RTL that the bench reads for this)
+  // rises at the edge that counts the last clock, and the down then crosses into the core
+  // clock.
+  parameter int MIN_HOLD_CYCLES = 15_360,
+  parameter int WATCHDOG_CYCLES = 16_384,
+  parameter int PAUSE_LAG = 1,
+  parameter int EXPIRY_LAG = 0,
+  parameter int CROSSING_CYCLES = 12
+);
   import tb_link_pkg::*;
 
   localparam int  LINK = 1;
@@ -1116,17 +1127,6 @@ module tb_link_train;
   // --------------------------------------------------------------------------------
   // Minimum hold and link watchdog
 
-  // Both counted in link clocks. Pause is registered behind the end of the hold, so it
-  // falls one clock after it. The watchdog's expiry flag (u_link.watchdog_expired, the
-  // one signal of the RTL that the bench reads for this) rises at the edge that counts
-  // the last clock.
-  localparam int MIN_HOLD_CYCLES = 15_360;
-  localparam int WATCHDOG_CYCLES = 16_384;
-  localparam int PAUSE_LAG = 1;
-  localparam int EXPIRY_LAG = 0;
-
-  // The down crosses into the core clock, so `up` falls a few link clocks after the expiry
-  localparam int CROSSING_CYCLES = 12;
   localparam int DOWN_WATCHDOG = 8;
 
   // Link clock edges are numbered, and every event is dated by the edge at which the
@@ -1183,7 +1183,7 @@ module tb_link_train;
 
   // The link restarts within a few microseconds of a down, so the watchdog's state is kept
   // as it stood at the down
-  longint down_start, down_expiry, down_flag;
+  longint down_start, down_expiry, down_flag, down_release;
   int     down_frozen;
 
   always @(negedge up) begin
@@ -1193,6 +1193,7 @@ module tb_link_train;
     down_expiry      = expiry_edge;
     down_flag        = expiry_flag_edge;
     down_frozen      = frozen_cycles;
+    down_release     = release_edge;
   end
 
   task automatic wait_release(input int previous, input real limit_us);
@@ -1236,17 +1237,21 @@ module tb_link_train;
     end
     cycles(20);
     snapshot(later);
-    $display("  %s: down %0d link clocks after the watchdog start (expiry at %0d, %0d frozen), cause %0d",
-             label, up_fall_edge - down_start, down_expiry - down_start, down_frozen, down_cause);
-    check(down_start >= 0 && down_expiry >= 0,
-          $sformatf("%s: link went down before the watchdog could expire, %0d link clocks after the release",
-                    label, up_fall_edge - release_edge));
-    check(down_expiry < 0 || (up_fall_edge >= down_expiry && up_fall_edge <= down_expiry + CROSSING_CYCLES),
-          $sformatf("%s: up fell at link clock %0d, the watchdog expires at %0d", label,
-                    up_fall_edge - down_start, down_expiry - down_start));
-    check(down_flag == down_expiry + EXPIRY_LAG,
-          $sformatf("%s: expiry flag at link clock %0d after the watchdog start, expected %0d", label,
-                    down_flag - down_start, down_expiry + EXPIRY_LAG - down_start));
+    if (down_start < 0 || down_expiry < 0) begin
+      fail($sformatf("%s: down %0d link clocks after the release, before the watchdog expired (%s)", label,
+                     up_fall_edge - down_release,
+                     down_start < 0 ? "not started" : $sformatf("started at %0d", down_start - down_release)));
+    end else begin
+      $display("  %s: down %0d link clocks after the watchdog start (expiry at %0d, %0d frozen), cause %0d",
+               label, up_fall_edge - down_start, down_expiry - down_start, down_frozen, down_cause);
+      check(up_fall_edge >= down_expiry && up_fall_edge <= down_expiry + CROSSING_CYCLES,
+            $sformatf("%s: up fell at link clock %0d after the watchdog start, expected %0d to %0d", label,
+                      up_fall_edge - down_start, down_expiry - down_start,
+                      down_expiry + CROSSING_CYCLES - down_start));
+      check(down_flag == down_expiry + EXPIRY_LAG,
+            $sformatf("%s: expiry flag at link clock %0d after the watchdog start, expected %0d", label,
+                      down_flag - down_start, down_expiry + EXPIRY_LAG - down_start));
+    end
     check(int'(down_cause) == DOWN_WATCHDOG, $sformatf("%s: down cause %0d, expected %0d", label,
                                                       down_cause, DOWN_WATCHDOG));
     check(later.downs - earlier.downs == 1, $sformatf("%s: downs +%0d, expected +1", label,
@@ -1379,7 +1384,7 @@ module tb_link_train;
           $sformatf("last frame published %0d link clocks after the watchdog start, not past its time",
                     last_publish_edge - watchdog_start));
     check_watchdog_down("after the last frame", earlier);
-    check(down_expiry == last_publish_edge + WATCHDOG_CYCLES,
+    check(down_expiry < 0 || down_expiry == last_publish_edge + WATCHDOG_CYCLES,
           $sformatf("watchdog expiry %0d link clocks after the last publish", down_expiry - last_publish_edge));
     end_case();
   endtask
