@@ -104,7 +104,10 @@ cases at a time.
 | train_one_link_while_running_seed2 | 25, with 30 on link 3's data | pass | pass | 90 | 2, 2, 1 |
 | train_one_link_while_running_seed3 | 25, with 30 on link 3's data | pass | pass | 93 | 2, 2, 1 |
 
-Before the merge the same cases took 86 to 243 s. Link 2 of the static-pair cases was
+The default cases keep their edges: train_skew_jitter and train_static_pair passed
+after the merge at 1fd5589 with the runner as it is (255 and 94 s), and all 16 pair
+results of train_skew_jitter equal those recorded for release 1.2 in the trained capture
+top-level run. Before the merge the seeded cases took 86 to 243 s. Link 2 of the static-pair cases was
 valid again 615.1 us after its pair returned and link 3 of the other pair of cases
 495.7 us after its clock did, the same figures as on the default seed, and the PAIR_EYE
 words of those four runs came out equal on seeds 2 and 3. Only the skew and jitter cases
