@@ -64,7 +64,7 @@ test-top:
 
 # Planted faults
 faults:
-	$(PYTHON) scripts/faults.py run
+	$(PYTHON) scripts/faults.py run --jobs 3
 
 # Link protocol model (outside CI)
 model:

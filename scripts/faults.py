@@ -7,6 +7,7 @@ must catch it; a fault that the check does not catch, or that cannot be applied,
 """
 
 import argparse
+import concurrent.futures
 import difflib
 import json
 import os
@@ -217,6 +218,45 @@ def mutate(line, operator):
     raise ValueError("unknown operator %s" % operator)
 
 
+def run_row(row, work, timeout):
+    """Apply one row's fault to a fresh copy and run its check; a line of text and a verdict."""
+    tree = os.path.join(work, "fault%d" % row["id"])
+    if os.path.exists(tree):
+        shutil.rmtree(tree)
+    shutil.copytree(ROOT, tree, symlinks=False,
+                    ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+    os.makedirs(os.path.join(tree, "build"))
+    path = os.path.join(tree, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = locate(lines, row)
+    if index is None:
+        return ("FAIL fault %d: line not found in %s: %s" % (row["id"], row["file"],
+                                                           row["line_text"]), False)
+    new = mutate(lines[index], row["operator"])
+    if new is None or new == lines[index]:
+        return ("FAIL fault %d: operator %s does not apply to: %s" %
+                (row["id"], row["operator"], lines[index].strip()), False)
+    lines[index] = new
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    log_path = os.path.join(work, "fault%d.log" % row["id"])
+    with open(log_path, "w") as log:
+        try:
+            code = subprocess.run(row["check"], cwd=tree, stdout=log,
+                                  stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    if code is None:
+        return ("FAIL fault %d: check %s timed out" % (row["id"], " ".join(row["check"])), False)
+    if code != 0:
+        return ("PASS fault %d caught by %s: %s %s" % (row["id"], " ".join(row["check"]),
+                                                      row["file"], row["operator"]), True)
+    return ("FAIL fault %d not caught by %s: %s %s on: %s" %
+            (row["id"], " ".join(row["check"]), row["file"], row["operator"],
+             row["line_text"]), False)
+
+
 def run(args):
     rows = [r for r in load_table() if r["status"] == "active"]
     if len(rows) < 3:
@@ -224,53 +264,15 @@ def run(args):
         print("0 passed, 1 failed")
         return 1
     work = os.path.join(ROOT, "build", "faults")
-    caught = missed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        tree = os.path.join(work, "fault%d" % row["id"])
-        if os.path.exists(tree):
-            shutil.rmtree(tree)
-        shutil.copytree(ROOT, tree, symlinks=False,
-                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
-        os.makedirs(os.path.join(tree, "build"))
-        path = os.path.join(tree, row["file"])
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-        index = locate(lines, row)
-        if index is None:
-            print("FAIL fault %d: line not found in %s: %s" % (row["id"], row["file"],
-                                                             row["line_text"]))
-            missed += 1
-            continue
-        new = mutate(lines[index], row["operator"])
-        if new is None or new == lines[index]:
-            print("FAIL fault %d: operator %s does not apply to: %s" %
-                  (row["id"], row["operator"], lines[index].strip()))
-            missed += 1
-            continue
-        lines[index] = new
-        with open(path, "w") as handle:
-            handle.write("\n".join(lines))
-        log_path = os.path.join(work, "fault%d.log" % row["id"])
-        with open(log_path, "w") as log:
-            try:
-                code = subprocess.run(row["check"], cwd=tree, stdout=log,
-                                      stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-            except subprocess.TimeoutExpired:
-                code = None
-        if code is None:
-            print("FAIL fault %d: check %s timed out" % (row["id"], " ".join(row["check"])))
-            missed += 1
-        elif code != 0:
-            print("PASS fault %d caught by %s: %s %s" % (row["id"], " ".join(row["check"]),
-                                                        row["file"], row["operator"]))
-            caught += 1
-        else:
-            print("FAIL fault %d not caught by %s: %s %s on: %s" %
-                  (row["id"], " ".join(row["check"]), row["file"], row["operator"],
-                   row["line_text"]))
-            missed += 1
+    rows = [r for r in rows if not args.only or r["id"] in args.only]
+
+    # Each fault has its own copy of the tree, so they can run side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_row(row, work, args.timeout), rows))
+    for text, _ in results:
+        print(text)
+    caught = sum(1 for _, ok in results if ok)
+    missed = len(results) - caught
     print("%d passed, %d failed" % (caught, missed))
     return 0 if missed == 0 else 1
 
@@ -290,6 +292,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", type=int, nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1500)
+    run_parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
