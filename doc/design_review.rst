@@ -461,3 +461,65 @@ receiver, its timing budget and the testbench sender for facts.
        edge.
      - Unit case ``skew_sweep`` (the fixed delay fails outside its window, the trained
        one passes from 0.25 to 2.85 ns of skew); ``train_disabled``.
+
+Bounded realignment and wider I/O margins
+-----------------------------------------
+
+The fourth release's plan was reviewed in the same way, against the requirements and the
+whole plan, with the third release's specification, interface timing budget and clock and
+reset plan for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - With training disabled the pairs align about 5 us after the link reset. A watchdog
+       that starts there expires near 15 us, inside the 128 us minimum hold, so the link
+       goes down, restarts and repeats without end. STEP 16 and WINDOW 16 (17.7 us of
+       training) fail the same way.
+     - high
+     - The watchdog starts at the later of the end of training and the end of the
+       minimum hold, whether or not ``pause`` has fallen, and does not advance while the
+       FIFO is above its pause level.
+     - ``realign_train_disabled`` and ``realign_train_short`` (one down each, valid
+       335.4 us after the damaged frame, pause held 128.0 us); unit cases of the hold and
+       watchdog group in ``tb_link_train``; planted fault 11 (the watchdog counting inside
+       the hold) caught by ``make test-unit-link``
+       (``runs/2026-12-22-skew-check.md``, ``runs/2026-12-22-hold-watchdog-unit.md``).
+   * - A pair whose data returns just after the sweep passed its eye fails the first
+       training. At STEP 1 and WINDOW 128 the second training brings the link back
+       468 + 5 + 468 + 2.6 + 161 + 100 = 1205 us after the data's return.
+     - high
+     - TRAIN_STEP is stored clamped to 2 to 16, so the longest training is 238 us and the
+       two-training case 745 us. The specification's realignment table lists it.
+     - Register bench clamp case (STEP 0 and 1 read 2); ``train_static_pair`` at STEP 2
+       and WINDOW 128 in the release list (valid 603.2 us after the data's return).
+   * - FRAME_TIMEOUT 130 us, link A 16 spectra ahead of link B, link C silent. A is held
+       122 us and drops its spectra while B, held 81 us, keeps them and publishes 47
+       spectra below A's newest.
+     - medium
+     - FRAME_TIMEOUT is stored clamped to at most 2750 core cycles (50 us), so the
+       longest back-pressure pause is 91 us. The value 0 stays allowed and gives up the
+       skew bound, as the specification says.
+     - Link skew check in every top-level case; ``frame_timeout_largest`` (2750, and 7150
+       written, which reads 2750, largest skew 16); register bench clamp case; link skew
+       model variant ``link_skew_timeout_130us`` fails as expected.
+   * - The SDRAM capture plan kept the fabric path from the DQ pin to the capture
+       register (1.0 to 2.5 ns) in the round trip, and a phased capture clock cannot
+       share an I/O cell with output registers on ``mem_clk``.
+     - medium
+     - Each DQ input is captured in its I/O cell input register on ``mem_clk`` at the
+       same edge. The recomputed window leaves 1.68 and 1.44 ns, so no capture clock was
+       added.
+     - Pack check of the 16 DQ registers in their IOLOGIC, seen failing on a netlist with
+       one register in the fabric (``make pack-self-test``); the round-trip sweep bench
+       (passes 2.3 to 9.2 ns, budget 3.7 to 7.6 ns)
+       (``runs/2026-12-22-sdram-io-capture.md``, ``runs/2026-12-22-sdram-round-trip.md``).
+
+The link skew model found one more case while this release was written: two frame
+timeouts in turn, each under the hold-off, can leave a sender 20 spectra behind. It stays
+an exception to the skew bound and a known issue.
