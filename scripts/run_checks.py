@@ -28,6 +28,7 @@ CHECKS = [
     ("unit-trace", ["make", "--no-print-directory", "test-unit-trace"], 1200),
     ("top", ["make", "--no-print-directory", "test-top"], 3600),
     ("top-self-test", ["python3", "tb/top/run.py", "--self-test"], 300),
+    ("top-hold-self-test", ["python3", "tb/top/run.py", "--hold-self-test", "--jobs", "4"], 900),
     ("keep-check", ["bash", "tb/top/keep_check/run.sh"], 600),
     ("four-state", ["bash", "tb/release/icarus.sh"], 1200),
     ("netlist-core", ["bash", "tb/release/netlist_core.sh"], 1800),

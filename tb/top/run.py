@@ -45,6 +45,19 @@ def default_sources():
     return sources
 
 
+def patch_minimum_hold(sources, cycles, folder):
+    """Sources with a copy of tc_pkg.sv whose minimum hold is the given number of link clocks."""
+    original = REPO / "rtl/chip/tc_pkg.sv"
+    text = original.read_text()
+    pattern = re.compile(r"(localparam\b[^;]*\bLINK_MIN_HOLD_CYCLES\s*=\s*)([^;]+);")
+    if len(pattern.findall(text)) != 1:
+        raise ValueError("LINK_MIN_HOLD_CYCLES not found once in tc_pkg.sv")
+    folder.mkdir(parents=True, exist_ok=True)
+    patched = folder / "tc_pkg.sv"
+    patched.write_text(pattern.sub(lambda m: f"{m.group(1)}{cycles};", text))
+    return [patched if Path(s).resolve() == original.resolve() else s for s in sources]
+
+
 def build(sources, defines, folder, jobs, includes=(), extra=()):
     folder.mkdir(parents=True, exist_ok=True)
     tb_dir = Path(__file__).resolve().parent
@@ -265,6 +278,9 @@ def check_run(case, folder, returncode, reference=None):
                             f"{len(seen)} observed")
 
     failures += check_common(case, events, folder, expect, figures)
+    failures += check_skew(case, events, figures)
+    failures += check_minimum_hold(events, figures)
+    failures += check_down_period(expect, events, figures)
     failures += check_wire_rate(expect, events, captured, expected, figures)
     failures += check_trace(case, events, folder, expect, figures)
     failures += check_first_cycle(case, events, expect, figures)
@@ -617,6 +633,125 @@ def check_common(case, events, folder, expect, figures):
     return failures
 
 
+SKEW_LIMIT = 16
+MINIMUM_HOLD_US = 128.0
+# a sender clock 100 ppm fast makes the 15,360 link clocks 13 ns shorter
+HOLD_TOLERANCE_US = 0.05
+
+
+def check_skew(case, events, figures):
+    """Link skew at every publish: no link publishes a frame more than 16 spectra below the
+    newest frame already published on any link since the last core reset."""
+    failures = []
+    sent = {link: set() for link in range(4)}
+    for _, args in events.of("sent"):
+        if args[2] == "1":
+            sent[int(args[0])].add(int(args[1]))
+
+    newest = None
+    largest = None
+    over = []
+    unknown = []
+    published = 0
+    for t, kind, args in events.lines:
+        if kind == "reset_assert":
+            newest = None
+        elif kind == "publish":
+            link, spectrum = int(args[0]), int(args[1])
+            published += 1
+            if spectrum not in sent[link]:
+                unknown.append((t, link, spectrum))
+            if newest is not None:
+                skew = newest[0] - spectrum
+                if largest is None or skew > largest[0]:
+                    largest = (skew, link, spectrum, t, newest[1])
+                if skew > SKEW_LIMIT:
+                    over.append((t, link, spectrum, newest))
+            if newest is None or spectrum > newest[0]:
+                newest = (spectrum, link)
+
+    sent_total = sum(len(s) for s in sent.values())
+    figures["published"] = published
+    if published == 0:
+        if sent_total:
+            failures.append(f"link skew: no publish seen of the {sent_total} frames sent whole")
+        figures["skew"] = "no frames"
+        return failures
+    if unknown:
+        t, link, spectrum = unknown[0]
+        failures.append(f"link skew: link {link} published spectrum {spectrum} at "
+                        f"{t / PS_PER_US:.1f} us, which its sender never sent whole "
+                        f"({len(unknown)} such publishes)")
+    if largest is None:
+        figures["skew_max"] = 0
+        figures["skew"] = "largest link skew 0 spectra (one frame published)"
+    else:
+        skew, link, spectrum, t, ahead = largest
+        figures["skew_max"] = skew
+        figures["skew"] = (f"largest link skew {skew} spectra (link {link} published {spectrum} "
+                           f"at {t / PS_PER_US:.1f} us against {spectrum + skew} of link {ahead})")
+    if over:
+        t, link, spectrum, (top, ahead) = over[0]
+        text = (f"link skew: link {link} published {spectrum} at {t / PS_PER_US:.1f} us, "
+                f"{top - spectrum} below {top} of link {ahead} ({len(over)} publishes over "
+                f"{SKEW_LIMIT})")
+        if case.get("skew_exception"):
+            figures["skew"] += f", exception: {case['skew_exception']}"
+        else:
+            failures.append(text)
+    elif case.get("skew_exception"):
+        figures["skew"] += f", within {SKEW_LIMIT} despite the exception"
+    return failures
+
+
+def check_minimum_hold(events, figures):
+    """Pause held for the minimum hold after every release of a link reset."""
+    failures = []
+    shortest = None
+    for link in range(4):
+        releases = [t for t, a in events.of("link_reset_release") if a[0] == str(link)]
+        falls = [t for t, a in events.of("pause") if a[0] == str(link) and a[1] == "0"]
+        for release in releases:
+            fall = next((t for t in falls if t > release), None)
+            if fall is None:
+                continue
+            held = (fall - release) / PS_PER_US
+            if shortest is None or held < shortest[0]:
+                shortest = (held, link)
+            if held < MINIMUM_HOLD_US - HOLD_TOLERANCE_US:
+                failures.append(f"link {link}: pause fell {held:.1f} us after the link reset "
+                                f"released at {release / PS_PER_US:.1f} us, below the minimum "
+                                f"hold of {MINIMUM_HOLD_US:g} us")
+                break
+    if shortest is not None:
+        figures["shortest_hold_us"] = round(shortest[0], 2)
+    return failures
+
+
+def check_down_period(expect, events, figures):
+    """A link that keeps going down does so at a set period, within a tolerance."""
+    rule = expect.get("down_period")
+    if not rule:
+        return []
+    failures = []
+    link = rule["link"]
+    start = events.mark(rule["from"]) if "from" in rule else 0
+    if start is None:
+        return [f"start of {rule['from']} missing"]
+    releases = [t for t, a in events.of("link_reset_release")
+                if a[0] == str(link) and t > start]
+    gaps = [(b - a) / PS_PER_US for a, b in zip(releases, releases[1:])]
+    figures["down_periods_us"] = [round(g, 1) for g in gaps]
+    if len(gaps) < rule.get("periods_min", 2):
+        failures.append(f"link {link}: {len(gaps)} periods between link reset releases, at least "
+                        f"{rule.get('periods_min', 2)} expected")
+    wrong = [g for g in gaps if abs(g - rule["period_us"]) > rule["tolerance_us"]]
+    if wrong:
+        failures.append(f"link {link}: period {wrong[0]:.1f} us between link reset releases, "
+                        f"expected {rule['period_us']} +- {rule['tolerance_us']} us")
+    return failures
+
+
 def check_wire_rate(expect, events, captured, expected, figures):
     """Ethernet rates at the RGMII pins over whole integrations, one report line per check."""
     rule = expect.get("wire_rate")
@@ -936,7 +1071,7 @@ def check_training(case, events, folder, expect, figures):
             ok = count == wanted
         if not ok:
             failures.append(f"link {link}: LINK_DOWNS {count}, expected {wanted}")
-        cause = state >> 8 & 7
+        cause = state >> 8 & 0xF
         if str(link) in causes and cause != causes[str(link)]:
             failures.append(f"link {link}: cause of the last down {cause}, expected "
                             f"{causes[str(link)]}")
@@ -1153,7 +1288,8 @@ def load_cases(suite, names):
 
 
 def self_test():
-    """The trace and simulator checks on made-up runs, each of which must pass or fail."""
+    """The trace, simulator, skew and hold checks on made-up runs, each of which must pass or
+    fail."""
     import tempfile
 
     link, first, stored = 2, 4190, 3
@@ -1207,6 +1343,38 @@ def self_test():
         named = reasons[:1] if reasons and "Assertion failed" in reasons[0] else []
         outcomes.append(("simulator check, failed assertion named first", named, False))
 
+    # Link skew and minimum hold on made-up event lines
+    def publishes(spectra, reset_before=None):
+        lines = [f"{10 + i} sent {link} {spectrum} 1" for i, (link, spectrum) in enumerate(spectra)]
+        for i, (link, spectrum) in enumerate(spectra):
+            if i == reset_before:
+                lines.append(f"{100 + 2 * i} reset_assert core")
+            lines.append(f"{101 + 2 * i} publish {link} {spectrum}")
+        return lines
+
+    skew_trials = [
+        ("link skew of 16", publishes([(0, 100), (1, 84), (2, 101), (1, 85)]), {}, True),
+        ("link skew of 17", publishes([(0, 100), (1, 83), (2, 101)]), {}, False),
+        ("link skew of 17 in a case with an exception", publishes([(0, 100), (1, 83)]),
+         {"skew_exception": "made up"}, True),
+        ("link skew of 17 across a core reset", publishes([(0, 100), (1, 83)], reset_before=1),
+         {}, True),
+        ("publish of a frame never sent", publishes([(0, 100)]) + ["300 publish 1 99"], {}, False),
+        ("no publish of frames sent", ["10 sent 0 100 1"], {}, False),
+    ]
+    with tempfile.TemporaryDirectory() as scratch:
+        path = Path(scratch) / "events.txt"
+        for name, lines, case, should_pass in skew_trials:
+            path.write_text("\n".join(lines) + "\n")
+            outcomes.append((f"skew check, {name}", check_skew(case, Events(path), {}),
+                             should_pass))
+        for held, should_pass in ((128.0, True), (127.5, False)):
+            release = 500 * PS_PER_US
+            path.write_text(f"{release:.0f} link_reset_release 2\n"
+                            f"{release + held * PS_PER_US:.0f} pause 2 0\n")
+            outcomes.append((f"minimum hold check, pause held {held} us",
+                             check_minimum_hold(Events(path), {}), should_pass))
+
     for name, reasons, should_pass in outcomes:
         ok = not reasons if should_pass else bool(reasons)
         passed, failed = passed + ok, failed + (not ok)
@@ -1214,6 +1382,51 @@ def self_test():
         print(f"{'PASS' if ok else 'FAIL'} {name}: {verdict}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+# A retrain into a training of about 80 us: without the minimum hold the sender keeps its
+# spectra and returns more than 16 spectra behind
+HOLD_SELF_TEST_CASE = "train_step4_window64"
+HOLD_SELF_TEST_CYCLES = 64
+
+
+def hold_self_test(jobs, timeout):
+    """The skew check on a build whose minimum hold is cut to a few link clocks: the case
+    must fail on the link skew."""
+    build_dir = BUILD.parent / "tb_hold_self_test"
+    cases, missing = load_cases("all", [HOLD_SELF_TEST_CASE])
+    outcome = None
+    if missing:
+        outcome = f"case {HOLD_SELF_TEST_CASE} missing"
+    else:
+        try:
+            sources = patch_minimum_hold(default_sources(), HOLD_SELF_TEST_CYCLES,
+                                         build_dir / "patched")
+        except ValueError as exc:
+            outcome = str(exc)
+    if outcome is None:
+        start = time.time()
+        ok, binary = build(sources, [], build_dir, min(jobs, 6))
+        print(f"build with LINK_MIN_HOLD_CYCLES = {HOLD_SELF_TEST_CYCLES} "
+              f"{'done' if ok else 'failed'} in {time.time() - start:.0f} s", flush=True)
+        if not ok:
+            outcome = f"build failed, see {build_dir / 'build.log'}"
+    if outcome is None:
+        _, reasons, figures, elapsed = run_case(HOLD_SELF_TEST_CASE, cases[HOLD_SELF_TEST_CASE],
+                                                binary, timeout, build_dir)
+        for run in figures:
+            print(f"  {run.get('skew', 'link skew not checked')}")
+        skew = [r for r in reasons if r.startswith("link skew: link ")]
+        print(f"  {len(reasons)} reasons in {elapsed:.0f} s: {'; '.join(reasons[:4])}")
+        if skew:
+            print(f"PASS skew check without the minimum hold: {HOLD_SELF_TEST_CASE} fails "
+                  f"({skew[0]})")
+            print("1 passed, 0 failed")
+            return 0
+        outcome = f"{HOLD_SELF_TEST_CASE} did not fail on the link skew"
+    print(f"FAIL skew check without the minimum hold: {outcome}")
+    print("0 passed, 1 failed")
+    return 1
 
 
 def main():
@@ -1232,10 +1445,16 @@ def main():
     parser.add_argument("--reference", type=Path,
                         help="build folder of an RTL run whose packets are expected")
     parser.add_argument("--self-test", action="store_true",
-                        help="run the trace and simulator checks on made-up runs")
+                        help="run the trace, simulator, skew and hold checks on made-up runs")
+    parser.add_argument("--min-hold", type=int, metavar="CYCLES",
+                        help="build with LINK_MIN_HOLD_CYCLES set to this many link clocks")
+    parser.add_argument("--hold-self-test", action="store_true",
+                        help="show that the skew check fails a case with the minimum hold cut")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
+    if args.hold_self_test:
+        return hold_self_test(min(args.jobs, 4), args.timeout)
     build_dir = args.build_dir.resolve()
 
     cases, missing = load_cases(args.suite, args.cases)
@@ -1255,6 +1474,14 @@ def main():
                    if line.strip() and not line.startswith("#")]
     else:
         sources = default_sources()
+    if args.min_hold is not None:
+        try:
+            sources = patch_minimum_hold(sources, args.min_hold, build_dir / "patched")
+        except ValueError as exc:
+            for name in cases:
+                print(f"FAIL {name}: {exc}")
+            print(f"0 passed, {len(cases) + len(failed)} failed")
+            return 1
     binary = build_dir / "obj/Vtb_top"
     if not args.no_build:
         absent = [str(s) for s in sources if not s.exists()]
@@ -1301,6 +1528,8 @@ def main():
             else:
                 passed += 1
                 print(f"PASS {name}", flush=True)
+            for run in figures:
+                print(f"  {run.get('skew', 'link skew not checked')}", flush=True)
             report = [line for run in figures for line in run.get("report", [])]
             for line in report:
                 print(f"  {line}", flush=True)

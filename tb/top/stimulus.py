@@ -83,6 +83,7 @@ GLOBAL_COUNTERS = {
     "trace_status": "TRACE_STATUS",
     "trace_frames": "TRACE_FRAMES",
     "mdio_status": "MDIO_STATUS",
+    "frame_timeout": "FRAME_TIMEOUT",
 }
 
 MDIO_OPS = {"write": 0b01, "read": 0b10}
@@ -194,6 +195,8 @@ def write_config(case, variant, folder):
             out.write(f"{link} delay {settings['delay'][link] * 1.0}\n")
             skew = " ".join(str(s) for s in settings["skew"][link])
             out.write(f"{link} skew {skew}\n")
+        if "sender_skew_limit" in case:
+            out.write(f"0 skew_limit {case['sender_skew_limit']}\n")
     return settings
 
 
@@ -446,6 +449,11 @@ def training_step(writer, text):
         address, count = read_group(args[1])
         when, link = ("core", 0) if args[0] == "core" else ("link", int(args[0][4:]))
         out.append(f"read_burst_after {when} {link} {address:x} {count} {args[1]}_{args[2]} 1500")
+    elif op == "wait_downs":
+        # wait_downs <link> <downs> <limit us>
+        address = LINK_BLOCK + 8 * int(args[0]) + link_constant("LINK_DOWNS")
+        out.append(f"wait_at_least {address:x} ffffffff {int(args[1]):x} {args[2]}")
+        out.append(f"mark downs{args[0]}_{args[1]}")
     elif op == "wait_trained":
         # wait_trained <link> <completed trainings> <limit us>
         address = LINK_BLOCK + 8 * int(args[0]) + LINK_BLOCK_WORDS - 1

@@ -144,9 +144,11 @@ module tb_top;
   end
 
   // Skew limit between senders. A sender stays within 12 spectra of the others, inside the
-  // 16 that the admission rule assumes, and one back from an outage rejoins near them.
+  // 16 that the admission rule assumes, and one back from an outage rejoins near them. A
+  // case can raise it to the 16 of the link frames rule.
   longint next_of   [NUM_LINKS];
   bit     active_of [NUM_LINKS];
+  int     sender_skew_limit = 12;
 
   for (genvar L = 0; L < NUM_LINKS; L++) begin : g_skew_probe
     always @(g_sender[L].u_sender.next_spectrum or g_sender[L].u_sender.active or
@@ -160,7 +162,8 @@ module tb_top;
   function automatic longint skew_limit(input int link);
     longint limit = 64'h7fff_ffff_ffff_ffff;
     for (int m = 0; m < NUM_LINKS; m++)
-      if (m != link && active_of[m] && next_of[m] + 12 < limit) limit = next_of[m] + 12;
+      if (m != link && active_of[m] && next_of[m] + sender_skew_limit < limit)
+        limit = next_of[m] + sender_skew_limit;
     return limit;
   endfunction
 
@@ -265,6 +268,26 @@ module tb_top;
       $fdisplay(log_file, "subint %0d %0d", `TB_CHIP.obs_subint, `TB_CHIP.obs_link_valid);
       $fdisplay(events_file, "%0d subint %0d %0d", $time, `TB_CHIP.obs_subint,
                 `TB_CHIP.obs_link_valid);
+    end
+  end
+
+  // Frames the bridges publish, for the link skew check
+  // The spectrum number is taken from the first two header words as the framer writes
+  // them, h0 (the most significant byte) in the low byte of the first word.
+  for (genvar L = 0; L < NUM_LINKS; L++) begin : g_publish_probe
+    logic [31:0] header_words [2];
+    int          words_written = 0;
+
+    always @(posedge `TB_CHIP.link_clk[L]) begin
+      if (`TB_CHIP.g_link[L].u_link.kept_begin === 1'b1) words_written = 0;
+      if (`TB_CHIP.g_link[L].u_link.kept_write === 1'b1) begin
+        if (words_written < 2) header_words[words_written] = `TB_CHIP.g_link[L].u_link.write_data;
+        words_written++;
+      end
+      if (`TB_CHIP.g_link[L].u_link.kept_publish === 1'b1 && events_file != 0)
+        $fdisplay(events_file, "%0d publish %0d %0d", $time, L,
+                  {header_words[0][7:0], header_words[0][15:8], header_words[0][23:16],
+                   header_words[0][31:24], header_words[1][7:0], header_words[1][15:8]});
     end
   end
 
@@ -1028,6 +1051,9 @@ module tb_top;
       end else if (field == "pair_delay") begin
         code = $fscanf(fd, "%f %f %f %f\n", delays[0], delays[1], delays[2], delays[3]);
         for (int p = 0; p < 4; p++) set_pair_delay(link, p, delays[p]);
+      end else if (field == "skew_limit") begin
+        code = $fscanf(fd, "%f\n", value);
+        sender_skew_limit = int'(value);
       end else if (is_timing_field(field)) begin
         code = $fscanf(fd, "%f\n", value);
         set_sender_timing(link, field, value);
