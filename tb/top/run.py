@@ -953,7 +953,7 @@ def training_settings(case):
         if words[:2] == ["reset", "core"]:
             step, min_eye = 2, 16
         elif words[:2] == ["train_set", "step"]:
-            step = min(max(int(words[2], 0), 1), 16)
+            step = min(max(int(words[2], 0), 2), 16)
         elif words[:2] == ["train_set", "min_eye"]:
             min_eye = min(max(int(words[2], 0), 1), 127)
     return step, min_eye
