@@ -9,8 +9,9 @@ walks the publishes in time order, restarts the count at every core reset and fa
 at the first publish more than 16 below the newest. A publish of a spectrum that the link's
 sender never sent whole also fails, which keeps the header decoding honest. A case may name
 an exception (`skew_exception` with its reason), as the specification allows for
-FRAME_TIMEOUT 0 and for senders that break the skew on purpose. No case needs one so far.
-The largest skew is printed under every case either way.
+FRAME_TIMEOUT 0, for senders that break the skew on purpose and for a sender held by two
+frame timeouts in turn. No case needs one so far. The largest skew is printed under every
+case either way.
 
 Two more checks came with it. In every case, pause must stay up for at least 128 us after
 each release of a link reset (0.05 us is allowed for a sender clock 100 ppm fast). A case
@@ -78,12 +79,15 @@ stop at the skew limit.
 | Run | RTL | Result | Wall time (4 jobs) |
 |---|---|---|---|
 | ci suite, 36 cases | 6d265cc | 34 passed, 2 failed (`link_idle_watchdog`, `realign_train_disabled`) | 21 min 12 s |
-| ci suite, 36 cases | merged | 36 passed, 0 failed | 15 min 37 s |
-| release cases not in ci, 14 (9 existing, 5 new or changed) | merged | 14 passed, 0 failed | 14 min 50 s for the 9, 3 min 46 s for the 5 together with the 2 new ci cases |
+| ci suite, 36 cases | 15299af merged | 36 passed, 0 failed | 15 min 37 s |
+| release cases not in ci, 14 (9 existing, 5 new or changed) | 15299af merged | 14 passed, 0 failed | 14 min 50 s for the 9, 3 min 46 s for the 5 together with the 2 new ci cases |
+| full list, 56 cases with the seeded training cases | merged again with e429dcd (registered trainer compare, sender clock jitter) | 56 passed, 0 failed | 34 min 31 s |
 
-Every case of the full list (50) has thus passed once on the merged RTL, and no existing
-case failed the skew check. The largest skew was 0 in most of them, since the paced
-senders start within 4.1 ns of each other and publish the same spectrum together, 1 in `count_largest_n255`, and 12 in `clock_lost_with_backlog`, `link_reset_with_pause` and
+Every case of the full list has thus passed on the merged RTL, twice for the first 50,
+and no existing case failed the skew check. The figures of the new cases were the same in
+both runs. The largest skew was 0 in most of them, since the paced senders start within
+4.1 ns of each other and publish the same spectrum together, 1 in `count_largest_n255`,
+and 12 in `clock_lost_with_backlog`, `link_reset_with_pause` and
 `rejoin_timing_independent`, where the testbench's own limiter sets it. Pause was held for
 exactly the minimum hold (128.0 us) wherever training is off or short, in `train_disabled`
 too, and for about 236.6 us after a training at the reset values.
