@@ -961,13 +961,14 @@ def training_settings(case):
 
 def sender_timing(folder, events):
     """Per link: ppm, jitter and each pair's delay as it stood at the end of the run."""
-    timing = {link: {"delays": [0.0] * 4, "jitter": 0.0, "ppm": 0.0} for link in range(4)}
+    timing = {link: {"delays": [0.0] * 4, "jitter": 0.0, "clock_jitter": 0.0, "ppm": 0.0}
+              for link in range(4)}
     for line in (folder / "config.txt").read_text().splitlines():
         words = line.split()
         link = int(words[0])
         if words[1] == "pair_delay":
             timing[link]["delays"] = [float(w) for w in words[2:6]]
-        elif words[1] in ("jitter", "ppm"):
+        elif words[1] in ("jitter", "clock_jitter", "ppm"):
             timing[link][words[1]] = float(words[2])
     for _, args in events.of("script"):
         if args[0] == "pair_delay":
@@ -1166,7 +1167,8 @@ def check_training(case, events, folder, expect, figures):
                 name = f"{link}.{pair}"
                 try:
                     want = eye.expected_eye(sender["delays"][pair], capture, step,
-                                            sender["jitter"], sender["ppm"])
+                                            sender["jitter"], sender["ppm"],
+                                            sender["clock_jitter"])
                 except ValueError as exc:
                     failures.append(f"pair {name}: {exc}")
                     continue
@@ -1238,6 +1240,8 @@ def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
             break
         command = [str(binary), f"+dir={folder}", f"+max_us={case.get('max_us', 8000)}",
                    f"+verilator+coverage+file+{folder / 'coverage.dat'}"]
+        if "capture_seed" in case:
+            command.append(f"+iddr_seed={int(case['capture_seed'])}")
         try:
             with open(folder / "sim.out", "w") as out:
                 proc = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,

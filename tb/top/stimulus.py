@@ -372,7 +372,8 @@ TRAIN_ADDRESS = {"enable": 0x0030, "retrain": 0x0031, "step": 0x0032, "window": 
 LINK_BLOCK = 0x0040
 LINK_BLOCK_WORDS = 7
 PAIR_EYE = 0x00C0
-TIMING_DEFAULTS = {"pair_delay": [[0.0] * 4] * NUM_LINKS, "jitter": [0.0] * NUM_LINKS}
+TIMING_DEFAULTS = {"pair_delay": [[0.0] * 4] * NUM_LINKS, "jitter": [0.0] * NUM_LINKS,
+                   "clock_jitter": [0.0] * NUM_LINKS}
 
 
 def uses_timing(case):
@@ -397,10 +398,13 @@ def write_sender_timing(case, variant, folder):
         for link in range(NUM_LINKS):
             delays = [float(d) for d in settings["pair_delay"][link]]
             jitter = float(settings["jitter"][link])
-            if min(delays) < 0.0 or jitter >= unit / 4.0:
-                raise ValueError(f"link {link}: delays {delays} and jitter {jitter} ps out of range")
+            clock_jitter = float(settings["clock_jitter"][link])
+            if min(delays) < 0.0 or jitter + clock_jitter >= unit / 4.0:
+                raise ValueError(f"link {link}: delays {delays}, jitter {jitter} ps and clock jitter "
+                                 f"{clock_jitter} ps out of range")
             out.write(f"{link} pair_delay {' '.join(str(d) for d in delays)}\n")
             out.write(f"{link} jitter {jitter}\n")
+            out.write(f"{link} clock_jitter {clock_jitter}\n")
             out.write(f"{link} jitter_seed {case.get('seed', 1)}\n")
         out.write(f"0 capture_setup {float(figures['setup_ps'])}\n")
         out.write(f"0 capture_hold {float(figures['hold_ps'])}\n")

@@ -854,7 +854,7 @@ module tb_top;
   real jitter_set [NUM_LINKS];
 
   function automatic bit is_timing_field(input string field);
-    return field == "jitter" || field == "jitter_seed" || field == "capture_setup" ||
+    return field == "jitter" || field == "clock_jitter" || field == "jitter_seed" || field == "capture_setup" ||
            field == "capture_hold" || field == "tap";
   endfunction
 
