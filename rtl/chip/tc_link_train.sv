@@ -115,7 +115,13 @@ module tc_link_train
   logic [6:0] span, head_run_start, head_best_span, head_left, head_right, head_chosen;
   logic       head_found, head_passed, head_passing, wider, rotate;
 
-  assign head_passing = !window_error[update_step[2:1]];
+  // Each pair's update takes two clocks and its result is used in the second, so the
+  // pass flag of the window is registered in the first to shorten the update path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_passing <= 1'b0;
+    else        head_passing <= !window_error[update_step[2:1]];
+  end
+
   assign wider        = !found[0] || span > best_span[0];
 
   always_comb begin
