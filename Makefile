@@ -20,7 +20,7 @@ all: test
 
 # CI entry point
 test:
-	$(PYTHON) scripts/run_checks.py --jobs 3
+	$(PYTHON) scripts/run_checks.py --jobs 4
 
 # Lint
 lint: lint-chip lint-fpga
