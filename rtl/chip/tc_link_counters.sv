@@ -47,17 +47,20 @@ module tc_link_counters (
   // Burst and low-rate rules over fixed windows. The low-rate rule marks a window with
   // errors and fires when the next one has errors too. It also counts the errors of the
   // window's last clock, which the burst count leaves out.
-  assign window_end        = window == 14'(WINDOW_CYCLES - 1);
   assign window_had_errors = window_errors != '0 || code_error != '0;
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       window        <= '0;
+      window_end    <= 1'b0;
       window_errors <= '0;
       error_burst   <= 1'b0;
       error_mark    <= 1'b0;
       low_rate      <= 1'b0;
     end else begin
+      // Registered one count ahead, which keeps the compare off the paths it enables
+      window_end <= window == 14'(WINDOW_CYCLES - 2);
+
       if (window_end) begin
         window        <= '0;
         window_errors <= '0;
