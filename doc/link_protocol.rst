@@ -422,8 +422,9 @@ frame is 83, 20 spectra below. The hold-off limits one continuous pause, so cons
 frame timeouts of two links add up in a sender's backlog. The specification lists two
 frame timeouts in turn as an exception to the skew bound (Sender hold-off), because
 bounding the sender's backlog instead of its pause would change the sender interface.
-This run is not part of ``make model`` because it takes over ten minutes, and its
-admission check was not run with two events.
+This run is not part of ``make model`` because it takes over ten minutes. A run of the admission check alone with two events (four threads)
+stopped after 249 million states and 61 minutes, when the machine ran out of memory at
+43 GB, so that check is undecided with two events.
 
 What the skew model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,3 +61,8 @@ The worst link path on seed 1 is now in an 8b/10b decoder.
 ## Not checked
 
 No placement picture was made, because the out-of-context runs write no routed netlist.
+
+The two later changes to the link for the whole-design margin, the registered window pass
+flag of the trainer (8f45f28) and the error window end set one count ahead (77e6ddd), were
+not placed out of context. They were timed in the whole design only
+(`runs/2026-12-22-release-1.3.md`).
