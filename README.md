@@ -60,7 +60,7 @@ Other targets, outside CI:
 
 | Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) |
 |---|---|---|---|---|
-| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | STEPS13 |
+| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 |
 | Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 |
 | Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 |
 | Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) |
@@ -69,7 +69,7 @@ Other targets, outside CI:
 | Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 |
 | Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 |
 | Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) |
-| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | NETLIST13 |
+| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass |
 | Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed |
 | Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
 | Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
@@ -118,7 +118,7 @@ unless a row names another record. Later commits change only documents and run r
 | Smoke test on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts rebuilt from the flags) on the synthesized netlist |
 | Link protocol model-checked | met for one event a run | three Murphi models (9.2 M, 1.4 M and 0.85 M states) and three variants of the skew model that must fail (no minimum hold, twice, and FRAME_TIMEOUT 130 us), 251 s in the release run; the admission check with two events is undecided (known issue 13), and nothing inside a spectrum is modelled (known issue 9) |
 | Planted faults caught by CI | met | 11 active faults caught, 2 listed as equivalent; row 6 is a halved clock in the clock table, rows 9 to 13 are on the minimum hold's compare and reset value and the watchdog's count and enable (row 12, on the FRAME_TIMEOUT clamp, is equivalent) (`tests/faults/table.json`) |
-| CI time | 14 min 45 s in a clean clone with an empty HOME (commit d7125b9, the release's netlist step running beside it) | 1828 passed, 0 failed; the top-level suite is the longest check at 754 s (known issue 21) |
+| CI time under 20 minutes | met | 16 min 5 s (965 s) in a clean clone of c7d04d8 with an empty HOME, the release's netlist step running beside it; 1902 passed, 0 failed; the top-level suite is the longest check at 914 s (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
 release 1.3 run; upper bounds, because nothing is optimized across unit boundaries),

@@ -1,7 +1,9 @@
 # Release 1.3 run (commit 85c80d5)
 
 `make release` was run once, as one command, from a clean clone of commit 85c80d5 with an
-empty HOME. It shared the machine with a clean-clone CI run for its first 40 minutes. The
+empty HOME. It took 104 min (6,254 s) and ended with `release: 8 passed, 0 failed`. It
+shared the machine with a clean-clone CI run for its first 40 minutes and with another in
+its last 20. The
 release bounds every realignment (the minimum hold of 128 us, the link watchdog, the
 FRAME_TIMEOUT and STEP clamps, the link skew check in every top-level case), captures the
 SDRAM read data in the I/O cells and moves TXC to 1.75 ns after the data. Pins, I/O
@@ -15,8 +17,8 @@ standards and the LOCATE and IOBUF lines are those of release 1.2. The candidate
 |---|---|---|
 | device (synthesis, pack check, four seeds, bitstream, reports) | pass, `report: 5 passed, 0 failed` | 3,964 |
 | coverage | pass, 95.3 % of the RTL's lines (2,460 of 2,581) | 3,522 |
-| netlist | NETLIST_RESULT | NETLIST_SECONDS |
-| four-state | FOUR_STATE_RESULT | FOUR_STATE_SECONDS |
+| netlist | pass, smoke on the netlist (2,120 s), counts of 32 packets rebuilt from the model's flags | 2,604 |
+| four-state | pass, 2 passed, 0 failed | 128 |
 | top-release | 56 passed, 0 failed | 3,755 |
 | flag-quality | pass, targets met | 83 |
 | protocol model | pass, three models and three expected failures | 251 |
