@@ -8,7 +8,7 @@ RTL_SYNTH    = $(RTL_COMMON) $(RTL_ECP5) $(RTL_CHIP) $(RTL_FPGA)
 
 # Primitive declarations come from the installed yosys, with their parameters
 YOSYS_DATDIR = $(shell yosys-config --datdir)
-SLANG_FLAGS  =
+SLANG_FLAGS  = --keep-hierarchy
 READ_SOURCES = read_slang $(SLANG_FLAGS) -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top tc_fpga_top
 
 # The committed seed must close; the others are run beside it for comparison
@@ -36,8 +36,16 @@ FORCE:
 $(SHELL_BUILD)/synth.stamp: FORCE
 	$(PYTHON) flow/stamp.py $@ $(RTL_SYNTH) flow/synth.ys
 
+# The region table and its script generator are placement inputs, so an edited region
+# places again
+REGION_TABLE = constraints/regions.csv
+PRE_PLACE    = $(SHELL_BUILD)/pre_place.py
+
 $(SHELL_BUILD)/pnr.stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk
+	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) flow/regions.py
+
+$(PRE_PLACE): $(SHELL_BUILD)/pnr.stamp
+	$(PYTHON) flow/regions.py script $@
 
 $(TOP_JSON): $(SHELL_BUILD)/synth.stamp
 	mkdir -p $(SHELL_BUILD)
@@ -80,9 +88,10 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
-$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp
+$(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLACE)
 	mkdir -p $(SHELL_BUILD)/seed$*
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
+	  --pre-place $(PRE_PLACE) \
 	  --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \

@@ -1,5 +1,10 @@
-# Synthesis of tc_fpga_top, run after read_slang has elaborated the sources
+# Synthesis of tc_fpga_top, run after read_slang --keep-hierarchy has elaborated the sources
 hierarchy -check -top tc_fpga_top
+
+# Link units keep their hierarchy, so that the region table names their cells exactly
+setattr -mod -set keep_hierarchy 1 tc_link_align* tc_link_deskew* tc_link_decode* tc_link_framer*
+setattr -mod -set keep_hierarchy 1 tc_link_train* tc_link_counters* tc_link_bridge*
+select -assert-count 40 A:keep_hierarchy
 synth_ecp5 -nowidelut -top tc_fpga_top
 
 # SDRAM read capture in the DQ input registers

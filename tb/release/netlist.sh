@@ -44,7 +44,7 @@ sources=$(echo rtl/lib/common/*.sv rtl/lib/ecp5/*.sv rtl/chip/tc_pkg.sv \
 if [ $synth -eq 1 ]; then
   rm -f "$out/netlist.v"
   start=$(date +%s)
-  (cd "$out" && yosys -q -l synth.log -p "read_slang -v $datdir/cells_bb.v --top tc_fpga_top \
+  (cd "$out" && yosys -q -l synth.log -p "read_slang --keep-hierarchy -v $datdir/cells_bb.v --top tc_fpga_top \
       $(for f in $sources; do printf '%s ' "$root/$f"; done); \
       script $root/flow/synth.ys; write_verilog -noattr netlist.v") > "$out/synth.out" 2>&1
   status=$?
