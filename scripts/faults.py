@@ -20,7 +20,23 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "faults", "table.json")
 
-# Fixed list of operators: name, pattern, replacement
+
+def hold_to_clear(match, following):
+    """A register that should hold while the last branch's enable is false is cleared instead.
+
+    The enable is repeated as a further branch, so the chain still builds when more branches
+    follow. The register is the one that the branch's first line assigns.
+    """
+    target = re.match(r"\s*(\w+)\s*<=", following or "")
+    if not target:
+        return None
+    indent, condition = match.group(1), match.group(2)
+    return "%send else if (!(%s)) begin %s <= '0; end else if (%s) begin" % (
+        indent, condition, target.group(1), condition)
+
+
+# Fixed list of operators: name, pattern, replacement (a function of the match and the
+# next line where the fault needs it)
 RTL_OPERATORS = [
     ("eq-to-ne", r"==", "!="),
     ("ne-to-eq", r"!=", "=="),
@@ -34,6 +50,7 @@ RTL_OPERATORS = [
     ("zero-to-one", r"1'b0", "1'b1"),
     ("midpoint-to-left", r"\(8'\((\w+)(\[\w+\])\) \+ 8'\((\w+)(\[\w+\])\)\) >> 1",
      r"(8'(\1\2) + 8'(\1\2)) >> 1"),
+    ("hold-to-clear", r"^(\s*)end else if \((.+)\) begin\s*$", hold_to_clear),
 ]
 
 CONSTRAINT_OPERATORS = [
@@ -97,8 +114,10 @@ def candidates(paths, operators):
             if SKIP_LINE.match(line):
                 continue
             code = line.split("//")[0]
-            for name, pattern, _ in operators:
-                if re.search(pattern, code):
+            following = lines[number + 1] if number + 1 < len(lines) else None
+            for name, pattern, replacement in operators:
+                match = re.search(pattern, code)
+                if match and (not callable(replacement) or replacement(match, following)):
                     found.append((path, number, name))
     return found
 
@@ -197,13 +216,18 @@ def locate(lines, row):
     return best if best_ratio >= 0.75 else None
 
 
-def mutate(line, operator):
+def mutate(line, operator, following=None):
     for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS + \
             CLOCK_TABLE_OPERATORS:
         if name != operator:
             continue
         code, sep, comment = line.partition("//")
-        if replacement is None:
+        if callable(replacement):
+            match = re.search(pattern, code)
+            new = replacement(match, following) if match else None
+            if new is None:
+                return None
+        elif replacement is None:
             match = re.search(pattern, code)
             if not match:
                 return None
@@ -233,7 +257,8 @@ def run_row(row, work, timeout):
     if index is None:
         return ("FAIL fault %d: line not found in %s: %s" % (row["id"], row["file"],
                                                            row["line_text"]), False)
-    new = mutate(lines[index], row["operator"])
+    new = mutate(lines[index], row["operator"],
+                 lines[index + 1] if index + 1 < len(lines) else None)
     if new is None or new == lines[index]:
         return ("FAIL fault %d: operator %s does not apply to: %s" %
                 (row["id"], row["operator"], lines[index].strip()), False)
