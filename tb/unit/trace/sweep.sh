@@ -1,5 +1,6 @@
 #!/bin/sh
-# SDRAM read capture across the board round trip in Icarus, with two planted faults
+# SDRAM read capture across the board round trip in Icarus, with one delay on every DQ bit,
+# then a delay per bit, and three planted faults
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -60,6 +61,18 @@ case $summary in
   *) verdict 1 "sweep by 0.1 ns: $summary" ;;
 esac
 
+# Each DQ bit on its own delay across the trace mismatch: odd bits late, then a ramp from
+# bit 0 to bit 15
+for spread in alternate ramp; do
+  start=$(date +%s)
+  run sweep "spread_$spread" +step_ps=100 +spread=$spread
+  grep -E '^FAIL|^DQ spread|^window|^passing range|^no point' "$out/spread_$spread.log"
+  case $summary in
+    *" 0 failed") verdict 0 "$spread spread by 0.1 ns ($(( $(date +%s) - start )) s): $summary" ;;
+    *) verdict 1 "$spread spread by 0.1 ns: $summary" ;;
+  esac
+done
+
 # Planted faults, each of which must fail a point inside the budget: a device with no
 # output hold, and a controller that captures one cycle early
 expect_inside_failure() {
@@ -87,6 +100,23 @@ elif build early "$out/tc_sdram_early.sv"; then
   expect_inside_failure early "capture one cycle early"
 else
   verdict 1 "early capture: build failed"
+fi
+
+# A bench whose bits all keep the common delay must miss the window that the spread gives
+sed 's/#(return_delay + bit_offset\[bit_index\])/#(return_delay)/' tb/unit/trace/tb_sdram_sweep.sv \
+  > "$out/tb_sdram_sweep_unspread.sv"
+if cmp -s tb/unit/trace/tb_sdram_sweep.sv "$out/tb_sdram_sweep_unspread.sv"; then
+  verdict 1 "spread not applied: no per-bit delay found in tb_sdram_sweep.sv"
+elif iverilog -g2012 -o "$out/unspread.vvp" -s tb_sdram_sweep rtl/chip/tc_sdram.sv \
+       sim/sdram_model.sv "$out/tb_sdram_sweep_unspread.sv" > "$out/unspread.build.log" 2>&1; then
+  run unspread unspread +step_ps=100 +spread=alternate
+  if grep -q '^FAIL passing range .* is not the window' "$out/unspread.log"; then
+    verdict 0 "spread not applied caught: $(grep -m1 '^passing range' "$out/unspread.log")"
+  else
+    verdict 1 "spread not applied not caught: $summary"
+  fi
+else
+  verdict 1 "spread not applied: build failed"
 fi
 
 finish

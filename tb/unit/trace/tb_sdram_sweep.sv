@@ -11,9 +11,10 @@ module tb_sdram_sweep #(
   parameter longint CAPTURE_SETUP = 320,
   parameter longint CAPTURE_HOLD  = 260,
   parameter longint INPUT_DELAY   = 600,
-  // Round trip r that the budget covers
+  // Round trip r that the budget covers, and the mismatch between DQ traces
   parameter longint BUDGET_LOW    = 3700,
-  parameter longint BUDGET_HIGH   = 7600
+  parameter longint BUDGET_HIGH   = 7600,
+  parameter longint MISMATCH      = 200
 );
 
   localparam time SDRAM_PERIOD = 10000;  // 100 MHz
@@ -99,15 +100,20 @@ module tb_sdram_sweep #(
   // whether a bit changes within the setup and hold of that edge. Such a bit is passed
   // on as X, and so is the model's own X between tOH and tAC. Transport delays are used
   // because an inertial delay longer than the X pulse would swallow it.
+  //
+  // Each DQ bit returns bit_offset later than r, which is therefore the earliest bit's
+  // round trip.
   time         round_trip = 5500;
   time         return_delay;
+  longint      bit_offset [16];
   logic [15:0] register_ahead = 'z;
-
-  always @(pin_dq) register_ahead <= #(return_delay) pin_dq;
 
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_capture
     int changes = 0;
     int changes_late = 0;
+
+    always @(pin_dq[bit_index])
+      register_ahead[bit_index] <= #(return_delay + bit_offset[bit_index]) pin_dq[bit_index];
 
     always @(register_ahead[bit_index]) changes = changes + 1;
     always @(changes) changes_late <= #(WINDOW) changes;
@@ -223,35 +229,57 @@ module tb_sdram_sweep #(
   // Sweep points from +start_ps to +stop_ps by +step_ps, plus both ends of the budget
   longint points [$];
   bit     results [$];
-  longint start_ps, stop_ps, step_ps;
+  longint start_ps, stop_ps, step_ps, spread;
   longint pass_low, pass_high, fail_low, fail_high;
   int     low_failures, high_failures, inside_points;
-  string  verdict, role;
+  string  verdict, role, pattern, offsets;
+
+  function automatic void add_point(input longint r);
+    foreach (points[i]) begin
+      if (points[i] == r) return;
+      if (points[i] > r) begin
+        points.insert(i, r);
+        return;
+      end
+    end
+  endfunction
 
   initial begin
     if (!$value$plusargs("start_ps=%d", start_ps)) start_ps = 1000;
     if (!$value$plusargs("stop_ps=%d", stop_ps)) stop_ps = 11000;
     if (!$value$plusargs("step_ps=%d", step_ps)) step_ps = 500;
+
+    // Per-bit return delays: +spread=alternate puts the odd bits the whole mismatch
+    // (+spread_ps) behind the even ones, +spread=ramp spreads it evenly from bit 0 to
+    // bit 15 in steps rounded to 10 ps
+    if (!$value$plusargs("spread=%s", pattern)) pattern = "none";
+    if (!$value$plusargs("spread_ps=%d", spread)) spread = MISMATCH;
+    if (pattern == "none") spread = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (pattern == "alternate") bit_offset[k] = k % 2 ? spread : 0;
+      if (pattern == "ramp")      bit_offset[k] = (k * spread + 75) / 150 * 10;
+    end
+    offsets = "";
+    for (int k = 0; k < 16; k++) offsets = {offsets, $sformatf(" %0d", bit_offset[k])};
+
     for (longint r = start_ps; r <= stop_ps; r += step_ps) points.push_back(r);
-    foreach (points[i])
-      if (points[i] > BUDGET_LOW) begin
-        if (i == 0 || points[i - 1] != BUDGET_LOW) points.insert(i, BUDGET_LOW);
-        break;
-      end
-    foreach (points[i])
-      if (points[i] > BUDGET_HIGH) begin
-        if (i == 0 || points[i - 1] != BUDGET_HIGH) points.insert(i, BUDGET_HIGH);
-        break;
-      end
+    add_point(BUDGET_LOW - spread);
+    add_point(BUDGET_LOW);
+    add_point(BUDGET_HIGH - spread);
+    add_point(BUDGET_HIGH);
 
     $display("tAC %s, tOH %s, capture setup %s, hold %s, input delay %s ns, capture %0d edges after READ",
              ns(T_AC), ns(T_OH), ns(CAPTURE_SETUP), ns(CAPTURE_HOLD), ns(INPUT_DELAY),
              CAPTURE_EDGE);
+    $display("DQ spread %s, %s ns, bit offsets (ps)%s", pattern, ns(spread), offsets);
     $display("window fits r from %s to %s ns, budget r from %s to %s ns",
-             ns(WINDOW_LOW), ns(WINDOW_HIGH), ns(BUDGET_LOW), ns(BUDGET_HIGH));
+             ns(WINDOW_LOW), ns(WINDOW_HIGH - spread), ns(BUDGET_LOW - spread), ns(BUDGET_HIGH));
+    check(pattern == "none" || pattern == "alternate" || pattern == "ramp",
+          $sformatf("spread pattern %s", pattern));
+    check(spread >= 0 && spread % 10 == 0, $sformatf("spread of %0d ps", spread));
     check(step_ps > 0 && step_ps <= 500, $sformatf("sweep step %0d ps", step_ps));
     check(points.size() > 0 && points[0] <= WINDOW_LOW - CLEAR_OF_WINDOW &&
-          points[$] >= WINDOW_HIGH + CLEAR_OF_WINDOW,
+          points[$] + spread >= WINDOW_HIGH + CLEAR_OF_WINDOW,
           $sformatf("sweep from %0d to %0d ps reaches %0d ps clear of both ends of the window",
                     start_ps, stop_ps, CLEAR_OF_WINDOW));
     check(start_ps >= CLOCK_PATH + INPUT_DELAY && start_ps >= CLOCK_PATH + CAPTURE_HOLD + GUARD,
@@ -278,9 +306,11 @@ module tb_sdram_sweep #(
       run_point(i);
       results.push_back(mismatches == 0 && unanswered == 0);
 
-      if (round_trip >= BUDGET_LOW && round_trip <= BUDGET_HIGH) role = "inside";
+      // With a spread, a point is inside when any bit is, so the spread reaches past
+      // both ends of the budget
+      if (round_trip + spread >= BUDGET_LOW && round_trip <= BUDGET_HIGH) role = "inside";
       else if (round_trip <= WINDOW_LOW - CLEAR_OF_WINDOW ||
-               round_trip >= WINDOW_HIGH + CLEAR_OF_WINDOW) role = "must fail";
+               round_trip + spread >= WINDOW_HIGH + CLEAR_OF_WINDOW) role = "must fail";
       else role = "";
       verdict = results[i] ? "pass" : "fail";
       $display("%11s  %-6s  %5d  %4d  %s", ns(round_trip), verdict, mismatches, unanswered,
@@ -319,11 +349,16 @@ module tb_sdram_sweep #(
       if (!results[i] && points[i] < pass_low) fail_low = points[i];
       if (!results[i] && points[i] > pass_high && fail_high < 0) fail_high = points[i];
     end
-    if (pass_low >= 0 && fail_low >= 0 && fail_high >= 0)
+    if (pass_low >= 0 && fail_low >= 0 && fail_high >= 0) begin
       $display("passing range r %s to %s ns, failing at %s ns and below and at %s ns and above",
                ns(pass_low), ns(pass_high), ns(fail_low), ns(fail_high));
-    else
+      check(fail_low <= WINDOW_LOW && pass_low > WINDOW_LOW && pass_high + spread < WINDOW_HIGH &&
+            fail_high + spread >= WINDOW_HIGH,
+            $sformatf("passing range r %s to %s ns is not the window of %s to %s ns to within the step",
+                      ns(pass_low), ns(pass_high), ns(WINDOW_LOW), ns(WINDOW_HIGH - spread)));
+    end else begin
       check(0, "no passing range with a failing point at each end");
+    end
     check(u_memory.protocol_errors == 0,
           $sformatf("%0d SDRAM protocol faults", u_memory.protocol_errors));
     $display("%0d passed, %0d failed", passed, failed);
