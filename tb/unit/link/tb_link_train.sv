@@ -1423,6 +1423,53 @@ module tb_link_train #(
     end_case();
   endtask
 
+  // A stall that begins with the count at three quarters of its time. The bridge raises
+  // fill_high at a publish, which clears the count anyway, or for one open frame, so the
+  // case forces the flag for two watchdog times instead. Pause rises with it as it would
+  // for a full FIFO. A count that froze expires after the rest of its time, one that
+  // restarted a whole watchdog time after the stall.
+  task automatic case_watchdog_frozen_midway();
+    counts_t earlier, later;
+    longint  publishes, stall_start, stall_end;
+    int      count_before, count_after, frozen_before, frozen_stall;
+    begin_case("watchdog_frozen_midway");
+    restart_with(1'b0, STEP_RESET, WINDOW_RESET, earlier);
+    check_hold("no training");
+    publishes = last_publish_edge;
+
+    // Stall from three quarters of the count
+    while (up && watchdog_count < 3 * WATCHDOG_CYCLES / 4) @(negedge link_clk);
+    count_before  = watchdog_count;
+    frozen_before = frozen_cycles;
+    stall_start   = link_edge;
+    check(count_before == 3 * WATCHDOG_CYCLES / 4, $sformatf("stall starts at count %0d", count_before));
+    force u_link.fill_high = 1'b1;
+    repeat (2 * WATCHDOG_CYCLES) @(negedge link_clk);
+    snapshot(later);
+    check(up && later.downs == earlier.downs, "link went down during the stall");
+    check(pause === 1'b1, "pause low during the stall");
+    check(u_link.watchdog_expired === 1'b0, "watchdog expired during the stall");
+    check(watchdog_count == count_before,
+          $sformatf("reference count moved from %0d to %0d in the stall", count_before, watchdog_count));
+    @(negedge link_clk);
+    release u_link.fill_high;
+    stall_end = link_edge;
+    $display("  stall of %0d link clocks from count %0d (%0.1f us after the watchdog start)",
+             stall_end - stall_start, count_before, real'(stall_start - watchdog_start) / 120.0);
+
+    // Expiry once the counts before and after the stall make up the watchdog time
+    check_watchdog_down("after the stall", earlier);
+    check(last_publish_edge == publishes, "a frame was published during the case");
+    frozen_stall = down_frozen - frozen_before;
+    count_after  = int'(down_expiry - stall_start) - frozen_stall;
+    $display("  expiry %0d link clocks after the stall, counts %0d before and %0d after it",
+             down_expiry - stall_end, count_before, count_after);
+    check(count_before + count_after == WATCHDOG_CYCLES,
+          $sformatf("counts %0d before and %0d after the stall (%0d frozen)", count_before, count_after,
+                    frozen_stall));
+    end_case();
+  endtask
+
   // Pair 1 goes silent once the sweep is over, so its last lock fails. The training
   // passes, pause stays high and only the watchdog takes the link down.
   task automatic case_pair_silent_after_sweep();
@@ -1475,6 +1522,7 @@ module tb_link_train #(
       if (selected("watchdog_after_training")) case_watchdog_after_training();
       if (selected("watchdog_restarted_by_frames")) case_watchdog_restarted();
       if (selected("watchdog_stalled_reader")) case_watchdog_stalled_reader();
+      if (selected("watchdog_frozen_midway")) case_watchdog_frozen_midway();
       if (selected("pair_silent_after_sweep")) case_pair_silent_after_sweep();
     end else begin
       case_startup();
