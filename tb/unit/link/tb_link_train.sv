@@ -129,6 +129,7 @@ module tb_link_train #(
   longint     error_slots [$];
   logic [8:0] frame_slots [69][4];
   longint     next_spectrum = 64'h0000_0AB0_0000_1000;
+  bit         corrupt_next = 1'b0;
 
   function automatic void queue_frames(input int count);
     repeat (count) begin
@@ -155,7 +156,8 @@ module tb_link_train #(
 
     if (!in_frame && idle_count >= 2 && frame_queue.size() != 0 && !paused) begin
       sent.push_back(frame_queue.pop_front());
-      build_frame(sent[$], LINK, FAULT_NONE, frame_slots);
+      build_frame(sent[$], LINK, corrupt_next ? FAULT_CRC : FAULT_NONE, frame_slots);
+      corrupt_next = 1'b0;
       in_frame   = 1'b1;
       frame_slot = 0;
     end
@@ -1389,6 +1391,15 @@ module tb_link_train #(
     end_case();
   endtask
 
+  // Link up without training, then frames sent to a reader that takes none
+  task automatic stop_reader(input int frames, output counts_t earlier, output int first);
+    restart_with(1'b0, STEP_RESET, WINDOW_RESET, earlier);
+    check_hold("no training");
+    first   = received.size();
+    consume = 1'b0;
+    queue_frames(frames);
+  endtask
+
   // A reader that stops holds the FIFO above its pause level, and the watchdog stands
   // still for three of its times. Once the reader takes the frames, the count goes on
   // from the last frame.
@@ -1397,11 +1408,7 @@ module tb_link_train #(
     int      first;
     realtime start;
     begin_case("watchdog_stalled_reader");
-    restart_with(1'b0, STEP_RESET, WINDOW_RESET, earlier);
-    check_hold("no training");
-    first   = received.size();
-    consume = 1'b0;
-    queue_frames(30);
+    stop_reader(30, earlier, first);
     wait_us(50.0);
     check(u_link.fill_high === 1'b1 && pause === 1'b1, "FIFO not above its pause level with the reader stopped");
     check(frame_queue.size() > 0, "sender never held off");
@@ -1470,6 +1477,52 @@ module tb_link_train #(
     end_case();
   endtask
 
+  // The one stall that the bridge starts without a publish: with 19 frames held by a
+  // stopped reader, a frame that opens takes the FIFO to its pause level until it closes.
+  // The frame carries a bad CRC, so nothing is published, and the count must go on from
+  // three quarters of its time once the frame has closed.
+  task automatic case_watchdog_frozen_by_open_frame();
+    counts_t earlier, later;
+    longint  publishes;
+    int      first, count_before, count_after, frozen_before, frozen_frame;
+    realtime start;
+    begin_case("watchdog_frozen_by_open_frame");
+    stop_reader(19, earlier, first);
+    wait_sender(100.0);
+    cycles(100);
+    check(u_link.fill_high === 1'b0 && pause === 1'b0, "FIFO at its pause level with 19 frames");
+    publishes = last_publish_edge;
+
+    // Bad frame from three quarters of the count
+    while (up && watchdog_count < 3 * WATCHDOG_CYCLES / 4) @(negedge link_clk);
+    count_before  = watchdog_count;
+    frozen_before = frozen_cycles;
+    check(count_before == 3 * WATCHDOG_CYCLES / 4, $sformatf("frame opens at count %0d", count_before));
+    corrupt_next = 1'b1;
+    queue_frames(1);
+    wait_sender(20.0);
+    cycles(20);
+    frozen_frame = frozen_cycles - frozen_before;
+    $display("  open frame froze the count at %0d for %0d link clocks", count_before, frozen_frame);
+    check(frozen_frame > 100, $sformatf("only %0d link clocks frozen by the open frame", frozen_frame));
+
+    check_watchdog_down("after the open frame", earlier);
+    snapshot(later);
+    check(later.bad - earlier.bad == 1, $sformatf("frames_bad +%0d, expected +1", later.bad - earlier.bad));
+    check(last_publish_edge == publishes, "a frame was published after the 19th");
+    count_after = int'(down_expiry - publishes) - count_before - (down_frozen - frozen_before);
+    $display("  counts %0d before and %0d after the open frame", count_before, count_after);
+    check(count_before + count_after == WATCHDOG_CYCLES,
+          $sformatf("counts %0d before and %0d after the open frame", count_before, count_after));
+
+    // Drain the FIFO
+    consume = 1'b1;
+    start   = $realtime;
+    while (received.size() - first < 19 && $realtime - start < 100_000.0) @(posedge core_clk);
+    check(received.size() - first == 19, $sformatf("%0d of 19 frames received", received.size() - first));
+    end_case();
+  endtask
+
   // Pair 1 goes silent once the sweep is over, so its last lock fails. The training
   // passes, pause stays high and only the watchdog takes the link down.
   task automatic case_pair_silent_after_sweep();
@@ -1523,6 +1576,7 @@ module tb_link_train #(
       if (selected("watchdog_restarted_by_frames")) case_watchdog_restarted();
       if (selected("watchdog_stalled_reader")) case_watchdog_stalled_reader();
       if (selected("watchdog_frozen_midway")) case_watchdog_frozen_midway();
+      if (selected("watchdog_frozen_by_open_frame")) case_watchdog_frozen_by_open_frame();
       if (selected("pair_silent_after_sweep")) case_pair_silent_after_sweep();
     end else begin
       case_startup();
