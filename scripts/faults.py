@@ -22,10 +22,10 @@ TABLE = os.path.join(ROOT, "tests", "faults", "table.json")
 
 
 def hold_to_clear(match, following):
-    """A register that should hold while the last branch's enable is false is cleared instead.
+    """A register that an if chain holds while a branch's condition is false is cleared instead.
 
-    The enable is repeated as a further branch, so the chain still builds when more branches
-    follow. The register is the one that the branch's first line assigns.
+    The condition is repeated as a further branch, so the chain still builds when more
+    branches follow. The register is the one that the branch's first line assigns.
     """
     target = re.match(r"\s*(\w+)\s*<=", following or "")
     if not target:
