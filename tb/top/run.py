@@ -280,6 +280,7 @@ def check_run(case, folder, returncode, reference=None):
     failures += check_common(case, events, folder, expect, figures)
     failures += check_skew(case, events, figures)
     failures += check_minimum_hold(events, figures)
+    failures += check_holds(expect, events, figures)
     failures += check_down_period(expect, events, figures)
     failures += check_wire_rate(expect, events, captured, expected, figures)
     failures += check_trace(case, events, folder, expect, figures)
@@ -634,14 +635,19 @@ def check_common(case, events, folder, expect, figures):
 
 
 SKEW_LIMIT = 16
+HOLDOFF_US = 100.0
 MINIMUM_HOLD_US = 128.0
 # a sender clock 100 ppm fast makes the 15,360 link clocks 13 ns shorter
 HOLD_TOLERANCE_US = 0.05
 
 
 def check_skew(case, events, figures):
-    """Link skew at every publish: no link publishes a frame more than 16 spectra below the
-    newest frame already published on any link since the last core reset."""
+    """Link skew at every publish: no link publishes a frame more than 16 spectra (or the
+    case's own bound) below the newest frame already published on any link since the last
+    core reset. A case can also require the largest skew to reach a least value."""
+    expect = case.get("expect", {})
+    bound = expect.get("link_skew_bound", SKEW_LIMIT)
+    least = expect.get("link_skew_min")
     failures = []
     sent = {link: set() for link in range(4)}
     for _, args in events.of("sent"):
@@ -665,7 +671,7 @@ def check_skew(case, events, figures):
                 skew = newest[0] - spectrum
                 if largest is None or skew > largest[0]:
                     largest = (skew, link, spectrum, t, newest[1])
-                if skew > SKEW_LIMIT:
+                if skew > bound:
                     over.append((t, link, spectrum, newest))
             if newest is None or spectrum > newest[0]:
                 newest = (spectrum, link)
@@ -690,17 +696,83 @@ def check_skew(case, events, figures):
         figures["skew_max"] = skew
         figures["skew"] = (f"largest link skew {skew} spectra (link {link} published {spectrum} "
                            f"at {t / PS_PER_US:.1f} us against {spectrum + skew} of link {ahead})")
+    if bound != SKEW_LIMIT:
+        figures["skew"] += f", bound {bound} of the case"
     if over:
         t, link, spectrum, (top, ahead) = over[0]
         text = (f"link skew: link {link} published {spectrum} at {t / PS_PER_US:.1f} us, "
                 f"{top - spectrum} below {top} of link {ahead} ({len(over)} publishes over "
-                f"{SKEW_LIMIT})")
+                f"{bound})")
         if case.get("skew_exception"):
             figures["skew"] += f", exception: {case['skew_exception']}"
         else:
             failures.append(text)
     elif case.get("skew_exception"):
-        figures["skew"] += f", within {SKEW_LIMIT} despite the exception"
+        figures["skew"] += f", within {bound} despite the exception"
+    if least is not None and figures["skew_max"] < least:
+        failures.append(f"link skew: largest {figures['skew_max']} spectra, the case needs at "
+                        f"least {least}")
+    return failures
+
+
+def pause_interval(events, link, at):
+    """Rise and fall of the link's pause around a time, or None if pause was low then. The
+    fall is None while pause is still high at the end."""
+    level, rise = 0, None
+    for t, args in events.of("pause"):
+        if args[0] != str(link):
+            continue
+        if t > at:
+            if level == 1 and args[1] == "0":
+                return rise, t
+            continue
+        if args[1] == "1" and level == 0:
+            rise = t
+        level = int(args[1])
+    return (rise, None) if level == 1 else None
+
+
+def check_holds(expect, events, figures):
+    """Holds of the listed senders, one for each listed link's frame timeout, each under the
+    hold-off. A hold runs from pause rising to pause falling at the sender's pins and must be
+    in progress when the timed-out link raises its own pause."""
+    rule = expect.get("holds")
+    if not rule:
+        return []
+    start = events.mark(rule["from"])
+    if start is None:
+        return [f"start of {rule['from']} missing"]
+    limit = rule.get("max_us", HOLDOFF_US)
+    failures = []
+    holds = {link: [] for link in rule["links"]}
+    for timed_out in rule["timeouts"]:
+        down = next((t for t, a in events.of("pause")
+                     if t > start and a[0] == str(timed_out) and a[1] == "1"), None)
+        if down is None:
+            failures.append(f"link {timed_out} never raised pause after {rule['from']}")
+            continue
+        for link in rule["links"]:
+            interval = pause_interval(events, link, down)
+            if interval is None:
+                failures.append(f"link {link} was not held when link {timed_out} went down at "
+                                f"{down / PS_PER_US:.1f} us")
+                continue
+            rise, fall = interval
+            if fall is None:
+                failures.append(f"link {link} still held at the end, from {rise / PS_PER_US:.1f} "
+                                f"us")
+                continue
+            if holds[link] and holds[link][-1][0] == rise:
+                failures.append(f"link {link} held once through the timeouts of links "
+                                f"{rule['timeouts']}, from {rise / PS_PER_US:.1f} us")
+                continue
+            held = (fall - rise) / PS_PER_US
+            holds[link].append((rise, held))
+            if held >= limit:
+                failures.append(f"link {link} held {held:.1f} us from {rise / PS_PER_US:.1f} us "
+                                f"over the timeout of link {timed_out}, limit under {limit:g} us")
+    figures["holds_us"] = {link: [round(held, 1) for _, held in found]
+                           for link, found in holds.items()}
     return failures
 
 
@@ -1365,6 +1437,14 @@ def self_test():
          {}, True),
         ("publish of a frame never sent", publishes([(0, 100)]) + ["300 publish 1 99"], {}, False),
         ("no publish of frames sent", ["10 sent 0 100 1"], {}, False),
+        ("link skew of 20 against the case's bound of 20", publishes([(0, 100), (1, 80)]),
+         {"expect": {"link_skew_bound": 20}}, True),
+        ("link skew of 21 against the case's bound of 20", publishes([(0, 100), (1, 79)]),
+         {"expect": {"link_skew_bound": 20}}, False),
+        ("link skew of 17 where the case needs 17", publishes([(0, 100), (1, 83)]),
+         {"expect": {"link_skew_bound": 20, "link_skew_min": 17}}, True),
+        ("link skew of 16 where the case needs 17", publishes([(0, 100), (1, 84)]),
+         {"expect": {"link_skew_bound": 20, "link_skew_min": 17}}, False),
     ]
     with tempfile.TemporaryDirectory() as scratch:
         path = Path(scratch) / "events.txt"
@@ -1378,6 +1458,31 @@ def self_test():
                             f"{release + held * PS_PER_US:.0f} pause 2 0\n")
             outcomes.append((f"minimum hold check, pause held {held} us",
                              check_minimum_hold(Events(path), {}), should_pass))
+
+        # Link 0 held over the timeouts of links 2 and 1, in us: rise, fall
+        def held(spans, downs=((2, 60.0), (1, 120.0))):
+            lines = ["1 mark hold2"]
+            lines += [f"{at * PS_PER_US:.0f} pause 0 {level}" for rise, fall in spans
+                      for at, level in ((rise, 1), (fall, 0))]
+            lines += [f"{at * PS_PER_US:.0f} pause {link} 1" for link, at in downs]
+            return sorted(lines, key=lambda line: int(line.split()[0]))
+
+        rule = {"links": [0], "timeouts": [2, 1], "from": "hold2"}
+        hold_trials = [
+            ("two holds under the hold-off", held([(40, 65), (71, 121)]), rule, True),
+            ("second hold of 100 us", held([(40, 65), (70, 170)], ((2, 60.0), (1, 160.0))),
+             rule, False),
+            ("one hold through both timeouts", held([(40, 125)]), rule, False),
+            ("no hold over the first timeout", held([(71, 121)]), rule, False),
+            ("still held at the end", held([(40, 65)]) + [f"{71 * PS_PER_US:.0f} pause 0 1"],
+             rule, False),
+            ("holds of 25 and 50 us against a limit of 40 us", held([(40, 65), (71, 121)]),
+             dict(rule, max_us=40.0), False),
+        ]
+        for name, lines, trial_rule, should_pass in hold_trials:
+            path.write_text("\n".join(lines) + "\n")
+            outcomes.append((f"hold check, {name}",
+                             check_holds({"holds": trial_rule}, Events(path), {}), should_pass))
 
     for name, reasons, should_pass in outcomes:
         ok = not reasons if should_pass else bool(reasons)

@@ -195,7 +195,9 @@ def write_config(case, variant, folder):
             out.write(f"{link} delay {settings['delay'][link] * 1.0}\n")
             skew = " ".join(str(s) for s in settings["skew"][link])
             out.write(f"{link} skew {skew}\n")
-        if "sender_skew_limit" in case:
+        if case.get("sender_limiter", True) is False:
+            out.write("0 skew_limit -1\n")
+        elif "sender_skew_limit" in case:
             out.write(f"0 skew_limit {case['sender_skew_limit']}\n")
     return settings
 

@@ -145,7 +145,8 @@ module tb_top;
 
   // Skew limit between senders. A sender stays within 12 spectra of the others, inside the
   // 16 that the admission rule assumes, and one back from an outage rejoins near them. A
-  // case can raise it to the 16 of the link frames rule.
+  // case can raise it to the 16 of the link frames rule, or turn it off with a negative
+  // limit, so that only pause and the hold-off set how far a sender falls behind.
   longint next_of   [NUM_LINKS];
   bit     active_of [NUM_LINKS];
   int     sender_skew_limit = 12;
@@ -161,6 +162,7 @@ module tb_top;
 
   function automatic longint skew_limit(input int link);
     longint limit = 64'h7fff_ffff_ffff_ffff;
+    if (sender_skew_limit < 0) return limit;
     for (int m = 0; m < NUM_LINKS; m++)
       if (m != link && active_of[m] && next_of[m] + sender_skew_limit < limit)
         limit = next_of[m] + sender_skew_limit;
@@ -169,6 +171,7 @@ module tb_top;
 
   function automatic longint skew_floor(input int link);
     longint floor_value = 64'h7fff_ffff_ffff_ffff;
+    if (sender_skew_limit < 0) return 0;
     for (int m = 0; m < NUM_LINKS; m++)
       if (m != link && active_of[m] && next_of[m] - 4 < floor_value) floor_value = next_of[m] - 4;
     return floor_value == 64'h7fff_ffff_ffff_ffff ? 0 : floor_value;
