@@ -1364,8 +1364,8 @@ def load_cases(suite, names):
 
 
 def self_test():
-    """The trace, simulator, skew and hold checks on made-up runs, each of which must pass or
-    fail."""
+    """The trace, simulator, skew, hold and down period checks on made-up runs, each of which
+    must pass or fail."""
     import tempfile
 
     link, first, stored = 2, 4190, 3
@@ -1483,6 +1483,23 @@ def self_test():
             path.write_text("\n".join(lines) + "\n")
             outcomes.append((f"hold check, {name}",
                              check_holds({"holds": trial_rule}, Events(path), {}), should_pass))
+
+        # Link 3 released from reset every 266 us
+        def releases(times):
+            return "".join(f"{at * PS_PER_US:.0f} link_reset_release 3\n" for at in times)
+
+        period = {"down_period": {"link": 3, "period_us": 266.0, "tolerance_us": 5.0,
+                                  "periods_min": 3}}
+        down_trials = [
+            ("three periods of 266 us", [100, 366, 632, 898], True),
+            ("two periods where three are needed", [100, 366, 632], False),
+            ("periods of 376 us where 266 are expected", [100, 476, 852, 1228], False),
+            ("one period of 272 us among three", [100, 366, 638, 904], False),
+        ]
+        for name, times, should_pass in down_trials:
+            path.write_text(releases(times))
+            outcomes.append((f"down period check, {name}",
+                             check_down_period(period, Events(path), {}), should_pass))
 
     for name, reasons, should_pass in outcomes:
         ok = not reasons if should_pass else bool(reasons)
