@@ -29,6 +29,8 @@ CHECKS = [
     ("top", ["make", "--no-print-directory", "test-top"], 3600),
     ("top-self-test", ["python3", "tb/top/run.py", "--self-test"], 300),
     ("top-hold-self-test", ["python3", "tb/top/run.py", "--hold-self-test", "--jobs", "4"], 900),
+    ("top-rgmii-self-test", ["python3", "tb/top/run.py", "--rgmii-self-test", "--jobs", "3"], 900),
+    ("top-two-timeout-self-test", ["python3", "tb/top/run.py", "--two-timeout-self-test"], 900),
     ("keep-check", ["bash", "tb/top/keep_check/run.sh"], 600),
     ("four-state", ["bash", "tb/release/icarus.sh"], 1200),
     ("netlist-core", ["bash", "tb/release/netlist_core.sh"], 1800),

@@ -1288,7 +1288,7 @@ def sender_capacity():
     return int(match.group(1))
 
 
-def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
+def run_case(name, case, binary, limit_seconds, build_dir, reference=None, plusargs=()):
     variants = case.get("variants", [{"name": ""}])
     runs = []
     reasons = []
@@ -1314,6 +1314,7 @@ def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
                    f"+verilator+coverage+file+{folder / 'coverage.dat'}"]
         if "capture_seed" in case:
             command.append(f"+iddr_seed={int(case['capture_seed'])}")
+        command += case.get("plusargs", []) + variant.get("plusargs", []) + list(plusargs)
         try:
             with open(folder / "sim.out", "w") as out:
                 proc = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
@@ -1326,6 +1327,7 @@ def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
             reference_log = None if reference is None else \
                 reference / folder.relative_to(build_dir) / "tb.log"
             failures, figures = check_run(case, folder, returncode, reference_log)
+            figures["exit_code"] = returncode
         except Exception as exc:
             failures = [f"check crashed: {type(exc).__name__}: {exc}"]
             figures = {}
@@ -1555,6 +1557,112 @@ def hold_self_test(jobs, timeout):
     return 1
 
 
+def plain_build(folder, jobs):
+    """The unchanged design and testbench built in a folder of its own, or a reason."""
+    start = time.time()
+    ok, binary = build(default_sources(), [], folder, min(jobs, 6))
+    print(f"build {'done' if ok else 'failed'} in {time.time() - start:.0f} s", flush=True)
+    return (binary, None) if ok else (None, f"build failed, see {folder / 'build.log'}")
+
+
+def verdicts(outcomes):
+    """Prints one line per trial and the total; 1 if any trial went the wrong way."""
+    passed = failed = 0
+    for name, ok, text in outcomes:
+        passed, failed = passed + ok, failed + (not ok)
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+RGMII_SELF_TEST_CASE = "smoke"
+RGMII_SHIFTS = [("unshifted", 0), ("TXC 1 ns earlier", -1000), ("TXC 1 ns later", 1000)]
+
+
+def rgmii_self_test(jobs, timeout):
+    """The PHY-side RGMII skew check on one short case with TXC moved 1 ns either way, which
+    must fail on that check, and unshifted, which must pass."""
+    build_dir = BUILD.parent / "tb_rgmii_self_test"
+    cases, missing = load_cases("all", [RGMII_SELF_TEST_CASE])
+    binary, reason = (None, f"case {RGMII_SELF_TEST_CASE} missing") if missing else \
+        plain_build(build_dir, jobs)
+    if reason:
+        return verdicts([(f"RGMII skew check, {label}", False, reason)
+                         for label, _ in RGMII_SHIFTS])
+
+    case = cases[RGMII_SELF_TEST_CASE]
+    with ThreadPoolExecutor(max_workers=min(jobs, len(RGMII_SHIFTS))) as pool:
+        futures = [pool.submit(run_case, f"{RGMII_SELF_TEST_CASE}_shift{shift}", case, binary,
+                               timeout, build_dir, None,
+                               [f"+rgmii_txc_shift_ps={shift}"] if shift else [])
+                   for _, shift in RGMII_SHIFTS]
+        results = [future.result() for future in futures]
+
+    outcomes = []
+    for (label, shift), (name, reasons, _, elapsed) in zip(RGMII_SHIFTS, results):
+        summary = [line.strip() for line in
+                   (build_dir / name / "sim.out").read_text(errors="replace").splitlines()
+                   if line.startswith("rgmii skew:")] if (build_dir / name / "sim.out").exists() \
+            else []
+        print(f"  {label}: {summary[0] if summary else 'no skew summary'} ({elapsed:.0f} s)")
+        skew = [r for r in reasons if "data to TXC skew" in r]
+        if shift == 0:
+            ok = not reasons
+            text = "passes" if ok else f"fails ({'; '.join(reasons[:3])})"
+        else:
+            ok = bool(skew)
+            text = f"fails ({skew[0]})" if ok else \
+                f"not failed by the skew check ({'; '.join(reasons[:3]) or 'passes'})"
+        outcomes.append((f"RGMII skew check, {RGMII_SELF_TEST_CASE}, {label}", ok, text))
+    return verdicts(outcomes)
+
+
+TWO_TIMEOUT_CASE = "frame_timeout_two_in_turn"
+
+
+def two_timeout_self_test(jobs, timeout):
+    """Runs the two-timeout case, which must pass, then judges the same run again with the
+    skew bound at 16, a least skew above the largest seen and a hold limit below the longest
+    hold, each of which must fail on that requirement."""
+    build_dir = BUILD.parent / "tb_two_timeout_self_test"
+    cases, missing = load_cases("all", [TWO_TIMEOUT_CASE])
+    binary, reason = (None, f"case {TWO_TIMEOUT_CASE} missing") if missing else \
+        plain_build(build_dir, jobs)
+    if reason:
+        return verdicts([(f"{TWO_TIMEOUT_CASE} as written", False, reason)])
+
+    case = cases[TWO_TIMEOUT_CASE]
+    name, reasons, figures, elapsed = run_case(TWO_TIMEOUT_CASE, case, binary, timeout, build_dir)
+    run = figures[0] if figures else {}
+    print(f"  {run.get('skew', 'link skew not checked')}")
+    print(f"  holds {run.get('holds_us')} us, {run.get('packets')} packets against the model's "
+          f"{run.get('model_packets')} ({elapsed:.0f} s)")
+    outcomes = [(f"{name} as written", not reasons,
+                 "passes" if not reasons else f"fails ({'; '.join(reasons[:3])})")]
+    holds = [held for found in run.get("holds_us", {}).values() for held in found]
+    if reasons or "skew_max" not in run or not holds:
+        return verdicts(outcomes + [("settings below what the run shows", False,
+                                     "no passing run to judge again")])
+
+    def judged(label, change, wanted):
+        expect = json.loads(json.dumps(case["expect"]))
+        change(expect)
+        again, _ = check_run(dict(case, expect=expect), build_dir / name, run.get("exit_code", 0))
+        hits = [r for r in again if wanted in r]
+        outcomes.append((f"{name} with {label}", bool(hits),
+                         f"fails ({hits[0]})" if hits else
+                         f"not failed on it ({'; '.join(again[:3]) or 'passes'})"))
+
+    largest, longest = run["skew_max"], max(holds)
+    judged("the skew bound at 16", lambda e: e.update(link_skew_bound=16), "publishes over 16")
+    judged(f"a least skew of {largest + 1}", lambda e: e.update(link_skew_min=largest + 1),
+           f"needs at least {largest + 1}")
+    limit = float(int(longest))
+    judged(f"a hold limit of {limit:g} us", lambda e: e["holds"].update(max_us=limit),
+           f"limit under {limit:g} us")
+    return verdicts(outcomes)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: the suite)")
@@ -1576,11 +1684,22 @@ def main():
                         help="build with LINK_MIN_HOLD_CYCLES set to this many link clocks")
     parser.add_argument("--hold-self-test", action="store_true",
                         help="show that the skew check fails a case with the minimum hold cut")
+    parser.add_argument("--rgmii-self-test", action="store_true",
+                        help="show that the RGMII skew check fails with TXC shifted by 1 ns")
+    parser.add_argument("--two-timeout-self-test", action="store_true",
+                        help=f"run {TWO_TIMEOUT_CASE} and show each of its skew and hold "
+                             f"requirements failing on a setting below what it measured")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="plusarg for every simulation, for example +rgmii_txc_shift_ps=1000")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
     if args.hold_self_test:
         return hold_self_test(min(args.jobs, 4), args.timeout)
+    if args.rgmii_self_test:
+        return rgmii_self_test(min(args.jobs, 4), args.timeout)
+    if args.two_timeout_self_test:
+        return two_timeout_self_test(min(args.jobs, 4), args.timeout)
     build_dir = args.build_dir.resolve()
 
     cases, missing = load_cases(args.suite, args.cases)
@@ -1639,7 +1758,8 @@ def main():
     summary = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_case, name, case, binary, args.timeout, build_dir,
-                               args.reference.resolve() if args.reference else None)
+                               args.reference.resolve() if args.reference else None,
+                               args.plusarg)
                    for name, case in cases.items()]
         for future in futures:
             try:
