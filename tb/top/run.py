@@ -715,21 +715,27 @@ def check_skew(case, events, figures):
     return failures
 
 
+# A sender samples pause once a slot (20.8 ns), so it can miss a shorter release
+RELEASE_MIN_PS = 21000
+
+
 def pause_interval(events, link, at):
     """Rise and fall of the link's pause around a time, or None if pause was low then. The
-    fall is None while pause is still high at the end."""
-    level, rise = 0, None
+    fall is None while pause is still high at the end. Releases shorter than a slot do not
+    end a hold."""
+    spans = []
     for t, args in events.of("pause"):
         if args[0] != str(link):
             continue
-        if t > at:
-            if level == 1 and args[1] == "0":
-                return rise, t
-            continue
-        if args[1] == "1" and level == 0:
-            rise = t
-        level = int(args[1])
-    return (rise, None) if level == 1 else None
+        if args[1] == "1" and (not spans or spans[-1][1] is not None):
+            if spans and t - spans[-1][1] < RELEASE_MIN_PS:
+                spans[-1][1] = None
+            else:
+                spans.append([t, None])
+        elif args[1] == "0" and spans and spans[-1][1] is None:
+            spans[-1][1] = t
+    return next(((rise, fall) for rise, fall in spans
+                 if rise <= at and (fall is None or fall > at)), None)
 
 
 def check_holds(expect, events, figures):
@@ -1475,6 +1481,8 @@ def self_test():
             ("second hold of 100 us", held([(40, 65), (70, 170)], ((2, 60.0), (1, 160.0))),
              rule, False),
             ("one hold through both timeouts", held([(40, 125)]), rule, False),
+            ("release of 10 ns between the timeouts", held([(40, 65), (65.01, 121)]), rule,
+             False),
             ("no hold over the first timeout", held([(71, 121)]), rule, False),
             ("still held at the end", held([(40, 65)]) + [f"{71 * PS_PER_US:.0f} pause 0 1"],
              rule, False),
