@@ -280,6 +280,7 @@ def check_run(case, folder, returncode, reference=None):
     failures += check_common(case, events, folder, expect, figures)
     failures += check_skew(case, events, figures)
     failures += check_minimum_hold(events, figures)
+    failures += check_holds(expect, events, figures)
     failures += check_down_period(expect, events, figures)
     failures += check_wire_rate(expect, events, captured, expected, figures)
     failures += check_trace(case, events, folder, expect, figures)
@@ -634,14 +635,19 @@ def check_common(case, events, folder, expect, figures):
 
 
 SKEW_LIMIT = 16
+HOLDOFF_US = 100.0
 MINIMUM_HOLD_US = 128.0
 # a sender clock 100 ppm fast makes the 15,360 link clocks 13 ns shorter
 HOLD_TOLERANCE_US = 0.05
 
 
 def check_skew(case, events, figures):
-    """Link skew at every publish: no link publishes a frame more than 16 spectra below the
-    newest frame already published on any link since the last core reset."""
+    """Link skew at every publish: no link publishes a frame more than 16 spectra (or the
+    case's own bound) below the newest frame already published on any link since the last
+    core reset. A case can also require the largest skew to reach a least value."""
+    expect = case.get("expect", {})
+    bound = expect.get("link_skew_bound", SKEW_LIMIT)
+    least = expect.get("link_skew_min")
     failures = []
     sent = {link: set() for link in range(4)}
     for _, args in events.of("sent"):
@@ -665,7 +671,7 @@ def check_skew(case, events, figures):
                 skew = newest[0] - spectrum
                 if largest is None or skew > largest[0]:
                     largest = (skew, link, spectrum, t, newest[1])
-                if skew > SKEW_LIMIT:
+                if skew > bound:
                     over.append((t, link, spectrum, newest))
             if newest is None or spectrum > newest[0]:
                 newest = (spectrum, link)
@@ -690,17 +696,89 @@ def check_skew(case, events, figures):
         figures["skew_max"] = skew
         figures["skew"] = (f"largest link skew {skew} spectra (link {link} published {spectrum} "
                            f"at {t / PS_PER_US:.1f} us against {spectrum + skew} of link {ahead})")
+    if bound != SKEW_LIMIT:
+        figures["skew"] += f", bound {bound} of the case"
     if over:
         t, link, spectrum, (top, ahead) = over[0]
         text = (f"link skew: link {link} published {spectrum} at {t / PS_PER_US:.1f} us, "
                 f"{top - spectrum} below {top} of link {ahead} ({len(over)} publishes over "
-                f"{SKEW_LIMIT})")
+                f"{bound})")
         if case.get("skew_exception"):
             figures["skew"] += f", exception: {case['skew_exception']}"
         else:
             failures.append(text)
     elif case.get("skew_exception"):
-        figures["skew"] += f", within {SKEW_LIMIT} despite the exception"
+        figures["skew"] += f", within {bound} despite the exception"
+    if least is not None and figures["skew_max"] < least:
+        failures.append(f"link skew: largest {figures['skew_max']} spectra, the case needs at "
+                        f"least {least}")
+    return failures
+
+
+# A sender samples pause once a slot (20.8 ns), so it can miss a shorter release
+RELEASE_MIN_PS = 21000
+
+
+def pause_interval(events, link, at):
+    """Rise and fall of the link's pause around a time, or None if pause was low then. The
+    fall is None while pause is still high at the end. Releases shorter than a slot do not
+    end a hold."""
+    spans = []
+    for t, args in events.of("pause"):
+        if args[0] != str(link):
+            continue
+        if args[1] == "1" and (not spans or spans[-1][1] is not None):
+            if spans and t - spans[-1][1] < RELEASE_MIN_PS:
+                spans[-1][1] = None
+            else:
+                spans.append([t, None])
+        elif args[1] == "0" and spans and spans[-1][1] is None:
+            spans[-1][1] = t
+    return next(((rise, fall) for rise, fall in spans
+                 if rise <= at and (fall is None or fall > at)), None)
+
+
+def check_holds(expect, events, figures):
+    """Holds of the listed senders, one for each listed link's frame timeout, each under the
+    hold-off. A hold runs from pause rising to pause falling at the sender's pins and must be
+    in progress when the timed-out link raises its own pause."""
+    rule = expect.get("holds")
+    if not rule:
+        return []
+    start = events.mark(rule["from"])
+    if start is None:
+        return [f"start of {rule['from']} missing"]
+    limit = rule.get("max_us", HOLDOFF_US)
+    failures = []
+    holds = {link: [] for link in rule["links"]}
+    for timed_out in rule["timeouts"]:
+        down = next((t for t, a in events.of("pause")
+                     if t > start and a[0] == str(timed_out) and a[1] == "1"), None)
+        if down is None:
+            failures.append(f"link {timed_out} never raised pause after {rule['from']}")
+            continue
+        for link in rule["links"]:
+            interval = pause_interval(events, link, down)
+            if interval is None:
+                failures.append(f"link {link} was not held when link {timed_out} went down at "
+                                f"{down / PS_PER_US:.1f} us")
+                continue
+            rise, fall = interval
+            if fall is None:
+                failures.append(f"link {link} still held at the end, from {rise / PS_PER_US:.1f} "
+                                f"us")
+                continue
+            if holds[link] and holds[link][-1][0] == rise:
+                failures.append(f"link {link} held once through the timeouts of links "
+                                f"{rule['timeouts']}, from {rise / PS_PER_US:.1f} us")
+                continue
+            held = (fall - rise) / PS_PER_US
+            holds[link].append((rise, held))
+            if held >= limit:
+                failures.append(f"link {link} held {held:.1f} us from {rise / PS_PER_US:.1f} us "
+                                f"over the timeout of link {timed_out}, limit under {limit:g} us")
+    figures["holds_us"] = {link: [round(held, 1) for _, held in found]
+                           for link, found in holds.items()}
     return failures
 
 
@@ -1216,7 +1294,7 @@ def sender_capacity():
     return int(match.group(1))
 
 
-def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
+def run_case(name, case, binary, limit_seconds, build_dir, reference=None, plusargs=()):
     variants = case.get("variants", [{"name": ""}])
     runs = []
     reasons = []
@@ -1242,6 +1320,7 @@ def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
                    f"+verilator+coverage+file+{folder / 'coverage.dat'}"]
         if "capture_seed" in case:
             command.append(f"+iddr_seed={int(case['capture_seed'])}")
+        command += case.get("plusargs", []) + variant.get("plusargs", []) + list(plusargs)
         try:
             with open(folder / "sim.out", "w") as out:
                 proc = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
@@ -1254,6 +1333,7 @@ def run_case(name, case, binary, limit_seconds, build_dir, reference=None):
             reference_log = None if reference is None else \
                 reference / folder.relative_to(build_dir) / "tb.log"
             failures, figures = check_run(case, folder, returncode, reference_log)
+            figures["exit_code"] = returncode
         except Exception as exc:
             failures = [f"check crashed: {type(exc).__name__}: {exc}"]
             figures = {}
@@ -1292,8 +1372,8 @@ def load_cases(suite, names):
 
 
 def self_test():
-    """The trace, simulator, skew and hold checks on made-up runs, each of which must pass or
-    fail."""
+    """The trace, simulator, skew, hold and down period checks on made-up runs, each of which
+    must pass or fail."""
     import tempfile
 
     link, first, stored = 2, 4190, 3
@@ -1365,6 +1445,14 @@ def self_test():
          {}, True),
         ("publish of a frame never sent", publishes([(0, 100)]) + ["300 publish 1 99"], {}, False),
         ("no publish of frames sent", ["10 sent 0 100 1"], {}, False),
+        ("link skew of 20 against the case's bound of 20", publishes([(0, 100), (1, 80)]),
+         {"expect": {"link_skew_bound": 20}}, True),
+        ("link skew of 21 against the case's bound of 20", publishes([(0, 100), (1, 79)]),
+         {"expect": {"link_skew_bound": 20}}, False),
+        ("link skew of 17 where the case needs 17", publishes([(0, 100), (1, 83)]),
+         {"expect": {"link_skew_bound": 20, "link_skew_min": 17}}, True),
+        ("link skew of 16 where the case needs 17", publishes([(0, 100), (1, 84)]),
+         {"expect": {"link_skew_bound": 20, "link_skew_min": 17}}, False),
     ]
     with tempfile.TemporaryDirectory() as scratch:
         path = Path(scratch) / "events.txt"
@@ -1378,6 +1466,50 @@ def self_test():
                             f"{release + held * PS_PER_US:.0f} pause 2 0\n")
             outcomes.append((f"minimum hold check, pause held {held} us",
                              check_minimum_hold(Events(path), {}), should_pass))
+
+        # Link 0 held over the timeouts of links 2 and 1, in us: rise, fall
+        def held(spans, downs=((2, 60.0), (1, 120.0))):
+            lines = ["1 mark hold2"]
+            lines += [f"{at * PS_PER_US:.0f} pause 0 {level}" for rise, fall in spans
+                      for at, level in ((rise, 1), (fall, 0))]
+            lines += [f"{at * PS_PER_US:.0f} pause {link} 1" for link, at in downs]
+            return sorted(lines, key=lambda line: int(line.split()[0]))
+
+        rule = {"links": [0], "timeouts": [2, 1], "from": "hold2"}
+        hold_trials = [
+            ("two holds under the hold-off", held([(40, 65), (71, 121)]), rule, True),
+            ("second hold of 100 us", held([(40, 65), (70, 170)], ((2, 60.0), (1, 160.0))),
+             rule, False),
+            ("one hold through both timeouts", held([(40, 125)]), rule, False),
+            ("release of 10 ns between the timeouts", held([(40, 65), (65.01, 121)]), rule,
+             False),
+            ("no hold over the first timeout", held([(71, 121)]), rule, False),
+            ("still held at the end", held([(40, 65)]) + [f"{71 * PS_PER_US:.0f} pause 0 1"],
+             rule, False),
+            ("holds of 25 and 50 us against a limit of 40 us", held([(40, 65), (71, 121)]),
+             dict(rule, max_us=40.0), False),
+        ]
+        for name, lines, trial_rule, should_pass in hold_trials:
+            path.write_text("\n".join(lines) + "\n")
+            outcomes.append((f"hold check, {name}",
+                             check_holds({"holds": trial_rule}, Events(path), {}), should_pass))
+
+        # Link 3 released from reset every 266 us
+        def releases(times):
+            return "".join(f"{at * PS_PER_US:.0f} link_reset_release 3\n" for at in times)
+
+        period = {"down_period": {"link": 3, "period_us": 266.0, "tolerance_us": 5.0,
+                                  "periods_min": 3}}
+        down_trials = [
+            ("three periods of 266 us", [100, 366, 632, 898], True),
+            ("two periods where three are needed", [100, 366, 632], False),
+            ("periods of 376 us where 266 are expected", [100, 476, 852, 1228], False),
+            ("one period of 272 us among three", [100, 366, 638, 904], False),
+        ]
+        for name, times, should_pass in down_trials:
+            path.write_text(releases(times))
+            outcomes.append((f"down period check, {name}",
+                             check_down_period(period, Events(path), {}), should_pass))
 
     for name, reasons, should_pass in outcomes:
         ok = not reasons if should_pass else bool(reasons)
@@ -1433,6 +1565,112 @@ def hold_self_test(jobs, timeout):
     return 1
 
 
+def plain_build(folder, jobs):
+    """The unchanged design and testbench built in a folder of its own, or a reason."""
+    start = time.time()
+    ok, binary = build(default_sources(), [], folder, min(jobs, 6))
+    print(f"build {'done' if ok else 'failed'} in {time.time() - start:.0f} s", flush=True)
+    return (binary, None) if ok else (None, f"build failed, see {folder / 'build.log'}")
+
+
+def verdicts(outcomes):
+    """Prints one line per trial and the total; 1 if any trial went the wrong way."""
+    passed = failed = 0
+    for name, ok, text in outcomes:
+        passed, failed = passed + ok, failed + (not ok)
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+RGMII_SELF_TEST_CASE = "smoke"
+RGMII_SHIFTS = [("unshifted", 0), ("TXC 1 ns earlier", -1000), ("TXC 1 ns later", 1000)]
+
+
+def rgmii_self_test(jobs, timeout):
+    """The PHY-side RGMII skew check on one short case with TXC moved 1 ns either way, which
+    must fail on that check, and unshifted, which must pass."""
+    build_dir = BUILD.parent / "tb_rgmii_self_test"
+    cases, missing = load_cases("all", [RGMII_SELF_TEST_CASE])
+    binary, reason = (None, f"case {RGMII_SELF_TEST_CASE} missing") if missing else \
+        plain_build(build_dir, jobs)
+    if reason:
+        return verdicts([(f"RGMII skew check, {label}", False, reason)
+                         for label, _ in RGMII_SHIFTS])
+
+    case = cases[RGMII_SELF_TEST_CASE]
+    with ThreadPoolExecutor(max_workers=min(jobs, len(RGMII_SHIFTS))) as pool:
+        futures = [pool.submit(run_case, f"{RGMII_SELF_TEST_CASE}_shift{shift}", case, binary,
+                               timeout, build_dir, None,
+                               [f"+rgmii_txc_shift_ps={shift}"] if shift else [])
+                   for _, shift in RGMII_SHIFTS]
+        results = [future.result() for future in futures]
+
+    outcomes = []
+    for (label, shift), (name, reasons, _, elapsed) in zip(RGMII_SHIFTS, results):
+        summary = [line.strip() for line in
+                   (build_dir / name / "sim.out").read_text(errors="replace").splitlines()
+                   if line.startswith("rgmii skew:")] if (build_dir / name / "sim.out").exists() \
+            else []
+        print(f"  {label}: {summary[0] if summary else 'no skew summary'} ({elapsed:.0f} s)")
+        skew = [r for r in reasons if "data to TXC skew" in r]
+        if shift == 0:
+            ok = not reasons
+            text = "passes" if ok else f"fails ({'; '.join(reasons[:3])})"
+        else:
+            ok = bool(skew)
+            text = f"fails ({skew[0]})" if ok else \
+                f"not failed by the skew check ({'; '.join(reasons[:3]) or 'passes'})"
+        outcomes.append((f"RGMII skew check, {RGMII_SELF_TEST_CASE}, {label}", ok, text))
+    return verdicts(outcomes)
+
+
+TWO_TIMEOUT_CASE = "frame_timeout_two_in_turn"
+
+
+def two_timeout_self_test(jobs, timeout):
+    """Runs the two-timeout case, which must pass, then judges the same run again with the
+    skew bound at 16, a least skew above the largest seen and a hold limit below the longest
+    hold, each of which must fail on that requirement."""
+    build_dir = BUILD.parent / "tb_two_timeout_self_test"
+    cases, missing = load_cases("all", [TWO_TIMEOUT_CASE])
+    binary, reason = (None, f"case {TWO_TIMEOUT_CASE} missing") if missing else \
+        plain_build(build_dir, jobs)
+    if reason:
+        return verdicts([(f"{TWO_TIMEOUT_CASE} as written", False, reason)])
+
+    case = cases[TWO_TIMEOUT_CASE]
+    name, reasons, figures, elapsed = run_case(TWO_TIMEOUT_CASE, case, binary, timeout, build_dir)
+    run = figures[0] if figures else {}
+    print(f"  {run.get('skew', 'link skew not checked')}")
+    print(f"  holds {run.get('holds_us')} us, {run.get('packets')} packets against the model's "
+          f"{run.get('model_packets')} ({elapsed:.0f} s)")
+    outcomes = [(f"{name} as written", not reasons,
+                 "passes" if not reasons else f"fails ({'; '.join(reasons[:3])})")]
+    holds = [held for found in run.get("holds_us", {}).values() for held in found]
+    if reasons or "skew_max" not in run or not holds:
+        return verdicts(outcomes + [("settings below what the run shows", False,
+                                     "no passing run to judge again")])
+
+    def judged(label, change, wanted):
+        expect = json.loads(json.dumps(case["expect"]))
+        change(expect)
+        again, _ = check_run(dict(case, expect=expect), build_dir / name, run.get("exit_code", 0))
+        hits = [r for r in again if wanted in r]
+        outcomes.append((f"{name} with {label}", bool(hits),
+                         f"fails ({hits[0]})" if hits else
+                         f"not failed on it ({'; '.join(again[:3]) or 'passes'})"))
+
+    largest, longest = run["skew_max"], max(holds)
+    judged("the skew bound at 16", lambda e: e.update(link_skew_bound=16), "publishes over 16")
+    judged(f"a least skew of {largest + 1}", lambda e: e.update(link_skew_min=largest + 1),
+           f"needs at least {largest + 1}")
+    limit = float(int(longest))
+    judged(f"a hold limit of {limit:g} us", lambda e: e["holds"].update(max_us=limit),
+           f"limit under {limit:g} us")
+    return verdicts(outcomes)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: the suite)")
@@ -1454,11 +1692,22 @@ def main():
                         help="build with LINK_MIN_HOLD_CYCLES set to this many link clocks")
     parser.add_argument("--hold-self-test", action="store_true",
                         help="show that the skew check fails a case with the minimum hold cut")
+    parser.add_argument("--rgmii-self-test", action="store_true",
+                        help="show that the RGMII skew check fails with TXC shifted by 1 ns")
+    parser.add_argument("--two-timeout-self-test", action="store_true",
+                        help=f"run {TWO_TIMEOUT_CASE} and show each of its skew and hold "
+                             f"requirements failing on a setting below what it measured")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="plusarg for every simulation, for example +rgmii_txc_shift_ps=1000")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
     if args.hold_self_test:
         return hold_self_test(min(args.jobs, 4), args.timeout)
+    if args.rgmii_self_test:
+        return rgmii_self_test(min(args.jobs, 4), args.timeout)
+    if args.two_timeout_self_test:
+        return two_timeout_self_test(min(args.jobs, 4), args.timeout)
     build_dir = args.build_dir.resolve()
 
     cases, missing = load_cases(args.suite, args.cases)
@@ -1517,7 +1766,8 @@ def main():
     summary = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_case, name, case, binary, args.timeout, build_dir,
-                               args.reference.resolve() if args.reference else None)
+                               args.reference.resolve() if args.reference else None,
+                               args.plusarg)
                    for name, case in cases.items()]
         for future in futures:
             try:
