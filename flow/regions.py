@@ -69,10 +69,13 @@ def assign(names, regions):
     return result
 
 
-# Runs inside nextpnr after packing. Carry cells that the packer adds have no hierarchical
-# name, so each takes the region of the chain it joins, or the placer would have to split
-# a constrained chain from an unconstrained part. The users of a net are indexed, because
-# their iterator cannot be iterated from Python.
+# Runs inside nextpnr after packing. The placer moves a packed cluster by its root, so
+# a cell whose partner has no region could be left outside. Carry cells that the packer
+# adds have no hierarchical name, so each takes the region of the chain it joins, and a
+# flip-flop fed by a LUT that drives nothing else shares a region with that LUT, since the
+# two are packed into one slice. The users of a net are read by index, skipping the empty
+# slots that nextpnr keeps for removed users, because their iterator does not work from
+# Python.
 SCRIPT_BODY = r'''
 import re
 
@@ -83,27 +86,50 @@ for name, cell in ctx.cells:
             assigned[name] = region
             break
 
-chain_ports = ("FCI", "FCO")
+
+def users_of(net):
+    users = net.users
+    found = []
+    for index in range(len(users)):
+        try:
+            found.append(users[index])
+        except RuntimeError:
+            pass
+    return found
+
+
+def partners(name, cell):
+    found = []
+    if cell.type == "TRELLIS_COMB" and name.startswith("$nextpnr_"):
+        for port_name in ("FCI", "FCO"):
+            if port_name in cell.ports and cell.ports[port_name].net is not None:
+                net = cell.ports[port_name].net
+                if net.driver.cell is not None:
+                    found.append(net.driver.cell.name)
+                found += [user.cell.name for user in users_of(net)]
+    if cell.type == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
+        net = cell.ports["DI"].net
+        driver = net.driver.cell
+        if driver is not None and driver.type == "TRELLIS_COMB" and len(users_of(net)) == 1:
+            found.append(driver.name)
+    return found
+
+
+links = []
+for name, cell in ctx.cells:
+    for other in partners(name, cell):
+        links.append((name, other))
+
 changed = True
 while changed:
     changed = False
-    for name, cell in ctx.cells:
-        if name in assigned or not name.startswith("$nextpnr_"):
-            continue
-        for port_name in chain_ports:
-            if port_name not in cell.ports:
-                continue
-            net = cell.ports[port_name].net
-            if net is None:
-                continue
-            neighbours = [net.driver.cell.name] if net.driver.cell is not None else []
-            users = net.users
-            neighbours += [users[index].cell.name for index in range(len(users))]
-            found = [assigned[n] for n in neighbours if n in assigned]
-            if found:
-                assigned[name] = found[0]
-                changed = True
-                break
+    for first, second in links:
+        if first in assigned and second not in assigned:
+            assigned[second] = assigned[first]
+            changed = True
+        elif second in assigned and first not in assigned:
+            assigned[first] = assigned[second]
+            changed = True
 
 for region, (x_min, y_min, x_max, y_max) in REGIONS:
     ctx.createRectangularRegion(region, x_min, y_min, x_max, y_max)
