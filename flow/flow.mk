@@ -17,7 +17,7 @@ PNR_OTHER_SEEDS = 2 3 4
 PNR_SEEDS       = $(PNR_SEED) $(PNR_OTHER_SEEDS)
 
 .PHONY: synth pack pack-self-test check-constraints lpf pnr pnr-seeds units report bitstream \
-        floorplan
+        floorplan check-regions region-self-test
 
 # Constraints
 lpf:
@@ -66,6 +66,7 @@ pack: check-constraints $(TOP_JSON)
 	  --write $(SHELL_BUILD)/packed.json \
 	  -l $(SHELL_BUILD)/pack.log > /dev/null 2>&1; echo $$? > $(SHELL_BUILD)/pack.exit_code
 	$(PYTHON) flow/report.py pack --delay-controls $(LINK_DELAY_CONTROLS) $(SHELL_BUILD)
+	$(MAKE) --no-print-directory check-regions region-self-test
 
 # Pack check on a netlist with one DQ flop left unmarked, which nextpnr leaves in the fabric
 # and the check must report. It stays out of CI so that it never synthesizes beside the pack
@@ -117,9 +118,23 @@ $(SHELL_BUILD)/units.json: $(SHELL_BUILD)/units.stamp
 	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth_units.log \
 	  || { rm -f $@; echo "synthesis per unit: ABC failed"; exit 1; }
 
+# Both reports run even when the first fails
 report:
+	status=0; \
 	$(PYTHON) flow/report.py run --delay-controls $(LINK_DELAY_CONTROLS) \
-	  --units $(SHELL_BUILD)/units.json $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s))
+	  --units $(SHELL_BUILD)/units.json $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
+	  || status=1; \
+	$(PYTHON) flow/region_check.py routed $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
+	  || status=1; \
+	exit $$status
+
+# Link regions against the device, the link pins and the unit report, without placement.
+# The pack check runs both, so the netlist and the unit report are built by one CI check.
+check-regions: $(TOP_JSON) $(SHELL_BUILD)/units.json
+	$(PYTHON) flow/region_check.py static $(TOP_JSON) $(SHELL_BUILD)/units.json
+
+region-self-test: $(TOP_JSON) $(SHELL_BUILD)/units.json
+	$(PYTHON) flow/region_check.py self-test $(TOP_JSON) $(SHELL_BUILD)/units.json
 
 bitstream: $(SHELL_BUILD)/tc_fpga_top.bit
 
