@@ -34,6 +34,9 @@ DQ_PINS = 16
 DQ_CLOCK = "sdram"
 DQ_SELF_TEST_PINS = (5, 11)
 
+# Every clock on every seed must clear its specification target by this factor
+CLOSURE_FACTOR = 1.10
+
 # Clocks that only drive PLLs or I/O cells have no register paths of their own
 NO_PATH_CLOCKS = {"osc", "eth90", "link0_edge", "link1_edge", "link2_edge", "link3_edge"}
 
@@ -437,19 +440,20 @@ def pack_self_test(build, index):
     return 0 if good else 1
 
 
-def timing(run_dir, clocks, controls):
-    log = read_text(os.path.join(run_dir, "nextpnr.log"))
-    report = json.loads(read_text(os.path.join(run_dir, "report.json")))
-    for section in ("fmax", "utilization"):
-        require(section in report, "%s/report.json has no %s section" % (run_dir, section))
-    require("Info: Routing complete." in log or "Router2 time" in log or
-            "Routing complete" in log, "%s: routing did not complete" % run_dir)
-    final = log.rfind("Info: Max frequency for clock")
-    require(final >= 0, "%s: no final timing summary in the log" % run_dir)
+def closure_miss(seed, clock, achieved, target):
+    """Why a clock misses the closure bar, or None when it clears it."""
+    bar = CLOSURE_FACTOR * target
+    if achieved >= bar:
+        return None
+    return "%s, clock %s: %.2f MHz is below the bar of %.2f MHz (%.2f x %.2f MHz)" % \
+        (seed, clock, achieved, bar, CLOSURE_FACTOR, target)
 
+
+def judge_clocks(seed, fmax, clocks):
+    """A row per clock net of the nextpnr report, and the failures among them."""
     rows, failures = [], []
     matched = set()
-    for net, values in sorted(report["fmax"].items()):
+    for net, values in sorted(fmax.items()):
         name = net.replace("$glbnet$", "")
         clock = [c for c in clocks if c["object"] == name or name.endswith("." + c["object"])]
         label = clock[0]["clock"] if clock else None
@@ -464,13 +468,49 @@ def timing(run_dir, clocks, controls):
             status = "FAIL"
             failures.append("%s is constrained to %.2f MHz, the specification says %.2f" %
                             (label or net, values["constraint"], target))
-        if achieved < target:
+        miss = closure_miss(seed, label or net, achieved, target)
+        if miss:
             status = "FAIL"
-            failures.append("%s: %.2f MHz against %.2f MHz" % (label or net, achieved, target))
+            failures.append(miss)
         rows.append((label or net, target, values["constraint"], achieved, status))
     for clock in clocks:
         if clock["clock"] not in matched and clock["clock"] not in NO_PATH_CLOCKS:
             failures.append("clock %s has no timing result" % clock["clock"])
+    return rows, failures
+
+
+def closure_self_test():
+    """Every clock at 1.05 times its target must fail the bar, and at 1.12 times pass it."""
+    clocks = read_clocks()
+    timed = [c for c in clocks if c["clock"] not in NO_PATH_CLOCKS]
+    passed = failed = 0
+    for factor, should_fail in ((1.05, True), (1.12, False)):
+        for clock in timed:
+            fmax = {c["object"]: {"achieved": c["target"] * (factor if c is clock else 1.2),
+                                  "constraint": c["target"]} for c in timed}
+            _, failures = judge_clocks("self-test", fmax, clocks)
+            print("%s at %.2f x %.2f MHz: %s" % (clock["clock"], factor, clock["target"],
+                                                  "; ".join(failures) or "passes"))
+            named = [f for f in failures if "clock %s:" % clock["clock"] in f]
+            good = (len(failures) == len(named) == 1) if should_fail else not failures
+            passed += good
+            failed += not good
+    print("closure bar self-test: %d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+def timing(run_dir, clocks, controls):
+    log = read_text(os.path.join(run_dir, "nextpnr.log"))
+    report = json.loads(read_text(os.path.join(run_dir, "report.json")))
+    for section in ("fmax", "utilization"):
+        require(section in report, "%s/report.json has no %s section" % (run_dir, section))
+    require("Info: Routing complete." in log or "Router2 time" in log or
+            "Routing complete" in log, "%s: routing did not complete" % run_dir)
+    final = log.rfind("Info: Max frequency for clock")
+    require(final >= 0, "%s: no final timing summary in the log" % run_dir)
+
+    rows, failures = judge_clocks(os.path.basename(os.path.normpath(run_dir)), report["fmax"],
+                                  clocks)
 
     hold = re.findall(r"(\d+) Hold/min time violations", log)
     hold_count = sum(int(h) for h in hold)
@@ -541,10 +581,11 @@ def run_report(args):
             print("FAIL %s" % error)
             failed += 1
             continue
-        print("%-12s %10s %10s %10s  %s" % ("clock", "target", "constraint", "achieved", ""))
+        print("%-12s %10s %10s %10s %10s  %s" % ("clock", "target", "bar", "constraint",
+                                                  "achieved", ""))
         for label, target, constraint, achieved, status in rows:
-            print("%-12s %10.2f %10.2f %10.2f  %s" % (label, target, constraint, achieved,
-                                                        status))
+            print("%-12s %10.2f %10.2f %10.2f %10.2f  %s" %
+                  (label, target, CLOSURE_FACTOR * target, constraint, achieved, status))
         print("hold violations: %d" % hold_count)
         for launch, capture, delay in cross:
             print("crossing %s -> %s: %s ns" % (launch, capture, delay))
@@ -600,6 +641,7 @@ def main():
     self_test = sub.add_parser("pack-self-test")
     self_test.add_argument("--pin", type=int, required=True)
     self_test.add_argument("build")
+    sub.add_parser("closure-self-test")
     args = parser.parse_args()
     try:
         if args.command == "pack":
@@ -608,6 +650,8 @@ def main():
             return unmark_dq(args.source, args.target, args.pin)
         if args.command == "pack-self-test":
             return pack_self_test(args.build, args.pin)
+        if args.command == "closure-self-test":
+            return closure_self_test()
         return run_report(args)
     except Failure as error:
         print("FAIL %s" % error)

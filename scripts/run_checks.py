@@ -33,6 +33,7 @@ CHECKS = [
     ("four-state", ["bash", "tb/release/icarus.sh"], 1200),
     ("netlist-core", ["bash", "tb/release/netlist_core.sh"], 1800),
     ("synth-pack", ["make", "--no-print-directory", "pack"], 3600),
+    ("closure-self-test", ["python3", "flow/report.py", "closure-self-test"], 300),
     ("planted-faults", ["make", "--no-print-directory", "faults"], 3600),
 ]
 
