@@ -28,6 +28,8 @@ RAM_TYPES = {"DP16KD"}
 EBR_SITE_TILES = re.compile(r"MIB_EBR[0246]$|EBR_CMUX_[UL]R$")
 
 LINK_PREFIX = "u_chip.g_link[%d]."
+CLOCK_TABLE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                           "constraints", "clock_table.csv")
 DATA_PAIRS = 4
 
 
@@ -333,12 +335,30 @@ def chain_regions(cells, caught):
     return added
 
 
+def link_clocks():
+    """Clock net of each link, from the clock table."""
+    require(os.path.exists(CLOCK_TABLE), "missing file %s" % CLOCK_TABLE)
+    with open(CLOCK_TABLE, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    return {int(row["clock"][4:]): row["object"] for row in rows
+            if re.fullmatch(r"link\d+", row["clock"])}
+
+
+def clock_of(cell, net_names):
+    bits = cell.get("connections", {}).get("CLK", [])
+    return net_names.get(bits[0]) if len(bits) == 1 else None
+
+
 def routed_check(path, regions, device):
     """Print outside counts, free link cells and fill of one routed design; return failures."""
     modules = load_json(path).get("modules", {})
     require(len(modules) == 1, "%s has %d modules, expected one" % (path, len(modules)))
-    cells = next(iter(modules.values())).get("cells")
+    module = next(iter(modules.values()))
+    cells = module.get("cells")
     require(cells, "%s has no cells" % path)
+    net_names = {bit: name.replace("$glbnet$", "")
+                 for name, net in module.get("netnames", {}).items() for bit in net["bits"]}
+    clocks = link_clocks()
     caught = assign(cells, regions)
     carries = chain_regions(cells, caught)
     owner = dict(caught)
@@ -388,18 +408,21 @@ def routed_check(path, regions, device):
         if number == 0:
             failures.append((name, "coverage", "the patterns catch no cell"))
 
-    # Link cells that no pattern catches, the core-clock side left to the placer
+    # Link cells that no pattern catches, meant to be the core-clock side. Flip-flops on the
+    # link clock among them are link logic that the table misses.
     for region in regions:
         link = link_number(region)
-        free = [tiles[cell] for cell in cells
-                if cell.startswith(LINK_PREFIX % link) and cell not in owner]
-        placed = [tile for tile in free if tile]
-        if placed:
-            print("link %d free cells: %d, columns %d to %d, rows %d to %d" %
-                  (link, len(free), min(x for x, _ in placed), max(x for x, _ in placed),
-                   min(y for _, y in placed), max(y for _, y in placed)))
-        else:
-            print("link %d free cells: %d" % (link, len(free)))
+        require(link in clocks, "the clock table has no clock link%d" % link)
+        free = [cell for cell in cells if cell.startswith(LINK_PREFIX % link) and
+                cell not in owner]
+        placed = [tiles[cell] for cell in free if tiles[cell]]
+        on_link = sum(1 for cell in free if cells[cell]["type"] == "TRELLIS_FF" and
+                      clock_of(cells[cell], net_names) == clocks[link])
+        extent = ", columns %d to %d, rows %d to %d" % (
+            min(x for x, _ in placed), max(x for x, _ in placed),
+            min(y for _, y in placed), max(y for _, y in placed)) if placed else ""
+        print("link %d free cells: %d, %d of them flip-flops on %s%s" %
+              (link, len(free), on_link, clocks[link], extent))
     for region, kind, text in failures:
         print("FAIL %s %s: %s" % (region, kind, text))
     return failures
