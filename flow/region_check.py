@@ -539,7 +539,8 @@ def self_test(table, netlist, units):
     routed_case("routed design with one link2 cell outside fails", regions, "link2")
 
     passed = sum(results)
-    print("region self-test: %d passed, %d failed" % (passed, len(results) - passed))
+    print("region self-test: %d of %d cases as expected" % (passed, len(results)))
+    print("selftest: %d passed, %d failed" % (passed, len(results) - passed))
     return 0 if passed == len(results) else 1
 
 
@@ -555,8 +556,8 @@ def main():
     routed.add_argument("runs", nargs="+")
     routed.add_argument("--table", default=REGION_TABLE)
     args = parser.parse_args()
-    label = {"static": "regions", "self-test": "region self-test",
-             "routed": "routed regions"}[args.command]
+    # One word before the counts, so that the CI runner reads the line
+    label = {"static": "regions", "self-test": "selftest", "routed": "routed"}[args.command]
 
     try:
         if args.command == "static":

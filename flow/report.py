@@ -495,7 +495,8 @@ def closure_self_test():
             good = (len(failures) == len(named) == 1) if should_fail else not failures
             passed += good
             failed += not good
-    print("closure bar self-test: %d passed, %d failed" % (passed, failed))
+    print("closure bar self-test: %d of %d cases as expected" % (passed, passed + failed))
+    print("selftest: %d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
 
