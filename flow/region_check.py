@@ -570,6 +570,14 @@ def main():
         passed = failed = 0
         for run in args.runs:
             print("== %s" % run)
+
+            # A routed design left by an earlier run must not stand for a failed one
+            exit_path = os.path.join(run, "exit_code")
+            code = open(exit_path).read().strip() if os.path.exists(exit_path) else "missing"
+            if code != "0":
+                print("FAIL %s: nextpnr exit code %s" % (run, code))
+                failed += 1
+                continue
             failures = routed_check(os.path.join(run, "routed.json"), regions, device)
             bad = len({region for region, _, _ in failures})
             passed += len(regions) - bad

@@ -33,7 +33,9 @@ cells that the packer adds (`$nextpnr_CCU2C...`) take the region of the chain th
 through FCI and FCO, as in the placer script, and are counted with it (116 a region). It
 also prints the routed fill of each box (TRELLIS_COMB and TRELLIS_FF cells in the box over
 8 per PLC tile) and, per link, the cells under `u_chip.g_link[N].` that no pattern catches,
-with their bounding box and how many of them are flip-flops on the link clock.
+with their bounding box and how many of them are flip-flops on the link clock. A seed whose
+nextpnr exit code is not 0 fails without its routed design being read, because a routed
+design left by an earlier run can still be in its folder.
 
 The device report now fails any clock on any seed below 1.10 times its target from the
 specification's clock table (`CLOSURE_FACTOR` in `flow/report.py`), and the clock table it
