@@ -113,7 +113,7 @@ $(SHELL_BUILD)/units.stamp: FORCE
 $(SHELL_BUILD)/units.json: $(SHELL_BUILD)/units.stamp
 	mkdir -p $(SHELL_BUILD)
 	cd $(SHELL_BUILD) && yosys -q -l synth_units.log \
-	  -p "$(READ_SOURCES) --keep-hierarchy $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
+	  -p "$(READ_SOURCES) $(addprefix $(CURDIR)/,$(RTL_SYNTH)); \
 	      script $(CURDIR)/flow/synth_units.ys; tee -q -o $(notdir $@) stat -json -top tc_fpga_top"
 	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth_units.log \
 	  || { rm -f $@; echo "synthesis per unit: ABC failed"; exit 1; }
