@@ -25,6 +25,7 @@ lpf:
 
 check-constraints:
 	$(PYTHON) flow/gen_lpf.py --check
+	$(PYTHON) flow/region_check.py geometry
 
 # Synthesis
 synth: $(TOP_JSON)

@@ -189,7 +189,7 @@ def static_check(regions, device, cells, report):
     """Print the table of each region; return a list of (region, kind, text) failures."""
     failures = []
     rows = table_rows(regions)
-    caught = first_rows(cells, regions)
+    caught = first_rows(cells, regions) if cells is not None else {}
     counts = [[0, 0, 0, 0] for _ in rows]
     for name, index in caught.items():
         lut, flop, ram = weight(cells[name])
@@ -240,7 +240,13 @@ def static_check(regions, device, cells, report):
             if other is not region and overlaps(box, other["box"]):
                 problems.append(("overlap", "overlaps region %s" % other["name"]))
 
-        # Coverage of each row
+        # Coverage of each row, which needs the netlist
+        if cells is None:
+            for kind, text in problems:
+                print("  FAIL %s %s: %s" % (name, kind, text))
+                failures.append((name, kind, text))
+            print("  %s" % ("FAIL" if problems else "PASS"))
+            continue
         print("  %-18s %8s %8s %7s %8s %8s %7s %4s %4s" %
               ("unit", "LUT4", "expected", "%", "FF", "expected", "%", "EBR", "exp"))
         region_lut = 0
@@ -288,6 +294,11 @@ def run_static(table, netlist, units):
     report = load_json(units)
     require(report.get("modules"), "%s has no modules section" % units)
     return regions, static_check(regions, device, cells, report)
+
+
+def run_geometry(table):
+    regions = read_regions(table)
+    return regions, static_check(regions, Device(), None, None)
 
 
 def summary(label, regions, failures):
@@ -552,16 +563,22 @@ def main():
         check.add_argument("netlist")
         check.add_argument("units")
         check.add_argument("--table", default=REGION_TABLE)
+    geometry = sub.add_parser("geometry")
+    geometry.add_argument("--table", default=REGION_TABLE)
     routed = sub.add_parser("routed")
     routed.add_argument("runs", nargs="+")
     routed.add_argument("--table", default=REGION_TABLE)
     args = parser.parse_args()
     # One word before the counts, so that the CI runner reads the line
-    label = {"static": "regions", "self-test": "selftest", "routed": "routed"}[args.command]
+    label = {"static": "regions", "geometry": "geometry", "self-test": "selftest",
+             "routed": "routed"}[args.command]
 
     try:
         if args.command == "static":
             regions, failures = run_static(args.table, args.netlist, args.units)
+            return summary(label, regions, failures)
+        if args.command == "geometry":
+            regions, failures = run_geometry(args.table)
             return summary(label, regions, failures)
         if args.command == "self-test":
             return self_test(args.table, args.netlist, args.units)

@@ -35,6 +35,15 @@ def hold_to_clear(match, following):
         indent, condition, target.group(1), condition)
 
 
+def region_to_other_edge(match, following):
+    """A region row drawn on the other edge of the die, its columns mirrored."""
+    last_column = 126
+    edge = {"left": "right", "right": "left"}[match.group(2)]
+    x_min, x_max = last_column - int(match.group(5)), last_column - int(match.group(3))
+    return "%s,%s,%d,%s,%d,%s,%s" % (match.group(1), edge, x_min, match.group(4), x_max,
+                                     match.group(6), match.string[match.end():])
+
+
 # Fixed list of operators: name, pattern, replacement (a function of the match and the
 # next line where the fault needs it)
 RTL_OPERATORS = [
@@ -60,6 +69,11 @@ CONSTRAINT_OPERATORS = [
 
 CLOCK_TABLE_OPERATORS = [
     ("halve-table-frequency", r"^\w+,(?:PORT|NET),[^,]+,([0-9.]+),", None),
+]
+
+REGION_TABLE_OPERATORS = [
+    ("region-to-other-edge", r"^(\w+),(left|right),(\d+),(\d+),(\d+),(\d+),",
+     region_to_other_edge),
 ]
 
 # Which check must catch a fault in a file, by file name prefix
@@ -150,6 +164,7 @@ def draw(args):
     constraints = sorted(p for p in tracked_files() if p.startswith("constraints/")
                          and p.endswith(".lpf"))
     clock_tables = [p for p in tracked_files() if p == "constraints/clock_table.csv"]
+    region_tables = [p for p in tracked_files() if p == "constraints/regions.csv"]
     added = added_lines(args.changed_since) if args.changed_since else None
     taken = {(r["file"], r["line_text"], r["operator"]) for r in rows}
     new_rows = []
@@ -182,6 +197,7 @@ def draw(args):
     pick(pool(rtl, RTL_OPERATORS), args.rtl)
     pick(pool(constraints, CONSTRAINT_OPERATORS), args.constraints)
     pick(pool(clock_tables, CLOCK_TABLE_OPERATORS), args.clock_table)
+    pick(pool(region_tables, REGION_TABLE_OPERATORS), args.region_table)
 
     next_id = max([r["id"] for r in rows], default=0) + 1
     for row in new_rows:
@@ -218,7 +234,7 @@ def locate(lines, row):
 
 def mutate(line, operator, following=None):
     for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS + \
-            CLOCK_TABLE_OPERATORS:
+            CLOCK_TABLE_OPERATORS + REGION_TABLE_OPERATORS:
         if name != operator:
             continue
         code, sep, comment = line.partition("//")
@@ -310,6 +326,7 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
     draw_parser.add_argument("--clock-table", type=int, default=0)
+    draw_parser.add_argument("--region-table", type=int, default=0)
     draw_parser.add_argument("--changed-since", metavar="COMMIT",
                              help="draw only from lines added since this commit")
     draw_parser.add_argument("--on", metavar="TEXT", action="append", default=[],
