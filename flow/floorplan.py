@@ -49,6 +49,16 @@ FONT = {
 GLYPH_WIDTH, GLYPH_HEIGHT = 6, 7
 
 
+def routed_cells(path):
+    """Cells of a routed nextpnr design, which holds one flattened module."""
+    with open(path) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        sys.exit("expected one module in %s, found %d" % (path, len(modules)))
+    return next(iter(modules.values())).get("cells", {})
+
+
 def classify(name, region):
     if region is not None:
         return LINK_REGION
@@ -115,12 +125,7 @@ def main():
         regions = read_regions(args.table)
     except TableError as error:
         sys.exit("region table: %s" % error)
-    with open(args.routed_json) as handle:
-        design = json.load(handle)
-    modules = design.get("modules", {})
-    if len(modules) != 1:
-        sys.exit("expected one module in %s, found %d" % (args.routed_json, len(modules)))
-    cells = next(iter(modules.values())).get("cells", {})
+    cells = routed_cells(args.routed_json)
     owner = assign(cells, regions)
     owner.update(chain_regions(cells, owner))
 

@@ -3,13 +3,12 @@
 
 import argparse
 import collections
-import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan import classify  # noqa: E402
+from floorplan import classify, routed_cells  # noqa: E402
 from regions import assign, read_regions  # noqa: E402
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
@@ -22,12 +21,7 @@ def main():
     parser.add_argument("routed_json")
     args = parser.parse_args()
 
-    with open(args.routed_json) as handle:
-        design = json.load(handle)
-    modules = design.get("modules", {})
-    if len(modules) != 1:
-        sys.exit("expected one module in %s, found %d" % (args.routed_json, len(modules)))
-    cells = next(iter(modules.values())).get("cells", {})
+    cells = routed_cells(args.routed_json)
 
     regions = read_regions()
     in_region = assign(cells.keys(), regions)
@@ -42,7 +36,7 @@ def main():
             unplaced += 1
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        unit = classify(name)[0]
+        unit = classify(name, None)[0]
         link = re.match(r"u_chip\.g_link\[(\d)\]\.", name)
         if name in in_region:
             unit = "%s region" % in_region[name]
