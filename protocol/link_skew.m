@@ -4,6 +4,10 @@ const
   -- 0 as specified, 1 without the minimum hold, 2 with FRAME_TIMEOUT at 130 us
   VARIANT: 0;
   CHECK_SKEW: true;
+  -- two events, every sender at lag 0
+  TWO_EVENTS: false;
+  -- largest lag below the newest frame, 0 for no check
+  LAG_LIMIT: 0;
 
   NLINK: 3;
   SUB: 32;
@@ -17,13 +21,18 @@ const
   PAUSE_FILL: 20;
   CATCH_UP: 2;
   NTRAIN: 4;
-  MAXEVENTS: 1;
+  MAXEVENTS: TWO_EVENTS ? 2 : 1;
+  TRACK_NEWEST: CHECK_SKEW | LAG_LIMIT > 0;
   -- the failing variants wait for steady traffic, so their traces make testbench cases
   IN_TRAFFIC: VARIANT != 0;
 
   LOW: -127;
   HIGH: 2 * SUB;
   MAXOWED: 80;
+  -- No frame lies below OLDEST and no boundary at or below FLOOR, so the newest and
+  -- decided marks stop there instead of running down to LOW and splitting idle states.
+  OLDEST: 1 - SKEW - MAXOWED;
+  FLOOR: SUB + OLDEST - 1;
   MAXTRAIN: 93;
   QLEN: FIFO_FRAMES + 2;
 
@@ -59,6 +68,8 @@ type
     first: boolean;
     q: array [qidx_t] of item_t;
     count: qcnt_t;
+    frames: qcnt_t;
+    lowest: rel_t;
     state: lstate_t;
     bnd: rel_t;
   end;
@@ -112,23 +123,10 @@ begin
   return y + SUB - offset(y);
 end;
 
+-- frames held, not counting down items
 function fill(l: link_t): qcnt_t;
-var n: qcnt_t;
-    i: qidx_t;
 begin
-  n := 0;
-  i := 0;
-  while i < ln[l].count do
-    if !ln[l].q[i].down then
-      n := n + 1;
-    endif;
-    if i + 1 < QLEN then
-      i := i + 1;
-    else
-      return n;
-    endif;
-  end;
-  return n;
+  return ln[l].frames;
 end;
 
 function pause(l: link_t): boolean;
@@ -152,6 +150,7 @@ begin
   ln[l].q[ln[l].count].down := down;
   if !down then
     ln[l].q[ln[l].count].spec := f;
+    ln[l].frames := ln[l].frames + 1;
   endif;
   ln[l].count := ln[l].count + 1;
 end;
@@ -159,6 +158,9 @@ end;
 procedure pop(l: link_t);
 var i: qidx_t;
 begin
+  if !ln[l].q[0].down then
+    ln[l].frames := ln[l].frames - 1;
+  endif;
   i := 0;
   while i + 1 < ln[l].count do
     ln[l].q[i] := ln[l].q[i + 1];
@@ -189,8 +191,9 @@ end;
 
 procedure publish(l: link_t; f: rel_t);
 begin
-  assert !CHECK_SKEW | f + SKEW >= newest
-    "frame published more than the link skew below the newest";
+  if TRACK_NEWEST & isundefined(ln[l].lowest) then
+    ln[l].lowest := f;
+  endif;
 
   -- argument of the admission margin
   if ln[l].first then
@@ -200,9 +203,24 @@ begin
 
   assert fill(l) < FIFO_FRAMES "bridge overflow";
   push(l, false, f);
-  if f > newest then
+  if TRACK_NEWEST & f > newest then
     newest := f;
   endif;
+end;
+
+-- The order of publishes inside a spectrum is not modelled, so every frame of a step is
+-- compared with the newest frame of that step. This also keeps the links symmetric.
+procedure check_skew();
+begin
+  for l: link_t do
+    if !isundefined(ln[l].lowest) then
+      assert !CHECK_SKEW | ln[l].lowest + SKEW >= newest
+        "frame published more than the link skew below the newest";
+      assert LAG_LIMIT = 0 | ln[l].lowest + LAG_LIMIT >= newest
+        "frame published more than the lag limit below the newest";
+      undefine ln[l].lowest;
+    endif;
+  endfor;
 end;
 
 ------------------------------------------------------------------------
@@ -454,23 +472,26 @@ begin
          (!IN_TRAFFIC | forall l: link_t do ln[l].state = ADMITTED endforall);
 end;
 
-function older(x: rel_t): rel_t;
+function older(x: rel_t; limit: rel_t): rel_t;
 begin
-  if x > LOW then
+  if x > limit then
     return x - 1;
   endif;
-  return LOW;
+  return limit;
 end;
 
 procedure shift();
+var i: qcnt_t;
 begin
   for l: link_t do
-    for i: qidx_t do
-      if i < ln[l].count & !ln[l].q[i].down then
+    i := 0;
+    while i < ln[l].count do
+      if !ln[l].q[i].down then
         assert ln[l].q[i].spec > LOW "frame older than the model holds";
         ln[l].q[i].spec := ln[l].q[i].spec - 1;
       endif;
-    endfor;
+      i := i + 1;
+    end;
     if !isundefined(ln[l].bnd) then
       ln[l].bnd := ln[l].bnd - 1;
     endif;
@@ -481,8 +502,10 @@ begin
   if !isundefined(cur) then
     cur := cur - 1;
   endif;
-  decided := older(decided);
-  newest := older(newest);
+  decided := older(decided, FLOOR);
+  if TRACK_NEWEST then
+    newest := older(newest, OLDEST);
+  endif;
   phase := (phase + 1) % SUB;
 end;
 
@@ -500,23 +523,25 @@ begin
     new_epoch(l);
     undefine ln[l].q;
     ln[l].count := 0;
+    ln[l].frames := 0;
     ln[l].state := WAIT_F0;
     undefine ln[l].bnd;
+    undefine ln[l].lowest;
   endfor;
   phase := 0;
   started := false;
   mode := CT_IDLE;
   undefine pos;
   undefine cur;
-  decided := LOW;
-  newest := LOW;
+  decided := FLOOR;
+  newest := OLDEST;
   events := 0;
 end;
 
 -- Lags of 0, 8 or 16 spectra on the common time base, the least one 0
 ruleset l: link_t; k: 0..SKEW / LAG_STEP do
   rule "choose a lag"
-    !started & isundefined(ln[l].lag)
+    !started & isundefined(ln[l].lag) & (!TWO_EVENTS | k = 0)
   ==>
   begin
     ln[l].lag := k * LAG_STEP;
@@ -572,6 +597,7 @@ begin
   for l: link_t do
     send(l);
   endfor;
+  check_skew();
   corner_turn();
   for l: link_t do
     realign(l);

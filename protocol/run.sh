@@ -52,41 +52,65 @@ check() {
   fi
 }
 
-# variant NAME VARIANT CHECK_SKEW: a copy of the skew model with its constants set
+# variant NAME CONSTANT=VALUE...: a copy of the skew model with its constants set
 variant() {
   local copy=$build/$1.m
-  sed -e "s/^  VARIANT: 0;/  VARIANT: $2;/" -e "s/^  CHECK_SKEW: true;/  CHECK_SKEW: $3;/" \
-    "$here/link_skew.m" > "$copy"
-  if ! grep -q "^  VARIANT: $2;" "$copy" || ! grep -q "^  CHECK_SKEW: $3;" "$copy"; then
-    return 1
-  fi
+  shift
+  cp "$here/link_skew.m" "$copy"
+  for setting in "$@"; do
+    local constant=${setting%%=*} value=${setting#*=}
+    sed -i "s/^  $constant: .*;\$/  $constant: $value;/" "$copy"
+    if [ "$(grep -c "^  $constant: $value;\$" "$copy")" -ne 1 ]; then
+      return 1
+    fi
+  done
   echo "$copy"
 }
 
-# The largest model runs beside the others, so two runs of two threads share the
-# machine at any time.
-rm -f "$build"/*.result
-check link_messages "$here/link_messages.m" 2 "" &
-
-check admission_pipeline "$here/admission_pipeline.m" 2 ""
-check link_skew "$here/link_skew.m" 2 ""
-
-# Failing variants run on one thread, so the search is breadth-first and the
-# trace is the shortest.
-skew="frame published more than the link skew below the newest"
-admission="first frame due for a sub-integration already decided"
-runs="link_messages admission_pipeline link_skew"
-for run in "link_skew_no_hold 1 true $skew" \
-           "link_skew_no_hold_admission 1 false $admission" \
-           "link_skew_timeout_130us 2 true $skew"; do
-  read -r name number check_skew expected <<< "$run"
+# run NAME THREADS EXPECTED CONSTANT=VALUE...: check a copy of the skew model
+run() {
+  local name=$1 threads=$2 expected=$3 copy
+  shift 3
   runs="$runs $name"
-  if copy=$(variant "$name" "$number" "$check_skew"); then
-    check "$name" "$copy" 1 "$expected"
+  if copy=$(variant "$name" "$@"); then
+    check "$name" "$copy" "$threads" "$expected"
   else
     echo "FAIL: $name could not set its constants" > "$build/$name.result"
   fi
-done
+}
+
+skew="frame published more than the link skew below the newest"
+admission="first frame due for a sub-integration already decided"
+lag="frame published more than the lag limit below the newest"
+
+# The largest lags that one and two events reach. The runs with these limits must
+# pass and the runs with one less must fail.
+one_event_lag=17
+two_event_lag=21
+
+rm -f "$build"/*.result
+runs=""
+
+# The two-event run takes all four threads alone.
+run link_skew_two_events 4 "" TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$two_event_lag
+
+# The messages model runs beside the others, so two runs of two threads share the
+# machine at any time.
+runs="$runs link_messages admission_pipeline link_skew"
+check link_messages "$here/link_messages.m" 2 "" &
+check admission_pipeline "$here/admission_pipeline.m" 2 ""
+check link_skew "$here/link_skew.m" 2 ""
+run "link_skew_lag_$one_event_lag" 2 "" CHECK_SKEW=false LAG_LIMIT=$one_event_lag
+
+# Failing variants run on one thread, so the search is breadth-first and the
+# trace is the shortest.
+run link_skew_no_hold 1 "$skew" VARIANT=1
+run link_skew_no_hold_admission 1 "$admission" VARIANT=1 CHECK_SKEW=false
+run link_skew_timeout_130us 1 "$skew" VARIANT=2
+run "link_skew_lag_$((one_event_lag - 1))" 1 "$lag" CHECK_SKEW=false LAG_LIMIT=$((one_event_lag - 1))
+run "link_skew_two_events_lag_$((two_event_lag - 1))" 1 "$lag" \
+  TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$((two_event_lag - 1))
+run link_skew_two_events_no_hold 1 "$admission" VARIANT=1 TWO_EVENTS=true CHECK_SKEW=false
 wait
 
 status=0
