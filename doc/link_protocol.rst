@@ -17,7 +17,8 @@ Run them with ``protocol/run.sh`` (``make model``). The script translates each m
 ``rumur``, compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s and exits non-zero
 on any error, a missing tool, a compile failure or a run that is cut off. It also runs the
 failing variants of the skew model and fails if one of them passes or stops on another
-error. The messages model runs beside the others, so two runs share the machine at a time.
+error. The two-event run of the skew model goes first on four threads, and then the
+messages model runs beside the others, so two runs share the machine at a time.
 
 Sizes
 -----
@@ -303,7 +304,11 @@ Properties
      - How it is checked
    * - No link publishes a frame more than 16 spectra below the newest frame already
        published on any link
-     - Assertion at every published frame (left out when ``CHECK_SKEW`` is false).
+     - Assertion after the senders of every step, against the newest frame published up to
+       the end of that step (left out when ``CHECK_SKEW`` is false). The order of the
+       publishes inside a spectrum is not modelled, so the worst order is taken.
+   * - No link publishes a frame more than ``LAG_LIMIT`` spectra below the newest frame
+     - The same assertion with another limit, for the lag runs below.
    * - A returning link's first frame is never due for a sub-integration already decided
      - At the first frame f0 of every epoch, B = 32 ceil((f0 + 32) / 32) must lie above
        the start of the last sub-integration that the corner turn has processed, jumped
@@ -317,6 +322,11 @@ The model runs with FRAME_TIMEOUT at its largest allowed value. With FRAME_TIMEO
 silent admitted link stalls the corner turn until the watchdog takes it down after
 136.5 us, which splits the senders as the 130 us variant below does. This is the allowed
 exception to the skew bound and is not modelled.
+
+The links must stay symmetric, because ``rumur`` explores one ordering of them only. An
+earlier version compared each frame with the newest frame of the links sent before it in
+the same step. The heuristic symmetry reduction then missed the one-event failure below,
+which the same model showed with the reduction off or exhaustive.
 
 Failing variants
 ~~~~~~~~~~~~~~~~
@@ -342,6 +352,15 @@ top-level testbench case. Times are counted from the event.
    * - ``link_skew_timeout_130us``
      - ``VARIANT`` 2 (FRAME_TIMEOUT 51 spectra, 130.6 us)
      - skew bound
+   * - ``link_skew_lag_16``
+     - ``CHECK_SKEW`` false, ``LAG_LIMIT`` 16
+     - lag limit
+   * - ``link_skew_two_events_lag_20``
+     - ``TWO_EVENTS`` true, ``CHECK_SKEW`` false, ``LAG_LIMIT`` 20
+     - lag limit
+   * - ``link_skew_two_events_no_hold``
+     - ``VARIANT`` 1, ``TWO_EVENTS`` true, ``CHECK_SKEW`` false
+     - first frame due for a decided sub-integration
 
 Without the minimum hold, a short training lets a sender keep its spectra. Links 1 and 2
 run at lag 0 and link 0 at lag 16. Link 0 is lost just after publishing spectrum 32 (links
@@ -370,6 +389,75 @@ search found another failure first: all three links at lag 0, A and B are both h
 about 80 us and keep their spectra, and C returns after its minimum hold at the current spectrum. A's
 next frame is then 31 spectra below C's first.
 
+One event
+~~~~~~~~~
+
+With one event the specified settings break the skew bound by one spectrum. The shortest
+trace (``link_skew_lag_16``, counted from start-up) has link A at lag 0 and links B and C
+at lag 16. A's pair goes silent at 38 us, after A has published its first frame (B = 32).
+The corner turn leaves idle at 32 once B and C publish it (125 us) and waits on A. B's and
+C's FIFOs reach the pause level as A's frame timeout takes A down (174 us), so both are
+held for one spectrum and keep it. A returns after its minimum hold at the current
+spectrum 119, while B and C publish 102, 17 spectra below. The corner turn of the model
+never catches up, so B and C stay one spectrum behind their own lag. In the chip the
+corner turn drains a backlog at 0.035 spectra per spectrum, far slower than A's return,
+and the model's FRAME_TIMEOUT of 20 spectra (51.2 us) is 1.2 us longer than the chip's.
+The model therefore does not decide whether the chip reaches 17. No
+reachable state of the one-event run lies more than 17 spectra below the newest frame
+(``link_skew_lag_17`` passes and ``link_skew_lag_16`` fails).
+
+Two events
+~~~~~~~~~~
+
+``link_skew_two_events`` allows two events per run and checks admission with a lag limit
+of 21 spectra. It is cut in two ways. Every sender runs at lag 0, as in the failure that
+first showed the problem, and the skew assertion is replaced by the lag limit, because the
+16-spectrum assertion stops the search at its first failure. The events may still come at
+any step, from start-up on, and the training lengths and silent returns are as in the
+one-event run. The cut keeps the sub-integration of 32 spectra, the margin built on the
+16-spectrum skew and the pause level of 20 frames. With a sub-integration of 20 or less a
+lag of 20 fails admission by itself, and with a pause level of 16 or less the leading
+sender is held every spectrum and the lag never builds. The run covers 15,329,882 states
+in about 110 s on four threads. An earlier run with lags of 0 or 16 stopped undecided after
+249 million states and 61 minutes, when the machine ran out of memory at 43 GB.
+
+Admission holds with two events, and no reachable state lies more than 21 spectra below
+the newest frame (``link_skew_two_events_lag_20`` fails). Its shortest trace, counted from
+start-up, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+     - Lag of A
+   * - 2.6 us
+     - C's pair goes silent after C publishes spectrum 0 (C is pending with B = 32)
+     - 0
+   * - 84.5 us
+     - B's pair goes silent after B publishes 32, the corner turn waits on C at 32
+     - 0
+   * - 133.1 us
+     - C's frame timeout takes C down, A has been held 1 spectrum
+     - 1
+   * - 135.7 us
+     - A's pause falls for 1 spectrum, the corner turn processes 32 and waits on B at 33
+     - 1
+   * - 186.9 us
+     - B's frame timeout takes B down, A has been held 20 spectra more
+     - 21
+   * - 263.7 us
+     - C returns after its minimum hold and publishes 103, A publishes 82
+     - 21
+
+Each hold of A (2.6 us and 51.2 us) is under the hold-off, so A keeps all 21 spectra. C's
+first frame is current, so its B is 160 and lies above the decided 32. A returning link
+always passes the minimum hold and drops its backlog, so a lagging sender never supplies
+the first frame of an epoch. ``link_skew_two_events_no_hold`` shows that the admission
+assertion can fire in this configuration: without the minimum hold, link C is lost at
+156 us, trains for 89.6 us and returns with its 36 owed spectra, and its first frame is
+due for the sub-integration at 96 that the corner turn has already decided.
+
 Results
 ~~~~~~~
 
@@ -377,54 +465,69 @@ Results
    :header-rows: 1
 
    * - Run
+     - Threads
      - States
      - Time
      - Result
-   * - ``link_skew`` (2 threads)
-     - 850,341
-     - 33 s
+   * - ``link_skew_two_events``
+     - 4
+     - 15,329,882
+     - 109 s
      - no error
-   * - ``link_skew_no_hold`` (1 thread)
+   * - ``link_skew``
+     - 2
+     - 196,645
+     - 3 s
+     - skew bound fails (one event, 17 spectra)
+   * - ``link_skew_lag_17``
+     - 2
+     - 850,341
+     - 16 s
+     - no error
+   * - ``link_skew_no_hold``
+     - 1
      - 3,590
-     - under 1 s
+     - 1 s
      - skew bound fails
-   * - ``link_skew_no_hold_admission`` (1 thread)
+   * - ``link_skew_no_hold_admission``
+     - 1
      - 83,895
-     - 6 s
+     - 2 s
      - first frame due for a decided sub-integration
-   * - ``link_skew_timeout_130us`` (1 thread)
+   * - ``link_skew_timeout_130us``
+     - 1
      - 40,482
      - 2 s
      - skew bound fails
+   * - ``link_skew_lag_16``
+     - 1
+     - 193,210
+     - 7 s
+     - lag limit fails
+   * - ``link_skew_two_events_lag_20``
+     - 1
+     - 1,675,394
+     - 43 s
+     - lag limit fails
+   * - ``link_skew_two_events_no_hold``
+     - 1
+     - 783,097
+     - 25 s
+     - first frame due for a decided sub-integration
 
-The times are from the ``make model`` run that this section was written from, on a shared
-machine with the messages model running beside them. The whole ``make model`` took
-2 min 4 s. The two other assertions were seen to fail on deliberately broken copies: a
-watchdog that counts from the release of the link reset takes down a link in training,
-and a sender that ignores the FIFO's pause level overflows the bridge.
+The figures are from one ``make model`` run on a shared machine. The two-event run goes
+first on four threads, then the messages model runs beside the others. The whole
+``make model`` took 4 min 40 s and fails on ``link_skew`` only. The two other assertions
+were seen to fail on deliberately broken copies: a watchdog that counts from the release
+of the link reset takes down a link in training, and a sender that ignores the FIFO's
+pause level overflows the bridge.
 
-Two runs outside ``make model`` say more about the margins. With FRAME_TIMEOUT at 130 us
-and the skew check left out, the admission check held over 7,184,576 states (400 s on two
-threads, events in steady traffic only). A returning link always goes through the minimum
-hold, so its sender drops and its first frame is current, even when an admitted link is
-40 spectra behind. The clamp of FRAME_TIMEOUT is therefore what keeps the skew bound that
-the testbench checks, and the minimum hold is what keeps admission.
-
-With two events per run (lags 0 or 16, one thread) the specified settings fail the skew
-bound after 11,238,885 states and 647 s. Times here count from start-up. All three links
-run at lag 0. Link C's pair is silent from the start, and link B's pair goes silent at
-84 us, just after B publishes spectrum 32, while the corner turn waits for C at the first
-boundary. C's frame timeout takes it down at 133 us, the corner turn processes spectrum 32 and waits on B, whose frame timeout
-takes it down at 187 us. Link A's pause was held for 20 spectra, fell for one spectrum
-and was held for 19 more, so A's sender never reached its hold-off and kept 21 spectra.
-C returns at 266 us after its minimum hold at the current spectrum 103, and A's next
-frame is 83, 20 spectra below. The hold-off limits one continuous pause, so consecutive
-frame timeouts of two links add up in a sender's backlog. The specification lists two
-frame timeouts in turn as an exception to the skew bound (Sender hold-off), because
-bounding the sender's backlog instead of its pause would change the sender interface.
-This run is not part of ``make model`` because it takes over ten minutes. A run of the admission check alone with two events (four threads)
-stopped after 249 million states and 61 minutes, when the machine ran out of memory at
-43 GB, so that check is undecided with two events.
+With FRAME_TIMEOUT at 130 us and the skew check left out, the admission check held over
+7,184,576 states (400 s on two threads, events in steady traffic only, outside
+``make model``). A returning link always goes through the minimum hold, so its sender
+drops and its first frame is current, even when an admitted link is 40 spectra behind.
+The clamp of FRAME_TIMEOUT is therefore what keeps the skew bound that the testbench
+checks, and the minimum hold is what keeps admission.
 
 What the skew model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,4 +550,4 @@ What the skew model leaves out
   sender catch-up at 1.73 frames per spectrum (the model takes 2).
 * FRAME_TIMEOUT 0, START above 0, bad frames, code errors and the error rules, which all
   end in the same down as the events here.
-* More than one event per run in ``make model`` (see the two-event run above).
+* Lags other than 0 with two events, and more than two events.
