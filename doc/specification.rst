@@ -445,10 +445,13 @@ FRAME_TIMEOUT 0, and cases whose senders break the link skew on purpose, are exc
 
 Two frame timeouts in turn are the third exception. A sender held once for each of them,
 with a short release between, stays under the hold-off both times and keeps its
-spectra, so it can fall more than 16 spectra behind. The link skew model shows a sender
-20 spectra behind in this way (see the link protocol model). Admission needs the bound
-only for the first frame of an epoch, and a returning link always passes the minimum
-hold and resumes at the current spectrum, so the admission rules still hold there.
+spectra, so it can fall more than 16 spectra behind. With every sender at lag 0 the link
+skew model reaches 21 spectra and no more (held 1 spectrum, released for 1, held 20 more),
+which is the bound for two frame timeouts in turn. A single frame timeout reaches 17
+spectra in the model, where a sender at lag 16 is held for one spectrum and the corner
+turn never catches up. Whether the chip reaches 17 is not decided, because the model's
+corner turn takes exactly one spectrum a step and its frame timeout is rounded up to
+51.2 us (see the link protocol model).
 
 Link watchdog
 ^^^^^^^^^^^^^
@@ -543,6 +546,13 @@ epoch ends before B would otherwise be admitted or not depending on when its dow
 is published, and a sub-integration in which no link has a frame would be processed in
 one run and skipped in another. The 16 spectra between skew and margin also cover the few cycles of pointer
 synchronization.
+
+The argument needs the skew bound only for the first frame of an epoch. A returning link
+always passes the minimum hold, so its sender drops its backlog and resumes at the
+current spectrum, and a sender that kept a backlog never supplies a first frame. The
+link skew model checks this with two events in one run (``link_skew_two_events`` in
+``make model``): admission holds, and the largest lag that the run reaches is 21 spectra,
+within the margin of 32.
 
 Example: links 0 to 2 are at spectrum 3205 when link 3 realigns and publishes 3199 as
 its first frame. B is 32 ceil(3231 / 32) = 3232. Whether the corner turn is at 3200 or
