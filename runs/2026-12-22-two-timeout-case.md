@@ -30,7 +30,7 @@ The case requires, beside every packet equal to the model:
 
 | Requirement | Case field | Value |
 |---|---|---|
-| largest link skew, at most | `link_skew_bound` | 20 spectra (the found trace) |
+| largest link skew, at most | `link_skew_bound` | 21 spectra (the bound of `link_skew_two_events`; 20, the found trace, when the case was first run) |
 | largest link skew, at least | `link_skew_min` | 17 spectra |
 | each hold of link 0 over the timeouts of links 2 and 1, from pause rising to pause falling at its pins | `holds` | under 100 us, two separate holds |
 | link 0 never down, links 1 and 2 down once on their timeouts (cause 4) | `no_down`, `training` | |
@@ -73,8 +73,9 @@ takes 46 to 55 s of wall time.
 | as the case, link 3 3 spectra after link 0 | skew 19 (the case) |
 
 The run with link 3 on link 0's time base is within the specification's settings and
-reaches 21 spectra, so 20 is not a bound at top level. That run waits for the model's
-decided bound.
+reaches 21 spectra, so 20 is not a bound at top level. The model's two-event run
+(`runs/2026-12-22-two-timeout-admission.md`) then decided 21 as the largest lag, and the
+case's bound was set to 21, which that run meets exactly.
 
 ## Failures on purpose
 
