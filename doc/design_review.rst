@@ -523,3 +523,84 @@ reset plan for facts.
 The link skew model found one more case while this release was written: two frame
 timeouts in turn, each under the hold-off, can leave a sender 20 spectra behind. It stays
 an exception to the skew bound and a known issue.
+
+The floorplan and two frame timeouts in turn
+--------------------------------------------
+
+The fifth release's plan was reviewed in the same way, with the release 1.3 run record,
+the stopped candidate's record, the pin table, the device's I/O and tile databases, the
+flow scripts and the link skew model for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Both links of a side have their pins in the lower bank (rows 47 to 92) with the
+       edge clocks at row 46. A region above row 46 holds none of its link's pins, and a
+       region cut to link 0's pin rows alone (47 to 66) holds no EBR row.
+     - high
+     - The two regions of a side are stacked below the edge clocks: link 0 rows 46 to 66
+       (EBR row 46), link 1 rows 67 to 92 (EBR rows 70 and 82), mirrored on the right.
+     - ``flow/region_check.py geometry`` in ``make check-constraints`` and ``static`` in
+       ``make pack``: own edge column, every data and pause pin row of the link, an EBR
+       row with enough sites, no overlap; the worst path of each link on four seeds in
+       the release run (``runs/2026-12-22-link-regions.md``).
+   * - The static placer keeps constrained cells in their region, so a region drawn on
+       the wrong edge has no cell outside it, and a pattern that matches nothing gives 0
+       of 0. The placement stage hashed only the LPF and the flow makefile.
+     - medium
+     - The region check tests each region against the device databases and the pin
+       table, and each row's pattern must catch at least 90 % of the unit report's LUT4
+       and flip-flops for its modules, which needed the link units' hierarchy kept in
+       synthesis. The table and its script generator are placement inputs.
+     - Region self-test in CI (a region on the wrong edge, rows that leave out the pins,
+       a pattern that matches nothing, a pattern that misses half a unit, a cell moved
+       out of its region); planted fault 15 (a region row moved to the other edge)
+       caught by ``make check-constraints``; the routed check counts every caught cell
+       outside its region on each seed (``runs/2026-12-22-region-check.md``).
+   * - A sub-integration of 16 (or up to 20) fails admission on one ordinary lag, and a
+       pause level of 16 or less holds the leading sender every spectrum, so a model
+       cut there decides nothing about the chip.
+     - high
+     - The two-event run keeps the 32-spectrum sub-integration, the 16-spectrum skew and
+       the pause level of 20, and starts every sender at lag 0 instead.
+     - ``link_skew_two_events`` in ``make model``: admission holds, 15.3 million states in
+       109 s; ``link_skew_two_events_lag_20`` fails as expected, so the largest lag is 21;
+       ``link_skew_two_events_no_hold`` fails admission as expected
+       (``runs/2026-12-22-two-timeout-admission.md``).
+   * - The every-case skew check fails a lag of 20, so a two-timeout case either fails
+       every run or is exempted and shows nothing about the lag.
+     - medium
+     - The case states its own bound (21, from the model) and a least lag of 17, and
+       requires each of the two holds, measured at the sender's pins, under 100 us.
+     - ``frame_timeout_two_in_turn`` in the release list (largest lag 19, holds 24.1 and
+       47.3 us, 32 packets equal to the model); its self-test in CI fails the same run
+       with the bound at 16, a least lag of 20 and a hold limit of 47 us
+       (``runs/2026-12-22-two-timeout-case.md``).
+   * - In the found trace the sender is held 20 spectra, released for 1 and held 19
+       more, 99.8 us in all, so a limit on the total hold lets it through 20 spectra
+       behind.
+     - medium
+     - None needed: with two events admission holds with a lag of at most 21, inside
+       the margin of 32, so the sender's backlog was not bounded in the design. The
+       specification gives 21 as the bound for two frame timeouts in turn.
+     - ``link_skew_two_events`` and its lag variants in ``make model``;
+       ``frame_timeout_two_in_turn``.
+   * - The release report failed a clock only below its target, so release 1.3 logged
+       link 1 on seed 2 at 121.77 MHz as a pass against a bar of 132 MHz.
+     - medium
+     - The report fails any clock on any seed below 1.10 times its target from the
+       specification's clock table and names the clock, seed, figure and bar.
+     - Closure self-test in CI (each clock fails at 1.05 times its target and passes at
+       1.12); the release run's device report.
+
+While the two-event run was built, the model's skew assertion turned out to compare each
+frame only with the links that had sent earlier in the same step, which broke the links'
+symmetry that the model checker's reduction relies on. With every frame compared with the
+newest of the step, the one-event run fails the 16-spectrum bound at 17 spectra (a sender
+at lag 16 held for one spectrum). Whether the chip can reach 17 is not decided, and the
+failing run stays in ``make model`` as a known issue.
