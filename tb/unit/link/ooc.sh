@@ -15,7 +15,10 @@ sources="rtl/chip/tc_pkg.sv rtl/lib/common/tc_sync.sv rtl/lib/common/tc_reset_sy
   rtl/chip/tc_link_counters.sv rtl/chip/tc_cdc_handshake.sv rtl/chip/tc_link_train.sv
   rtl/chip/tc_link.sv"
 
-yosys -q -l "$out/synth.log" -p "read_slang $(echo $sources) --top tc_link;
+# The link units keep their hierarchy, as in the device synthesis
+yosys -q -l "$out/synth.log" -p "read_slang --keep-hierarchy $(echo $sources) --top tc_link;
+  setattr -mod -set keep_hierarchy 1 tc_link_align* tc_link_deskew* tc_link_decode* tc_link_framer*;
+  setattr -mod -set keep_hierarchy 1 tc_link_train* tc_link_counters* tc_link_bridge*;
   synth_ecp5 -nowidelut -top tc_link -json $out/tc_link.json;
   tee -o $out/stat.txt stat"
 
