@@ -19,6 +19,7 @@ in `rtl/fpga`. The Python model in `model/` defines every result bit for bit.
 | `doc/pin_plan.rst` | pins, banks, I/O standards |
 | `doc/clock_reset_plan.rst` | clocks, resets, clock crossings |
 | `doc/link_protocol.rst` | model check of the pause, bridge and admission protocol |
+| `doc/floorplan.rst` | device grid, link regions, where the free units land, crossings out of the regions |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `runs/` | records of the runs that decided something |
 
@@ -31,16 +32,19 @@ make test
 This is what CI runs (`.ci/run`). It lints the RTL, runs the model's unit tests, the
 unit testbenches, the top-level testbench against the model, synthesis of the whole
 design with a pack-only check for the device (the 16 DQ capture registers in their I/O
-cells among its checks), the constraint check and the planted faults, the kept-state
-checker's own test, the runner's self-tests of its trace, skew and hold checks, and a
-build with the minimum hold cut to 64 link clocks that must fail the skew check, and ends
-with `N passed, N failed`.
+cells among its checks), the constraint check, the link region check on the netlist and
+the unit report with its self-test, the closure bar's self-test and the planted faults,
+the kept-state checker's own test, the runner's self-tests of its trace, skew, hold and
+down-period checks, a build with the minimum hold cut to 64 link clocks that must fail the
+skew check, the RGMII skew check with TXC moved 1 ns either way and the two-timeout case
+judged against wrong bounds, all of which must fail, and ends with `N passed, N failed`.
 
 Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | Murphi model check of the link protocol (needs the `rumur` package) |
+| `make model` | Murphi model check of the link protocol (needs the `rumur` package), about 5 minutes; exits 1 today, because the one-event skew run fails at 17 spectra (known issue 13) |
+| `make check-regions` | the link region check on the synthesized netlist and the unit report; `make report` runs its routed part on every seed |
 | `make flag-quality` | flag tuning and measurement on the model, about 2 minutes; exits 1 when a flag target is missed |
 | `make device` | full-size flow: synthesis, place and route on four seeds, bitstream, reports |
 | `make units` | synthesis that keeps the hierarchy, for utilization per unit |
@@ -57,27 +61,29 @@ Other targets, outside CI:
 | 1.1 | 4af3490 | flagged-cell count in every packet (packet format version 2), closed again on the pins of 1.0 | `runs/2026-12-21-release-1.1.md` |
 | 1.2 | 17976fe | trained capture on every data pair (DELAYF, per-link trainer, low-rate error rule, training registers and per-pair results), bridge count that a racing reset cannot tear, and the checks found weak in 1.1 | `runs/2026-12-21-release-1.2.md` |
 | 1.3 | 85c80d5 | every realignment bounded (minimum hold of 128 us, link watchdog, FRAME_TIMEOUT and STEP clamps, link skew check in every top-level case, link skew model), SDRAM read capture in the I/O cells, TXC at 1.75 ns, training cases on three capture seeds | `runs/2026-12-22-release-1.3.md` |
+| 1.4 | 70371b2 | floorplan: a region per link against its own edge, the region check, the 10 % closure bar in the device report; two frame timeouts in turn decided in the model and run at top level; watchdog freeze, per-bit DQ sweep and RGMII skew failure in CI; 6 of 8 steps passed (known issues 13 and 19) | `runs/2026-12-22-release-1.4.md` |
 
-| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) |
-|---|---|---|---|---|
-| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 |
-| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 |
-| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 |
-| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) |
-| Hold violations, four seeds | 0 | 0 | 0 | 0 |
-| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 |
-| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 |
-| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 |
-| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) |
-| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass |
-| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed |
-| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
-| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
-| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) |
+| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) |
+|---|---|---|---|---|---|
+| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) |
+| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 |
+| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 |
+| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) |
+| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 |
+| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 |
+| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 |
+| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 |
+| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) |
+| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass |
+| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed |
+| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
+| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
+| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) |
 
 Each release was run with `make release` as one command from a clean clone of its commit.
-The status below takes its figures from the release 1.3 run (`runs/2026-12-22-release-1.3.md`)
-unless a row names another record. Later commits change only documents and run records.
+The status below takes its figures from the release 1.4 run (`runs/2026-12-22-release-1.4.md`)
+unless a row names another record. Later commits change only documents, run records and
+the link's out-of-context script.
 
 ## Status
 
@@ -91,41 +97,43 @@ unless a row names another record. Later commits change only documents and run r
 | SDRAM at 70 % efficiency | met in simulation | payload bits over 16 bits x 100 MHz x time 97.46 % (1.559 Gb/s) with a source that never runs dry, over 3 bank crossings and 22,819 refreshes (`tb/unit/trace/run_full.sh`), and over one bank crossing in CI; a one-link capture gives 51.8 % by the same ratio, set by its 828 Mb/s, with the controller writing in 96.7 % of the cycles that have work |
 | Realignment without reset under 1 ms | met in simulation | every realigning case of the release list passed its bound (1 ms, or the specification's tighter figure for its case), the longest 653.8 us (`frame_timeout_largest`, from the silence of link 2), then 615.1 us (`train_static_pair` on capture seeds 2 and 3, from the data's return, bound 745 us); the specification's worst case is 745 us (two trainings, counted from the data's return) |
 | Minimum hold before every return | met in simulation | `pause` held at least 128 us after every release of a link reset in every top-level case (shortest 128.0 us); unit group `hold` of `tb_link_train` (pause falls 15,361 link clocks after the release); a build with the hold cut to 64 link clocks fails the skew check in CI; planted faults 9 and 13 caught (`runs/2026-12-22-skew-check.md`, `runs/2026-12-22-hold-watchdog-unit.md`) |
-| Link watchdog | met in simulation | `train_silent_pair_watchdog` (cause 8, valid 560.7 us after the silent training, bound 658 us), `link_idle_watchdog` (cause 8 every 266 +- 5 us, the other links never down), unit cases of the count's start, restart and freeze; planted faults 10 and 11 caught |
-| Link skew of 16 spectra checked at every publish | met in simulation, with the listed exceptions | every case of the release list, largest skew 16 spectra (`frame_timeout_largest`); two frame timeouts in turn are an exception of the specification (known issue 13) |
+| Link watchdog | met in simulation | `train_silent_pair_watchdog` (cause 8, valid 560.7 us after the silent training, bound 658 us), `link_idle_watchdog` (cause 8 every 266 +- 5 us, the other links never down), unit cases of the count's start, restart and freeze, the freeze from a count of 12,288 included; planted faults 10, 11 and 14 caught (`runs/2026-12-22-watchdog-freeze-and-dq-spread.md`) |
+| Link skew of 16 spectra checked at every publish | met in simulation, not met in the model | every case of the release list, largest skew 16 spectra (`frame_timeout_largest`); two frame timeouts in turn are an exception of the specification with a bound of 21, and `frame_timeout_two_in_turn` reaches 19 with each hold of link 0 under 100 us (24.1 and 47.3 us); the link skew model reaches 17 spectra with one frame timeout (known issue 13) |
+| Admission with two frame timeouts in turn | met in the model | `link_skew_two_events`: admission holds, largest lag 21 spectra (the run at 20 fails as expected), inside the margin of 32 (`runs/2026-12-22-two-timeout-admission.md`) |
 | Register clamps (TRAIN_STEP 2 to 16, FRAME_TIMEOUT at most 2750) | met in simulation | register bench clamp case for every training register and FRAME_TIMEOUT; `frame_timeout_largest` reads back 2750 after a write of 7150 |
-| SDRAM read window | met in the budget, figures assumed | every DQ input captured in its I/O cell on `mem_clk` (16 of 16 in the pack and routed reports), 1.68 ns of setup and 1.44 ns of hold; the round-trip sweep bench passes from 2.3 to 9.2 ns against the budget's 3.7 to 7.6 ns (`runs/2026-12-22-sdram-round-trip.md`, known issue 3) |
-| RGMII transmit window | met in the budget, figures assumed | TXC 1.75 ns after the data (CLKOS_FPHASE 7 in the routed configuration), margins 0.25 and 0.35 ns; the PHY-side check in every top-level case saw 1750 ps at every sampled change, and fails with TXC 1 ns late (shown by hand, known issue 3) |
+| SDRAM read window | met in the budget, figures assumed | every DQ input captured in its I/O cell on `mem_clk` (16 of 16 in the pack and routed reports), 1.68 ns of setup and 1.44 ns of hold; the round-trip sweep bench passes from 2.3 to 9.2 ns against the budget's 3.7 to 7.6 ns, and from 2.3 to 9.0 ns with the DQ bits spread over the 0.2 ns trace mismatch (`runs/2026-12-22-sdram-round-trip.md`, `runs/2026-12-22-watchdog-freeze-and-dq-spread.md`, known issue 3) |
+| RGMII transmit window | met in the budget, figures assumed | TXC 1.75 ns after the data (CLKOS_FPHASE 7 in the routed configuration), margins 0.25 and 0.35 ns; the PHY-side check in every top-level case saw 1750 ps at every sampled change, and fails with TXC 1 ns early and 1 ns late in a CI self-test (`runs/2026-12-22-two-timeout-case.md`, known issue 3) |
 | Trained capture on every data pair | met in simulation, budget assumed | nine top-level training cases, and three of them again on capture seeds 2 and 3 with forwarded-clock jitter: every pair's edges and chosen tap (PAIR_EYE) within one step plus the jitter of the values computed from the sender's delay and the capture model's window, no frame lost or link down outside training, no code error after it (`runs/2026-12-21-trainer-top-level.md`); unit bench `tb_link_train` 8 passed over 0.25 to 2.85 ns of skew, where the fixed delay fails outside its window (`runs/2026-12-21-trainer-unit.md`); planted fault 8 (chosen tap at the left edge) caught; tap figures assumed (known issue 1) |
 | Training failure, low-rate errors and retrain as down causes | met in simulation | `train_static_pair` (cause 5, valid 603.2 us after the data returns), `train_drift_retrain` (cause 3, valid 539.0 us later), `train_retrain_command` (cause 7), unit cases `closed_eye` and `low_rate_errors` |
 | A link training while the others run | met in simulation | `train_one_link_while_running`: links 0 to 2 never down, only link 3's sender drops spectra under the 100 us hold-off rule, every packet equal to the model |
 | Flag quality on the model | met | worst single sub-integration after warm-up 0.177 % of noise-only cells, 0.124 % over all sub-integrations after warm-up, 100 % of one-sub-integration bursts common to all 16 inputs at ten times the noise power caught (autos and crosses, also right after warm-up); bursts independent on each input caught on 85.8 % of crosses, where the best per-cell test at the rule's 0.140 % false flags catches 94.2 % (known issue 5, `runs/2026-12-21-flag-bound.md`); K = 214 of 255 (`runs/2026-12-21-flag-first-mad.md`) |
 | Flagged-cell count in every packet (format version 2) | met in simulation | model tests (`test_count`), merge unit case up to 34,680; at top level every count rebuilt from the per-cell flags, `count_one_channel` (counts only in channel 17) and `count_largest_n255` (34,680) |
 | Merge growth for the count under a tenth | met | 3,190 LUT4 against 2,938 at release 1.0 (8.6 %, limit 3,231) and no EBR added, `make units` |
-| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 77.6 to 80.8 MHz, links 121.8 to 172.4 MHz, eth 169.1 to 179.3 MHz, sdram 140.4 to 149.5 MHz, no hold violation; seed 2 keeps link 1 only 1.5 % above its target (known issue 19) |
-| Every clock at least 10 % above target on the committed seed | met in releases 1.1 to 1.3, missed in release 1.0 | release 1.3 seed 1: link 0 at 141.16 MHz is the closest (17.6 %); the candidate ef75980 before it had link 1 at 128.75 MHz (7.3 %) and was stopped (`runs/2026-12-22-release-candidate-ef75980.md`) |
-| Closed again on the pins of the earlier releases | met | `constraints/tc_fpga_top.lpf` unchanged between the release commits of 1.2 and 1.3, and the LOCATE and IOBUF lines hash to the value of releases 1.0 to 1.2; the clock table changed only in the phase of `eth90` |
-| Bitstream packs | met | 1,328,246 bytes from seed 1 |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 81.6 to 88.4 MHz, links 180.1 to 195.1 MHz, eth 172.9 to 197.0 MHz, sdram 129.9 to 140.9 MHz, no hold violation |
+| Every clock at least 10 % above target on all four seeds | met in release 1.4 | the device report fails any clock under 1.10 times its target (a CI self-test fails a clock at 1.05 times); the closest is the SDRAM clock at 129.90 MHz on seed 2 (29.9 %); release 1.3 had link 1 at 121.77 MHz on seed 2 |
+| Floorplan | met on seeds 1 and 2, missed on seeds 3 and 4 | a region per link against its own edge (`doc/floorplan.rst`); the region check passes on the table and the netlist (edge, pin rows, EBR row, no overlap, 95 to 102 % of the unit report caught); after routing 3 and 1 link 1 cells lie one row outside their region on seeds 3 and 4 (known issue 19) |
+| Closed again on the pins of the earlier releases | met | `constraints/tc_fpga_top.lpf`, the pin table, the clock table and the PLL settings unchanged between the release commits of 1.3 and 1.4, and the LOCATE and IOBUF lines hash to the value of releases 1.0 to 1.3 (4115fb4f47a75d68) |
+| Bitstream packs | met | 1,340,366 bytes from seed 1 |
 | Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
 | Link input delay in the netlist | met in the netlist, budget partly assumed | 16 DELAYF loading 11 taps, LOADN, MOVE and DIRECTION routed from logic, checked after packing in CI and in the release (`runs/2026-12-21-delayf-device.md`, known issue 1) |
 | Clock targets held once | met | the flow reads the targets from the specification's clock table; a halved clock in the clock table is planted fault 6 |
-| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`; largest routed crossing delay of the four seeds is 6.52 ns (seed 1, core to link 3, the training settings), below the 8.33 ns link period |
+| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`; largest routed crossing delay of the four seeds is 7.69 ns (seed 2, core to link 1), below the 8.33 ns link period; the crossings out of each link region on seed 1 are listed in `doc/floorplan.rst` |
 | State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs; kept-state checker in every top-level case, and its own test in CI (`runs/2026-12-21-reset-stop.md`); the three Ethernet holding registers with four resets aimed at their loads, each check seen to fire with the hold removed (`runs/2026-12-21-eth-reset-hold.md`); a link clock that returns at its link reset leaves the bridge pointers whole in 328 returns with a tear model (`runs/2026-12-21-bridge-torn-pointer.md`) |
 | RTL assertions in the top-level testbench | met in simulation | built with `--assert`, a failed assertion is the first reason of its case; a planted packet FIFO assertion fails `smoke` (`runs/2026-12-21-top-assertions.md`) |
 | Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst`; the board matching requirement of the links is the delay range of the trained DELAYF; SDRAM and RGMII rows below |
 | Line coverage of the RTL at 90 % | met | 95.3 % (2,460 of 2,581 lines) |
 | Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI and in the release |
 | Smoke test on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts rebuilt from the flags) on the synthesized netlist |
-| Link protocol model-checked | met for one event a run | three Murphi models (9.2 M, 1.4 M and 0.85 M states) and three variants of the skew model that must fail (no minimum hold, twice, and FRAME_TIMEOUT 130 us), 251 s in the release run; the admission check with two events is undecided (known issue 13), and nothing inside a spectrum is modelled (known issue 9) |
-| Planted faults caught by CI | met | 11 active faults caught, 2 listed as equivalent; row 6 is a halved clock in the clock table, rows 9 to 13 are on the minimum hold's compare and reset value and the watchdog's count and enable (row 12, on the FRAME_TIMEOUT clamp, is equivalent) (`tests/faults/table.json`) |
+| Link protocol model-checked | not met: one run fails | 287 s in the release run: `link_skew_two_events` (15.3 M states), `link_messages` (9.2 M) and `admission_pipeline` (1.4 M) pass, `link_skew_lag_17` passes, five variants fail as they must, and `link_skew` fails the 16-spectrum skew bound at 17 (known issue 13); nothing inside a spectrum is modelled (known issue 9) |
+| Planted faults caught by CI | met | 13 active faults caught, 2 listed as equivalent; row 6 is a halved clock in the clock table, rows 9 to 13 are on the minimum hold's compare and reset value and the watchdog's count and enable (row 12, on the FRAME_TIMEOUT clamp, is equivalent), row 14 a watchdog count that restarts in a stall, row 15 a link region moved to the other edge (`tests/faults/table.json`) |
 | CI time under 20 minutes | met | 16 min 5 s (965 s) in a clean clone of c7d04d8 with an empty HOME, the release's netlist step running beside it; 1902 passed, 0 failed; the top-level suite is the longest check at 914 s (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
-release 1.3 run; upper bounds, because nothing is optimized across unit boundaries),
+release 1.4 run; upper bounds, because nothing is optimized across unit boundaries),
 against the estimates of the requirements:
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18X18D | Estimate |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | LVDS link receiver and speed bridge (4) | 8,549 | 5,200 | 12 | 12 | 0 | 0 |
 | Corner turn and sample broadcast | 3,210 | 3,000 | 8 | 8 | 0 | 0 |
 | Correlation lanes (34) | 18,652 | 22,100 | 68 | 68 | 102 | 102 |
@@ -136,8 +144,9 @@ against the estimates of the requirements:
 | Host SPI port, registers, clock wrappers | 2,123 | 1,500 | 0 | 0 | 0 | 0 |
 | Total | 40,909 | 45,300 | 141 | 144 | 109 | 110 |
 
-The whole placed design uses 39,803 of 83,640 TRELLIS_COMB, 33,293 flip-flops, 141 of
-208 DP16KD and 109 of 156 MULT18X18D (seed 1).
+The whole placed design uses 40,030 of 83,640 TRELLIS_COMB, 33,293 flip-flops, 141 of
+208 DP16KD and 109 of 156 MULT18X18D (seed 1). The device synthesis keeps the hierarchy of
+the link units, which costs 215 LUT4 against the flat synthesis of release 1.3.
 
 ## Known issues
 
@@ -158,13 +167,14 @@ Each item says why it is open.
    inputs captured in their I/O cells the read window leaves 1.68 ns of setup and 1.44 ns
    of hold, and TXC at 1.75 ns leaves 0.25 and 0.35 ns, but the I/O cell figures come from
    the single corner of the Trellis timing model and stay assumed. The round-trip sweep
-   bench passes from 2.3 to 9.2 ns (`runs/2026-12-22-sdram-round-trip.md`), with one delay
-   for all 16 DQ bits, so the 0.2 ns trace mismatch is not swept, and data valid exactly at
-   tAC. The RGMII skew check at the PHY sees the PLL phase only (no cell or board
-   mismatch), and its failure on TXC shifted by 1 ns was shown by hand, not in CI
-   (`runs/2026-12-22-rgmii-skew.md`). `make pack-self-test`, which packs a netlist with one
-   DQ register left in the fabric and must see the pack check fail, runs outside CI; CI
-   runs the check on two edited copies of the packed netlist.
+   bench passes from 2.3 to 9.2 ns with one delay on all 16 DQ bits, and from 2.3 to 9.0 ns
+   (earliest bit) with the bits spread over the budget's 0.2 ns trace mismatch in two
+   patterns (`runs/2026-12-22-watchdog-freeze-and-dq-spread.md`), but its command and clock
+   paths are ideal and its data is valid exactly at tAC. The RGMII skew check at the PHY
+   sees the PLL phase only (no cell or board mismatch); CI sees it fail with TXC 1 ns early
+   and 1 ns late. `make pack-self-test`, which packs a netlist with one DQ register left in
+   the fabric and must see the pack check fail, runs outside CI; CI runs the check on two
+   edited copies of the packed netlist.
 4. The static placer never finished out of context on units with block RAM (one EBR
    stays stacked on another), so those unit figures, and every out-of-context figure of
    the link with the trainer, come from the HeAP placer. The whole design places with the
@@ -206,30 +216,40 @@ Each item says why it is open.
     bridge's pointers stay whole, because a publish changes a single flop of its Gray
     count (`runs/2026-12-21-bridge-torn-pointer.md`); that rests on the racing flop
     settling within the rest of its period, which no simulation can show.
-13. Two frame timeouts in turn can leave a sender more than 16 spectra behind: held once for
-    each, with a short release between, it stays under the 100 us hold-off both times and
-    keeps its spectra. The link skew model found a sender 20 spectra behind in a run with
-    two events (`doc/link_protocol.rst`), so the specification lists it as an exception of
-    the skew bound. The admission check with two events ran out of memory after 249
-    million states (43 GB, 61 minutes) and is undecided, and no top-level case has two
-    timeouts in turn. The testbench's senders stay within 12 spectra of each other by their
-    own limiter, so the top-level skew check can only catch an outage or long
-    back-pressure, and it is not made on the netlist, which has no probes.
+13. The one-event run of the link skew model (`link_skew`) fails the 16-spectrum skew bound:
+    a sender at lag 16 held for one spectrum by its FIFO's pause level, while another link
+    times out, publishes 17 spectra below the newest. A run that asserts a lag of at most 17
+    passes. The run passed before only because the model compared each frame with the links
+    that had sent earlier in the same step, which broke the symmetry that the checker's
+    reduction relies on; the failing run stays in `make model`, so that target exits 1.
+    Whether the chip reaches 17 is not decided, because the model's corner turn takes
+    exactly one spectrum a step (the chip's 1.035) and its frame timeout is rounded up to
+    51.2 us, and no top-level case has gone past 16 with one event. Two frame timeouts in
+    turn are decided for senders that start at lag 0: admission holds and the largest lag
+    is 21 (`link_skew_two_events`, 15.3 million states, 109 s of the 300 s limit on a busy
+    machine), inside the admission margin of 32. Senders at other lags, more than two events
+    and a fourth link are not modelled. The top-level case `frame_timeout_two_in_turn`
+    reaches 19 spectra, and a variant with link 3 on link 0's time base reached 21; its lag
+    depends on when link 3 returns, and only link 0's two holds are measured, at the pins.
+    The top-level skew check is not made on the netlist, which has no probes.
 14. The watchdog adds its 136.5 us to a realignment of a link that never publishes (658 us
     from the end of the training for a pair silent after the sweep), and a sender that idles
     on purpose costs a realignment every 266 us with training disabled and 376 us with it.
-    A watchdog that restarted instead of freezing while the FIFO has no room would pass the
-    unit bench, because the count is zero when a stall starts. `train_silent_pair_watchdog`
-    depends on the trainer's present timing, because its pair goes static in a window of
-    1.2 us between the sweep and the last lock, and only its expected cause 8 would show a
-    change. The `down_period` check of the runner was seen failing on missing downs only.
+    The freeze of the count during a FIFO stall is now tested from a count of 12,288
+    (planted fault 14, a count that restarts, is caught), but the long stall is made by
+    forcing `fill_high` in the bench, because nothing in the RTL holds it for long without
+    a publish; only a 170-clock stall comes from the bridge itself.
+    `train_silent_pair_watchdog` depends on the trainer's present timing, because its pair
+    goes static in a window of 1.2 us between the sweep and the last lock, and only its
+    expected cause 8 would show a change.
 15. The Ethernet unit's worst path is the packet RAM output, which has no output register,
     into the MAC's `fetched_word`, so its margin depends on where the RAM blocks are placed.
     Nothing in the flow checks the logic depth of the read enable, which the read-path change
     brought to one LUT.
 16. The per-unit synthesis flattens the trace unit into one module, because ABC9 stops on
     an internal assertion (`Abc_LitIsCompl`) when `tc_trace_capture` is mapped alone.
-    The flat synthesis that makes the bitstream maps it without trouble.
+    The device synthesis, which flattens everything but the link units, maps it without
+    trouble.
 17. The gate-level simulation needs our own DP16KD model, because the installed cell
     library declares the block RAM as an empty blackbox; the netlist scripts check that
     our model is the one used.
@@ -238,11 +258,20 @@ Each item says why it is open.
     those compare every packet, count included. The largest count (34,680) is reached at
     top level only in the release list (`count_largest_n255`), not in CI.
 19. Release 1.0 missed the 10 % margin on its committed seed (link 1 at 126.73 MHz), and
-    the first candidate of release 1.3 missed it too (link 1 at 128.75 MHz on seed 1,
-    `runs/2026-12-22-release-candidate-ef75980.md`). Releases 1.1 to 1.3 keep every clock
-    at least 10 % above its target on the committed seed, but the link clocks spread from
-    121.8 to 172.4 MHz over the four seeds of release 1.3, mostly through where the static
-    placer puts a few cells of a link, so a later change can lose the margin again.
+    release 1.3 kept only 1.5 % on link 1 of seed 2 (121.77 MHz), because the placer spread
+    the left links across the die (`runs/2026-12-22-link-worst-paths-1.3.md`). With the link
+    regions of release 1.4 every clock is at least 10 % above its target on all four seeds
+    (see the releases table). The static placer does not keep every constrained cell in its
+    region: on seeds 3 and 4 of the release run, 3 and 1 link 1 framer LUTs sit on row 66,
+    one row above link 1's region, and the routed region check fails those seeds. Giving
+    carry cells the region of their chain, and then a flip-flop the region of the single-use
+    LUT that feeds it, took the count from 5 and 13 (flat netlist) to 0 on seeds 1 and 2,
+    but not on seeds 3 and 4; the stray LUT on seed 4 shares its slice with a free LUT of
+    link 3's core-clock side. What else remains: the regions are about 44 % full with their own
+    link instead of the planned 60 %, free logic may use their spare tiles (routed fill up
+    to 73 %), the free core-clock side of each link spreads over the lower half of the die
+    (core to link crossings up to 7.69 ns against the 8.33 ns bound, seed 2), and the SDRAM
+    clock moves between 129.9 and 140.9 MHz from seed to seed with nothing placed for it.
 20. The release 1.0 run's device step stopped at the per-unit table, because the report
     script had no unit for the new reset stop module (`tc_reset_stop`), after every seed, the
     bitstream and the clock report had finished. The table in its record comes from
@@ -254,3 +283,15 @@ Each item says why it is open.
 22. The training cases run on the capture model's seeds 1 to 3, with forwarded-clock jitter
     on seeds 2 and 3 (release list), and the register clamps have a unit case, but none of
     the training cases runs on the synthesized netlist.
+23. The region check has weak spots. The bridge write side's row names only the RAM
+    wrapper (`tc_sram_dc`, 67 LUT4) for its 90 % test, while its pattern catches about 270
+    LUT4 of write-side logic, and the link-control row has no module, so it must only catch
+    one cell; yosys names `tc_link`'s own cells after arbitrary nets, so its free count
+    differs between links (995 to 1,742 cells). Planted fault 15 (a region row moved to the
+    other edge) is caught by the table's own consistency test, since the rows of a region
+    repeat its box, before the geometric tests are reached; those were seen failing in the
+    self-test. Nothing keeps free logic out of a region.
+24. `make model` depends on the links of the skew model staying symmetric, because rumur's
+    default symmetry reduction gives a wrong pass on an asymmetric model (the cause of the
+    old one-event pass in known issue 13). Of the model's own assertions, the watchdog and
+    bridge overflow checks were seen to fire only on earlier broken copies.
