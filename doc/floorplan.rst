@@ -75,8 +75,9 @@ a caught cell outside its region fails the seed.
 Where the units land
 --------------------
 
-From the placement summary (``python3 flow/placement_summary.py``) of seed 1 of run C in
-the link region record, with the same netlist, table and flow as release 1.4. A box holds
+From the placement summary (``python3 flow/placement_summary.py``) of seed 1 of the
+release 1.4 run, whose placement is the same as seed 1 of run C in the link region record.
+A box holds
 the middle 90 % of a unit's cells in each direction, and its fill is the unit's LUT4 in
 the box over the box's LUT4 sites.
 
@@ -103,7 +104,9 @@ link 3 core-clock side      38,62 to 107,84    1,108      634    7 %
 The lanes fill the upper two thirds of the die, above and between the multiplier rows,
 and the corner turn, merge and Ethernet sit below them between the two pairs of link
 regions. Free logic may also use a region's spare tiles: with it the routed fill of the
-link regions is 64, 48, 73 and 49 % (link 0 to 3, region check on the same run).
+link regions is 64, 48, 73 and 49 % (link 0 to 3, region check on the same run). On seeds 3 and
+4 of the release run the static placer left 3 and 1 link 1 LUTs on row 66, one row above
+link 1's region, and the region check fails those seeds (see the README's known issues).
 
 Crossings that leave a region
 -----------------------------
@@ -124,4 +127,4 @@ The longest, core to link at 5.21 to 6.46 ns, are below one 8.33 ns link period,
 the bound that the clock plan sets for every crossing.
 
 The placement picture (``make floorplan``) draws the region outlines and a legend;
-``runs/2026-12-22-link-regions-seed1.png`` is run C's seed 1.
+``runs/2026-12-22-release-1.4-seed1.png`` is seed 1 of the release 1.4 run.

@@ -148,6 +148,30 @@ The whole placed design uses 40,030 of 83,640 TRELLIS_COMB, 33,293 flip-flops, 1
 208 DP16KD and 109 of 156 MULT18X18D (seed 1). The device synthesis keeps the hierarchy of
 the link units, which costs 215 LUT4 against the flat synthesis of release 1.3.
 
+Clocks of the release 1.4 run, routed MHz on each seed (bar: 1.10 times the target, core
+60.5, Ethernet 137.5, SDRAM 110, links 132):
+
+| Seed | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | hold violations | region check |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 81.63 | 181.29 | 134.17 | 187.79 | 193.09 | 188.54 | 180.12 | 0 | pass |
+| 2 | 86.71 | 172.89 | 129.90 | 183.15 | 195.08 | 180.28 | 190.29 | 0 | pass |
+| 3 | 82.53 | 192.42 | 140.85 | 194.89 | 183.39 | 185.60 | 182.78 | 0 | 3 cells outside |
+| 4 | 88.38 | 197.01 | 133.51 | 188.50 | 183.35 | 187.86 | 192.68 | 0 | 1 cell outside |
+
+## Floorplan
+
+The hand-off has three plans: the pin and bank plan (`doc/pin_plan.rst`), the clock and
+reset plan (`doc/clock_reset_plan.rst`) and the floorplan (`doc/floorplan.rst`). The
+floorplan holds each link's link-clock logic in a region against its own edge, from
+`constraints/regions.csv`; everything else is placed freely.
+
+| Region | Columns | Rows | Holds | Routed fill, seed 1 |
+|---|---|---|---|---|
+| link0 | 0 to 25 | 46 to 66 | link 0 receiver, trainer, counters, bridge write side and its 3 EBR (row 46) | 64.2 % of LUT4 sites |
+| link1 | 0 to 20 | 67 to 92 | the same for link 1 (EBR rows 70 and 82) | 48.2 % |
+| link2 | 101 to 126 | 46 to 66 | the same for link 2 (EBR row 46) | 72.9 % |
+| link3 | 106 to 126 | 67 to 92 | the same for link 3 (EBR rows 70 and 82) | 48.6 % |
+
 ## Known issues
 
 Each item says why it is open.
