@@ -23,7 +23,7 @@ The sender clocks keep their default offsets (+35, -60, +100 and -100 ppm).
 | Requirement | Case field | Value |
 |---|---|---|
 | largest link skew, at most | (every case) | 16 spectra, the specification's bound |
-| largest link skew, at least | `link_skew_min` | 16 spectra, so a wrong start offset cannot pass |
+| largest link skew, at least | `link_skew_min` | 16 spectra, so a start offset that is too small cannot pass |
 | link 3 held over link 0's timeout | `holds` | one hold, under the 100 us hold-off |
 | link 0 down once by its frame timeout, the others never | `training`, `no_down` | cause 4 |
 | only link 0 drops spectra after a long hold-off | `training.holdoff` | link 0 |
@@ -96,6 +96,8 @@ the testbench built once. The lag is that of links 1 and 2 behind links 0 and 3 
 | 16.85 | 302.56 | 4132 | 15 / 15 | 33.7 us | 16 | 16 | pass |
 | 16.85 | 305.12 | 4133 | 15 / 15 | 35.0 us | 16 | 16 | pass |
 | 16.85 | 307.68 (the case) | 4134 | 16 / 16 | 36.3 us | 16 | 16 | pass |
+| 16.85 | 308.53 | 4134 | 16 / 16 | 36.3 us | 16 | 16 | pass |
+| 16.85 | 309.38 | 4134 | 16 / 16 | 36.3 us | 16 | 16 | pass |
 | 16.85 | 312.8 | 4136 | 12 / 12 | 27.1 us | 16 | 16 | pass |
 | 16.85 | 317.92 | 4138 | 13 / 13 | 29.7 us | 16 | 16 | pass |
 | 16.9 | 300 | 4131 | 14 / 14 | 32.5 us | 16 | 16 | pass |
@@ -126,7 +128,7 @@ The case's own requirements were each seen to fail on a changed copy of it:
 The release list was not run with the new case in it, and the case does not run on the
 netlist, which has no publish probes. Each setting ran once, with one seed and the default
 sender clocks. Lags between 16.9 and 17 with other clock offsets, silences placed with
-finer steps than a spectrum at lags other than 16.5, and a FIFO left partly full by an
+steps finer than a quarter of a spectrum, and a FIFO left partly full by an
 earlier event (a second event, which the one-event trace does not have) were not tried. The
 chip came within 4 frames of holding links 1 and 2, so a change to the corner turn's block
 filling or to the pause level can bring the model's 17 back, and this case would then fail
