@@ -61,10 +61,10 @@ Their FIFOs therefore start filling later than in the model, whose corner turn t
 link's frame of a spectrum together. In this run 4 frames of link 1 were taken during the
 wait, and its FIFO held 16 frames when the timeout fired, 4 below the pause level. Over all
 eight positions of link 0's last frame within a block, 4 to 12 frames were taken and the
-lagging FIFOs held 12 to 16. Link 3, 16 spectra ahead of links 1 and 2, is the sender that
-fills up, and in steady traffic it is held for 25 to 36 us before the timeout. It keeps its spectra, so it
-falls behind its own time base, but it starts from a lead of 16.85 spectra over links 1 and
-2. When link 0 returns 131 us after its timeout, link 3 has published 4212, 7 below link 0's
+lagging FIFOs held 12 to 16. The leading link 3 is the sender that fills up, and in steady
+traffic it is held for 25 to 36 us before the timeout. It keeps its spectra, so it falls
+behind its own time base, but it starts from a lead of 16.85 spectra over links 1 and 2.
+When link 0 returns 131 us after its timeout, link 3 has published 4212, 7 below link 0's
 4219, and by 1000 us it has caught up.
 
 At start-up the margin is wider. With link 0 silent 2 us after the senders start, its frames
@@ -78,7 +78,7 @@ Each setting ran once through the runner on an edited copy of the case, two at a
 the testbench built once. The lag is that of links 1 and 2 behind links 0 and 3 (link 2 is
 1.3 ns later than link 1), and the silence is the wait before link 0's sender stops.
 
-| Lag (spectra) | Silence (us) | Link 0's last frame | Links 1 / 2 FIFO at timeout | Link 3 held | Largest skew before the silence | Largest skew from A's return | Outcome |
+| Lag (spectra) | Silence (us) | Link 0's last frame | Links 1 / 2 FIFO at timeout | Link 3 held | Largest skew before the silence | Largest skew from A's return | Skew check at 16 |
 |---|---|---|---|---|---|---|---|
 | 16.5 | 300 | 4131 | 14 / 14 | 31.4 us | 16 | 16 | pass |
 | 16.5 | 300.64 | 4131 | 14 / 14 | 31.4 us | 16 | 16 | pass |
@@ -103,6 +103,10 @@ the testbench built once. The lag is that of links 1 and 2 behind links 0 and 3 
 | 16.9 | 300 | 4131 | 14 / 14 | 32.5 us | 16 | 16 | pass |
 | 16.95 | 300 | 4131 | 14 / 14 | 32.6 us | 16 | 17, at 1572.0 us | fails |
 | 17.05 | 300 | 4131 | 14 / 14 | 32.9 us | 17 | 17 | fails |
+
+The settings at lags 16.5, 15.5, 16.05, 16.95 and 17.05 ran before the least skew and link
+3's hold were added to the case, so the last column gives the skew check alone. With those
+two requirements the setting at 15.5 and the one with link 3 lagging fail, as shown below.
 
 No setting held link 1 or 2 over the timeout, and in none did link 0's return add a spectrum
 to the start offset. The two settings that reached 17 did so without the event. At 17.05 the
