@@ -451,7 +451,10 @@ which is the bound for two frame timeouts in turn. A single frame timeout reache
 spectra in the model, where a sender at lag 16 is held for one spectrum and the corner
 turn never catches up. Whether the chip reaches 17 is not decided, because the model's
 corner turn takes exactly one spectrum a step and its frame timeout is rounded up to
-51.2 us (see the link protocol model).
+51.2 us (see the link protocol model). On the chip the corner turn keeps taking the
+lagging links' frames in its blocks of eight spectra while it waits on the silent link, so
+their FIFOs stayed at 12 to 16 frames, under the pause level, in every setting of the
+top-level case ``frame_timeout_lag16``, whose largest skew was 16.
 
 Link watchdog
 ^^^^^^^^^^^^^

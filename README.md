@@ -247,8 +247,13 @@ Each item says why it is open.
     that had sent earlier in the same step, which broke the symmetry that the checker's
     reduction relies on; the failing run stays in `make model`, so that target exits 1.
     Whether the chip reaches 17 is not decided, because the model's corner turn takes
-    exactly one spectrum a step (the chip's 1.035) and its frame timeout is rounded up to
-    51.2 us, and no top-level case has gone past 16 with one event. Two frame timeouts in
+    exactly one spectrum a step, without the chip's blocks of eight spectra, and its frame
+    timeout is rounded up to 51.2 us. The top-level case `frame_timeout_lag16` (release
+    list) sets up the model's trace on the chip; over 23 settings of the lag and of the
+    moment of silence the largest skew was 16, because the lagging links' FIFOs stayed at
+    12 to 16 frames, within 4 of the pause level, and lags of 16.95 and 17.05 reached 17 only
+    from the start offset and sender clock drift (`runs/2026-12-22-one-timeout-lag16-case.md`).
+    The case was not in the release 1.4 run. Two frame timeouts in
     turn are decided for senders that start at lag 0: admission holds and the largest lag
     is 21 (`link_skew_two_events`, 15.3 million states, 109 s of the 300 s limit on a busy
     machine), inside the admission margin of 32. Senders at other lags, more than two events
