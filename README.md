@@ -89,7 +89,7 @@ the link's out-of-context script.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Bit-exact with the model | met in simulation | top-level testbench, 56 cases in the release list, every packet (flagged-cell count included) and every drained sub-integration equal to the model; every count also rebuilt from the model's per-cell flags in every case, across core resets and on the netlist smoke run (`runs/2026-12-21-count-checks.md`) |
+| Bit-exact with the model | met in simulation | top-level testbench, 57 cases in the release list of the release 1.4 run (58 with `frame_timeout_lag16`, added after it), every packet (flagged-cell count included) and every drained sub-integration equal to the model; every count also rebuilt from the model's per-cell flags in every case, across core resets and on the netlist smoke run (`runs/2026-12-21-count-checks.md`) |
 | Full size (16 inputs, 32 channels, 34 lanes, 136 baselines) | met | every top-level case and the device runs are full size |
 | Sustained link rate | met in simulation | `full_rate_backlogged`: 404,412 spectra/s, 828.2 Mb/s a link, no frame lost |
 | Ethernet under 300 Mb/s at N = 16 | met in simulation | 295.02 Mb/s on the wire, 281.47 Mb/s of UDP payload over eight integrations at the RGMII pins, 256 of 256 packets equal to the model, PACKETS_LOST and PACKETS_SKIPPED 0 (`ethernet_rate_n16`) |
