@@ -296,7 +296,9 @@ Each item says why it is open.
     carry cells the region of their chain, and then a flip-flop the region of the single-use
     LUT that feeds it, took the count from 5 and 13 (flat netlist) to 0 on seeds 1 and 2,
     but not on seeds 3 and 4; the stray LUT on seed 4 shares its slice with a free LUT of
-    link 3's core-clock side. What else remains: the regions are about 44 % full with their own
+    link 3's core-clock side. The analytic placer with the same regions, the third attempt,
+    left 26, 4 and 3 cells outside on seeds 2 to 4 and lost 11 to 17 MHz on the core clock
+    (`runs/2026-12-22-link-regions.md`), so the static placer stays. What else remains: the regions are about 44 % full with their own
     link instead of the planned 60 %, free logic may use their spare tiles (routed fill up
     to 73 %), the free core-clock side of each link spreads over the lower half of the die
     (core to link crossings up to 7.69 ns against the 8.33 ns bound, seed 2), and the SDRAM

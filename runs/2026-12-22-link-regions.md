@@ -67,3 +67,25 @@ Run C covers two seeds; the release run places all four. The free core-clock sid
 link (866 to 1,742 cells) spreads over most of the die's lower half, which is allowed by
 the plan but means a core-clock path from a link can still be long (largest core to link
 crossing 6.46 ns on run C seed 1).
+
+## The analytic placer with the same regions
+
+The release 1.4 run (`runs/2026-12-22-release-1.4.md`) then found 3 and 1 link 1 cells
+outside their region on seeds 3 and 4 of the static placer. The same netlist and
+pre-place script were placed with `--placer heap` (the analytic placer with its annealing
+refinement) on seeds 2 to 4; seed 1 had not finished routing when this was written.
+
+| Seed | placer | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | caught cells outside |
+|---|---|---|---|---|---|---|---|---|---|
+| 2 | static | 86.71 | 172.89 | 129.90 | 183.15 | 195.08 | 180.28 | 190.29 | 0 |
+| 2 | heap | 70.49 | 166.58 | 145.45 | 182.58 | 176.46 | 181.23 | 182.75 | 26 |
+| 3 | static | 82.53 | 192.42 | 140.85 | 194.89 | 183.39 | 185.60 | 182.78 | 3 |
+| 3 | heap | 71.26 | 161.16 | 146.76 | 190.44 | 186.36 | 183.82 | 174.98 | 4 |
+| 4 | static | 88.38 | 197.01 | 133.51 | 188.50 | 183.35 | 187.86 | 192.68 | 1 |
+| 4 | heap | 71.21 | 159.69 | 121.40 | 184.67 | 185.67 | 185.77 | 176.68 | 3 |
+
+The analytic placer leaves more constrained cells outside (26, 4 and 3, on links 0, 1 and
+3) and costs the core clock 11 to 17 MHz, so the static placer with regions stays the
+choice. Neither placer keeps every caught cell inside on every seed; this is the third
+attempt at that, after the carry-chain and slice-partner propagation, and it stays a known
+issue.
