@@ -126,7 +126,7 @@ the link's out-of-context script.
 | Smoke test on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts rebuilt from the flags) on the synthesized netlist |
 | Link protocol model-checked | not met: one run fails | 287 s in the release run: `link_skew_two_events` (15.3 M states), `link_messages` (9.2 M) and `admission_pipeline` (1.4 M) pass, `link_skew_lag_17` passes, five variants fail as they must, and `link_skew` fails the 16-spectrum skew bound at 17 (known issue 13); nothing inside a spectrum is modelled (known issue 9) |
 | Planted faults caught by CI | met | 13 active faults caught, 2 listed as equivalent; row 6 is a halved clock in the clock table, rows 9 to 13 are on the minimum hold's compare and reset value and the watchdog's count and enable (row 12, on the FRAME_TIMEOUT clamp, is equivalent), row 14 a watchdog count that restarts in a stall, row 15 a link region moved to the other edge (`tests/faults/table.json`) |
-| CI time under 20 minutes | met | 16 min 5 s (965 s) in a clean clone of c7d04d8 with an empty HOME, the release's netlist step running beside it; 1902 passed, 0 failed; the top-level suite is the longest check at 914 s (known issue 21) |
+| CI time under 20 minutes | met | 8 min 41 s (521 s) for `.ci/run` in a clean clone of 25dfa2d with an empty HOME, one placement running beside it; 1951 passed, 0 failed; the top-level suite is the longest check at 425 s (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
 release 1.4 run; upper bounds, because nothing is optimized across unit boundaries),
