@@ -1,0 +1,679 @@
+#!/usr/bin/env python3
+"""Measure every listed clock crossing of a routed design against its own bound."""
+
+import argparse
+import csv
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from collections import defaultdict
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CROSSING_TABLE = os.path.join(ROOT, "constraints", "crossings.csv")
+CLOCK_TABLE = os.path.join(ROOT, "constraints", "clock_table.csv")
+TABLE_COLUMNS = ["crossing", "from_clock", "to_clock", "launch", "capture", "bound_ns", "source"]
+
+DEVICE_FLAGS = ["--85k", "--package", "CABGA756", "--speed", "8"]
+NEXTPNR_TIMEOUT = 1200
+RESULT_FILE = "crossings.json"
+
+# A crossing fails above this share of its bound, as a clock fails under 1.10 times its target
+LIMIT = 0.90
+
+# Sources without a launch clock (pins, PLL lock, delay line flags)
+ASYNC = "async"
+
+# nextpnr's clock-pair figure and ours add the same floating point delays
+PAIR_TOLERANCE_NS = 0.002
+
+CASE = os.path.join(ROOT, "tests", "cases", "crossing")
+SELF_TEST_BUILD = os.path.join(ROOT, "build", "crossing_self_test")
+SELF_TEST_SOURCES = [os.path.join(ROOT, "rtl", "lib", "common", "tc_sync.sv"),
+                     os.path.join(ROOT, "rtl", "lib", "common", "tc_reset_sync.sv"),
+                     os.path.join(ROOT, "rtl", "chip", "tc_cdc_handshake.sv"),
+                     os.path.join(CASE, "crossing_top.sv")]
+
+
+class CheckError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CheckError(message)
+
+
+# nextpnr runs this file on the routed JSON with the context in ctx. It writes the SDF of
+# the same design afterwards, which gives the cell delays that Python cannot reach.
+
+def dump_design(context, path):
+    cells = {}
+    for name, cell in context.cells:
+        clocks = {}
+        for port_name, port in cell.ports:
+            if "CLK" in port_name and port.net is not None:
+                clocks[port_name] = port.net.name
+        cells[name] = {"type": cell.type, "bel": str(cell.bel) if cell.bel else None,
+                       "clocks": clocks}
+    nets = []
+    for _, net in context.nets:
+        if net.driver.cell is None:
+            continue
+        users = []
+        for user in net.users:
+            delay = context.getDelayNS(context.getNetinfoRouteDelay(net, user))
+            users.append([user.cell.name, user.port, delay])
+        nets.append([net.driver.cell.name, net.driver.port, users])
+    with open(path, "w") as handle:
+        json.dump({"cells": cells, "nets": nets}, handle)
+
+
+# Tables
+
+def clock_net(name):
+    """A clock net as nextpnr names it, without its global buffer and I/O marks."""
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def read_clocks(path):
+    require(os.path.exists(path), "missing clock table %s" % path)
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    require(rows and "clock" in rows[0] and "object" in rows[0],
+            "%s has no clock and object columns" % path)
+    return {row["clock"]: row["object"] for row in rows}
+
+
+def glob_pattern(text):
+    """fnmatch globs with * and ?, where brackets stand for themselves (array indices),
+    and the names among them given in full."""
+    parts = []
+    for glob in text.split():
+        parts.append("".join(".*" if c == "*" else "." if c == "?" else re.escape(c)
+                             for c in glob))
+    full = {glob for glob in text.split() if "*" not in glob and "?" not in glob}
+    return re.compile("(?:%s)$" % "|".join(parts)), full
+
+
+def read_table(path, clocks):
+    require(os.path.exists(path), "missing crossing table %s" % path)
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        require(reader.fieldnames == TABLE_COLUMNS,
+                "%s: header must be %s" % (path, ",".join(TABLE_COLUMNS)))
+        rows = list(reader)
+    require(rows, "%s lists no crossing" % path)
+    seen = set()
+    for number, row in enumerate(rows, start=2):
+        where = "%s line %d" % (path, number)
+        require(all(row.get(column) for column in TABLE_COLUMNS), "%s: empty field" % where)
+        require(row["crossing"] not in seen, "%s: %s listed twice" % (where, row["crossing"]))
+        seen.add(row["crossing"])
+        require(row["from_clock"] in clocks or row["from_clock"] == ASYNC,
+                "%s: unknown clock %s" % (where, row["from_clock"]))
+        require(row["to_clock"] in clocks, "%s: unknown clock %s" % (where, row["to_clock"]))
+        require(row["from_clock"] != row["to_clock"], "%s: both sides on one clock" % where)
+        if row["bound_ns"] == "none":
+            row["bound"] = None
+        else:
+            try:
+                row["bound"] = float(row["bound_ns"])
+            except ValueError:
+                raise CheckError("%s: bound %r is not a number or none" % (where, row["bound_ns"]))
+            require(row["bound"] > 0, "%s: bound must be positive" % where)
+        row["launch_pattern"] = glob_pattern(row["launch"])
+        row["capture_pattern"] = glob_pattern(row["capture"])
+    return rows
+
+
+# The routed design
+
+SDF_INSTANCE = re.compile(r"\(INSTANCE\s*(.*?)\)\s*$")
+SDF_IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) \((\d+):(\d+):(\d+)\)(?: \((\d+):(\d+):(\d+)\))?\)")
+SDF_CHECK = re.compile(r"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((?:posedge|negedge) (\S+)\) "
+                       r"\((\d+):(\d+):(\d+)\)")
+
+
+def sdf_name(text):
+    return re.sub(r"\\(.)", r"\1", text.strip())
+
+
+class Design:
+    """Cells, routed connections and cell delays of one routed design."""
+
+    def __init__(self, dump_path, sdf_path):
+        with open(dump_path) as handle:
+            dump = json.load(handle)
+        self.cells = dump["cells"]
+        self.driver = {}
+        self.inputs = defaultdict(list)
+        for cell, port, users in dump["nets"]:
+            for user, user_port, delay in users:
+                self.driver[(user, user_port)] = (cell, port, delay)
+                self.inputs[user].append(user_port)
+
+        # Clocked outputs and checks, and combinational arcs by output
+        self.clocked = defaultdict(dict)
+        self.arcs = defaultdict(lambda: defaultdict(list))
+        self.checks = defaultdict(dict)
+        instance = None
+        with open(sdf_path) as handle:
+            for line in handle:
+                text = line.strip()
+                if text.startswith("(INSTANCE"):
+                    instance = sdf_name(SDF_INSTANCE.match(text).group(1))
+                elif text.startswith("(IOPATH"):
+                    match = SDF_IOPATH.match(text)
+                    require(match, "SDF line not understood: %s" % text)
+                    source, sink = match.group(1), match.group(2)
+                    delay = max(int(v) for v in match.groups()[2:] if v is not None) / 1000.0
+                    if "CLK" in source:
+                        self.clocked[instance][sink] = (source, delay)
+                    else:
+                        self.arcs[instance][sink].append((source, delay))
+                elif text.startswith("(SETUPHOLD"):
+                    match = SDF_CHECK.match(text)
+                    require(match, "SDF line not understood: %s" % text)
+                    port, clock = match.group(1), match.group(2)
+                    setup = int(match.group(5)) / 1000.0
+                    if port not in self.checks[instance] or self.checks[instance][port][1] < setup:
+                        self.checks[instance][port] = (clock, setup)
+                elif text.startswith(("(SETUP ", "(HOLD ", "(RECOVERY", "(REMOVAL")):
+                    raise CheckError("SDF check not understood: %s" % text)
+        require(self.clocked, "the SDF has no clocked cell")
+
+    def clock_of(self, cell, pin):
+        net = self.cells[cell]["clocks"].get(pin)
+        return clock_net(net) if net else None
+
+    def launch_clocks(self, cell):
+        return {self.clock_of(cell, pin) for pin, _ in self.clocked.get(cell, {}).values()}
+
+    def capture_clocks(self, cell):
+        return {self.clock_of(cell, pin) for pin, _ in self.checks.get(cell, {}).values()}
+
+    def location(self, cell):
+        bel = self.cells[cell]["bel"] or ""
+        match = re.match(r"X(\d+)/Y(\d+)", bel)
+        return [int(match.group(1)), int(match.group(2))] if match else None
+
+    def data_inputs(self, cell):
+        """Input pins of a capture cell with a driver, clock pins left out."""
+        return [port for port in self.inputs[cell]
+                if port not in self.cells[cell]["clocks"] and "CLK" not in port]
+
+    def setup(self, cell, port):
+        return self.checks.get(cell, {}).get(port, (None, 0.0))[1]
+
+    def arrival(self, cell, port, start, memo):
+        """Latest arrival at an output pin from the launch pins that start() times, or None.
+        The pin it came through is kept for the path report."""
+        key = (cell, port)
+        if key in memo:
+            return memo[key]
+        memo[key] = None
+        best = start(cell, port)
+        if best is None:
+            for source, delay in self.arcs.get(cell, {}).get(port, []):
+                driver = self.driver.get((cell, source))
+                if driver is None:
+                    continue
+                earlier = self.arrival(driver[0], driver[1], start, memo)
+                if earlier is not None and (best is None or earlier[0] + driver[2] + delay > best[0]):
+                    best = (earlier[0] + driver[2] + delay, source, driver[2], delay)
+        memo[key] = best
+        return best
+
+    def trace(self, cell, port, memo):
+        """Launch cell and the routing and logic shares of the path that arrival() kept."""
+        routing = logic = 0.0
+        while True:
+            step = memo[(cell, port)]
+            if step[1] is None:
+                return cell, step[0], routing, logic
+            source, route, delay = step[1], step[2], step[3]
+            routing += route
+            logic += delay
+            cell, port = self.driver[(cell, source)][:2]
+
+    def cone(self, cell, port, wanted, found, seen):
+        """Cells for which wanted() holds at the start of any path into an output pin."""
+        if (cell, port) in seen:
+            return
+        seen.add((cell, port))
+        if wanted(cell, port):
+            found.add(cell)
+            return
+        for source, _ in self.arcs.get(cell, {}).get(port, []):
+            driver = self.driver.get((cell, source))
+            if driver is not None:
+                self.cone(driver[0], driver[1], wanted, found, seen)
+
+
+def measure(design, row, clocks):
+    """Figure of one crossing: cells on its paths, the worst path and why it failed.
+
+    The figure adds what nextpnr adds for a clock pair: clock-to-out of the launch cell
+    (nothing for an asynchronous source), routed delays, LUT and carry delays, and the
+    setup or recovery time of the capture pin. Clock insertion delay and skew are left out.
+    """
+    from_net = None if row["from_clock"] == ASYNC else clock_net(clocks[row["from_clock"]])
+    to_net = clock_net(clocks[row["to_clock"]])
+
+    # Launch: cells with a clocked output on the launch clock. An asynchronous source (pin,
+    # PLL, delay line) must be named in full, so a wildcard cannot pull in flip-flops.
+    pattern, full = row["launch_pattern"]
+    launch = set()
+    for cell, info in design.cells.items():
+        if info["type"] == "TRELLIS_COMB" or not pattern.match(cell):
+            continue
+        if (cell in full) if from_net is None else from_net in design.launch_clocks(cell):
+            launch.add(cell)
+
+    # Capture: cells checked against the capture clock, and cells with no check at all
+    # (clock buffers and dividers) where they are named in full
+    pattern, full = row["capture_pattern"]
+    capture = set()
+    for cell, info in design.cells.items():
+        if info["type"] == "TRELLIS_COMB" or not pattern.match(cell):
+            continue
+        checked = design.capture_clocks(cell)
+        if to_net in checked or (not checked and cell in full):
+            capture.add(cell)
+
+    def start(cell, port):
+        if cell not in launch:
+            return None
+        if from_net is None:
+            return (0.0, None)
+        clocked = design.clocked.get(cell, {}).get(port)
+        if clocked and design.clock_of(cell, clocked[0]) == from_net:
+            return (clocked[1], None)
+        return None
+
+    memo = {}
+    worst = None
+    launched, captured = set(), set()
+    for cell in capture:
+        for port in design.data_inputs(cell):
+            driver = design.driver[(cell, port)]
+            arrival = design.arrival(driver[0], driver[1], start, memo)
+            if arrival is None:
+                continue
+            captured.add(cell)
+            design.cone(driver[0], driver[1], lambda c, p: start(c, p) is not None, launched,
+                        set())
+            setup = design.setup(cell, port)
+            total = arrival[0] + driver[2] + setup
+            if worst is None or total > worst["delay_ns"]:
+                source, clock_to_out, routing, logic = design.trace(driver[0], driver[1], memo)
+                worst = {"delay_ns": round(total, 4), "launch": source,
+                         "launch_at": design.location(source), "capture": cell,
+                         "capture_pin": port, "capture_at": design.location(cell),
+                         "clock_to_out_ns": round(clock_to_out, 4),
+                         "routing_ns": round(routing + driver[2], 4),
+                         "logic_ns": round(logic, 4), "setup_ns": round(setup, 4)}
+
+    result = {"crossing": row["crossing"], "from_clock": row["from_clock"],
+              "to_clock": row["to_clock"], "bound_ns": row["bound"], "source": row["source"],
+              "launch_matched": len(launch), "capture_matched": len(capture),
+              "launch_cells": len(launched), "capture_cells": len(captured),
+              "worst": worst, "percent": None, "status": "pass", "reason": None}
+    if not launch or not capture:
+        result["status"] = "FAIL"
+        result["reason"] = "%s pattern matches no cell on clock %s" % \
+            (("launch", row["from_clock"]) if not launch else ("capture", row["to_clock"]))
+    elif worst is None:
+        result["status"] = "FAIL"
+        result["reason"] = "no connected path from launch to capture"
+    elif row["bound"] is None:
+        result["status"] = "no bound"
+    else:
+        result["percent"] = round(100.0 * worst["delay_ns"] / row["bound"], 1)
+        if worst["delay_ns"] > LIMIT * row["bound"]:
+            result["status"] = "FAIL"
+            result["reason"] = "%.2f ns is above %d %% of its bound of %.2f ns" % \
+                (worst["delay_ns"], round(100 * LIMIT), row["bound"])
+    return result, launch, capture
+
+
+def cross_clock_paths(design):
+    """Every path between clocked cells of two clocks: the worst figure of each clock pair
+    and the launch cells behind each capture pin."""
+
+    # Latest arrival per launch clock, kept apart so each pair gets its own worst
+    domains = {}
+
+    def reach(cell, port):
+        key = (cell, port)
+        if key in domains:
+            return domains[key]
+        domains[key] = {}
+        found = {}
+        clocked = design.clocked.get(cell, {}).get(port)
+        if clocked:
+            found[design.clock_of(cell, clocked[0])] = clocked[1]
+        else:
+            for source, delay in design.arcs.get(cell, {}).get(port, []):
+                driver = design.driver.get((cell, source))
+                if driver is None:
+                    continue
+                for clock, time in reach(driver[0], driver[1]).items():
+                    found[clock] = max(found.get(clock, 0.0), time + driver[2] + delay)
+        domains[key] = found
+        return found
+
+    def launched_by(clock):
+        def wanted(cell, port):
+            clocked = design.clocked.get(cell, {}).get(port)
+            return clocked is not None and design.clock_of(cell, clocked[0]) == clock
+        return wanted
+
+    pairs = {}
+    paths = []
+    for cell in design.checks:
+        if cell not in design.cells:
+            continue
+        for port, (pin, setup) in design.checks[cell].items():
+            driver = design.driver.get((cell, port))
+            if driver is None:
+                continue
+            capture_clock = design.clock_of(cell, pin)
+            for clock, time in reach(driver[0], driver[1]).items():
+                if clock == capture_clock or clock is None or capture_clock is None:
+                    continue
+                total = time + driver[2] + setup
+                pairs[(clock, capture_clock)] = max(pairs.get((clock, capture_clock), 0.0), total)
+                launched = set()
+                design.cone(driver[0], driver[1], launched_by(clock), launched, set())
+                paths += [(source, clock, cell, port, capture_clock) for source in launched]
+    return pairs, paths
+
+
+def nextpnr_pairs(seed_dir):
+    """nextpnr's worst path of every pair of two clocks, from its JSON report."""
+    path = os.path.join(seed_dir, "report.json")
+    require(os.path.exists(path), "missing %s, so nextpnr's clock-pair figures are unknown" % path)
+    with open(path) as handle:
+        report = json.load(handle)
+    require("critical_paths" in report, "%s has no critical_paths section" % path)
+    pairs = {}
+    for entry in report["critical_paths"]:
+        ends = []
+        for side in (entry["from"], entry["to"]):
+            match = re.fullmatch(r"(posedge|negedge) (\S+)", side)
+            ends.append(match and (match.group(1), clock_net(match.group(2))))
+        if not ends[0] or not ends[1] or ends[0][1] == ends[1][1]:
+            continue
+        require(ends[0][0] == ends[1][0] == "posedge",
+                "%s: falling-edge pair %s -> %s is not handled" % (path, entry["from"], entry["to"]))
+        pairs[(ends[0][1], ends[1][1])] = sum(step["delay"] for step in entry["path"])
+    return pairs
+
+
+def figure(value):
+    return "none" if value is None else "%.3f ns" % value
+
+
+def evaluate(design, rows, clocks, nextpnr):
+    """Judge every listed crossing, the clock pairs and the paths that no row lists."""
+    failures = []
+    results = []
+    members = []
+    for row in rows:
+        result, launch, capture = measure(design, row, clocks)
+        results.append(result)
+        members.append((launch, capture))
+        if result["status"] == "FAIL":
+            failures.append((row["crossing"], result["reason"]))
+
+    # Every path between two clocks must belong to a listed crossing
+    names = {clock_net(net): name for name, net in clocks.items()}
+    pairs, paths = cross_clock_paths(design)
+    unlisted = defaultdict(set)
+    for source, source_clock, cell, port, clock in paths:
+        if not any(source in launch and cell in capture for launch, capture in members):
+            unlisted[(names.get(source_clock, source_clock),
+                      names.get(clock, clock))].add((source, cell, port))
+    for (source_clock, clock), found in sorted(unlisted.items()):
+        failures.append(("unlisted", "%d paths from %s to %s, for example %s -> %s.%s" %
+                         ((len(found), source_clock, clock) + sorted(found)[0])))
+
+    # The worst path of each clock pair must be nextpnr's own figure
+    pair_rows = []
+    for key in sorted(set(pairs) | set(nextpnr)):
+        ours, theirs = pairs.get(key), nextpnr.get(key)
+        agree = ours is not None and theirs is not None and abs(ours - theirs) <= PAIR_TOLERANCE_NS
+        pair = [names.get(key[0], key[0]), names.get(key[1], key[1])]
+        pair_rows.append({"from": pair[0], "to": pair[1], "measured_ns": ours,
+                          "nextpnr_ns": theirs, "agree": agree})
+        if not agree:
+            failures.append(("clock pair", "%s -> %s: measured %s, nextpnr %s" %
+                             (pair[0], pair[1], figure(ours), figure(theirs))))
+    return {"crossings": results, "clock_pairs": pair_rows,
+            "unlisted": {"%s -> %s" % key: sorted("%s -> %s.%s" % path for path in found)
+                         for key, found in unlisted.items()},
+            "failures": [{"where": where, "reason": reason} for where, reason in failures]}
+
+
+def load_design(seed_dir):
+    """Run nextpnr on a routed design to read its net delays and write its SDF."""
+    path = os.path.join(seed_dir, "routed.json")
+    require(os.path.exists(path), "missing %s" % path)
+    require(shutil.which("nextpnr-ecp5"), "nextpnr-ecp5 is not installed")
+    log = os.path.join(seed_dir, "crossing_nextpnr.log")
+    with tempfile.TemporaryDirectory() as folder:
+        dump = os.path.join(folder, "nets.json")
+        sdf = os.path.join(folder, "routed.sdf")
+        command = ["nextpnr-ecp5"] + DEVICE_FLAGS + ["--json", path, "--run",
+                                                     os.path.abspath(__file__), "--sdf", sdf,
+                                                     "-l", log]
+        try:
+            completed = subprocess.run(command, env=dict(os.environ, CROSSING_DUMP=dump),
+                                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                                       timeout=NEXTPNR_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            raise CheckError("nextpnr did not finish reading %s in %d s" % (path, NEXTPNR_TIMEOUT))
+        require(completed.returncode == 0 and os.path.exists(dump) and os.path.exists(sdf),
+                "nextpnr exit code %d reading %s, see %s" % (completed.returncode, path, log))
+        return Design(dump, sdf)
+
+
+def print_result(result):
+    print("%-30s %-6s %-6s %6s %7s %8s %8s %8s  %s" %
+          ("crossing", "from", "to", "launch", "capture", "worst", "bound", "of bound", "status"))
+    for row in result["crossings"]:
+        worst = row["worst"]
+        print("%-30s %-6s %-6s %6d %7d %8s %8s %8s  %s" %
+              (row["crossing"], row["from_clock"], row["to_clock"], row["launch_cells"],
+               row["capture_cells"], "%.2f ns" % worst["delay_ns"] if worst else "-",
+               "%.2f ns" % row["bound_ns"] if row["bound_ns"] else "none",
+               "%.1f %%" % row["percent"] if row["percent"] is not None else "-", row["status"]))
+    for row in result["crossings"]:
+        worst = row["worst"]
+        if row["status"] == "FAIL" and worst:
+            print("  %s: %s at %s -> %s.%s at %s (clock-to-out %.3f, routing %.3f, logic %.3f, "
+                  "setup %.3f ns)" % (row["crossing"], worst["launch"], worst["launch_at"],
+                                      worst["capture"], worst["capture_pin"], worst["capture_at"],
+                                      worst["clock_to_out_ns"], worst["routing_ns"],
+                                      worst["logic_ns"], worst["setup_ns"]))
+    for pair in result["clock_pairs"]:
+        print("clock pair %s -> %s: measured %s, nextpnr %s" %
+              (pair["from"], pair["to"], figure(pair["measured_ns"]), figure(pair["nextpnr_ns"])))
+    for failure in result["failures"]:
+        print("FAIL %s: %s" % (failure["where"], failure["reason"]))
+
+
+def routed_check(args):
+    clocks = read_clocks(args.clocks)
+    rows = read_table(args.table, clocks)
+    failed = 0
+    for seed_dir in args.seeds:
+        print("== %s" % seed_dir)
+        try:
+            design = load_design(seed_dir)
+            result = evaluate(design, rows, clocks, nextpnr_pairs(seed_dir))
+        except CheckError as error:
+            print("FAIL %s" % error)
+            failed += 1
+            continue
+        print_result(result)
+        result["table"] = os.path.relpath(args.table, ROOT)
+        with open(os.path.join(seed_dir, RESULT_FILE), "w") as handle:
+            json.dump(result, handle, indent=1)
+        if result["failures"]:
+            failed += 1
+    print("crossings: %d passed, %d failed" % (len(args.seeds) - failed, failed))
+    return 1 if failed else 0
+
+
+# Self-test on a small routed design
+
+def route_case(build):
+    require(shutil.which("yosys"), "yosys is not installed")
+    os.makedirs(build, exist_ok=True)
+    for name in ("crossing_top.json", "routed.json", "report.json"):
+        if os.path.exists(os.path.join(build, name)):
+            os.remove(os.path.join(build, name))
+    script = "read_slang %s --top crossing_top; synth_ecp5 -top crossing_top; " \
+             "write_json crossing_top.json" % " ".join(SELF_TEST_SOURCES)
+    completed = subprocess.run(["yosys", "-q", "-l", "synth.log", "-p", script], cwd=build,
+                               stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                               timeout=300)
+    require(completed.returncode == 0, "yosys failed on the self-test design, see %s/synth.log"
+            % build)
+    completed = subprocess.run(["nextpnr-ecp5"] + DEVICE_FLAGS +
+                               ["--json", "crossing_top.json",
+                                "--lpf", os.path.join(CASE, "crossing_top.lpf"), "--seed", "1",
+                                "--write", "routed.json", "--report", "report.json",
+                                "-l", "nextpnr.log"], cwd=build, stdout=subprocess.DEVNULL,
+                               stderr=subprocess.DEVNULL, timeout=600)
+    require(completed.returncode == 0, "nextpnr failed on the self-test design, see %s/nextpnr.log"
+            % build)
+
+
+def edited_table(source, target, edit):
+    with open(source, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    rows = edit(rows)
+    with open(target, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=TABLE_COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def self_test():
+    table = os.path.join(CASE, "crossings.csv")
+    clocks = read_clocks(os.path.join(CASE, "clock_table.csv"))
+    route_case(SELF_TEST_BUILD)
+    design = load_design(SELF_TEST_BUILD)
+    nextpnr = nextpnr_pairs(SELF_TEST_BUILD)
+    outcomes = []
+
+    def case(label, path, expected, pairs=nextpnr):
+        """expected: None for a clean pass, else (where, words) of the only failure."""
+        print("== %s" % label)
+        result = evaluate(design, read_table(path, clocks), clocks, pairs)
+        print_result(result)
+        found = [(f["where"], f["reason"]) for f in result["failures"]]
+        if expected is None:
+            good = not found
+        else:
+            good = len(found) == 1 and found[0][0] == expected[0] and expected[1] in found[0][1]
+        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
+        outcomes.append(good)
+        return result
+
+    result = case("committed table passes", table, None)
+    figures = {row["crossing"]: row["worst"]["delay_ns"] for row in result["crossings"]
+               if row["worst"]}
+
+    # The acknowledge is the only path from b to a, so nextpnr's pair figure is its own
+    print("== single path from b to a")
+    pair = nextpnr.get((clock_net(clocks["b"]), clock_net(clocks["a"])))
+    ours = figures.get("word_acknowledge")
+    good = pair is not None and ours is not None and abs(pair - ours) <= PAIR_TOLERANCE_NS
+    print("word_acknowledge %s ns, nextpnr b -> a %s ns" % (ours, pair))
+    print("self-test single path from b to a: %s" % ("as expected" if good else "NOT as expected"))
+    outcomes.append(good)
+
+    # A clock-pair figure that nextpnr did not report must stop the check
+    shifted = {key: value + (0.1 if key[1] == clock_net(clocks["b"]) else 0.0)
+               for key, value in nextpnr.items()}
+    case("nextpnr pair figure 0.1 ns away fails", table, ("clock pair", "a -> b"), shifted)
+
+    def bound_at(share):
+        def edit(rows):
+            for row in rows:
+                if row["crossing"] == "gray_pointer":
+                    row["bound_ns"] = "%.4f" % (figures["gray_pointer"] / share)
+            return rows
+        return edit
+
+    def missing(rows):
+        return rows + [{"crossing": "missing_pointer", "from_clock": "a", "to_clock": "b",
+                        "launch": "u_missing.gray_*", "capture": "u_gray_sync.meta_*",
+                        "bound_ns": "8.33", "source": "Gray pointer"}]
+
+    def unconnected(rows):
+        return rows + [{"crossing": "crossed_wires", "from_clock": "a", "to_clock": "b",
+                        "launch": "gray_a_TRELLIS_FF_Q*",
+                        "capture": "u_word_cross.u_req_sync.meta_*",
+                        "bound_ns": "8.33", "source": "Gray pointer"}]
+
+    def without_data(rows):
+        return [row for row in rows if row["crossing"] != "word_data"]
+
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "crossings.csv")
+        if "gray_pointer" in figures:
+            edited_table(table, path, bound_at(0.95))
+            case("Gray pointer at 95 % of its bound fails", path,
+                 ("gray_pointer", "above 90 %"))
+            edited_table(table, path, bound_at(0.85))
+            case("Gray pointer at 85 % of its bound passes", path, None)
+        else:
+            print("self-test: no Gray pointer figure to tighten")
+            outcomes += [False, False]
+        edited_table(table, path, missing)
+        case("crossing missing from the design fails", path,
+             ("missing_pointer", "matches no cell"))
+        edited_table(table, path, unconnected)
+        case("crossing with no path between its cells fails", path,
+             ("crossed_wires", "no connected path"))
+        edited_table(table, path, without_data)
+        case("handshake word left out of the table fails", path, ("unlisted", "from a to b"))
+
+    passed = sum(outcomes)
+    print("crossing self-test: %d of %d cases as expected" % (passed, len(outcomes)))
+    print("selftest: %d passed, %d failed" % (passed, len(outcomes) - passed))
+    return 0 if passed == len(outcomes) else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    routed = sub.add_parser("routed", help="measure the crossings of routed seed folders")
+    routed.add_argument("--table", default=CROSSING_TABLE)
+    routed.add_argument("--clocks", default=CLOCK_TABLE)
+    routed.add_argument("seeds", nargs="+")
+    sub.add_parser("self-test", help="route a small design and check the check on it")
+    args = parser.parse_args()
+    try:
+        if args.command == "self-test":
+            return self_test()
+        return routed_check(args)
+    except CheckError as error:
+        print("FAIL %s" % error)
+        print("0 passed, 1 failed")
+        return 1
+
+
+if "ctx" in globals():
+    dump_design(ctx, os.environ["CROSSING_DUMP"])  # noqa: F821 (nextpnr's context)
+elif __name__ == "__main__":
+    sys.exit(main())
