@@ -119,13 +119,15 @@ $(SHELL_BUILD)/units.json: $(SHELL_BUILD)/units.stamp
 	@! grep -n "ABC: execution of command.*failed" $(SHELL_BUILD)/synth_units.log \
 	  || { rm -f $@; echo "synthesis per unit: ABC failed"; exit 1; }
 
-# Both reports run even when the first fails
+# Every report runs even when an earlier one fails
 report:
 	status=0; \
 	$(PYTHON) flow/report.py run --delay-controls $(LINK_DELAY_CONTROLS) \
 	  --units $(SHELL_BUILD)/units.json $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
 	  || status=1; \
 	$(PYTHON) flow/region_check.py routed $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
+	  || status=1; \
+	$(PYTHON) flow/crossing_check.py routed $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
 	  || status=1; \
 	exit $$status
 
