@@ -238,9 +238,8 @@ Clock crossings
 ---------------
 
 nextpnr's set_false_path does nothing, so no crossing relies on a timing exception.
-Every crossing below is synchronized by design and the routed delay of each is read
-from the nextpnr report (the "Max delay" lines between clock domains) in the run
-records.
+Every crossing below is synchronized by design, and each has a bound on its routed delay
+that the crossing check measures on every seed (see "Measuring the crossings" below).
 
 ===========================  ========================================  ======================================
 Crossing                     Signals                                   Synchronizer
@@ -253,6 +252,7 @@ link L to core               heartbeat toggle, code error burst,       ``tc_sync
 link L to core               training in progress                      ``tc_sync`` (``tc_link``)
 link L to core               training results of the four pairs        handshake (``tc_link``), one word per
                                                                        training
+core to link L               training results seen by the core         ``tc_sync`` (``tc_link``)
 core to link L               training settings                         static copy (``tc_link``), see below
 pins to link L               delay line end flags (CFLAG)              ``tc_sync`` (``tc_link_train``)
 link L to core               comma alignment of all pairs              ``tc_sync`` (``tc_link``)
@@ -271,6 +271,8 @@ sdram to core                trace FIFO read pointer                   gray code
 core to sdram                flush and window requests, core alive     toggles through ``tc_sync``, words held
 sdram to core                port ready, flush and window done         toggles through ``tc_sync``, words held
 core to eth, sdram           RESET bits 8 and 9                        asynchronous assert, ``tc_reset_sync``
+eth to core                  Ethernet reset into the packet FIFO       asynchronous assert, ``tc_reset_sync``
+                                                                       (``tc_pkt_fifo``)
 core to eth                  stop ahead of an eth reset                ``tc_sync`` (``tc_eth``)
 PLL lock to every domain     lock                                      asynchronous assert, ``tc_reset_sync``
 eth to eth90                 none (TXC output cell has constant data)  none needed
@@ -283,7 +285,71 @@ The IDDRX2F cells take the serial data from the pins on the edge clock and hand 
 the link clock inside the I/O cell, so the pair from the edge clock to the link clock
 is fixed by the CLKDIVF and needs no synchronizer in the fabric. The delay lines are
 moved by LOADN, MOVE and DIRECTION registers in the link clock, so they need none
-either.
+either. The frame store of each bridge and the trace FIFO's RAM are written in one clock
+and read in the other, which is no timing path, because the Gray pointers decide when a
+word may be read.
+
+The stop ahead of an Ethernet reset is the one synchronized crossing with logic in front
+of its first flop. ``tc_chip`` passes the OR of the core stop and the Ethernet stop to
+``tc_eth``, so the first flop of its ``tc_sync`` takes a LUT output, and a glitch is
+possible if one stop falls in the cycle in which the other rises.
+
+Bounds on the routed delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synchronizer catches a late signal too, one clock later, but the logic around each
+crossing counts on its timing, so every crossing has a bound on the routed delay from its
+launch flop to its first synchronizer flop. For most of them the bound is the shorter of
+the two clock periods: 8.33 ns between a link and the core, 8.00 ns between the core and
+Ethernet, and 10.00 ns between the core and the SDRAM clock.
+
+====================  ===================  ================================================
+Rule                  Bound                Why
+====================  ===================  ================================================
+Gray pointer          shorter period       Two changes of the pointer are at least one
+                                           source period apart. A bit that arrives within
+                                           that period never lands behind the next change
+                                           of another bit, so a sample is the old or the
+                                           new count. Within one destination period as
+                                           well, the count is at most one destination
+                                           clock later than the synchronizer's two stages,
+                                           which the fill and room levels assume.
+level, toggle         shorter period       A single bit cannot tear, but its latency is
+                                           counted: the stop acknowledge in about 60 ns,
+                                           the handshake's settle count, and the trace
+                                           toggles, which take one stage more than core
+                                           alive so that a toggle dropped by a core reset
+                                           is never seen before the clear it causes.
+                                           Within the bound each synchronizer takes its
+                                           stages plus at most one destination clock.
+handshake             shorter period       The request and acknowledge are levels as above.
+                                           The held word is loaded on the edge that flips
+                                           the request and is captured at least two
+                                           destination clocks after the request is first
+                                           seen, so a word within the bound has at least
+                                           one destination period to spare.
+held word             shorter period       The trace words and the window data are loaded
+                                           on the edge that flips their toggle, and the
+                                           toggle passes three flops of the other clock
+                                           before the word is taken, one more than a
+                                           handshake's request.
+static copy           two link periods     16.67 ns, derived under "Training settings and
+                                           results" below.
+restart step          eight core cycles    ``eclk_stop`` and ``div_reset`` change 8 core
+                                           cycles (145.45 ns) apart, and reach the
+                                           ECLKSYNCB, CLKDIVF and IDDRX2F in the timer's
+                                           order when each arrives within one step.
+reset assertion       none                 A reset asserts whenever it arrives, and its
+                                           release is taken by the ``tc_reset_sync`` of the
+                                           destination clock.
+asynchronous input    none                 Pins, the PLL lock and CFLAG have no launch
+                                           clock. Their first flop only needs to resolve.
+====================  ===================  ================================================
+
+For example, the bridge write pointer of link 2 crosses from the link clock (8.33 ns) to
+the core clock (18.18 ns), so its bound is 8.33 ns, and the check fails a seed on which
+any of its six bits takes more than 7.50 ns, 90 % of the bound, as the closure bar
+requires 10 % over every clock target.
 
 Training settings and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,3 +374,72 @@ few microseconds apart, far longer than one round of the handshake (about ten co
 cycles), so no result is missed. The result register and the source side of the
 handshake are reset only with the core (through the link's bridge reset), so the last
 results survive a link reset.
+
+Measuring the crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/crossings.csv`` lists every crossing of the table, one row for each link,
+direction and kind of signal (98 rows), with its two clocks from the clock table, its
+launch cells, its capture cells, its bound in nanoseconds (or ``none``) and its rule from
+the table above. A source without a clock has the clock ``async``.
+
+=============  ==========================================================================
+Column         Content
+=============  ==========================================================================
+crossing       name, for example ``link1_read_pointer``
+from_clock     launch clock (``core``, ``link0`` to ``link3``, ``eth``, ``sdram``, ``async``)
+to_clock       capture clock
+launch         globs on the cell names of the launch flops (or pins, PLLs, I/O logic)
+capture        globs on the cell names of the first synchronizer flops
+bound_ns       bound, or ``none``
+source         rule of the bound table
+=============  ==========================================================================
+
+Cell names are those that nextpnr gives the synthesized netlist, with the instance path
+in front (``u_chip.g_link[1].u_link.u_bridge.read_gray_TRELLIS_FF_Q_3``). A field can
+hold several globs separated by spaces, and ``*`` and ``?`` are the only wildcards,
+because brackets in a name are array indices. Synthesis names a register after a net it
+touches, which can be far from its own. The packets-sent word, for example, lands in
+registers called ``u_chip.u_mdio.mdio_out_*`` and ``u_pll_eth.locked_*``. The capture of
+a handshake word is therefore ``*``, which takes every register on the capture clock that
+the held word reaches. Only flops on the row's clock count, and a pin, PLL, clock buffer
+or divider must be named in full.
+
+``make report`` runs ``python3 flow/crossing_check.py routed`` on every seed. nextpnr
+loads the routed JSON and runs the check as its script, which reads the routed delay of
+every connection, and then writes an SDF of the same design for the cell delays. A
+crossing's figure is its worst path from a launch cell to a capture pin: clock-to-out,
+routed delays, LUT and carry delays on the way and the setup or recovery time of the pin,
+which is what nextpnr adds up for a clock pair. Clock skew is left out, as
+nextpnr leaves it out. An asynchronous source starts at zero at its output, and a pin
+that nextpnr does not check (STOP of the ECLKSYNCB, RST of the CLKDIVF and the IDDRX2F)
+ends without a setup time. A seed fails when:
+
+- a crossing is above 90 % of its bound,
+- a row's launch or capture globs match no cell on its clock, or no path joins them,
+- a path between flops, block RAM or I/O registers of two clocks belongs to no row,
+- the largest figure of a clock pair differs by more than 2 ps from nextpnr's own worst
+  path of that pair in ``report.json``,
+- nextpnr, its SDF or a report cannot be read.
+
+Rows without a bound are printed with their delay and never fail on it. Each seed's
+results, with the cells and locations of every worst path, go into ``crossings.json`` in
+its folder. The check runs on the routed delays of nextpnr's single timing corner, and
+paths from pins, PLLs and CFLAG are measured but left out of the search for unlisted
+paths, because they have no launch clock.
+
+The clock-pair figure that ``flow/report.py`` prints includes the reset assertions,
+because nextpnr times a flop's reset pin like a data input. On seed 2 of release 1.4 it
+is 7.69 ns from the core to link 1, and that path is the core reset into link 1's bridge
+reset synchronizer, a row without a bound. The largest crossing into link 1 that the
+link period bounds is 1.55 ns on that seed (``link1_result_seen``), and the training
+settings take 3.17 ns of their 16.67 ns.
+
+The self-test (``python3 flow/crossing_check.py self-test``, in CI) synthesizes and
+routes ``tests/cases/crossing``, a Gray pointer, a handshake and a reset synchronizer
+between a 55 MHz and a 120 MHz clock, in a few seconds. The handshake's acknowledge is
+the only path from the fast clock to the slow one, so its figure must equal nextpnr's
+figure for that pair. The check must pass on the case's table and fail on a copy with the
+pointer at 95 % of its bound, one with a crossing that is not in the design, one with a
+crossing whose cells no path joins, one without the handshake word, and on a pair figure
+moved by 0.1 ns.

@@ -111,20 +111,30 @@ link 1's region, and the region check fails those seeds (see the README's known 
 Crossings that leave a region
 -----------------------------
 
-Every path out of a link region goes to the core clock through the bridge or a
-handshake. The largest routed delays of the same run, from the device report:
+Every path out of a link region crosses to the core clock through a bridge pointer, a
+handshake or a synchronized level, and each is a row of the crossing table in the clock
+and reset plan. The crossing check measures them on their own, from the launch flop to
+the first synchronizer flop. The largest of each link and direction on seed 1 of the same
+run, against the 8.33 ns link period, with the training settings (bound 16.67 ns) and the
+core reset into the bridge reset synchronizer (no bound) beside them:
 
-=========================  ===========  ===========
-Crossing                   link to core core to link
-=========================  ===========  ===========
-link 0                     1.65 ns      5.21 ns
-link 1                     2.16 ns      6.31 ns
-link 2                     1.77 ns      5.91 ns
-link 3                     1.59 ns      6.46 ns
-=========================  ===========  ===========
+======  ==============================  ==============================  ===========  ===========
+Link    link to core                    core to link                    settings     bridge reset
+======  ==============================  ==============================  ===========  ===========
+link 0  1.65 ns, 19.8 % (counters)      1.38 ns, 16.5 % (stop)          2.02 ns      5.21 ns
+link 1  2.16 ns, 26.0 % (counters)      1.57 ns, 18.9 % (read pointer)  3.00 ns      6.31 ns
+link 2  1.77 ns, 21.2 % (results)       1.85 ns, 22.2 % (read pointer)  2.91 ns      5.91 ns
+link 3  1.59 ns, 19.1 % (counters)      1.27 ns, 15.3 % (read pointer)  2.79 ns      6.46 ns
+======  ==============================  ==============================  ===========  ===========
 
-The longest, core to link at 5.21 to 6.46 ns, are below one 8.33 ns link period, which is
-the bound that the clock plan sets for every crossing.
+The longest link to core paths are the counter snapshot and result words. Both ends lie
+in or beside the link's region, because the placer puts their core registers into the
+region's spare tiles (link 1's counter snapshot runs from X7/Y83 to X17/Y68, 15 rows
+inside its region). The core to link figures of the device report (5.21 to 6.46 ns on
+this seed) are the bridge reset column, the core reset flop at X31/Y65 reaching each
+region's reset synchronizer, because nextpnr times the reset pin of a flop like a data
+input. Over the four seeds of the release run the largest bounded crossing of a link is
+this seed's link 1 counter snapshot, and no crossing comes near 90 % of its bound.
 
 The placement picture (``make floorplan``) draws the region outlines and a legend;
 ``runs/2026-12-22-release-1.4-seed1.png`` is seed 1 of the release 1.4 run.
