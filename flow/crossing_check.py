@@ -594,10 +594,14 @@ def self_test():
 
     # The acknowledge is the only path from b to a, so nextpnr's pair figure is its own
     print("== single path from b to a")
-    pair = nextpnr.get((clock_net(clocks["b"]), clock_net(clocks["a"])))
+    backward = (clock_net(clocks["b"]), clock_net(clocks["a"]))
+    paths = [path for path in cross_clock_paths(design)[1] if (path[1], path[4]) == backward]
+    pair = nextpnr.get(backward)
     ours = figures.get("word_acknowledge")
-    good = pair is not None and ours is not None and abs(pair - ours) <= PAIR_TOLERANCE_NS
-    print("word_acknowledge %s ns, nextpnr b -> a %s ns" % (ours, pair))
+    good = len(paths) == 1 and pair is not None and ours is not None and \
+        abs(pair - ours) <= PAIR_TOLERANCE_NS
+    print("%d path from b to a, word_acknowledge %s ns, nextpnr b -> a %s ns" %
+          (len(paths), ours, pair))
     print("self-test single path from b to a: %s" % ("as expected" if good else "NOT as expected"))
     outcomes.append(good)
 
