@@ -99,7 +99,7 @@ def glob_pattern(text):
     return re.compile("(?:%s)$" % "|".join(parts)), full
 
 
-def read_table(path, clocks):
+def read_table(path, clocks, unresolved):
     require(os.path.exists(path), "missing crossing table %s" % path)
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
@@ -113,9 +113,12 @@ def read_table(path, clocks):
         require(all(row.get(column) for column in TABLE_COLUMNS), "%s: empty field" % where)
         require(row["crossing"] not in seen, "%s: %s listed twice" % (where, row["crossing"]))
         seen.add(row["crossing"])
-        require(row["from_clock"] in clocks or row["from_clock"] == ASYNC,
-                "%s: unknown clock %s" % (where, row["from_clock"]))
-        require(row["to_clock"] in clocks, "%s: unknown clock %s" % (where, row["to_clock"]))
+        # A clock that the clock table does not name must be a clock net of the design
+        for side in ("from_clock", "to_clock"):
+            if row[side] not in clocks and row[side] != ASYNC:
+                clocks.setdefault(row[side], row[side])
+                unresolved.setdefault(row[side], where)
+        require(row["to_clock"] != ASYNC, "%s: a crossing cannot end on %s" % (where, ASYNC))
         require(row["from_clock"] != row["to_clock"], "%s: both sides on one clock" % where)
         if row["bound_ns"] == "none":
             row["bound"] = None
@@ -419,6 +422,18 @@ def figure(value):
     return "none" if value is None else "%.3f ns" % value
 
 
+def design_clocks(design):
+    return {clock_net(net) for cell in design.cells.values() for net in cell["clocks"].values()}
+
+
+def resolve_clocks(design, unresolved):
+    found = design_clocks(design)
+    for name, where in sorted(unresolved.items()):
+        require(clock_net(name) in found,
+                "%s: unknown clock %s, neither in the clock table nor a clock net of the "
+                "design" % (where, name))
+
+
 def evaluate(design, rows, clocks, nextpnr):
     """Judge every listed crossing, the clock pairs and the paths that no row lists."""
     failures = []
@@ -510,12 +525,14 @@ def print_result(result):
 
 def routed_check(args):
     clocks = read_clocks(args.clocks)
-    rows = read_table(args.table, clocks)
+    unresolved = {}
+    rows = read_table(args.table, clocks, unresolved)
     failed = 0
     for seed_dir in args.seeds:
         print("== %s" % seed_dir)
         try:
             design = load_design(seed_dir)
+            resolve_clocks(design, unresolved)
             result = evaluate(design, rows, clocks, nextpnr_pairs(seed_dir))
         except CheckError as error:
             print("FAIL %s" % error)
@@ -577,7 +594,10 @@ def self_test():
     def case(label, path, expected, pairs=nextpnr):
         """expected: None for a clean pass, else (where, words) of the only failure."""
         print("== %s" % label)
-        result = evaluate(design, read_table(path, clocks), clocks, pairs)
+        unresolved = {}
+        rows = read_table(path, clocks, unresolved)
+        resolve_clocks(design, unresolved)
+        result = evaluate(design, rows, clocks, pairs)
         print_result(result)
         found = [(f["where"], f["reason"]) for f in result["failures"]]
         if expected is None:
@@ -651,6 +671,26 @@ def self_test():
              ("crossed_wires", "no connected path"))
         edited_table(table, path, without_data)
         case("handshake word left out of the table fails", path, ("unlisted", "from a to b"))
+
+        # A clock name that is neither in the clock table nor a clock net of the design
+        def misnamed(rows):
+            rows[0]["to_clock"] = "clk_b_typo"
+            return rows
+
+        edited_table(table, path, misnamed)
+        print("== unknown clock name")
+        unresolved = {}
+        try:
+            read_table(path, dict(clocks), unresolved)
+            resolve_clocks(design, unresolved)
+            message = "accepted"
+        except CheckError as error:
+            message = str(error)
+        good = "unknown clock clk_b_typo" in message
+        print(message)
+        print("self-test unknown clock name fails: %s" %
+              ("as expected" if good else "NOT as expected"))
+        outcomes.append(good)
 
     passed = sum(outcomes)
     print("crossing self-test: %d of %d cases as expected" % (passed, len(outcomes)))
