@@ -36,6 +36,7 @@ CHECKS = [
     ("netlist-core", ["bash", "tb/release/netlist_core.sh"], 1800),
     ("synth-pack", ["make", "--no-print-directory", "pack"], 3600),
     ("closure-self-test", ["python3", "flow/report.py", "closure-self-test"], 300),
+    ("crossing-tests", ["bash", "tests/flow/crossing/run.sh"], 600),
     ("planted-faults", ["make", "--no-print-directory", "faults"], 3600),
 ]
 
