@@ -1,6 +1,6 @@
-// Three unrelated clocks with one crossing of each kind, for the crossing check's tests.
-// The handshake request from clk_b to clk_c is the only path between that pair, so its
-// measured delay can be compared with the clock-pair figure from nextpnr.
+// Three unrelated clocks with one crossing of each kind, for the crossing check tests.
+// The handshake request is the only path from clk_b to clk_c, so its delay can be
+// compared with the clock-pair figure from nextpnr.
 module crossing_test_top (
     input  logic       clk_a,
     input  logic       clk_b,
@@ -16,10 +16,10 @@ module crossing_test_top (
 );
 
   // Write pointer, Gray coded
-  logic [3:0] write_count = '0;
+  logic [3:0] write_count;
   logic [3:0] next_gray;
-  logic [3:0] write_gray = '0;
-  logic       clear_hold = 1'b0;
+  logic [3:0] write_gray;
+  logic       clear_hold;
 
   assign next_gray = write_count ^ (write_count >> 1);
 
@@ -30,8 +30,8 @@ module crossing_test_top (
   end
 
   // Pointer synchronizer and decode
-  logic [3:0] gray_meta = '0;
-  logic [3:0] gray_sync = '0;
+  logic [3:0] gray_meta;
+  logic [3:0] gray_sync;
 
   always_ff @(posedge clk_b) begin
     gray_meta <= write_gray;
@@ -40,10 +40,10 @@ module crossing_test_top (
   end
 
   // Handshake, clk_b side
-  logic request = 1'b0;
-  logic acknowledge_meta = 1'b0;
-  logic acknowledge_sync = 1'b0;
-  logic acknowledge = 1'b0;
+  logic request;
+  logic acknowledge_meta;
+  logic acknowledge_sync;
+  logic acknowledge;
 
   always_ff @(posedge clk_b) begin
     acknowledge_meta <= acknowledge;
@@ -64,8 +64,8 @@ module crossing_test_top (
   end
 
   // Handshake, clk_c side
-  logic request_meta = 1'b0;
-  logic request_sync = 1'b0;
+  logic request_meta;
+  logic request_sync;
 
   always_ff @(posedge clk_c) begin
     request_meta <= request;
@@ -74,17 +74,17 @@ module crossing_test_top (
   end
 
   // Status sampled in clk_c
-  logic [1:0] status_word = '0;
+  logic [1:0] status_word;
 
   always_ff @(posedge clk_c) status_word <= reset_stage[1] ? 2'b00 : status;
 
   always_ff @(posedge clk_c) ready <= !reset_stage[1];
 
   // Status parity into clk_a
-  // The parity is formed in clk_a's first stage on purpose, so this crossing has one LUT
-  // between its launch and capture flops.
-  logic parity_meta = 1'b0;
-  logic parity_sync = 1'b0;
+  // Logic in front of a synchronizer is normally avoided. The parity is kept there so that
+  // this crossing has one LUT between its launch and capture flops.
+  logic parity_meta;
+  logic parity_sync;
 
   always_ff @(posedge clk_a) begin
     parity_meta <= status_word[0] ^ status_word[1];
