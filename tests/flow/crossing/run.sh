@@ -9,6 +9,7 @@ table=$here/crossings.csv
 
 passed=0
 failed=0
+passing=" "
 pass() {
   echo "PASS $1: $2"
   passed=$((passed + 1))
@@ -67,8 +68,11 @@ run_check() {
   code=$?
 }
 
+# The line that gives the check's reason, not its own count of rows
 last_line() {
-  grep -v '^\s*$' "$out/$1.log" | tail -n 1
+  local lines
+  lines=$(grep -v -E '^\s*$|[0-9]+ passed, [0-9]+ failed' "$out/$1.log")
+  echo "$lines" | grep -i -E 'fail|error' | tail -n 1 | grep . || echo "$lines" | tail -n 1
 }
 
 # An exit from a signal, a time-out or a Python traceback is a crash, never a failure
@@ -82,21 +86,25 @@ expect_pass() {
   run_check "$name" "$@"
   if [ "$code" -eq 0 ]; then
     pass "$name" "exit 0"
+    passing="$passing $name "
   else
     fail "$name" "exit $code, $(last_line "$name")"
   fi
 }
 
+# A failure counts only when its control, the same run without the defect, has passed
 expect_fail() {
-  local name=$1
-  shift
+  local name=$1 control=$2
+  shift 2
   run_check "$name" "$@"
   if crashed "$name"; then
     fail "$name" "crashed with exit $code, $(last_line "$name")"
-  elif [ "$code" -ne 0 ]; then
-    pass "$name" "exit $code, $(last_line "$name")"
-  else
+  elif [ "$code" -eq 0 ]; then
     fail "$name" "exit 0"
+  elif [[ $passing != *" $control "* ]]; then
+    fail "$name" "exit $code, but its control $control did not pass"
+  else
+    pass "$name" "exit $code, $(last_line "$name")"
   fi
 }
 
@@ -145,8 +153,9 @@ bound_tests() {
   echo "    $crossing: nextpnr $delay ns, bounds $above ns and $below ns"
   results table "$table" "$crossing" "$above" "$out/tables/${label}_above.csv"
   results table "$table" "$crossing" "$below" "$out/tables/${label}_below.csv"
-  expect_fail ${label}_just_above_fails --table "$out/tables/${label}_above.csv" "$out/seed1"
   expect_pass ${label}_just_below_passes --table "$out/tables/${label}_below.csv" "$out/seed1"
+  expect_fail ${label}_just_above_fails ${label}_just_below_passes \
+    --table "$out/tables/${label}_above.csv" "$out/seed1"
 }
 bound_tests handshake_request clk_b clk_c bound
 bound_tests clear_reset clk_a clk_c long_bound
@@ -158,13 +167,16 @@ bound_tests clear_reset clk_a clk_c long_bound
   > "$out/tables/capture_undriven.csv"
 { cat "$table"; echo "second_stage,clk_a,clk_b,write_gray_*,gray_sync_*,4.0,capture one flop too late"; } \
   > "$out/tables/capture_second_stage.csv"
-expect_fail launch_unmatched_fails --table "$out/tables/launch_unmatched.csv" "$out/seed1"
-expect_fail capture_undriven_fails --table "$out/tables/capture_undriven.csv" "$out/seed1"
-expect_fail capture_second_stage_fails --table "$out/tables/capture_second_stage.csv" "$out/seed1"
+expect_fail launch_unmatched_fails correct_table_passes \
+  --table "$out/tables/launch_unmatched.csv" "$out/seed1"
+expect_fail capture_undriven_fails correct_table_passes \
+  --table "$out/tables/capture_undriven.csv" "$out/seed1"
+expect_fail capture_second_stage_fails correct_table_passes \
+  --table "$out/tables/capture_second_stage.csv" "$out/seed1"
 
 # Reset assertion without a bound
 # The correct table passes with this row far above the 4.0 ns that every other row must
-# meet. The control gives the row that bound and must fail.
+# meet. Given that bound, the same row must fail.
 if reset=$(results pair "$out/seed1" clk_a clk_c 2>&1) \
    && awk -v d="$reset" 'BEGIN { exit !(d > 4.0) }'; then
   expect_pass none_row_long_delay_passes --table "$table" "$out/seed1"
@@ -172,7 +184,8 @@ else
   fail none_row_long_delay_passes "reset assertion not above 4.0 ns on seed 1: $reset"
 fi
 results table "$table" clear_reset 4.0 "$out/tables/reset_bounded.csv"
-expect_fail none_row_control_bounded_fails --table "$out/tables/reset_bounded.csv" "$out/seed1"
+expect_fail none_row_given_bound_fails correct_table_passes \
+  --table "$out/tables/reset_bounded.csv" "$out/seed1"
 
 # Inputs that cannot be read
 mkdir -p "$out/seed_missing" "$out/seed_truncated"
@@ -180,9 +193,13 @@ cp "$out/seed1/report.json" "$out/seed1/nextpnr.log" "$out/seed_missing/"
 cp "$out/seed1/report.json" "$out/seed1/nextpnr.log" "$out/seed_truncated/"
 head -c 100000 "$out/seed1/routed.json" > "$out/seed_truncated/routed.json"
 results table "$table" handshake_request "4 ns" "$out/tables/bad_bound.csv"
-expect_fail missing_table_fails --table "$out/tables/absent.csv" "$out/seed1"
-expect_fail bad_bound_fails --table "$out/tables/bad_bound.csv" "$out/seed1"
-expect_fail missing_routed_json_fails --table "$table" "$out/seed1" "$out/seed_missing"
-expect_fail truncated_routed_json_fails --table "$table" "$out/seed1" "$out/seed_truncated"
+expect_fail missing_table_fails correct_table_passes \
+  --table "$out/tables/absent.csv" "$out/seed1"
+expect_fail bad_bound_fails correct_table_passes \
+  --table "$out/tables/bad_bound.csv" "$out/seed1"
+expect_fail missing_routed_json_fails correct_table_passes \
+  --table "$table" "$out/seed1" "$out/seed_missing"
+expect_fail truncated_routed_json_fails correct_table_passes \
+  --table "$table" "$out/seed1" "$out/seed_truncated"
 
 finish

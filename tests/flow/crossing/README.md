@@ -39,14 +39,16 @@ seeds) is well above the 4.0 ns that every other row must meet.
 | `capture_undriven_fails` | an added row whose capture flops are not driven from its launch flops |
 | `capture_second_stage_fails` | an added row whose capture pattern names the second synchronizer stage |
 | `none_row_long_delay_passes` | the correct table, with the reset assertion above every other bound |
-| `none_row_control_bounded_fails` | the reset assertion given the 4.0 ns bound |
+| `none_row_given_bound_fails` | the reset assertion given the 4.0 ns bound |
 | `missing_table_fails` | `--table` names no file |
 | `bad_bound_fails` | the request bound reads `4 ns` |
 | `missing_routed_json_fails` | a second seed folder without `routed.json` |
 | `truncated_routed_json_fails` | a second seed folder whose `routed.json` is cut short |
 
-A case that expects a failure also fails when the check crashes (a Python traceback, a
-signal or a time-out after 120 s). The check's JSON layout is not fixed, so `results.py`
+A case that expects a failure passes only on a clean non-zero exit, and only when its
+control (the same run without the defect, `correct_table_passes` or the bound just
+below) has passed. A crash (a Python traceback, a signal or a time-out after 120 s) is
+never taken for a failure. The check's JSON layout is not fixed, so `results.py`
 takes a row to be any object that carries the crossing's name, and its delay to be the
 one number in it whose key contains `delay` and does not name a bound, a limit or a pair.
 The runner prints `N passed, N failed` and exits 1 if any case fails or the check is
