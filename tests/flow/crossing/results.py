@@ -56,13 +56,16 @@ def find_rows(node, crossing):
             yield from find_rows(value, crossing)
 
 
+# The delay may sit in the row itself or in an object nested in it (its worst path)
 def measured(row):
     values = []
     for key, value in row.items():
         lowered = key.lower()
-        if isinstance(value, bool) or not isinstance(value, (int, float)):
+        if any(word in lowered for word in NOT_MEASURED):
             continue
-        if "delay" in lowered and not any(word in lowered for word in NOT_MEASURED):
+        if isinstance(value, dict):
+            values.extend(measured(value))
+        elif isinstance(value, (int, float)) and not isinstance(value, bool) and "delay" in lowered:
             values.append(value)
     return values
 
@@ -118,7 +121,7 @@ def command_pairs(arguments):
         seen = row_delay(arguments.seed_dir, row["crossing"])
         good = abs(seen - expected) <= arguments.tolerance
         failures += not good
-        print("%-12s check %.3f ns, nextpnr %s -> %s %.3f ns%s"
+        print("%-22s check %.3f ns, nextpnr %s -> %s %.3f ns%s"
               % (row["crossing"], seen, row["from_clock"], row["to_clock"], expected,
                  "" if good else "  (differs)"))
     if failures:

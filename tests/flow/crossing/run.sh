@@ -6,6 +6,7 @@ root=$(cd "$here/../../.." && pwd)
 out=$root/build/crossing_tests
 check=$root/flow/crossing_check.py
 table=$here/crossings.csv
+options=(--clocks "$here/clock_table.csv")
 
 passed=0
 failed=0
@@ -64,7 +65,7 @@ run_check() {
   shift
   find "$out" -mindepth 2 -path "$out/seed*" -name '*.json' \
     ! -name routed.json ! -name report.json -delete
-  (cd "$root" && timeout 120 python3 "$check" routed "$@") > "$out/$name.log" 2>&1
+  (cd "$root" && timeout 120 python3 "$check" routed "${options[@]}" "$@") > "$out/$name.log" 2>&1
   code=$?
 }
 
@@ -107,6 +108,14 @@ expect_fail() {
     pass "$name" "exit $code, $(last_line "$name")"
   fi
 }
+
+# Command line with no clock table
+# The check finds the design's clocks through --clocks. This case leaves it out, as the
+# check's description does, and expects the correct table to pass all the same.
+saved=("${options[@]}")
+options=()
+expect_pass command_without_clocks_passes --table "$table" "$out/seed1" "$out/seed2"
+options=("${saved[@]}")
 
 # Correct table, both seeds
 expect_pass correct_table_passes --table "$table" "$out/seed1" "$out/seed2"

@@ -18,6 +18,9 @@ with `synth_ecp5` and routes it for the LFE5U-85F on seeds 1 and 2, in about 5 s
 | `status_parity` | `clk_c` to `clk_a` | two status flops, then one LUT | first synchronizer stage | 4.0 ns |
 | `clear_reset` | `clk_a` to `clk_c` | clear register | both stages of the reset synchronizer (preset) | none |
 
+The clock names in the table are those of `clock_table.csv`, which follows the format
+of the project's clock table and is passed to the check with `--clocks`.
+
 Every crossing is the only one between its two clocks, so its worst path must equal
 nextpnr's maximum delay for that clock pair (the critical path of the pair in
 `report.json`, clock-to-out through setup, with no clock skew). The handshake request is
@@ -29,6 +32,7 @@ seeds) is well above the 4.0 ns that every other row must meet.
 
 | Case | Expected |
 |---|---|
+| `command_without_clocks_passes` | the table above passes on both seeds with no `--clocks` option |
 | `correct_table_passes` | the table above passes on both seeds |
 | `json_lists_every_row_seed1`, `_seed2` | the JSON that the check writes into each seed folder names every row |
 | `single_path_pair_seed1`, `_seed2` | the request delay equals nextpnr's `clk_b` to `clk_c` figure within 0.01 ns |
