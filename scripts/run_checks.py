@@ -32,11 +32,11 @@ CHECKS = [
     ("top-rgmii-self-test", ["python3", "tb/top/run.py", "--rgmii-self-test", "--jobs", "3"], 900),
     ("top-two-timeout-self-test", ["python3", "tb/top/run.py", "--two-timeout-self-test"], 900),
     ("keep-check", ["bash", "tb/top/keep_check/run.sh"], 600),
+    ("crossing-tests", ["bash", "tests/flow/crossing/run.sh"], 600),
     ("four-state", ["bash", "tb/release/icarus.sh"], 1200),
     ("netlist-core", ["bash", "tb/release/netlist_core.sh"], 1800),
     ("synth-pack", ["make", "--no-print-directory", "pack"], 3600),
     ("closure-self-test", ["python3", "flow/report.py", "closure-self-test"], 300),
-    ("crossing-tests", ["bash", "tests/flow/crossing/run.sh"], 600),
     ("planted-faults", ["make", "--no-print-directory", "faults"], 3600),
 ]
 
