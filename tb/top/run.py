@@ -1684,6 +1684,8 @@ def main():
     parser.add_argument("--build-dir", type=Path, default=BUILD, help="build and case folders")
     parser.add_argument("--include", action="append", default=[], help="include folder")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--opt-level", choices=["0", "1", "2", "g", "s"],
+                        help="C++ optimization of the build in place of -O2, for a large netlist")
     parser.add_argument("--reference", type=Path,
                         help="build folder of an RTL run whose packets are expected")
     parser.add_argument("--self-test", action="store_true",
@@ -1744,6 +1746,8 @@ def main():
         else:
             start = time.time()
             extra = ["--coverage-line"] if args.coverage else []
+            if args.opt_level:
+                extra += ["-CFLAGS", f"-O{args.opt_level}"]
             ok, binary = build(sources, args.define, build_dir, min(args.jobs, 6), args.include,
                                extra)
             reason = f"build failed, see {build_dir / 'build.log'}"
