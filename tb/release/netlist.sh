@@ -115,10 +115,10 @@ wait $gate_pid
 verdict $? "smoke and $training on the netlist ($(( $(date +%s) - start )) s)"
 cat "$out/gate.out"
 
-python3 tb/release/compare_eyes.py "$out/rtl/$training" "$out/gate/$training" \
-  > "$out/eyes.out" 2>&1
-verdict $? "$training: eye edges and chosen taps of the netlist equal to the RTL"
-cat "$out/eyes.out"
+python3 tb/release/compare_reads.py "$out/rtl/$training" "$out/gate/$training" \
+  > "$out/reads.out" 2>&1
+verdict $? "$training: eye edges, chosen taps and every other register read equal to the RTL"
+cat "$out/reads.out"
 
 # Counts of the netlist packets rebuilt from the flags of the model run on the RTL log
 summary=$out/gate/summary.json
@@ -135,10 +135,10 @@ verdict $? "installed DP16KD blackbox replaced by tb/release/DP16KD.v"
 wait $edited_pid
 echo "$training on the netlist with MOVE tied low, $(( $(date +%s) - start )) s:"
 cat "$edited/gate.out"
-python3 tb/release/compare_eyes.py "$out/rtl/$training" "$edited/gate/$training" \
-  > "$edited/eyes.out" 2>&1
+python3 tb/release/compare_reads.py "$out/rtl/$training" "$edited/gate/$training" \
+  > "$edited/reads.out" 2>&1
 status=$?
-cat "$edited/eyes.out"
-[ $status -ne 0 ] && grep -Eq "^FAIL eye words.* pair 1\.3 (left|right|chosen) " "$edited/eyes.out"
+cat "$edited/reads.out"
+[ $status -ne 0 ] && grep -Eq "^FAIL eye words.* pair 1\.3 (left|right|chosen) " "$edited/reads.out"
 verdict $? "eye comparison fails at pair 1.3 on the netlist with its MOVE tied low"
 finish
