@@ -9,12 +9,12 @@ import struct
 import sys
 import zlib
 
-from region_check import chain_regions
-from regions import REGION_TABLE, TableError, assign, read_regions
+from regions import (REGION_TABLE, REST, TableError, design_from_module, membership,
+                     read_link_clocks, read_regions)
 
-# Cell name pattern to unit and colour, first match wins. Link cells that a region pattern
-# catches are drawn apart from the rest of their link before this table is tried.
-LINK_REGION = ("link regions (table)", (230, 40, 40))
+# Cell name pattern to unit and colour, first match wins. Cells that belong to a link region
+# are drawn apart from the rest of their link before this table is tried.
+LINK_REGION = ("link regions", (230, 40, 40))
 UNITS = [
     (r"g_link_io\[", "link I/O", (255, 140, 0)),
     (r"^u_chip\.g_link\[", "link core-clock side", (255, 220, 60)),
@@ -49,14 +49,27 @@ FONT = {
 GLYPH_WIDTH, GLYPH_HEIGHT = 6, 7
 
 
-def routed_cells(path):
-    """Cells of a routed nextpnr design, which holds one flattened module."""
+def routed_module(path):
+    """The one flattened module of a routed nextpnr design."""
     with open(path) as handle:
         design = json.load(handle)
     modules = design.get("modules", {})
     if len(modules) != 1:
         sys.exit("expected one module in %s, found %d" % (path, len(modules)))
-    return next(iter(modules.values())).get("cells", {})
+    return next(iter(modules.values()))
+
+
+def routed_cells(path):
+    return routed_module(path).get("cells", {})
+
+
+def link_owner(module, regions):
+    """Link region of every cell that belongs to one, as the placer script decides it."""
+    try:
+        owner, _, _ = membership(design_from_module(module), regions, read_link_clocks())
+    except TableError as error:
+        sys.exit("region table: %s" % error)
+    return {cell: region for cell, region in owner.items() if region != REST}
 
 
 def classify(name, region):
@@ -125,9 +138,9 @@ def main():
         regions = read_regions(args.table)
     except TableError as error:
         sys.exit("region table: %s" % error)
-    cells = routed_cells(args.routed_json)
-    owner = assign(cells, regions)
-    owner.update(chain_regions(cells, owner))
+    module = routed_module(args.routed_json)
+    cells = module.get("cells", {})
+    owner = link_owner(module, regions)
 
     tiles = collections.defaultdict(collections.Counter)
     colours = {}

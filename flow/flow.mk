@@ -37,13 +37,14 @@ FORCE:
 $(SHELL_BUILD)/synth.stamp: FORCE
 	$(PYTHON) flow/stamp.py $@ $(RTL_SYNTH) flow/synth.ys
 
-# The region table and its script generator are placement inputs, so an edited region
-# places again
+# The region table, the clock table (a link's clock names its flip-flops) and the script
+# generator are placement inputs, so an edited region places again
 REGION_TABLE = constraints/regions.csv
+CLOCK_TABLE  = constraints/clock_table.csv
 PRE_PLACE    = $(SHELL_BUILD)/pre_place.py
 
 $(SHELL_BUILD)/pnr.stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) flow/regions.py
+	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) $(CLOCK_TABLE) flow/regions.py
 
 $(PRE_PLACE): $(SHELL_BUILD)/pnr.stamp
 	$(PYTHON) flow/regions.py script $@
@@ -90,10 +91,16 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
+# The static legaliser never gives up on a cluster that no location satisfies, so the run
+# has a time limit. A run takes 16 to 29 minutes; one stopped by the limit leaves exit
+# code 124 and no report, and every report fails it.
+PNR_TIME_LIMIT = 3600
+
 $(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLACE)
 	mkdir -p $(SHELL_BUILD)/seed$*
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
-	  --pre-place $(PRE_PLACE) \
+	rm -f $@ $(SHELL_BUILD)/seed$*/routed.json $(SHELL_BUILD)/seed$*/tc_fpga_top.config
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) \
+	  --placer static --pre-place $(PRE_PLACE) \
 	  --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \
@@ -129,13 +136,16 @@ report:
 	  || status=1; \
 	exit $$status
 
-# Link regions against the device, the link pins and the unit report, without placement.
-# The pack check runs both, so the netlist and the unit report are built by one CI check.
-check-regions: $(TOP_JSON) $(SHELL_BUILD)/units.json
-	$(PYTHON) flow/region_check.py static $(TOP_JSON) $(SHELL_BUILD)/units.json
+# Link regions against the device, the link pins, the packed clusters and the unit report,
+# without placement. The pack check runs both after it writes the packed design, so the
+# netlist and the unit report are built by one CI check.
+PACKED_JSON = $(SHELL_BUILD)/packed.json
 
-region-self-test: $(TOP_JSON) $(SHELL_BUILD)/units.json
-	$(PYTHON) flow/region_check.py self-test $(TOP_JSON) $(SHELL_BUILD)/units.json
+check-regions: $(SHELL_BUILD)/units.json
+	$(PYTHON) flow/region_check.py static $(PACKED_JSON) $(SHELL_BUILD)/units.json
+
+region-self-test: $(SHELL_BUILD)/units.json
+	$(PYTHON) flow/region_check.py self-test $(PACKED_JSON) $(SHELL_BUILD)/units.json
 
 bitstream: $(SHELL_BUILD)/tc_fpga_top.bit
 

@@ -8,8 +8,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan import classify, routed_cells  # noqa: E402
-from regions import assign, read_regions  # noqa: E402
+from floorplan import classify, link_owner, routed_module  # noqa: E402
+from regions import read_regions  # noqa: E402
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF")
@@ -21,10 +21,9 @@ def main():
     parser.add_argument("routed_json")
     args = parser.parse_args()
 
-    cells = routed_cells(args.routed_json)
-
-    regions = read_regions()
-    in_region = assign(cells.keys(), regions)
+    module = routed_module(args.routed_json)
+    cells = module.get("cells", {})
+    in_region = link_owner(module, read_regions())
     spots = collections.defaultdict(list)
     counts = collections.defaultdict(collections.Counter)
     rows = collections.defaultdict(lambda: collections.defaultdict(set))

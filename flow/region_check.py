@@ -10,10 +10,16 @@ import sys
 import tempfile
 
 from gen_lpf import DEVICE, PACKAGE, PIN_TABLE, trellis_database
-from regions import COLUMNS, REGION_TABLE, TableError, assign, read_regions
+from regions import (COLUMNS, PLACED_TYPES, REGION_TABLE, REST, TableError, constrain,
+                     describe_conflicts, design_from_json, design_from_module, inside,
+                     link_of_flop, membership, read_link_clocks, read_regions)
 
 # A row's patterns must catch this share of its units' LUT4 and flip-flops
 COVERAGE = 0.90
+
+# The link-clock side of a part must hold at least this share of the part's flip-flops in
+# the unit report, so that a clock name that matches nothing cannot pass with an empty set
+LINK_SIDE_MINIMUM = 0.20
 
 # Slices of a PLC tile: four, each with two LUT4 and two flip-flops
 SITES_PER_TILE = 8
@@ -27,9 +33,10 @@ RAM_TYPES = {"DP16KD"}
 # clock muxes the first site of a group is in the right-hand EBR_CMUX tile.
 EBR_SITE_TILES = re.compile(r"MIB_EBR[0246]$|EBR_CMUX_[UL]R$")
 
+# Block RAM inputs of one port, A or B
+RAM_PORT = re.compile(r"^(AD|DI|CE|OCE|WE|RST|CS|CLK)([AB])\d*$")
+
 LINK_PREFIX = "u_chip.g_link[%d]."
-CLOCK_TABLE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
-                           "constraints", "clock_table.csv")
 DATA_PAIRS = 4
 
 
@@ -57,6 +64,10 @@ def link_number(region):
     return int(match.group(1))
 
 
+def percent(part, whole):
+    return 100.0 * part / whole if whole else 100.0
+
+
 # Device facts
 
 class Device:
@@ -80,12 +91,11 @@ class Device:
         self.package = iodb["packages"][PACKAGE]
 
     def inside(self, sites, box):
-        x_min, y_min, x_max, y_max = box
-        return sum(1 for x, y in sites if x_min <= x <= x_max and y_min <= y <= y_max)
+        return sum(1 for x, y in sites if inside(box, x, y))
 
 
 def link_pins(device, link, pin_table=PIN_TABLE):
-    """Port, pin and I/O row of the data and pause pins of one link."""
+    """Port, pin, I/O column and I/O row of the data and pause pins of one link."""
     require(os.path.exists(pin_table), "missing file %s" % pin_table)
     with open(pin_table, newline="") as handle:
         table = {row["port"]: row["pin"] for row in csv.DictReader(handle)}
@@ -97,81 +107,140 @@ def link_pins(device, link, pin_table=PIN_TABLE):
         require(port in table, "the pin table has no port %s" % port)
         site = device.package.get(table[port])
         require(site is not None, "pin %s of %s is not in %s" % (table[port], port, PACKAGE))
-        pins.append((port, table[port], site["row"]))
+        pins.append((port, table[port], site["col"], site["row"]))
     return pins
 
 
-# Synthesized netlist and unit report
-
-def netlist_cells(path):
-    """Name, as nextpnr will give it, and type of every cell of a hierarchical netlist."""
-    modules = load_json(path).get("modules")
-    require(modules, "%s has no modules" % path)
-    tops = [name for name, module in modules.items()
-            if module.get("attributes", {}).get("top")]
-    require(len(tops) == 1, "%s has %d top modules" % (path, len(tops)))
-    cells = {}
-
-    def walk(module, prefix):
-        for name, cell in modules[module].get("cells", {}).items():
-            kind = cell["type"]
-            child = modules.get(kind)
-            if child is not None and not child.get("attributes", {}).get("blackbox") \
-                    and child.get("cells"):
-                walk(kind, prefix + name + ".")
-            elif kind != "$scopeinfo":
-                cells[prefix + name] = kind
-
-    walk(tops[0], "")
-    return cells
-
+# Unit report
 
 def weight(kind):
+    """LUT4, flip-flops and block RAMs of a cell of the unit report."""
     return (LUT_WEIGHTS.get(kind, 0), 1 if kind in FLOP_TYPES else 0,
             1 if kind in RAM_TYPES else 0)
 
 
-def expected_usage(report, modules, link):
-    """LUT4, FF and EBR of the instances of modules under one link, with their descendants."""
-    stats = report["modules"]
+def packed_weight(kind):
+    """The same for a packed cell, in which a carry is two combinational cells."""
+    return (1 if kind == "TRELLIS_COMB" else 0, 1 if kind in FLOP_TYPES else 0,
+            1 if kind in RAM_TYPES else 0)
+
+
+def report_instances(report, link):
+    """Module of every instance under one link, by instance path."""
     path = "tc_fpga_top." + LINK_PREFIX % link
     found = {}
-    for key in stats:
+    for key in report["modules"]:
         match = re.fullmatch(r"\\?(\w+)\$(.+)", key)
-        if match and match.group(1) in modules and match.group(2).startswith(path):
-            found[match.group(2)] = (match.group(1), key)
-    missing = set(modules) - {module for module, _ in found.values()}
-    require(not missing, "the unit report has no %s under link %d" %
-            (", ".join(sorted(missing)), link))
+        if match and match.group(2).startswith(path):
+            found[match.group(2)[len("tc_fpga_top."):]] = (match.group(1), key)
+    return found
 
-    def walk(key, count, totals):
-        cells = stats[key].get("num_cells_by_type")
-        require(cells is not None, "unit report module %s has no cell counts" % key)
+
+def report_usage(report, key, skip=()):
+    """LUT4, FF and EBR of one instance of the unit report with its descendants, leaving out
+    the instances of the modules in skip."""
+    stats = report["modules"]
+
+    def walk(entry, count, totals):
+        cells = stats[entry].get("num_cells_by_type")
+        require(cells is not None, "unit report module %s has no cell counts" % entry)
         for kind, number in cells.items():
             child = "\\" + kind if "\\" + kind in stats else kind
             if child in stats:
-                walk(child, count * number, totals)
+                if kind.split("$")[0] not in skip:
+                    walk(child, count * number, totals)
             else:
                 for index, amount in enumerate(weight(kind)):
                     totals[index] += count * number * amount
 
     totals = [0, 0, 0]
-    for instance in sorted(found):
-        if any(instance.startswith(other + ".") for other in found):
-            continue
-        walk(found[instance][1], 1, totals)
+    walk(key, 1, totals)
     return totals
 
 
-def first_rows(names, regions):
-    """Index of the table row whose pattern catches each name first, as the placer script does."""
-    rows = [{"name": index, "units": [unit]}
-            for index, (_, unit) in enumerate(table_rows(regions))]
-    return assign(names, rows)
+def expected_usage(report, modules, link):
+    """LUT4, FF and EBR of the instances of modules under one link, with their descendants."""
+    found = {path: entry for path, entry in report_instances(report, link).items()
+             if entry[0] in modules}
+    missing = set(modules) - {module for module, _ in found.values()}
+    require(not missing, "the unit report has no %s under link %d" %
+            (", ".join(sorted(missing)), link))
+    totals = [0, 0, 0]
+    for path in sorted(found):
+        if any(path.startswith(other + ".") for other in found):
+            continue
+        for index, amount in enumerate(report_usage(report, found[path][1])):
+            totals[index] += amount
+    return totals
 
 
-def table_rows(regions):
-    return [(region, unit) for region in regions for unit in region["units"]]
+# The link-clock side of a part of a link
+
+def part_cells(design, report, region, module):
+    """Placed cells of one part of a link, and its unit report entry. The part of the link
+    module itself is what synthesis flattens into it: its own cells and every instance
+    that no other row of the region names."""
+    link = link_number(region)
+    instances = report_instances(report, link)
+    if module == "tc_link":
+        named = {name for unit in region["units"] for name in unit["modules"]
+                 if not name.endswith("/link")}
+        named.add("tc_link_bridge")
+        roots = [path for path, (kind, _) in instances.items() if kind == module]
+        require(len(roots) == 1, "the unit report has %d tc_link under link %d" %
+                (len(roots), link))
+        skipped = [path for path, (kind, _) in instances.items() if kind in named]
+        prefix = roots[0] + "."
+        cells = [cell for cell in design.types if cell.startswith(prefix) and
+                 not any(cell.startswith(path + ".") for path in skipped)]
+        usage = report_usage(report, instances[roots[0]][1], skip=named)
+    else:
+        paths = [path for path, (kind, _) in instances.items() if kind == module]
+        require(paths, "the unit report has no %s under link %d" % (module, link))
+        cells = [cell for cell in design.types
+                 if any(cell.startswith(path + ".") for path in paths)]
+        usage = [sum(values) for values in zip(*[report_usage(report, instances[path][1])
+                                                 for path in paths])]
+    return [cell for cell in cells if design.types[cell] in PLACED_TYPES], usage
+
+
+def link_side(design, cells, link, clocks):
+    """The part's flip-flops on the link clock, its block RAMs, and the combinational cells
+    (the packer's carry cells included) that feed them through logic alone."""
+    cells = set(cells)
+    flops = {cell for cell in cells if link_of_flop(design, cell, clocks) == link}
+    rams = {cell for cell in cells if design.types[cell] == "DP16KD"}
+    logic = set()
+    pending = [(cell, None) for cell in flops]
+
+    # A block RAM's write port is on the link clock, its read port on the core clock
+    for ram in rams:
+        sides = {}
+        for port in design.pins[ram]:
+            match = RAM_PORT.match(port)
+            if match:
+                sides.setdefault(match.group(2), []).append(port)
+        for ports in sides.values():
+            clock = [port for port in ports if port.startswith("CLK")]
+            names = design.net_names.get(design.net(ram, clock[0]), set()) if clock else set()
+            if any(clocks.get(name) == link for name in names):
+                pending += [(ram, port) for port in ports]
+
+    while pending:
+        cell, only = pending.pop()
+        for port, net in design.pins[cell].items():
+            if only is not None and port != only:
+                continue
+            driver = design.drivers.get(net)
+            if driver is None or driver[0] == cell:
+                continue
+            source = driver[0]
+            if design.types.get(source) != "TRELLIS_COMB" or source in logic:
+                continue
+            if source in cells or source.startswith("$nextpnr_"):
+                logic.add(source)
+                pending.append((source, None))
+    return flops, rams, logic
 
 
 # Static check
@@ -181,22 +250,33 @@ def overlaps(first, second):
                 first[3] < second[1] or second[3] < first[1])
 
 
-def percent(part, whole):
-    return 100.0 * part / whole if whole else 100.0
+def row_catches(design, regions):
+    """Table row (region, unit) whose pattern catches each placed cell first."""
+    rows = [(region, unit, re.compile(unit["pattern"]))
+            for region in regions for unit in region["units"]]
+    caught = {}
+    for cell, kind in design.types.items():
+        if kind not in PLACED_TYPES:
+            continue
+        for region, unit, pattern in rows:
+            if pattern.search(cell):
+                caught[cell] = (region["name"], unit["unit"])
+                break
+    return caught
 
 
-def static_check(regions, device, cells, report):
+def static_check(regions, device, design, report, clocks):
     """Print the table of each region; return a list of (region, kind, text) failures."""
     failures = []
-    rows = table_rows(regions)
-    caught = first_rows(cells, regions) if cells is not None else {}
-    counts = [[0, 0, 0, 0] for _ in rows]
-    for name, index in caught.items():
-        lut, flop, ram = weight(cells[name])
-        counts[index][0] += lut
-        counts[index][1] += flop
-        counts[index][2] += ram
-        counts[index][3] += 1
+    owner = caught = None
+    if design is not None:
+        owner, reason, conflicts = membership(design, regions, clocks)
+        caught = row_catches(design, regions)
+        if conflicts:
+            for line in describe_conflicts(conflicts):
+                print("  %s" % line)
+            failures.append(("clusters", "split", "%d packed clusters span two regions" %
+                             len(conflicts)))
 
     for region in regions:
         name, edge, box = region["name"], region["edge"], region["box"]
@@ -212,22 +292,23 @@ def static_check(regions, device, cells, report):
             problems.append(("edge", "columns %d to %d miss the %s edge column %d" %
                              (x_min, x_max, edge, column)))
 
-        # Pin rows of the link
+        # I/O tiles of the link's data and pause pins
         pins = link_pins(device, link)
-        pin_rows = [row for _, _, row in pins]
-        outside = ["%s (%s, row %d)" % (port, pin, row) for port, pin, row in pins
-                   if not y_min <= row <= y_max]
-        print("  pin rows %d to %d of %s to %s" %
-              (min(pin_rows), max(pin_rows), pins[0][0], pins[-1][0]))
+        pin_rows = [row for _, _, _, row in pins]
+        outside = ["%s (%s, column %d, row %d)" % (port, pin, col, row)
+                   for port, pin, col, row in pins if not inside(box, col, row)]
+        print("  pins in columns %s, rows %d to %d, %s to %s" %
+              (" and ".join(str(c) for c in sorted({p[2] for p in pins})), min(pin_rows),
+               max(pin_rows), pins[0][0], pins[-1][0]))
         if outside:
-            problems.append(("pin rows", "rows %d to %d leave out %s" %
-                             (y_min, y_max, ", ".join(outside))))
+            problems.append(("pins", "the box leaves out %s" % ", ".join(outside)))
 
         # EBR row and sites
         ebr_rows = [row for row in device.ebr_rows if y_min <= row <= y_max]
         sites = device.inside(device.ebr_sites, box)
-        rams = sum(counts[index][2] for index, (owner, _) in enumerate(rows) if owner is region)
-        print("  EBR rows %s, %d EBR sites for %d caught block RAMs" %
+        rams = sum(1 for cell, region_name in (owner or {}).items()
+                   if region_name == name and design.types[cell] == "DP16KD")
+        print("  EBR rows %s, %d EBR sites for %d block RAMs" %
               (", ".join(map(str, ebr_rows)) or "none", sites, rams))
         if not ebr_rows or sites == 0:
             problems.append(("EBR", "holds no EBR row (EBR rows are %s)" %
@@ -240,70 +321,108 @@ def static_check(regions, device, cells, report):
             if other is not region and overlaps(box, other["box"]):
                 problems.append(("overlap", "overlaps region %s" % other["name"]))
 
-        # Coverage of each row, which needs the netlist
-        if cells is None:
-            for kind, text in problems:
-                print("  FAIL %s %s: %s" % (name, kind, text))
-                failures.append((name, kind, text))
-            print("  %s" % ("FAIL" if problems else "PASS"))
-            continue
-        print("  %-18s %8s %8s %7s %8s %8s %7s %4s %4s" %
-              ("unit", "LUT4", "expected", "%", "FF", "expected", "%", "EBR", "exp"))
-        region_lut = 0
-        for index, (owner, unit) in enumerate(rows):
-            if owner is not region:
-                continue
-            lut, flop, ram, number = counts[index]
-            region_lut += lut
-            if not unit["modules"]:
-                print("  %-18s %8d %8s %7s %8d %8s %7s %4d %4s" %
-                      (unit["unit"], lut, "-", "", flop, "-", "", ram, "-"))
-                if number == 0:
-                    problems.append(("coverage", "%s: the pattern catches no cell" % unit["unit"]))
-                continue
-            want = expected_usage(report, unit["modules"], link)
-            shares = [percent(lut, want[0]), percent(flop, want[1]), percent(ram, want[2])]
-            print("  %-18s %8d %8d %6.1f%% %8d %8d %6.1f%% %4d %4d" %
-                  (unit["unit"], lut, want[0], shares[0], flop, want[1], shares[1], ram, want[2]))
-            short = [kind for kind, share in zip(("LUT4", "FF", "EBR"), shares)
-                     if share < 100 * COVERAGE]
-            if number == 0:
-                problems.append(("coverage", "%s: the pattern catches no cell" % unit["unit"]))
-            elif short:
-                problems.append(("coverage", "%s: %s under %d %% of the unit report" %
-                                 (unit["unit"], " and ".join(short), 100 * COVERAGE)))
+        if design is not None:
+            problems += coverage(region, design, report, clocks, owner, caught)
 
-        # Fill of the box
-        tiles = device.inside(device.plc, box)
-        fill = percent(region_lut, SITES_PER_TILE * tiles) if tiles else float("inf")
-        print("  fill estimate: %d LUT4 in %d PLC tiles, %.1f %%" % (region_lut, tiles, fill))
-        if fill > 100:
-            problems.append(("fill", "%d LUT4 do not fit in %d PLC tiles" % (region_lut, tiles)))
+            # Fill of the box
+            members = [cell for cell, region_name in owner.items() if region_name == name]
+            lut = sum(packed_weight(design.types[cell])[0] for cell in members)
+            flops = sum(packed_weight(design.types[cell])[1] for cell in members)
+            tiles = device.inside(device.plc, box)
+            capacity = SITES_PER_TILE * tiles
+            print("  fill: %d LUT4 and %d flip-flops in %d PLC tiles, %.1f %% and %.1f %%" %
+                  (lut, flops, tiles, percent(lut, capacity), percent(flops, capacity)))
+            if lut > capacity or flops > capacity:
+                problems.append(("fill", "%d LUT4 and %d flip-flops do not fit in %d PLC tiles" %
+                                 (lut, flops, tiles)))
 
         for kind, text in problems:
             print("  FAIL %s %s: %s" % (name, kind, text))
             failures.append((name, kind, text))
         print("  %s" % ("FAIL" if problems else "PASS"))
+
+    if design is not None:
+        rest = [cell for cell, region_name in owner.items() if region_name == REST]
+        print("rest of the die: %d cells" % len(rest))
     return failures
 
 
-def run_static(table, netlist, units):
+def coverage(region, design, report, clocks, owner, caught):
+    """Each row against its units. A plain module row must catch 90 % of the unit report's
+    cells by name. A module/link row is held to the link-clock side of that part: 90 % of
+    it must land in the region, and the side itself may not be smaller than a fifth of the
+    part's flip-flops in the unit report."""
+    name, link = region["name"], link_number(region)
+    problems = []
+    print("  %-18s %8s %8s %7s %8s %8s %7s %4s %4s" %
+          ("unit", "LUT4", "expected", "%", "FF", "expected", "%", "EBR", "exp"))
+    for unit in region["units"]:
+        label = unit["unit"]
+        by_row = [cell for cell, row in caught.items() if row == (name, label)]
+        if not by_row:
+            problems.append(("coverage", "%s: the pattern catches no cell" % label))
+        sides = [module for module in unit["modules"] if module.endswith("/link")]
+        plain = [module for module in unit["modules"] if not module.endswith("/link")]
+        if plain:
+            got = [sum(packed_weight(design.types[cell])[index] for cell in by_row)
+                   for index in range(3)]
+            want = expected_usage(report, plain, link)
+            shares = [percent(g, w) for g, w in zip(got, want)]
+            print("  %-18s %8d %8d %6.1f%% %8d %8d %6.1f%% %4d %4d" %
+                  (label, got[0], want[0], shares[0], got[1], want[1], shares[1], got[2],
+                   want[2]))
+            short = [kind for kind, share in zip(("LUT4", "FF", "EBR"), shares)
+                     if share < 100 * COVERAGE]
+            if short and by_row:
+                problems.append(("coverage", "%s: %s under %d %% of the unit report" %
+                                 (label, " and ".join(short), 100 * COVERAGE)))
+        for module in sides:
+            cells, usage = part_cells(design, report, region, module[:-len("/link")])
+            flops, rams, logic = link_side(design, cells, name, clocks)
+            side = sorted(flops | rams | logic)
+            want = [sum(packed_weight(design.types[cell])[index] for cell in side)
+                    for index in range(3)]
+            got = [sum(packed_weight(design.types[cell])[index] for cell in side
+                       if owner.get(cell) == name) for index in range(3)]
+            shares = [percent(g, w) for g, w in zip(got, want)]
+            print("  %-18s %8d %8d %6.1f%% %8d %8d %6.1f%% %4d %4d  link side of %s" %
+                  (label, got[0], want[0], shares[0], got[1], want[1], shares[1], got[2],
+                   want[2], module))
+            minimum = LINK_SIDE_MINIMUM * usage[1]
+            print("  %-18s %d link-side flip-flops of %d in the unit report, at least %d" %
+                  ("", want[1], usage[1], minimum))
+            short = [kind for kind, share in zip(("LUT4", "FF", "EBR"), shares)
+                     if share < 100 * COVERAGE]
+            if short:
+                problems.append(("coverage", "%s: %s of the link side under %d %% in the region"
+                                 % (label, " and ".join(short), 100 * COVERAGE)))
+            if want[1] < minimum:
+                problems.append(("coverage", "%s: link side of %d flip-flops, below the "
+                                 "minimum of %d from the unit report" %
+                                 (label, want[1], minimum)))
+    return problems
+
+
+def run_static(table, packed, units):
     regions = read_regions(table)
+    clocks = read_link_clocks()
     device = Device()
-    cells = netlist_cells(netlist)
+    design = design_from_json(packed)
     report = load_json(units)
     require(report.get("modules"), "%s has no modules section" % units)
-    return regions, static_check(regions, device, cells, report)
+    return regions, static_check(regions, device, design, report, clocks)
 
 
 def run_geometry(table):
     regions = read_regions(table)
-    return regions, static_check(regions, Device(), None, None)
+    return regions, static_check(regions, Device(), None, None, None)
 
 
 def summary(label, regions, failures):
-    failed = len({region for region, _, _ in failures})
-    print("%s: %d passed, %d failed" % (label, len(regions) - failed, failed))
+    names = {region for region, _, _ in failures}
+    failed = len(names)
+    passed = len([r for r in regions if r["name"] not in names])
+    print("%s: %d passed, %d failed" % (label, passed, failed))
     return 1 if failed else 0
 
 
@@ -318,122 +437,74 @@ def bel_tile(cell):
     return int(match.group(1)), int(match.group(2))
 
 
-def chain_regions(cells, caught):
-    """Give each carry cell that the packer added the region of the chain it joins."""
-    chain_ports = ("FCI", "FCO")
-    by_bit = {}
-    for name, cell in cells.items():
-        for port in chain_ports:
-            for bit in cell.get("connections", {}).get(port, []):
-                if bit not in ("0", "1", "x"):
-                    by_bit.setdefault(bit, []).append(name)
-    added = {}
-    changed = True
-    while changed:
-        changed = False
-        for name, cell in cells.items():
-            if name in caught or name in added or not name.startswith("$nextpnr_"):
-                continue
-            for port in chain_ports:
-                neighbours = [other for bit in cell.get("connections", {}).get(port, [])
-                              for other in by_bit.get(bit, []) if other != name]
-                found = [caught.get(other) or added.get(other) for other in neighbours]
-                found = [region for region in found if region]
-                if found:
-                    added[name] = found[0]
-                    changed = True
-                    break
-    return added
-
-
-def link_clocks():
-    """Clock net of each link, from the clock table."""
-    require(os.path.exists(CLOCK_TABLE), "missing file %s" % CLOCK_TABLE)
-    with open(CLOCK_TABLE, newline="") as handle:
-        rows = list(csv.DictReader(handle))
-    return {int(row["clock"][4:]): row["object"] for row in rows
-            if re.fullmatch(r"link\d+", row["clock"])}
-
-
-def clock_of(cell, net_names):
-    bits = cell.get("connections", {}).get("CLK", [])
-    return net_names.get(bits[0]) if len(bits) == 1 else None
-
-
-def routed_check(path, regions, device):
-    """Print outside counts, free link cells and fill of one routed design; return failures."""
+def routed_check(path, regions, device, clocks):
+    """Print membership, cells outside their region and fill of one routed design; return
+    failures. Every placed cell has a region, the rest of the die included, and the boxes
+    do not overlap, so a cell outside its region is in the wrong place whatever it is."""
     modules = load_json(path).get("modules", {})
     require(len(modules) == 1, "%s has %d modules, expected one" % (path, len(modules)))
     module = next(iter(modules.values()))
     cells = module.get("cells")
     require(cells, "%s has no cells" % path)
-    net_names = {bit: name.replace("$glbnet$", "")
-                 for name, net in module.get("netnames", {}).items() for bit in net["bits"]}
-    clocks = link_clocks()
-    caught = assign(cells, regions)
-    carries = chain_regions(cells, caught)
-    owner = dict(caught)
-    owner.update(carries)
+    design = design_from_module(module)
+    owner, reason, conflicts = membership(design, regions, clocks)
     boxes = {region["name"]: region["box"] for region in regions}
 
-    tiles, outside, unplaced, carried = {}, {}, {}, {}
-    for name, cell in cells.items():
-        tile = bel_tile(cell)
-        tiles[name] = tile
-        region = owner.get(name)
-        if region is None:
-            continue
-        if name in carries:
-            carried[region] = carried.get(region, 0) + 1
+    failures = []
+    if conflicts:
+        for line in describe_conflicts(conflicts):
+            print(line)
+        failures.append(("clusters", "split", "%d packed clusters span two regions" %
+                         len(conflicts)))
+
+    tiles = {name: bel_tile(cell) for name, cell in cells.items()}
+    outside, unplaced, stray_flops = {}, {}, {}
+    for name, region in owner.items():
+        tile = tiles[name]
         if tile is None:
             unplaced.setdefault(region, []).append(name)
             continue
-        x_min, y_min, x_max, y_max = boxes[region]
-        if not (x_min <= tile[0] <= x_max and y_min <= tile[1] <= y_max):
+        if region == REST:
+            home = not any(inside(box, *tile) for box in boxes.values())
+        else:
+            home = inside(boxes[region], *tile)
+        if not home:
             outside.setdefault(region, []).append((name, tile))
+            if region != REST and link_of_flop(design, name, clocks) == region:
+                stray_flops.setdefault(region, []).append((name, tile))
 
-    failures = []
-    print("%-6s %7s %8s %6s %8s %12s %12s" %
-          ("region", "caught", "carries", "outside", "unplaced", "LUT fill", "FF fill"))
-    for region in regions:
-        name, box = region["name"], region["box"]
-        x_min, y_min, x_max, y_max = box
-        inside = [cells[cell]["type"] for cell, tile in tiles.items() if tile and
-                  x_min <= tile[0] <= x_max and y_min <= tile[1] <= y_max]
-        capacity = SITES_PER_TILE * device.inside(device.plc, box)
-        comb = inside.count("TRELLIS_COMB")
-        flops = inside.count("TRELLIS_FF")
-        number = sum(1 for cell in owner.values() if cell == name)
-        print("%-6s %7d %8d %6d %8d %5d %5.1f%% %5d %5.1f%%" %
-              (name, number, carried.get(name, 0), len(outside.get(name, [])),
-               len(unplaced.get(name, [])), comb, percent(comb, capacity), flops,
-               percent(flops, capacity)))
-        for cell, tile in sorted(outside.get(name, []))[:5]:
+    print("%-6s %7s %7s %6s %7s %8s %12s %12s" %
+          ("region", "cells", "by name", "clock", "outside", "unplaced", "LUT fill", "FF fill"))
+    for region in [r["name"] for r in regions] + [REST]:
+        members = [cell for cell, home in owner.items() if home == region]
+        named = sum(1 for cell in members if reason[cell].startswith("row"))
+        flops = sum(1 for cell in members if link_of_flop(design, cell, clocks) == region)
+        if region == REST:
+            fill = ""
+        else:
+            box = boxes[region]
+            kinds = [cells[cell]["type"] for cell, tile in tiles.items()
+                     if tile and inside(box, *tile)]
+            capacity = SITES_PER_TILE * device.inside(device.plc, box)
+            comb, ffs = kinds.count("TRELLIS_COMB"), kinds.count("TRELLIS_FF")
+            fill = "%5d %5.1f%% %5d %5.1f%%" % (comb, percent(comb, capacity), ffs,
+                                                percent(ffs, capacity))
+        print("%-6s %7d %7d %6d %7d %8d  %s" % (region, len(members), named, flops,
+                                                 len(outside.get(region, [])),
+                                                 len(unplaced.get(region, [])), fill))
+        for cell, tile in sorted(outside.get(region, []))[:5]:
             print("  outside: %s at X%d/Y%d" % (cell, tile[0], tile[1]))
-        if outside.get(name):
-            failures.append((name, "outside", "%d caught cells outside the region" %
-                             len(outside[name])))
-        if unplaced.get(name):
-            failures.append((name, "unplaced", "%d caught cells without a placement" %
-                             len(unplaced[name])))
-        if number == 0:
-            failures.append((name, "coverage", "the patterns catch no cell"))
-
-    # Link cells that no pattern catches, meant to be the core-clock side. Flip-flops on the
-    # link clock among them are link logic that the table misses.
-    for region in regions:
-        link = link_number(region)
-        require(link in clocks, "the clock table has no clock link%d" % link)
-        free = [cell for cell in cells if cell.startswith(LINK_PREFIX % link) and
-                cell not in owner]
-        placed = [tiles[cell] for cell in free if tiles[cell]]
-        on_link = sum(1 for cell in free if cells[cell]["type"] == "TRELLIS_FF" and
-                      clock_of(cells[cell], net_names) == clocks[link])
-        extent = ", columns %d to %d, rows %d to %d" % (
-            min(x for x, _ in placed), max(x for x, _ in placed),
-            min(y for _, y in placed), max(y for _, y in placed)) if placed else ""
-        print("link %d free cells: %d, %d of them flip-flops on %s%s" %
-              (link, len(free), on_link, clocks[link], extent))
+        if region != REST and flops == 0:
+            failures.append((region, "coverage", "no flip-flop on the link clock"))
+        if stray_flops.get(region):
+            failures.append((region, "link clock", "%d flip-flops on the link clock outside "
+                             "the region" % len(stray_flops[region])))
+        if outside.get(region):
+            failures.append((region, "outside", "%d cells outside the region" %
+                             len(outside[region])))
+        if unplaced.get(region):
+            failures.append((region, "unplaced", "%d cells without a placement" %
+                             len(unplaced[region])))
     for region, kind, text in failures:
         print("FAIL %s %s: %s" % (region, kind, text))
     return failures
@@ -447,7 +518,7 @@ def edited_table(source, target, edit):
     for row in rows:
         edit(row)
     with open(target, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=COLUMNS)
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 
@@ -455,6 +526,11 @@ def edited_table(source, target, edit):
 def wrong_edge(row):
     if row["region"] == "link0":
         row["x_min"], row["x_max"] = "100", "125"
+
+
+def other_edge(row):
+    if row["region"] == "link1":
+        row["edge"], row["x_min"], row["x_max"] = "right", "106", "126"
 
 
 def above_edge_clocks(row):
@@ -472,43 +548,116 @@ def narrow_pattern(row):
         row["pattern"] = row["pattern"].replace(r"|u_decode\.|u_framer\.", "")
 
 
-def synthetic_routed(regions, cells, path, moved=None):
-    """A small routed design: one caught cell and one carry cell in each region, one free cell
-    per link, and moved placed at the other side of the die when given."""
-    caught = assign(cells, regions)
-    design_cells = {}
+def reach_into_link1(row):
+    """Link 0's trainer row also catches link 1's trainer, whose flip-flops are on link 1's
+    clock, so each of their clusters is claimed by two regions."""
+    if row["region"] == "link0" and row["unit"] == "trainer":
+        row["pattern"] = row["pattern"].replace(r"g_link\[0\]", r"g_link\[[01]\]")
+
+
+def bare_link_control(row):
+    """Link 2's link control row reduced to its reset synchronizers."""
+    if row["region"] == "link2" and row["unit"] == "link control":
+        row["pattern"] = r"^u_chip\.g_link\[2\]\.u_link\.(u_link_reset\.|u_bridge_reset\.)"
+
+
+def synthetic_routed(regions, clocks, path, moved=None):
+    """A small routed design. Each link has a cell that its pattern catches, with a carry
+    cell chained to it, and a flip-flop on its clock that no pattern names, all inside its
+    box; one free cell sits outside every box. moved is (region, kind) of the cell that is
+    placed elsewhere: a link's caught cell or clock flip-flop to the middle of the die, or
+    the free cell into link 0's box."""
+    caught_names = {"receiver": "g_pair[0].u_align.self_test", "trainer": "u_train.self_test"}
+    cells, netnames = {}, {}
+    net = [2000]
+
+    def new_net(name=None):
+        net[0] += 1
+        if name:
+            netnames.setdefault(name, {"bits": []})["bits"].append(net[0])
+        return net[0]
+
+    def place(x, y):
+        return {"NEXTPNR_BEL": "X%d/Y%d/SLICEA" % (x, y)}
+
+    link_clock = {region: name for name, region in clocks.items()}
     for region in regions:
-        name = sorted(cell for cell, owner in caught.items() if owner == region["name"])[0]
         x_min, y_min, x_max, y_max = region["box"]
-        inside = "X%d/Y%d/SLICEA" % ((x_min + x_max) // 2, (y_min + y_max) // 2)
-        bit = 1000 + len(design_cells)
-        design_cells[name] = {"type": "TRELLIS_COMB", "connections": {"FCO": [bit]},
-                              "attributes": {"NEXTPNR_BEL": inside}}
-        carry = "$nextpnr_CCU2C_%d$CCU2_COMB0" % bit
-        design_cells[carry] = {"type": "TRELLIS_COMB", "connections": {"FCI": [bit]},
-                               "attributes": {"NEXTPNR_BEL": inside}}
-        free = LINK_PREFIX % link_number(region) + "self_test_free"
-        design_cells[free] = {"type": "TRELLIS_FF", "connections": {},
-                              "attributes": {"NEXTPNR_BEL": "X63/Y40/SLICEA"}}
+        middle = ((x_min + x_max) // 2, (y_min + y_max) // 2)
+        prefix = LINK_PREFIX % link_number(region) + "u_link."
+        name = prefix + caught_names["receiver"]
+        carry = new_net()
+        cells[name] = {"type": "TRELLIS_COMB", "connections": {"FCO": [carry]},
+                       "port_directions": {"FCO": "output"}, "attributes": place(*middle)}
+        cells["$nextpnr_CCU2C_%d$CCU2_COMB0" % carry] = {
+            "type": "TRELLIS_COMB", "connections": {"FCI": [carry]},
+            "port_directions": {"FCI": "input"}, "attributes": place(*middle)}
+        clock = new_net(link_clock[region["name"]])
+        cells[prefix + "self_test_flop"] = {
+            "type": "TRELLIS_FF", "connections": {"CLK": [clock], "Q": [new_net()]},
+            "port_directions": {"CLK": "input", "Q": "output"}, "attributes": place(*middle)}
+    cells["u_chip.self_test_free"] = {"type": "TRELLIS_COMB", "connections": {},
+                                      "port_directions": {}, "attributes": place(63, 20)}
     if moved:
-        target = sorted(name for name in design_cells if caught.get(name) == moved)[0]
-        x_min, y_min, x_max, y_max = [r["box"] for r in regions if r["name"] == moved][0]
-        column = x_max + 30 if x_min == 0 else x_min - 30
-        design_cells[target]["attributes"]["NEXTPNR_BEL"] = "X%d/Y%d/SLICEA" % (column, y_min)
+        region, kind = moved
+        box = [r["box"] for r in regions if r["name"] == region][0] if region != REST else None
+        if kind == "free":
+            first = regions[0]["box"]
+            target = "u_chip.self_test_free"
+            spot = ((first[0] + first[2]) // 2, (first[1] + first[3]) // 2)
+        else:
+            prefix = LINK_PREFIX % link_number({"name": region}) + "u_link."
+            target = prefix + (caught_names["receiver"] if kind == "caught" else "self_test_flop")
+            spot = (63, box[1])
+        cells[target]["attributes"] = place(*spot)
     with open(path, "w") as handle:
-        json.dump({"modules": {"tc_fpga_top": {"cells": design_cells}}}, handle)
+        json.dump({"modules": {"tc_fpga_top": {"cells": cells, "netnames": netnames}}}, handle)
 
 
-def self_test(table, netlist, units):
+class StandIn:
+    """Just enough of nextpnr's context to run the pre-place script on a packed design."""
+
+    class Item:
+        def __init__(self, **fields):
+            self.__dict__.update(fields)
+
+    def __init__(self, design, clocks):
+        cells = {name: self.Item(name=name, type=kind, ports=[]) for name, kind
+                 in design.types.items()}
+        nets = {}
+        for net in set(design.drivers) | set(design.users):
+            driver = design.drivers.get(net)
+            names = sorted(design.net_names.get(net, {str(net)}))
+            name = ([n for n in names if n in clocks] + names)[0]
+            nets[net] = self.Item(name=name, driver=self.Item(
+                cell=cells[driver[0]] if driver else None, port=driver[1] if driver else ""))
+        for name, pins in design.pins.items():
+            cells[name].ports = [(port, self.Item(net=nets.get(net))) for port, net in
+                                 pins.items()]
+        self.cells = list(cells.items())
+        self.regions, self.constrained = [], {}
+
+    def createRectangularRegion(self, name, *box):
+        self.regions.append(name)
+
+    def getBels(self):
+        return []
+
+    def constrainCellToRegion(self, cell, region):
+        self.constrained[cell] = region
+
+
+def self_test(table, packed, units):
     device = Device()
-    cells = netlist_cells(netlist)
+    clocks = read_link_clocks()
+    design = design_from_json(packed)
     report = load_json(units)
     results = []
 
     def table_case(label, path, region, kind, unit=None, words=""):
         print("== %s" % label)
         regions = read_regions(path)
-        failures = static_check(regions, device, cells, report)
+        failures = static_check(regions, device, design, report, clocks)
         if kind is None:
             good = not failures
         else:
@@ -518,36 +667,65 @@ def self_test(table, netlist, units):
         print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
         results.append(good)
 
-    def routed_case(label, regions, moved):
+    def routed_case(label, regions, moved, expected):
         print("== %s" % label)
         with tempfile.TemporaryDirectory() as folder:
             path = os.path.join(folder, "routed.json")
-            synthetic_routed(regions, cells, path, moved)
-            failures = routed_check(path, regions, device)
-        if moved is None:
-            good = not failures
-        else:
-            good = [(f[0], f[1]) for f in failures] == [(moved, "outside")]
+            synthetic_routed(regions, clocks, path, moved)
+            failures = routed_check(path, regions, device, clocks)
+        good = sorted((f[0], f[1]) for f in failures) == sorted(expected)
         print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
         results.append(good)
 
     table_case("committed table passes", table, None, None)
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "regions.csv")
-        edited_table(table, path, wrong_edge)
-        table_case("link0 on the right edge fails on its edge", path, "link0", "edge")
-        edited_table(table, path, above_edge_clocks)
-        table_case("link1 above the edge clocks fails on its pin rows", path, "link1",
-                   "pin rows")
-        edited_table(table, path, dead_pattern)
-        table_case("link1 trainer pattern that catches nothing fails on coverage", path,
-                   "link1", "coverage", "trainer", "catches no cell")
-        edited_table(table, path, narrow_pattern)
-        table_case("link3 receiver pattern without decoder and framer fails on coverage", path,
-                   "link3", "coverage", "receiver", "under")
+        cases = [
+            ("link0 on the right edge fails on its edge", wrong_edge, "link0", "edge", None, ""),
+            ("link1 mirrored to the right edge fails on its pins", other_edge, "link1", "pins",
+             None, ""),
+            ("link1 above the edge clocks fails on its pins", above_edge_clocks, "link1",
+             "pins", None, ""),
+            ("link1 trainer pattern that catches nothing fails on coverage", dead_pattern,
+             "link1", "coverage", "trainer", "catches no cell"),
+            ("link3 receiver pattern without decoder and framer fails on coverage",
+             narrow_pattern, "link3", "coverage", "receiver", "under"),
+            ("link2 link control reduced to its reset synchronizers fails on its link side",
+             bare_link_control, "link2", "coverage", "link control", "link side"),
+            ("link0 trainer pattern reaching into link1 splits clusters", reach_into_link1,
+             "clusters", "split", None, "span two regions"),
+        ]
+        for label, edit, region, kind, unit, words in cases:
+            edited_table(table, path, edit)
+            table_case(label, path, region, kind, unit, words)
+    # The pre-place script itself, on the committed table and on one that splits clusters
+    for label, edit, stops in (("pre-place script constrains every placed cell", None, False),
+                               ("pre-place script stops on clusters split between links",
+                                reach_into_link1, True)):
+        print("== %s" % label)
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "regions.csv")
+            edited_table(table, path, edit or (lambda row: None))
+            context = StandIn(design, clocks)
+            try:
+                constrain(context, read_regions(path), clocks)
+                stopped = False
+            except SystemExit as stop:
+                print(stop)
+                stopped = True
+        placed = sum(1 for kind in design.types.values() if kind in PLACED_TYPES)
+        good = stopped if stops else (not stopped and len(context.constrained) == placed)
+        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
+        results.append(good)
+
     regions = read_regions(table)
-    routed_case("routed design with every cell inside passes", regions, None)
-    routed_case("routed design with one link2 cell outside fails", regions, "link2")
+    routed_case("routed design with every cell at home passes", regions, None, [])
+    routed_case("routed design with a link2 caught cell outside fails", regions,
+                ("link2", "caught"), [("link2", "outside")])
+    routed_case("routed design with a link1 clock flip-flop outside fails", regions,
+                ("link1", "flop"), [("link1", "link clock"), ("link1", "outside")])
+    routed_case("routed design with a free cell in link0's box fails", regions,
+                (REST, "free"), [(REST, "outside")])
 
     passed = sum(results)
     print("region self-test: %d of %d cases as expected" % (passed, len(results)))
@@ -560,8 +738,8 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     for command in ("static", "self-test"):
         check = sub.add_parser(command)
-        check.add_argument("netlist")
-        check.add_argument("units")
+        check.add_argument("packed", help="packed design written by nextpnr --pack-only")
+        check.add_argument("units", help="unit report of the synthesis that keeps the hierarchy")
         check.add_argument("--table", default=REGION_TABLE)
     geometry = sub.add_parser("geometry")
     geometry.add_argument("--table", default=REGION_TABLE)
@@ -575,14 +753,15 @@ def main():
 
     try:
         if args.command == "static":
-            regions, failures = run_static(args.table, args.netlist, args.units)
+            regions, failures = run_static(args.table, args.packed, args.units)
             return summary(label, regions, failures)
         if args.command == "geometry":
             regions, failures = run_geometry(args.table)
             return summary(label, regions, failures)
         if args.command == "self-test":
-            return self_test(args.table, args.netlist, args.units)
+            return self_test(args.table, args.packed, args.units)
         regions = read_regions(args.table)
+        clocks = read_link_clocks()
         device = Device()
         passed = failed = 0
         for run in args.runs:
@@ -592,12 +771,13 @@ def main():
             exit_path = os.path.join(run, "exit_code")
             code = open(exit_path).read().strip() if os.path.exists(exit_path) else "missing"
             if code != "0":
-                print("FAIL %s: nextpnr exit code %s" % (run, code))
+                why = " (the time limit of the run)" if code == "124" else ""
+                print("FAIL %s: nextpnr exit code %s%s" % (run, code, why))
                 failed += 1
                 continue
-            failures = routed_check(os.path.join(run, "routed.json"), regions, device)
+            failures = routed_check(os.path.join(run, "routed.json"), regions, device, clocks)
             bad = len({region for region, _, _ in failures})
-            passed += len(regions) - bad
+            passed += len(regions) + 1 - bad
             failed += bad
         print("%s: %d passed, %d failed" % (label, passed, failed))
         return 1 if failed else 0
