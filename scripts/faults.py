@@ -74,7 +74,13 @@ CLOCK_TABLE_OPERATORS = [
 REGION_TABLE_OPERATORS = [
     ("region-to-other-edge", r"^(\w+),(left|right),(\d+),(\d+),(\d+),(\d+),",
      region_to_other_edge),
+    ("region-rows-to-other-edge", r"^(\w+),(left|right),(\d+),(\d+),(\d+),(\d+),",
+     region_to_other_edge),
 ]
+
+# Operators that rewrite every line of the table that names the same region as the drawn
+# line, so that the table stays consistent and only the geometric tests can see the fault
+WHOLE_REGION_OPERATORS = {"region-rows-to-other-edge"}
 
 # Which check must catch a fault in a file, by file name prefix
 CHECKS = [
@@ -184,6 +190,8 @@ def draw(args):
             picked += 1
 
     def pool(paths, operators):
+        if args.operator:
+            operators = [op for op in operators if op[0] in args.operator]
         found = candidates(paths, operators)
         if args.changed_since:
             found = [(path, number, name) for path, number, name in found
@@ -273,12 +281,18 @@ def run_row(row, work, timeout):
     if index is None:
         return ("FAIL fault %d: line not found in %s: %s" % (row["id"], row["file"],
                                                            row["line_text"]), False)
-    new = mutate(lines[index], row["operator"],
-                 lines[index + 1] if index + 1 < len(lines) else None)
-    if new is None or new == lines[index]:
-        return ("FAIL fault %d: operator %s does not apply to: %s" %
-                (row["id"], row["operator"], lines[index].strip()), False)
-    lines[index] = new
+    if row["operator"] in WHOLE_REGION_OPERATORS:
+        region = lines[index].split(",")[0]
+        targets = [i for i, line in enumerate(lines) if line.split(",")[0] == region]
+    else:
+        targets = [index]
+    for target in targets:
+        new = mutate(lines[target], row["operator"],
+                     lines[target + 1] if target + 1 < len(lines) else None)
+        if new is None or new == lines[target]:
+            return ("FAIL fault %d: operator %s does not apply to: %s" %
+                    (row["id"], row["operator"], lines[target].strip()), False)
+        lines[target] = new
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     log_path = os.path.join(work, "fault%d.log" % row["id"])
@@ -331,6 +345,8 @@ def main():
                              help="draw only from lines added since this commit")
     draw_parser.add_argument("--on", metavar="TEXT", action="append", default=[],
                              help="draw one fault on a line containing TEXT (repeatable)")
+    draw_parser.add_argument("--operator", action="append", default=[],
+                             help="draw only with these operators (repeatable)")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", type=int, nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1500)
