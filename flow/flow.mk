@@ -93,7 +93,8 @@ pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
 # The static legaliser never gives up on a cluster that no location satisfies, so the run
 # has a time limit. A run takes 16 to 29 minutes; one stopped by the limit leaves exit
-# code 124 and no report, and every report fails it.
+# code 124 and no report, and every report fails it. The pre-place script prints its
+# region counts, or the clusters that stop it, to nextpnr.out.
 PNR_TIME_LIMIT = 3600
 
 $(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLACE)
@@ -104,7 +105,7 @@ $(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLA
 	  --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \
-	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > /dev/null 2>&1; \
+	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > $(SHELL_BUILD)/seed$*/nextpnr.out 2>&1; \
 	  echo $$? > $(SHELL_BUILD)/seed$*/exit_code
 	mv $@.tmp $@
 

@@ -772,7 +772,7 @@ def main():
             code = open(exit_path).read().strip() if os.path.exists(exit_path) else "missing"
             if code != "0":
                 why = " (the time limit of the run)" if code == "124" else ""
-                print("FAIL %s: nextpnr exit code %s%s" % (run, code, why))
+                print("FAIL %s: nextpnr exit code %s%s, see nextpnr.out" % (run, code, why))
                 failed += 1
                 continue
             failures = routed_check(os.path.join(run, "routed.json"), regions, device, clocks)
