@@ -42,6 +42,7 @@ $(SHELL_BUILD)/synth.stamp: FORCE
 REGION_TABLE = constraints/regions.csv
 CLOCK_TABLE  = constraints/clock_table.csv
 PRE_PLACE    = $(SHELL_BUILD)/pre_place.py
+PRE_ROUTE    = $(SHELL_BUILD)/pre_route.py
 
 $(SHELL_BUILD)/pnr.stamp: FORCE
 	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) $(CLOCK_TABLE) flow/regions.py
@@ -91,17 +92,17 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
-# The static legaliser never gives up on a cluster that no location satisfies, so the run
-# has a time limit. A run takes 16 to 29 minutes; one stopped by the limit leaves exit
-# code 124 and no report, and every report fails it. The pre-place script prints its
-# region counts, or the clusters that stop it, to nextpnr.out.
-PNR_TIME_LIMIT = 3600
+# Placement has a time limit, because the static legaliser never gives up on a cluster
+# that no location satisfies. It takes 10 to 12 minutes with four seeds side by side. A run
+# stopped by the limit leaves exit code 143 and no report, and every report fails it. The
+# scripts print their region counts, the clusters that stop them or the limit to nextpnr.out.
+PNR_PLACE_LIMIT = 1800
 
 $(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLACE)
 	mkdir -p $(SHELL_BUILD)/seed$*
 	rm -f $@ $(SHELL_BUILD)/seed$*/routed.json $(SHELL_BUILD)/seed$*/tc_fpga_top.config
-	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) \
-	  --placer static --pre-place $(PRE_PLACE) \
+	PLACE_TIME_LIMIT=$(PNR_PLACE_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) \
+	  --lpf $(LPF) --placer static --pre-place $(PRE_PLACE) --pre-route $(PRE_ROUTE) \
 	  --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \

@@ -771,7 +771,7 @@ def main():
             exit_path = os.path.join(run, "exit_code")
             code = open(exit_path).read().strip() if os.path.exists(exit_path) else "missing"
             if code != "0":
-                why = " (the time limit of the run)" if code == "124" else ""
+                why = " (stopped by the placement time limit)" if code == "143" else ""
                 print("FAIL %s: nextpnr exit code %s%s, see nextpnr.out" % (run, code, why))
                 failed += 1
                 continue

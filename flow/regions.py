@@ -6,6 +6,8 @@ import csv
 import json
 import os
 import re
+import signal
+import subprocess
 import sys
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
@@ -384,7 +386,35 @@ def constrain(ctx, regions, clocks):
     print("Info: region %s has %d bels" % (REST, rest_bels))
 
 
-def write_script(regions, clocks, path):
+# Placement time limit. The static legaliser never gives up on a cluster that no location
+# satisfies, so a shell outside nextpnr stops it when placement runs past the limit. Python
+# cannot do the waiting itself, because nextpnr holds the interpreter's lock while it places.
+# The pre-route script ends the watch, so routing has no limit.
+watch = None
+
+
+def watch_placement():
+    global watch
+    limit = int(os.environ.get("PLACE_TIME_LIMIT", "0"))
+    if limit <= 0:
+        raise SystemExit("pre-place: PLACE_TIME_LIMIT must give the placement time limit in s")
+    process = os.getpid()
+    script = ("for second in $(seq %d); do sleep 1; kill -0 %d 2>/dev/null || exit 0; done; "
+              "echo 'Error: placement ran past its limit of %d s' >&2; kill -TERM %d" %
+              (limit, process, limit, process))
+    watch = subprocess.Popen(["sh", "-c", script], start_new_session=True)
+    print("Info: placement time limit %d s" % limit)
+
+
+def end_watch():
+    if watch is not None:
+        os.killpg(watch.pid, signal.SIGTERM)
+        watch.wait()
+        print("Info: placement finished within its time limit")
+
+
+def write_scripts(regions, clocks, path):
+    """The pre-place script at path, and the pre-route script beside it."""
     lines = ["# Placer regions, written by flow/regions.py from constraints/regions.csv",
              "import sys",
              "sys.path.insert(0, %r)" % FLOW,
@@ -392,9 +422,12 @@ def write_script(regions, clocks, path):
              "",
              "REGIONS = %r" % regions,
              "CLOCKS = %r" % clocks,
+             "regions.watch_placement()",
              "regions.constrain(ctx, REGIONS, CLOCKS)"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(os.path.dirname(path), "pre_route.py"), "w") as handle:
+        handle.write("# Written by flow/regions.py\nimport regions\nregions.end_watch()\n")
 
 
 def main():
@@ -410,7 +443,7 @@ def main():
         clocks = read_link_clocks()
     except TableError as error:
         sys.exit("region table: %s" % error)
-    write_script(regions, clocks, args.output)
+    write_scripts(regions, clocks, args.output)
 
 
 if __name__ == "__main__":
