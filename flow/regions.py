@@ -9,6 +9,7 @@ import re
 import signal
 import subprocess
 import sys
+import time
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FLOW)
@@ -391,10 +392,12 @@ def constrain(ctx, regions, clocks):
 # cannot do the waiting itself, because nextpnr holds the interpreter's lock while it places.
 # The pre-route script ends the watch, so routing has no limit.
 watch = None
+watch_start = None
 
 
 def watch_placement():
-    global watch
+    global watch, watch_start
+    watch_start = time.time()
     limit = int(os.environ.get("PLACE_TIME_LIMIT", "0"))
     if limit <= 0:
         raise SystemExit("pre-place: PLACE_TIME_LIMIT must give the placement time limit in s")
@@ -410,7 +413,8 @@ def end_watch():
     if watch is not None:
         os.killpg(watch.pid, signal.SIGTERM)
         watch.wait()
-        print("Info: placement finished within its time limit")
+        print("Info: placement finished after %.0f s, within its time limit" %
+              (time.time() - watch_start))
 
 
 def write_scripts(regions, clocks, path):
