@@ -100,7 +100,7 @@ PNR_PLACE_LIMIT = 1800
 
 $(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLACE)
 	mkdir -p $(SHELL_BUILD)/seed$*
-	rm -f $@ $(SHELL_BUILD)/seed$*/routed.json $(SHELL_BUILD)/seed$*/tc_fpga_top.config
+	rm -f $@ $(addprefix $(SHELL_BUILD)/seed$*/,routed.json tc_fpga_top.config exit_code)
 	PLACE_TIME_LIMIT=$(PNR_PLACE_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) \
 	  --lpf $(LPF) --placer static --pre-place $(PRE_PLACE) --pre-route $(PRE_ROUTE) \
 	  --threads 1 --seed $* --report $@.tmp \

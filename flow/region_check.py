@@ -2,7 +2,9 @@
 """Check the link regions against the device, the link pins, the unit report and a routed design."""
 
 import argparse
+import contextlib
 import csv
+import io
 import json
 import os
 import re
@@ -707,12 +709,16 @@ def self_test(table, packed, units):
             path = os.path.join(folder, "regions.csv")
             edited_table(table, path, edit or (lambda row: None))
             context = StandIn(design, clocks)
+            printed = io.StringIO()
             try:
-                constrain(context, read_regions(path), clocks)
+                with contextlib.redirect_stdout(printed):
+                    constrain(context, read_regions(path), clocks)
                 stopped = False
             except SystemExit as stop:
                 print(stop)
                 stopped = True
+            lines = printed.getvalue().splitlines()
+            print("\n".join(lines[:3] + ["(%d lines)" % len(lines)]))
         placed = sum(1 for kind in design.types.values() if kind in PLACED_TYPES)
         good = stopped if stops else (not stopped and len(context.constrained) == placed)
         print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
