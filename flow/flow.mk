@@ -93,7 +93,7 @@ SEED ?= $(PNR_SEED)
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
 # Placement has a time limit, because the static legaliser never gives up on a cluster
-# that no location satisfies. It takes about 13 minutes with four seeds side by side. A run
+# that no location satisfies. It takes 10 to 12 minutes with four seeds side by side. A run
 # stopped by the limit leaves exit code 143 and no report, and every report fails it. The
 # scripts print their region counts, the clusters that stop them or the limit to nextpnr.out.
 PNR_PLACE_LIMIT = 1800

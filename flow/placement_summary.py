@@ -40,7 +40,7 @@ def main():
         if name in in_region:
             unit = "%s region" % in_region[name]
         elif link:
-            unit = "link%s free side" % link.group(1)
+            unit = "link%s core-clock side" % link.group(1)
         kind = cell["type"]
         counts[unit][kind] += 1
         if kind in SLICE_TYPES:
