@@ -37,13 +37,15 @@ FORCE:
 $(SHELL_BUILD)/synth.stamp: FORCE
 	$(PYTHON) flow/stamp.py $@ $(RTL_SYNTH) flow/synth.ys
 
-# The region table and its script generator are placement inputs, so an edited region
-# places again
+# The region table, the clock table (a link's clock names its flip-flops) and the script
+# generator are placement inputs, so an edited region places again
 REGION_TABLE = constraints/regions.csv
+CLOCK_TABLE  = constraints/clock_table.csv
 PRE_PLACE    = $(SHELL_BUILD)/pre_place.py
+PRE_ROUTE    = $(SHELL_BUILD)/pre_route.py
 
 $(SHELL_BUILD)/pnr.stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) flow/regions.py
+	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) $(CLOCK_TABLE) flow/regions.py
 
 $(PRE_PLACE): $(SHELL_BUILD)/pnr.stamp
 	$(PYTHON) flow/regions.py script $@
@@ -90,14 +92,21 @@ SEED ?= $(PNR_SEED)
 
 pnr: $(SHELL_BUILD)/seed$(SEED)/report.json
 
+# Placement has a time limit, because the static legaliser never gives up on a cluster
+# that no location satisfies. It takes 10 to 12 minutes with four seeds side by side. A run
+# stopped by the limit leaves exit code 143 and no report, and every report fails it. The
+# scripts print their region counts, the clusters that stop them or the limit to nextpnr.out.
+PNR_PLACE_LIMIT = 1800
+
 $(SHELL_BUILD)/seed%/report.json: $(TOP_JSON) $(SHELL_BUILD)/pnr.stamp $(PRE_PLACE)
 	mkdir -p $(SHELL_BUILD)/seed$*
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) --lpf $(LPF) --placer static \
-	  --pre-place $(PRE_PLACE) \
+	rm -f $@ $(addprefix $(SHELL_BUILD)/seed$*/,routed.json tc_fpga_top.config exit_code)
+	PLACE_TIME_LIMIT=$(PNR_PLACE_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(TOP_JSON) \
+	  --lpf $(LPF) --placer static --pre-place $(PRE_PLACE) --pre-route $(PRE_ROUTE) \
 	  --threads 1 --seed $* --report $@.tmp \
 	  --textcfg $(SHELL_BUILD)/seed$*/tc_fpga_top.config \
 	  --write $(SHELL_BUILD)/seed$*/routed.json \
-	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > /dev/null 2>&1; \
+	  -l $(SHELL_BUILD)/seed$*/nextpnr.log > $(SHELL_BUILD)/seed$*/nextpnr.out 2>&1; \
 	  echo $$? > $(SHELL_BUILD)/seed$*/exit_code
 	mv $@.tmp $@
 
@@ -129,15 +138,22 @@ report:
 	  || status=1; \
 	$(PYTHON) flow/crossing_check.py routed $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
 	  || status=1; \
+	$(PYTHON) tests/flow/regions/check_routed.py $(foreach s,$(PNR_SEEDS),$(SHELL_BUILD)/seed$(s)) \
+	  || status=1; \
+	bash tests/flow/regions/self_test.sh $(SHELL_BUILD)/seed$(PNR_SEED)/routed.json \
+	  $(SHELL_BUILD)/region_self_test || status=1; \
 	exit $$status
 
-# Link regions against the device, the link pins and the unit report, without placement.
-# The pack check runs both, so the netlist and the unit report are built by one CI check.
-check-regions: $(TOP_JSON) $(SHELL_BUILD)/units.json
-	$(PYTHON) flow/region_check.py static $(TOP_JSON) $(SHELL_BUILD)/units.json
+# Link regions against the device, the link pins, the packed clusters and the unit report,
+# without placement. The pack check runs both after it writes the packed design, so the
+# netlist and the unit report are built by one CI check.
+PACKED_JSON = $(SHELL_BUILD)/packed.json
 
-region-self-test: $(TOP_JSON) $(SHELL_BUILD)/units.json
-	$(PYTHON) flow/region_check.py self-test $(TOP_JSON) $(SHELL_BUILD)/units.json
+check-regions: $(SHELL_BUILD)/units.json
+	$(PYTHON) flow/region_check.py static $(PACKED_JSON) $(SHELL_BUILD)/units.json
+
+region-self-test: $(SHELL_BUILD)/units.json
+	$(PYTHON) flow/region_check.py self-test $(PACKED_JSON) $(SHELL_BUILD)/units.json
 
 bitstream: $(SHELL_BUILD)/tc_fpga_top.bit
 
