@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print a rumur error trace of the link skew model as one line per spectrum."""
+"""Print a rumur error trace of either link skew model as one line per step."""
 
 import re
 import sys
@@ -7,7 +7,7 @@ import sys
 SPECTRUM_US = 2.56
 
 
-def read_trace(path):
+def read_blocks(path):
     failure = None
     blocks = []
     with open(path) as log:
@@ -29,6 +29,11 @@ def read_trace(path):
                     blocks[-1][1][field.group(1)] = field.group(2)
     if failure is None or not blocks:
         sys.exit(f"{path}: no error trace in the log")
+    return failure, blocks
+
+
+def read_trace(path):
+    failure, blocks = read_blocks(path)
 
     # One entry per spectrum, with the events that came before it. The failing step
     # stops before its shift, so its spectra are one lower.
@@ -76,9 +81,97 @@ def link_text(state, link, shifts):
             f"q{count:>2} [{' '.join(items)}]")
 
 
+STEP_US = SPECTRUM_US / 4
+
+
+def block_steps(blocks):
+    # One entry per quarter step, with the events before it. The failing step stops
+    # before its move to the next quarter.
+    state = {}
+    steps = []
+    events = []
+    spectra = 0
+    for index, (name, changes) in enumerate(blocks):
+        before = dict(state)
+        state.update(changes)
+        if name == "next quarter spectrum":
+            last = index == len(blocks) - 1
+            after = spectra + (not last and state.get("quarter") == "0")
+            steps.append((len(steps), spectra, after, before, dict(state), changes, events,
+                          last))
+            events = []
+            spectra = after
+        elif name != "start":
+            events.append(name)
+    return steps
+
+
+def block_link(before, state, changes, link, spectra, after, quarter, last):
+    prefix = f"ln[link_t_{link}]"
+
+    def field(name, source=state):
+        return source.get(f"{prefix}.{name}")
+
+    align = field("align") or "?"
+    if field("silent") == "true":
+        align = "SILENT"
+    count = int(field("count") or 0)
+    head = field("head")
+    queue = "-"
+    if count and head not in (None, "Undefined"):
+        low = int(head) + after
+        queue = f"{low}..{low + count - 1}"
+
+    # a start shows as the spacing counter set in this step
+    frame = ""
+    if changes.get(f"{prefix}.gap") == "3" or (field("gap") == "3" and last):
+        lag = int(field("lag"))
+        due = -lag if quarter >= int(field("arrival")) else -1 - lag
+        owed = int(field("owed"))
+        number = due - owed + spectra
+        lost = field("silent", before) == "true" or align == "HELD"
+        frame = f" {'x' if lost else '>'}{number}"
+    taking = "t" if field("take") not in ("0", None) else " "
+    return (f"{align:<6} n{count:>2} {queue:>9} owed {field('owed') or '?':>2} "
+            f"done {field('done') or '?'}{taking} to {field('timeout') or '?':>2}{frame:<6}")
+
+
+def print_blocks(failure, blocks):
+    steps = block_steps(blocks)
+    print(f"fails: {failure}")
+    start = steps[0][4] if steps else {}
+    for link in range(3):
+        prefix = f"ln[link_t_{link}]"
+        print(f"L{link}: lag {start.get(prefix + '.lag')}, arrival quarter "
+              f"{start.get(prefix + '.arrival')}")
+    print("step, time, spectrum.quarter, corner turn (state, block, full buffers, broadcast "
+          "and drain left), newest, then per link: state, frames held, spectra owed, block "
+          "progress, frame timeout, frame started (> published, x lost)")
+    for number, spectra, after, before, state, changes, events, last in steps:
+        for event in events:
+            print(f"    {event}")
+        quarter = int(before.get("quarter", 0))
+        pos = state.get("pos")
+        pos = "-" if pos in (None, "Undefined") else str(int(pos) + after)
+        newest = state.get("newest")
+        newest = "-" if newest in (None, "Undefined") else str(int(newest) + after)
+        queued = "q" if state.get("queued") == "true" else " "
+        corner = (f"{state.get('fill', '?'):<9} {pos:>4} f{state.get('full', '?')} "
+                  f"b{state.get('bcast', '?'):>2} d{state.get('drain', '?'):>3}{queued}")
+        links = " | ".join(block_link(before, state, changes, link, spectra, after, quarter,
+                                      last) for link in range(3))
+        print(f"{number:>4} {number * STEP_US:7.2f} us {spectra:>3}.{quarter} {corner} "
+              f"new {newest:>4} | {links}")
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: skew_trace.py LOG")
+    with open(sys.argv[1]) as log:
+        blocks_model = "quarter:" in log.read()
+    if blocks_model:
+        print_blocks(*read_blocks(sys.argv[1]))
+        return
     failure, steps = read_trace(sys.argv[1])
     print(f"fails: {failure}")
     print("step, time, corner turn, then per link: state, boundary, hold, owed spectra, queue")
