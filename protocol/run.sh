@@ -52,11 +52,11 @@ check() {
   fi
 }
 
-# variant NAME CONSTANT=VALUE...: a copy of the skew model with its constants set
+# variant NAME MODEL CONSTANT=VALUE...: a copy of a skew model with its constants set
 variant() {
   local copy=$build/$1.m
-  shift
-  cp "$here/link_skew.m" "$copy"
+  cp "$2" "$copy"
+  shift 2
   for setting in "$@"; do
     local constant=${setting%%=*} value=${setting#*=}
     sed -i "s/^  $constant: .*;\$/  $constant: $value;/" "$copy"
@@ -67,50 +67,59 @@ variant() {
   echo "$copy"
 }
 
-# run NAME THREADS EXPECTED CONSTANT=VALUE...: check a copy of the skew model
+# run MODEL NAME THREADS EXPECTED CONSTANT=VALUE...: check a copy of a skew model
 run() {
-  local name=$1 threads=$2 expected=$3 copy
-  shift 3
+  local model=$1 name=$2 threads=$3 expected=$4 copy
+  shift 4
   runs="$runs $name"
-  if copy=$(variant "$name" "$@"); then
+  if copy=$(variant "$name" "$model" "$@"); then
     check "$name" "$copy" "$threads" "$expected"
   else
     echo "FAIL: $name could not set its constants" > "$build/$name.result"
   fi
 }
 
+coarse=$here/link_skew.m
+blocks=$here/link_skew_blocks.m
 skew="frame published more than the link skew below the newest"
 admission="first frame due for a sub-integration already decided"
 lag="frame published more than the lag limit below the newest"
 
-# The largest lags that one and two events reach. The runs with these limits must
-# pass and the runs with one less must fail.
+# The largest lags that one and two events reach in the coarse model. The runs with
+# these limits must pass and the runs with one less must fail.
 one_event_lag=17
 two_event_lag=21
 
 rm -f "$build"/*.result
 runs=""
 
-# The two-event run takes all four threads alone.
-run link_skew_two_events 4 "" TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$two_event_lag
+# The runs on four threads go first, one at a time.
+run "$coarse" link_skew_two_events 4 "" \
+  TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$two_event_lag
+run "$blocks" link_skew_blocks 4 ""
+run "$blocks" link_skew_blocks_timeout_only 4 "" EARLY_DOWN=false
 
 # The messages model runs beside the others, so two runs of two threads share the
 # machine at any time.
-runs="$runs link_messages admission_pipeline link_skew"
+runs="$runs link_messages admission_pipeline"
 check link_messages "$here/link_messages.m" 2 "" &
 check admission_pipeline "$here/admission_pipeline.m" 2 ""
-check link_skew "$here/link_skew.m" 2 ""
-run "link_skew_lag_$one_event_lag" 2 "" CHECK_SKEW=false LAG_LIMIT=$one_event_lag
+run "$coarse" "link_skew_lag_$one_event_lag" 2 "" CHECK_SKEW=false LAG_LIMIT=$one_event_lag
 
 # Failing variants run on one thread, so the search is breadth-first and the
-# trace is the shortest.
-run link_skew_no_hold 1 "$skew" VARIANT=1
-run link_skew_no_hold_admission 1 "$admission" VARIANT=1 CHECK_SKEW=false
-run link_skew_timeout_130us 1 "$skew" VARIANT=2
-run "link_skew_lag_$((one_event_lag - 1))" 1 "$lag" CHECK_SKEW=false LAG_LIMIT=$((one_event_lag - 1))
-run "link_skew_two_events_lag_$((two_event_lag - 1))" 1 "$lag" \
+# trace is the shortest. The coarse one-event run takes one spectrum from every link
+# in a step, a corner turn that the chip does not have.
+run "$coarse" link_skew_one_spectrum_a_step 1 "$skew"
+run "$coarse" link_skew_no_hold 1 "$skew" VARIANT=1
+run "$coarse" link_skew_no_hold_admission 1 "$admission" VARIANT=1 CHECK_SKEW=false
+run "$coarse" link_skew_timeout_130us 1 "$skew" VARIANT=2
+run "$coarse" "link_skew_lag_$((one_event_lag - 1))" 1 "$lag" \
+  CHECK_SKEW=false LAG_LIMIT=$((one_event_lag - 1))
+run "$coarse" "link_skew_two_events_lag_$((two_event_lag - 1))" 1 "$lag" \
   TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$((two_event_lag - 1))
-run link_skew_two_events_no_hold 1 "$admission" VARIANT=1 TWO_EVENTS=true CHECK_SKEW=false
+run "$coarse" link_skew_two_events_no_hold 1 "$admission" \
+  VARIANT=1 TWO_EVENTS=true CHECK_SKEW=false
+run "$blocks" link_skew_blocks_no_rate 1 "$skew" VARIANT=1 EARLY_DOWN=false
 wait
 
 status=0
