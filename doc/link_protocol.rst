@@ -3,7 +3,7 @@ Link protocol model check
 
 The link pause, the bridge FIFO and the corner-turn admission together decide which frames
 reach the lanes, so we model-checked them in Murphi before the bridge and corner-turn RTL
-was written. There are three models in ``protocol/``. The first, ``link_messages.m``, works
+was written. There are four models in ``protocol/``. The first, ``link_messages.m``, works
 at the level of messages: frames on the wire, the pause level, published items, down
 items, and the take and drop commands of the corner turn. Any message that arrives in a
 state that does not expect it is an error. The second, ``admission_pipeline.m``, runs the
@@ -11,14 +11,17 @@ corner turn and the read side of two bridges cycle by cycle, with the take and d
 registered as the RTL will have them. Both compare everything the corner turn decides with
 the timeless rule of the specification, computed from ghost copies of each link's item
 stream. The third, ``link_skew.m``, counts time in spectra and checks that the link skew
-holds across back-pressure and realignment (see Link skew model below).
+holds across back-pressure and realignment (see Link skew model below). The fourth,
+``link_skew_blocks.m``, checks the link skew across one event in quarter-spectrum steps
+with the chip's own corner turn (see Link skew model on the chip's corner turn).
 
 Run them with ``protocol/run.sh`` (``make model``). The script translates each model with
 ``rumur``, compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s and exits non-zero
 on any error, a missing tool, a compile failure or a run that is cut off. It also runs the
 failing variants of the skew model and fails if one of them passes or stops on another
-error. The two-event run of the skew model goes first on four threads, and then the
-messages model runs beside the others, so two runs share the machine at a time.
+error. The two-event run of the skew model and the two runs of the block model go first
+on four threads, one at a time, and then the messages model runs beside the others, so
+two runs share the machine at a time.
 
 Sizes
 -----
@@ -333,9 +336,9 @@ Failing variants
 
 ``run.sh`` makes copies of the model with other constants and expects each copy to stop
 on a given assertion. They run on one thread, so the search is breadth-first and each
-trace below is the shortest one. In these copies the event waits until every link is
-admitted, so that each trace starts from steady traffic and can be turned into a
-top-level testbench case. Times are counted from the event.
+trace below is the shortest one. In the copies with ``VARIANT`` 1 or 2 the event waits
+until every link is admitted, so that each trace starts from steady traffic and can be
+turned into a top-level testbench case. Times are counted from the event.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +346,9 @@ top-level testbench case. Times are counted from the event.
    * - Run
      - Constants
      - Expected failure
+   * - ``link_skew_one_spectrum_a_step``
+     - none (the one-event run of this model)
+     - skew bound
    * - ``link_skew_no_hold``
      - ``VARIANT`` 1 (no minimum hold)
      - skew bound
@@ -392,19 +398,19 @@ next frame is then 31 spectra below C's first.
 One event
 ~~~~~~~~~
 
-With one event the specified settings break the skew bound by one spectrum. The shortest
-trace (``link_skew_lag_16``, counted from start-up) has link A at lag 0 and links B and C
-at lag 16. A's pair goes silent at 38 us, after A has published its first frame (B = 32).
-The corner turn leaves idle at 32 once B and C publish it (125 us) and waits on A. B's and
-C's FIFOs reach the pause level as A's frame timeout takes A down (174 us), so both are
-held for one spectrum and keep it. A returns after its minimum hold at the current
-spectrum 119, while B and C publish 102, 17 spectra below. The corner turn of the model
-never catches up, so B and C stay one spectrum behind their own lag. In the chip the
-corner turn drains a backlog at 0.035 spectra per spectrum, far slower than A's return,
-and the model's FRAME_TIMEOUT of 20 spectra (51.2 us) is 1.2 us longer than the chip's.
-The model therefore does not decide whether the chip reaches 17. No
-reachable state of the one-event run lies more than 17 spectra below the newest frame
-(``link_skew_lag_17`` passes and ``link_skew_lag_16`` fails).
+With one event this model breaks the skew bound by one spectrum, because its corner turn
+takes exactly one spectrum from every link in a step and so never catches up after a wait.
+The chip's corner turn fills blocks of eight spectra and gains on the senders, so the run
+stays in ``make model`` as ``link_skew_one_spectrum_a_step``, a variant that must fail.
+The shortest trace (``link_skew_lag_16``, counted from start-up) has link A at lag 0 and
+links B and C at lag 16. A's pair goes silent at 38 us, after A has published its first
+frame (B = 32). The corner turn leaves idle at 32 once B and C publish it (125 us) and
+waits on A. B's and C's FIFOs reach the pause level as A's frame timeout takes A down
+(174 us), so both are held for one spectrum and keep it. A returns after its minimum hold
+at the current spectrum 119, while B and C publish 102, 17 spectra below. No reachable
+state of the one-event run lies more than 17 spectra below the newest frame
+(``link_skew_lag_17`` passes and ``link_skew_lag_16`` fails). The block model below
+decides the same event on the chip's corner turn.
 
 Two events
 ~~~~~~~~~~
@@ -472,32 +478,32 @@ Results
    * - ``link_skew_two_events``
      - 4
      - 15,329,882
-     - 109 s
+     - 122 s
      - no error
-   * - ``link_skew``
-     - 2
-     - 196,645
-     - 3 s
-     - skew bound fails (one event, 17 spectra)
+   * - ``link_skew_one_spectrum_a_step``
+     - 1
+     - 193,210
+     - 7 s
+     - skew bound fails (one event, 17 spectra), as it must
    * - ``link_skew_lag_17``
      - 2
      - 850,341
-     - 16 s
+     - 17 s
      - no error
    * - ``link_skew_no_hold``
      - 1
      - 3,590
-     - 1 s
+     - 0 s
      - skew bound fails
    * - ``link_skew_no_hold_admission``
      - 1
      - 83,895
-     - 2 s
+     - 3 s
      - first frame due for a decided sub-integration
    * - ``link_skew_timeout_130us``
      - 1
      - 40,482
-     - 2 s
+     - 1 s
      - skew bound fails
    * - ``link_skew_lag_16``
      - 1
@@ -507,20 +513,21 @@ Results
    * - ``link_skew_two_events_lag_20``
      - 1
      - 1,675,394
-     - 43 s
+     - 44 s
      - lag limit fails
    * - ``link_skew_two_events_no_hold``
      - 1
      - 783,097
-     - 25 s
+     - 26 s
      - first frame due for a decided sub-integration
 
-The figures are from one ``make model`` run on a shared machine. The two-event run goes
+The figures are from one ``make model`` run on a shared machine
+(``runs/2026-12-22-block-model.md``). The two-event run and the block model's two runs go
 first on four threads, then the messages model runs beside the others. The whole
-``make model`` took 4 min 40 s and fails on ``link_skew`` only. The two other assertions
-were seen to fail on deliberately broken copies: a watchdog that counts from the release
-of the link reset takes down a link in training, and a sender that ignores the FIFO's
-pause level overflows the bridge.
+``make model`` took 9 min 1 s and fails on ``link_skew_blocks`` only. The two other
+assertions were seen to fail on deliberately broken copies: a watchdog that counts from
+the release of the link reset takes down a link in training, and a sender that ignores
+the FIFO's pause level overflows the bridge.
 
 With FRAME_TIMEOUT at 130 us and the skew check left out, the admission check held over
 7,184,576 states (400 s on two threads, events in steady traffic only, outside
@@ -540,8 +547,7 @@ What the skew model leaves out
   and margin are meant to cover.
 * The core's blocks of 8 spectra and the broadcast. The corner turn processes one spectrum
   a step instead of 1.035, so after a long wait it never catches up and a sender that kept
-  its spectra stays behind until its link goes down. This is pessimistic for the fill of
-  the FIFOs.
+  its spectra stays behind until its link goes down. The block model covers them.
 * Core stalls other than a wait on a link. A stall of the core between about 108 and
   149 us would split two senders 16 spectra apart as a long frame timeout does, so the
   core's slip budget must keep every stall well below the hold-off.
@@ -551,3 +557,252 @@ What the skew model leaves out
 * FRAME_TIMEOUT 0, START above 0, bad frames, code errors and the error rules, which all
   end in the same down as the events here.
 * Lags other than 0 with two events, and more than two events.
+
+Link skew model on the chip's corner turn
+-----------------------------------------
+
+``link_skew_blocks.m`` checks the link skew across one event with the corner turn that the
+chip has. Its step is a quarter of a spectrum (0.64 us, 35.2 core cycles). The corner turn
+waits at each sub-integration boundary for a frame from every admitted link, then fills
+blocks of eight spectra into two buffers and takes each link's frames of the filling block
+as they arrive, so a link whose frames are there runs ahead of a link it waits on, up to
+the end of the block. A full buffer is broadcast, the drain of a sub-integration follows
+its last broadcast, and the first block of a sub-integration waits, as ``bank_busy`` makes
+it, while a sub-integration is queued for the drain or its own bank is still drained. The
+senders, the bridge FIFOs and the pause are as in ``link_skew.m``, at quarter-step timing.
+The model starts in steady traffic at a sub-integration boundary with every link admitted,
+and then one link's pair goes silent.
+
+Guaranteed rate
+~~~~~~~~~~~~~~~
+
+The corner turn's rate comes from three RTL figures. A link whose FIFO holds frames is
+taken every 74 core cycles (the 64-slot stream, the return of its last slot and the
+4-cycle guard before the next head is used), 1.90 frames per spectrum period of 140.8
+cycles. A block is broadcast in 1,025 cycles (1,024 words and one idle cycle), 8 spectra in
+7.28 periods. The drain reads 4,352 cells, one a cycle, and the drains run back to back.
+Because the first block of a sub-integration cannot be broadcast while the previous
+sub-integration waits for its drain, a corner turn with frames waiting finishes one
+sub-integration every 4,352 cycles against 4,505.6 cycles of spectra. Its guaranteed rate
+is therefore 1.035 spectra per spectrum period, and up to two blocks (16 spectra) can be
+taken faster while both buffers are free. The model rounds each figure up to whole steps,
+so its corner turn is slower than the chip's everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Chip
+     - Model
+   * - Links
+     - 4
+     - 3
+   * - Lag of a sender behind the time base
+     - 0 to 16 spectra and any part of a spectrum
+     - 0 or 16 spectra, frames arriving in one of the four quarters of a spectrum
+   * - Take of one frame
+     - 74 core cycles
+     - 3 steps (105.6 cycles)
+   * - Broadcast of a block
+     - 1,025 cycles (1.099 spectra per period)
+     - 30 steps (1,056 cycles, 1.067)
+   * - Drain of a sub-integration
+     - 4,352 cycles (1.035 spectra per period)
+     - 124 steps (4,364.8 cycles, 1.032)
+   * - FRAME_TIMEOUT
+     - at most 2,750 cycles (50.0 us)
+     - 79 steps (50.56 us)
+   * - Minimum hold from the release of the link reset
+     - 15,360 link clocks (128.0 us)
+     - 200 steps (128.0 us)
+   * - Watchdog
+     - 16,384 link clocks (136.5 us)
+     - checked to expire after the frame timeout, 213 steps
+   * - Bridge FIFO
+     - 23 frames, ``pause`` from 20 held with the open frame
+     - same, the sender's own frames counted at once
+   * - Frames a sender starts while it catches up
+     - 1.73 a spectrum
+     - 1.33 a spectrum (3 steps apart)
+   * - Sender hold-off
+     - 100 us
+     - 39 spectra owed (99.84 us)
+
+Decisions of the refinement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps the corner turn's order of work from the RTL, rounds each of its cycle
+counts the way that makes the lagging senders worse off, and decides the rest as follows:
+
+1. A frame reaches the corner turn in the step after its publish (8 cycles in the chip),
+   and a take occupies 3 steps.
+2. A new block is filled from the step after the last one ended. A drain starts in the
+   step after its sub-integration's last broadcast (11 cycles in the chip).
+3. The frame timeout counts every step in which the corner turn waits at a boundary, or
+   in a block, on an admitted link that holds no frame, and resets in any other step. It
+   fires at 79 steps, and the link is taken out of the corner turn in the next step.
+4. After a down the link reset is released one step later, ``pause`` is held for exactly
+   200 steps, and the returning sender drops its backlog (it has been held for more than
+   39 spectra) and resumes at its current spectrum, as the specification says. This is
+   the spectrum whose start has already passed.
+5. Every sender of a run has a lag of 0 or 16 spectra and an arrival quarter, with at least
+   one sender at lag 0 and one in quarter 0. Frame start and publish fall in the same
+   step, so the frame in flight is counted at once, as the bridge counts the open frame.
+6. The skew is checked at the end of every step against the newest frame of the step, so
+   the worst order of the frames within a step is taken.
+
+Timing that the RTL leaves open stays a free choice of the model:
+
+* the step of the event, which fixes how far the corner turn has got within its block,
+* the arrival quarter of each sender, which fixes the order of arrivals within a spectrum,
+* whether a sender sees a frame that the corner turn took 3 or 4 steps before its start
+  (the chip needs about 3.3 steps from the end of a take to the sender's decision, and
+  the sender's own frames count at once),
+* the step at which the returning sender sees its release, up to 3 steps after the
+  earliest, so that it can fall in any quarter of its spectrum, and
+* with ``EARLY_DOWN``, the step at which the silent link goes down when another rule
+  finds the loss before its frame timeout (the heartbeat rule after 10 us, for example,
+  or a host reset).
+
+A corner turn that does not drain at all is not a choice, and ``link_skew_blocks_no_rate``
+shows why: with a block broadcast in 8 spectra and a drain in 32, the corner turn gains
+nothing on the senders and the run reaches 17.
+
+Cuts
+~~~~
+
+Each cut below leaves out behaviour that could show no 17 beyond those the runs show.
+
+* Three links instead of four. Every link's FIFO and sender depend only on the corner
+  turn's progress, and the corner turn waits for the slowest link, so a fourth link
+  behaves like one of the three kinds in a run (leading, lagging or silent).
+* Lags of 0 and 16 only. A link at a lag in between is held for a shorter time than a
+  link at lag 0 and comes out of the hold at the same lag, because a held sender publishes
+  only as fast as the corner turn takes its frames.
+* Steady traffic from the first step, with no start-up and no admission. At start-up the
+  lagging FIFOs start empty, so a wait then fills them less.
+* The silent link returns with its pair working. A link that comes back silent publishes
+  no first frame, so it is never admitted and never waited on.
+* The returning link's frames set the newest frame but are not queued, and the link is
+  not admitted again. Its frames lie ahead of the corner turn, so it never makes the
+  corner turn wait, and without its pause the newest frame is at least as high as on the
+  chip.
+* The minimum hold is the only realignment. A longer absence gives the held senders more
+  time to regain their spectra, so it adds no lag through the corner turn. It can let the
+  leading senders catch up fully before a lagging link returns, and then the late first
+  frame below reaches 17, which the full run already shows.
+* No admission check, which the two-event run decides.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - No link publishes a frame more than 16 spectra below the newest frame already
+       published on any link
+     - Assertion at the end of every step (``CHECK_SKEW``), and the lag limit for
+       ``LAG_LIMIT`` runs.
+   * - No frame finds the bridge FIFO full
+     - Assertion at every published frame.
+   * - Back-pressure never holds a sender past the hold-off
+     - Assertion when a sender of an up link owes 39 spectra.
+   * - The corner turn takes every frame of a link that carries frames in order
+     - Assertion that the head of a link is the spectrum being filled.
+   * - The frame timeout takes down only the silent link, and before its watchdog
+     - Assertions when the timeout fires and in every step of the silence.
+   * - A sub-integration is never queued for the drain while another one is
+     - Assertion when a sub-integration's last broadcast ends.
+
+Each assertion other than the skew bound was seen to fail on a deliberately broken copy
+(``runs/2026-12-22-block-model.md``).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Constants
+     - Threads
+     - States
+     - Time
+     - Result
+   * - ``link_skew_blocks``
+     - none
+     - 4
+     - 2,811,224
+     - 12 s
+     - skew bound fails (one event, 17 spectra)
+   * - ``link_skew_blocks_timeout_only``
+     - ``EARLY_DOWN`` false
+     - 4
+     - 11,569,009
+     - 52 s
+     - no error
+   * - ``link_skew_blocks_no_rate``
+     - ``VARIANT`` 1, ``EARLY_DOWN`` false
+     - 1
+     - 9,017,949
+     - 156 s
+     - skew bound fails, as it must
+
+The frame-timeout run covers 11.6 million states in 52 s of its 300 s limit on four
+threads, and the one-event run stops at its first failure. With the symmetry reduction
+off the frame-timeout run covers 66,825,326 states in 268 s, with no error. The figures
+are from the ``make model`` run recorded in ``runs/2026-12-22-block-model.md``, and the
+runs outside ``make model`` are listed there.
+
+One frame timeout
+~~~~~~~~~~~~~~~~~
+
+With the silence ended by its frame timeout, the corner turn keeps every sender within
+16 spectra (``link_skew_blocks_timeout_only``). The worst position is a silence that
+makes the corner turn wait at a sub-integration boundary. It then fills no block, so a
+lagging FIFO gains a frame every spectrum for the whole timeout and reaches its pause
+level near the end of it. A sender at lag 16 then falls up to 3 spectra behind its
+schedule, and the leading senders, held for most of the wait, up to 19. Once the silent
+link is out, both buffers are free. Two blocks take 48 steps at the take rate while a
+sender starts 12 frames, so every held sender can regain up to 4 spectra, and after that
+the corner turn gains at its guaranteed rate. When the returning sender sees its release,
+every sender is within 16 spectra of its time base again. These bounds come from state
+assertions added to copies of the run.
+
+The run also holds with FRAME_TIMEOUT at every other value tried from 55 to 89 steps
+(35.2 to 57.0 us), which takes in the reset value of 40 us. At 90 steps (57.6 us) a sender
+at lag 16 has not regained its last quarter of a spectrum when the silent link returns.
+At 54 steps (34.6 us) and at the lower values tried, the wait is too short to hold the
+leading senders, and the late first frame described next reaches 17.
+
+The late first frame after a return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``EARLY_DOWN`` the one-event run reaches 17 (``link_skew_blocks``), and the corner
+turn plays no part. A sender 16 spectra and a quarter behind the leading senders is lost
+just after its frame and goes down at once. The leading senders are never held, because
+the corner turn keeps taking their frames. The lost link returns after its minimum hold,
+and its sender sees the release in the quarter of a spectrum between the leading senders'
+start of a spectrum and its own. It resumes at its current spectrum, whose start passed
+three quarters earlier, so its first frame comes in the same quarter as the leading
+senders' next frame and lies 17 spectra below it. The shortest trace is in
+``runs/2026-12-22-late-first-frame.md``.
+
+The same sender resuming at the start of its next spectrum holds 16 with every event of
+the run (82,681,390 states in 375 s, outside ``make model``). The run with every sender in
+the same arrival quarter also holds, so the 17 needs a lagging sender more than 16
+spectra behind the leading ones. Such a sender keeps the skew at 16 in steady traffic.
+The design is not changed here, and ``link_skew_blocks`` stays in ``make model`` as a
+failing run.
+
+What the block model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Timing within a quarter step, the pointer synchronization and the 32-slot reaction
+  time of ``pause``, which are inside the rounding of the steps above.
+* Clock drift between the senders and the core.
+* More than one event, and an event before steady traffic.
+* FRAME_TIMEOUT 0, START above 0, bad frames and training lengths other than the minimum
+  hold.
