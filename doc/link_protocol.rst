@@ -788,7 +788,10 @@ and its sender sees the release in the quarter of a spectrum between the leading
 start of a spectrum and its own. It resumes at its current spectrum, whose start passed
 three quarters earlier, so its first frame comes in the same quarter as the leading
 senders' next frame and lies 17 spectra below it. The shortest trace is in
-``runs/2026-12-22-late-first-frame.md``.
+``runs/2026-12-22-late-first-frame.md``. The top-level case ``late_first_frame_lag16``
+(in no suite) shows the same on the RTL, with link 1 16.5 spectra behind the others and
+taken down by its host reset bit. Its first frame after the return, 4171, is published
+17 spectra below link 2's 4188.
 
 The same sender resuming at the start of its next spectrum holds 16 with every event of
 the run (82,681,390 states in 375 s, outside ``make model``). The run with every sender in

@@ -6,8 +6,10 @@ quarter behind the leading senders is lost, returns after its minimum hold, and 
 its current spectrum, as the specification's hold-off rule says. When its release falls
 between the leading senders' start of a spectrum and its own, that current spectrum started
 up to three quarters earlier, so its first frame arrives with the leading senders' next
-frame and lies 17 spectra below it. The design and the specification's bound are left as
-they are, and `link_skew_blocks` stays in `make model` as a failing run.
+frame and lies 17 spectra below it. The top-level case `late_first_frame_lag16` shows the
+same 17 on the RTL. The design and the specification's bound are left as they are,
+`link_skew_blocks` stays in `make model` as a failing run and the case stays as a failing
+case.
 
 ## Trace
 
@@ -40,6 +42,42 @@ L1: lag 0, arrival quarter 0
 | 0.64 to 129 us | Links 1 and 2 are never held, their FIFOs stay at 11 to 18 frames |
 | 129.28 us | Link 0's minimum hold ends |
 | 133.12 us | Link 0's sender sees the release in quarter 0 of spectrum 52, before its own spectrum 36 starts in quarter 1, and starts 35. Links 1 and 2 publish 52 in the same quarter |
+
+## On the RTL
+
+The top-level case `late_first_frame_lag16` (no suite, run by name) puts link 1 16.5
+spectra behind links 0, 2 and 3, with the testbench's skew limiter off and training
+disabled, and takes link 1 down with its host reset bit for 5 us, 300 us after the links
+come up. Its sender resumes at its current spectrum as the specification says. The case
+keeps the skew bound of 16 and fails:
+
+```
+FAIL late_first_frame_lag16: link skew: link 1 published 4171 at 738.6 us, 17 below 4188 of link 2 (1 publishes over 16)
+  largest link skew 17 spectra (link 1 published 4171 at 738.6 us against 4188 of link 2)
+```
+
+From the case's event log:
+
+| Time | Event |
+|---|---|
+| 608.58 us | link 1's reset released after its down |
+| 736.53 us | links 0, 2 and 3 start 4188 |
+| 736.60 us | link 1's `pause` falls at the end of its minimum hold |
+| 737.09 us | link 1's sender drops 53 spectra and starts its current spectrum 4171 |
+| 738.09 us | links 2 and 0 publish 4188 |
+| 738.64 us | link 1 publishes 4171, 17 below; the corner turn drops it as below B |
+
+The same case with the reset moved through one spectrum in quarter steps, once each (the
+copies were not kept):
+
+| Reset of link 1 after | Largest skew |
+|---|---|
+| 300.00 us | 17 (1 publish over 16) |
+| 300.64 us | 17 (2 publishes over 16) |
+| 301.28 us | 16 |
+| 301.92 us | 17 (1 publish over 16) |
+
+The build took 48 s and each run about a minute.
 
 ## Cause
 
@@ -77,9 +115,10 @@ describes. The edited copy with the next-spectrum rule took 375 s, past the runn
 
 ## Not checked
 
-- No top-level case runs the trace on the RTL. The testbench sender resumes at its current
-  spectrum in the same way, so a case with a lagging link lost and released in the last
-  fraction of its spectrum should fail the every-case skew check.
+- `late_first_frame_lag16` is in no suite, so neither CI nor the release runs it. In the
+  release list it would fail until the design or the bound is changed.
+- The case was run on the RTL only, not on the synthesized netlist, with one seed and the
+  default sender clocks.
 - The rule was not changed in the specification or the testbench sender.
 - The shortest trace has the loss at the first spectrum of the run. Other positions were
   not listed.
