@@ -45,9 +45,10 @@ PASS: link_skew_blocks_no_rate fails as expected (frame published more than the 
 
 ## Size
 
-Finding 29 put the limit at about 16 million states at the coarse model's rate. The block
-model's state is small (no queue arrays), so it ran at about 220,000 states a second on
-four threads. We measured each version on four threads before the next change:
+At the coarse model's rate (850,341 states in 16 s on two threads) the 300 s limit holds
+about 16 million states. The block model's state is small (no queue arrays), so it ran at
+about 220,000 states a second on four threads. We measured each version on four threads
+before the next change:
 
 | Version | States | Time | Result |
 |---|---|---|---|
