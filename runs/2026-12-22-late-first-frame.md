@@ -65,7 +65,7 @@ From the case's event log:
 | 736.60 us | link 1's `pause` falls at the end of its minimum hold |
 | 737.09 us | link 1's sender drops 53 spectra and starts its current spectrum 4171 |
 | 738.09 us | links 2 and 0 publish 4188 |
-| 738.64 us | link 1 publishes 4171, 17 below; the corner turn drops it as below B |
+| 738.64 us | link 1 publishes 4171, 17 below. The corner turn reads it as the first frame of the epoch (B = 4224) and drops it |
 
 The same case with the reset moved through one spectrum in quarter steps, once each (the
 copies were not kept):
