@@ -5,6 +5,8 @@ const
   VARIANT: 0;
   -- the silence may end by another down rule before the frame timeout
   EARLY_DOWN: true;
+  -- a sender at lag 16 may arrive later in its spectrum than a sender at lag 0
+  BEYOND_LAG: false;
   CHECK_SKEW: true;
   -- largest lag below the newest frame, 0 for no check
   LAG_LIMIT: 0;
@@ -456,7 +458,9 @@ begin
 end;
 
 -- Lags of 0 or 16 spectra, frames arriving in one quarter of the spectrum, with the least
--- lag 0 and the earliest quarter 0
+-- lag 0 and the earliest quarter 0. A sender at lag 16 arrives no later in its spectrum
+-- than any sender at lag 0, which keeps every sender within the specified 16 spectra of
+-- the time base.
 ruleset l: link_t; k: 0..1; q: quarter_t do
   rule "choose a lag and an arrival quarter"
     !started & isundefined(ln[l].lag)
@@ -466,7 +470,11 @@ ruleset l: link_t; k: 0..1; q: quarter_t do
     ln[l].arrival := q;
     if forall m: link_t do !isundefined(ln[m].lag) endforall then
       if exists m: link_t do ln[m].lag = 0 endexists &
-         exists m: link_t do ln[m].arrival = 0 endexists then
+         exists m: link_t do ln[m].arrival = 0 endexists &
+         (BEYOND_LAG |
+          forall m: link_t do forall n: link_t do
+            ln[m].lag = 0 | ln[n].lag = SKEW | ln[m].arrival <= ln[n].arrival
+          endforall endforall) then
         begin_traffic();
       else
         for m: link_t do

@@ -97,7 +97,11 @@ runs=""
 run "$coarse" link_skew_two_events 4 "" \
   TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$two_event_lag
 run "$blocks" link_skew_blocks 4 ""
-run "$blocks" link_skew_blocks_timeout_only 4 "" EARLY_DOWN=false
+
+# A lagging sender that arrives later in its spectrum than the leading ones is outside
+# the specified lag and reaches 17. Its shortest trace takes 24 million states on one
+# thread, past the limit, so this failing variant runs on four.
+run "$blocks" link_skew_blocks_beyond_lag 4 "$skew" BEYOND_LAG=true
 
 # The messages model runs beside the others, so two runs of two threads share the
 # machine at any time.
