@@ -19,9 +19,9 @@ Run them with ``protocol/run.sh`` (``make model``). The script translates each m
 ``rumur``, compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s and exits non-zero
 on any error, a missing tool, a compile failure or a run that is cut off. It also runs the
 failing variants of the skew model and fails if one of them passes or stops on another
-error. The two-event run of the skew model and the two runs of the block model go first
-on four threads, one at a time, and then the messages model runs beside the others, so
-two runs share the machine at a time.
+error. The two-event run of the skew model, the block model's one-event run and its
+beyond-lag variant go first on four threads, one at a time, and then the messages model
+runs beside the others, so two runs share the machine at a time.
 
 Sizes
 -----
@@ -478,7 +478,7 @@ Results
    * - ``link_skew_two_events``
      - 4
      - 15,329,882
-     - 122 s
+     - 117 s
      - no error
    * - ``link_skew_one_spectrum_a_step``
      - 1
@@ -513,18 +513,17 @@ Results
    * - ``link_skew_two_events_lag_20``
      - 1
      - 1,675,394
-     - 44 s
+     - 47 s
      - lag limit fails
    * - ``link_skew_two_events_no_hold``
      - 1
      - 783,097
-     - 26 s
+     - 27 s
      - first frame due for a decided sub-integration
 
 The figures are from one ``make model`` run on a shared machine
-(``runs/2026-12-22-block-model.md``). The two-event run and the block model's two runs go
-first on four threads, then the messages model runs beside the others. The whole
-``make model`` took 9 min 1 s and fails on ``link_skew_blocks`` only. The two other
+(``runs/2026-12-22-block-model.md``). The whole ``make model`` took 10 min 34 s and passed.
+The two other
 assertions were seen to fail on deliberately broken copies: a watchdog that counts from
 the release of the link reset takes down a link in training, and a sender that ignores
 the FIFO's pause level overflows the bridge.
@@ -598,8 +597,9 @@ so its corner turn is slower than the chip's everywhere:
      - 4
      - 3
    * - Lag of a sender behind the time base
-     - 0 to 16 spectra and any part of a spectrum
-     - 0 or 16 spectra, frames arriving in one of the four quarters of a spectrum
+     - 0 to 16 spectra, parts of a spectrum included
+     - 0 or 16 spectra, frames arriving in one of the four quarters of a spectrum, and a
+       sender at lag 16 no later in it than a sender at lag 0
    * - Take of one frame
      - 74 core cycles
      - 3 steps (105.6 cycles)
@@ -646,15 +646,22 @@ counts the way that makes the lagging senders worse off, and decides the rest as
    39 spectra) and resumes at its current spectrum, as the specification says. This is
    the spectrum whose start has already passed.
 5. Every sender of a run has a lag of 0 or 16 spectra and an arrival quarter, with at least
-   one sender at lag 0 and one in quarter 0. Frame start and publish fall in the same
-   step, so the frame in flight is counted at once, as the bridge counts the open frame.
-6. The skew is checked at the end of every step against the newest frame of the step, so
+   one sender at lag 0 and one in quarter 0. A sender at lag 16 arrives no later in its
+   spectrum than any sender at lag 0. We constrain the quarter this way because the
+   specification lets a sender lag the time base by at most 16 spectra, and a sender at
+   lag 16 that arrives a quarter after a leading sender is 16.25 spectra behind it. The
+   senders at lag 0 keep every quarter, so lags between senders from 15.25 to 16 spectra
+   remain. ``link_skew_blocks_beyond_lag`` lifts the constraint and must fail.
+6. Frame start and publish fall in the same step, so the frame in flight is counted at
+   once, as the bridge counts the open frame.
+7. The skew is checked at the end of every step against the newest frame of the step, so
    the worst order of the frames within a step is taken.
 
 Timing that the RTL leaves open stays a free choice of the model:
 
 * the step of the event, which fixes how far the corner turn has got within its block,
-* the arrival quarter of each sender, which fixes the order of arrivals within a spectrum,
+* the arrival quarter of each sender within the specified lag, which fixes the order of
+  arrivals within a spectrum,
 * whether a sender sees a frame that the corner turn took 3 or 4 steps before its start
   (the chip needs about 3.3 steps from the end of a take to the sender's decision, and
   the sender's own frames count at once),
@@ -689,8 +696,8 @@ Each cut below leaves out behaviour that could show no 17 beyond those the runs 
   chip.
 * The minimum hold is the only realignment. A longer absence gives the held senders more
   time to regain their spectra, so it adds no lag through the corner turn. It can let the
-  leading senders catch up fully before a lagging link returns, and then the late first
-  frame below reaches 17, which the full run already shows.
+  leading senders catch up fully before a lagging link returns, which the one-event run
+  already covers with a silent link that goes down early.
 * No admission check, which the two-event run decides.
 
 Properties
@@ -734,71 +741,79 @@ Results
    * - ``link_skew_blocks``
      - none
      - 4
-     - 2,811,224
-     - 12 s
-     - skew bound fails (one event, 17 spectra)
-   * - ``link_skew_blocks_timeout_only``
-     - ``EARLY_DOWN`` false
-     - 4
-     - 11,569,009
-     - 52 s
+     - 38,970,299
+     - 170 s
      - no error
+   * - ``link_skew_blocks_beyond_lag``
+     - ``BEYOND_LAG`` true
+     - 4
+     - 317,639
+     - 1 s
+     - skew bound fails (17 spectra), as it must
    * - ``link_skew_blocks_no_rate``
      - ``VARIANT`` 1, ``EARLY_DOWN`` false
      - 1
-     - 9,017,949
-     - 156 s
+     - 8,132,085
+     - 140 s
      - skew bound fails, as it must
 
-The frame-timeout run covers 11.6 million states in 52 s of its 300 s limit on four
-threads, and the one-event run stops at its first failure. With the symmetry reduction
-off the frame-timeout run covers 66,825,326 states in 268 s, with no error. The figures
-are from the ``make model`` run recorded in ``runs/2026-12-22-block-model.md``, and the
-runs outside ``make model`` are listed there.
+The one-event run covers 39.0 million states in 170 s of its 300 s limit on four threads.
+It takes in the frame-timeout-only run (``EARLY_DOWN`` false) of the earlier version,
+because the early down is a choice that a run may also leave out. A failing run on four
+threads stops at the first failure that any thread finds, so the beyond-lag variant's
+count changes from run to run (317,639 to 10,748,687 states seen). The figures are from
+the ``make model`` run recorded in ``runs/2026-12-22-block-model.md``, and the runs outside
+``make model`` are listed there.
 
-One frame timeout
-~~~~~~~~~~~~~~~~~
+One event within the lag
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the silence ended by its frame timeout, the corner turn keeps every sender within
-16 spectra (``link_skew_blocks_timeout_only``). The worst position is a silence that
-makes the corner turn wait at a sub-integration boundary. It then fills no block, so a
-lagging FIFO gains a frame every spectrum for the whole timeout and reaches its pause
-level near the end of it. A sender at lag 16 then falls up to 3 spectra behind its
-schedule, and the leading senders, held for most of the wait, up to 19. Once the silent
-link is out, both buffers are free. Two blocks take 48 steps at the take rate while a
-sender starts 12 frames, so every held sender can regain up to 4 spectra, and after that
-the corner turn gains at its guaranteed rate. When the returning sender sees its release,
-every sender is within 16 spectra of its time base again. These bounds come from state
-assertions added to copies of the run.
+With every sender within the specified lag, one event keeps every sender within 16
+spectra of the newest frame, whether the silent link goes down by its frame timeout at
+the clamp or earlier by another rule (``link_skew_blocks``).
 
-The run also holds with FRAME_TIMEOUT at every other value tried from 55 to 89 steps
-(35.2 to 57.0 us), which takes in the reset value of 40 us. At 90 steps (57.6 us) a sender
-at lag 16 has not regained its last quarter of a spectrum when the silent link returns.
-At 54 steps (34.6 us) and at the lower values tried, the wait is too short to hold the
-leading senders, and the late first frame described next reaches 17.
+For the frame timeout the worst position is a silence that makes the corner turn wait at
+a sub-integration boundary. It then fills no block, so a lagging FIFO gains a frame every
+spectrum for the whole timeout and reaches its pause level near the end of it. A sender
+at lag 16 then falls up to 3 spectra behind its schedule, and the leading senders, held
+for most of the wait, up to 19. Once the silent link is out, both buffers are free. Two
+blocks take 48 steps at the take rate while a sender starts 12 frames, so every held
+sender can regain up to 4 spectra, and after that the corner turn gains at its guaranteed
+rate. When the returning sender sees its release, every sender is within 16 spectra of
+its time base again. These bounds come from state assertions added to copies of the
+frame-timeout run before the arrival quarter was constrained, so they also hold within
+the lag.
 
-The late first frame after a return
+With ``EARLY_DOWN`` false, the run also holds at every other value of FRAME_TIMEOUT tried
+from 16 to 92 steps (10.2 to 58.9 us), which takes in the reset value of 40 us. From 93
+steps (59.5 us) a sender at lag 16 is still held one spectrum behind its schedule by its
+FIFO's pause level when the silent link returns, and the run reaches 17. The register's
+clamp of 79 steps therefore has 13 steps (8.3 us) to spare in the model.
+
+The late first frame beyond the lag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``EARLY_DOWN`` the one-event run reaches 17 (``link_skew_blocks``), and the corner
-turn plays no part. A sender 16 spectra and a quarter behind the leading senders is lost
-just after its frame and goes down at once. The leading senders are never held, because
-the corner turn keeps taking their frames. The lost link returns after its minimum hold,
-and its sender sees the release in the quarter of a spectrum between the leading senders'
-start of a spectrum and its own. It resumes at its current spectrum, whose start passed
-three quarters earlier, so its first frame comes in the same quarter as the leading
-senders' next frame and lies 17 spectra below it. The shortest trace is in
-``runs/2026-12-22-late-first-frame.md``. The top-level case ``late_first_frame_lag16``
-(in no suite) shows the same on the RTL, with link 1 16.5 spectra behind the others and
-taken down by its host reset bit. Its first frame after the return, 4171, is published
-17 spectra below link 2's 4188.
+A returning sender resumes at its current spectrum, whose start has already passed, so
+its first frame comes up to one spectrum late against its own schedule. If the leading
+senders are not held at the time, that frame lies as far below their newest frame as the
+sender's lag, rounded up to whole spectra. Within the specified lag this is at most 16. A
+sender 16.25 spectra behind reaches 17 when its release falls in the quarter between the
+leading senders' start of a spectrum and its own, and the corner turn plays no part. The
+shortest trace of ``link_skew_blocks_beyond_lag`` is in
+``runs/2026-12-22-late-first-frame.md``.
 
-The same sender resuming at the start of its next spectrum holds 16 with every event of
-the run (82,681,390 states in 375 s, outside ``make model``). The run with every sender in
-the same arrival quarter also holds, so the 17 needs a lagging sender more than 16
-spectra behind the leading ones. Such a sender keeps the skew at 16 in steady traffic.
-The design is not changed here, and ``link_skew_blocks`` stays in ``make model`` as a
-failing run.
+Such a sender is outside the specified lag, so its 17 is an exception and not a failure of
+the design. The top-level case ``late_first_frame_beyond_lag`` keeps it in the release list
+with link 1 16.5 spectra behind the others and taken down by its host reset bit. Its bound
+is raised to 17 and it must reach 17, which its first frame after the return does (4171
+published against link 2's 4188). ``late_first_frame_lag16`` and
+``late_first_frame_lag15_75`` run the same return with link 1 16 and 15.75 spectra behind,
+each at four reset moments a quarter of a spectrum apart, and stay within 16.
+
+A sender that resumed at the start of its next spectrum would hold 16 even beyond the lag
+(82,681,390 states in 375 s on an edited copy, outside ``make model``). The design keeps
+the specification's rule, because the other rule costs the returning link up to one more
+spectrum and the 17 needs a sender outside the lag.
 
 What the block model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,6 +821,7 @@ What the block model leaves out
 * Timing within a quarter step, the pointer synchronization and the 32-slot reaction
   time of ``pause``, which are inside the rounding of the steps above.
 * Clock drift between the senders and the core.
+* Senders more than 16 spectra behind, except in ``link_skew_blocks_beyond_lag``.
 * More than one event, and an event before steady traffic.
 * FRAME_TIMEOUT 0, START above 0, bad frames and training lengths other than the minimum
   hold.

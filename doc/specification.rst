@@ -440,21 +440,36 @@ independence of admission built on it) is no longer guaranteed.
 
 The link skew is checked in every top-level case: no link publishes a frame more than
 16 spectra below the newest frame already published on any link since the last core
-reset. A core reset empties the FIFOs and starts the count again. Cases with
-FRAME_TIMEOUT 0, and cases whose senders break the link skew on purpose, are exceptions.
+reset. A core reset empties the FIFOs and starts the count again. Every sender runs 0 to
+16 spectra behind the common time base, parts of a spectrum included, and the bound holds
+for senders within that lag. Cases with FRAME_TIMEOUT 0, and cases whose senders break
+the link skew or the lag on purpose, are exceptions.
+
+One event holds the bound. The link skew model on the chip's corner turn
+(``link_skew_blocks`` in ``make model``, see the link protocol model) lets one pair go
+silent at any step and its link go down by the frame timeout at the clamp or earlier by
+any other rule. It keeps every frame within 16 spectra over 38,970,299 states (170 s of
+the 300 s limit on four threads). With the early down left out, it also holds at every
+FRAME_TIMEOUT tried from 16 to 92 steps of 0.64 us (10.2 to 58.9 us) and first reaches
+17 at 93 steps (59.5 us), so the clamp of 50.0 us has 8.3 us to spare in the model. The
+coarse model's 17 spectra came from a corner turn that takes exactly one spectrum a step
+and never catches up, which the chip does not have. The top-level case
+``frame_timeout_lag16`` sets up the coarse model's trace on the chip and stays at 16.
+
+A sender beyond the lag can reach 17 with one event, and its case is one of those that
+break the lag on purpose. When the sender returns after its minimum hold, its current
+spectrum started up to one spectrum earlier, so its first frame can be published as many
+spectra below the leading senders' newest frame as its lag behind them, rounded up. The
+top-level case ``late_first_frame_beyond_lag`` runs link 1 16.5 spectra behind the other
+links and requires exactly 17, with its bound raised to 17 for that reason. Its
+counterparts ``late_first_frame_lag16`` and ``late_first_frame_lag15_75``, with link 1 16
+and 15.75 spectra behind, stay within 16.
 
 Two frame timeouts in turn are the third exception. A sender held once for each of them,
 with a short release between, stays under the hold-off both times and keeps its
 spectra, so it can fall more than 16 spectra behind. With every sender at lag 0 the link
 skew model reaches 21 spectra and no more (held 1 spectrum, released for 1, held 20 more),
-which is the bound for two frame timeouts in turn. A single frame timeout reaches 17
-spectra in the model, where a sender at lag 16 is held for one spectrum and the corner
-turn never catches up. Whether the chip reaches 17 is not decided, because the model's
-corner turn takes exactly one spectrum a step and its frame timeout is rounded up to
-51.2 us (see the link protocol model). On the chip the corner turn keeps taking the
-lagging links' frames in its blocks of eight spectra while it waits on the silent link, so
-their FIFOs stayed at 12 to 16 frames, under the pause level, in every setting of the
-top-level case ``frame_timeout_lag16``, whose largest skew was 16.
+which is the bound for two frame timeouts in turn.
 
 Link watchdog
 ^^^^^^^^^^^^^
