@@ -478,7 +478,7 @@ Results
    * - ``link_skew_two_events``
      - 4
      - 15,329,882
-     - 117 s
+     - 114 s
      - no error
    * - ``link_skew_one_spectrum_a_step``
      - 1
@@ -498,7 +498,7 @@ Results
    * - ``link_skew_no_hold_admission``
      - 1
      - 83,895
-     - 3 s
+     - 2 s
      - first frame due for a decided sub-integration
    * - ``link_skew_timeout_130us``
      - 1
@@ -513,16 +513,16 @@ Results
    * - ``link_skew_two_events_lag_20``
      - 1
      - 1,675,394
-     - 47 s
+     - 44 s
      - lag limit fails
    * - ``link_skew_two_events_no_hold``
      - 1
      - 783,097
-     - 27 s
+     - 25 s
      - first frame due for a decided sub-integration
 
 The figures are from one ``make model`` run on a shared machine
-(``runs/2026-12-22-block-model.md``). The whole ``make model`` took 10 min 34 s and passed.
+(``runs/2026-12-22-block-model.md``). The whole ``make model`` took 10 min 21 s and passed.
 The two other
 assertions were seen to fail on deliberately broken copies: a watchdog that counts from
 the release of the link reset takes down a link in training, and a sender that ignores
@@ -742,22 +742,22 @@ Results
      - none
      - 4
      - 38,970,299
-     - 170 s
+     - 172 s
      - no error
    * - ``link_skew_blocks_beyond_lag``
      - ``BEYOND_LAG`` true
      - 4
-     - 317,639
-     - 1 s
+     - 1,163,988
+     - 5 s
      - skew bound fails (17 spectra), as it must
    * - ``link_skew_blocks_no_rate``
      - ``VARIANT`` 1, ``EARLY_DOWN`` false
      - 1
      - 8,132,085
-     - 140 s
+     - 137 s
      - skew bound fails, as it must
 
-The one-event run covers 39.0 million states in 170 s of its 300 s limit on four threads.
+The one-event run covers 39.0 million states in 172 s of its 300 s limit on four threads.
 It takes in the frame-timeout-only run (``EARLY_DOWN`` false) of the earlier version,
 because the early down is a choice that a run may also leave out. A failing run on four
 threads stops at the first failure that any thread finds, so the beyond-lag variant's

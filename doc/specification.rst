@@ -448,7 +448,7 @@ the link skew or the lag on purpose, are exceptions.
 One event holds the bound. The link skew model on the chip's corner turn
 (``link_skew_blocks`` in ``make model``, see the link protocol model) lets one pair go
 silent at any step and its link go down by the frame timeout at the clamp or earlier by
-any other rule. It keeps every frame within 16 spectra over 38,970,299 states (170 s of
+any other rule. It keeps every frame within 16 spectra over 38,970,299 states (172 s of
 the 300 s limit on four threads). With the early down left out, it also holds at every
 FRAME_TIMEOUT tried from 16 to 92 steps of 0.64 us (10.2 to 58.9 us) and first reaches
 17 at 93 steps (59.5 us), so the clamp of 50.0 us has 8.3 us to spare in the model. The
