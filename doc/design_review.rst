@@ -604,3 +604,97 @@ symmetry that the model checker's reduction relies on. With every frame compared
 newest of the step, the one-event run fails the 16-spectrum bound at 17 spectra (a sender
 at lag 16 held for one spectrum). Whether the chip can reach 17 is not decided, and the
 failing run stays in ``make model`` as a known issue.
+
+Every release step passing, and crossings held to their bounds
+---------------------------------------------------------------
+
+The sixth release's plan was reviewed in the same way, with the release 1.4 run record,
+its netlist and routed designs, the link skew model and nextpnr's packer source for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - nextpnr packs every flip-flop with the LUT on its DI input at any fan-out, and 129
+       pairs of the release 1.4 netlist join a caught LUT to a free flip-flop (128 of them
+       the bridge's read-data LUTs with the corner turn's ``slot_word`` flip-flops). With
+       the rest of the die a region of its own, such a cluster's root and a member need
+       different regions, and the static legaliser's loop for it has no exit.
+     - high
+     - Regions are decided per packed cluster (a flip-flop with its DI LUT, whole carry
+       chains with the packer's carry cells, distributed RAM with its write cell). The
+       store pattern matches only the block RAMs. The pre-place script stops with a list
+       of any cluster that two links claim, and placement has a limit of 1,800 s.
+     - Region self-test in CI (a link 0 pattern reaching into link 1 splits 306 clusters,
+       and the pre-place script on a stand-in context stops on it); nextpnr stopped by
+       the same table; a 60 s limit seen to stop a seed; the routed region check on the
+       four seeds of the release run (``runs/2026-12-22-exclusive-regions.md``,
+       ``runs/2026-12-23-release-1.5.md``).
+   * - nextpnr gives one maximum delay per clock pair and times a flip-flop's reset pin
+       as a register input, so the core reset's assertion into a bridge reset
+       synchronizer (5 to 7.7 ns) hides every pointer and handshake behind it, and a
+       pair limit would fail a seed on a path that has no delay bound.
+     - medium
+     - Each crossing of the clock plan is a row of ``constraints/crossings.csv`` with its
+       launch and first synchronizer flip-flops and its own bound. The crossing check
+       measures every row in the routed design from nextpnr's routed net delays and the
+       cell delays of its SDF, fails a seed at 90 % of a bound, on a row that matches no
+       path and on a path between two clocks that no row lists, and lists reset
+       assertions without a bound. The clock-pair maximum stays a printed figure, and
+       the check must reproduce it for every pair.
+     - ``make report`` on every seed of the release run; crossing self-test in CI on a
+       small two-clock design (a pointer at 95 % of its bound, a missing crossing, a row
+       with no path, an unlisted path and a misnamed clock all fail); the independent
+       crossing tests in CI, 21 cases, whose single-path pairs match nextpnr within
+       0.01 ns (``runs/2026-12-22-crossing-check.md``).
+   * - A refined model whose corner turn is free to stall contains one that never drains,
+       in which a lagging sender held for one spectrum never regains it and shows 17 on a
+       design that the chip is not.
+     - medium
+     - The block model takes the corner turn's work from the RTL: two buffers of eight
+       spectra filled as frames arrive, a take in 3 quarter steps (74 cycles), a block
+       broadcast in 30 (1,025 cycles), a drain in 124 (4,352 cycles), and a first block
+       held while a sub-integration waits for its drain, 1.032 spectra a period against
+       the chip's 1.035. Only the event's step, the arrival quarters, the sender's view of
+       taken frames and the returning sender's release are free, and the 128 us minimum
+       hold is exact. The senders stay within the specified lag of 16 spectra, fractions
+       included.
+     - ``link_skew_blocks`` in ``make model`` holds 16 with one event;
+       ``link_skew_blocks_no_rate`` (a block broadcast in 8 spectra, a drain in 32,
+       8,132,085 states) and ``link_skew_blocks_beyond_lag`` (a sender a quarter spectrum
+       beyond the lag) reach 17 as they must (``runs/2026-12-22-block-model.md``,
+       ``runs/2026-12-22-late-first-frame.md``).
+   * - At the coarse run's rate 300 s holds about 16 million states, and quarter-step
+       timers, free arrival quarters and the broadcast position multiply the state.
+     - medium
+     - The block model keeps a FIFO as a count and a head, starts in steady traffic, takes
+       lags of 0 and 16 only and the minimum hold as the only realignment, leaves out
+       admission and lets the event come only just after a frame of the silent link. It
+       runs alone on four threads.
+     - ``link_skew_blocks`` in ``make model``: 38,970,299 states in 172 s of the 300 s
+       limit on four threads; the whole of ``make model`` in 10 min 21 s, exit 0
+       (``runs/2026-12-22-block-model.md``).
+   * - 13 of each link's 1,427 link-clock flip-flops match no pattern (the last stages
+       of both reset synchronizers, one named in the shell, the pause output register,
+       four deskew gates, the training-busy flag, the heartbeat counter). Sent to the
+       rest of the die they would leave the region unseen, because the routed check
+       counted only caught cells.
+     - low
+     - Every flip-flop on a link's divided clock belongs to that link's region with its
+       cluster. The routed check fails a seed with any such flip-flop outside, and any
+       other cell inside a link box.
+     - Routed region check on the four seeds of the release run (1,427 link-clock
+       flip-flops a link, none outside); its self-test cases with a link 1 clock
+       flip-flop moved out and a free cell moved into link 0's box; the independent
+       routed check (``tests/flow/regions``), which finds the link's clock from its
+       divider and failed every seed of release 1.4.
+
+The refined model also found that a sender more than 16 spectra behind another, by a
+fraction of a spectrum, can publish its first frame after a realignment 17 spectra below
+the newest, because it resumes at a spectrum that began before its release. Such a sender
+is outside the specified lag, so the bound stays at 16, and the top-level case
+``late_first_frame_beyond_lag`` shows the 17 with a sender 16.5 spectra behind.
