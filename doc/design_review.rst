@@ -603,7 +603,8 @@ frame only with the links that had sent earlier in the same step, which broke th
 symmetry that the model checker's reduction relies on. With every frame compared with the
 newest of the step, the one-event run fails the 16-spectrum bound at 17 spectra (a sender
 at lag 16 held for one spectrum). Whether the chip can reach 17 is not decided, and the
-failing run stays in ``make model`` as a known issue.
+failing run stays in ``make model`` as a known issue. The sixth release decided it on a model of the chip's
+corner turn, as the next section records.
 
 Every release step passing, and crossings held to their bounds
 ---------------------------------------------------------------

@@ -208,27 +208,27 @@ Crossings that leave a region
 Every path out of a link region crosses to the core clock through a bridge pointer, a
 handshake or a synchronized level, and each is a row of the crossing table in the clock
 and reset plan. The crossing check measures them on their own, from the launch flop to
-the first synchronizer flop. The largest of each link and direction on seed 1 of the same
-run, against the 8.33 ns link period, with the training settings (bound 16.67 ns) and the
-core reset into the bridge reset synchronizer (no bound) beside them:
+the first synchronizer flop. The largest of each link and direction on seed 1 of the
+release 1.5 run (``runs/2026-12-23-release-1.5.md``), against the 8.33 ns link period,
+with the training settings (bound 16.67 ns) and the largest core to link figure of the
+device report beside them:
 
-======  ==============================  ==============================  ===========  ===========
-Link    link to core                    core to link                    settings     bridge reset
-======  ==============================  ==============================  ===========  ===========
-link 0  1.65 ns, 19.8 % (counters)      1.38 ns, 16.5 % (stop)          2.02 ns      5.21 ns
-link 1  2.16 ns, 26.0 % (counters)      1.57 ns, 18.9 % (read pointer)  3.00 ns      6.31 ns
-link 2  1.77 ns, 21.2 % (results)       1.85 ns, 22.2 % (read pointer)  2.91 ns      5.91 ns
-link 3  1.59 ns, 19.1 % (counters)      1.27 ns, 15.3 % (read pointer)  2.79 ns      6.46 ns
-======  ==============================  ==============================  ===========  ===========
+======  ==============================  ==============================  ========  ===========
+Link    link to core                    core to link                    settings  clock pair
+======  ==============================  ==============================  ========  ===========
+link 0  1.91 ns, 22.9 % (result word)   1.43 ns, 17.1 % (stop)          2.73 ns   4.65 ns
+link 1  2.09 ns, 25.1 % (status)        1.66 ns, 19.9 % (stop)          2.48 ns   6.33 ns
+link 2  2.11 ns, 25.3 % (result word)   1.53 ns, 18.4 % (result seen)   2.33 ns   4.65 ns
+link 3  1.43 ns, 17.1 % (status)        1.69 ns, 20.3 % (result seen)   2.62 ns   6.33 ns
+======  ==============================  ==============================  ========  ===========
 
-The longest link to core paths are the counter snapshot and result words. Both ends lie
-in or beside the link's region, because the placer puts their core registers into the
-region's spare tiles (link 1's counter snapshot runs from X7/Y83 to X17/Y68, 15 rows
-inside its region). The core to link figures of the device report (5.21 to 6.46 ns on
-this seed) are the bridge reset column, the core reset flop at X31/Y65 reaching each
-region's reset synchronizer, because nextpnr times the reset pin of a flop like a data
-input. Over the four seeds of the release run the largest bounded crossing of a link is
-this seed's link 1 counter snapshot, and no crossing comes near 90 % of its bound.
+The core to link figures of the device report are the core reset's assertion into a
+bridge reset synchronizer, because nextpnr times the reset pin of a flop like a data
+input, and the clock plan gives that path no bound. The crossing sources are claimed by
+their link's region, so each crossing starts beside its synchronizer. Over the four seeds
+of the release run the largest bounded crossing is 2.17 ns, 26.1 % of its bound (link 2's
+status word on seed 3), and every seed passes the check.
 
 The placement picture (``make floorplan``) draws the region outlines and a legend;
-``runs/2026-12-22-exclusive-regions-seed1.png`` is seed 1 of that run.
+``runs/2026-12-23-release-1.5-seed1.png`` is seed 1 of the release 1.5 run, which placed
+every seed exactly as the exclusive-region run did.

@@ -37,19 +37,20 @@ the unit report with its self-test, the closure bar's self-test and the planted 
 the kept-state checker's own test, the runner's self-tests of its trace, skew, hold and
 down-period checks, a build with the minimum hold cut to 64 link clocks that must fail the
 skew check, the RGMII skew check with TXC moved 1 ns either way and the two-timeout case
-judged against wrong bounds, all of which must fail, and ends with `N passed, N failed`.
+judged against wrong bounds, all of which must fail, the crossing check's self-test on a
+small routed design and the independent crossing tests, and ends with `N passed, N failed`.
 
 Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | Murphi model check of the link protocol (needs the `rumur` package), about 5 minutes; exits 1 today, because the one-event skew run fails at 17 spectra (known issue 13) |
-| `make check-regions` | the link region check on the synthesized netlist and the unit report; `make report` runs its routed part on every seed |
+| `make model` | Murphi model check of the link protocol (needs the `rumur` package), about 11 minutes on four threads; the one-event run on the chip's corner turn must finish within its 300 s limit |
+| `make check-regions` | the link region check on the synthesized netlist, the packed clusters and the unit report; `make report` runs its routed part, the independent routed region check and the crossing check on every seed |
 | `make flag-quality` | flag tuning and measurement on the model, about 2 minutes; exits 1 when a flag target is missed |
 | `make device` | full-size flow: synthesis, place and route on four seeds, bitstream, reports |
 | `make units` | synthesis that keeps the hierarchy, for utilization per unit |
 | `make pack-self-test` | packs a netlist with one DQ capture register left in the fabric and requires the pack check to fail on exactly that pin |
-| `make release` | everything above, plus line coverage, the smoke case on the synthesized netlist, the four-state run, the release list of top-level cases (with the full-length Ethernet rate case, the training cases and the largest flagged-cell count) and the full-size trace run with every word read back and the SDRAM efficiency, side by side; about 1 to 1.5 hours, ending with one line per step |
+| `make release` | everything above, plus line coverage, the smoke case and a training case on the synthesized netlist (with a copy whose MOVE of one delay cell is tied low, which must fail), the four-state run, the release list of top-level cases (with the full-length Ethernet rate case, the training cases and the largest flagged-cell count) and the full-size trace run with every word read back and the SDRAM efficiency, side by side; about 1 hour 15 minutes, ending with one line per step |
 | `python3 model/flag_bound.py` | best per-cell catch of independent bursts at the rule's false-flag rate, about 1 minute |
 | `TRAIN_FULL=1 bash tb/unit/link/run.sh` | the link unit benches with the trained capture's skew sweep in sixteenths of a bit |
 
@@ -62,43 +63,43 @@ Other targets, outside CI:
 | 1.2 | 17976fe | trained capture on every data pair (DELAYF, per-link trainer, low-rate error rule, training registers and per-pair results), bridge count that a racing reset cannot tear, and the checks found weak in 1.1 | `runs/2026-12-21-release-1.2.md` |
 | 1.3 | 85c80d5 | every realignment bounded (minimum hold of 128 us, link watchdog, FRAME_TIMEOUT and STEP clamps, link skew check in every top-level case, link skew model), SDRAM read capture in the I/O cells, TXC at 1.75 ns, training cases on three capture seeds | `runs/2026-12-22-release-1.3.md` |
 | 1.4 | 70371b2 | floorplan: a region per link against its own edge, the region check, the 10 % closure bar in the device report; two frame timeouts in turn decided in the model and run at top level; watchdog freeze, per-bit DQ sweep and RGMII skew failure in CI; 6 of 8 steps passed (known issues 13 and 19) | `runs/2026-12-22-release-1.4.md` |
+| 1.5 | 0fd8262 | exclusive link regions by packed cluster and by clock, with a placement time limit; every clock crossing measured against its own bound; one event decided on a model of the chip's corner turn; a training case on the netlist; 8 of 8 steps passed | `runs/2026-12-23-release-1.5.md` |
 
-| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) |
-|---|---|---|---|---|---|
-| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) |
-| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 |
-| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 |
-| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) |
-| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 |
-| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 |
-| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 |
-| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 |
-| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) |
-| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass |
-| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed |
-| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
-| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
-| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) |
+| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) | Release 1.5 (0fd8262) |
+|---|---|---|---|---|---|---|
+| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) | 8 of 8 |
+| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 | 84.27, 170.62, 125.19 |
+| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 | 195.27, 189.79, 189.04, 191.42 |
+| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) | 178.57 (link 3, seed 2) |
+| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 | 0 |
+| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 | 1,338,330 |
+| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 | 8,549 |
+| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 |
+| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) | 95.3 % |
+| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass; training case on the netlist equal to the RTL |
+| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed | 61 passed, 0 failed |
+| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
+| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
+| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) | every realigning case within its bound |
 
 Each release was run with `make release` as one command from a clean clone of its commit.
-The status below takes its figures from the release 1.4 run (`runs/2026-12-22-release-1.4.md`)
-unless a row names another record. Later commits change only documents, run records and
-the link's out-of-context script.
+The status below takes its figures from the release 1.5 run (`runs/2026-12-23-release-1.5.md`)
+unless a row names another record. Later commits change only documents and run records.
 
 ## Status
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Bit-exact with the model | met in simulation | top-level testbench, 57 cases in the release list of the release 1.4 run (58 with `frame_timeout_lag16`, added after it), every packet (flagged-cell count included) and every drained sub-integration equal to the model; every count also rebuilt from the model's per-cell flags in every case, across core resets and on the netlist smoke run (`runs/2026-12-21-count-checks.md`) |
+| Bit-exact with the model | met in simulation | top-level testbench, 61 cases in the release list of the release 1.5 run, every packet (flagged-cell count included) and every drained sub-integration equal to the model; every count also rebuilt from the model's per-cell flags in every case, across core resets and on the netlist smoke run, and the netlist training case reads the same 72 registers as the RTL run (`runs/2026-12-21-count-checks.md`) |
 | Full size (16 inputs, 32 channels, 34 lanes, 136 baselines) | met | every top-level case and the device runs are full size |
 | Sustained link rate | met in simulation | `full_rate_backlogged`: 404,412 spectra/s, 828.2 Mb/s a link, no frame lost |
 | Ethernet under 300 Mb/s at N = 16 | met in simulation | 295.02 Mb/s on the wire, 281.47 Mb/s of UDP payload over eight integrations at the RGMII pins, 256 of 256 packets equal to the model, PACKETS_LOST and PACKETS_SKIPPED 0 (`ethernet_rate_n16`) |
 | One link's trace for a third of a second in 256 Mbit | met in simulation | 131,071 records, 0.3355 s at 800 Mb/s, captured at 828 Mb/s through every row, bank crossing and refresh, stopped on full, and all 8,388,544 record words read back equal through the trace unit's window, 1,225 s of simulation for capture and readback in the release run (`tb/unit/trace/run_full.sh`, trace unit alone, known issue 10, `runs/2026-12-21-trace-readback.md`) |
 | SDRAM at 70 % efficiency | met in simulation | payload bits over 16 bits x 100 MHz x time 97.46 % (1.559 Gb/s) with a source that never runs dry, over 3 bank crossings and 22,819 refreshes (`tb/unit/trace/run_full.sh`), and over one bank crossing in CI; a one-link capture gives 51.8 % by the same ratio, set by its 828 Mb/s, with the controller writing in 96.7 % of the cycles that have work |
-| Realignment without reset under 1 ms | met in simulation | every realigning case of the release list passed its bound (1 ms, or the specification's tighter figure for its case), the longest 653.8 us (`frame_timeout_largest`, from the silence of link 2), then 615.1 us (`train_static_pair` on capture seeds 2 and 3, from the data's return, bound 745 us); the specification's worst case is 745 us (two trainings, counted from the data's return) |
+| Realignment without reset under 1 ms | met in simulation | every realigning case of the release list passed its bound (1 ms, or the specification's tighter figure for its case), the longest 653.8 us (`frame_timeout_largest`, from the silence of link 2), then 615.1 us (`train_static_pair` on capture seeds 2 and 3, from the data's return, bound 745 us); the specification's worst case is 745 us (two trainings, counted from the data's return); these figures are from the release 1.4 run (`runs/2026-12-22-release-1.4.md`), and in the release 1.5 run every realigning case passed its bound again |
 | Minimum hold before every return | met in simulation | `pause` held at least 128 us after every release of a link reset in every top-level case (shortest 128.0 us); unit group `hold` of `tb_link_train` (pause falls 15,361 link clocks after the release); a build with the hold cut to 64 link clocks fails the skew check in CI; planted faults 9 and 13 caught (`runs/2026-12-22-skew-check.md`, `runs/2026-12-22-hold-watchdog-unit.md`) |
 | Link watchdog | met in simulation | `train_silent_pair_watchdog` (cause 8, valid 560.7 us after the silent training, bound 658 us), `link_idle_watchdog` (cause 8 every 266 +- 5 us, the other links never down), unit cases of the count's start, restart and freeze, the freeze from a count of 12,288 included; planted faults 10, 11 and 14 caught (`runs/2026-12-22-watchdog-freeze-and-dq-spread.md`) |
-| Link skew of 16 spectra checked at every publish | met in simulation, not met in the model | every case of the release list, largest skew 16 spectra (`frame_timeout_largest`); two frame timeouts in turn are an exception of the specification with a bound of 21, and `frame_timeout_two_in_turn` reaches 19 with each hold of link 0 under 100 us (24.1 and 47.3 us); the link skew model reaches 17 spectra with one frame timeout (known issue 13) |
+| Link skew of 16 spectra checked at every publish | met in simulation and in the model, for senders within the specified lag | every case of the release list, largest skew 16 spectra (`frame_timeout_largest`, `frame_timeout_lag16`, `late_first_frame_lag16` and `late_first_frame_lag15_75`); the model of the chip's corner turn holds 16 with one event (`link_skew_blocks`, 38,970,299 states in 167 s); two frame timeouts in turn are an exception of the specification with a bound of 21, and `frame_timeout_two_in_turn` reaches 19; a sender 16.5 spectra behind, outside the specified lag, reaches 17 in `late_first_frame_beyond_lag`, which requires it (known issue 13, `runs/2026-12-22-late-first-frame.md`) |
 | Admission with two frame timeouts in turn | met in the model | `link_skew_two_events`: admission holds, largest lag 21 spectra (the run at 20 fails as expected), inside the margin of 32 (`runs/2026-12-22-two-timeout-admission.md`) |
 | Register clamps (TRAIN_STEP 2 to 16, FRAME_TIMEOUT at most 2750) | met in simulation | register bench clamp case for every training register and FRAME_TIMEOUT; `frame_timeout_largest` reads back 2750 after a write of 7150 |
 | SDRAM read window | met in the budget, figures assumed | every DQ input captured in its I/O cell on `mem_clk` (16 of 16 in the pack and routed reports), 1.68 ns of setup and 1.44 ns of hold; the round-trip sweep bench passes from 2.3 to 9.2 ns against the budget's 3.7 to 7.6 ns, and from 2.3 to 9.0 ns with the DQ bits spread over the 0.2 ns trace mismatch (`runs/2026-12-22-sdram-round-trip.md`, `runs/2026-12-22-watchdog-freeze-and-dq-spread.md`, known issue 3) |
@@ -109,27 +110,27 @@ the link's out-of-context script.
 | Flag quality on the model | met | worst single sub-integration after warm-up 0.177 % of noise-only cells, 0.124 % over all sub-integrations after warm-up, 100 % of one-sub-integration bursts common to all 16 inputs at ten times the noise power caught (autos and crosses, also right after warm-up); bursts independent on each input caught on 85.8 % of crosses, where the best per-cell test at the rule's 0.140 % false flags catches 94.2 % (known issue 5, `runs/2026-12-21-flag-bound.md`); K = 214 of 255 (`runs/2026-12-21-flag-first-mad.md`) |
 | Flagged-cell count in every packet (format version 2) | met in simulation | model tests (`test_count`), merge unit case up to 34,680; at top level every count rebuilt from the per-cell flags, `count_one_channel` (counts only in channel 17) and `count_largest_n255` (34,680) |
 | Merge growth for the count under a tenth | met | 3,190 LUT4 against 2,938 at release 1.0 (8.6 %, limit 3,231) and no EBR added, `make units` |
-| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 81.6 to 88.4 MHz, links 180.1 to 195.1 MHz, eth 172.9 to 197.0 MHz, sdram 129.9 to 140.9 MHz, no hold violation |
-| Every clock at least 10 % above target on all four seeds | met in release 1.4 | the device report fails any clock under 1.10 times its target (a CI self-test fails a clock at 1.05 times); the closest is the SDRAM clock at 129.90 MHz on seed 2 (29.9 %); release 1.3 had link 1 at 121.77 MHz on seed 2 |
-| Floorplan | met on seeds 1 and 2, missed on seeds 3 and 4 | a region per link against its own edge (`doc/floorplan.rst`); the region check passes on the table and the netlist (edge, pin rows, EBR row, no overlap, 95 to 102 % of the unit report caught); after routing 3 and 1 link 1 cells lie one row outside their region on seeds 3 and 4 (known issue 19) |
-| Closed again on the pins of the earlier releases | met | `constraints/tc_fpga_top.lpf`, the pin table, the clock table and the PLL settings unchanged between the release commits of 1.3 and 1.4, and the LOCATE and IOBUF lines hash to the value of releases 1.0 to 1.3 (4115fb4f47a75d68) |
-| Bitstream packs | met | 1,340,366 bytes from seed 1 |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | core 82.3 to 85.1 MHz, links 178.6 to 199.4 MHz, eth 170.6 to 192.1 MHz, sdram 120.8 to 137.7 MHz, no hold violation |
+| Every clock at least 10 % above target on all four seeds | met in release 1.5 | the device report fails any clock under 1.10 times its target (a CI self-test fails a clock at 1.05 times); the closest is the SDRAM clock at 120.76 MHz on seed 2 (20.8 % above its target, 9.8 % above the bar); release 1.4 had 129.90 MHz there |
+| Floorplan | met on all four seeds | exclusive link regions (`doc/floorplan.rst`): each link's packed clusters, every flip-flop on its clock and the core flip-flops that launch into it are in its box, and every other cluster is in the rest of the die; the routed region check passes on all four seeds (1,427 link-clock flip-flops a link, none outside, no foreign cell inside), and so does the independent routed check; placement has a limit of 1,800 s (486 to 497 s used) |
+| Closed again on the pins of the earlier releases | met | `constraints/tc_fpga_top.lpf`, the pin table, the clock table and the PLL settings unchanged between the release commits of 1.4 and 1.5, and the LOCATE and IOBUF lines hash to the value of releases 1.0 to 1.4 (4115fb4f47a75d68) |
+| Bitstream packs | met | 1,338,330 bytes from seed 1 |
 | Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
 | Link input delay in the netlist | met in the netlist, budget partly assumed | 16 DELAYF loading 11 taps, LOADN, MOVE and DIRECTION routed from logic, checked after packing in CI and in the release (`runs/2026-12-21-delayf-device.md`, known issue 1) |
 | Clock targets held once | met | the flow reads the targets from the specification's clock table; a halved clock in the clock table is planted fault 6 |
-| Clock crossings listed, synchronized and bounded | met | `doc/clock_reset_plan.rst`; largest routed crossing delay of the four seeds is 7.69 ns (seed 2, core to link 1), below the 8.33 ns link period; the crossings out of each link region on seed 1 are listed in `doc/floorplan.rst` |
+| Clock crossings listed, synchronized and bounded | met | 98 crossings of the clock plan in `constraints/crossings.csv`, 77 with a bound; the crossing check in `make report` measures each on its own in the routed design and fails a seed at 90 % of a bound or on an unlisted path; largest 2.17 ns, 26.1 % of 8.33 ns (link 2 status word, seed 3); the largest clock-pair figure, core to link at 6.33 ns, is the core reset's assertion, which has no bound; CI self-test and 21 independent tests (`runs/2026-12-22-crossing-check.md`) |
 | State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs; kept-state checker in every top-level case, and its own test in CI (`runs/2026-12-21-reset-stop.md`); the three Ethernet holding registers with four resets aimed at their loads, each check seen to fire with the hold removed (`runs/2026-12-21-eth-reset-hold.md`); a link clock that returns at its link reset leaves the bridge pointers whole in 328 returns with a tear model (`runs/2026-12-21-bridge-torn-pointer.md`) |
 | RTL assertions in the top-level testbench | met in simulation | built with `--assert`, a failed assertion is the first reason of its case; a planted packet FIFO assertion fails `smoke` (`runs/2026-12-21-top-assertions.md`) |
 | Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst`; the board matching requirement of the links is the delay range of the trained DELAYF; SDRAM and RGMII rows below |
 | Line coverage of the RTL at 90 % | met | 95.3 % (2,460 of 2,581 lines) |
 | Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI and in the release |
-| Smoke test on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts rebuilt from the flags) on the synthesized netlist |
-| Link protocol model-checked | not met: one run fails | 287 s in the release run: `link_skew_two_events` (15.3 M states), `link_messages` (9.2 M) and `admission_pipeline` (1.4 M) pass, `link_skew_lag_17` passes, five variants fail as they must, and `link_skew` fails the 16-spectrum skew bound at 17 (known issue 13); nothing inside a spectrum is modelled (known issue 9) |
-| Planted faults caught by CI | met | 13 active faults caught, 2 listed as equivalent; row 6 is a halved clock in the clock table, rows 9 to 13 are on the minimum hold's compare and reset value and the watchdog's count and enable (row 12, on the FRAME_TIMEOUT clamp, is equivalent), row 14 a watchdog count that restarts in a stall, row 15 a link region moved to the other edge (`tests/faults/table.json`) |
-| CI time under 20 minutes | met | 8 min 41 s (521 s) for `.ci/run` in a clean clone of 25dfa2d with an empty HOME, one placement running beside it; 1951 passed, 0 failed; the top-level suite is the longest check at 425 s (known issue 21) |
+| Smoke test and a training case on the synthesized netlist | met | the smoke case (one integration of 32 packets, counts rebuilt from the flags) and `train_skew_jitter_short` on the synthesized netlist with the DELAYF and IDDRX2F models: 16 of 16 eye words and 56 of 56 other register reads equal to the RTL run; the copy with link 1 pair 3's MOVE tied low fails at that pair (known issue 22, `runs/2026-12-22-netlist-training.md`) |
+| Link protocol model-checked | met | `make model` exits 0 in 643 s in the release run: `link_skew_blocks` (one event on the chip's corner turn, 39.0 M states, 167 s of its 300 s limit), `link_skew_two_events` (15.3 M), `link_messages` (9.2 M), `admission_pipeline` (1.4 M) and `link_skew_lag_17` pass, and nine variants fail as they must, among them `link_skew_blocks_no_rate` (no guaranteed corner-turn rate), `link_skew_blocks_beyond_lag` and `link_skew_one_spectrum_a_step` (the coarse model's corner turn, which the chip does not have) (`runs/2026-12-22-block-model.md`); nothing inside a quarter spectrum is modelled (known issue 9) |
+| Planted faults caught by CI | met | 14 active faults caught, 2 listed as equivalent; row 6 is a halved clock in the clock table, rows 9 to 13 are on the minimum hold's compare and reset value and the watchdog's count and enable (row 12, on the FRAME_TIMEOUT clamp, is equivalent), row 14 a watchdog count that restarts in a stall, row 15 a link region row moved to the other edge, row 16 every row of link 3 moved to the other edge (caught by the pins and overlap tests) (`tests/faults/table.json`) |
+| CI time under 20 minutes | met | 10 min 28 s (628 s) for `.ci/run` in a clean clone of 0fd8262 with an empty HOME, beside the release run; 1989 passed, 0 failed; the top-level suite is the longest check at 512 s (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
-release 1.4 run; upper bounds, because nothing is optimized across unit boundaries),
+release 1.5 run; upper bounds, because nothing is optimized across unit boundaries),
 against the estimates of the requirements:
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18X18D | Estimate |
@@ -148,29 +149,36 @@ The whole placed design uses 40,030 of 83,640 TRELLIS_COMB, 33,293 flip-flops, 1
 208 DP16KD and 109 of 156 MULT18X18D (seed 1). The device synthesis keeps the hierarchy of
 the link units, which costs 215 LUT4 against the flat synthesis of release 1.3.
 
-Clocks of the release 1.4 run, routed MHz on each seed (bar: 1.10 times the target, core
-60.5, Ethernet 137.5, SDRAM 110, links 132):
+Clocks of the release 1.5 run, routed MHz on each seed (bar: 1.10 times the target, core
+60.5, Ethernet 137.5, SDRAM 110, links 132), with the routed region check and the largest
+bounded crossing of each seed:
 
-| Seed | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | hold violations | region check |
-|---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 81.63 | 181.29 | 134.17 | 187.79 | 193.09 | 188.54 | 180.12 | 0 | pass |
-| 2 | 86.71 | 172.89 | 129.90 | 183.15 | 195.08 | 180.28 | 190.29 | 0 | pass |
-| 3 | 82.53 | 192.42 | 140.85 | 194.89 | 183.39 | 185.60 | 182.78 | 0 | 3 cells outside |
-| 4 | 88.38 | 197.01 | 133.51 | 188.50 | 183.35 | 187.86 | 192.68 | 0 | 1 cell outside |
+| Seed | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | hold violations | region check | largest crossing |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 84.27 | 170.62 | 125.19 | 195.27 | 189.79 | 189.04 | 191.42 | 0 | pass | 2.11 ns, 25.3 % (link 2 result word) |
+| 2 | 84.33 | 187.20 | 120.76 | 186.88 | 186.64 | 188.93 | 178.57 | 0 | pass | 1.94 ns, 23.3 % (link 2 write pointer) |
+| 3 | 82.25 | 192.12 | 137.72 | 196.00 | 191.09 | 192.86 | 181.46 | 0 | pass | 2.17 ns, 26.1 % (link 2 status) |
+| 4 | 85.14 | 178.57 | 125.66 | 199.40 | 187.86 | 184.33 | 188.54 | 0 | pass | 2.09 ns, 25.1 % (link 0 status) |
+
+Release 1.4 (`runs/2026-12-22-release-1.4.md`) had core 81.63 to 88.38 MHz, SDRAM 129.90 to
+140.85 MHz and links 180.12 to 195.08 MHz on the same seeds, before the regions became
+exclusive.
 
 ## Floorplan
 
 The hand-off has three plans: the pin and bank plan (`doc/pin_plan.rst`), the clock and
 reset plan (`doc/clock_reset_plan.rst`) and the floorplan (`doc/floorplan.rst`). The
-floorplan holds each link's link-clock logic in a region against its own edge, from
-`constraints/regions.csv`; everything else is placed freely.
+floorplan gives each link a region against its own edge, from `constraints/regions.csv`.
+The regions are exclusive: a link's packed clusters, every flip-flop on its divided clock
+and the core flip-flops that launch a crossing into it are in its box, and every other
+cluster is in the rest of the die.
 
-| Region | Columns | Rows | Holds | Routed fill, seed 1 |
+| Region | Columns | Rows | Holds | Cells, routed fill (every seed) |
 |---|---|---|---|---|
-| link0 | 0 to 25 | 46 to 66 | link 0 receiver, trainer, counters, bridge write side and its 3 EBR (row 46) | 64.2 % of LUT4 sites |
-| link1 | 0 to 20 | 67 to 92 | the same for link 1 (EBR rows 70 and 82) | 48.2 % |
-| link2 | 101 to 126 | 46 to 66 | the same for link 2 (EBR row 46) | 72.9 % |
-| link3 | 106 to 126 | 67 to 92 | the same for link 3 (EBR rows 70 and 82) | 48.6 % |
+| link0 | 0 to 25 | 46 to 66 | link 0 receiver, trainer, counters, bridge write side and its 3 EBR (row 46), link-clock flip-flops, crossing sources | 3,141 cells, 43.3 % of LUT4 sites |
+| link1 | 0 to 20 | 67 to 92 | the same for link 1 (EBR rows 70 and 82) | 3,133, 43.0 % |
+| link2 | 101 to 126 | 46 to 66 | the same for link 2 (EBR row 46) | 3,131, 43.0 % |
+| link3 | 106 to 126 | 67 to 92 | the same for link 3 (EBR rows 70 and 82) | 3,135, 43.1 % |
 
 ## Known issues
 
@@ -223,9 +231,9 @@ Each item says why it is open.
 8. Cells whose links are invalid carry stale sums in the lanes; they are never used,
    but they can be unknown in a four-state simulation.
 9. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit and
-   the START term. The link skew model counts time in whole spectra, so nothing inside a
-   spectrum (the pause's reaction, the deskew, the restart period) is in it, and liveness
-   is argued, not machine-checked.
+   the START term. The coarse link skew models count time in whole spectra and the block
+   model in quarter spectra, so nothing shorter (the pause's reaction, the deskew, the
+   restart period) is in them, and liveness is argued, not machine-checked.
 10. The full-size trace run reads back every stored word, but on the trace unit alone.
     Through the corner turn and the SPI window only 40 records are compared
     (`trace_capture_gap`). The SDRAM efficiency is measured with the bench in place of the
@@ -240,27 +248,31 @@ Each item says why it is open.
     bridge's pointers stay whole, because a publish changes a single flop of its Gray
     count (`runs/2026-12-21-bridge-torn-pointer.md`); that rests on the racing flop
     settling within the rest of its period, which no simulation can show.
-13. The one-event run of the link skew model (`link_skew`) fails the 16-spectrum skew bound:
-    a sender at lag 16 held for one spectrum by its FIFO's pause level, while another link
-    times out, publishes 17 spectra below the newest. A run that asserts a lag of at most 17
-    passes. The run passed before only because the model compared each frame with the links
-    that had sent earlier in the same step, which broke the symmetry that the checker's
-    reduction relies on; the failing run stays in `make model`, so that target exits 1.
-    Whether the chip reaches 17 is not decided, because the model's corner turn takes
-    exactly one spectrum a step, without the chip's blocks of eight spectra, and its frame
-    timeout is rounded up to 51.2 us. The top-level case `frame_timeout_lag16` (release
-    list) sets up the model's trace on the chip; over 23 settings of the lag and of the
-    moment of silence the largest skew was 16, because the lagging links' FIFOs stayed at
-    12 to 16 frames, within 4 of the pause level, and lags of 16.95 and 17.05 reached 17 only
-    from the start offset and sender clock drift (`runs/2026-12-22-one-timeout-lag16-case.md`).
-    The case was not in the release 1.4 run. Two frame timeouts in
-    turn are decided for senders that start at lag 0: admission holds and the largest lag
-    is 21 (`link_skew_two_events`, 15.3 million states, 109 s of the 300 s limit on a busy
-    machine), inside the admission margin of 32. Senders at other lags, more than two events
-    and a fourth link are not modelled. The top-level case `frame_timeout_two_in_turn`
-    reaches 19 spectra, and a variant with link 3 on link 0's time base reached 21; its lag
-    depends on when link 3 returns, and only link 0's two holds are measured, at the pins.
-    The top-level skew check is not made on the netlist, which has no probes.
+13. Senders are checked against the link skew only within the specified lag of 0 to 16
+    spectra behind the time base, parts of a spectrum included. Within that lag one event
+    holds the 16-spectrum bound on the chip's corner turn: `link_skew_blocks` lets one pair
+    go silent at any step and its link go down by the frame timeout at the clamp or earlier
+    by any other rule, and keeps every frame within 16 over 38,970,299 states (167 s of the
+    300 s limit on four threads in the release 1.5 run; `runs/2026-12-22-block-model.md`).
+    The one-event run has less than half of its time limit to spare, so a slower or busier
+    machine can cut it off, and `make model` then fails. With the early down left out it
+    also holds at every FRAME_TIMEOUT tried from 16 to 92 steps (10.2 to 58.9 us) and reaches
+    17 from 93 steps (59.5 us), 8.3 us above the clamp; values between those tried were not
+    run. A sender beyond the lag reaches 17 with one event, because a returning sender
+    resumes at its current spectrum, whose start may lie a spectrum back.
+    `link_skew_blocks_beyond_lag` must fail on it, and `late_first_frame_beyond_lag`
+    (release list, link 1 16.5 spectra behind) requires exactly 17 at one reset moment, with
+    its bound raised to 17, so a change of timing that moves it out of that window fails
+    the case. Its counterparts at 16 and 15.75 spectra stay within 16 at four reset moments
+    across a spectrum (`runs/2026-12-22-late-first-frame.md`). The block model's times are
+    rounded up to quarter-spectrum steps to make it harsher than the chip, which is argued,
+    not proven. Lags between 0 and 16, clock drift, a fourth link and more than one event
+    are not in the block model. Two frame timeouts in turn are decided for senders that
+    start at lag 0: admission holds and the largest lag is 21 (`link_skew_two_events`, 15.3
+    million states), inside the admission margin of 32. The top-level case
+    `frame_timeout_two_in_turn` reaches 19 spectra, and a variant with link 3 on link 0's
+    time base reached 21. The top-level skew check is not made on the netlist, which has no
+    probes.
 14. The watchdog adds its 136.5 us to a realignment of a link that never publishes (658 us
     from the end of the training for a pair silent after the sweep), and a sender that idles
     on purpose costs a realignment every 266 us with training disabled and 376 us with it.
@@ -288,21 +300,18 @@ Each item says why it is open.
     top level only in the release list (`count_largest_n255`), not in CI.
 19. Release 1.0 missed the 10 % margin on its committed seed (link 1 at 126.73 MHz), and
     release 1.3 kept only 1.5 % on link 1 of seed 2 (121.77 MHz), because the placer spread
-    the left links across the die (`runs/2026-12-22-link-worst-paths-1.3.md`). With the link
-    regions of release 1.4 every clock is at least 10 % above its target on all four seeds
-    (see the releases table). The static placer does not keep every constrained cell in its
-    region: on seeds 3 and 4 of the release run, 3 and 1 link 1 framer LUTs sit on row 66,
-    one row above link 1's region, and the routed region check fails those seeds. Giving
-    carry cells the region of their chain, and then a flip-flop the region of the single-use
-    LUT that feeds it, took the count from 5 and 13 (flat netlist) to 0 on seeds 1 and 2,
-    but not on seeds 3 and 4; the stray LUT on seed 4 shares its slice with a free LUT of
-    link 3's core-clock side. The analytic placer with the same regions, the third attempt,
-    left 26, 4 and 3 cells outside on seeds 2 to 4 and lost 11 to 17 MHz on the core clock
-    (`runs/2026-12-22-link-regions.md`), so the static placer stays. What else remains: the regions are about 44 % full with their own
-    link instead of the planned 60 %, free logic may use their spare tiles (routed fill up
-    to 73 %), the free core-clock side of each link spreads over the lower half of the die
-    (core to link crossings up to 7.69 ns against the 8.33 ns bound, seed 2), and the SDRAM
-    clock moves between 129.9 and 140.9 MHz from seed to seed with nothing placed for it.
+    the left links across the die. The link regions of release 1.4 fixed that, but 3 and 1
+    link 1 LUTs sat one row outside their region on seeds 3 and 4: the annealing refinement
+    after the static placer swaps a lone cell out of its region without testing it
+    (`runs/2026-12-22-region-strays-cause.md`). Every placed cell now has a region, and the
+    regions do not overlap. On all four seeds of the release 1.5 run no cell is outside its
+    region and every clock is at least 9.8 % above its bar (lowest: SDRAM 120.76 MHz on seed
+    2, against 129.90 MHz in release 1.4). What remains: the regions are 43 % full instead
+    of the planned 60 %, and since free logic may not use their spare tiles it packs against
+    their inner edges. Router1 took up to 3,196 s a seed (against at most 1,267 s in release
+    1.4), which makes the device step 74 minutes, for a cause not confirmed. The SDRAM clock
+    moves between 120.8 and 137.7 MHz from seed to seed with nothing placed for it, and why
+    it lost about 9 MHz on its worst seed was not traced.
 20. The release 1.0 run's device step stopped at the per-unit table, because the report
     script had no unit for the new reset stop module (`tc_reset_stop`), after every seed, the
     bitstream and the clock report had finished. The table in its record comes from
@@ -312,17 +321,47 @@ Each item says why it is open.
     simulation, and the minimum hold adds 128 us to every realignment in simulated time,
     so the CI time grew (see the status table).
 22. The training cases run on the capture model's seeds 1 to 3, with forwarded-clock jitter
-    on seeds 2 and 3 (release list), and the register clamps have a unit case, but none of
-    the training cases runs on the synthesized netlist.
-23. The region check has weak spots. The bridge write side's row names only the RAM
-    wrapper (`tc_sram_dc`, 67 LUT4) for its 90 % test, while its pattern catches about 270
-    LUT4 of write-side logic, and the link-control row has no module, so it must only catch
-    one cell; yosys names `tc_link`'s own cells after arbitrary nets, so its free count
-    differs between links (995 to 1,742 cells). Planted fault 15 (a region row moved to the
-    other edge) is caught by the table's own consistency test, since the rows of a region
-    repeat its box, before the geometric tests are reached; those were seen failing in the
-    self-test. Nothing keeps free logic out of a region.
+    on seeds 2 and 3 (release list), and the register clamps have a unit case. Only
+    `train_skew_jitter_short` runs on the synthesized netlist, in the release's netlist step,
+    with every pair delayed, 40 ps of edge jitter and capture seed 1. There its 16 eye words
+    and 56 other register reads equal those of the RTL run, and its 21 packets equal the RTL
+    run's, which equal the model (`runs/2026-12-22-netlist-training.md`). A copy of the
+    netlist with the DELAYF MOVE of link 1 pair 3 tied low must fail that comparison, and it
+    fails at that pair only. That copy passes the packet comparison, because the stuck delay
+    of 11 taps lies inside the pair's eye, so only the eye words catch it; a stuck pair
+    whose tap 11 lies outside its eye was not run. Retraining, drift, failed trainings and
+    forwarded-clock jitter do not run on the netlist. The capture model's draws match the
+    RTL only while synthesis keeps the I/O cells' instance names. The step takes about 15
+    minutes on three cores, so it stays out of CI.
+23. The region check measures the bridge write side and the link control by their
+    link-clock side (flip-flops on the link clock, block RAMs and the logic that feeds them).
+    At least 90 % of that side must be in the region, and it must hold at least a fifth of
+    the part's flip-flops in the unit report. Names still decide most membership. Yosys
+    names cells after arbitrary nets, so a unit pattern can take cells of the other clock:
+    the counters row puts 99 core-clock counter copies into each link region. The cluster
+    model (flip-flop on DI, carry chains, wide-function and distributed-RAM cells) is read
+    from nextpnr 0.11.1's packer source and cannot be checked against nextpnr, whose Python
+    interface does not expose clusters, so a cluster formed in another way would hang the
+    legaliser until the 1,800 s placement limit. Planted fault 16 (every row of a region
+    moved to the other edge) reaches the pins and overlap tests; fault 15 (one row) is still
+    caught by the table's consistency test.
 24. `make model` depends on the links of the skew model staying symmetric, because rumur's
     default symmetry reduction gives a wrong pass on an asymmetric model (the cause of the
     old one-event pass in known issue 13). Of the model's own assertions, the watchdog and
     bridge overflow checks were seen to fire only on earlier broken copies.
+25. The crossing check has limits. The Ethernet stop synchronizer takes the OR of the core
+    and Ethernet stops through a LUT (`tc_chip`), the only synchronized crossing with logic
+    ahead of its first flop, which can glitch when one stop falls as the other rises; the
+    check measures it but does not flag it. Many patterns of `constraints/crossings.csv`
+    rest on names that synthesis takes from nearby nets, and the handshake words use `*` as
+    their capture, so a capture pattern that also matches unconnected flops passes (a
+    synthesis change that renames a launch or capture fails the check loudly). The figures
+    come from nextpnr's single timing corner without clock skew, with 0 setup on the M
+    input; pins, PLL lock and the delay-line flags are measured but left out of the search
+    for unlisted paths, and the STOP and reset pins of the edge clock cells are measured
+    without a setup time. The CI self-test design is routed with the default placer, not
+    the static one. The check adds about 80 s a seed to `make report`.
+26. The routed region checks count, and do not fail, the fixed-site cells inside a box (the
+    other link's clock pin and clock cells of that edge in links 0 and 2), the two LUTs of
+    each link's I/O wrapper and the packer's carry cells of the link's own chains. The
+    independent check finds the link clocks by the dividers' instance names.
