@@ -38,6 +38,7 @@ CHECKS = [
     ("synth-pack", ["make", "--no-print-directory", "pack"], 3600),
     ("closure-self-test", ["python3", "flow/report.py", "closure-self-test"], 300),
     ("crossing-self-test", ["python3", "flow/crossing_check.py", "self-test"], 300),
+    ("known-issue-references", ["python3", "scripts/check_known_issues.py", "--self-test"], 60),
     ("planted-faults", ["make", "--no-print-directory", "faults"], 3600),
 ]
 
