@@ -111,3 +111,9 @@ in `u_pll_eth.locked_*` and `u_chip.u_mdio.mdio_out_*`), so a synthesis change c
 row matching nothing, which fails the check, and the handshake words use `*` for their
 capture for that reason. The self-test design is routed with the default placer, not the
 static placer of the device flow. No new place and route was run for this record.
+
+## Open points
+
+The figures take a setup time of 0 on a flip-flop's M input. A handshake word whose
+capture pattern is `*` also matches flip-flops that its launch does not drive, and the row
+still passes.

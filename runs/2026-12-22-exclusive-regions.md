@@ -139,3 +139,10 @@ does not say where it is congested; the density beside the boxes is the only evi
 are read from the clock-pair maxima, which on seed 1 are all the core reset into a bridge
 reset synchronizer; each listed crossing is not measured on its own here. The release
 steps other than place and route were not run.
+
+## Open points
+
+The pre-place script's cluster model (a flip-flop on DI, carry chains, wide-function and
+distributed-RAM cells) is read from nextpnr 0.11.1's packer source. nextpnr's Python
+interface does not expose clusters, so the model cannot be checked against nextpnr, and a
+cluster formed in another way would hang the legaliser until the 1,800 s placement limit.
