@@ -1,6 +1,12 @@
 // Trace word FIFO from the core clock to the sdram clock, gray-coded pointers
 `default_nettype none
 
+// Words cross in a block RAM under gray-coded pointers. On the read side a word is
+// fetched whenever the RAM's output register and the two flip-flop slots that it feeds,
+// counted from registers, have room, and the slots are shown in turn. The RAM read
+// enable, the read pointer and the slot loads therefore never wait on read_pop, which the
+// SDRAM controller decides late in its cycle. A pop only moves the slot index and flags.
+//
 // Each side resets only with its own domain. A reset of the other side is seen as a
 // synchronous clear, held until both pointers are back at zero, because a pointer that
 // jumps to zero under its own reset is not gray-coded for the synchronizer.
@@ -41,7 +47,10 @@ module tc_trace_fifo #(
 
   logic [ABITS:0] write_pointer, write_gray, read_gray_sync;
   logic [ABITS:0] read_pointer, read_gray, write_gray_sync, write_pointer_sync;
-  logic           fetch;
+  logic [31:0]    ram_data;
+  logic [31:0]    slot_data [2];
+  logic [1:0]     slot_valid;
+  logic           head, target, ram_valid, move, fetch, pop;
 
   // Write pointer
 
@@ -63,13 +72,14 @@ module tc_trace_fifo #(
 
   assign write_full = write_gray == {~read_gray_sync[ABITS:ABITS-1], read_gray_sync[ABITS-2:0]};
 
-  // Read pointer counts words fetched from the RAM, one of which may wait in read_data
+  // Read pointer counts words fetched from the RAM, up to three of which wait on the read side
   tc_sync #(.WIDTH(ABITS + 1)) u_write_gray_sync (
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync));
 
   // The gray decode and the level are registered for the 133 MHz target, so the level
   // is a cycle old. It only steers when a burst starts, and read_valid guards the data.
-  assign fetch = !read_clear && (!read_valid || read_pop) && read_pointer != write_pointer_sync;
+  assign fetch = !read_clear && !(ram_valid && slot_valid == 2'b11) &&
+                 read_pointer != write_pointer_sync;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -80,7 +90,8 @@ module tc_trace_fifo #(
       read_level         <= '0;
     end else begin
       write_pointer_sync <= from_gray(write_gray_sync);
-      read_level         <= write_pointer_sync - read_pointer + (ABITS + 1)'(read_valid);
+      read_level         <= write_pointer_sync - read_pointer + (ABITS + 1)'(slot_valid[0]) +
+                            (ABITS + 1)'(slot_valid[1]) + (ABITS + 1)'(ram_valid);
     end
   end
 
@@ -88,20 +99,54 @@ module tc_trace_fifo #(
     if (!read_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      read_valid   <= 1'b0;
     end else if (read_clear) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      read_valid   <= 1'b0;
-    end else begin
-      if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= to_gray(read_pointer + 1'b1);
-      end
-      if (fetch)         read_valid <= 1'b1;
-      else if (read_pop) read_valid <= 1'b0;
+    end else if (fetch) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray    <= to_gray(read_pointer + 1'b1);
     end
   end
+
+  // Slots. The word in the RAM's output register moves into the slot behind the shown one
+  // (head), or into the head if it is empty. A fetch needs a free stage, so that word
+  // always moves on at the edge that replaces it.
+  assign move   = ram_valid && slot_valid != 2'b11;
+  assign target = head ^ read_valid;
+  assign pop    = read_pop && read_valid;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      head       <= 1'b0;
+      slot_valid <= '0;
+      ram_valid  <= 1'b0;
+      read_valid <= 1'b0;
+    end else if (read_clear) begin
+      head       <= 1'b0;
+      slot_valid <= '0;
+      ram_valid  <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      head       <= head ^ pop;
+      ram_valid  <= fetch || (ram_valid && !move);
+      read_valid <= move || (pop ? slot_valid[!head] : read_valid);
+      for (int slot = 0; slot < 2; slot++) begin
+        if (move && target == 1'(slot)) slot_valid[slot] <= 1'b1;
+        else if (pop && head == 1'(slot)) slot_valid[slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      slot_data[0] <= '0;
+      slot_data[1] <= '0;
+    end else if (move) begin
+      slot_data[target] <= ram_data;
+    end
+  end
+
+  assign read_data = slot_data[head];
 
   // Storage
   tc_sram_dc #(.WIDTH(32), .DEPTH(DEPTH)) u_ram (
@@ -112,7 +157,7 @@ module tc_trace_fifo #(
     .rclk (read_clk),
     .re   (fetch),
     .raddr(read_pointer[ABITS-1:0]),
-    .rdata(read_data)
+    .rdata(ram_data)
   );
 
 endmodule

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Lint, then the trace and SDRAM controller testbench, the write efficiency run and the
-# read capture sweep of the board round trip
+# Lint, then the trace and SDRAM controller testbench, the FIFO testbench, the write
+# efficiency run and the read capture sweep of the board round trip
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -45,21 +45,33 @@ timeout 170 "$out/obj/tb_trace" > "$out/run.log" 2>&1
 cat "$out/run.log"
 add_results "$out/run.log"
 
+# Optimized build of one bench, then its run. A bench that does not build counts as one
+# failure.
+bench() {
+  name=$1
+  shift
+  if verilator --binary --timing --timescale 1ps/1fs -O2 -CFLAGS -O2 --build-jobs 2 -Wno-fatal \
+       -Wno-lint -Wno-style --top-module "$name" -Mdir "$out/$name" -o "$name" "$@" \
+       > "$out/$name.build.log" 2>&1; then
+    timeout 170 "$out/$name/$name" > "$out/$name.log" 2>&1
+    cat "$out/$name.log"
+    add_results "$out/$name.log"
+  else
+    echo "FAIL $name: build failed"
+    tail -30 "$out/$name.build.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# FIFO alone under every pattern of pops and clears
+bench tb_trace_fifo $common rtl/lib/generic/tc_sram_dc.sv rtl/chip/tc_trace_fifo.sv \
+  tb/unit/trace/tb_results_pkg.sv tb/unit/trace/tb_trace_fifo.sv
+
 # Write efficiency with a source that never runs dry, over the first bank crossing
-if verilator --binary --timing --timescale 1ps/1fs -O2 -CFLAGS -O2 --build-jobs 2 -Wno-fatal \
-     -Wno-lint -Wno-style --top-module tb_sdram_rate -Mdir "$out/rate" -o tb_sdram_rate $common \
-     rtl/lib/ecp5/tc_sram_dc.sv rtl/chip/tc_sdram.sv rtl/chip/tc_trace_fifo.sv \
-     rtl/chip/tc_trace_port.sv tb/unit/trace/tb_trace_stream_pkg.sv sim/sdram_model.sv \
-     tb/unit/trace/tb_sdram_board.sv tb/unit/trace/tb_sdram_rate.sv \
-     > "$out/rate_build.log" 2>&1; then
-  timeout 170 "$out/rate/tb_sdram_rate" > "$out/rate.log" 2>&1
-  cat "$out/rate.log"
-  add_results "$out/rate.log"
-else
-  echo "FAIL tb_sdram_rate: build failed"
-  tail -30 "$out/rate_build.log"
-  failed=$((failed + 1))
-fi
+bench tb_sdram_rate $common rtl/lib/ecp5/tc_sram_dc.sv rtl/chip/tc_sdram.sv \
+  rtl/chip/tc_trace_fifo.sv rtl/chip/tc_trace_port.sv tb/unit/trace/tb_results_pkg.sv \
+  tb/unit/trace/tb_trace_stream_pkg.sv sim/sdram_model.sv tb/unit/trace/tb_sdram_board.sv \
+  tb/unit/trace/tb_sdram_rate.sv
 
 # Read capture across the board round trip, four-state
 sh tb/unit/trace/sweep.sh > "$out/sweep.log" 2>&1

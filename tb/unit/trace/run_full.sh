@@ -10,7 +10,8 @@ cd "$root"
 common="rtl/lib/common/tc_sync.sv rtl/lib/common/tc_reset_sync.sv rtl/lib/ecp5/tc_sram_dc.sv"
 controller="rtl/chip/tc_sdram.sv rtl/chip/tc_trace_fifo.sv rtl/chip/tc_trace_port.sv"
 capture="rtl/chip/tc_trace_capture.sv rtl/chip/tc_trace.sv"
-bench="tb/unit/trace/tb_trace_stream_pkg.sv sim/sdram_model.sv tb/unit/trace/tb_sdram_board.sv"
+bench="tb/unit/trace/tb_results_pkg.sv tb/unit/trace/tb_trace_stream_pkg.sv sim/sdram_model.sv
+       tb/unit/trace/tb_sdram_board.sv"
 
 build() {
   top=$1

@@ -7,6 +7,7 @@ module tb_sdram_rate #(
 );
 
   import tb_trace_stream_pkg::*;
+  import tb_results_pkg::*;
 
   localparam time CORE_PERIOD  = 18182;  // 55 MHz
   localparam time SDRAM_PERIOD = 10000;  // 100 MHz
@@ -76,20 +77,6 @@ module tb_sdram_rate #(
     .clk(sdram_clk), .rst_n(sdram_rst_n), .ready(sdram_ready), .*);
 
   tb_sdram_board u_board (.*);
-
-  // Results
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("PASS %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %s", what);
-    end
-  endtask
 
   // Settings. The window ends with the last beat of word window_words - 1, and the source
   // offers 4096 words more, so that it is still waiting on a full FIFO when the window ends.

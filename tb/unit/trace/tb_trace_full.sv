@@ -5,6 +5,7 @@
 module tb_trace_full;
 
   import tb_trace_stream_pkg::*;
+  import tb_results_pkg::*;
 
   localparam time CORE_PERIOD  = 18182;  // 55 MHz
   localparam time SDRAM_PERIOD = 10000;  // 100 MHz
@@ -58,20 +59,6 @@ module tb_trace_full;
 
   // Board and the full 4 x 8192 x 512 x 16 device with 64 ms retention
   tb_sdram_board u_board (.*);
-
-  // Results
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("PASS %s", what);
-    end else begin
-      failed++;
-      $display("FAIL %s", what);
-    end
-  endtask
 
   // Tap source
   bit          source_on = 1'b0;
