@@ -2,6 +2,7 @@
 """Measure every listed clock crossing of a routed design against its own bound."""
 
 import argparse
+import bisect
 import csv
 import json
 import os
@@ -27,15 +28,28 @@ LIMIT = 0.90
 # Sources without a launch clock (pins, PLL lock, delay line flags)
 ASYNC = "async"
 
+# Path rule of each source. A synchronized crossing reaches its first flip-flop through
+# routing or a one-source LUT, a reset assertion through an AND of named terms, and a
+# held word through any logic. Any other source is judged on its bound alone.
+PATH_RULES = {"Gray pointer": "synchronized", "level": "synchronized", "toggle": "synchronized",
+              "stop": "synchronized", "handshake request": "synchronized",
+              "handshake acknowledge": "synchronized", "asynchronous input": "synchronized",
+              "restart step": "synchronized", "handshake word": "held", "held word": "held",
+              "static copy": "held", "reset assertion": "reset"}
+
+# A reset gate is judged on every value of its sources, so their number is kept small
+MAXIMUM_TERMS = 8
+
 # nextpnr's clock-pair figure and ours add the same floating point delays
 PAIR_TOLERANCE_NS = 0.002
 
 CASE = os.path.join(ROOT, "tests", "cases", "crossing")
 SELF_TEST_BUILD = os.path.join(ROOT, "build", "crossing_self_test")
-SELF_TEST_SOURCES = [os.path.join(ROOT, "rtl", "lib", "common", "tc_sync.sv"),
-                     os.path.join(ROOT, "rtl", "lib", "common", "tc_reset_sync.sv"),
-                     os.path.join(ROOT, "rtl", "chip", "tc_cdc_handshake.sv"),
-                     os.path.join(CASE, "crossing_top.sv")]
+SYNCHRONIZERS = [os.path.join(ROOT, "rtl", "lib", "common", "tc_sync.sv"),
+                 os.path.join(ROOT, "rtl", "lib", "common", "tc_reset_sync.sv")]
+SELF_TEST_SOURCES = SYNCHRONIZERS + [os.path.join(ROOT, "rtl", "chip", "tc_cdc_handshake.sv"),
+                                     os.path.join(CASE, "crossing_top.sv")]
+GLITCH_SOURCES = SYNCHRONIZERS + [os.path.join(CASE, "glitch_top.sv")]
 
 
 class CheckError(Exception):
@@ -57,8 +71,14 @@ def dump_design(context, path):
         for port_name, port in cell.ports:
             if "CLK" in port_name and port.net is not None:
                 clocks[port_name] = port.net.name
+        # LUT contents and mode, and the reset polarity of a flip-flop
+        # (nextpnr's iterators cannot feed a comprehension)
+        params = {}
+        if cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
+            for key, value in cell.params:
+                params[key] = str(value)
         cells[name] = {"type": cell.type, "bel": str(cell.bel) if cell.bel else None,
-                       "clocks": clocks}
+                       "clocks": clocks, "params": params}
     nets = []
     for _, net in context.nets:
         if net.driver.cell is None:
@@ -128,8 +148,17 @@ def read_table(path, clocks, unresolved):
             except ValueError:
                 raise CheckError("%s: bound %r is not a number or none" % (where, row["bound_ns"]))
             require(row["bound"] > 0, "%s: bound must be positive" % where)
-        row["launch_pattern"] = glob_pattern(row["launch"])
+        # Terms (globs marked with +) are named sources of a reset gate that start no path
+        globs = row["launch"].split()
+        terms = [glob[1:] for glob in globs if glob.startswith("+")]
+        launches = [glob for glob in globs if not glob.startswith("+")]
+        require(launches and all(terms), "%s: launch names no launch cell" % where)
+        require(not terms or PATH_RULES.get(row["source"]) == "reset",
+                "%s: terms (+) belong to reset assertions only" % where)
+        row["launch_pattern"] = glob_pattern(" ".join(launches))
+        row["term_pattern"] = glob_pattern(" ".join(terms)) if terms else None
         row["capture_pattern"] = glob_pattern(row["capture"])
+        row["rule"] = PATH_RULES.get(row["source"])
     return rows
 
 
@@ -212,6 +241,33 @@ class Design:
     def setup(self, cell, port):
         return self.checks.get(cell, {}).get(port, (None, 0.0))[1]
 
+    def is_lut(self, cell, port):
+        """A LUT output in logic mode (not a carry, RAM or wide-function mux)."""
+        info = self.cells[cell]
+        return info["type"] == "TRELLIS_COMB" and port == "F" and \
+            info["params"].get("MODE", "LOGIC") == "LOGIC"
+
+    def lut_inputs(self, cell):
+        return [pin for pin in "ABCD" if (cell, pin) in self.driver]
+
+    def is_constant(self, cell, port):
+        return self.is_lut(cell, port) and not self.lut_inputs(cell)
+
+    def lut_output(self, cell, values):
+        """Output of a LUT for input values by pin. An unconnected input must not matter."""
+        text = self.cells[cell]["params"].get("INITVAL", "")
+        require(re.fullmatch(r"[01]{16}", text), "LUT %s has INITVAL %r" % (cell, text))
+        table = int(text, 2)
+        outputs = set()
+        for spare in range(16):
+            index = 0
+            for bit, pin in enumerate("ABCD"):
+                value = values[pin] if pin in values else (spare >> bit) & 1
+                index |= value << bit
+            outputs.add((table >> index) & 1)
+        require(len(outputs) == 1, "LUT %s depends on an unconnected input" % cell)
+        return outputs.pop()
+
     def arrival(self, cell, port, start, memo):
         """Latest arrival at an output pin from the launch pins that start() times, or None.
         The pin it came through is kept for the path report."""
@@ -257,6 +313,93 @@ class Design:
                 self.cone(driver[0], driver[1], wanted, found, seen)
 
 
+# Path rules
+
+def describe(design, cell):
+    info = design.cells[cell]
+    if info["type"] == "TRELLIS_COMB":
+        return "%s (%s)" % (cell, info["params"].get("MODE", "LOGIC"))
+    clock = design.clock_of(cell, "CLK") if info["type"] == "TRELLIS_FF" else None
+    return "%s (%s%s)" % (cell, info["type"], ", " + clock if clock else "")
+
+
+def glitch_fault(design, cell, port, is_launch):
+    """Why a first synchronizer input reached from the launch cells can glitch, or None.
+    It must be driven by one launch cell through routing alone, or through one LUT whose
+    other inputs are constant (a buffer or an inverter)."""
+    source = design.driver[(cell, port)][:2]
+    if is_launch(*source):
+        return None
+    if not design.is_lut(*source):
+        return "%s.%s is driven by %s, not by a launch cell" % \
+            (cell, port, describe(design, source[0]))
+    lut = source[0]
+    sources = []
+    for pin in design.lut_inputs(lut):
+        driver = design.driver[(lut, pin)][:2]
+        if not design.is_constant(*driver) and driver not in sources:
+            sources.append(driver)
+    others = [driver for driver in sources if not is_launch(*driver)]
+    launches = [driver for driver in sources if is_launch(*driver)]
+    if others:
+        kind = "a further cell" if design.cells[others[0][0]]["type"] == "TRELLIS_COMB" \
+            else "a second source"
+        return "%s.%s takes LUT %s with %s %s" % \
+            (cell, port, lut, kind, describe(design, others[0][0]))
+    if len({driver[0] for driver in launches}) > 1:
+        return "%s.%s takes LUT %s with a second launch cell %s beside %s" % \
+            (cell, port, lut, launches[1][0], launches[0][0])
+    return None
+
+
+def reset_fault(design, cell, port, named):
+    """Why a reset input reached from the launch cells could assert on its own, or None.
+    It must be the asynchronous reset of a flip-flop, driven through routing or a tree of
+    LUTs from sources that the row names, and released for exactly one value of them, so
+    its function is an AND of one literal per source."""
+    info = design.cells[cell]
+    if info["type"] != "TRELLIS_FF" or port != "LSR" or \
+            info["params"].get("SRMODE") != "ASYNC":
+        return "the launch cells reach %s.%s, which is not an asynchronous reset" % (cell, port)
+
+    # LUT tree and its sources
+    luts, sources, stack = {}, [], [(cell, port)]
+    while stack:
+        driver = design.driver[stack.pop()][:2]
+        if design.is_lut(*driver):
+            if driver[0] not in luts:
+                luts[driver[0]] = design.lut_inputs(driver[0])
+                stack += [(driver[0], pin) for pin in luts[driver[0]]]
+        elif design.cells[driver[0]]["type"] == "TRELLIS_COMB":
+            return "%s.%s takes %s on its reset path" % (cell, port, describe(design, driver[0]))
+        elif not named(driver[0]):
+            return "%s.%s takes %s, which the row does not name" % \
+                (cell, port, describe(design, driver[0]))
+        elif driver not in sources:
+            sources.append(driver)
+    if len(sources) > MAXIMUM_TERMS:
+        return "%s.%s has %d sources, more than %d" % (cell, port, len(sources), MAXIMUM_TERMS)
+
+    # LSRMUX INV makes the pin active low
+    asserted = 0 if info["params"].get("LSRMUX") == "INV" else 1
+    released = 0
+    for number in range(2 ** len(sources)):
+        values = {source: (number >> bit) & 1 for bit, source in enumerate(sources)}
+
+        def value(pin_cell, pin):
+            driver = design.driver[(pin_cell, pin)][:2]
+            if driver not in values:
+                values[driver] = design.lut_output(
+                    driver[0], {lut_pin: value(driver[0], lut_pin) for lut_pin in luts[driver[0]]})
+            return values[driver]
+
+        released += value(cell, port) != asserted
+    if released != 1:
+        return "%s.%s is not an AND of one term per source: %d of %d values of %s release it" % \
+            (cell, port, released, 2 ** len(sources), " ".join(source[0] for source in sources))
+    return None
+
+
 def measure(design, row, clocks):
     """Figure of one crossing: cells on its paths, the worst path and why it failed.
 
@@ -300,14 +443,15 @@ def measure(design, row, clocks):
 
     memo = {}
     worst = None
-    launched, captured = set(), set()
-    for cell in capture:
+    launched, captured, reached = set(), set(), []
+    for cell in sorted(capture):
         for port in design.data_inputs(cell):
             driver = design.driver[(cell, port)]
             arrival = design.arrival(driver[0], driver[1], start, memo)
             if arrival is None:
                 continue
             captured.add(cell)
+            reached.append((cell, port))
             design.cone(driver[0], driver[1], lambda c, p: start(c, p) is not None, launched,
                         set())
             setup = design.setup(cell, port)
@@ -323,24 +467,52 @@ def measure(design, row, clocks):
 
     result = {"crossing": row["crossing"], "from_clock": row["from_clock"],
               "to_clock": row["to_clock"], "bound_ns": row["bound"], "source": row["source"],
+              "rule": row["rule"] or "bound only",
               "launch_matched": len(launch), "capture_matched": len(capture),
               "launch_cells": len(launched), "capture_cells": len(captured),
-              "worst": worst, "percent": None, "status": "pass", "reason": None}
+              "worst": worst, "percent": None, "status": "pass", "reasons": [],
+              "captured": sorted(captured)}
+    reasons = result["reasons"]
     if not launch or not capture:
-        result["status"] = "FAIL"
-        result["reason"] = "%s pattern matches no cell on clock %s" % \
-            (("launch", row["from_clock"]) if not launch else ("capture", row["to_clock"]))
+        reasons.append("%s pattern matches no cell on clock %s" %
+                       (("launch", row["from_clock"]) if not launch else
+                        ("capture", row["to_clock"])))
     elif worst is None:
+        reasons.append("no connected path from launch to capture")
+    else:
+        # A capture pattern must not pass by also matching cells off the crossing
+        unreached = sorted(capture - captured)
+        if unreached:
+            reasons.append("capture pattern matches %d cells that no launch cell reaches, "
+                           "for example %s" % (len(unreached), unreached[0]))
+
+        # Path rule on every input that a launch cell reaches
+        if row["rule"] == "synchronized":
+            faults = [glitch_fault(design, cell, port, lambda c, p: start(c, p) is not None)
+                      for cell, port in reached]
+        elif row["rule"] == "reset":
+            terms = row["term_pattern"]
+
+            def named(cell):
+                return cell in launch or bool(terms and terms[0].match(cell))
+
+            faults = [reset_fault(design, cell, port, named) for cell, port in reached]
+        else:
+            faults = []
+        faults = [fault for fault in faults if fault]
+        if faults:
+            reasons.append(faults[0] + ("" if len(faults) == 1 else
+                                        " (and %d more inputs)" % (len(faults) - 1)))
+
+        if row["bound"] is not None:
+            result["percent"] = round(100.0 * worst["delay_ns"] / row["bound"], 1)
+            if worst["delay_ns"] > LIMIT * row["bound"]:
+                reasons.append("%.2f ns is above %d %% of its bound of %.2f ns" %
+                               (worst["delay_ns"], round(100 * LIMIT), row["bound"]))
+    if reasons:
         result["status"] = "FAIL"
-        result["reason"] = "no connected path from launch to capture"
     elif row["bound"] is None:
         result["status"] = "no bound"
-    else:
-        result["percent"] = round(100.0 * worst["delay_ns"] / row["bound"], 1)
-        if worst["delay_ns"] > LIMIT * row["bound"]:
-            result["status"] = "FAIL"
-            result["reason"] = "%.2f ns is above %d %% of its bound of %.2f ns" % \
-                (worst["delay_ns"], round(100 * LIMIT), row["bound"])
     return result, launch, capture
 
 
@@ -443,8 +615,7 @@ def evaluate(design, rows, clocks, nextpnr):
         result, launch, capture = measure(design, row, clocks)
         results.append(result)
         members.append((launch, capture))
-        if result["status"] == "FAIL":
-            failures.append((row["crossing"], result["reason"]))
+        failures += [(row["crossing"], reason) for reason in result["reasons"]]
 
     # Every path between two clocks must belong to a listed crossing
     names = {clock_net(net): name for name, net in clocks.items()}
@@ -509,6 +680,10 @@ def print_result(result):
                "%.2f ns" % row["bound_ns"] if row["bound_ns"] else "none",
                "%.1f %%" % row["percent"] if row["percent"] is not None else "-", row["status"]))
     for row in result["crossings"]:
+        if row["rule"] == "bound only":
+            print("note %s: source %r has no path rule, so only its bound is checked" %
+                  (row["crossing"], row["source"]))
+    for row in result["crossings"]:
         worst = row["worst"]
         if row["status"] == "FAIL" and worst:
             print("  %s: %s at %s -> %s.%s at %s (clock-to-out %.3f, routing %.3f, logic %.3f, "
@@ -548,24 +723,72 @@ def routed_check(args):
     return 1 if failed else 0
 
 
+# Capture names of held words
+
+def register_globs(names, others):
+    """Globs that match every name and none of the others: a register's stem (its name
+    without the bit number) with *, or the full name where the stem is shared."""
+    others = sorted(others)
+    globs = set()
+    for name in names:
+        stem = re.sub(r"_\d+$", "", name)
+        index = bisect.bisect_left(others, stem)
+        shared = index < len(others) and others[index].startswith(stem)
+        globs.add(name if shared else stem + "*")
+    return sorted(globs)
+
+
+def capture_globs(design, row, clocks):
+    """Globs on the cells that a row's launch cells reach on its capture clock."""
+    result, _, candidates = measure(design, dict(row, capture_pattern=glob_pattern("*")), clocks)
+    reached = set(result["captured"])
+    require(reached, "%s: its launch cells reach no cell on clock %s" %
+            (row["crossing"], row["to_clock"]))
+    return register_globs(reached, candidates - reached)
+
+
+def write_captures(args):
+    """Rewrite the capture field of every held word (or of the rows chosen) with the cells
+    that its launch cells reach in one routed or packed design."""
+    clocks = read_clocks(args.clocks)
+    unresolved = {}
+    rows = read_table(args.table, clocks, unresolved)
+    design = load_design(args.seed)
+    resolve_clocks(design, unresolved)
+    with open(args.table, newline="") as handle:
+        table = list(csv.DictReader(handle))
+    chosen = re.compile(args.rows) if args.rows else None
+    for row, text in zip(rows, table):
+        if not (chosen.search(row["crossing"]) if chosen else row["rule"] == "held"):
+            continue
+        text["capture"] = " ".join(capture_globs(design, row, clocks))
+        print("%s: %s" % (row["crossing"], text["capture"][:200]))
+    with open(args.output, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=TABLE_COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(table)
+    print("wrote %s" % args.output)
+    return 0
+
+
 # Self-test on a small routed design
 
-def route_case(build):
+def route_case(build, top, sources):
     require(shutil.which("yosys"), "yosys is not installed")
     os.makedirs(build, exist_ok=True)
-    for name in ("crossing_top.json", "routed.json", "report.json"):
+    for name in (top + ".json", "routed.json", "report.json"):
         if os.path.exists(os.path.join(build, name)):
             os.remove(os.path.join(build, name))
-    script = "read_slang %s --top crossing_top; synth_ecp5 -top crossing_top; " \
-             "write_json crossing_top.json" % " ".join(SELF_TEST_SOURCES)
+    script = "read_slang %s --top %s; synth_ecp5 -top %s; write_json %s.json" % \
+        (" ".join(sources), top, top, top)
     completed = subprocess.run(["yosys", "-q", "-l", "synth.log", "-p", script], cwd=build,
                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
                                timeout=300)
     require(completed.returncode == 0, "yosys failed on the self-test design, see %s/synth.log"
             % build)
     completed = subprocess.run(["nextpnr-ecp5"] + DEVICE_FLAGS +
-                               ["--json", "crossing_top.json",
-                                "--lpf", os.path.join(CASE, "crossing_top.lpf"), "--seed", "1",
+                               ["--json", top + ".json",
+                                "--lpf", os.path.join(CASE, top + ".lpf"), "--seed", "1",
                                 "--write", "routed.json", "--report", "report.json",
                                 "-l", "nextpnr.log"], cwd=build, stdout=subprocess.DEVNULL,
                                stderr=subprocess.DEVNULL, timeout=600)
@@ -586,10 +809,14 @@ def edited_table(source, target, edit):
 def self_test():
     table = os.path.join(CASE, "crossings.csv")
     clocks = read_clocks(os.path.join(CASE, "clock_table.csv"))
-    route_case(SELF_TEST_BUILD)
+    route_case(SELF_TEST_BUILD, "crossing_top", SELF_TEST_SOURCES)
     design = load_design(SELF_TEST_BUILD)
     nextpnr = nextpnr_pairs(SELF_TEST_BUILD)
     outcomes = []
+
+    def record(label, good):
+        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
+        outcomes.append(good)
 
     def case(label, path, expected, pairs=nextpnr):
         """expected: None for a clean pass, else (where, words) of the only failure."""
@@ -604,9 +831,21 @@ def self_test():
             good = not found
         else:
             good = len(found) == 1 and found[0][0] == expected[0] and expected[1] in found[0][1]
-        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
-        outcomes.append(good)
+        record(label, good)
         return result
+
+    def refused(label, path, words):
+        """A table that must be refused before any crossing is measured."""
+        print("== %s" % label)
+        unresolved = {}
+        try:
+            read_table(path, dict(clocks), unresolved)
+            resolve_clocks(design, unresolved)
+            message = "accepted"
+        except CheckError as error:
+            message = str(error)
+        print(message)
+        record(label + " fails", words in message)
 
     result = case("committed table passes", table, None)
     figures = {row["crossing"]: row["worst"]["delay_ns"] for row in result["crossings"]
@@ -622,8 +861,7 @@ def self_test():
         abs(pair - ours) <= PAIR_TOLERANCE_NS
     print("%d path from b to a, word_acknowledge %s ns, nextpnr b -> a %s ns" %
           (len(paths), ours, pair))
-    print("self-test single path from b to a: %s" % ("as expected" if good else "NOT as expected"))
-    outcomes.append(good)
+    record("single path from b to a", good)
 
     # A clock-pair figure that nextpnr did not report must stop the check
     shifted = {key: value + (0.1 if key[1] == clock_net(clocks["b"]) else 0.0)
@@ -652,6 +890,14 @@ def self_test():
     def without_data(rows):
         return [row for row in rows if row["crossing"] != "word_data"]
 
+    def word_captured_by(text):
+        def edit(rows):
+            for row in rows:
+                if row["crossing"] == "word_data":
+                    row["capture"] = text
+            return rows
+        return edit
+
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "crossings.csv")
         if "gray_pointer" in figures:
@@ -671,6 +917,16 @@ def self_test():
              ("crossed_wires", "no connected path"))
         edited_table(table, path, without_data)
         case("handshake word left out of the table fails", path, ("unlisted", "from a to b"))
+        edited_table(table, path, word_captured_by("*"))
+        case("handshake word captured by * fails", path, ("word_data", "no launch cell reaches"))
+
+        # The capture globs that the captures command would write
+        word = [row for row in read_table(table, dict(clocks), {})
+                if row["crossing"] == "word_data"][0]
+        globs = " ".join(capture_globs(design, word, clocks))
+        print("captures writes %s" % globs)
+        edited_table(table, path, word_captured_by(globs))
+        case("handshake word as the captures command writes it passes", path, None)
 
         # A clock name that is neither in the clock table nor a clock net of the design
         def misnamed(rows):
@@ -678,19 +934,45 @@ def self_test():
             return rows
 
         edited_table(table, path, misnamed)
-        print("== unknown clock name")
-        unresolved = {}
-        try:
-            read_table(path, dict(clocks), unresolved)
-            resolve_clocks(design, unresolved)
-            message = "accepted"
-        except CheckError as error:
-            message = str(error)
-        good = "unknown clock clk_b_typo" in message
-        print(message)
-        print("self-test unknown clock name fails: %s" %
-              ("as expected" if good else "NOT as expected"))
-        outcomes.append(good)
+        refused("unknown clock name", path, "unknown clock clk_b_typo")
+
+    # Logic ahead of synchronizers, in a second design whose table lists three faults
+    glitch_build = os.path.join(SELF_TEST_BUILD, "glitch")
+    route_case(glitch_build, "glitch_top", GLITCH_SOURCES)
+    glitch_table = os.path.join(CASE, "glitch_crossings.csv")
+    print("== logic ahead of synchronizers")
+    rows = read_table(glitch_table, clocks, {})
+    result = evaluate(load_design(glitch_build), rows, clocks, nextpnr_pairs(glitch_build))
+    print_result(result)
+    found = {}
+    for failure in result["failures"]:
+        found.setdefault(failure["where"], []).append(failure["reason"])
+    expected = {"or_stop": "second launch cell", "data_reset": "does not name",
+                "xor_reset": "not an AND of one term per source"}
+    for label, where in (("OR of two flip-flops ahead of a synchronizer fails", "or_stop"),
+                         ("data term ahead of a reset synchronizer fails", "data_reset"),
+                         ("XOR ahead of a reset synchronizer fails", "xor_reset")):
+        record(label, len(found.get(where, [])) == 1 and expected[where] in found[where][0])
+    record("AND of named active-low terms and an inverter pass", set(found) == set(expected))
+
+    # Terms name reset sources only
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "crossings.csv")
+
+        def term_on_stop(rows):
+            rows[0]["launch"] += " +hold_*"
+            return rows
+
+        edited_table(glitch_table, path, term_on_stop)
+        refused("term on a synchronized row", path, "belong to reset assertions only")
+
+    # Every row of the device table has a path rule
+    with open(CROSSING_TABLE, newline="") as handle:
+        unruled = [row["crossing"] for row in csv.DictReader(handle)
+                   if row["source"] not in PATH_RULES]
+    print("== path rules of %s" % os.path.relpath(CROSSING_TABLE, ROOT))
+    print("rows without a path rule: %s" % (" ".join(unruled) or "none"))
+    record("every device row has a path rule", not unruled)
 
     passed = sum(outcomes)
     print("crossing self-test: %d of %d cases as expected" % (passed, len(outcomes)))
@@ -698,18 +980,57 @@ def self_test():
     return 0 if passed == len(outcomes) else 1
 
 
+TABLE_HELP = """\
+The crossing table has the columns crossing, from_clock, to_clock, launch, capture,
+bound_ns and source. launch and capture hold cell-name globs separated by spaces, with
+* and ? as the only wildcards (brackets are array indices). A launch glob that starts
+with + names a term of a reset assertion: a source that may feed its reset gate without
+starting a measured path, such as a PLL lock or a flip-flop of another clock. source
+selects the path rule:
+
+  Gray pointer, level, toggle, stop, handshake request, handshake acknowledge,
+  asynchronous input, restart step
+      every input of a capture cell that a launch cell reaches is driven by one launch
+      cell, through routing alone or through one LUT whose other inputs are constant
+  reset assertion
+      that input is the asynchronous reset of a flip-flop, every source of the LUTs ahead
+      of it is a launch cell or a term, and it is released for exactly one value of
+      those sources (an AND of one literal per source)
+  handshake word, held word, static copy
+      any logic
+  any other text
+      the bound alone
+
+Every row fails when its capture globs also match a cell that no launch cell reaches.
+The captures command writes the capture cells of the held words as one design has them.
+"""
+
+
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(epilog=TABLE_HELP,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = parser.add_subparsers(dest="command", required=True)
-    routed = sub.add_parser("routed", help="measure the crossings of routed seed folders")
+    routed = sub.add_parser("routed", help="measure the crossings of routed seed folders",
+                            epilog=TABLE_HELP,
+                            formatter_class=argparse.RawDescriptionHelpFormatter)
     routed.add_argument("--table", default=CROSSING_TABLE)
     routed.add_argument("--clocks", default=CLOCK_TABLE)
     routed.add_argument("seeds", nargs="+")
     sub.add_parser("self-test", help="route a small design and check the check on it")
+    captures = sub.add_parser("captures", help="write the capture cells of every held word "
+                              "as one design has them into a copy of the table")
+    captures.add_argument("--table", default=CROSSING_TABLE)
+    captures.add_argument("--clocks", default=CLOCK_TABLE)
+    captures.add_argument("--output", required=True)
+    captures.add_argument("--rows", help="regular expression on the crossing names to rewrite "
+                          "(default: every held word)")
+    captures.add_argument("seed")
     args = parser.parse_args()
     try:
         if args.command == "self-test":
             return self_test()
+        if args.command == "captures":
+            return write_captures(args)
         return routed_check(args)
     except CheckError as error:
         print("FAIL %s" % error)
