@@ -380,8 +380,8 @@ Measuring the crossings
 
 ``constraints/crossings.csv`` lists every crossing of the table, one row for each link,
 direction and kind of signal (98 rows), with its two clocks from the clock table, its
-launch cells, its capture cells, its bound in nanoseconds (or ``none``) and its rule from
-the table above. A source without a clock has the clock ``async``.
+launch cells, its capture cells, its bound in nanoseconds (or ``none``) and the rule that
+judges its path. A source without a clock has the clock ``async``.
 
 =============  ==========================================================================
 Column         Content
@@ -389,44 +389,95 @@ Column         Content
 crossing       name, for example ``link1_read_pointer``
 from_clock     launch clock (``core``, ``link0`` to ``link3``, ``eth``, ``sdram``, ``async``)
 to_clock       capture clock
-launch         globs on the cell names of the launch flops (or pins, PLLs, I/O logic)
-capture        globs on the cell names of the first synchronizer flops
+launch         globs on the cell names of the launch flops (or pins, PLLs, I/O logic),
+               and the terms of a reset gate, each marked with a leading ``+``
+capture        globs on the cell names of the first synchronizer flops, or of the flops
+               that take a held word
 bound_ns       bound, or ``none``
-source         rule of the bound table
+source         path rule, from the table below
 =============  ==========================================================================
 
 Cell names are those that nextpnr gives the synthesized netlist, with the instance path
 in front (``u_chip.g_link[1].u_link.u_bridge.read_gray_TRELLIS_FF_Q_3``). A field can
 hold several globs separated by spaces, and ``*`` and ``?`` are the only wildcards,
-because brackets in a name are array indices. Synthesis names a register after a net it
-touches, which can be far from its own. The packets-sent word, for example, lands in
-registers called ``u_chip.u_mdio.mdio_out_*`` and ``u_pll_eth.locked_*``. The capture of
-a handshake word is therefore ``*``, which takes every register on the capture clock that
-the held word reaches. Only flops on the row's clock count, and a pin, PLL, clock buffer
-or divider must be named in full.
+because brackets in a name are array indices. Only flops on the row's clock count, and a
+pin, PLL, clock buffer or divider must be named in full. Synthesis names a register after
+a net it touches, which can be far from its own. The second flop of a ``tc_sync`` is
+often named after its input (``meta_TRELLIS_FF_DI``), so the rows name the first flops
+as ``meta_TRELLIS_FF_Q*``. The flops that take a held word fare worse. The 192 that take
+the Ethernet header have names that they share with the transmitter's own registers, so
+the row gives each name in full. We do not write these fields by hand.
+``python3 flow/crossing_check.py captures --output FILE SEED_DIR`` copies the table and
+fills the capture field of every held word (or of the rows that ``--rows`` picks) with the
+flops that its launch cells reach in that routed or packed design. A register's stem
+with ``*`` is used where no other flop shares it, and its full name elsewhere. The
+committed fields come from this command on the packed design, with ``--rows`` adding
+``pll_lock_core``, whose lock resets 21 flops of ``tc_reset_board``. When a change
+of the RTL renames these flops, the check fails, and the command writes them again for
+review.
+
+Every row fails when its capture globs match a flop that none of its launch cells
+reaches, so a pattern cannot pass by also taking unconnected flops. The ``source`` column
+names the rule of the bound table, with the handshake split into its request,
+acknowledge and word, and the stops named apart from other levels. It also selects the
+path rule that the launch must meet at every capture input it reaches.
+
+============================================  =========================================
+Source                                        Path from the launch cells
+============================================  =========================================
+Gray pointer, level, toggle, stop, handshake  Routing alone, or one LUT whose only
+request, handshake acknowledge, asynchronous  non-constant input is that launch cell
+input, restart step                           (a buffer or an inverter)
+reset assertion                               The asynchronous reset of a flop, through
+                                              routing or a tree of LUTs, from sources
+                                              that the row names, as an AND of one
+                                              literal per source
+handshake word, held word, static copy        Any logic
+============================================  =========================================
+
+A LUT that joins two flops ahead of a synchronizer can glitch when one input falls in
+the cycle in which the other rises, and the first flop can catch the glitch. That is why
+a synchronized row fails on any other cell in its path, and on a second flop of any clock
+in the LUT's cone, listed or not. A reset gate is different, because an AND of
+active-low terms cannot assert on its own. Its output is high only while every term is
+high, so a brief release while one term rises and another falls is cleared at once. The
+check reads the LUT contents and tries every value of the gate's sources (at most eight).
+The gate passes when exactly one of them releases the reset, with the flop's LSR polarity
+taken into account, because that is the AND of one literal per source. For example,
+``u_eth_sync`` takes ``eth_locked & core_locked & ~eth_hold``, and its reset pin is driven
+by one LUT from the two PLL locks and the hold flop. Of the eight values only both locks
+high with the hold low release it. The row names the Ethernet hold as its launch cell and
+the two locks as terms (``+u_pll_core.u_pll +u_pll_eth.u_pll``). A term counts for the
+gate and not for the figure, and it may be on another clock, such as the core reset in
+the packet FIFO's write reset. A held word is captured under its synchronized request
+and its capture enable rises only after the word is stable, so its path may hold logic.
 
 ``make report`` runs ``python3 flow/crossing_check.py routed`` on every seed. nextpnr
 loads the routed JSON and runs the check as its script, which reads the routed delay of
-every connection, and then writes an SDF of the same design for the cell delays. A
-crossing's figure is its worst path from a launch cell to a capture pin: clock-to-out,
-routed delays, LUT and carry delays on the way and the setup or recovery time of the pin,
-which is what nextpnr adds up for a clock pair. Clock skew is left out, as
-nextpnr leaves it out. An asynchronous source starts at zero at its output, and a pin
-that nextpnr does not check (STOP of the ECLKSYNCB, RST of the CLKDIVF and the IDDRX2F)
-ends without a setup time. A seed fails when:
+every connection and the cell parameters, and then writes an SDF of the same design for
+the cell delays. A crossing's figure is its worst path from a launch cell to a capture
+pin: clock-to-out, routed delays, LUT and carry delays on the way and the setup or
+recovery time of the pin, which is what nextpnr adds up for a clock pair. Clock skew is
+left out, as nextpnr leaves it out. An asynchronous source starts at zero at its output,
+and a pin that nextpnr does not check (STOP of the ECLKSYNCB, RST of the CLKDIVF and the
+IDDRX2F) ends without a setup time. A seed fails when:
 
 - a crossing is above 90 % of its bound,
 - a row's launch or capture globs match no cell on its clock, or no path joins them,
+- a row's capture globs match a cell that its launch cells do not reach,
+- a path breaks the rule of its row,
 - a path between flops, block RAM or I/O registers of two clocks belongs to no row,
 - the largest figure of a clock pair differs by more than 2 ps from nextpnr's own worst
   path of that pair in ``report.json``,
 - nextpnr, its SDF or a report cannot be read.
 
-Rows without a bound are printed with their delay and never fail on it. Each seed's
-results, with the cells and locations of every worst path, go into ``crossings.json`` in
-its folder. The check runs on the routed delays of nextpnr's single timing corner, and
-paths from pins, PLLs and CFLAG are measured but left out of the search for unlisted
-paths, because they have no launch clock.
+Rows without a bound are printed with their delay and never fail on it. A row whose
+source is none of the table above is judged on its bound alone, and the check prints a
+note for it. Each seed's results, with the cells and locations of every worst path and
+the capture flops of every row, go into ``crossings.json`` in its folder. The check runs
+on the routed delays of nextpnr's single timing corner, and paths from pins, PLLs and
+CFLAG are measured but left out of the search for unlisted paths, because they have no
+launch clock.
 
 The clock-pair figure that ``flow/report.py`` prints includes the reset assertions,
 because nextpnr times a flop's reset pin like a data input. On seed 2 of release 1.4 it
@@ -436,10 +487,17 @@ link period bounds is 1.55 ns on that seed (``link1_result_seen``), and the trai
 settings take 3.17 ns of their 16.67 ns.
 
 The self-test (``python3 flow/crossing_check.py self-test``, in CI) synthesizes and
-routes ``tests/cases/crossing``, a Gray pointer, a handshake and a reset synchronizer
-between a 55 MHz and a 120 MHz clock, in a few seconds. The handshake's acknowledge is
-the only path from the fast clock to the slow one, so its figure must equal nextpnr's
-figure for that pair. The check must pass on the case's table and fail on a copy with the
-pointer at 95 % of its bound, one with a crossing that is not in the design, one with a
-crossing whose cells no path joins, one without the handshake word, and on a pair figure
-moved by 0.1 ns.
+routes two small designs between a 55 MHz and a 120 MHz clock in ``tests/cases/crossing``,
+in about 7 s. The first holds a Gray pointer, a handshake and a reset synchronizer. The
+handshake's acknowledge is the only path from the fast clock to the slow one, so its
+figure must equal nextpnr's figure for that pair. The check must pass on the case's table
+and fail on a copy with the pointer at 95 % of its bound, one with a crossing that is not
+in the design, one with a crossing whose cells no path joins, one without the handshake
+word, one that captures the handshake word with ``*``, and on a pair figure moved by
+0.1 ns. It must pass again with the word's capture that the ``captures`` command writes.
+The second design puts logic ahead of synchronizers. Its table must fail on the
+OR of two flops ahead of a ``tc_sync``, on a data flop of the capture clock in a reset
+gate and on an XOR of two named terms ahead of a ``tc_reset_sync``, and nowhere else, so
+an inverter ahead of a ``tc_sync`` and an AND of two active-low terms and an inverted hold
+pass. A term on a synchronized row must be refused, and every row of the device table must
+have a path rule.
