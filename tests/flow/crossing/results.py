@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Read nextpnr's clock-pair figures and the crossing check's JSON for the crossing tests."""
+"""Read nextpnr's figures, the crossing check's JSON and the test netlists for the crossing tests."""
 
 import argparse
 import csv
@@ -142,6 +142,135 @@ def command_table(arguments):
             writer.writerow(row)
 
 
+def glob_pattern(glob):
+    return re.compile("^%s$" % re.escape(glob).replace(r"\*", ".*").replace(r"\?", "."))
+
+
+def lut_function(table, names):
+    count = len(names)
+    ones = [index for index, bit in enumerate(table) if bit]
+    everything = (1 << count) - 1
+    if len(ones) in (0, everything + 1):
+        return str(table[0])
+    if count == 1:
+        return names[0] if ones == [1] else "not(%s)" % names[0]
+    known = {
+        "and": [everything],
+        "or": list(range(1, everything + 1)),
+        "xor": [index for index in range(everything + 1) if bin(index).count("1") % 2],
+    }
+    inverted = {"and": "nand", "or": "nor", "xor": "xnor"}
+    for name, rows in known.items():
+        if ones == rows:
+            return "%s(%s)" % (name, ", ".join(names))
+        if ones == [index for index in range(everything + 1) if index not in rows]:
+            return "%s(%s)" % (inverted[name], ", ".join(names))
+    return "lut%s(%s)" % ("".join(str(bit) for bit in table), ", ".join(names))
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            design = json.load(handle)
+        tops = [module for module in design["modules"].values()
+                if module.get("attributes", {}).get("top")]
+        if len(tops) != 1:
+            sys.exit("%s has %d top modules" % (path, len(tops)))
+        self.cells = tops[0]["cells"]
+        self.drivers = {}
+        for name, port in tops[0]["ports"].items():
+            if port["direction"] == "input":
+                for index, bit in enumerate(port["bits"]):
+                    label = "%s[%d]" % (name, index) if len(port["bits"]) > 1 else name
+                    self.drivers[bit] = ("port", label)
+        for name, cell in self.cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) == "output":
+                    for bit in bits:
+                        self.drivers[bit] = (name, pin)
+
+    # The logic that drives one net, back to flops, ports and constants
+    def describe(self, bit, depth=0):
+        if bit in ("0", "1"):
+            return bit
+        cell_name, pin = self.drivers.get(bit, (None, None))
+        if cell_name == "port":
+            return "port " + pin
+        if cell_name is None:
+            return "undriven"
+        cell = self.cells[cell_name]
+        if cell["type"] == "TRELLIS_FF" and pin == "Q":
+            return cell_name
+        if cell["type"] != "LUT4" or depth > 4:
+            return "%s %s" % (cell["type"], cell_name)
+        return self.lut(cell, depth, invert=False)
+
+    def lut(self, cell, depth, invert):
+        init = cell["parameters"]["INIT"]
+        inputs = {pin: cell["connections"][pin][0] for pin in "ABCD"}
+        variables = []
+        for pin in "ABCD":
+            if inputs[pin] not in ("0", "1") and inputs[pin] not in variables:
+                variables.append(inputs[pin])
+        names = {bit: self.describe(bit, depth + 1) for bit in variables}
+        variables.sort(key=lambda bit: names[bit])
+
+        # Truth table from all inputs low, with the first input named as the lowest bit
+        table = []
+        for index in range(1 << len(variables)):
+            value = {bit: (index >> position) & 1 for position, bit in enumerate(variables)}
+            address = 0
+            for position, pin in enumerate("ABCD"):
+                bit = inputs[pin]
+                level = int(bit) if bit in ("0", "1") else value[bit]
+                address |= level << position
+            table.append(int(init[len(init) - 1 - address]) ^ invert)
+        if not variables:
+            return str(table[0])
+        return lut_function(table, [names[bit] for bit in variables])
+
+    # A reset pin is described by the function that asserts it
+    def pin(self, cell, pin):
+        bit = cell["connections"][pin][0]
+        invert = pin == "LSR" and cell["parameters"].get("LSRMUX") == "INV"
+        cell_name = self.drivers.get(bit, (None, None))[0]
+        if cell_name not in (None, "port") and self.cells[cell_name]["type"] == "LUT4":
+            return self.lut(self.cells[cell_name], 0, invert)
+        text = self.describe(bit)
+        return "not(%s)" % text if invert else text
+
+
+def command_shape(arguments):
+    netlist = Netlist(arguments.netlist)
+    pattern = glob_pattern(arguments.capture)
+    expected = re.compile("^%s$" % arguments.expected)
+    lines = []
+    for name in sorted(netlist.cells):
+        cell = netlist.cells[name]
+        if cell["type"] == "TRELLIS_FF" and pattern.match(name):
+            lines.append((name, netlist.pin(cell, arguments.pin)))
+    if not lines:
+        sys.exit("no flop matches %s" % arguments.capture)
+    wrong = 0
+    for name, text in lines:
+        good = expected.match(text) is not None
+        wrong += not good
+        print("%s.%s = %s%s" % (name, arguments.pin, text, "" if good else "  (unexpected)"))
+    if wrong:
+        sys.exit(1)
+
+
+def command_failures(arguments):
+    path = os.path.join(arguments.seed_dir, "crossings.json")
+    with open(path) as handle:
+        document = json.load(handle)
+    failures = document.get("failures")
+    if not isinstance(failures, list):
+        sys.exit("%s has no failures list" % path)
+    places = sorted({str(failure.get("where")) for failure in failures})
+    print(" ".join(places) if places else "none")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -174,6 +303,17 @@ def main():
     table.add_argument("bound")
     table.add_argument("output")
     table.set_defaults(run=command_table)
+
+    shape = commands.add_parser("shape", help="require the logic ahead of each capture pin")
+    shape.add_argument("netlist")
+    shape.add_argument("capture")
+    shape.add_argument("pin", choices=["DI", "CE", "LSR"])
+    shape.add_argument("expected", help="regular expression for every matched flop")
+    shape.set_defaults(run=command_shape)
+
+    failures = commands.add_parser("failures", help="the rows named in the failures list")
+    failures.add_argument("seed_dir")
+    failures.set_defaults(run=command_failures)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
