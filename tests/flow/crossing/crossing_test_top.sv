@@ -1,7 +1,9 @@
 // Three unrelated clocks with one crossing of each kind, for the crossing check tests.
 // The handshake request is the only path from clk_b to clk_c, so its delay can be
 // compared with the clock-pair figure from nextpnr.
-module crossing_test_top (
+module crossing_test_top #(
+    parameter string FAULT = "none"
+) (
     input  logic       clk_a,
     input  logic       clk_b,
     input  logic       clk_c,
@@ -73,21 +75,26 @@ module crossing_test_top (
     acknowledge <= request_sync;
   end
 
-  // Status sampled in clk_c
+  // Status parity, formed and registered in clk_c
+  // FAULT "parity" moves the XOR to the clk_a side of the crossing, where it sits
+  // between the two status flops and the first synchronizer flop.
   logic [1:0] status_word;
+  logic       status_parity;
 
-  always_ff @(posedge clk_c) status_word <= reset_stage[1] ? 2'b00 : status;
+  always_ff @(posedge clk_c) begin
+    status_word   <= reset_stage[1] ? 2'b00 : status;
+    status_parity <= reset_stage[1] ? 1'b0 : status[0] ^ status[1];
+  end
 
   always_ff @(posedge clk_c) ready <= !reset_stage[1];
 
   // Status parity into clk_a
-  // Logic in front of a synchronizer is normally avoided. The parity is kept there so that
-  // this crossing has one LUT between its launch and capture flops.
   logic parity_meta;
   logic parity_sync;
 
   always_ff @(posedge clk_a) begin
-    parity_meta <= status_word[0] ^ status_word[1];
+    if (FAULT == "parity") parity_meta <= status_word[0] ^ status_word[1];
+    else parity_meta <= status_parity;
     parity_sync <= parity_meta;
     error <= parity_sync;
   end
