@@ -354,7 +354,7 @@ expect_row_fail reset_data_term_fails "glitch_table_passes netlist_reset_data" f
 # Glitch rule, faults in the table
 # The clk_c reset term is left out of the reset row, so only the rule sees it. The
 # held word's capture pattern also takes the capture counter, which no held flop reaches.
-sed 's/ local_reset_n_TRELLIS_FF_Q,/,/' "$glitch_table" > "$out/tables/reset_term_unnamed.csv"
+sed 's/ +local_reset_n_TRELLIS_FF_Q,/,/' "$glitch_table" > "$out/tables/reset_term_unnamed.csv"
 sed 's/receive_word_TRELLIS_FF_Q receive_word_TRELLIS_FF_Q_?/receive_*_TRELLIS_FF_Q receive_*_TRELLIS_FF_Q_?/' \
   "$glitch_table" > "$out/tables/held_capture_unconnected.csv"
 for table_fault in reset_term_unnamed held_capture_unconnected; do

@@ -81,8 +81,8 @@ Some choices are left open by the rule's description, and these tests take one s
 
 - A row's kind is read from its source column, written exactly as above.
 - A reset term on the capture clock (`local_reset_n`) is named in the launch field by its
-  full cell name, beside the launch-clock term. The check must accept it there, or
-  `fifo_reset` fails in the clean design.
+  full cell name with a leading `+`, the check's mark for a term that may feed a reset gate
+  but starts no measured path. Without it `fifo_reset` fails in the clean design.
 - A pin in the cone of a reset input is a source like a flop, so the unnamed `data_bit`
   fails the row.
 - A launch pattern may match flops that reach no capture flop (`stop_core` and `stop_eth`
