@@ -307,10 +307,23 @@ module tc_chip
 
   // Packet FIFO and MAC
   logic [31:0] packets_sent;
+  logic        write_stop;
+  logic        eth_write_stop;
+
+  assign write_stop = core_stop || eth_stop;
+
+  // The Ethernet clock takes the stop from this flip-flop alone, because the OR can glitch
+  // low when one stop falls in the cycle in which the other rises. It is set in the core
+  // reset, as the core stop is, so the Ethernet side stays stopped until the core runs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) eth_write_stop <= 1'b1;
+    else        eth_write_stop <= write_stop;
+  end
 
   tc_eth u_eth (
     .core_clk      (clk),
-    .write_stop    (core_stop || eth_stop),
+    .write_stop    (write_stop),
+    .eth_write_stop(eth_write_stop),
     .core_rst_n    (rst_n),
     .eth_clk       (eth_clk),
     .eth_rst_n     (eth_rst_n),

@@ -4,6 +4,7 @@
 module tc_eth (
   input  wire logic        core_clk,
   input  wire logic        write_stop,
+  input  wire logic        eth_write_stop,
   input  wire logic        core_rst_n,
   input  wire logic        eth_clk,
   input  wire logic        eth_rst_n,
@@ -90,7 +91,9 @@ module tc_eth (
   logic packets_sent_valid;
   logic eth_stop_seen;
 
-  tc_sync u_stop_sync (.clk(eth_clk), .rst_n(eth_rst_n), .d(write_stop), .q(eth_stop_seen));
+  // The synchronizer must take a flip-flop output, so it gets the registered stop while the
+  // core-side holds keep the combinational one and its full lead on the core reset
+  tc_sync u_stop_sync (.clk(eth_clk), .rst_n(eth_rst_n), .d(eth_write_stop), .q(eth_stop_seen));
 
   tc_cdc_handshake #(.WIDTH(32)) u_packets_sent_cross (
     .src_clk(eth_clk),  .src_rst_n(eth_rst_n),  .src_hold(eth_stop_seen),

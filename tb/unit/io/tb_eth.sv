@@ -20,12 +20,37 @@ module tb_eth;
   logic core_rst_n = 1'b0;
   logic eth_rst_n = 1'b0;
 
-  // Stop ahead of a core or Ethernet reset, four core cycles early as on the board
-  logic write_stop = 1'b1;
+  // Stops ahead of a core or Ethernet reset, four core cycles early as on the board, and the
+  // chip's registered copy for the Ethernet clock
+  logic core_stop = 1'b1;
+  logic eth_stop = 1'b0;
+  logic write_stop;
+  logic eth_write_stop;
 
-  task automatic stop_write_side();
+  assign write_stop = core_stop || eth_stop;
+
+  // With +stop_drop the copy falls for one core cycle inside every Ethernet stop, which the
+  // stop check below must report
+  bit stop_drop = 1'b0;
+  int eth_stop_cycles = 0;
+
+  initial stop_drop = $test$plusargs("stop_drop");
+
+  always @(posedge core_clk) eth_stop_cycles <= eth_stop ? eth_stop_cycles + 1 : 0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) eth_write_stop <= 1'b1;
+    else             eth_write_stop <= write_stop && !(stop_drop && eth_stop_cycles == 1);
+  end
+
+  function automatic void raise_stop(input bit ethernet);
+    if (ethernet) eth_stop = 1'b1;
+    else          core_stop = 1'b1;
+  endfunction
+
+  task automatic stop_write_side(input bit ethernet);
     @(posedge core_clk);
-    #2 write_stop = 1'b1;
+    #2 raise_stop(ethernet);
     repeat (4) @(posedge core_clk);
   endtask
 
@@ -49,7 +74,8 @@ module tb_eth;
   logic        rgmii_ctl_fall;
 
   tc_eth dut (
-    .core_clk(core_clk), .write_stop(write_stop), .core_rst_n(core_rst_n), .eth_clk(eth_clk), .eth_rst_n(eth_rst_n),
+    .core_clk(core_clk), .write_stop(write_stop), .eth_write_stop(eth_write_stop),
+    .core_rst_n(core_rst_n), .eth_clk(eth_clk), .eth_rst_n(eth_rst_n),
     .pf_valid(pf_valid), .pf_data(pf_data), .pf_last(pf_last), .pf_ready(pf_ready),
     .pf_abort(pf_abort), .pf_accepting(pf_accepting),
     .eth_dst_mac(eth_dst_mac), .eth_src_mac(eth_src_mac), .ip_src(ip_src), .ip_dst(ip_dst),
@@ -103,6 +129,35 @@ module tb_eth;
   tb_reset_keep #(.NAME("hold-free packets sent copy")) u_keep_free_sent (
     .clk(eth_clk), .rst_n(eth_rst_n), .cleared(1'b0),
     .value(u_free_sent.held), .events_file(0));
+
+  // Once a stop or the core reset has been up for two core cycles, and the Ethernet domain
+  // out of reset for four eth cycles, the Ethernet clock must see the stop until it ends. A
+  // stop that falls before its Ethernet reset is therefore reported.
+  int  stop_up_cycles = 0;
+  int  eth_up_cycles = 0;
+  bit  stop_checked = 1'b0;
+  int  stop_checks = 0;
+  int  stop_breaks = 0;
+  int  eth_stops_checked = 0;
+
+  always @(negedge core_clk) begin
+    stop_up_cycles = (write_stop || !core_rst_n) ? stop_up_cycles + 1 : 0;
+    if (stop_up_cycles == 0) stop_checked = 1'b0;
+  end
+
+  always @(negedge eth_clk) begin
+    eth_up_cycles = eth_rst_n ? eth_up_cycles + 1 : 0;
+    if (stop_up_cycles >= 3 && eth_up_cycles >= 4) begin
+      stop_checks++;
+      stop_checked = 1'b1;
+      if (!dut.eth_stop_seen) begin
+        stop_breaks++;
+        $display("ERROR Ethernet stop dropped while a stop was up at %0t", $time);
+      end
+    end
+  end
+
+  always @(negedge eth_rst_n) if (eth_stop && stop_checked) eth_stops_checked++;
 
   // Results
   int passed = 0;
@@ -348,12 +403,12 @@ module tb_eth;
   // The reset lands 2 ps after the edge, after a writer that finished a
   // packet at that edge has recorded it as published.
   task automatic core_reset(input int cycles);
-    stop_write_side();
+    stop_write_side(1'b0);
     #2 assert_core_reset(cycles);
   endtask
 
   task automatic eth_reset(input int cycles);
-    stop_write_side();
+    stop_write_side(1'b1);
     @(posedge eth_clk);
     #1 assert_eth_reset(cycles);
   endtask
@@ -365,7 +420,7 @@ module tb_eth;
     spoiled = 1'b1;
     repeat (cycles) @(posedge core_clk);
     #1 core_rst_n = 1'b1;
-    write_stop = 1'b0;
+    core_stop = 1'b0;
   endtask
 
   task automatic assert_eth_reset(input int cycles);
@@ -376,7 +431,7 @@ module tb_eth;
     gap_exempt = 1'b1;
     repeat (cycles) @(posedge eth_clk);
     #1 eth_rst_n = 1'b1;
-    write_stop = 1'b0;
+    eth_stop = 1'b0;
   endtask
 
   // Resets timed onto loads of the holding registers
@@ -392,7 +447,7 @@ module tb_eth;
 
   // The last word is taken at an edge at which the write copy loads, so the copy keeps the
   // commit pointer from before the publish, and the stop follows that edge.
-  task automatic publish_then_stop();
+  task automatic publish_then_stop(input bit ethernet);
     packet_t p;
     p = make_packet();
     spoiled = !pf_accepting;
@@ -404,7 +459,7 @@ module tb_eth;
     @(posedge core_clk);
     #1 pf_valid = 1'b0;
     pf_last = 1'b0;
-    #1 write_stop = 1'b1;
+    #1 raise_stop(ethernet);
     if (!spoiled) expected.push_back(p);
   endtask
 
@@ -431,7 +486,7 @@ module tb_eth;
         HEADER: begin
           do @(negedge core_clk); while (!u_free_header.src_load);
           @(posedge core_clk);
-          #2 write_stop = 1'b1;
+          #2 raise_stop(ethernet);
           writing_port = 1'b1;
           fork
             while (writing_port) begin
@@ -440,14 +495,14 @@ module tb_eth;
             end
           join_none
         end
-        WRITE: publish_then_stop();
+        WRITE: publish_then_stop(ethernet);
         // The stop is placed a different number of bytes before the frame ends in each try
         SENT: begin
           send_packet();
           wait_frame_bytes(FRAME_BYTES - tries % 12);
           do @(negedge eth_clk); while (!u_free_sent.src_load);
           @(posedge core_clk);
-          #2 write_stop = 1'b1;
+          #2 raise_stop(ethernet);
         end
       endcase
 
@@ -476,7 +531,7 @@ module tb_eth;
     #1 core_rst_n = 1'b1;
     @(posedge eth_clk);
     #1 eth_rst_n = 1'b1;
-    write_stop = 1'b0;
+    core_stop = 1'b0;
 
     // Port closed until both sides have agreed on an empty FIFO
     check(!pf_accepting, "not accepting right after reset");
@@ -627,6 +682,29 @@ module tb_eth;
     wait_drained();
     check(frames_good == good_before + 1 && frames_bad == 0, "after both resets");
 
+    // A core stop that falls as an Ethernet stop rises. The Ethernet stop comes 4 ns after
+    // the core stop falls, a skew far wider than two flops have, so that a synchronizer fed
+    // by their OR would catch the gap. The Ethernet clock must see one unbroken stop.
+    good_before = frames_good;
+    for (int round = 0; round < 16; round++) begin
+      fork
+        core_reset(3 + round % 4);
+        begin
+          @(posedge core_rst_n);
+          #4000 eth_stop = 1'b1;
+          repeat (4) @(posedge core_clk);
+          @(posedge eth_clk);
+          #1 assert_eth_reset(3);
+        end
+      join
+      wait (pf_accepting);
+    end
+    send_packet();
+    wait_drained();
+    check(frames_good == good_before + 1 && frames_bad == 0,
+          $sformatf("core stop falling as an Ethernet stop rises, good %0d bad %0d",
+                    frames_good - good_before, frames_bad));
+
     // A packet published a few cycles before a core reset is still sent
     good_before = frames_good;
     for (int delay = 0; delay < 8; delay++) begin
@@ -703,6 +781,10 @@ module tb_eth;
                     u_keep_sent.errors, u_keep_sent.checks));
     $display("kept-state checks: header %0d, write %0d, packets sent %0d",
              u_keep_header.checks, u_keep_write.checks, u_keep_sent.checks);
+
+    check(stop_breaks == 0 && eth_stops_checked > 0,
+          $sformatf("Ethernet stop seen in %0d checks over %0d Ethernet stops, %0d breaks",
+                    stop_checks, eth_stops_checked, stop_breaks));
 
     check(gap_violations == 0, $sformatf("inter-frame gap violations %0d", gap_violations));
     check(error_cycles == 0, $sformatf("TX_ER cycles %0d", error_cycles));
