@@ -383,6 +383,39 @@ module tb_top;
     );
   end
 
+  // Once a stop or the core reset has been up for two core cycles, and the Ethernet domain
+  // out of reset for four eth cycles, the Ethernet clock must see the stop until it ends. A
+  // stop that falls before its Ethernet reset is therefore reported.
+  int stop_up_cycles = 0;
+  int eth_up_cycles = 0;
+
+  always @(negedge `TB_CORE_CLK) begin
+    stop_up_cycles = (`TB_CHIP.core_stop === 1'b1 || `TB_CHIP.eth_stop === 1'b1 ||
+                      `TB_CORE_RST_N !== 1'b1) ? stop_up_cycles + 1 : 0;
+  end
+
+  always @(negedge `TB_CHIP.eth_clk) begin
+    eth_up_cycles = `TB_CHIP.eth_rst_n === 1'b1 ? eth_up_cycles + 1 : 0;
+    if (stop_up_cycles >= 3 && eth_up_cycles >= 4 && `TB_CHIP.u_eth.eth_stop_seen !== 1'b1)
+      error("Ethernet stop dropped while a stop was up");
+  end
+
+  // With +eth_stop_drop the chip's stop register is forced low for one core cycle inside
+  // every Ethernet stop, which the check above must report
+  bit eth_stop_drop = 1'b0;
+  int eth_stop_cycles = 0;
+
+  initial eth_stop_drop = $test$plusargs("eth_stop_drop");
+
+  always @(posedge `TB_CORE_CLK) begin
+    eth_stop_cycles <= `TB_CHIP.eth_stop === 1'b1 ? eth_stop_cycles + 1 : 0;
+  end
+
+  always @(negedge `TB_CORE_CLK) begin
+    if (eth_stop_drop && eth_stop_cycles == 1) force `TB_CHIP.eth_write_stop = 1'b0;
+    else if (eth_stop_drop)                    release `TB_CHIP.eth_write_stop;
+  end
+
   // Core cycle count, and the cycles at which the packet FIFO starts accepting and the
   // readout writes its first word after it
   longint core_cycle = 0;
