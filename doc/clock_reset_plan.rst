@@ -106,7 +106,8 @@ reset pin                          ``core_stop``, three core cycles after      4
 RESET bit 0                        ``core_stop``, the cycle after the request  4 core cycles after the stop,
                                                                                held for 17 cycles
 RESET bit 8                        ``eth_stop`` in the core clock, seen in     4 core cycles after the stop
-                                   the eth clock through ``tc_sync``
+                                   the eth clock through ``eth_write_stop``
+                                   and ``tc_sync``
 link loss, RESET bit 4 + L,        ``link_stop`` from ``tc_link_monitor``,     when the stop is acknowledged,
 LINK_ENABLE bit L clear            seen in the link clock through ``tc_sync``  or 8 core cycles after the stop
 core reset, as seen by link L      ``link_stop`` raised by ``core_stop``       with the core reset
@@ -122,6 +123,40 @@ stop, so the monitor counts it only after it has seen it low.
 RESET bit 0 clears the very register that asks for it, so ``tc_reset_board`` stretches
 the request in logic that only the core PLL lock can reset. RESET bit 9 needs no stop,
 because nothing in the SDRAM domain is kept through its own reset.
+
+The write side of the packet FIFO and the source of the header crossing are held by the
+OR of ``core_stop`` and ``eth_stop`` (``write_stop``), which they sample in the core
+clock, so they keep the full four cycles ahead of either reset. The Ethernet clock takes
+the stop from a flop instead. ``tc_chip`` registers the OR in ``eth_write_stop``, and
+only that flop feeds the ``tc_sync`` in ``tc_eth``, because the OR can glitch low when
+one stop falls in the core cycle in which the other rises, and the first synchronizer
+flop could catch the glitch. The flop is set by the core reset, like ``core_stop``
+itself, so the Ethernet side stays stopped until the core runs again. A lost core lock
+sets ``core_stop`` and the flop at once, while it resets both domains.
+
+The register delays the stop in the Ethernet clock by one core cycle. The last load of
+the packets-sent holding register, whose ``src_hold`` is ``eth_stop_seen``, must still
+come before the Ethernet reset asserts. The table gives the latest time of each step
+after ``eth_stop`` rises, and the earliest for the reset, with the routed delay at its
+8.00 ns bound and a metastable miss in the first synchronizer flop.
+
+=======================================================  =======
+Step                                                     Time
+=======================================================  =======
+``eth_stop`` rises (core edge 0)                         0 ns
+``eth_write_stop`` rises (core edge 1)                   18.2 ns
+Reaches the first flop of ``tc_sync``                    26.2 ns
+First flop takes it, one eth edge late after a miss      42.2 ns
+``eth_stop_seen`` rises, the edge of the last load       50.2 ns
+Ethernet reset asserts (core edge 4)                     72.7 ns
+=======================================================  =======
+
+The last load therefore comes at least 22.5 ns (2.8 eth cycles) before the reset, and two
+more eth edges pass with the hold up. The reset cannot come sooner, because its path from
+``u_eth_stop`` through ``u_eth_sync`` only adds delay. A core reset alone does not touch
+the source of this crossing, so it sets no such limit. When an Ethernet reset ends, the
+flop can still show the stop in the first eth cycle out of reset, which the settle count
+of the crossing covers.
 
 Registers kept through a reset of their own domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,7 +177,8 @@ pointers                                                                 by ``wr
 ``held`` of the header crossing         core          core reset         As above, with ``src_hold`` driven by the stop.
 (``tc_eth``, no reset)
 ``held`` of the packets-sent crossing   eth           eth reset          ``src_hold`` is the stop seen in the eth clock,
-(``tc_eth``, no reset)                                                   up for at least six eth cycles before the reset.
+(``tc_eth``, no reset)                                                   and the last load comes at least 22.5 ns ahead
+                                                                         of the reset, as worked out above.
 ``held`` of the FIFO read crossing      eth           eth reset          Not gated. Its destination is reset by the same
 (``tc_pkt_fifo``, no reset)                                              reset and captures it only after a fresh load.
 ``in_packet``, ``discarding``           core          eth reset          ``pf_ready`` is low from the stop on, so neither
@@ -181,6 +217,15 @@ the first edge after it, fails the case. The read crossing's register has no hol
 is not checked. Because a load lands on a reset edge only by chance in those cases, the
 Ethernet unit bench aims four resets at loads of the three holding registers, and a
 build with the hold removed must see each check fire.
+
+Both benches also check that the eth clock sees a stop, or the core reset, without a
+break once it has been up for two core cycles and the Ethernet domain has been out of
+reset for four eth cycles, so a stop that falls before its Ethernet reset fails. In the
+unit bench this check must fire on a copy of the registered stop that falls for one core
+cycle inside every Ethernet stop, and on a build whose synchronizer takes the OR again,
+in 16 rounds where the Ethernet stop rises 4 ns after the core stop falls. The top-level
+bench forces the chip's flop low in the same way under ``+eth_stop_drop``, which is run
+by hand and not in CI.
 
 A link clock that stops before its reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +318,8 @@ sdram to core                port ready, flush and window done         toggles t
 core to eth, sdram           RESET bits 8 and 9                        asynchronous assert, ``tc_reset_sync``
 eth to core                  Ethernet reset into the packet FIFO       asynchronous assert, ``tc_reset_sync``
                                                                        (``tc_pkt_fifo``)
-core to eth                  stop ahead of an eth reset                ``tc_sync`` (``tc_eth``)
+core to eth                  stop ahead of an eth reset                ``tc_sync`` (``tc_eth``) from the
+                                                                       ``eth_write_stop`` flop of ``tc_chip``
 PLL lock to every domain     lock                                      asynchronous assert, ``tc_reset_sync``
 eth to eth90                 none (TXC output cell has constant data)  none needed
 pins to core                 reset pin                                 ``tc_sync`` (``tc_reset_board``)
@@ -289,10 +335,9 @@ either. The frame store of each bridge and the trace FIFO's RAM are written in o
 and read in the other, which is no timing path, because the Gray pointers decide when a
 word may be read.
 
-The stop ahead of an Ethernet reset is the one synchronized crossing with logic in front
-of its first flop. ``tc_chip`` passes the OR of the core stop and the Ethernet stop to
-``tc_eth``, so the first flop of its ``tc_sync`` takes a LUT output, and a glitch is
-possible if one stop falls in the cycle in which the other rises.
+The stop ahead of an Ethernet reset is the OR of two core-clock stops, so it is
+registered in ``eth_write_stop`` before it crosses, as "Stop ahead of a reset" describes,
+and the first flop of its ``tc_sync`` takes that flop's output through routing alone.
 
 Bounds on the routed delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
