@@ -699,3 +699,57 @@ fraction of a spectrum, can publish its first frame after a realignment 17 spect
 the newest, because it resumes at a spectrum that began before its release. Such a sender
 is outside the specified lag, so the bound stays at 16, and the top-level case
 ``late_first_frame_beyond_lag`` shows the 17 with a sender 16.5 spectra behind.
+
+Glitch-free crossings, the routing time and a readable hand-off
+---------------------------------------------------------------
+
+The seventh release's plan was reviewed in the same way, with the release 1.5 run record,
+its routed designs, nextpnr's router source and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Four reset synchronizers take an AND of active-low terms on their asynchronous
+       input (``u_core_sync``: core lock and not the core hold; ``u_eth_sync``: both
+       locks and not the Ethernet hold; ``u_sdram_sync``: Ethernet lock and not the SDRAM
+       reset request; the packet FIFO's ``u_write_reset``: core and Ethernet resets).
+       Under a rule of one launch flip-flop a cone, 6 of the 98 crossing rows fail on
+       every seed, and registering the ANDs would lose the asynchronous reset on a lost
+       lock, whose clock may be gone.
+     - high
+     - A LUT tree on a reset input passes when every source in its cone is named in the
+       row (a term on another clock is marked with ``+``) and the reset is released for
+       exactly one value of those sources, which is an AND of one literal per source,
+       with the flip-flop's reset polarity taken into account. Any other cell or source
+       fails. Synchronized rows keep the one-source rule.
+     - Crossing check on the four seeds of the device run; CI self-test on a second small
+       design, where an OR ahead of a synchronizer, a data flip-flop in a reset gate and
+       an XOR of two named terms ahead of a reset synchronizer fail, and an inverter and
+       an AND of active-low terms pass; the independent crossing tests (51 cases); the
+       release 1.5 OR ahead of the Ethernet stop fails on all four seeds
+       (``runs/2026-12-23-glitch-rule.md``).
+   * - nextpnr 0.11.1's router1, the flow's router, prints one line every 1,000 arcs with
+       arc and rip-up counts, and has no overuse by tile or rip-ups by net. The overuse
+       line and the heatmaps belong to router2, and no log of release 1.4 is kept, so the
+       comparison cannot be made as planned.
+     - medium
+     - The placed designs of releases 1.4 (seed 1) and 1.5 (seed 2) are routed again
+       with router1 and ``--debug-router``, which gives the nodes that each arc's search
+       visits and where its sink lies, and with router2 for its congestion maps, marked as
+       a proxy. The two releases are compared by the same figures.
+     - ``runs/2026-12-23-routing-time.md``, with the before-and-after table of router1
+       time and clocks on four seeds.
+   * - Dropping fixed items from the known issues renumbers the list under its
+       citations: the release table cites known issue 20 for release 1.0's missed step
+       and 19 and 13 for release 1.4, and status rows and run records cite others.
+     - low
+     - The numbers stay fixed. A closed item keeps its number as one line naming the
+       release that closed it and its record.
+     - ``scripts/check_known_issues.py`` in CI fails on a reference to a number that is
+       not in the list and on a gap or a repeat in it, and its self-test removes an item
+       and cites item 99, both of which must fail; the README of release 1.6.
