@@ -8,6 +8,8 @@ const
   TWO_EVENTS: false;
   -- largest lag below the newest frame, 0 for no check
   LAG_LIMIT: 0;
+  -- a pair still silent after its realignment stays silent and its link is left out
+  PARK: false;
 
   NLINK: 3;
   SUB: 32;
@@ -44,7 +46,7 @@ type
   qidx_t: 0..QLEN-1;
   qcnt_t: 0..QLEN;
   train_t: 0..NTRAIN-1;
-  align_t: enum { UP, RESET, TRAIN };
+  align_t: enum { UP, RESET, TRAIN, PARKED };
   lstate_t: enum { WAIT_F0, PENDING, ADMITTED };
   mode_t: enum { CT_IDLE, CT_BOUND, CT_PROC };
   flags_t: array [link_t] of boolean;
@@ -230,6 +232,9 @@ procedure send(l: link_t);
 var sent: 0..CATCH_UP;
     published: boolean;
 begin
+  if ln[l].align = PARKED then
+    return;
+  endif;
   assert ln[l].owed < MAXOWED "sender backlog beyond the model";
   ln[l].owed := ln[l].owed + 1;
   published := false;
@@ -586,6 +591,12 @@ ruleset l: link_t; k: train_t; still: boolean do
   begin
     ln[l].hold := hold_length(k);
     ln[l].silent := still;
+    if PARK & still then
+      ln[l].align := PARKED;
+      undefine ln[l].hold;
+      undefine ln[l].owed;
+      undefine ln[l].held;
+    endif;
   end;
 end;
 
@@ -604,3 +615,7 @@ begin
   endfor;
   shift();
 end;
+
+-- the cut of the two-event run is reached
+cover "a link left out with its pair silent"
+  !PARK | exists l: link_t do ln[l].align = PARKED endexists;

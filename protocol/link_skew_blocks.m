@@ -5,11 +5,17 @@ const
   VARIANT: 0;
   -- the silence may end by another down rule before the frame timeout
   EARLY_DOWN: true;
-  -- a sender at lag 16 may arrive later in its spectrum than a sender at lag 0
+  -- only configurations beyond the lag, with a sender at lag 16 arriving later in its
+  -- spectrum than one at lag 0
   BEYOND_LAG: false;
   CHECK_SKEW: true;
   -- largest lag below the newest frame, 0 for no check
   LAG_LIMIT: 0;
+  -- part of the run, by the senders at lag 16 and the latest arrival quarter
+  LAGGING_FROM: 0;
+  LAGGING_TO: 2;
+  LATEST_FROM: 0;
+  LATEST_TO: 3;
 
   NLINK: 3;
   QUARTERS: 4;
@@ -457,10 +463,29 @@ begin
   undefine drain_older;
 end;
 
+function lagging_senders(): 0..NLINK;
+var count: 0..NLINK;
+begin
+  count := 0;
+  for l: link_t do
+    if ln[l].lag = SKEW then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- a sender at lag 16 arrives no later in its spectrum than any sender at lag 0
+function within_lag(): boolean;
+begin
+  return forall m: link_t do forall n: link_t do
+           ln[m].lag = 0 | ln[n].lag = SKEW | ln[m].arrival <= ln[n].arrival
+         endforall endforall;
+end;
+
 -- Lags of 0 or 16 spectra, frames arriving in one quarter of the spectrum, with the least
--- lag 0 and the earliest quarter 0. A sender at lag 16 arrives no later in its spectrum
--- than any sender at lag 0, which keeps every sender within the specified 16 spectra of
--- the time base.
+-- lag 0 and the earliest quarter 0. A part of the run takes the configurations with a
+-- given number of senders at lag 16 and a latest arrival quarter in a given range.
 ruleset l: link_t; k: 0..1; q: quarter_t do
   rule "choose a lag and an arrival quarter"
     !started & isundefined(ln[l].lag)
@@ -471,10 +496,10 @@ ruleset l: link_t; k: 0..1; q: quarter_t do
     if forall m: link_t do !isundefined(ln[m].lag) endforall then
       if exists m: link_t do ln[m].lag = 0 endexists &
          exists m: link_t do ln[m].arrival = 0 endexists &
-         (BEYOND_LAG |
-          forall m: link_t do forall n: link_t do
-            ln[m].lag = 0 | ln[n].lag = SKEW | ln[m].arrival <= ln[n].arrival
-          endforall endforall) then
+         within_lag() != BEYOND_LAG &
+         LAGGING_FROM <= lagging_senders() & lagging_senders() <= LAGGING_TO &
+         exists m: link_t do ln[m].arrival >= LATEST_FROM endexists &
+         forall m: link_t do ln[m].arrival <= LATEST_TO endforall then
         begin_traffic();
       else
         for m: link_t do
@@ -548,3 +573,6 @@ begin
   endfor;
   shift();
 end;
+
+-- a part that chooses no configuration fails here
+cover "the silence comes in this part" events = 1;

@@ -71,7 +71,6 @@ variant() {
 run() {
   local model=$1 name=$2 threads=$3 expected=$4 copy
   shift 4
-  runs="$runs $name"
   if copy=$(variant "$name" "$model" "$@"); then
     check "$name" "$copy" "$threads" "$expected"
   else
@@ -90,40 +89,98 @@ lag="frame published more than the lag limit below the newest"
 one_event_lag=17
 two_event_lag=21
 
+# The one-event block run is split by its configuration, as senders at lag 16 and the
+# latest arrival quarter of the three senders, each part given as FROM-TO:FROM-TO.
+block_parts="0-0:0-3 1-1:0-1 1-1:2-2 1-1:3-3 2-2:0-3"
+
+# Every configuration must fall in exactly one part. One sender is always at lag 0, so
+# 0 to 2 senders lag.
+for lagging in 0 1 2; do
+  for quarter in 0 1 2 3; do
+    parts=0
+    for part in $block_parts; do
+      IFS=:- read -r lagging_from lagging_to latest_from latest_to <<< "$part"
+      if [ "$lagging_from" -le "$lagging" ] && [ "$lagging" -le "$lagging_to" ] &&
+         [ "$latest_from" -le "$quarter" ] && [ "$quarter" -le "$latest_to" ]; then
+        parts=$((parts + 1))
+      fi
+    done
+    if [ "$parts" -ne 1 ]; then
+      echo "FAIL: $lagging senders at lag 16 with latest quarter $quarter lie in $parts parts"
+      exit 1
+    fi
+  done
+done
+
+# part_name FROM-TO:FROM-TO
+part_name() {
+  local lagging_from lagging_to latest_from latest_to name
+  IFS=:- read -r lagging_from lagging_to latest_from latest_to <<< "$1"
+  name=link_skew_blocks_${lagging_from}
+  if [ "$lagging_to" -ne "$lagging_from" ]; then
+    name=${name}_${lagging_to}
+  fi
+  name=${name}_lagging
+  if [ "$latest_from" -ne 0 ] || [ "$latest_to" -ne 3 ]; then
+    name=${name}_q${latest_from}
+    if [ "$latest_to" -ne "$latest_from" ]; then
+      name=${name}_${latest_to}
+    fi
+  fi
+  echo "$name"
+}
+
 rm -f "$build"/*.result
-runs=""
 
 # The runs on four threads go first, one at a time.
+runs="link_skew_two_events"
 run "$coarse" link_skew_two_events 4 "" \
-  TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$two_event_lag
-run "$blocks" link_skew_blocks 4 ""
+  TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$two_event_lag PARK=true
+for part in $block_parts; do
+  name=$(part_name "$part")
+  runs="$runs $name"
+  IFS=:- read -r lagging_from lagging_to latest_from latest_to <<< "$part"
+  run "$blocks" "$name" 4 "" LAGGING_FROM="$lagging_from" LAGGING_TO="$lagging_to" \
+    LATEST_FROM="$latest_from" LATEST_TO="$latest_to"
+done
+runs="$runs link_messages"
+check link_messages "$here/link_messages.m" 4 ""
 
-# A lagging sender that arrives later in its spectrum than the leading ones is outside
-# the specified lag and reaches 17. Its shortest trace takes 24 million states on one
-# thread, past the limit, so this failing variant runs on four.
-run "$blocks" link_skew_blocks_beyond_lag 4 "$skew" BEYOND_LAG=true
+# Then three lanes share the four threads. Failing variants run on one thread, so the
+# search is breadth-first and the trace is the shortest.
+runs="$runs admission_pipeline link_skew_lag_$one_event_lag"
+(
+  check admission_pipeline "$here/admission_pipeline.m" 2 ""
+  run "$coarse" "link_skew_lag_$one_event_lag" 2 "" CHECK_SKEW=false LAG_LIMIT=$one_event_lag
+) &
 
-# The messages model runs beside the others, so two runs of two threads share the
-# machine at any time.
-runs="$runs link_messages admission_pipeline"
-check link_messages "$here/link_messages.m" 2 "" &
-check admission_pipeline "$here/admission_pipeline.m" 2 ""
-run "$coarse" "link_skew_lag_$one_event_lag" 2 "" CHECK_SKEW=false LAG_LIMIT=$one_event_lag
+# A lagging sender that arrives later in its spectrum than a leading one reaches 17, in
+# a part whose shortest trace takes 1.2 million states.
+runs="$runs link_skew_two_events_lag_$((two_event_lag - 1)) link_skew_blocks_beyond_lag"
+(
+  run "$coarse" "link_skew_two_events_lag_$((two_event_lag - 1))" 1 "$lag" \
+    TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$((two_event_lag - 1))
+  run "$blocks" link_skew_blocks_beyond_lag 1 "$skew" BEYOND_LAG=true \
+    LAGGING_FROM=1 LAGGING_TO=1 LATEST_FROM=1 LATEST_TO=1
+) &
 
-# Failing variants run on one thread, so the search is breadth-first and the
-# trace is the shortest. The coarse one-event run takes one spectrum from every link
-# in a step, a corner turn that the chip does not have.
-run "$coarse" link_skew_one_spectrum_a_step 1 "$skew"
-run "$coarse" link_skew_no_hold 1 "$skew" VARIANT=1
-run "$coarse" link_skew_no_hold_admission 1 "$admission" VARIANT=1 CHECK_SKEW=false
-run "$coarse" link_skew_timeout_130us 1 "$skew" VARIANT=2
-run "$coarse" "link_skew_lag_$((one_event_lag - 1))" 1 "$lag" \
-  CHECK_SKEW=false LAG_LIMIT=$((one_event_lag - 1))
-run "$coarse" "link_skew_two_events_lag_$((two_event_lag - 1))" 1 "$lag" \
-  TWO_EVENTS=true CHECK_SKEW=false LAG_LIMIT=$((two_event_lag - 1))
-run "$coarse" link_skew_two_events_no_hold 1 "$admission" \
-  VARIANT=1 TWO_EVENTS=true CHECK_SKEW=false
-run "$blocks" link_skew_blocks_no_rate 1 "$skew" VARIANT=1 EARLY_DOWN=false
+# The coarse one-event run takes one spectrum from every link in a step, a corner turn
+# that the chip does not have.
+runs="$runs link_skew_one_spectrum_a_step link_skew_no_hold link_skew_no_hold_admission"
+runs="$runs link_skew_timeout_130us link_skew_lag_$((one_event_lag - 1))"
+runs="$runs link_skew_two_events_no_hold link_skew_blocks_no_rate"
+(
+  run "$coarse" link_skew_one_spectrum_a_step 1 "$skew"
+  run "$coarse" link_skew_no_hold 1 "$skew" VARIANT=1
+  run "$coarse" link_skew_no_hold_admission 1 "$admission" VARIANT=1 CHECK_SKEW=false
+  run "$coarse" link_skew_timeout_130us 1 "$skew" VARIANT=2
+  run "$coarse" "link_skew_lag_$((one_event_lag - 1))" 1 "$lag" \
+    CHECK_SKEW=false LAG_LIMIT=$((one_event_lag - 1))
+  run "$coarse" link_skew_two_events_no_hold 1 "$admission" \
+    VARIANT=1 TWO_EVENTS=true CHECK_SKEW=false
+  run "$blocks" link_skew_blocks_no_rate 1 "$skew" VARIANT=1 EARLY_DOWN=false \
+    LAGGING_FROM=2 LAGGING_TO=2 LATEST_FROM=0 LATEST_TO=0
+) &
 wait
 
 status=0
@@ -135,6 +192,15 @@ for name in $runs; do
     fi
   else
     echo "FAIL: $name left no result"
+    status=1
+  fi
+done
+
+# a run started in a lane but missing from the list above
+for result in "$build"/*.result; do
+  name=$(basename "$result" .result)
+  if [ -e "$result" ] && ! [[ " $runs " == *" $name "* ]]; then
+    echo "FAIL: $name is not listed"
     status=1
   fi
 done
