@@ -78,20 +78,52 @@ The receiver expects:
 * at least two idle slots (K28.5 on every pair) between frames,
 * spectrum numbers increasing on each link, never repeated,
 * no new frame started more than 32 slots after ``link_pause`` rises,
-* no frame more than 16 spectra below the newest frame already sent on any link (link
-  skew),
+* every sender 0 to 16 spectra behind the common time base, as set out below,
 * a forwarded clock within 100 ppm of 240 MHz.
 
 ``link_pause`` rises when fewer than four frames of space are free in the link's bridge
 FIFO, when the link stops ahead of a reset and whenever the link is in reset. It falls
 after a reset once the link's pairs are trained, the minimum hold of 128 us has passed
 and all four are aligned on idle commas, so a paused sender must keep sending idles.
-Every realignment holds ``link_pause`` for 128 to 238 us after the link reset. A sender
-held off for more than 100 us drops the spectra that it could not start and, when
-``link_pause`` falls, resumes at the current spectrum. Shorter pauses, which
-back-pressure causes (at most 91 us with the largest FRAME_TIMEOUT), never make it drop
-a spectrum. A link that publishes no frame for 136.5 us goes down and trains again, so a
-sender that idles for longer than that while it is not paused costs a realignment.
+Every realignment holds ``link_pause`` for 128 to 238 us after the link reset. A link
+that publishes no frame for 136.5 us goes down and trains again, so a sender that idles
+for longer than that while it is not paused costs a realignment.
+
+Sender schedule
+~~~~~~~~~~~~~~~
+
+Every sender numbers its spectra on one common time base, which starts a spectrum every
+2.56 us. A sender is due to start the frame of spectrum s its lag after the time base
+starts s. The lag may differ from link to link and drift with the sender's clock, but it
+must stay within 0 to 16 spectra (0 to 40.96 us), parts of a spectrum included. The
+sender keeps to this schedule as follows:
+
+1. While ``link_pause`` is low and nothing is owed, it starts each frame when it is due.
+2. While ``link_pause`` is high it starts no new frame. The spectra that fall due in the
+   meantime are owed.
+3. When ``link_pause`` falls after 100 us or less, it sends what it owes, oldest first,
+   with two idle slots between frames (up to 1.73 frames a spectrum), until it is back on
+   its schedule. Back-pressure never holds a sender longer than 91 us with the largest
+   FRAME_TIMEOUT, so it never makes a sender drop a spectrum.
+4. When ``link_pause`` falls after more than 100 us, it drops what it owes and starts
+   with its current spectrum, the newest one that is already due. That frame can start
+   up to one spectrum late on the sender's schedule. Every realignment ends this way.
+
+Senders on this schedule keep the link skew that admission relies on. In steady traffic,
+and across one realignment or frame timeout of any link, no frame starts more than 16
+spectra below the newest frame already sent on any link (Link protocol model check, One
+event within the lag). Two frame timeouts in turn can stretch this, to 21 spectra with
+every sender at lag 0, within the admission margin of 32, and with FRAME_TIMEOUT 0 it has
+no bound (specification, Sender hold-off).
+
+The skew of 16 spectra between frames is a consequence of the lag and not a rule a sender
+can design to, because a sender can keep it in steady traffic and still break it when it
+returns. For example, a sender 16.5 spectra behind the time base always starts a frame
+16 spectra below the newest one in steady traffic. After a realignment its current
+spectrum may have fallen due up to one spectrum before the release, and if the release
+comes within half a spectrum after the leading senders started their next spectrum, its
+first frame is 17 below their newest (top-level case ``late_first_frame_beyond_lag``).
+Within the lag that first frame is at most 16 below.
 
 UDP packets
 -----------

@@ -113,6 +113,11 @@ Senders send the frames of one link in increasing spectrum order and never send 
 twice. A sender that sees ``pause`` asserted starts no new frame and finishes the one in
 progress. Its reaction time, from the pin to its decision, is at most 32 slots.
 
+Every sender runs 0 to 16 spectra (0 to 40.96 us) behind the common time base, parts of a
+spectrum included: unless ``pause`` has held it, it starts the frame of spectrum s that
+long after the time base starts s. The link skew that admission relies on follows from
+this lag (see Sender hold-off).
+
 Cells and sub-integrations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -440,21 +445,24 @@ independence of admission built on it) is no longer guaranteed.
 
 The link skew is checked in every top-level case: no link publishes a frame more than
 16 spectra below the newest frame already published on any link since the last core
-reset. A core reset empties the FIFOs and starts the count again. Every sender runs 0 to
-16 spectra behind the common time base, parts of a spectrum included, and the bound holds
-for senders within that lag. Cases with FRAME_TIMEOUT 0, and cases whose senders break
-the link skew or the lag on purpose, are exceptions.
+reset. A core reset empties the FIFOs and starts the count again. The bound holds for
+senders within the lag of 0 to 16 spectra behind the common time base (Data formats,
+Link frames), and it is the lag that a sender must keep. The bound alone would not be
+enough, because a sender beyond the lag can keep it in steady traffic and break it on
+its return (below). Cases with FRAME_TIMEOUT 0, and cases whose senders break the link
+skew or the lag on purpose, are exceptions.
 
 One event holds the bound. The link skew model on the chip's corner turn
 (``link_skew_blocks`` in ``make model``, see the link protocol model) lets one pair go
 silent at any step and its link go down by the frame timeout at the clamp or earlier by
-any other rule. It keeps every frame within 16 spectra over 38,970,299 states (172 s of
-the 300 s limit on four threads). With the early down left out, it also holds at every
-FRAME_TIMEOUT tried from 16 to 92 steps of 0.64 us (10.2 to 58.9 us) and first reaches
-17 at 93 steps (59.5 us), so the clamp of 50.0 us has 8.3 us to spare in the model. The
-coarse model's 17 spectra came from a corner turn that takes exactly one spectrum a step
-and never catches up, which the chip does not have. The top-level case
-``frame_timeout_lag16`` sets up the coarse model's trace on the chip and stays at 16.
+any other rule. It keeps every frame within 16 spectra over 39.0 million states, which
+it checks in five parts by the senders' lags and arrival times. With the early down left
+out, it also holds at every FRAME_TIMEOUT tried from 16 to 92 steps of 0.64 us (10.2 to
+58.9 us) and first reaches 17 at 93 steps (59.5 us), so the clamp of 50.0 us has 8.3 us
+to spare in the model. The coarse model's 17 spectra came from a corner turn that takes
+exactly one spectrum a step and never catches up, which the chip does not have. The
+top-level case ``frame_timeout_lag16`` sets up the coarse model's trace on the chip and
+stays at 16.
 
 A sender beyond the lag can reach 17 with one event, and its case is one of those that
 break the lag on purpose. When the sender returns after its minimum hold, its current
@@ -553,9 +561,9 @@ Why the margin of 32 spectra is enough
 The decisions above are made at moments that depend on timing, so we must show that a
 link whose first frame the corner turn has not yet seen can never be due for the
 sub-integration being decided. No link publishes a frame more than 16 spectra below
-the newest frame already published on any link (the specified link skew). The corner turn decides a
-sub-integration 32 sigma only after some admitted link published a frame at or beyond
-32 sigma. A link whose first frame f0 is published after that moment therefore has
+the newest frame already published on any link (the link skew, which senders within the
+specified lag keep). The corner turn decides a sub-integration 32 sigma only after some
+admitted link published a frame at or beyond 32 sigma. A link whose first frame f0 is published after that moment therefore has
 f0 >= 32 sigma - 16, and its B is at least 32 sigma + 32. The same holds for a jump and
 for leaving idle, because both wait for a published frame at or beyond the target.
 Step 1 closes the remaining window, in which a first frame is published but not yet
