@@ -19,9 +19,12 @@ Run them with ``protocol/run.sh`` (``make model``). The script translates each m
 ``rumur``, compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s and exits non-zero
 on any error, a missing tool, a compile failure or a run that is cut off. It also runs the
 failing variants of the skew model and fails if one of them passes or stops on another
-error. The two-event run of the skew model, the block model's one-event run and its
-beyond-lag variant go first on four threads, one at a time, and then the messages model
-runs beside the others, so two runs share the machine at a time.
+error. The runs on four threads go first, one at a time: the two-event run of the skew
+model, the five parts of the block model's one-event run and the messages model. The
+other runs then share the four threads in three lanes, the pipeline model and the
+passing lag run on two threads and the failing variants on one thread each. Each run is
+decided within 45 s in the recorded run beside four or more placement and routing jobs,
+so a machine twice as slow still decides it within half of the 300 s limit.
 
 Sizes
 -----
@@ -123,17 +126,20 @@ Results
    * - Model
      - States
      - Rules fired
-     - Time (2 threads)
+     - Threads
+     - Time
      - Result
    * - ``link_messages.m``
      - 9,190,806
      - 36,809,084
-     - 112 s
+     - 4
+     - 42 s
      - no error
    * - ``admission_pipeline.m``
      - 1,366,879
      - 6,430,096
-     - 56 s
+     - 2
+     - 44 s
      - no error
 
 Each model was also run once on a deliberately broken rule, and each failed. These runs
@@ -167,9 +173,11 @@ points below. The models pass with them and fail without them.
    links that are up at the same time. A link that comes up late with an old first frame
    (while the other links are down but their frames are still being processed) gets a B
    at or below ``pos``. Its epoch then counts in the timeless rule for a sub-integration
-   the corner turn has already started. The senders share one timebase, so we state the
-   bound as follows: no frame is published more than 16 spectra below the newest frame
-   published on any link.
+   the corner turn has already started. The senders share one timebase, so the bound
+   reads: no frame is published more than 16 spectra below the newest frame published on
+   any link. It is not a rule for the senders but follows from theirs, which keep every
+   sender 0 to 16 spectra behind the time base (specification, Data formats, Link
+   frames). The skew models below check that it does.
 
 The pipeline model adds the timing of the item interface, which the specification leaves
 open:
@@ -243,7 +251,7 @@ finite and the sub-integration boundaries are exact.
      - 4
      - 3
    * - Lag of a sender behind the time base
-     - 0 to 16 spectra
+     - 0 to 16 spectra, parts of a spectrum included
      - 0, 8 or 16 spectra, the smallest one 0
    * - Frames a sender starts per spectrum
      - 1, up to 1.73 while it catches up
@@ -416,16 +424,34 @@ Two events
 ~~~~~~~~~~
 
 ``link_skew_two_events`` allows two events per run and checks admission with a lag limit
-of 21 spectra. It is cut in two ways. Every sender runs at lag 0, as in the failure that
+of 21 spectra. It is cut in three ways. Every sender runs at lag 0, as in the failure that
 first showed the problem, and the skew assertion is replaced by the lag limit, because the
-16-spectrum assertion stops the search at its first failure. The events may still come at
-any step, from start-up on, and the training lengths and silent returns are as in the
-one-event run. The cut keeps the sub-integration of 32 spectra, the margin built on the
-16-spectrum skew and the pause level of 20 frames. With a sub-integration of 20 or less a
-lag of 20 fails admission by itself, and with a pause level of 16 or less the leading
-sender is held every spectrum and the lag never builds. The run covers 15,329,882 states
-in about 110 s on four threads. An earlier run with lags of 0 or 16 stopped undecided after
-249 million states and 61 minutes, when the machine ran out of memory at 43 GB.
+16-spectrum assertion stops the search at its first failure. A pair that is still silent
+after a realignment stays silent for good (``PARK``), and its link is left out of the
+model from then on. The events may still come at any step, from start-up on, and the
+training lengths are as in the one-event run. The cut keeps the sub-integration of 32
+spectra, the margin built on the 16-spectrum skew and the pause level of 20 frames. With
+a sub-integration of 20 or less a lag of 20 fails admission by itself, and with a pause
+level of 16 or less the leading sender is held every spectrum and the lag never builds.
+An earlier run with lags of 0 or 16 stopped undecided after 249 million states and 61
+minutes, when the machine ran out of memory at 43 GB.
+
+We left these returns out because they made up most of the run, and by the argument
+below they cannot add a failure. A silent pair that goes on failing takes its link down by
+the watchdog after every realignment, and the position in that loop (the watchdog's 54
+spectra and a hold of 50 or 93) multiplied every state of the other two links. With the
+loop the run took 15,329,882 states (126 s on four threads in the release 1.5 run), and
+without it 1,900,752. Such a link is never admitted while its pair is silent, so it never
+makes the corner turn wait and never holds up another sender. If its pair worked again at
+a later realignment, its sender would have been held past the hold-off and would start
+at the current spectrum. That first frame lies above every decided sub-integration, so
+admission holds for it, and it shows the other senders' lag against the current
+spectrum. Once both events are spent no sender is held again, and the coarse corner turn
+never catches up, so that lag no longer changes, and the first return of the other link,
+or any sender that is not held, already shows it.
+Splitting the run by the step of either event did not help, because the paths merge
+again after the event: a quarter of the steps still took 12.9 million states for the
+second event and 15.1 million for the first.
 
 Admission holds with two events, and no reachable state lies more than 21 spectra below
 the newest frame (``link_skew_two_events_lag_20`` fails). Its shortest trace, counted from
@@ -477,9 +503,9 @@ Results
      - Result
    * - ``link_skew_two_events``
      - 4
-     - 15,329,882
-     - 114 s
-     - no error
+     - 1,900,752
+     - 14 s
+     - no error, with ``PARK`` true
    * - ``link_skew_one_spectrum_a_step``
      - 1
      - 193,210
@@ -498,22 +524,22 @@ Results
    * - ``link_skew_no_hold_admission``
      - 1
      - 83,895
-     - 2 s
+     - 4 s
      - first frame due for a decided sub-integration
    * - ``link_skew_timeout_130us``
      - 1
      - 40,482
-     - 1 s
+     - 2 s
      - skew bound fails
    * - ``link_skew_lag_16``
      - 1
      - 193,210
-     - 7 s
+     - 8 s
      - lag limit fails
    * - ``link_skew_two_events_lag_20``
      - 1
      - 1,675,394
-     - 44 s
+     - 45 s
      - lag limit fails
    * - ``link_skew_two_events_no_hold``
      - 1
@@ -521,12 +547,13 @@ Results
      - 25 s
      - first frame due for a decided sub-integration
 
-The figures are from one ``make model`` run on a shared machine
-(``runs/2026-12-22-block-model.md``). The whole ``make model`` took 10 min 21 s and passed.
-The two other
-assertions were seen to fail on deliberately broken copies: a watchdog that counts from
-the release of the link reset takes down a link in training, and a sender that ignores
-the FIFO's pause level overflows the bridge.
+The figures are from the ``make model`` run in ``runs/2026-12-23-model-split.md``, which
+passed in 321 s. ``link_skew_two_events_lag_20`` runs without the cut, so the 21 spectra
+that it reaches come from a path of the full model, and with the cut it fails as well
+(1,122,871 states, outside ``make model``). The two other assertions were seen to fail on
+deliberately broken copies: a watchdog that counts from the release of the link reset
+takes down a link in training, and a sender that ignores the FIFO's pause level
+overflows the bridge.
 
 With FRAME_TIMEOUT at 130 us and the skew check left out, the admission check held over
 7,184,576 states (400 s on two threads, events in steady traffic only, outside
@@ -555,7 +582,8 @@ What the skew model leaves out
   sender catch-up at 1.73 frames per spectrum (the model takes 2).
 * FRAME_TIMEOUT 0, START above 0, bad frames, code errors and the error rules, which all
   end in the same down as the events here.
-* Lags other than 0 with two events, and more than two events.
+* Lags other than 0 with two events, more than two events, and with two events a pair
+  that works again after staying silent through a realignment.
 
 Link skew model on the chip's corner turn
 -----------------------------------------
@@ -651,7 +679,8 @@ counts the way that makes the lagging senders worse off, and decides the rest as
    specification lets a sender lag the time base by at most 16 spectra, and a sender at
    lag 16 that arrives a quarter after a leading sender is 16.25 spectra behind it. The
    senders at lag 0 keep every quarter, so lags between senders from 15.25 to 16 spectra
-   remain. ``link_skew_blocks_beyond_lag`` lifts the constraint and must fail.
+   remain. ``link_skew_blocks_beyond_lag`` takes the configurations that the constraint
+   excludes and must fail.
 6. Frame start and publish fall in the same step, so the frame in flight is counted at
    once, as the bridge counts the open frame.
 7. The skew is checked at the end of every step against the newest frame of the step, so
@@ -700,6 +729,69 @@ Each cut below leaves out behaviour that could show no 17 beyond those the runs 
   already covers with a silent link that goes down early.
 * No admission check, which the two-event run decides.
 
+Parts of the one-event run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole one-event run took 38,970,299 states, 167 s of its 300 s limit on four threads
+in the release 1.5 run, which a machine twice as busy could cut off. We split it by the
+configuration that the start rule chooses. The senders' lags and arrival
+quarters stay fixed for the whole run, so the parts share no state after the start, and
+their counts add up to the whole run's plus the 45 start states that each part repeats.
+A part takes the configurations with ``LAGGING_FROM`` to ``LAGGING_TO`` senders at lag 16
+and the latest arrival quarter of the three senders from ``LATEST_FROM`` to
+``LATEST_TO``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Senders at lag 16
+     - Latest arrival quarter
+     - States
+     - Time (4 threads)
+   * - ``link_skew_blocks_0_lagging``
+     - 0
+     - 0 to 3
+     - 4,142,946
+     - 19 s
+   * - ``link_skew_blocks_1_lagging_q0_1``
+     - 1
+     - 0 or 1
+     - 6,382,904
+     - 29 s
+   * - ``link_skew_blocks_1_lagging_q2``
+     - 1
+     - 2
+     - 7,493,423
+     - 32 s
+   * - ``link_skew_blocks_1_lagging_q3``
+     - 1
+     - 3
+     - 10,262,271
+     - 44 s
+   * - ``link_skew_blocks_2_lagging``
+     - 2
+     - 0 to 3
+     - 10,688,935
+     - 44 s
+
+One sender is always at lag 0, so every configuration has 0 to 2 lagging senders and a
+latest quarter of 0 to 3. ``run.sh`` checks, before any run, that each of these twelve
+pairs falls in exactly one part, and fails otherwise. A part whose selection holds no
+configuration would pass without checking anything, so the model's cover statement
+fails a run in which the silence never comes. A split by the step of the event does not
+work, because the paths merge again once the silent link is down: an eighth of the steps
+still took 7.4 to 12.2 million states.
+
+A failing variant needs only one failing path, so each is cut to one part that holds
+one and runs there on one thread. ``link_skew_blocks_beyond_lag`` takes one sender at lag
+16 and a latest quarter of 1, the configuration class of the trace in
+``runs/2026-12-22-late-first-frame.md``. Over every configuration beyond the lag, one
+thread needed 12,818,989 states to reach a failure. ``link_skew_blocks_no_rate`` takes
+two senders at lag 16 with every sender in quarter 0, where over every configuration one
+thread needed 8,132,085 states. Each still stops on the skew bound, and on one thread its
+count no longer changes from run to run.
+
 Properties
 ~~~~~~~~~~
 
@@ -738,32 +830,30 @@ Results
      - States
      - Time
      - Result
-   * - ``link_skew_blocks``
-     - none
+   * - ``link_skew_blocks_*``
+     - the five parts above
      - 4
-     - 38,970,299
-     - 172 s
+     - 38,970,479 in all
+     - 168 s in all
      - no error
    * - ``link_skew_blocks_beyond_lag``
-     - ``BEYOND_LAG`` true
-     - 4
-     - 1,163,988
-     - 5 s
+     - ``BEYOND_LAG`` true, one sender at lag 16, latest quarter 1
+     - 1
+     - 1,228,432
+     - 20 s
      - skew bound fails (17 spectra), as it must
    * - ``link_skew_blocks_no_rate``
-     - ``VARIANT`` 1, ``EARLY_DOWN`` false
+     - ``VARIANT`` 1, ``EARLY_DOWN`` false, two senders at lag 16, every sender in quarter 0
      - 1
-     - 8,132,085
-     - 137 s
+     - 155,442
+     - 3 s
      - skew bound fails, as it must
 
-The one-event run covers 39.0 million states in 172 s of its 300 s limit on four threads.
-It takes in the frame-timeout-only run (``EARLY_DOWN`` false) of the earlier version,
-because the early down is a choice that a run may also leave out. A failing run on four
-threads stops at the first failure that any thread finds, so the beyond-lag variant's
-count changes from run to run (317,639 to 10,748,687 states seen). The figures are from
-the ``make model`` run recorded in ``runs/2026-12-22-block-model.md``, and the runs outside
-``make model`` are listed there.
+The one-event run covers 39.0 million states in its five parts, the largest decided in
+44 s. It takes in the frame-timeout-only run (``EARLY_DOWN`` false) of the earlier
+version, because the early down is a choice that a run may also leave out. The figures
+are from the ``make model`` run recorded in ``runs/2026-12-23-model-split.md``, and the
+runs outside ``make model`` are listed in ``runs/2026-12-22-block-model.md``.
 
 One event within the lag
 ~~~~~~~~~~~~~~~~~~~~~~~~
