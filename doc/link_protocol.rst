@@ -436,8 +436,8 @@ level of 16 or less the leading sender is held every spectrum and the lag never 
 An earlier run with lags of 0 or 16 stopped undecided after 249 million states and 61
 minutes, when the machine ran out of memory at 43 GB.
 
-We left these returns out because they made up most of the run, and by the argument
-below they cannot add a failure. A silent pair that goes on failing takes its link down by
+We left out the later return of such a pair because its paths made up most of the run,
+and by the argument below they cannot add a failure. A silent pair that goes on failing takes its link down by
 the watchdog after every realignment, and the position in that loop (the watchdog's 54
 spectra and a hold of 50 or 93) multiplied every state of the other two links. With the
 loop the run took 15,329,882 states (126 s on four threads in the release 1.5 run), and
@@ -449,12 +449,13 @@ admission holds for it, and it shows the other senders' lag against the current
 spectrum. Once both events are spent no sender is held again, and the coarse corner turn
 never catches up, so that lag no longer changes, and the first return of the other link,
 or any sender that is not held, already shows it.
+
 Splitting the run by the step of either event did not help, because the paths merge
 again after the event: a quarter of the steps still took 12.9 million states for the
 second event and 15.1 million for the first.
 
-Admission holds with two events, and no reachable state lies more than 21 spectra below
-the newest frame (``link_skew_two_events_lag_20`` fails). Its shortest trace, counted from
+Admission holds with two events, and no reachable state of the cut run lies more than 21
+spectra below the newest frame (``link_skew_two_events_lag_20`` fails). Its shortest trace, counted from
 start-up, is:
 
 .. list-table::
@@ -734,12 +735,11 @@ Parts of the one-event run
 
 The whole one-event run took 38,970,299 states, 167 s of its 300 s limit on four threads
 in the release 1.5 run, which a machine twice as busy could cut off. We split it by the
-configuration that the start rule chooses. The senders' lags and arrival
-quarters stay fixed for the whole run, so the parts share no state after the start, and
-their counts add up to the whole run's plus the 45 start states that each part repeats.
-A part takes the configurations with ``LAGGING_FROM`` to ``LAGGING_TO`` senders at lag 16
-and the latest arrival quarter of the three senders from ``LATEST_FROM`` to
-``LATEST_TO``:
+configuration that the start rule chooses. The senders' lags and arrival quarters stay
+fixed for the whole run, so the parts share no state after the start, and their counts
+add up to the whole run's plus the 45 start states that each part repeats. A part takes
+the configurations with ``LAGGING_FROM`` to ``LAGGING_TO`` senders at lag 16 and the
+latest arrival quarter of the three senders from ``LATEST_FROM`` to ``LATEST_TO``:
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +853,7 @@ The one-event run covers 39.0 million states in its five parts, the largest deci
 44 s. It takes in the frame-timeout-only run (``EARLY_DOWN`` false) of the earlier
 version, because the early down is a choice that a run may also leave out. The figures
 are from the ``make model`` run recorded in ``runs/2026-12-23-model-split.md``, and the
-runs outside ``make model`` are listed in ``runs/2026-12-22-block-model.md``.
+earlier runs outside ``make model`` are listed in ``runs/2026-12-22-block-model.md``.
 
 One event within the lag
 ~~~~~~~~~~~~~~~~~~~~~~~~
