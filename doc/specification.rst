@@ -578,7 +578,8 @@ always passes the minimum hold, so its sender drops its backlog and resumes at t
 current spectrum, and a sender that kept a backlog never supplies a first frame. The
 link skew model checks this with two events in one run (``link_skew_two_events`` in
 ``make model``): admission holds, and the largest lag that the run reaches is 21 spectra,
-within the margin of 32.
+within the margin of 32. The run leaves out a pair that works again after staying silent
+through a realignment (see the link protocol model check).
 
 Example: links 0 to 2 are at spectrum 3205 when link 3 realigns and publishes 3199 as
 its first frame. B is 32 ceil(3231 / 32) = 3232. Whether the corner turn is at 3200 or
