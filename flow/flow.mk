@@ -40,12 +40,13 @@ $(SHELL_BUILD)/synth.stamp: FORCE
 # The region table, the clock table (a link's clock names its flip-flops) and the script
 # generator are placement inputs, so an edited region places again
 REGION_TABLE = constraints/regions.csv
+RAM_SITE_TABLE = constraints/ram_sites.csv
 CLOCK_TABLE  = constraints/clock_table.csv
 PRE_PLACE    = $(SHELL_BUILD)/pre_place.py
 PRE_ROUTE    = $(SHELL_BUILD)/pre_route.py
 
 $(SHELL_BUILD)/pnr.stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) $(CLOCK_TABLE) flow/regions.py
+	$(PYTHON) flow/stamp.py $@ $(LPF) flow/flow.mk $(REGION_TABLE) $(RAM_SITE_TABLE) $(CLOCK_TABLE) flow/regions.py
 
 $(PRE_PLACE): $(SHELL_BUILD)/pnr.stamp
 	$(PYTHON) flow/regions.py script $@

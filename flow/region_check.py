@@ -14,7 +14,8 @@ import tempfile
 from gen_lpf import DEVICE, PACKAGE, PIN_TABLE, trellis_database
 from regions import (COLUMNS, PLACED_TYPES, REGION_TABLE, REST, TableError, constrain,
                      describe_conflicts, design_from_json, design_from_module, inside,
-                     link_of_flop, membership, read_link_clocks, read_regions)
+                     link_of_flop, membership, on_ram_sites, ram_group_of, read_link_clocks,
+                     read_ram_sites, read_regions)
 
 # A row's patterns must catch this share of its units' LUT4 and flip-flops
 COVERAGE = 0.90
@@ -439,7 +440,39 @@ def bel_tile(cell):
     return int(match.group(1)), int(match.group(2))
 
 
-def routed_check(path, regions, device, clocks):
+def ram_site_check(cells, tiles, groups):
+    """Failures of the block RAM site groups: a matching RAM off its group's sites, another
+    RAM on them, or a group whose pattern matches no RAM."""
+    failures = []
+    for group in groups:
+        members, off, foreign = 0, [], []
+        for name, cell in cells.items():
+            tile = tiles.get(name)
+            if cell.get("type") != "DP16KD" or tile is None:
+                continue
+            mine = ram_group_of([group], name, "DP16KD") is not None
+            members += mine
+            if mine and not on_ram_sites(group, *tile):
+                off.append((name, tile))
+            elif not mine and on_ram_sites(group, *tile):
+                foreign.append((name, tile))
+        print("%s: %d block RAMs, %d off the sites, %d other RAMs on them (rows %s, columns "
+              "%d to %d)" % (group["name"], members, len(off), len(foreign),
+                             " ".join(map(str, group["rows"])), group["x_min"], group["x_max"]))
+        for name, tile in (off + foreign)[:5]:
+            print("  misplaced: %s at X%d/Y%d" % (name, tile[0], tile[1]))
+        if members == 0:
+            failures.append((group["name"], "RAM sites", "the pattern matches no block RAM"))
+        if off:
+            failures.append((group["name"], "RAM sites", "%d block RAMs off the group's sites" %
+                             len(off)))
+        if foreign:
+            failures.append((group["name"], "RAM sites", "%d other block RAMs on the group's "
+                             "sites" % len(foreign)))
+    return failures
+
+
+def routed_check(path, regions, device, clocks, ram_groups=()):
     """Print membership, cells outside their region and fill of one routed design; return
     failures. Every placed cell has a region, the rest of the die included, and the boxes
     do not overlap, so a cell outside its region is in the wrong place whatever it is."""
@@ -507,6 +540,7 @@ def routed_check(path, regions, device, clocks):
         if unplaced.get(region):
             failures.append((region, "unplaced", "%d cells without a placement" %
                              len(unplaced[region])))
+    failures += ram_site_check(cells, tiles, ram_groups)
     for region, kind, text in failures:
         print("FAIL %s %s: %s" % (region, kind, text))
     return failures
@@ -733,6 +767,25 @@ def self_test(table, packed, units):
     routed_case("routed design with a free cell in link0's box fails", regions,
                 (REST, "free"), [(REST, "outside")])
 
+    # Block RAM site groups, on a few placed RAMs
+    groups = read_ram_sites()
+    group = groups[0]
+    site = (group["x_min"] + 1, group["rows"][0])
+    elsewhere = (group["x_max"] + 20, 22)
+    member = "u_chip.u_stats_merge.u_merge.g_bank[0].u_buffer.mem.0.0"
+    other = "u_chip.u_lane_array.g_group[0].g_lane[0].u_lane.g_bank[0].u_cells.mem.0.0"
+    for label, placed, expected in (
+            ("merge RAM on its sites passes", {member: site, other: elsewhere}, 0),
+            ("merge RAM on row 22 fails", {member: elsewhere, other: elsewhere}, 1),
+            ("lane RAM on the merge sites fails", {member: site, other: site}, 1),
+            ("group whose pattern matches no RAM fails", {other: elsewhere}, 1)):
+        print("== %s" % label)
+        cells = {name: {"type": "DP16KD"} for name in placed}
+        failures = ram_site_check(cells, placed, [group])
+        good = len(failures) == expected and all(f[1] == "RAM sites" for f in failures)
+        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
+        results.append(good)
+
     passed = sum(results)
     print("region self-test: %d of %d cases as expected" % (passed, len(results)))
     print("selftest: %d passed, %d failed" % (passed, len(results) - passed))
@@ -768,6 +821,7 @@ def main():
             return self_test(args.table, args.packed, args.units)
         regions = read_regions(args.table)
         clocks = read_link_clocks()
+        ram_groups = read_ram_sites()
         device = Device()
         passed = failed = 0
         for run in args.runs:
@@ -781,9 +835,10 @@ def main():
                 print("FAIL %s: nextpnr exit code %s%s, see nextpnr.out" % (run, code, why))
                 failed += 1
                 continue
-            failures = routed_check(os.path.join(run, "routed.json"), regions, device, clocks)
+            failures = routed_check(os.path.join(run, "routed.json"), regions, device, clocks,
+                                    ram_groups)
             bad = len({region for region, _, _ in failures})
-            passed += len(regions) + 1 - bad
+            passed += len(regions) + 1 + len(ram_groups) - bad
             failed += bad
         print("%s: %d passed, %d failed" % (label, passed, failed))
         return 1 if failed else 0

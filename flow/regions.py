@@ -15,6 +15,8 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FLOW)
 REGION_TABLE = os.path.join(ROOT, "constraints", "regions.csv")
 CLOCK_TABLE = os.path.join(ROOT, "constraints", "clock_table.csv")
+RAM_SITE_TABLE = os.path.join(ROOT, "constraints", "ram_sites.csv")
+RAM_SITE_COLUMNS = ["group", "rows", "x_min", "x_max", "pattern"]
 COLUMNS = ["region", "edge", "x_min", "y_min", "x_max", "y_max", "unit", "module", "pattern"]
 EDGES = ("left", "right")
 
@@ -86,6 +88,48 @@ def read_regions(path=REGION_TABLE):
         region["units"].append({"unit": row["unit"], "modules": row["module"].split(),
                                 "pattern": row["pattern"]})
     return list(regions.values())
+
+
+def read_ram_sites(path=RAM_SITE_TABLE):
+    """Block RAM site groups: the RAMs whose names match a group's pattern are placed on
+    the group's EBR rows between its columns, and no other RAM is."""
+    if not os.path.exists(path):
+        raise TableError("missing %s" % path)
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != RAM_SITE_COLUMNS:
+            raise TableError("%s: header must be %s" % (path, ",".join(RAM_SITE_COLUMNS)))
+        rows = list(reader)
+    groups = []
+    for number, row in enumerate(rows, start=2):
+        where = "%s line %d" % (path, number)
+        try:
+            group = {"name": "ram_" + row["group"], "rows": [int(y) for y in row["rows"].split()],
+                     "x_min": int(row["x_min"]), "x_max": int(row["x_max"]),
+                     "pattern": row["pattern"]}
+            re.compile(row["pattern"])
+        except (ValueError, re.error, AttributeError) as error:
+            raise TableError("%s: %s" % (where, error))
+        if not group["rows"] or group["x_min"] > group["x_max"]:
+            raise TableError("%s: no rows, or x_min above x_max" % where)
+        if group["name"] in [g["name"] for g in groups]:
+            raise TableError("%s: group %s listed twice" % (where, row["group"]))
+        groups.append(group)
+    return groups
+
+
+def on_ram_sites(group, x, y):
+    return y in group["rows"] and group["x_min"] <= x <= group["x_max"]
+
+
+def ram_group_of(groups, cell, kind):
+    """The site group of a block RAM of the rest of the die, or None."""
+    if kind != "DP16KD":
+        return None
+    for group in groups:
+        if re.search(group["pattern"], cell):
+            return group
+    return None
 
 
 def read_link_clocks(path=CLOCK_TABLE):
@@ -349,7 +393,7 @@ def describe_conflicts(conflicts, limit=20):
 
 # Pre-place script
 
-def constrain(ctx, regions, clocks):
+def constrain(ctx, regions, clocks, ram_groups=()):
     """Stop on a cluster that spans two regions, else create the regions and constrain
     every placed cell to one of them."""
     design = design_from_context(ctx)
@@ -363,6 +407,18 @@ def constrain(ctx, regions, clocks):
     for region in regions:
         ctx.createRectangularRegion(region["name"], *region["box"])
 
+    # Block RAM site groups of the rest of the die. Their sites leave the rest, so the
+    # regions still share no bel.
+    group_bels = {}
+    for group in ram_groups:
+        ctx.createRectangularRegion(group["name"], 0, 0, -1, -1)
+        group_bels[group["name"]] = 0
+    for cell, region in list(owner.items()):
+        group = ram_group_of(ram_groups, cell, design.types[cell]) if region == REST else None
+        if group is not None:
+            owner[cell] = group["name"]
+            reason[cell] = "RAM sites"
+
     # The rest of the die is every bel outside the link boxes, so no two regions share a
     # bel. The refinement after the static placer then cannot swap a cell out of its region,
     # because the cell it displaces always sits in the mover's own region.
@@ -370,7 +426,16 @@ def constrain(ctx, regions, clocks):
     rest_bels = 0
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        if not any(inside(box, location.x, location.y) for box in boxes):
+        if any(inside(box, location.x, location.y) for box in boxes):
+            continue
+        group = None
+        if ctx.getBelType(bel) == "DP16KD":
+            group = next((g for g in ram_groups if on_ram_sites(g, location.x, location.y)),
+                         None)
+        if group is not None:
+            ctx.addBelToRegion(group["name"], bel)
+            group_bels[group["name"]] += 1
+        else:
             ctx.addBelToRegion(REST, bel)
             rest_bels += 1
 
@@ -379,11 +444,17 @@ def constrain(ctx, regions, clocks):
         ctx.constrainCellToRegion(cell, region)
         counts.setdefault(region, {}).setdefault(reason[cell], 0)
         counts[region][reason[cell]] += 1
-    for region in [r["name"] for r in regions] + [REST]:
+    for region in [r["name"] for r in regions] + [g["name"] for g in ram_groups] + [REST]:
         found = counts.get(region, {})
         print("Info: region %s holds %d cells (%s)" % (
             region, sum(found.values()),
             ", ".join("%s %d" % (why, found[why]) for why in sorted(found))))
+    for name, sites in group_bels.items():
+        held = sum(counts.get(name, {}).values())
+        print("Info: region %s has %d block RAM sites" % (name, sites))
+        if held == 0 or held > sites:
+            raise SystemExit("pre-place: %d block RAMs for the %d sites of %s" %
+                             (held, sites, name))
     print("Info: region %s has %d bels" % (REST, rest_bels))
 
 
@@ -417,17 +488,19 @@ def end_watch():
               (time.time() - watch_start))
 
 
-def write_scripts(regions, clocks, path):
+def write_scripts(regions, clocks, ram_groups, path):
     """The pre-place script at path, and the pre-route script beside it."""
-    lines = ["# Placer regions, written by flow/regions.py from constraints/regions.csv",
+    lines = ["# Placer regions, written by flow/regions.py from constraints/regions.csv "
+             "and constraints/ram_sites.csv",
              "import sys",
              "sys.path.insert(0, %r)" % FLOW,
              "import regions",
              "",
              "REGIONS = %r" % regions,
              "CLOCKS = %r" % clocks,
+             "RAM_GROUPS = %r" % ram_groups,
              "regions.watch_placement()",
-             "regions.constrain(ctx, REGIONS, CLOCKS)"]
+             "regions.constrain(ctx, REGIONS, CLOCKS, RAM_GROUPS)"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(os.path.dirname(path), "pre_route.py"), "w") as handle:
@@ -445,9 +518,10 @@ def main():
     try:
         regions = read_regions(args.table)
         clocks = read_link_clocks()
+        ram_groups = read_ram_sites()
     except TableError as error:
         sys.exit("region table: %s" % error)
-    write_scripts(regions, clocks, args.output)
+    write_scripts(regions, clocks, ram_groups, args.output)
 
 
 if __name__ == "__main__":
