@@ -110,10 +110,19 @@ failing on edited copies of the FIFO:
 | Clear leaves the slot flags | 5 of 23 fail, the FIFO stops with 17 words held |
 | The release 1.5 FIFO | only the two capacity checks fail (17 words held of 19) |
 
+## On the device
+
+The device run of the changed design (`runs/2026-12-23-device-1.6.md`, narrower link
+regions too) gave the SDRAM clock 146.46, 145.94, 140.85 and 152.32 MHz on seeds 1 to 4,
+against 125.19, 120.76, 137.72 and 125.66 MHz in release 1.5. No trace FIFO cell is on
+the worst SDRAM path of any seed any more. On seed 1 it runs from a trace FIFO RAM output
+into the controller's write data (6.83 ns, 2.57 ns of it routing), and on seeds 2 and 3
+from the SDRAM reset synchronizer to the reset input of a DQ I/O cell (6.85 and 7.10 ns,
+over 6 ns of it routing), which is the reset's spread across the pins.
+
 ## Not checked
 
-The full-device run of this change has not been made here, so the `mem_clk` figure on
-the device is still open. Out of context the block RAMs sit together, so the table above
-shows the shorter logic but not the placement effect that cost seed 2 its 2.93 ns.
-`make faults` was run only for the two rows that `make test-unit-trace` catches (2 and 5),
+Out of context the block RAMs sit together, so the table above shows the shorter logic
+but not the placement effect that cost seed 2 its 2.93 ns; the device figures above
+include it. `make faults` was run only for the two rows that `make test-unit-trace` catches (2 and 5),
 and both were caught.
