@@ -440,21 +440,26 @@ def bel_tile(cell):
     return int(match.group(1)), int(match.group(2))
 
 
-def ram_site_check(cells, tiles, groups):
+def ram_site_check(cells, tiles, groups, boxes=()):
     """Failures of the block RAM site groups: a matching RAM off its group's sites, another
-    RAM on them, or a group whose pattern matches no RAM."""
+    RAM on them, or a group whose pattern matches no RAM. Sites inside a link box belong to
+    the link, as in the pre-place script."""
     failures = []
     for group in groups:
         members, off, foreign = 0, [], []
+
+        def on_sites(tile):
+            return on_ram_sites(group, *tile) and not any(inside(box, *tile) for box in boxes)
+
         for name, cell in cells.items():
             tile = tiles.get(name)
             if cell.get("type") != "DP16KD" or tile is None:
                 continue
             mine = ram_group_of([group], name, "DP16KD") is not None
             members += mine
-            if mine and not on_ram_sites(group, *tile):
+            if mine and not on_sites(tile):
                 off.append((name, tile))
-            elif not mine and on_ram_sites(group, *tile):
+            elif not mine and on_sites(tile):
                 foreign.append((name, tile))
         print("%s: %d block RAMs, %d off the sites, %d other RAMs on them (rows %s, columns "
               "%d to %d)" % (group["name"], members, len(off), len(foreign),
@@ -540,7 +545,7 @@ def routed_check(path, regions, device, clocks, ram_groups=()):
         if unplaced.get(region):
             failures.append((region, "unplaced", "%d cells without a placement" %
                              len(unplaced[region])))
-    failures += ram_site_check(cells, tiles, ram_groups)
+    failures += ram_site_check(cells, tiles, ram_groups, list(boxes.values()))
     for region, kind, text in failures:
         print("FAIL %s %s: %s" % (region, kind, text))
     return failures
@@ -770,18 +775,23 @@ def self_test(table, packed, units):
     # Block RAM site groups, on a few placed RAMs
     groups = read_ram_sites()
     group = groups[0]
-    site = (group["x_min"] + 1, group["rows"][0])
+    site = (group["x_min"] + 1, group["rows"][-1])
     elsewhere = (group["x_max"] + 20, 22)
     member = "u_chip.u_stats_merge.u_merge.g_bank[0].u_buffer.mem.0.0"
     other = "u_chip.u_lane_array.g_group[0].g_lane[0].u_lane.g_bank[0].u_cells.mem.0.0"
+    link = "u_chip.g_link[0].u_link.u_bridge.u_store.mem.0.0"
+    link_box = next(r["box"] for r in regions if r["name"] == "link0")
+    in_box = (group["x_min"] + 1, link_box[1])
     for label, placed, expected in (
             ("merge RAM on its sites passes", {member: site, other: elsewhere}, 0),
+            ("link RAM in its box within the group's columns passes",
+             {member: site, link: in_box}, 0),
             ("merge RAM on row 22 fails", {member: elsewhere, other: elsewhere}, 1),
             ("lane RAM on the merge sites fails", {member: site, other: site}, 1),
             ("group whose pattern matches no RAM fails", {other: elsewhere}, 1)):
         print("== %s" % label)
         cells = {name: {"type": "DP16KD"} for name in placed}
-        failures = ram_site_check(cells, placed, [group])
+        failures = ram_site_check(cells, placed, [group], [r["box"] for r in regions])
         good = len(failures) == expected and all(f[1] == "RAM sites" for f in failures)
         print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
         results.append(good)
