@@ -14,7 +14,7 @@ import tempfile
 from gen_lpf import DEVICE, PACKAGE, PIN_TABLE, trellis_database
 from regions import (COLUMNS, PLACED_TYPES, REGION_TABLE, REST, TableError, constrain,
                      describe_conflicts, design_from_json, design_from_module, inside,
-                     link_of_flop, membership, on_ram_sites, ram_group_of, read_link_clocks,
+                     link_of_flop, membership, on_ram_sites, ram_unit_of, read_link_clocks,
                      read_ram_sites, read_regions)
 
 # A row's patterns must catch this share of its units' LUT4 and flip-flops
@@ -442,11 +442,11 @@ def bel_tile(cell):
 
 def ram_site_check(cells, tiles, groups, boxes=()):
     """Failures of the block RAM site groups: a matching RAM off its group's sites, another
-    RAM on them, or a group whose pattern matches no RAM. Sites inside a link box belong to
-    the link, as in the pre-place script."""
+    RAM on them, or a unit whose pattern matches other than its count of RAMs. Sites inside
+    a link box belong to the link, as in the pre-place script."""
     failures = []
     for group in groups:
-        members, off, foreign = 0, [], []
+        members, off, foreign = {}, [], []
 
         def on_sites(tile):
             return on_ram_sites(group, *tile) and not any(inside(box, *tile) for box in boxes)
@@ -455,19 +455,28 @@ def ram_site_check(cells, tiles, groups, boxes=()):
             tile = tiles.get(name)
             if cell.get("type") != "DP16KD" or tile is None:
                 continue
-            mine = ram_group_of([group], name, "DP16KD") is not None
-            members += mine
-            if mine and not on_sites(tile):
+            unit = ram_unit_of([group], name, "DP16KD")[1]
+            if unit is not None:
+                members[unit["unit"]] = members.get(unit["unit"], 0) + 1
+            if unit is not None and not on_sites(tile):
                 off.append((name, tile))
-            elif not mine and on_sites(tile):
+            elif unit is None and on_sites(tile):
                 foreign.append((name, tile))
-        print("%s: %d block RAMs, %d off the sites, %d other RAMs on them (rows %s, columns "
-              "%d to %d)" % (group["name"], members, len(off), len(foreign),
-                             " ".join(map(str, group["rows"])), group["x_min"], group["x_max"]))
+        print("%s: %d block RAMs (%s), %d off the sites, %d other RAMs on them (rows %s, "
+              "columns %d to %d)" % (group["name"], sum(members.values()),
+                                     ", ".join("%s %d of %d" % (u["unit"],
+                                                                members.get(u["unit"], 0),
+                                                                u["count"])
+                                               for u in group["units"]),
+                                     len(off), len(foreign), " ".join(map(str, group["rows"])),
+                                     group["x_min"], group["x_max"]))
         for name, tile in (off + foreign)[:5]:
             print("  misplaced: %s at X%d/Y%d" % (name, tile[0], tile[1]))
-        if members == 0:
-            failures.append((group["name"], "RAM sites", "the pattern matches no block RAM"))
+        for unit in group["units"]:
+            found = members.get(unit["unit"], 0)
+            if found != unit["count"]:
+                failures.append((group["name"], "RAM sites", "the %s pattern matches %d block "
+                                 "RAMs, %d expected" % (unit["unit"], found, unit["count"])))
         if off:
             failures.append((group["name"], "RAM sites", "%d block RAMs off the group's sites" %
                              len(off)))
@@ -773,8 +782,9 @@ def self_test(table, packed, units):
                 (REST, "free"), [(REST, "outside")])
 
     # Block RAM site groups, on a few placed RAMs
+    # The cases place one RAM of the group's first unit, so the test group expects one
     groups = read_ram_sites()
-    group = groups[0]
+    group = dict(groups[0], units=[dict(groups[0]["units"][0], count=1)])
     site = (group["x_min"] + 1, group["rows"][-1])
     elsewhere = (group["x_max"] + 20, 22)
     member = "u_chip.u_stats_merge.u_merge.g_bank[0].u_buffer.mem.0.0"
@@ -788,10 +798,13 @@ def self_test(table, packed, units):
              {member: site, link: in_box}, 0),
             ("merge RAM on row 22 fails", {member: elsewhere, other: elsewhere}, 1),
             ("lane RAM on the merge sites fails", {member: site, other: site}, 1),
-            ("group whose pattern matches no RAM fails", {other: elsewhere}, 1)):
+            ("group whose pattern matches no RAM fails", {other: elsewhere}, 1),
+            ("committed group with one RAM of its units fails on the counts",
+             {member: site, other: elsewhere}, len(groups[0]["units"]))):
         print("== %s" % label)
         cells = {name: {"type": "DP16KD"} for name in placed}
-        failures = ram_site_check(cells, placed, [group], [r["box"] for r in regions])
+        test_group = groups[0] if label.startswith("committed") else group
+        failures = ram_site_check(cells, placed, [test_group], [r["box"] for r in regions])
         good = len(failures) == expected and all(f[1] == "RAM sites" for f in failures)
         print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
         results.append(good)

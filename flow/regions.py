@@ -16,7 +16,7 @@ ROOT = os.path.dirname(FLOW)
 REGION_TABLE = os.path.join(ROOT, "constraints", "regions.csv")
 CLOCK_TABLE = os.path.join(ROOT, "constraints", "clock_table.csv")
 RAM_SITE_TABLE = os.path.join(ROOT, "constraints", "ram_sites.csv")
-RAM_SITE_COLUMNS = ["group", "rows", "x_min", "x_max", "pattern"]
+RAM_SITE_COLUMNS = ["group", "rows", "x_min", "x_max", "unit", "count", "pattern"]
 COLUMNS = ["region", "edge", "x_min", "y_min", "x_max", "y_max", "unit", "module", "pattern"]
 EDGES = ("left", "right")
 
@@ -91,8 +91,9 @@ def read_regions(path=REGION_TABLE):
 
 
 def read_ram_sites(path=RAM_SITE_TABLE):
-    """Block RAM site groups: the RAMs whose names match a group's pattern are placed on
-    the group's EBR rows between its columns, and no other RAM is."""
+    """Block RAM site groups: the RAMs whose names match one of a group's patterns are
+    placed on the group's EBR rows between its columns, and no other RAM is. Each pattern
+    must match exactly its count of block RAMs."""
     if not os.path.exists(path):
         raise TableError("missing %s" % path)
     with open(path, newline="") as handle:
@@ -100,36 +101,54 @@ def read_ram_sites(path=RAM_SITE_TABLE):
         if reader.fieldnames != RAM_SITE_COLUMNS:
             raise TableError("%s: header must be %s" % (path, ",".join(RAM_SITE_COLUMNS)))
         rows = list(reader)
-    groups = []
+    if not rows:
+        raise TableError("%s has no rows" % path)
+    groups = {}
     for number, row in enumerate(rows, start=2):
         where = "%s line %d" % (path, number)
         try:
-            group = {"name": "ram_" + row["group"], "rows": [int(y) for y in row["rows"].split()],
-                     "x_min": int(row["x_min"]), "x_max": int(row["x_max"]),
-                     "pattern": row["pattern"]}
+            sites = {"rows": [int(y) for y in row["rows"].split()],
+                     "x_min": int(row["x_min"]), "x_max": int(row["x_max"])}
+            unit = {"unit": row["unit"], "count": int(row["count"]), "pattern": row["pattern"]}
             re.compile(row["pattern"])
         except (ValueError, re.error, AttributeError) as error:
             raise TableError("%s: %s" % (where, error))
-        if not group["rows"] or group["x_min"] > group["x_max"]:
+        if not sites["rows"] or sites["x_min"] > sites["x_max"]:
             raise TableError("%s: no rows, or x_min above x_max" % where)
-        if group["name"] in [g["name"] for g in groups]:
-            raise TableError("%s: group %s listed twice" % (where, row["group"]))
-        groups.append(group)
-    return groups
+        if unit["count"] <= 0 or not unit["unit"]:
+            raise TableError("%s: a unit needs a name and a count above zero" % where)
+        name = "ram_" + row["group"]
+        group = groups.setdefault(name, dict(sites, name=name, units=[]))
+        if any(group[key] != sites[key] for key in sites):
+            raise TableError("%s: group %s is drawn differently on another row" %
+                             (where, row["group"]))
+        if unit["unit"] in [u["unit"] for u in group["units"]]:
+            raise TableError("%s: unit %s listed twice" % (where, unit["unit"]))
+        group["units"].append(unit)
+    return list(groups.values())
+
+
+def ram_count(group):
+    return sum(unit["count"] for unit in group["units"])
 
 
 def on_ram_sites(group, x, y):
     return y in group["rows"] and group["x_min"] <= x <= group["x_max"]
 
 
-def ram_group_of(groups, cell, kind):
-    """The site group of a block RAM of the rest of the die, or None."""
+def ram_unit_of(groups, cell, kind):
+    """The site group and unit of a block RAM of the rest of the die, or (None, None)."""
     if kind != "DP16KD":
-        return None
+        return None, None
     for group in groups:
-        if re.search(group["pattern"], cell):
-            return group
-    return None
+        for unit in group["units"]:
+            if re.search(unit["pattern"], cell):
+                return group, unit
+    return None, None
+
+
+def ram_group_of(groups, cell, kind):
+    return ram_unit_of(groups, cell, kind)[0]
 
 
 def read_link_clocks(path=CLOCK_TABLE):
@@ -449,10 +468,19 @@ def constrain(ctx, regions, clocks, ram_groups=()):
         print("Info: region %s holds %d cells (%s)" % (
             region, sum(found.values()),
             ", ".join("%s %d" % (why, found[why]) for why in sorted(found))))
-    for name, sites in group_bels.items():
+    for group in ram_groups:
+        name, sites = group["name"], group_bels[group["name"]]
         held = sum(counts.get(name, {}).values())
         print("Info: region %s has %d block RAM sites" % (name, sites))
-        if held == 0 or held > sites:
+        for unit in group["units"]:
+            matched = sum(1 for cell, region in owner.items() if region == name and
+                          ram_unit_of([group], cell, design.types[cell])[1] is unit)
+            print("Info: region %s holds %d block RAMs of the %s, %d expected" %
+                  (name, matched, unit["unit"], unit["count"]))
+            if matched != unit["count"]:
+                raise SystemExit("pre-place: %d block RAMs of the %s match, %d expected" %
+                                 (matched, unit["unit"], unit["count"]))
+        if held > sites:
             raise SystemExit("pre-place: %d block RAMs for the %d sites of %s" %
                              (held, sites, name))
     print("Info: region %s has %d bels" % (REST, rest_bels))
