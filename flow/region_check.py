@@ -12,10 +12,10 @@ import sys
 import tempfile
 
 from gen_lpf import DEVICE, PACKAGE, PIN_TABLE, trellis_database
-from regions import (COLUMNS, PLACED_TYPES, REGION_TABLE, REST, TableError, constrain,
-                     describe_conflicts, design_from_json, design_from_module, inside,
-                     link_of_flop, membership, on_ram_sites, ram_unit_of, read_link_clocks,
-                     read_ram_sites, read_regions)
+from regions import (COLUMNS, PLACED_TYPES, RAM_SITE_TABLE, REGION_TABLE, REST, TableError,
+                     constrain, describe_conflicts, design_from_json, design_from_module,
+                     inside, link_of_flop, membership, on_ram_sites, ram_count, ram_unit_of,
+                     read_link_clocks, read_ram_sites, read_regions)
 
 # A row's patterns must catch this share of its units' LUT4 and flip-flops
 COVERAGE = 0.90
@@ -406,19 +406,71 @@ def coverage(region, design, report, clocks, owner, caught):
     return problems
 
 
-def run_static(table, packed, units):
+def ram_table_check(device, regions, groups, design=None):
+    """Failures of the block RAM site table: a row that is no EBR row, fewer free sites than
+    the group's RAMs, two groups on one site, and on a packed design a unit whose pattern
+    matches other than its count of block RAMs of the rest of the die."""
+    failures = []
+    boxes = [region["box"] for region in regions]
+    taken = {}
+    owner = membership(design, regions, read_link_clocks())[0] if design is not None else {}
+    for group in groups:
+        name = group["name"]
+        sites = {(x, y) for x, y in device.ebr_sites
+                 if on_ram_sites(group, x, y) and not any(inside(box, x, y) for box in boxes)}
+        print("%s: EBR rows %s, columns %d to %d, %d free sites for %d block RAMs" %
+              (name, " ".join(map(str, group["rows"])), group["x_min"], group["x_max"],
+               len(sites), ram_count(group)))
+        wrong_rows = [row for row in group["rows"] if row not in device.ebr_rows]
+        if wrong_rows:
+            failures.append((name, "RAM sites", "rows %s are no EBR rows (EBR rows are %s)" %
+                             (" ".join(map(str, wrong_rows)),
+                              ", ".join(map(str, device.ebr_rows)))))
+        if len(sites) < ram_count(group):
+            failures.append((name, "RAM sites", "%d free sites for %d block RAMs" %
+                             (len(sites), ram_count(group))))
+        shared = sorted(site for site in sites if site in taken)
+        if shared:
+            failures.append((name, "RAM sites", "%d sites shared with %s" %
+                             (len(shared), taken[shared[0]])))
+        for site in sites:
+            taken.setdefault(site, name)
+        if design is None:
+            continue
+        for unit in group["units"]:
+            found = sum(1 for cell, kind in design.types.items()
+                        if owner.get(cell) == REST and
+                        ram_unit_of([group], cell, kind)[1] is unit)
+            print("  %s: %d block RAMs match, %d expected" % (unit["unit"], found,
+                                                               unit["count"]))
+            if found != unit["count"]:
+                failures.append((name, "RAM sites", "the %s pattern matches %d block RAMs, "
+                                 "%d expected" % (unit["unit"], found, unit["count"])))
+    for region, kind, text in failures:
+        print("  FAIL %s %s: %s" % (region, kind, text))
+    return failures
+
+
+def run_static(table, packed, units, ram_table=RAM_SITE_TABLE):
     regions = read_regions(table)
+    groups = read_ram_sites(ram_table)
     clocks = read_link_clocks()
     device = Device()
     design = design_from_json(packed)
     report = load_json(units)
     require(report.get("modules"), "%s has no modules section" % units)
-    return regions, static_check(regions, device, design, report, clocks)
+    failures = static_check(regions, device, design, report, clocks)
+    failures += ram_table_check(device, regions, groups, design)
+    return regions + groups, failures
 
 
-def run_geometry(table):
+def run_geometry(table, ram_table=RAM_SITE_TABLE):
     regions = read_regions(table)
-    return regions, static_check(regions, Device(), None, None, None)
+    groups = read_ram_sites(ram_table)
+    device = Device()
+    failures = static_check(regions, device, None, None, None)
+    failures += ram_table_check(device, regions, groups)
+    return regions + groups, failures
 
 
 def summary(label, regions, failures):
@@ -671,7 +723,10 @@ class StandIn:
         def __init__(self, **fields):
             self.__dict__.update(fields)
 
-    def __init__(self, design, clocks):
+    def __init__(self, design, clocks, ebr_sites=()):
+        # One block RAM bel on each EBR site, enough for the site groups
+        self.bels = {"X%d/Y%d/EBR" % site: site for site in sorted(ebr_sites)}
+        self.bel_regions = {}
         cells = {name: self.Item(name=name, type=kind, ports=[]) for name, kind
                  in design.types.items()}
         nets = {}
@@ -691,7 +746,16 @@ class StandIn:
         self.regions.append(name)
 
     def getBels(self):
-        return []
+        return list(self.bels)
+
+    def getBelLocation(self, bel):
+        return self.Item(x=self.bels[bel][0], y=self.bels[bel][1])
+
+    def getBelType(self, bel):
+        return "DP16KD"
+
+    def addBelToRegion(self, region, bel):
+        self.bel_regions.setdefault(region, []).append(bel)
 
     def constrainCellToRegion(self, cell, region):
         self.constrained[cell] = region
@@ -772,7 +836,85 @@ def self_test(table, packed, units):
         print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
         results.append(good)
 
+    # The site groups, on the table, on the packed design and in the pre-place script
     regions = read_regions(table)
+    groups = read_ram_sites()
+
+    def with_unit(edit):
+        return [dict(group, units=[edit(dict(unit)) for unit in group["units"]])
+                for group in groups]
+
+    def one_more(unit):
+        unit["count"] += 1
+        return unit
+
+    def dead(unit):
+        unit["pattern"] += "_none"
+        return unit
+
+    first = groups[0]
+    for label, edited, packed_design, expected in (
+            ("committed site table passes on the packed design", groups, design, 0),
+            ("site group on row 83 fails", [dict(first, rows=[83] + first["rows"][1:])],
+             None, 2),
+            ("site group of five columns fails on its free sites",
+             [dict(first, x_max=first["x_min"] + 4)], None, 1),
+            ("site group with one more RAM than matches fails", with_unit(one_more), design,
+             len(first["units"])),
+            ("site group whose patterns match nothing fails", with_unit(dead), design,
+             len(first["units"]))):
+        print("== %s" % label)
+        failures = ram_table_check(device, regions, edited, packed_design)
+        good = len(failures) == expected and all(f[1] == "RAM sites" for f in failures)
+        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
+        results.append(good)
+
+    print("== site table with a header only fails")
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "ram_sites.csv")
+        with open(RAM_SITE_TABLE) as source:
+            header = source.readline()
+        with open(path, "w") as handle:
+            handle.write(header)
+        try:
+            read_ram_sites(path)
+            good = False
+        except TableError as error:
+            print(error)
+            good = True
+    print("self-test site table with a header only fails: %s" %
+          ("as expected" if good else "NOT as expected"))
+    results.append(good)
+
+    for label, edited, stops in (("pre-place script puts the site groups on their sites",
+                                  groups, False),
+                                 ("pre-place script stops on a count one too high",
+                                  with_unit(one_more), True)):
+        print("== %s" % label)
+        context = StandIn(design, clocks, device.ebr_sites)
+        printed = io.StringIO()
+        try:
+            with contextlib.redirect_stdout(printed):
+                constrain(context, regions, clocks, edited)
+            stopped = False
+        except SystemExit as stop:
+            print(stop)
+            stopped = True
+        lines = [line for line in printed.getvalue().splitlines() if "ram_" in line]
+        print("\n".join(lines))
+        if stops:
+            good = stopped
+        else:
+            name = first["name"]
+            sites = {context.bels[bel] for bel in context.bel_regions.get(name, [])}
+            held = [cell for cell, region in context.constrained.items() if region == name]
+            good = (not stopped and len(held) == ram_count(first) and
+                    all(on_ram_sites(first, *site) for site in sites) and
+                    len(sites) >= len(held) and
+                    not any(inside(r["box"], *site) for r in regions for site in sites))
+        print("self-test %s: %s" % (label, "as expected" if good else "NOT as expected"))
+        results.append(good)
+
     routed_case("routed design with every cell at home passes", regions, None, [])
     routed_case("routed design with a link2 caught cell outside fails", regions,
                 ("link2", "caught"), [("link2", "outside")])
@@ -783,7 +925,6 @@ def self_test(table, packed, units):
 
     # Block RAM site groups, on a few placed RAMs
     # The cases place one RAM of the group's first unit, so the test group expects one
-    groups = read_ram_sites()
     group = dict(groups[0], units=[dict(groups[0]["units"][0], count=1)])
     site = (group["x_min"] + 1, group["rows"][-1])
     elsewhere = (group["x_max"] + 20, 22)
