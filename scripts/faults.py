@@ -78,6 +78,10 @@ REGION_TABLE_OPERATORS = [
      region_to_other_edge),
 ]
 
+RAM_SITE_TABLE_OPERATORS = [
+    ("ram-sites-to-first-row", r"^([\w ]+),(\d+)(?: \d+)+,", r"\1,\2,"),
+]
+
 # Operators that rewrite every line of the table that names the same region as the drawn
 # line, so that the table stays consistent and only the geometric tests can see the fault
 WHOLE_REGION_OPERATORS = {"region-rows-to-other-edge"}
@@ -171,6 +175,7 @@ def draw(args):
                          and p.endswith(".lpf"))
     clock_tables = [p for p in tracked_files() if p == "constraints/clock_table.csv"]
     region_tables = [p for p in tracked_files() if p == "constraints/regions.csv"]
+    ram_site_tables = [p for p in tracked_files() if p == "constraints/ram_sites.csv"]
     added = added_lines(args.changed_since) if args.changed_since else None
     taken = {(r["file"], r["line_text"], r["operator"]) for r in rows}
     new_rows = []
@@ -206,6 +211,7 @@ def draw(args):
     pick(pool(constraints, CONSTRAINT_OPERATORS), args.constraints)
     pick(pool(clock_tables, CLOCK_TABLE_OPERATORS), args.clock_table)
     pick(pool(region_tables, REGION_TABLE_OPERATORS), args.region_table)
+    pick(pool(ram_site_tables, RAM_SITE_TABLE_OPERATORS), args.ram_site_table)
 
     next_id = max([r["id"] for r in rows], default=0) + 1
     for row in new_rows:
@@ -242,7 +248,7 @@ def locate(lines, row):
 
 def mutate(line, operator, following=None):
     for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS + \
-            CLOCK_TABLE_OPERATORS + REGION_TABLE_OPERATORS:
+            CLOCK_TABLE_OPERATORS + REGION_TABLE_OPERATORS + RAM_SITE_TABLE_OPERATORS:
         if name != operator:
             continue
         code, sep, comment = line.partition("//")
@@ -341,6 +347,7 @@ def main():
     draw_parser.add_argument("--constraints", type=int, default=1)
     draw_parser.add_argument("--clock-table", type=int, default=0)
     draw_parser.add_argument("--region-table", type=int, default=0)
+    draw_parser.add_argument("--ram-site-table", type=int, default=0)
     draw_parser.add_argument("--changed-since", metavar="COMMIT",
                              help="draw only from lines added since this commit")
     draw_parser.add_argument("--on", metavar="TEXT", action="append", default=[],
