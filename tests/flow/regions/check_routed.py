@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the link regions of routed seeds, from the region table and routed.json alone."""
+"""Check the link regions and block RAM sites of routed seeds, from the two tables and routed.json alone."""
 
 import argparse
 import csv
@@ -54,6 +54,36 @@ def read_boxes(path):
     if missing:
         raise CheckError(f"{path}: no box for link {missing}")
     return boxes
+
+
+def read_ram_sites(path):
+    groups = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        needed = {"group", "rows", "x_min", "x_max", "unit", "count", "pattern"}
+        if not needed <= set(reader.fieldnames or []):
+            raise CheckError(f"{path}: header lacks {sorted(needed - set(reader.fieldnames or []))}")
+        for line, row in enumerate(reader, start=2):
+            if any(row[key] is None for key in needed) or None in row:
+                raise CheckError(f"{path}:{line}: wrong number of fields")
+            try:
+                rows = tuple(sorted({int(word) for word in row["rows"].split()}))
+                columns = (int(row["x_min"]), int(row["x_max"]))
+                count = int(row["count"])
+                pattern = re.compile(row["pattern"])
+            except (ValueError, re.error) as error:
+                raise CheckError(f"{path}:{line}: {error}")
+            if not rows or columns[0] > columns[1] or count < 1 or not row["pattern"] or not row["unit"]:
+                raise CheckError(f"{path}:{line}: no rows, empty column range, count below 1 or blank field")
+            group = groups.setdefault(row["group"], {"rows": rows, "columns": columns, "units": {}})
+            if (group["rows"], group["columns"]) != (rows, columns):
+                raise CheckError(f"{path}:{line}: group {row['group']} gives two site ranges")
+            if row["unit"] in group["units"]:
+                raise CheckError(f"{path}:{line}: unit {row['unit']} of {row['group']} given twice")
+            group["units"][row["unit"]] = (count, pattern)
+    if not groups:
+        raise CheckError(f"{path}: no group")
+    return groups
 
 
 def load_design(path):
@@ -226,7 +256,42 @@ def categorize(name, cell, link, owned, chain_labels, chains):
     return "carry cell of another chain"
 
 
-def check_seed(seed, boxes, verbose):
+def on_sites(place, group, boxes):
+    x, y, _ = place
+    return (y in group["rows"] and group["columns"][0] <= x <= group["columns"][1]
+            and not any(inside(place, box) for box in boxes.values()))
+
+
+def check_ram_sites(cells, places, groups, boxes, verbose):
+    rams = sorted(name for name, cell in cells.items() if cell["type"] == "DP16KD")
+    failures = []
+    for label, group in groups.items():
+        rows = " ".join(str(row) for row in group["rows"])
+        print(f"  {label}  EBR rows {rows}, x {group['columns'][0]}-{group['columns'][1]}, outside the link boxes")
+        width = max(len(unit) for unit in group["units"])
+        members = set()
+        for unit, (count, pattern) in group["units"].items():
+            found = [name for name in rams if pattern.search(name)]
+            off = [name for name in found if not on_sites(places[name], group, boxes)]
+            members.update(found)
+            print(f"    {unit:{width}}  {len(found):4d} found  {count:4d} expected  {len(off):4d} off the sites")
+            for name in off if verbose else off[:5]:
+                print(f"      off the sites: {name} at {places[name][0]},{places[name][1]}")
+            if len(found) != count:
+                failures.append(f"{label}: {unit} has {len(found)} block RAMs against {count}")
+            if off:
+                failures.append(f"{label}: {len(off)} {unit} block RAMs off the sites")
+
+        others = [name for name in rams if name not in members and on_sites(places[name], group, boxes)]
+        print(f"    other block RAMs on the sites  {len(others)}")
+        for name in others if verbose else others[:5]:
+            print(f"      on the sites: {name} at {places[name][0]},{places[name][1]}")
+        if others:
+            failures.append(f"{label}: {len(others)} other block RAMs on the sites")
+    return failures
+
+
+def check_seed(seed, boxes, groups, verbose):
     cells = load_design(seed / "routed.json")
     places = place(cells)
     drivers, sinks = net_ends(cells)
@@ -297,28 +362,35 @@ def check_seed(seed, boxes, verbose):
         for category, kinds in foreign.items():
             if CATEGORIES[category]:
                 failures.append(f"link{link}: {sum(kinds.values())} foreign cells inside ({category})")
+
+    failures += check_ram_sites(cells, places, groups, boxes, verbose)
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", type=Path, default=REPOSITORY / "constraints" / "regions.csv")
-    parser.add_argument("--verbose", action="store_true", help="name every foreign cell")
+    parser.add_argument("--ram-sites", type=Path, default=REPOSITORY / "constraints" / "ram_sites.csv")
+    parser.add_argument("--verbose", action="store_true", help="name every foreign cell and misplaced block RAM")
     parser.add_argument("seeds", type=Path, nargs="+", metavar="SEEDDIR")
     arguments = parser.parse_args()
 
-    try:
-        boxes = read_boxes(arguments.table)
-    except (OSError, CheckError, ValueError) as error:
-        print(f"region table: {error}")
-        print(f"0 passed, {len(arguments.seeds)} failed")
-        return 1
+    tables = {}
+    for label, reader, path in (("region table", read_boxes, arguments.table),
+                                ("RAM site table", read_ram_sites, arguments.ram_sites)):
+        try:
+            tables[label] = reader(path)
+        except (OSError, CheckError, ValueError, csv.Error) as error:
+            print(f"{label}: {error}")
+            print(f"0 passed, {len(arguments.seeds)} failed")
+            return 1
+    boxes, groups = tables.values()
 
     passed = failed = 0
     for seed in arguments.seeds:
         print(f"{seed.name} ({seed / 'routed.json'})")
         try:
-            failures = check_seed(seed, boxes, arguments.verbose)
+            failures = check_seed(seed, boxes, groups, arguments.verbose)
         except (OSError, CheckError) as error:
             failures = [str(error)]
         for failure in failures:
