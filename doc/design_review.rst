@@ -75,7 +75,7 @@ First review
    * - Two banks of 4352 x 72 bits need 36 EBRs against an estimate of 34.
      - medium
      - None. The merge and the readout need separate ports on separate banks, and the
-       estimate is not a limit. 137 of the device's 208 EBRs are used.
+       estimate is not a limit. 141 of the device's 208 EBRs are used (release 1.6).
      - Utilization table of the full-size run.
 
 Second review

@@ -30,24 +30,55 @@ Link regions
 =======  ==========  =============  ==========  ================  ======  ============
 Region   Edge        Columns        Rows        Data, pause rows  EBR     PLC tiles
 =======  ==========  =============  ==========  ================  ======  ============
-link0    left        0 to 25        46 to 66    53 to 65          46      456
-link1    left        0 to 20        67 to 92    68 to 80          70, 82  456
-link2    right       101 to 126     46 to 66    53 to 65          46      456
-link3    right       106 to 126     67 to 92    68 to 80          70, 82  456
+link0    left        0 to 18        46 to 66    53 to 65          46      323
+link1    left        0 to 15        67 to 92    68 to 80          70, 82  336
+link2    right       108 to 126     46 to 66    53 to 65          46      323
+link3    right       111 to 126     67 to 92    68 to 80          70, 82  336
 =======  ==========  =============  ==========  ================  ======  ============
 
 Each region holds its link's four aligners, deskew, decoders, framer, trainer, link
 counters, the write side of the bridge with its three block RAMs, and the link-clock
 control of ``tc_link`` (hold, watchdog, reset synchronizers, pause). That is 1,568 to
-1,578 LUT4 and 1,560 flip-flops a link (static check on the release 1.4 netlist), so a
-region of 456 tiles is 43 % full. Both regions of a side are stacked below the edge
+1,578 LUT4 and 1,560 flip-flops a link (static check), so the regions are 58 to 61 %
+full, the fill the plan asked for. Both regions of a side are stacked below the edge
 clocks, so every region touches its own edge column and covers its link's data and pause
 rows, and each holds an EBR row for its three block RAMs. Link 0 gets the upper region
-because its pins are higher, and its region is wider (24 logic columns against 19)
+because its pins are higher, and its region is wider (17 logic columns against 14)
 because it has one EBR row in place of two.
 
-The rest of the die is every tile outside the four boxes: 8,631 of the 10,455 PLC tiles,
-with about 49 % of their LUT4 in use.
+Releases 1.4 and 1.5 had wider regions (456 PLC tiles, 43 % full). Once the regions
+became exclusive, their spare tiles and their 49 block RAM sites were lost to the rest of
+the die, which then packed more densely. The regions were narrowed to the planned fill in
+release 1.6, which gives about 500 PLC tiles and 14 block RAM sites back. The router's
+time was set mostly by where the merge buffers landed, as the next section explains
+(``runs/2026-12-23-routing-time.md``).
+
+The rest of the die is every tile outside the four boxes: 9,137 of the 10,455 PLC tiles,
+with about 46 % of their LUT4 in use.
+
+Block RAM sites of the merge buffers and the packet FIFO
+--------------------------------------------------------
+
+The merge unit's two banks are 36 block RAMs with wide data ports into the merge logic.
+Where the placer strung 25 or more of them along RAM row 70 into the register file's
+columns (about 50 to 75), router1 spent most of its time there, and the seeds that split
+them over two or three rows routed quickly (``runs/2026-12-23-routing-time.md``). They
+therefore get sites of their own on three EBR rows left of the register file, listed in
+``constraints/ram_sites.csv``. Those sites were also where the Ethernet packet FIFO's four
+block RAMs had been, and pushed out to columns 53 to 60 they set the Ethernet clock with a
+route of up to 30 columns back to the MAC. The FIFO's RAMs therefore share the group.
+
+=============  ==============  ===========  ======================  ==========
+Group          EBR rows        Columns      Units                   Sites
+=============  ==============  ===========  ======================  ==========
+merge_packet   46, 70 and 82   16 to 52     merge buffers (36),     47 for 40
+                                            packet FIFO (4)
+=============  ==============  ===========  ======================  ==========
+
+Each unit's pattern must match exactly its count of block RAMs. The site at X17/Y46 lies
+in link 0's box and stays the link's. The sites are taken out of the rest of the die, so
+no region shares a bel and no other block RAM can take them. The lanes, statistics,
+corner turn and trace keep 126 block RAM sites for their 89 RAMs.
 
 Which cells belong to a link
 ----------------------------
@@ -110,7 +141,7 @@ bel in link 1's box and move a link 1 LUT out to row 66, which is what release 1
 seeds 3 and 4 (``runs/2026-12-22-region-strays-cause.md``). Once the regions cover every
 bel and do not overlap, the cell on the moving cell's new bel is in the mover's region, so
 the swap keeps both cells at home. The rest of the die gives up the spare tiles of the link
-regions (about 1,000 PLC tiles), which free logic could use before.
+regions (about 530 PLC tiles at the present fill), which free logic could use before.
 
 How the regions are applied
 ---------------------------
@@ -159,6 +190,11 @@ Fill                   the region's LUT4 and flip-flops fit in its PLC tiles
 Routed                 every placed cell is in its region (a link's cells in its box,
                        every other cell outside all boxes); a flip-flop on a link's clock
                        outside its region is a failure of its own
+RAM sites              the group's rows are EBR rows with at least as many free sites as
+                       its RAMs and no site of another group; each unit's pattern matches
+                       exactly its count of block RAMs in the packed design; after
+                       routing, every block RAM of the group is on its sites and no other
+                       block RAM is
 =====================  ==================================================================
 
 The link-side rule replaces two weak tests. The write side's own cells were measured
@@ -173,34 +209,35 @@ Where the units land
 --------------------
 
 From the placement summary (``python3 flow/placement_summary.py``) of seed 1 of the
-exclusive-region run (``runs/2026-12-22-exclusive-regions.md``). A box holds the middle
-90 % of a unit's cells in each direction, and its fill is the unit's LUT4 in the box over
-the box's LUT4 sites.
+release 1.6 run (``runs/2026-12-23-release-1.6.md``). A box holds the middle 90 % of a
+unit's cells in each direction, and its fill is the unit's LUT4 in the box over the box's
+LUT4 sites.
 
 ==========================  ================  =======  =======  =====  ==============  ===========
 Unit                        Box (x, y)        LUT4     FF       Fill   EBR rows        MULT rows
 ==========================  ================  =======  =======  =====  ==============  ===========
-lanes                       17,13 to 104,53   16,086   15,240   48 %   22, 46, 70, 82  10, 34, 58
-statistics                  62,21 to 121,60    2,617    3,296   12 %   46, 70, 82      34, 58
-merge and readout           37,9 to 80,72      3,348    1,862   12 %   22, 46, 70
-corner turn and broadcast   34,50 to 89,80     2,907    1,496   19 %   70, 82
-Ethernet                    27,59 to 57,83     1,208    1,361   17 %   70, 82
-host port and registers     47,57 to 67,77       673      673   16 %
-trace and SDRAM             65,54 to 84,65       499      449   24 %   70
-link 0 region               2,48 to 23,64      1,578    1,560   49 %   46
-link 1 region               2,67 to 19,83      1,570    1,560   62 %   70
-link 2 region               102,49 to 124,65   1,568    1,560   46 %   46
-link 3 region               106,68 to 124,84   1,572    1,560   57 %   70, 82
-link 0 core-clock side      25,54 to 74,78       679      443    6 %
-link 1 core-clock side      21,61 to 88,81       627      521    5 %
-link 2 core-clock side      63,61 to 105,84      552      420    6 %
-link 3 core-clock side      38,63 to 104,84    1,226      622    9 %
+lanes                       15,8 to 109,45    16,085   15,240   47 %   22, 46          10, 34, 58
+statistics                  38,43 to 55,87     2,615    3,296   34 %   82              58
+merge and readout           23,48 to 44,84     2,887    1,697   36 %   46, 70, 82
+corner turn and broadcast   48,41 to 90,79     2,996    1,570   20 %   46, 70
+Ethernet                    25,43 to 70,88     1,077    1,237    5 %   82
+host port and registers     54,56 to 92,75       781      652   10 %
+trace and SDRAM             89,53 to 104,66      547      516   27 %   46, 70
+link 0 region               2,47 to 17,64      1,578    1,560   67 %   46
+link 1 region               2,67 to 15,87      1,570    1,560   66 %   70
+link 2 region               109,47 to 124,64   1,568    1,560   66 %   46
+link 3 region               111,67 to 124,86   1,572    1,560   70 %   70
+link 0 core-clock side      18,45 to 85,85       701      467    3 %
+link 1 core-clock side      16,52 to 60,78       431      355    4 %
+link 2 core-clock side      61,45 to 109,73      476      374    4 %
+link 3 core-clock side      67,53 to 110,86      553      423    4 %
 ==========================  ================  =======  =======  =====  ==============  ===========
 
-The lanes fill the upper two thirds of the die, above and between the multiplier rows,
-and the corner turn, merge and Ethernet sit below them between the two pairs of link
-regions. The core-clock side of each link spreads from the inner edge of its region toward
-the corner turn.
+The lanes fill the upper half of the die, above and between the multiplier rows. The merge
+unit sits on the left below them around its block RAM sites, with the statistics and the
+Ethernet beside it, the corner turn and the registers in the middle, and the trace beside
+link 2's region. The core-clock side of each link spreads from the inner edge of its region
+toward the corner turn.
 
 Crossings that leave a region
 -----------------------------
@@ -209,26 +246,25 @@ Every path out of a link region crosses to the core clock through a bridge point
 handshake or a synchronized level, and each is a row of the crossing table in the clock
 and reset plan. The crossing check measures them on their own, from the launch flop to
 the first synchronizer flop. The largest of each link and direction on seed 1 of the
-release 1.5 run (``runs/2026-12-23-release-1.5.md``), against the 8.33 ns link period,
+release 1.6 run (``runs/2026-12-23-release-1.6.md``), against the 8.33 ns link period,
 with the training settings (bound 16.67 ns) and the largest core to link figure of the
 device report beside them:
 
 ======  ==============================  ==============================  ========  ===========
 Link    link to core                    core to link                    settings  clock pair
 ======  ==============================  ==============================  ========  ===========
-link 0  1.91 ns, 22.9 % (result word)   1.43 ns, 17.1 % (stop)          2.73 ns   4.65 ns
-link 1  2.09 ns, 25.1 % (status)        1.66 ns, 19.9 % (stop)          2.48 ns   6.33 ns
-link 2  2.11 ns, 25.3 % (result word)   1.53 ns, 18.4 % (result seen)   2.33 ns   4.65 ns
-link 3  1.43 ns, 17.1 % (status)        1.69 ns, 20.3 % (result seen)   2.62 ns   6.33 ns
+link 0  2.07 ns, 24.9 % (status)        1.60 ns, 19.2 % (result ack)    2.51 ns   4.99 ns
+link 1  1.93 ns, 23.1 % (snapshot)      1.33 ns, 16.0 % (read pointer)  2.23 ns   6.89 ns
+link 2  1.46 ns, 17.5 % (status)        1.38 ns, 16.5 % (stop)          2.87 ns   4.74 ns
+link 3  2.13 ns, 25.5 % (snapshot)      1.86 ns, 22.3 % (result seen)   2.46 ns   6.64 ns
 ======  ==============================  ==============================  ========  ===========
 
 The core to link figures of the device report are the core reset's assertion into a
 bridge reset synchronizer, because nextpnr times the reset pin of a flop like a data
 input, and the clock plan gives that path no bound. The crossing sources are claimed by
 their link's region, so each crossing starts beside its synchronizer. Over the four seeds
-of the release run the largest bounded crossing is 2.17 ns, 26.1 % of its bound (link 2's
-status word on seed 3), and every seed passes the check.
+of the release run the largest bounded crossing is 2.32 ns, 27.8 % of its 8.33 ns bound
+(link 3's counter snapshot on seed 2), and every seed passes the check.
 
 The placement picture (``make floorplan``) draws the region outlines and a legend;
-``runs/2026-12-23-release-1.5-seed1.png`` is seed 1 of the release 1.5 run, which placed
-every seed exactly as the exclusive-region run did.
+``runs/2026-12-23-release-1.6-seed1.png`` is seed 1 of the release 1.6 run.
