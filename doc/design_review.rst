@@ -753,3 +753,58 @@ its routed designs, nextpnr's router source and the README.
      - ``scripts/check_known_issues.py`` in CI fails on a reference to a number that is
        not in the list and on a gap or a repeat in it, and its self-test removes an item
        and cites item 99, both of which must fail; the README of release 1.6.
+
+Block RAM sites of the merge buffers
+------------------------------------
+
+The site group of the merge buffers was reviewed in the same way, with the site table,
+the pre-place script, the region checks and the routed designs of a release run of the
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The group takes columns 16 to 52 of rows 70 and 82, where the Ethernet packet
+       FIFO's four block RAMs had been. They land at columns 53 to 60, up to 30 columns
+       from the MAC, and that route sets the Ethernet clock on every seed (154.18 MHz on
+       seed 1, against 179.08 MHz or more without the group).
+     - medium
+     - The packet FIFO's RAMs share the group (40 RAMs on 47 sites).
+     - Device run of the shared group and the release 1.6 run, four seeds each
+       (``runs/2026-12-23-routing-time.md``).
+   * - A synthesis rename that leaves only some merge RAMs matching the pattern passes:
+       the pre-place script stops only on no match or more RAMs than sites, and the
+       routed check only on no match. With bank 1 renamed, 18 RAMs are left free to string
+       along a row again.
+     - medium
+     - Each unit of the table has a count, and the pre-place script, the static check on
+       the packed design and the routed check fail on any other number of matches.
+     - Region self-test cases with a count one too high (table, packed design and
+       pre-place script); the independent routed check's count case.
+   * - No CI check reads the site table. A table on row 22, columns 16 to 20, with a
+       pattern that matches nothing still passes the geometry check, and no planted
+       fault can land in the table.
+     - medium
+     - The geometry check fails a row that is no EBR row, fewer free sites than RAMs and a
+       site shared by two groups; the static check counts the RAMs of each unit in the
+       packed design in CI.
+     - Region self-test cases for row 83, five columns and patterns that match nothing;
+       planted fault 17 (the group cut to its first row).
+   * - A site table with a header and no rows turns the rule off in the pre-place script
+       and the routed check.
+     - low
+     - Reading the table fails when it has no rows.
+     - Region self-test and the independent check's header-only case.
+   * - The pre-place script's site groups run only inside nextpnr, and the independent
+       routed check has no RAM rule, so a fault in the shared helpers would pass both
+       checks.
+     - low
+     - The self-test runs the pre-place script on a stand-in with the device's EBR sites,
+       and the independent routed check tests the site table from its own reading.
+     - Region self-test; ``tests/flow/regions/check_routed.py`` with four new self-test
+       cases.
