@@ -51,6 +51,10 @@ centre of row 70 on release 1.5 seeds 2 and 3. Whether a seed is slow depends on
 its placement puts the merge RAMs against the register file or the lane banks, so the
 time varies by a factor of seven between seeds of one release.
 
+![release 1.5, seed 2](2026-12-23-routing-time.png)
+
+The picture is the placement of release 1.5 seed 2, with most merge RAMs on row 70.
+
 ## Fix: the regions at their planned fill
 
 The regions were 43 % full against the plan's 60 %. Narrowing them (links 0 and 2 to 17
