@@ -45,13 +45,13 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | Murphi model check of the link protocol (needs the `rumur` package), about 11 minutes on four threads; the one-event run on the chip's corner turn must finish within its 300 s limit |
-| `make check-regions` | the link region check on the synthesized netlist, the packed clusters and the unit report; `make report` runs its routed part, the independent routed region check and the crossing check on every seed |
+| `make model` | Murphi model check of the link protocol (needs the `rumur` package), about 6 minutes on four threads; every run must be decided within its 300 s limit, and each takes 45 s or less beside the device step |
+| `make check-regions` | the link region check on the synthesized netlist, the packed clusters and the unit report; `make report` runs its routed part (with the block RAM site group), the independent routed region check and the crossing check on every seed |
 | `make flag-quality` | flag tuning and measurement on the model, about 2 minutes; exits 1 when a flag target is missed |
 | `make device` | full-size flow: synthesis, place and route on four seeds, bitstream, reports |
 | `make units` | synthesis that keeps the hierarchy, for utilization per unit |
 | `make pack-self-test` | packs a netlist with one DQ capture register left in the fabric and requires the pack check to fail on exactly that pin |
-| `make release` | everything above, plus line coverage, the smoke case and a training case on the synthesized netlist (with a copy whose MOVE of one delay cell is tied low, which must fail), the four-state run, the release list of top-level cases (with the full-length Ethernet rate case, the training cases and the largest flagged-cell count) and the full-size trace run with every word read back and the SDRAM efficiency, side by side; about 1 hour 15 minutes, ending with one line per step |
+| `make release` | everything above, plus line coverage, the smoke case and a training case on the synthesized netlist (with a copy whose MOVE of one delay cell is tied low, which must fail), the four-state run, the release list of top-level cases (with the full-length Ethernet rate case, the training cases and the largest flagged-cell count) and the full-size trace run with every word read back and the SDRAM efficiency, side by side; about 35 minutes, ending with one line per step |
 | `python3 model/flag_bound.py` | best per-cell catch of independent bursts at the rule's false-flag rate, about 1 minute |
 | `TRAIN_FULL=1 bash tb/unit/link/run.sh` | the link unit benches with the trained capture's skew sweep in sixteenths of a bit |
 
@@ -65,31 +65,32 @@ Other targets, outside CI:
 | 1.3 | 85c80d5 | every realignment bounded (minimum hold of 128 us, link watchdog, FRAME_TIMEOUT and STEP clamps, link skew check in every top-level case, link skew model), SDRAM read capture in the I/O cells, TXC at 1.75 ns, training cases on three capture seeds | `runs/2026-12-22-release-1.3.md` |
 | 1.4 | 70371b2 | floorplan: a region per link against its own edge, the region check, the 10 % closure bar in the device report; two frame timeouts in turn decided in the model and run at top level; watchdog freeze, per-bit DQ sweep and RGMII skew failure in CI; 6 of 8 steps passed (known issues 13 and 19) | `runs/2026-12-22-release-1.4.md` |
 | 1.5 | 0fd8262 | exclusive link regions by packed cluster and by clock, with a placement time limit; every clock crossing measured against its own bound; one event decided on a model of the chip's corner turn; a training case on the netlist; 8 of 8 steps passed | `runs/2026-12-23-release-1.5.md` |
+| 1.6 | 5619165 | the Ethernet stop synchronizer fed from a flip-flop and a glitch rule in the crossing check; link regions at their planned fill and block RAM sites of their own for the merge buffers and the packet FIFO, checked in CI and after routing, router1 at most 449 s a seed; the trace FIFO's prefetch (SDRAM clock at least 142.13 MHz); model runs split to finish within 45 s; sender schedule in the interface description; 8 of 8 steps passed | `runs/2026-12-23-release-1.6.md` |
 
-| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) | Release 1.5 (0fd8262) |
-|---|---|---|---|---|---|---|
-| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) | 8 of 8 |
-| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 | 84.27, 170.62, 125.19 |
-| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 | 195.27, 189.79, 189.04, 191.42 |
-| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) | 178.57 (link 3, seed 2) |
-| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 | 0 |
-| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 | 1,338,330 |
-| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 | 8,549 |
-| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 |
-| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) | 95.3 % |
-| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass; training case on the netlist equal to the RTL |
-| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed | 61 passed, 0 failed |
-| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
-| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
-| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) | every realigning case within its bound |
+| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) | Release 1.5 (0fd8262) | Release 1.6 (5619165) |
+|---|---|---|---|---|---|---|---|
+| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) | 8 of 8 | 8 of 8 |
+| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 | 84.27, 170.62, 125.19 | 86.51, 162.47, 156.25 |
+| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 | 195.27, 189.79, 189.04, 191.42 | 190.33, 178.51, 189.72, 170.59 |
+| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) | 178.57 (link 3, seed 2) | 170.59 (link 3, seed 1) |
+| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 | 1,338,330 | 1,320,123 |
+| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 | 8,549 | 8,553 |
+| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 |
+| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) | 95.3 % | 95.4 % (2,483 of 2,604) |
+| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass; training case on the netlist equal to the RTL | pass, pass; training case on the netlist equal to the RTL |
+| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed | 61 passed, 0 failed | 61 passed, 0 failed |
+| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
+| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
+| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) | every realigning case within its bound | every realigning case within its bound |
 
 Each release was run with `make release` as one command from a clean clone of its commit.
-The status below takes its figures from the release 1.5 run (`runs/2026-12-23-release-1.5.md`)
+The status below takes its figures from the release 1.6 run (`runs/2026-12-23-release-1.6.md`)
 unless a row names another record. Later commits change only documents and run records.
 
 ## Status
 
-Release 1.5 passed all eight steps of `make release`, and no requirement is missed
+Release 1.6 passed all eight steps of `make release`, and no requirement is missed
 outright. The first table lists what is met only in part or only on assumed figures, with
 the known issue that gives its cost and best figure. The second gives the state and the
 evidence of every requirement.
@@ -99,14 +100,13 @@ evidence of every requirement.
 | Bursts independent on each input | partly met, 85.8 % of crosses caught (the 99 % target is set for bursts common to all inputs, which are all caught) | known issue 5 |
 | Flags after an input that starts with zeros | the array stays over 1 % flagged for 31 sub-integrations after the noise starts | known issue 6 |
 | Link skew of 16 spectra | met only for senders within the specified lag, and a sender beyond it reaches 17 | known issue 13 |
-| `make model` | the one-event run took 167 s of its 300 s limit | known issue 13 |
 | Trained link capture | met in simulation on assumed tap, setup and hold figures | known issue 1 |
 | SDRAM read and RGMII transmit windows | met in the budget on assumed I/O cell figures, not timed by nextpnr | known issue 3 |
 | Full trace readback | every word read back on the trace unit alone, 40 records through the corner turn and the SPI window | known issue 10 |
-| Closure margin and run time | SDRAM clock 9.8 % above its bar on seed 2, router1 up to 3,196 s a seed, causes not found | known issue 19 |
-| Clock crossings | the Ethernet stop reaches its synchronizer through a LUT that can glitch, measured but not failed | known issue 25 |
+| Closure margin and run time | every clock at least 18 % above its bar (Ethernet 162.47 MHz on seed 1), router1 at most 449 s a seed, on four seeds only | known issue 19 |
+| Clock crossings | the crossing table names flip-flops by synthesized names, so an RTL change that renames them fails the check until the table is written again | known issue 25 |
 | Netlist simulation | one training case, with retraining, drift and forwarded-clock jitter on the RTL only | known issue 22 |
-| Unit sizes | link receivers 8,549 LUT4 against 5,200, merge 36 EBR against 34 | known issues 2 and 7 |
+| Unit sizes | link receivers 8,553 LUT4 against 5,200, merge 36 EBR against 34 | known issues 2 and 7 |
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -116,7 +116,7 @@ evidence of every requirement.
 | Ethernet under 300 Mb/s at N = 16 | met in simulation | 295.02 Mb/s on the wire (281.47 Mb/s of UDP payload), `ethernet_rate_n16` (`runs/2026-12-21-full-length-rates.md`) |
 | One link's trace for a third of a second in 256 Mbit | met in simulation, trace unit alone | 131,071 records, 0.3355 s at 800 Mb/s, all 8,388,544 words read back, `tb/unit/trace/run_full.sh` (known issue 10, `runs/2026-12-21-trace-readback.md`) |
 | SDRAM at 70 % efficiency | met in simulation | 97.46 % (1.559 Gb/s) with a source that never runs dry, 51.8 % for a one-link capture at 828 Mb/s (known issue 10, `runs/2026-12-21-trace-readback.md`) |
-| Realignment without reset under 1 ms | met in simulation | every realigning case within its bound in release 1.5, longest 653.8 us (`frame_timeout_largest`) in release 1.4 against the specification's worst case of 745 us (`runs/2026-12-22-release-1.4.md`) |
+| Realignment without reset under 1 ms | met in simulation | every realigning case within its bound in release 1.6, longest 653.8 us (`frame_timeout_largest`) in release 1.4 against the specification's worst case of 745 us (`runs/2026-12-22-release-1.4.md`) |
 | Minimum hold before every return | met in simulation | shortest hold 128.0 us in every top-level case, a build with the hold cut to 64 link clocks fails the skew check in CI, planted faults 9 and 13 (`runs/2026-12-22-skew-check.md`, `runs/2026-12-22-hold-watchdog-unit.md`) |
 | Link watchdog | met in simulation | `train_silent_pair_watchdog` valid after 560.7 us (bound 658 us), `link_idle_watchdog` every 266 us, planted faults 10, 11 and 14 (known issue 14, `runs/2026-12-22-watchdog-freeze-and-dq-spread.md`) |
 | Link skew of 16 spectra checked at every publish | met in simulation and in the model, for senders within the specified lag | largest 16 spectra in the release list, `link_skew_blocks` holds 16 with one event, beyond the lag 17, two frame timeouts in turn 19 of 21 (known issue 13, `runs/2026-12-22-late-first-frame.md`) |
@@ -130,59 +130,59 @@ evidence of every requirement.
 | Flag quality on the model | met for bursts common to all inputs | 0.177 % of noise-only cells flagged in the worst sub-integration after warm-up, 100 % of common bursts caught, independent bursts 85.8 % of crosses (known issue 5, `runs/2026-12-21-flag-first-mad.md`) |
 | Flagged-cell count in every packet (format version 2) | met in simulation | every count rebuilt from the per-cell flags at top level, largest 34,680 in `count_largest_n255` (`runs/2026-12-21-count-checks.md`) |
 | Merge growth for the count under a tenth | met | 3,190 LUT4 against 2,938 at release 1.0 (8.6 %, limit 3,231) and no EBR added, `make units` |
-| Every clock met, hold too, on the committed seed and others | met on all four seeds | lowest core 82.25, eth 170.62, sdram 120.76 and link 178.57 MHz, no hold violation (clock table below) |
-| Every clock at least 10 % above target on all four seeds | met in release 1.5 | closest the SDRAM clock at 120.76 MHz on seed 2, 9.8 % above the bar, and a CI self-test fails a clock at 1.05 times its target (known issue 19) |
-| Floorplan | met on all four seeds | no cell outside its region, 1,427 link-clock flip-flops a link inside, the routed and the independent region checks passing, placement 482 to 497 s of its 1,800 s limit (`doc/floorplan.rst`, `runs/2026-12-22-exclusive-regions.md`) |
-| Closed again on the pins of the earlier releases | met | LOCATE and IOBUF lines hash to 4115fb4f47a75d68 as in releases 1.0 to 1.4, and the pin table, clock table and PLL settings are unchanged |
-| Bitstream packs | met | 1,338,330 bytes from seed 1 |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | lowest core 83.79, eth 162.47, sdram 142.13 and link 170.59 MHz, no hold violation (clock table below) |
+| Every clock at least 10 % above target on all four seeds | met | closest the Ethernet clock at 162.47 MHz on seed 1, 18.2 % above its bar, and a CI self-test fails a clock at 1.05 times its target (known issue 19) |
+| Floorplan | met on all four seeds | no cell outside its region, 1,427 link-clock flip-flops a link inside, the 36 merge RAMs and the 4 packet FIFO RAMs on their own sites, the routed and the independent region checks passing, placement 340 to 386 s of its 1,800 s limit (`doc/floorplan.rst`, `runs/2026-12-23-routing-time.md`) |
+| Closed again on the pins of the earlier releases | met | LOCATE and IOBUF lines hash to 4115fb4f47a75d68 as in releases 1.0 to 1.5, and the pin table, clock table and PLL settings are unchanged |
+| Bitstream packs | met | 1,320,123 bytes from seed 1 |
 | Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
 | Link input delay in the netlist | met in the netlist, budget partly assumed | 16 DELAYF loading 11 taps, with LOADN, MOVE and DIRECTION from logic, checked after packing in CI (known issue 1, `runs/2026-12-21-delayf-device.md`) |
 | Clock targets held once | met | the flow reads the targets from the specification's clock table, and a halved clock there is planted fault 6 |
-| Clock crossings listed, synchronized and bounded | met | 98 crossings listed, 77 with a bound, largest 2.17 ns or 26.1 % of its bound (link 2 status word, seed 3), the check failing a seed at 90 % of a bound, CI self-test and 21 independent tests (known issue 25, `runs/2026-12-22-crossing-check.md`) |
+| Clock crossings listed, synchronized and bounded | met | 98 crossings listed, 77 with a bound, largest 2.32 ns or 27.8 % of its bound (link 3 counter snapshot, seed 2), every first synchronizer flip-flop fed by its launch flip-flop alone and every reset gate an AND of named terms, the check failing a seed at 90 % of a bound or on a glitch, CI self-test and 51 independent tests (known issue 25, `runs/2026-12-23-glitch-rule.md`, `runs/2026-12-22-crossing-check.md`) |
 | State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs, and the kept-state checker in every top-level case (known issue 12, `runs/2026-12-21-reset-stop.md`, `runs/2026-12-21-eth-reset-hold.md`, `runs/2026-12-21-bridge-torn-pointer.md`) |
 | RTL assertions in the top-level testbench | met in simulation | built with `--assert`, and a planted packet FIFO assertion fails `smoke` (`runs/2026-12-21-top-assertions.md`) |
 | Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst`, where the links' board matching is the delay range of the trained DELAYF (known issues 1 and 3) |
-| Line coverage of the RTL at 90 % | met | 95.3 % |
+| Line coverage of the RTL at 90 % | met | 95.4 % (2,483 of 2,604 lines) |
 | Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI and in the release |
 | Smoke test and a training case on the synthesized netlist | met | `smoke` and `train_skew_jitter_short` equal to the RTL run (16 eye words, 56 other reads), and the copy with one MOVE tied low fails at that pair (known issue 22, `runs/2026-12-22-netlist-training.md`) |
-| Link protocol model-checked | met | `make model` exits 0 in 643 s, five runs pass and nine variants fail as they must, `link_skew_blocks` in 167 s of its 300 s limit (known issues 9 and 13, `runs/2026-12-22-block-model.md`) |
-| Planted faults caught by CI | met | 14 active faults caught, rows 3 and 12 listed as equivalent (`tests/faults/table.json`) |
-| CI time under 20 minutes | met | 628 s for `.ci/run` in a clean clone of 0fd8262, 1989 passed, 0 failed (known issue 21) |
+| Link protocol model-checked | met | `make model` exits 0 in 317 s beside the device step, every run decided within 43 s of its 300 s limit, the one-event run in five parts covering every configuration, and the variants that must fail failing (known issues 9 and 13, `runs/2026-12-23-model-split.md`) |
+| Planted faults caught by CI | met | 15 active faults caught, among them fault 17 on the block RAM site table, rows 3 and 12 listed as equivalent (`tests/faults/table.json`) |
+| CI time under 20 minutes | met | 600 s for `.ci/run` in a clean clone of 5619165 with an empty HOME, beside the release 1.6 run, 2119 passed, 0 failed (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
-release 1.5 run; upper bounds, because nothing is optimized across unit boundaries),
+release 1.6 run; upper bounds, because nothing is optimized across unit boundaries),
 against the estimates of the requirements:
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18X18D | Estimate |
 |---|---|---|---|---|---|---|---|
-| LVDS link receiver and speed bridge (4) | 8,549 | 5,200 | 12 | 12 | 0 | 0 |
+| LVDS link receiver and speed bridge (4) | 8,553 | 5,200 | 12 | 12 | 0 | 0 |
 | Corner turn and sample broadcast | 3,210 | 3,000 | 8 | 8 | 0 | 0 |
 | Correlation lanes (34) | 18,652 | 22,100 | 68 | 68 | 102 | 102 |
 | Running statistics and flagging | 2,690 | 5,000 | 9 | 10 | 7 | 8 |
 | Merge, integration buffer, readout | 3,190 | 2,500 | 36 | 34 | 0 | 0 |
 | Ethernet MAC and packetizer | 1,135 | 2,500 | 4 | 4 | 0 | 0 |
-| Trace capture and SDRAM controller | 1,360 | 3,500 | 4 | 8 | 0 | 0 |
-| Host SPI port, registers, clock wrappers | 2,123 | 1,500 | 0 | 0 | 0 | 0 |
-| Total | 40,909 | 45,300 | 141 | 144 | 109 | 110 |
+| Trace capture and SDRAM controller | 1,415 | 3,500 | 4 | 8 | 0 | 0 |
+| Host SPI port, registers, clock wrappers | 2,124 | 1,500 | 0 | 0 | 0 | 0 |
+| Total | 40,969 | 45,300 | 141 | 144 | 109 | 110 |
 
-The whole placed design uses 40,030 of 83,640 TRELLIS_COMB, 33,293 flip-flops, 141 of
+The whole placed design uses 40,096 of 83,640 TRELLIS_COMB, 33,362 flip-flops, 141 of
 208 DP16KD and 109 of 156 MULT18X18D (seed 1). The device synthesis keeps the hierarchy of
 the link units, which costs 215 LUT4 against the flat synthesis of release 1.3.
 
-Clocks of the release 1.5 run, routed MHz on each seed (bar: 1.10 times the target, core
-60.5, Ethernet 137.5, SDRAM 110, links 132), with the routed region check and the largest
-bounded crossing of each seed:
+Clocks of the release 1.6 run, routed MHz on each seed (bar: 1.10 times the target, core
+60.5, Ethernet 137.5, SDRAM 110, links 132), with the routed region check, the largest
+bounded crossing and the placement and router1 times of each seed:
 
-| Seed | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | hold violations | region check | largest crossing |
-|---|---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 84.27 | 170.62 | 125.19 | 195.27 | 189.79 | 189.04 | 191.42 | 0 | pass | 2.11 ns, 25.3 % (link 2 result word) |
-| 2 | 84.33 | 187.20 | 120.76 | 186.88 | 186.64 | 188.93 | 178.57 | 0 | pass | 1.94 ns, 23.3 % (link 2 write pointer) |
-| 3 | 82.25 | 192.12 | 137.72 | 196.00 | 191.09 | 192.86 | 181.46 | 0 | pass | 2.17 ns, 26.1 % (link 2 status) |
-| 4 | 85.14 | 178.57 | 125.66 | 199.40 | 187.86 | 184.33 | 188.54 | 0 | pass | 2.09 ns, 25.1 % (link 0 status) |
+| Seed | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | hold violations | region check | largest crossing | placement, router1 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 86.51 | 162.47 | 156.25 | 190.33 | 178.51 | 189.72 | 170.59 | 0 | pass | 2.13 ns, 25.5 % (link 3 counter snapshot) | 386 s, 383 s |
+| 2 | 85.90 | 180.60 | 156.08 | 185.29 | 182.48 | 191.24 | 177.81 | 0 | pass | 2.32 ns, 27.8 % (link 3 counter snapshot) | 358 s, 279 s |
+| 3 | 83.79 | 182.95 | 158.76 | 180.38 | 180.54 | 188.08 | 186.64 | 0 | pass | 2.12 ns, 25.4 % (link 3 counter snapshot) | 340 s, 372 s |
+| 4 | 84.42 | 182.98 | 142.13 | 174.03 | 187.06 | 183.49 | 178.86 | 0 | pass | 2.06 ns, 25.8 % (packets-sent word) | 364 s, 449 s |
 
-Release 1.4 (`runs/2026-12-22-release-1.4.md`) had core 81.63 to 88.38 MHz, SDRAM 129.90 to
-140.85 MHz and links 180.12 to 195.08 MHz on the same seeds, before the regions became
-exclusive.
+Release 1.5 (`runs/2026-12-23-release-1.5.md`) had core 82.25 to 85.14 MHz, Ethernet 170.62
+to 192.12 MHz, SDRAM 120.76 to 137.72 MHz and links 178.57 to 199.40 MHz on the same seeds,
+with router1 taking 439 to 3,196 s a seed.
 
 ## Floorplan
 
@@ -195,10 +195,16 @@ cluster is in the rest of the die.
 
 | Region | Columns | Rows | Holds | Cells, routed fill (every seed) |
 |---|---|---|---|---|
-| link0 | 0 to 25 | 46 to 66 | link 0 receiver, trainer, counters, bridge write side and its 3 EBR (row 46), link-clock flip-flops, crossing sources | 3,141 cells, 43.3 % of LUT4 sites |
-| link1 | 0 to 20 | 67 to 92 | the same for link 1 (EBR rows 70 and 82) | 3,133, 43.0 % |
-| link2 | 101 to 126 | 46 to 66 | the same for link 2 (EBR row 46) | 3,131, 43.0 % |
-| link3 | 106 to 126 | 67 to 92 | the same for link 3 (EBR rows 70 and 82) | 3,135, 43.1 % |
+| link0 | 0 to 18 | 46 to 66 | link 0 receiver, trainer, counters, bridge write side and its 3 EBR (row 46), link-clock flip-flops, crossing sources | 3,141 cells, 61.1 % of LUT4 sites |
+| link1 | 0 to 15 | 67 to 92 | the same for link 1 (EBR rows 70 and 82) | 3,133, 58.4 % |
+| link2 | 108 to 126 | 46 to 66 | the same for link 2 (EBR row 46) | 3,131, 60.7 % |
+| link3 | 111 to 126 | 67 to 92 | the same for link 3 (EBR rows 70 and 82) | 3,135, 58.5 % |
+
+The merge unit's 36 block RAMs and the packet FIFO's 4 have 47 sites of their own on EBR
+rows 46, 70 and 82, columns 16 to 52 (`constraints/ram_sites.csv`), because the seeds that
+strung the merge RAMs along one row across the register file or the lane banks took
+router1 up to 3,196 s (`runs/2026-12-23-routing-time.md`). The table gives each unit's
+count of RAMs, and CI, the pre-place script and the routed checks fail any other count.
 
 ## Known issues
 
@@ -236,7 +242,7 @@ records cite them, and an item that a release closed keeps its number as one lin
    sub-integrations after its noise starts, and its own cells for 36, because its MAD grows
    from the floor by a quarter each sub-integration. The integrations of that time carry
    lower weights (`runs/2026-12-21-flag-first-mad.md`).
-7. The link receivers use 8,549 LUT4 against the estimate of 5,200, mostly in the deskew
+7. The link receivers use 8,553 LUT4 against the estimate of 5,200, mostly in the deskew
    queues and the trainers, and the merge uses 36 EBRs against 34, because its two banks
    need separate ports. The whole design still fits (utilization table above).
 8. Cells whose links are invalid carry stale sums in the lanes. They are never used, but
@@ -262,12 +268,15 @@ records cite them, and an item that a release closed keeps its number as one lin
     within its period, which no simulation shows (`doc/clock_reset_plan.rst`,
     `runs/2026-12-21-bridge-torn-pointer.md`).
 13. The link skew of 16 spectra is shown only for senders within the specified lag of 0 to 16
-    spectra, where one event holds 16 on the chip's corner turn (`link_skew_blocks`,
-    38,970,299 states, in place of the coarse run that failed in release 1.4). It took 167 s
-    of its 300 s limit, so a busier machine can fail `make model`. A sender beyond the lag
-    reaches 17, and two frame timeouts in turn reach 19 at top level and 21 in the model for
-    senders at lag 0, inside the admission margin of 32. The model's cuts and rounding and the
-    cases not run are listed in `runs/2026-12-22-block-model.md`,
+    spectra, parts of a spectrum included, where one event holds 16 on the chip's corner turn
+    (`link_skew_blocks`, 38,970,479 states in five parts that together cover every
+    configuration). A sender beyond the lag reaches 17, and two frame timeouts in turn reach
+    19 at top level and 21 in the model for senders at lag 0, inside the admission margin of
+    32. That two-event run now leaves out a pair that works again after staying silent
+    through a realignment, which is argued, not checked, and the block model's must-fail
+    variants search one configuration class each. Every model run is decided within 45 s
+    beside five nextpnr jobs (`runs/2026-12-23-model-split.md`). The cuts, the rounding and
+    the cases not run are listed there and in `runs/2026-12-22-block-model.md`,
     `runs/2026-12-22-late-first-frame.md` and `runs/2026-12-22-two-timeout-case.md`.
 14. The watchdog adds its 136.5 us to the realignment of a link that never publishes (658 us
     from the end of the training for a pair silent after the sweep), and a sender that idles
@@ -275,11 +284,16 @@ records cite them, and an item that a release closed keeps its number as one lin
     The freeze test's long stall is forced in the bench, and `train_silent_pair_watchdog`
     rests on a 1.2 us window of the trainer's timing
     (`runs/2026-12-22-watchdog-freeze-and-dq-spread.md`, `runs/2026-12-22-skew-check.md`).
-15. The Ethernet unit's worst path is the packet RAM output, which has no output register,
-    into the MAC's `fetched_word`, so its margin depends on where the RAM blocks are placed
-    (lowest eth clock 170.62 MHz against its bar of 137.5 MHz). Nothing in the flow checks the
+15. The Ethernet clock is the closest to its bar, 162.47 MHz on seed 1 of release 1.6 against
+    137.5 MHz. Its worst path there is the MAC's read-enable logic, spread by the placer over
+    25 columns and 36 rows (5.04 ns of routing in 6.16 ns), and on seed 3 the packet RAM's
+    output, which has no output register, straight into the FIFO's read state (4.26 ns from
+    the RAM's clock). So its margin depends on where the placer puts the MAC and its RAMs.
+    The packet FIFO's RAMs share the merge buffers' sites since release 1.6, because pushed
+    out of those columns they set the clock at 154.18 MHz. Nothing in the flow checks the
     logic depth of the read enable, which the read-path change brought to one LUT
-    (`runs/2026-12-21-eth-margin.md`, `runs/2026-12-21-ooc-eth-read.md`).
+    (`runs/2026-12-21-eth-margin.md`, `runs/2026-12-21-ooc-eth-read.md`,
+    `runs/2026-12-23-routing-time.md`).
 16. The per-unit synthesis flattens the trace unit into one module, because ABC9 stops on
     an internal assertion (`Abc_LitIsCompl`) when `tc_trace_capture` is mapped alone, so the
     trace unit's figures cannot be split by module. The device synthesis maps it without
@@ -293,20 +307,23 @@ records cite them, and an item that a release closed keeps its number as one lin
     that compare every packet cover them. The largest count (34,680) is reached at top level
     only in the release list (`count_largest_n255`), not in CI
     (`runs/2026-12-21-count-checks.md`).
-19. The margin misses of releases 1.0 (link 1 at 126.73 MHz) and 1.3 (1.5 % on link 1 of seed
-    2), and the cells that release 1.4 left outside their region on seeds 3 and 4, are mended
-    by the exclusive regions of release 1.5, with every clock at least 9.8 % above its bar on
-    four seeds. The SDRAM clock is now the closest (120.76 MHz on seed 2 against 129.90 MHz in
-    release 1.4, cause not traced). Router1 takes up to 3,196 s a seed, against at most 1,267 s
-    in release 1.4 and for a cause not confirmed, so the device step takes 74 minutes. The
-    regions are 43 % full instead of the planned 60 % (`runs/2026-12-22-exclusive-regions.md`,
-    `runs/2026-12-23-release-1.5.md`).
+19. Every clock is at least 18 % above its bar on the four seeds of release 1.6 (closest the
+    Ethernet clock at 162.47 MHz on seed 1, bar 137.5), and router1 takes 279 to 449 s a
+    seed, against 439 to 3,196 s in release 1.5. Router time was set by where the placer put
+    the merge unit's block RAMs: strung along row 70 through the register file, they made the
+    slow seeds, so they and the packet FIFO's RAMs now have sites of their own. The lowest
+    link clock fell to 170.59 MHz (link 3, seed 1, against 176.87 MHz or more before the
+    sites). Four seeds a design are a small sample, and another dense block that a placement
+    strings across the register file could still be slow. The SDRAM clock gained 21 MHz on
+    its worst seed from the trace FIFO's prefetch, and its worst path is now in the
+    controller or the reset spread to the DQ cells (`runs/2026-12-23-routing-time.md`,
+    `runs/2026-12-23-release-1.6.md`, `runs/2026-12-23-sdram-path.md`).
 20. The release 1.0 device step's stop at its per-unit table, closed by release 1.1 (`runs/2026-12-21-release-1.1.md`).
 21. The DELAYF and IDDRX2F models with timing about halve the speed of the top-level
     simulation, and the minimum hold adds 128 us of simulated time to every realignment. The
-    top-level suite is the longest CI check, 512 s of the 628 s that CI took in a clean clone
-    with an empty HOME beside the release 1.5 run, which leaves about 9 minutes of the 20
-    (`runs/2026-12-23-release-1.5.md`).
+    top-level suite is the longest CI check, 469 s of the 600 s that CI took in a clean clone
+    of 5619165 with an empty HOME beside the release 1.6 run, which leaves about 10 minutes
+    of the 20 (`runs/2026-12-23-release-1.6.md`).
 22. Only `train_skew_jitter_short` runs on the synthesized netlist, at one capture seed, and
     its eye words, register reads and packets equal the RTL run. Retraining, drift, failed
     trainings and forwarded-clock jitter run on the RTL only. The copy with one MOVE tied low
@@ -324,15 +341,22 @@ records cite them, and an item that a release closed keeps its number as one lin
     old one-event pass in known issue 13). Of the model's own assertions, the watchdog and
     bridge overflow checks were seen to fire only on earlier broken copies
     (`runs/2026-12-22-two-timeout-admission.md`).
-25. The Ethernet stop reaches its synchronizer through a LUT in `tc_chip` that takes the OR
-    of the core and Ethernet stops, the only synchronized crossing with logic ahead of its
-    first flip-flop. It can glitch when one stop falls as the other rises and put a false
-    stop into the Ethernet clock, and the crossing check measures it without failing it. The
-    check's other limits (one timing corner without clock skew, patterns that rest on
-    synthesized names, paths left out of the search, the default placer of its self-test,
-    about 80 s a seed) are listed in `runs/2026-12-22-crossing-check.md`.
+25. The crossing check fails any cell ahead of a first synchronizer flip-flop other than a LUT
+    fed by the launch flip-flop alone, and any reset gate that is not an AND of the terms its
+    row names. The Ethernet stop is now fed by `eth_write_stop` alone, and release 1.5's OR
+    fails the rule on all four seeds (`runs/2026-12-23-glitch-rule.md`). The table names
+    flip-flops by the names that synthesis makes up (192 in the Ethernet header row), so an
+    RTL change that renames them fails the check until the captures are written again with
+    `crossing_check.py captures` and the reset terms named by hand, as release 1.6 needed. A
+    row with an unknown source gets only its bound checked, and the synchronized rule takes
+    one LUT level. One timing corner without clock skew, paths left out of the search, the
+    self-test's default placer and about 85 s a seed remain
+    (`runs/2026-12-22-crossing-check.md`).
 26. The routed region checks count, and do not fail, the fixed-site cells inside a box (the
     other link's clock pin and clock cells of that edge in links 0 and 2), the two LUTs of
     each link's I/O wrapper and the packer's carry cells of the link's own chains, so a stray
     cell of those kinds passes. The independent check finds the link clocks by the dividers'
-    instance names.
+    instance names. For the block RAM sites it reads no device database, so it cannot tell a
+    row that is no EBR row, and it counts a RAM that matches two units' patterns for both.
+    Planted fault 17 cuts one line of the shared group to its first row and is caught as a
+    group drawn two ways, not by the site count (`doc/design_review.rst`, last section).
