@@ -801,7 +801,7 @@ group.
      - Reading the table fails when it has no rows.
      - Region self-test and the independent check's header-only case.
    * - The pre-place script's site groups run only inside nextpnr, and the independent
-       routed check has no RAM rule, so a fault in the shared helpers would pass both
+       routed check has no RAM rule, so a fault in the functions they share would pass both
        checks.
      - low
      - The self-test runs the pre-place script on a stand-in with the device's EBR sites,
