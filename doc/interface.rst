@@ -23,9 +23,10 @@ Ports
    * - ``rst_pin_n``
      - in
      - (asynchronous)
-     - board reset, active low, resets every domain. It is sampled in the core clock,
-       so it must stay low for at least 19 ns, and the core reset asserts 7 core cycles
-       after it falls.
+     - board reset, active low, resets the core and link domains (the Ethernet and
+       SDRAM domains are reset by the PLL locks and RESET bits 8 and 9). It is sampled in
+       the core clock, so it must stay low for at least 19 ns, and the core reset asserts
+       7 core cycles after it falls.
    * - ``link_clk[L]``
      - in, LVDS
      - 240 MHz
@@ -213,8 +214,8 @@ Registers
 
 All registers are 32 bits wide and in the core domain. Unused bits read 0, writes to
 read-only registers and unmapped addresses are ignored, and unmapped addresses read 0.
-A core reset, including one requested through RESET bit 0, returns every register to
-its reset value.
+A core reset, including one requested through RESET bit 0, returns every register
+except PACKETS_SENT to its reset value.
 
 .. list-table::
    :header-rows: 1
