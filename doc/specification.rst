@@ -219,6 +219,10 @@ Alignment slips a pair by one bit per symbol until K28.5 shows, which relies on 
 sender idling while ``pause`` is high, and it is not redone while the link is up. The
 deskew queues are four symbols deep per pair. Code and disparity errors count only once
 the pairs are deskewed, because before that an idle stream can look wrong in any slot.
+An invalid symbol counts one code error, and its invalid sub-block leaves the running
+disparity unchanged, so the symbols after it can count disparity errors as well until an
+unbalanced sub-block sets the disparity again. A control character where data belongs
+makes the frame bad but is no code error.
 
 The bridge FIFO holds 23 frames (1536 slots in three EBRs) and crosses into the core
 clock with Gray-coded frame counts. The write side keeps its published count in Gray
