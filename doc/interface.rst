@@ -239,8 +239,9 @@ except PACKETS_SENT to its reset value.
      - CONTROL
      - RW
      - 0x1
-     - [0] run. Clearing it drops every link's items and idles the corner turn. Setting
-       it starts a new epoch on every link, with START applied.
+     - [0] run. Clearing it drops every link's items and idles the corner turn after the
+       sub-integration under way, which is still processed (specification, Corner turn
+       and admission). Setting it starts a new epoch on every link, with START applied.
    * - 0x0003
      - RESET
      - RW

@@ -551,7 +551,9 @@ missing, and a down item takes the link out at once. A link is valid for the
 sub-integration when it was admitted at its start and delivered all 32 frames. The
 idle corner turn starts again when a pending link's head reaches its B and every link
 has been read up to what it has published, at the lowest B of all pending links. Clearing ``CONTROL.run`` drops everything, returns every link to
-waiting for a new epoch and idles the corner turn.
+waiting for a new epoch and idles the corner turn. The sub-integration under way is still
+processed with the frames already taken, and a link is valid in it only if it had
+delivered all 32.
 
 These rules give the same result as a rule without time, which the model uses. For each
 link, kept frames are the frames of an epoch that are at or above its B and above every
