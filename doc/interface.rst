@@ -574,7 +574,8 @@ Where requests meet
        the wire, are sent with good FCS. The readout writes again only after the FIFO
        is empty on both sides.
    * - Eth reset while a frame is on the wire
-     - The frame is cut (TX_EN falls) and the FIFO is emptied.
+     - The frame is cut (TX_EN falls) and the FIFO is emptied. The packets emptied from
+       the FIFO, the cut one included, count in no register.
    * - Link reset or loss while the corner turn reads the link's frame
      - The frame being read and every other published frame are still delivered. The
        link's down item follows them, and only the unpublished frame is lost.
