@@ -13,9 +13,14 @@ hierarchy (``tc_chip``) is written as the ASIC will have it. Every SRAM is an in
 ``tc_sram_1r1w``, ``tc_sram_dc`` or, for the two small count stores, the register file
 ``tc_regfile``, every clock gate a ``tc_clock_gate`` and every divided clock a
 ``tc_clock_div``. Each wrapper has a generic body and an ECP5 body, and the ECP5 bodies
-map to block RAM (EBR), distributed RAM and clock enables. The FPGA shell
-(``tc_fpga_top``) holds the PLLs, the I/O cells, the edge-clock gearing of the links and
-the board-level reset.
+map to block RAM (EBR), distributed RAM and clock enables. Logic behind a clock gate runs
+on ``gated_clk`` with ``gated_enable`` as its clock enable. The generic body gates the
+clock through a latch and holds ``gated_enable`` high, and the ECP5 body passes the clock
+and gives ``enable`` or ``test_enable`` as ``gated_enable``. No chip module uses a clock
+gate at present. The MDIO master gates its MDC output in plain core-clock logic, because
+MDC only leaves the chip and no logic inside runs on it. The FPGA shell (``tc_fpga_top``)
+holds the PLLs, the I/O cells, the edge-clock gearing of the links and the board-level
+reset.
 
 Every result (visibilities, flags, weights, the packets' contents) depends only on the
 frames that arrive whole on each link and on the register settings. It never depends
