@@ -339,7 +339,8 @@ except PACKETS_SENT to its reset value.
      - 0
      - writing starts a frame: [31:30] operation (01 write, 10 read, others ignored),
        [29:25] PHY address, [24:20] register, [15:0] write data. Reads back the last
-       command. A command written while busy is ignored.
+       value written, also one that was ignored. A command written while busy is
+       ignored.
    * - 0x0019
      - MDIO_STATUS
      - RO
