@@ -504,10 +504,36 @@ down with the watchdog's cause.
 The time has to cover the first frame after a hold. Once ``pause`` falls the sender
 starts its next spectrum within one frame period (2.56 us), that frame's start slot
 deskews the pairs and the frame is published at its end, so a frame comes within about
-three periods (7.7 us) of the last lock. The watchdog is also kept above the longest
-frame timeout plus the link skew (50 + 41 = 91 us) with margin, so a link that the
-corner turn waits for is taken down by its frame timeout when that is enabled. We take
+three periods (7.7 us) of the last lock.
+
+The watchdog should also leave a link that the corner turn waits for to its frame
+timeout, when that is enabled. The frame timeout counts only once the corner turn waits
+for the missing spectrum. A corner turn that has caught up gets there within the link
+skew of the link's last frame, so the link goes down within 41 + 50 = 91 us of it. After
+an earlier hold on a silent link the corner turn gets there later by what it has not yet
+made up. A hold of up to 50 us leaves it that far behind, and it makes up only 3.53 % of
+the time it runs behind, because it finishes a sub-integration every 4,352 core cycles
+against 4,505.6. The link can then go down up to 41 + 50 + 50 = 141 us after its last
+frame, 4.5 us beyond the watchdog time. The watchdog stands still while the FIFO holds
+20 frames, though. Below that the link has at most 19 frames in the FIFO and 8 in the
+block being filled ahead of the corner turn, and the corner turn passes these 27 spectra
+within 27 spectrum periods (69.1 us), because between holds on a silent link it never
+falls further behind the time base. The watchdog therefore counts at most 69.1 + 50 =
+119.1 us before the frame timeout takes the link down, 17.4 us below 136.5 us. We take
 the power of two in link clocks above that, 16,384.
+
+For example, take FRAME_TIMEOUT 2563 (46.6 us), the silent link 0.85 spectra behind the
+time base and the slowest link 13.42. The skew between them is 12.57 spectra (32.2 us),
+so with the corner turn caught up the link goes down within 32.2 + 46.6 = 78.8 us of its
+last frame. About 460 us after an earlier frame timeout of the same link the corner turn
+has made up at least 3.53 % of that time (16.2 us), so it is at most 46.6 - 16.2 =
+30.4 us behind, and the link goes down within 78.8 + 30.4 = 109.2 us.
+
+Two cases go beyond the watchdog time. A hold on another silent link that comes between
+the last frame and the wait adds up to 50 us, and a link that stops before its admission
+boundary B is waited for only at B, which can be 63 spectra (161 us) or, through START,
+more above its last frame. Such a link can be taken down by the watchdog (cause 8)
+instead, which ends the corner turn's wait no later than the frame timeout would.
 
 A sender that only idles makes its link go down once per restart, hold and watchdog
 time: about 1 + 238 + 136.5 = 376 us at the reset values and 1 + 128 + 136.5 = 266 us
