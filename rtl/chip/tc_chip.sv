@@ -385,7 +385,9 @@ module tc_chip
   logic                     window_request;
   logic [14:0]              window_address;
   logic                     window_ready;
+  logic                     window_refused;
   logic [31:0]              window_data;
+  logic                     window_refusal_taken;
 
   tc_trace u_trace (
     .clk                (clk),
@@ -402,7 +404,9 @@ module tc_chip
     .window_request     (window_request),
     .window_address     (window_address),
     .window_ready       (window_ready),
+    .window_refused     (window_refused),
     .window_data        (window_data),
+    .window_refusal_taken(window_refusal_taken),
     .trace_status       (trace_status),
     .trace_frames       (trace_frames),
     .trace_stop_spectrum(trace_stop_spectrum),
@@ -452,7 +456,9 @@ module tc_chip
     .window_request     (window_request),
     .window_address     (window_address),
     .window_ready       (window_ready),
-    .window_data        (window_data)
+    .window_refused     (window_refused),
+    .window_data        (window_data),
+    .window_refusal_taken(window_refusal_taken)
   );
 
   assign eth_reset_request   = cfg.eth_reset;

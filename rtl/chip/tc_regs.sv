@@ -4,8 +4,10 @@
 // The SPI port issues one bus read or write per 32-bit word. A write lands
 // the cycle after its strobe. A read answers one cycle after the request
 // with the value present in the request cycle, and trace window reads are
-// passed on to the trace unit. The file resets with the core, so a core reset
-// request returns every setting to its reset value.
+// passed on to the trace unit. The port reads one word ahead, so a read's
+// latch or refusal count is held until the host takes the word. The file
+// resets with the core, so a core reset request returns every setting to its
+// reset value.
 module tc_regs
   import tc_pkg::*;
 (
@@ -46,7 +48,9 @@ module tc_regs
   output logic             window_request,
   output logic      [14:0] window_address,
   input  wire logic        window_ready,
-  input  wire logic [31:0] window_data
+  input  wire logic        window_refused,
+  input  wire logic [31:0] window_data,
+  output logic             window_refusal_taken
 );
 
   // Reset values of registers without a package constant
@@ -63,6 +67,7 @@ module tc_regs
   // SPI port
   logic        bus_write;
   logic        bus_read;
+  logic        bus_read_taken;
   logic [15:0] bus_address;
   logic [31:0] bus_write_data;
   logic        bus_read_valid;
@@ -71,7 +76,8 @@ module tc_regs
   tc_spi_slave u_spi (
     .clk(clk), .rst_n(rst_n),
     .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
-    .bus_write(bus_write), .bus_read(bus_read), .bus_address(bus_address),
+    .bus_write(bus_write), .bus_read(bus_read), .bus_read_taken(bus_read_taken),
+    .bus_address(bus_address),
     .bus_write_data(bus_write_data),
     .bus_read_valid(bus_read_valid), .bus_read_data(bus_read_data));
 
@@ -277,22 +283,39 @@ module tc_regs
 
   // Read response. Reading a low half latches its high half, so a
   // 48-bit value read low word first is never torn.
-  logic       window_pending;
-  logic [5:0] window_wait;
+  logic        window_pending;
+  logic [5:0]  window_wait;
+  logic        latch_subint;
+  logic        latch_trace_stop;
+  logic [15:0] latch_high;
+  logic        refusal_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_read_valid  <= 1'b0;
-      bus_read_data   <= '0;
-      subint_high     <= '0;
-      trace_stop_high <= '0;
-      window_request  <= 1'b0;
-      window_address  <= '0;
-      window_pending  <= 1'b0;
-      window_wait     <= '0;
+      bus_read_valid       <= 1'b0;
+      bus_read_data        <= '0;
+      subint_high          <= '0;
+      trace_stop_high      <= '0;
+      window_request       <= 1'b0;
+      window_address       <= '0;
+      window_pending       <= 1'b0;
+      window_wait          <= '0;
+      latch_subint         <= 1'b0;
+      latch_trace_stop     <= 1'b0;
+      latch_high           <= '0;
+      refusal_pending      <= 1'b0;
+      window_refusal_taken <= 1'b0;
     end else begin
-      bus_read_valid <= 1'b0;
-      window_request <= 1'b0;
+      bus_read_valid       <= 1'b0;
+      window_request       <= 1'b0;
+      window_refusal_taken <= 1'b0;
+
+      // Effects of an untaken word are dropped by the next read
+      if (bus_read) begin
+        latch_subint     <= 1'b0;
+        latch_trace_stop <= 1'b0;
+        refusal_pending  <= 1'b0;
+      end
 
       if (bus_read && bus_address[15]) begin
         window_request <= 1'b1;
@@ -302,22 +325,47 @@ module tc_regs
       end else if (bus_read) begin
         bus_read_valid <= 1'b1;
         bus_read_data  <= register_value;
-        if (bus_address == REG_SUBINT_LO)     subint_high     <= current_subint[SUBINT_BITS-1:32];
-        if (bus_address == REG_TRACE_STOP_LO) trace_stop_high <= trace_stop_spectrum[47:32];
+        if (bus_address == REG_SUBINT_LO) begin
+          latch_subint <= 1'b1;
+          latch_high   <= 16'(current_subint[SUBINT_BITS-1:32]);
+        end
+        if (bus_address == REG_TRACE_STOP_LO) begin
+          latch_trace_stop <= 1'b1;
+          latch_high       <= trace_stop_spectrum[47:32];
+        end
       end else if (window_pending) begin
         window_wait <= window_wait + 1'b1;
         if (window_ready) begin
-          bus_read_valid <= 1'b1;
-          bus_read_data  <= window_data;
-          window_pending <= 1'b0;
+          bus_read_valid  <= 1'b1;
+          bus_read_data   <= window_data;
+          window_pending  <= 1'b0;
+          refusal_pending <= window_refused;
         end else if (window_wait == 6'(WINDOW_TIMEOUT - 1)) begin
           bus_read_valid <= 1'b1;
           bus_read_data  <= '0;
           window_pending <= 1'b0;
         end
       end
+
+      // The host has the word
+      if (bus_read_taken) begin
+        if (latch_subint)     subint_high     <= latch_high[SUBINT_BITS-33:0];
+        if (latch_trace_stop) trace_stop_high <= latch_high;
+        window_refusal_taken <= refusal_pending;
+        latch_subint         <= 1'b0;
+        latch_trace_stop     <= 1'b0;
+        refusal_pending      <= 1'b0;
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  // Answers take at most 33 cycles, and at 10 MHz a word is taken about 50 after its read
+  always @(posedge clk) begin
+    assert (!(bus_read_taken && (bus_read || window_pending)))
+      else $error("tc_regs: word taken before its read was answered");
+  end
+`endif
 
 endmodule
 

@@ -5,8 +5,9 @@
 // happens on a detected SCLK rising edge. MISO is updated right after the
 // rising edge that the host has just sampled, which leaves almost a whole SCLK
 // period of setup instead of the half period a falling-edge update would
-// leave after the synchronizer delay. A read word is requested on the bus
-// eight SCLK periods before its first bit goes out.
+// leave after the synchronizer delay. Reads run ahead: each word is requested
+// on the bus eight SCLK periods before its first bit goes out, and its side
+// effects wait for bus_read_taken, the edge on which the host clocks that bit.
 module tc_spi_slave (
   input  wire logic        clk,
   input  wire logic        rst_n,
@@ -18,6 +19,7 @@ module tc_spi_slave (
 
   output logic             bus_write,
   output logic             bus_read,
+  output logic             bus_read_taken,
   output logic      [15:0] bus_address,
   output logic      [31:0] bus_write_data,
   input  wire logic        bus_read_valid,
@@ -69,12 +71,14 @@ module tc_spi_slave (
       spi_miso         <= 1'b0;
       bus_write        <= 1'b0;
       bus_read         <= 1'b0;
+      bus_read_taken   <= 1'b0;
       bus_address      <= '0;
       bus_write_data   <= '0;
     end else begin
       sclk_last <= sclk_sync;
-      bus_write <= 1'b0;
-      bus_read  <= 1'b0;
+      bus_write      <= 1'b0;
+      bus_read       <= 1'b0;
+      bus_read_taken <= 1'b0;
 
       if (bus_read_valid) begin
         read_buffer      <= bus_read_data;
@@ -127,6 +131,10 @@ module tc_spi_slave (
           end
 
           READ_DATA: begin
+            // A word counts as read once the host has its first bit
+            if (bit_count == 5'd0)
+              bus_read_taken <= 1'b1;
+
             // Prefetch the next word, then start it after the last bit
             if (bit_count == 5'd23) begin
               bus_address      <= bus_address + 1'b1;

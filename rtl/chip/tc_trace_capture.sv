@@ -31,7 +31,9 @@ module tc_trace_capture #(
   input  wire logic        window_request,
   input  wire logic [14:0] window_address,
   output logic             window_ready,
+  output logic             window_refused,
   output logic      [31:0] window_data,
+  input  wire logic        window_refusal_taken,
 
   // Status
   output logic      [31:0] trace_status,
@@ -272,7 +274,8 @@ module tc_trace_capture #(
     end
   end
 
-  // Window reads are served only while the capture is stopped and flushed
+  // Window reads are served only while the capture is stopped and flushed. A refusal
+  // is counted when the host takes the word, because the SPI port reads one ahead.
   logic window_pending;
   logic window_seen;
   logic serve;
@@ -286,19 +289,21 @@ module tc_trace_capture #(
       window_toggle  <= 1'b0;
       window_word    <= '0;
       window_ready   <= 1'b0;
+      window_refused <= 1'b0;
       window_data    <= '0;
       refused        <= '0;
     end else begin
-      window_ready <= 1'b0;
+      window_ready   <= 1'b0;
+      window_refused <= 1'b0;
 
       if (window_request && serve && !window_pending) begin
         window_pending <= 1'b1;
         window_word    <= 23'(read_base + 32'(window_address)) & 23'(MEMORY_WORDS - 1);
         window_toggle  <= !window_toggle;
       end else if (window_request) begin
-        window_ready <= 1'b1;
-        window_data  <= '0;
-        if (refused != '1) refused <= refused + 1'b1;
+        window_ready   <= 1'b1;
+        window_refused <= 1'b1;
+        window_data    <= '0;
       end
 
       if (window_pending && window_done_sync != window_seen) begin
@@ -309,9 +314,12 @@ module tc_trace_capture #(
       end else if (window_pending && !ready) begin
         window_pending <= 1'b0;
         window_ready   <= 1'b1;
+        window_refused <= 1'b1;
         window_data    <= '0;
-        if (refused != '1) refused <= refused + 1'b1;
       end
+
+      if (window_refusal_taken && refused != '1)
+        refused <= refused + 1'b1;
 
       if (!ready) begin
         window_toggle <= 1'b0;

@@ -39,7 +39,9 @@ module tb_regs;
   logic        window_request;
   logic [14:0] window_address;
   logic        window_ready = 1'b0;
+  logic        window_refused = 1'b0;
   logic [31:0] window_data = '0;
+  logic        window_refusal_taken;
 
   tc_regs dut (
     .clk(clk), .rst_n(rst_n),
@@ -54,7 +56,8 @@ module tb_regs;
     .trace_status(trace_status), .trace_frames(trace_frames),
     .trace_stop_spectrum(trace_stop_spectrum),
     .window_request(window_request), .window_address(window_address),
-    .window_ready(window_ready), .window_data(window_data));
+    .window_ready(window_ready), .window_refused(window_refused), .window_data(window_data),
+    .window_refusal_taken(window_refusal_taken));
 
   // Results
   int passed = 0;

@@ -45,7 +45,9 @@ module tb_trace;
   logic        window_request = 1'b0;
   logic [14:0] window_address = '0;
   logic        window_ready;
+  logic        window_refused;
   logic [31:0] window_data;
+  logic        window_refusal_taken;
   logic [31:0] trace_status;
   logic [31:0] trace_frames;
   logic [47:0] trace_stop_spectrum;
@@ -62,7 +64,8 @@ module tb_trace;
     .trace_take(trace_take), .trace_spectrum(trace_spectrum),
     .trace_slot_valid(trace_slot_valid), .trace_slot_data(trace_slot_data),
     .window_request(window_request), .window_address(window_address),
-    .window_ready(window_ready), .window_data(window_data),
+    .window_ready(window_ready), .window_refused(window_refused), .window_data(window_data),
+    .window_refusal_taken(window_refusal_taken),
     .trace_status(trace_status), .trace_frames(trace_frames),
     .trace_stop_spectrum(trace_stop_spectrum),
     .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n),
@@ -92,6 +95,9 @@ module tb_trace;
   ) u_memory (
     .clk(pin_clk), .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n),
     .we_n(pin_we_n), .ba(pin_ba), .a(pin_a), .dqm(pin_dqm), .dq(pin_dq));
+
+  // The bench takes every answer at once, so a refusal counts one cycle after it
+  assign window_refusal_taken = window_ready && window_refused;
 
   // Results
   int passed = 0;
@@ -275,6 +281,7 @@ module tb_trace;
     #1 sdram_rst_n = 1'b1;
     tick();
     window_read(15'd0, data, answered);
+    tick();
     check(answered && data == 0 && refused_of() == 16'd2,
           "window read during SDRAM initialization refused");
     wait_ready();
@@ -356,6 +363,7 @@ module tb_trace;
     arm_trace(48'd9100);
     check(state_of() == DONE, "arm refused during initialization");
     window_read(15'd0, data, answered);
+    tick();
     check(answered && data == 0 && refused_of() == refused_before + 16'd1,
           "window read refused during initialization");
     wait_ready();
