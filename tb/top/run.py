@@ -617,6 +617,7 @@ def check_common(case, events, folder, expect, figures):
         if not ok:
             failures.append(f"counter {tag} = {got}, expected {op} {value}")
     figures["reads"] = reads
+    failures += check_registers(expect, reads)
 
     # MDIO frames as the PHY saw them on the pins
     if "mdio_frames" in expect:
@@ -631,6 +632,53 @@ def check_common(case, events, folder, expect, figures):
                 failures.append(f"MDIO frame {index}: seen {got}, expected {want}")
                 break
 
+    return failures
+
+
+def shown(value):
+    return f"{value} ({value:#x})" if value > 0xFFFF else str(value)
+
+
+def check_registers(expect, reads):
+    """Register words read over SPI, each rule on one read: a field of it equal to a number or
+    to the same field of another read, within a range, or risen by a set amount since
+    another read."""
+    failures = []
+    for rule in expect.get("registers", []):
+        msb, lsb = rule.get("bits", [31, 0])
+        name = rule["register"] + (f" [{msb}:{lsb}]" if (msb, lsb) != (31, 0) else "")
+        tag = rule["read"]
+        others = [other for other in (rule.get("eq"), rule.get("rise", [None])[0])
+                  if isinstance(other, str)]
+        missing = [t for t in [tag] + others if t not in reads]
+        if missing:
+            failures.append(f"{name}: read {missing[0]} missing")
+            continue
+
+        def field(at):
+            return reads[at] >> lsb & ((1 << (msb - lsb + 1)) - 1)
+
+        got = field(tag)
+        text = f"{name} read {shown(got)} at {tag}"
+        if isinstance(rule.get("eq"), str):
+            want = field(rule["eq"])
+            if got != want:
+                failures.append(f"{text}, expected {shown(want)} as read at {rule['eq']}")
+        elif "eq" in rule:
+            if got != rule["eq"]:
+                failures.append(f"{text}, expected {shown(rule['eq'])}")
+        elif "range" in rule:
+            low, high = rule["range"]
+            if not low <= got <= high:
+                failures.append(f"{text}, expected {shown(low)} to {shown(high)}")
+        elif "rise" in rule:
+            since, step = rule["rise"]
+            rise = got - field(since)
+            if rise != step:
+                failures.append(f"{text}, a rise of {rise} since {since}, expected a rise of "
+                                f"{step} (value {shown(field(since) + step)})")
+        else:
+            failures.append(f"{name} at {tag}: rule without eq, range or rise")
     return failures
 
 
@@ -1372,8 +1420,8 @@ def load_cases(suite, names):
 
 
 def self_test():
-    """The trace, simulator, skew, hold and down period checks on made-up runs, each of which
-    must pass or fail."""
+    """The trace, simulator, skew, hold, down period and register checks on made-up runs,
+    each of which must pass or fail."""
     import tempfile
 
     link, first, stored = 2, 4190, 3
@@ -1510,6 +1558,27 @@ def self_test():
             path.write_text(releases(times))
             outcomes.append((f"down period check, {name}",
                              check_down_period(period, Events(path), {}), should_pass))
+
+    # Register reads, TRACE_STATUS with its count in [31:16]
+    reads = {"armed": 0x0003_0001, "one": 0x0004_0001, "two": 0x0006_0001,
+             "low": 0xFFFF_FFFF, "high": 0, "high_again": 1}
+    status = {"register": "TRACE_STATUS", "bits": [31, 16]}
+    register_trials = [
+        ("count risen by 1", dict(status, read="one", rise=["armed", 1]), True),
+        ("count risen by 2 where 1 is expected", dict(status, read="two", rise=["one", 1]),
+         False),
+        ("state of 1 where 1 is expected", {"register": "TRACE_STATUS", "bits": [1, 0],
+                                            "read": "two", "eq": 1}, True),
+        ("word of ones", {"register": "SUBINT_LO", "read": "low", "eq": 0xFFFFFFFF}, True),
+        ("upper half of 1 where it must match an earlier 0",
+         {"register": "SUBINT_HI", "read": "high_again", "eq": "high"}, False),
+        ("word of ones outside 0 to 8", {"register": "SUBINT_LO", "read": "low",
+                                         "range": [0, 8]}, False),
+        ("read that never happened", {"register": "SUBINT_HI", "read": "late", "eq": 0}, False),
+    ]
+    for name, rule, should_pass in register_trials:
+        outcomes.append((f"register check, {name}",
+                         check_registers({"registers": [rule]}, reads), should_pass))
 
     for name, reasons, should_pass in outcomes:
         ok = not reasons if should_pass else bool(reasons)

@@ -266,6 +266,21 @@ class ScriptWriter:
             start = int(args[0], 0)
             out.append(self.register("start_subint", start))
             out.append(f"restart {start} {ADDRESS['CONTROL']:x} 1")
+        elif op == "read" and args[0] in ADDRESS:
+            # read <REGISTER> [tag], any register by its name in the map
+            out.append(f"read {ADDRESS[args[0]]:x} {args[1] if len(args) > 1 else args[0].lower()}")
+        elif op == "read_words":
+            # read_words <REGISTER> <words> <tag>: one transfer, events read <tag>_<word>
+            out.append(f"read_burst {ADDRESS[args[0]]:x} {int(args[1])} {args[2]}")
+        elif op == "read_cut":
+            # read_cut <REGISTER> <dummy bits> <tag>: chip select rises inside the dummy byte
+            if not 0 < int(args[1]) < 8:
+                raise ValueError(f"read_cut after {args[1]} dummy bits is not inside the byte")
+            out.append(f"read_cut {ADDRESS[args[0]]:x} {int(args[1])} {args[2]}")
+        elif op == "wait_corner":
+            # wait_corner <sub-int> [limit us]: until the corner turn has reached the sub-int
+            out.append(f"wait_corner {int(args[0], 0)} {args[1] if len(args) > 1 else 3000}")
+            out.append(f"mark corner{int(args[0], 0)}")
         elif op == "read" and args[0] in GLOBAL_COUNTERS:
             # read <register> [tag], the tag tells repeated reads apart
             address, tag = self.counter(args[0])

@@ -511,6 +511,19 @@ module tb_top;
     spi_end();
   endtask
 
+  // Read abandoned after part of the dummy byte
+  task automatic spi_read_cut(input logic [15:0] address, input int bits);
+    spi_begin(8'h03, address);
+    for (int b = 0; b < bits; b++) begin
+      spi_mosi = 1'b0;
+      #(spi_half_ps);
+      spi_sclk = 1'b1;
+      #(spi_half_ps);
+      spi_sclk = 1'b0;
+    end
+    spi_end();
+  endtask
+
   // Burst read of the trace window, one event line per 66 words read
   task automatic spi_read_records(input string tag, input int words);
     logic [7:0]  in_byte;
@@ -758,6 +771,10 @@ module tb_top;
         code = $sscanf(line, "%s %h %s", command, address, name);
         spi_read(address[15:0], readback);
         $fdisplay(events_file, "%0d read %s %0d", $time, name, readback);
+      end else if (command == "read_cut") begin
+        code = $sscanf(line, "%s %h %d %s", command, address, count, name);
+        spi_read_cut(address[15:0], count);
+        $fdisplay(events_file, "%0d read_cut %s %0d", $time, name, count);
       end else if (command == "read_after_core_reset") begin
         // SPI access that starts in the first core cycle after the reset is released
         code = $sscanf(line, "%s %h %s %f", command, address, name, limit);
@@ -837,6 +854,15 @@ module tb_top;
         readout_delay = core_cycle - number;
         if ($realtime >= amount) error($sformatf("no readout after sub-int %0d", sigma));
         $fdisplay(events_file, "%0d readout_delay %0d", $time, readout_delay);
+      end else if (command == "wait_corner") begin
+        // until the corner turn's current sub-int reaches sigma
+        code = $sscanf(line, "%s %d %f", command, sigma, limit);
+        amount = $realtime + limit * 1.0e6;
+        while (longint'(`TB_CHIP.corner_subint) < sigma && $realtime < amount)
+          @(posedge `TB_CORE_CLK);
+        if (longint'(`TB_CHIP.corner_subint) < sigma)
+          error($sformatf("time-out waiting for the corner turn to reach sub-int %0d", sigma));
+        $fdisplay(events_file, "%0d corner %0d", $time, `TB_CHIP.corner_subint);
       end else if (command == "measure_eth_release") begin
         // core cycles from the last SCLK edge of the release write to pf_accepting
         code = $sscanf(line, "%s %h %h", command, address, value);
