@@ -204,7 +204,11 @@ A write takes effect when its 32nd bit is received. ``spi_mosi`` is sampled on t
 edge of ``spi_sclk`` and ``spi_miso`` changes just after it, in the core clock. SCLK high
 and low times and the setup of ``spi_cs_n`` must each be at least two core clocks
 (36.4 ns). A read word is sampled eight SCLK periods before its first bit, so a counter
-shows its value at that moment. While the core is in reset the port ignores SCLK, and a
+shows its value at that moment. The port reads each next word ahead, but a read's side
+effects (the latch of a high half, the count of a refused window read) act only for a
+word whose first bit the host clocks. A word that is fetched ahead and not clocked, such
+as the one after the last word of a transfer, or the first word of a read cut in its
+dummy byte, changes nothing. While the core is in reset the port ignores SCLK, and a
 transfer that was in progress is dropped. The port then waits for ``spi_cs_n`` to rise
 before it takes a new command, so the first command after a reset must start with a
 new chip select.
@@ -362,7 +366,7 @@ except PACKETS_SENT to its reset value.
      - RO
      -
      - [31:0] of the corner turn's current sub-integration. Reading it latches
-       SUBINT_HI.
+       SUBINT_HI, with the upper bits sampled together with the word read.
    * - 0x0022
      - SUBINT_HI
      - RO
@@ -487,7 +491,8 @@ except PACKETS_SENT to its reset value.
      -
      - [1:0] state (0 idle, 1 armed, 2 capturing, 3 done), [2] SDRAM ready, [5:4]
        latched link, [10:8] stop reason (0 none, 1 full, 2 gap, 3 abort, 4 SDRAM reset,
-       5 FIFO overrun), [31:16] window reads refused during a capture (saturating)
+       5 FIFO overrun), [31:16] window words refused during a capture and clocked out
+       by the host (saturating). A read cut in its dummy byte counts nothing.
    * - 0x0084
      - TRACE_FRAMES
      - RO
@@ -514,7 +519,7 @@ except PACKETS_SENT to its reset value.
      - RO
      -
      - word TRACE_READ_ADDR + (address - 0x8000) of the trace memory, modulo its size.
-       Served only while the capture is idle or done.
+       Served only while the capture is idle or done. A refused word reads as zero.
 
 The trace memory begins with the spectrum number F of the first record (word 0 holds
 bits [31:0], word 1 bits [47:32] in its low half). Record n follows at word 2 + 64n and
