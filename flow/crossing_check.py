@@ -11,7 +11,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
-from collections import defaultdict
+from collections import defaultdict, deque
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CROSSING_TABLE = os.path.join(ROOT, "constraints", "crossings.csv")
@@ -50,6 +50,7 @@ SYNCHRONIZERS = [os.path.join(ROOT, "rtl", "lib", "common", "tc_sync.sv"),
 SELF_TEST_SOURCES = SYNCHRONIZERS + [os.path.join(ROOT, "rtl", "chip", "tc_cdc_handshake.sv"),
                                      os.path.join(CASE, "crossing_top.sv")]
 GLITCH_SOURCES = SYNCHRONIZERS + [os.path.join(CASE, "glitch_top.sv")]
+RESET_DOMAIN_SOURCES = SYNCHRONIZERS + [os.path.join(CASE, "reset_domain_top.sv")]
 
 
 class CheckError(Exception):
@@ -71,14 +72,19 @@ def dump_design(context, path):
         for port_name, port in cell.ports:
             if "CLK" in port_name and port.net is not None:
                 clocks[port_name] = port.net.name
-        # LUT contents and mode, and the reset polarity of a flip-flop
+        # LUT contents and mode, and the reset mode and polarity of a register
         # (nextpnr's iterators cannot feed a comprehension)
         params = {}
-        if cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
+        if cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
             for key, value in cell.params:
                 params[key] = str(value)
+        # RTL file and line of a register, for the reset domain report
+        source = None
+        for key, value in cell.attrs:
+            if key == "src":
+                source = str(value)
         cells[name] = {"type": cell.type, "bel": str(cell.bel) if cell.bel else None,
-                       "clocks": clocks, "params": params}
+                       "clocks": clocks, "params": params, "source": source}
     nets = []
     for _, net in context.nets:
         if net.driver.cell is None:
@@ -183,10 +189,14 @@ class Design:
         self.cells = dump["cells"]
         self.driver = {}
         self.inputs = defaultdict(list)
+        self.users = defaultdict(list)
+        self.outputs = defaultdict(list)
         for cell, port, users in dump["nets"]:
+            self.outputs[cell].append(port)
             for user, user_port, delay in users:
                 self.driver[(user, user_port)] = (cell, port, delay)
                 self.inputs[user].append(user_port)
+                self.users[(cell, port)].append((user, user_port))
 
         # Clocked outputs and checks, and combinational arcs by output
         self.clocked = defaultdict(dict)
@@ -217,6 +227,13 @@ class Design:
                 elif text.startswith(("(SETUP ", "(HOLD ", "(RECOVERY", "(REMOVAL")):
                     raise CheckError("SDF check not understood: %s" % text)
         require(self.clocked, "the SDF has no clocked cell")
+
+        # Combinational arcs by input, for paths followed forwards
+        self.onward = defaultdict(list)
+        for cell, outputs in self.arcs.items():
+            for output, sources in outputs.items():
+                for source, _ in sources:
+                    self.onward[(cell, source)].append(output)
 
     def clock_of(self, cell, pin):
         net = self.cells[cell]["clocks"].get(pin)
@@ -516,6 +533,160 @@ def measure(design, row, clocks):
     return result, launch, capture
 
 
+# Reset domains
+
+def reset_sources(design, cell, port):
+    """Flip-flops, pins and hard cells behind an input pin, through combinational cells."""
+    found = set()
+    driver = design.driver[(cell, port)]
+    design.cone(driver[0], driver[1], lambda c, p: not design.arcs.get(c, {}).get(p), found,
+                set())
+    return sorted(found)
+
+
+def source_line(design, cell):
+    """File and line of the RTL behind a cell as yosys noted them, or its instance where
+    only yosys's own cell library is named."""
+    for entry in (design.cells[cell].get("source") or "").split("|"):
+        match = re.match(r"(.*):(\d+)", entry)
+        if match and "/share/yosys/" not in match.group(1):
+            return "%s:%s" % (os.path.basename(match.group(1)), match.group(2))
+    return "instance %s" % re.sub(r"\[\d+\]", "[*]", cell.rsplit(".", 1)[0] if "." in cell
+                                  else "top")
+
+
+def storage_kind(design, cell):
+    info = design.cells[cell]
+    if info["type"] == "TRELLIS_COMB":
+        return "distributed RAM" if info["params"].get("MODE") == "DPRAM" else \
+            info["params"].get("MODE", "LOGIC")
+    return "block RAM" if info["type"] == "DP16KD" else \
+        "I/O register" if "IOLOGIC" in info["type"] else info["type"]
+
+
+def reset_domain(design, row, launch, clocks, synchronized):
+    """Flip-flops of the capture clock that a reset assertion clears, and the clocked inputs
+    of that clock which take their outputs without being cleared with them.
+
+    A flip-flop is cleared when its asynchronous reset is reached through combinational
+    cells from a launch cell or from a flip-flop already cleared, so a reset synchronizer
+    passes the assertion on. Outputs are followed along the SDF's combinational arcs (LUTs,
+    carry cells, wide-function muxes, distributed RAM reads and the RAM write cell) to the
+    first input with a setup check. An output pin or a hard cell input without a check ends
+    a path unjudged.
+    """
+    from_net = None if row["from_clock"] == ASYNC else clock_net(clocks[row["from_clock"]])
+    to_net = clock_net(clocks[row["to_clock"]])
+    result = {"crossing": row["crossing"], "from_clock": row["from_clock"],
+              "to_clock": row["to_clock"], "cleared": 0, "cleared_cells": [], "failing": [],
+              "unjudged": [], "synchronized": [], "other_clock": 0, "unclocked_ends": 0,
+              "reasons": []}
+
+    # Flip-flops and I/O registers in asynchronous reset mode
+    def asynchronous(cell):
+        return design.cells[cell]["params"].get("SRMODE") == "ASYNC"
+
+    def reset_driven(cell):
+        driver = design.driver.get((cell, "LSR"))
+        return driver is not None and not design.is_constant(*driver[:2])
+
+    if not launch:
+        result["reasons"].append("reset domain: the launch pattern matches no cell")
+        return result
+
+    # Launch outputs: clocked ones on the launch clock, every output of a pin or PLL
+    if from_net is None:
+        starts = [(cell, port) for cell in sorted(launch) for port in design.outputs[cell]]
+    else:
+        starts = [(cell, port) for cell in sorted(launch)
+                  for port, (pin, _) in sorted(design.clocked.get(cell, {}).items())
+                  if design.clock_of(cell, pin) == from_net]
+
+    # Cleared flip-flops, to a fixed point through the reset synchronizers
+    cleared = set()
+    seen = set(starts)
+    queue = deque(starts)
+    while queue:
+        for user, pin in design.users.get(queue.popleft(), []):
+            if "CLK" in pin:
+                continue
+            following = list(design.onward.get((user, pin), []))
+            if pin == "LSR" and asynchronous(user) and user not in cleared and \
+                    design.clock_of(user, "CLK") == to_net:
+                cleared.add(user)
+                following += list(design.clocked.get(user, {}))
+            for output in following:
+                if (user, output) not in seen:
+                    seen.add((user, output))
+                    queue.append((user, output))
+    result["cleared"] = len(cleared)
+    result["cleared_cells"] = sorted(cleared)
+    if not cleared:
+        result["reasons"].append("reset domain: the launch cells clear no flip-flop of clock %s"
+                                 % row["to_clock"])
+        return result
+
+    # First clocked inputs after the cleared flip-flops, with one shortest path to each
+    before = {}
+    for cell in sorted(cleared):
+        for port in design.clocked.get(cell, {}):
+            before[(cell, port)] = None
+    queue = deque(before)
+    reached = {}
+    while queue:
+        cell, port = queue.popleft()
+        for user, pin in design.users.get((cell, port), []):
+            if "CLK" in pin:
+                continue
+            following = design.onward.get((user, pin), [])
+            for output in following:
+                if (user, output) not in before:
+                    before[(user, output)] = ((cell, port), pin)
+                    queue.append((user, output))
+            if design.cells[user]["type"] == "TRELLIS_FF" or pin in design.checks.get(user, {}):
+                reached.setdefault(user, (pin, (cell, port)))
+            elif not following:
+                result["unclocked_ends"] += 1
+
+    def path(sink):
+        pin, (cell, port) = reached[sink]
+        steps = ["%s.%s" % (sink, pin)]
+        while before[(cell, port)] is not None:
+            previous, through = before[(cell, port)]
+            steps.append("%s.%s>%s" % (cell, through, port))
+            cell, port = previous
+        steps.append("%s.%s" % (cell, port))
+        return " -> ".join(reversed(steps))
+
+    # A sink that keeps an asynchronous reset of its own holds state through this one
+    for sink, (pin, _) in sorted(reached.items()):
+        if sink in cleared:
+            continue
+        flop = design.cells[sink]["type"] == "TRELLIS_FF"
+        clock = design.clock_of(sink, "CLK" if flop else design.checks[sink][pin][0])
+        if clock != to_net:
+            result["other_clock"] += 1
+        elif sink in synchronized:
+            result["synchronized"].append(sink)
+        elif asynchronous(sink) and reset_driven(sink):
+            result["failing"].append({"sink": sink, "source": source_line(design, sink),
+                                      "reset": reset_sources(design, sink, "LSR"),
+                                      "path": path(sink)})
+        else:
+            kind = ("synchronous reset" if reset_driven(sink) else "no reset") if flop else \
+                storage_kind(design, sink)
+            result["unjudged"].append({"sink": sink, "source": source_line(design, sink),
+                                       "kind": kind, "path": path(sink)})
+    if result["failing"]:
+        example = result["failing"][0]
+        result["reasons"].append(
+            "reset domain: %d flip-flop%s of clock %s with an asynchronous reset from another "
+            "source take%s the output of a flip-flop that this reset clears, for example %s" %
+            (len(result["failing"]), "s" if len(result["failing"]) > 1 else "", row["to_clock"],
+             "" if len(result["failing"]) > 1 else "s", example["path"]))
+    return result
+
+
 def cross_clock_paths(design):
     """Every path between clocked cells of two clocks: the worst figure of each clock pair
     and the launch cells behind each capture pin."""
@@ -615,6 +786,18 @@ def evaluate(design, rows, clocks, nextpnr):
         result, launch, capture = measure(design, row, clocks)
         results.append(result)
         members.append((launch, capture))
+
+    # Reset domains, where every reset assertion comes from another clock or from outside
+    synchronized = {cell for row, result in zip(rows, results) if row["rule"] == "synchronized"
+                    for cell in result["captured"]}
+    domains = []
+    for row, result, (launch, _) in zip(rows, results, members):
+        if row["rule"] == "reset":
+            domain = reset_domain(design, row, launch, clocks, synchronized)
+            domains.append(domain)
+            result["reasons"] += domain["reasons"]
+            if domain["reasons"]:
+                result["status"] = "FAIL"
         failures += [(row["crossing"], reason) for reason in result["reasons"]]
 
     # Every path between two clocks must belong to a listed crossing
@@ -640,7 +823,7 @@ def evaluate(design, rows, clocks, nextpnr):
         if not agree:
             failures.append(("clock pair", "%s -> %s: measured %s, nextpnr %s" %
                              (pair[0], pair[1], figure(ours), figure(theirs))))
-    return {"crossings": results, "clock_pairs": pair_rows,
+    return {"crossings": results, "clock_pairs": pair_rows, "reset_domains": domains,
             "unlisted": {"%s -> %s" % key: sorted("%s -> %s.%s" % path for path in found)
                          for key, found in unlisted.items()},
             "failures": [{"where": where, "reason": reason} for where, reason in failures]}
@@ -691,11 +874,47 @@ def print_result(result):
                                       worst["capture"], worst["capture_pin"], worst["capture_at"],
                                       worst["clock_to_out_ns"], worst["routing_ns"],
                                       worst["logic_ns"], worst["setup_ns"]))
+    print_domains(result["reset_domains"])
     for pair in result["clock_pairs"]:
         print("clock pair %s -> %s: measured %s, nextpnr %s" %
               (pair["from"], pair["to"], figure(pair["measured_ns"]), figure(pair["nextpnr_ns"])))
     for failure in result["failures"]:
         print("FAIL %s: %s" % (failure["where"], failure["reason"]))
+
+
+def print_domains(domains):
+    """One line per row, then its failing and unjudged sinks by RTL line, each group with
+    one example path. Every sink and its path is in the JSON result."""
+    for domain in domains:
+        kinds = defaultdict(int)
+        for sink in domain["unjudged"]:
+            kinds[sink["kind"]] += 1
+        status = "FAIL" if domain["failing"] else "ERROR" if domain["reasons"] else "pass"
+        print("reset domain %s (%s -> %s): %d cleared, %d failing, %d unjudged%s, "
+              "%d synchronizer inputs, %d inputs on other clocks, %d ends at pins or hard "
+              "cells, %s" %
+              (domain["crossing"], domain["from_clock"], domain["to_clock"], domain["cleared"],
+               len(domain["failing"]), len(domain["unjudged"]),
+               " (%s)" % ", ".join("%s %d" % item for item in sorted(kinds.items()))
+               if kinds else "", len(domain["synchronized"]), domain["other_clock"],
+               domain["unclocked_ends"], status))
+        if status == "ERROR":
+            print("  error: %s" % domain["reasons"][0])
+        for label, sinks in (("fail", domain["failing"]), ("unjudged", domain["unjudged"])):
+            groups = defaultdict(list)
+            for sink in sinks:
+                groups[(sink["source"], sink.get("kind", ""))].append(sink)
+            for (source, kind), members in sorted(groups.items()):
+                example = members[0]
+                reset = " with its own reset from %s" % " ".join(example["reset"]) \
+                    if "reset" in example else ""
+                print("  %s %d at %s%s%s: %s" % (label, len(members), source,
+                                                 " (%s)" % kind if kind else "", reset,
+                                                 example["path"]))
+    if any(domain["unjudged"] for domain in domains):
+        print("note: the reset domain rule does not judge a flip-flop without an asynchronous "
+              "reset, or a RAM, that takes the output of a cleared flip-flop, so such sinks "
+              "are listed as unjudged and never fail it")
 
 
 def routed_check(args):
@@ -773,14 +992,14 @@ def write_captures(args):
 
 # Self-test on a small routed design
 
-def route_case(build, top, sources):
+def route_case(build, top, sources, parameters=""):
     require(shutil.which("yosys"), "yosys is not installed")
     os.makedirs(build, exist_ok=True)
     for name in (top + ".json", "routed.json", "report.json"):
         if os.path.exists(os.path.join(build, name)):
             os.remove(os.path.join(build, name))
-    script = "read_slang %s --top %s; synth_ecp5 -top %s; write_json %s.json" % \
-        (" ".join(sources), top, top, top)
+    script = "read_slang %s --top %s %s; synth_ecp5 -top %s; write_json %s.json" % \
+        (" ".join(sources), top, parameters, top, top)
     completed = subprocess.run(["yosys", "-q", "-l", "synth.log", "-p", script], cwd=build,
                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
                                timeout=300)
@@ -966,6 +1185,71 @@ def self_test():
         edited_table(glitch_table, path, term_on_stop)
         refused("term on a synchronized row", path, "belong to reset assertions only")
 
+    # Reset domains, in a third design built once for each form of the count
+    reset_table = os.path.join(CASE, "reset_domain_crossings.csv")
+    designs = {}
+    synchronizer_row = {"crossing": "linked_level", "from_clock": ASYNC, "to_clock": "b",
+                        "launch": "linked_TRELLIS_FF_Q",
+                        "capture": "g_synchronized.u_linked_sync.meta_TRELLIS_FF_Q",
+                        "bound_ns": "none", "source": "level"}
+
+    def domain_case(label, sink, expected, edit=None, others=()):
+        """expected: the reason words of the only row that fails, besides the failures named
+        in others, or None for a clean pass. Returns the reset domain of side_reset."""
+        build = os.path.join(SELF_TEST_BUILD, "reset_" + sink)
+        if sink not in designs:
+            route_case(build, "reset_domain_top", RESET_DOMAIN_SOURCES, '-G SINK="%s"' % sink)
+            designs[sink] = load_design(build)
+        print("== %s" % label)
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "crossings.csv")
+            edited_table(reset_table, path, edit or (lambda rows: rows))
+            rows = read_table(path, clocks, {})
+        result = evaluate(designs[sink], rows, clocks, nextpnr_pairs(build))
+        print_result(result)
+        found = [(f["where"], f["reason"]) for f in result["failures"]]
+        if expected is None:
+            good = not found
+        else:
+            good = {where for where, _ in found} - set(others) == {"side_reset"} and \
+                any(expected in reason for _, reason in found)
+        record(label, good)
+        return [domain for domain in result["reset_domains"]
+                if domain["crossing"] == "side_reset"][0]
+
+    domain = domain_case("count with its own asynchronous reset fails", "async",
+                         "asynchronous reset from another source")
+    record("failing count named with its path from the flag",
+           sorted(sink["sink"] for sink in domain["failing"]) ==
+           ["count_TRELLIS_FF_Q%s" % suffix for suffix in ("", "_1", "_2", "_3")] and
+           all(sink["path"].startswith("linked_TRELLIS_FF_Q.Q -> ") for sink in domain["failing"]))
+    domain = domain_case("count cleared with the flag passes", "cleared", None)
+    record("count cleared with the flag",
+           any(name.startswith("count_") for name in domain["cleared_cells"]))
+    domain = domain_case("count with a synchronous reset passes", "sync", None)
+    record("count with a synchronous reset listed as unjudged",
+           len(domain["unjudged"]) == 4 and
+           all(sink["kind"] == "synchronous reset" for sink in domain["unjudged"]))
+    domain_case("unlisted synchronizer on the flag fails", "synchronizer",
+                "asynchronous reset from another source")
+    domain = domain_case("listed synchronizer on the flag passes", "synchronizer", None,
+                         lambda rows: rows + [synchronizer_row])
+    record("synchronizer input allowed",
+           domain["synchronized"] == ["g_synchronized.u_linked_sync.meta_TRELLIS_FF_Q"])
+
+    def launch_of_side_reset(text):
+        def edit(rows):
+            rows[0]["launch"] = text
+            return rows
+        return edit
+
+    # The reset gate's path is then unlisted too
+    domain_case("reset that clears nothing fails", "async", "clear no flip-flop",
+                launch_of_side_reset("u_a_reset.chain_TRELLIS_FF_Q"), ["unlisted"])
+    domain_case("reset launch that matches nothing fails", "async",
+                "reset domain: the launch pattern matches no cell",
+                launch_of_side_reset("u_missing.chain_*"), ["unlisted"])
+
     # Every row of the device table has a path rule
     with open(CROSSING_TABLE, newline="") as handle:
         unruled = [row["crossing"] for row in csv.DictReader(handle)
@@ -1003,6 +1287,14 @@ selects the path rule:
 
 Every row fails when its capture globs also match a cell that no launch cell reaches.
 The captures command writes the capture cells of the held words as one design has them.
+
+A reset assertion also has a reset domain on its to_clock: the flip-flops whose
+asynchronous reset its launch cells reach through combinational cells, directly or
+through the output of a flip-flop already in the domain. The row fails when the domain
+is empty, or when a flip-flop in it reaches, through combinational cells, a flip-flop of
+the same clock outside it that has an asynchronous reset from another source, unless
+that flip-flop is the capture of a synchronized row. A flip-flop with no reset or a
+synchronous one, and a RAM, are listed as unjudged and never fail the row.
 """
 
 
