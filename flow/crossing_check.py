@@ -16,7 +16,9 @@ from collections import defaultdict, deque
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CROSSING_TABLE = os.path.join(ROOT, "constraints", "crossings.csv")
 CLOCK_TABLE = os.path.join(ROOT, "constraints", "clock_table.csv")
+KEPT_TABLE = os.path.join(ROOT, "constraints", "reset_kept.csv")
 TABLE_COLUMNS = ["crossing", "from_clock", "to_clock", "launch", "capture", "bound_ns", "source"]
+KEPT_COLUMNS = ["row", "sink", "reason"]
 
 DEVICE_FLAGS = ["--85k", "--package", "CABGA756", "--speed", "8"]
 NEXTPNR_TIMEOUT = 1200
@@ -125,13 +127,16 @@ def glob_pattern(text):
     return re.compile("(?:%s)$" % "|".join(parts)), full
 
 
-def read_table(path, clocks, unresolved):
-    require(os.path.exists(path), "missing crossing table %s" % path)
+def read_csv(path, columns, kind):
+    require(os.path.exists(path), "missing %s %s" % (kind, path))
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
-        require(reader.fieldnames == TABLE_COLUMNS,
-                "%s: header must be %s" % (path, ",".join(TABLE_COLUMNS)))
-        rows = list(reader)
+        require(reader.fieldnames == columns, "%s: header must be %s" % (path, ",".join(columns)))
+        return list(reader)
+
+
+def read_table(path, clocks, unresolved):
+    rows = read_csv(path, TABLE_COLUMNS, "crossing table")
     require(rows, "%s lists no crossing" % path)
     seen = set()
     for number, row in enumerate(rows, start=2):
@@ -166,6 +171,19 @@ def read_table(path, clocks, unresolved):
         row["capture_pattern"] = glob_pattern(row["capture"])
         row["rule"] = PATH_RULES.get(row["source"])
     return rows
+
+
+def read_kept(path):
+    """Allowances of the reset domain rule: failing sinks whose safety is argued in words."""
+    allowances = read_csv(path, KEPT_COLUMNS, "allowance table")
+    for number, allowance in enumerate(allowances, start=2):
+        where = "%s line %d" % (os.path.basename(path), number)
+        require(None not in allowance and all(allowance.get(column) for column in KEPT_COLUMNS),
+                "%s: every line needs a row, a sink and a reason" % where)
+        allowance["where"] = where
+        allowance["row_pattern"] = glob_pattern(allowance["row"])[0]
+        allowance["sink_pattern"] = glob_pattern(allowance["sink"])[0]
+    return allowances
 
 
 # The routed design
@@ -579,8 +597,8 @@ def reset_domain(design, row, launch, clocks, synchronized):
     to_net = clock_net(clocks[row["to_clock"]])
     result = {"crossing": row["crossing"], "from_clock": row["from_clock"],
               "to_clock": row["to_clock"], "cleared": 0, "cleared_cells": [], "failing": [],
-              "unjudged": [], "synchronized": [], "other_clock": 0, "unclocked_ends": 0,
-              "reasons": []}
+              "argued": [], "unjudged": [], "synchronized": [], "other_clock": 0,
+              "unclocked_ends": 0, "reasons": []}
 
     # Flip-flops and I/O registers in asynchronous reset mode
     def asynchronous(cell):
@@ -677,14 +695,39 @@ def reset_domain(design, row, launch, clocks, synchronized):
                 storage_kind(design, sink)
             result["unjudged"].append({"sink": sink, "source": source_line(design, sink),
                                        "kind": kind, "path": path(sink)})
-    if result["failing"]:
-        example = result["failing"][0]
-        result["reasons"].append(
+    return result
+
+
+def argue(domain, allowances):
+    """Take the failing sinks that an allowance of this row matches, by RTL line or by cell
+    name, off the fail list. The first allowance that matches a sink argues it, and an
+    allowance of this row that argues no sink is stale."""
+    mine = [allowance for allowance in allowances
+            if allowance["row_pattern"].match(domain["crossing"])]
+    used = set()
+    failing = []
+    for sink in domain["failing"]:
+        allowance = next((allowance for allowance in mine
+                          if allowance["sink_pattern"].match(sink["source"]) or
+                          allowance["sink_pattern"].match(sink["sink"])), None)
+        if allowance is None:
+            failing.append(sink)
+            continue
+        used.add(allowance["where"])
+        domain["argued"].append(dict(sink, reason=allowance["reason"],
+                                     allowance=allowance["where"]))
+    domain["failing"] = failing
+    for allowance in mine:
+        if allowance["where"] not in used:
+            domain["reasons"].append("reset domain: the allowance for %s on %s matches no "
+                                     "failing sink, so it is stale" %
+                                     (allowance["sink"], allowance["where"]))
+    if failing:
+        domain["reasons"].append(
             "reset domain: %d flip-flop%s of clock %s with an asynchronous reset from another "
             "source take%s the output of a flip-flop that this reset clears, for example %s" %
-            (len(result["failing"]), "s" if len(result["failing"]) > 1 else "", row["to_clock"],
-             "" if len(result["failing"]) > 1 else "s", example["path"]))
-    return result
+            (len(failing), "s" if len(failing) > 1 else "", domain["to_clock"],
+             "" if len(failing) > 1 else "s", failing[0]["path"]))
 
 
 def cross_clock_paths(design):
@@ -777,7 +820,7 @@ def resolve_clocks(design, unresolved):
                 "design" % (where, name))
 
 
-def evaluate(design, rows, clocks, nextpnr):
+def evaluate(design, rows, clocks, nextpnr, allowances=()):
     """Judge every listed crossing, the clock pairs and the paths that no row lists."""
     failures = []
     results = []
@@ -794,11 +837,16 @@ def evaluate(design, rows, clocks, nextpnr):
     for row, result, (launch, _) in zip(rows, results, members):
         if row["rule"] == "reset":
             domain = reset_domain(design, row, launch, clocks, synchronized)
+            argue(domain, allowances)
             domains.append(domain)
             result["reasons"] += domain["reasons"]
             if domain["reasons"]:
                 result["status"] = "FAIL"
         failures += [(row["crossing"], reason) for reason in result["reasons"]]
+    for allowance in allowances:
+        if not any(allowance["row_pattern"].match(domain["crossing"]) for domain in domains):
+            failures.append(("reset allowances", "%s names %s, which matches no reset "
+                             "assertion of the table" % (allowance["where"], allowance["row"])))
 
     # Every path between two clocks must belong to a listed crossing
     names = {clock_net(net): name for name, net in clocks.items()}
@@ -890,16 +938,23 @@ def print_domains(domains):
         for sink in domain["unjudged"]:
             kinds[sink["kind"]] += 1
         status = "FAIL" if domain["failing"] else "ERROR" if domain["reasons"] else "pass"
-        print("reset domain %s (%s -> %s): %d cleared, %d failing, %d unjudged%s, "
+        print("reset domain %s (%s -> %s): %d cleared, %d failing, %d argued, %d unjudged%s, "
               "%d synchronizer inputs, %d inputs on other clocks, %d ends at pins or hard "
               "cells, %s" %
               (domain["crossing"], domain["from_clock"], domain["to_clock"], domain["cleared"],
-               len(domain["failing"]), len(domain["unjudged"]),
+               len(domain["failing"]), len(domain["argued"]), len(domain["unjudged"]),
                " (%s)" % ", ".join("%s %d" % item for item in sorted(kinds.items()))
                if kinds else "", len(domain["synchronized"]), domain["other_clock"],
                domain["unclocked_ends"], status))
         if status == "ERROR":
-            print("  error: %s" % domain["reasons"][0])
+            for reason in domain["reasons"]:
+                print("  error: %s" % reason)
+        argued = defaultdict(list)
+        for sink in domain["argued"]:
+            argued[(sink["allowance"], sink["source"])].append(sink)
+        for (allowance, source), members in sorted(argued.items()):
+            print("  argued, not checked: %d at %s (%s): %s" %
+                  (len(members), source, allowance, members[0]["reason"]))
         for label, sinks in (("fail", domain["failing"]), ("unjudged", domain["unjudged"])):
             groups = defaultdict(list)
             for sink in sinks:
@@ -921,19 +976,24 @@ def routed_check(args):
     clocks = read_clocks(args.clocks)
     unresolved = {}
     rows = read_table(args.table, clocks, unresolved)
+
+    # The allowances belong to the device table
+    kept = args.kept or (KEPT_TABLE if os.path.abspath(args.table) == CROSSING_TABLE else None)
+    allowances = read_kept(kept) if kept else []
     failed = 0
     for seed_dir in args.seeds:
         print("== %s" % seed_dir)
         try:
             design = load_design(seed_dir)
             resolve_clocks(design, unresolved)
-            result = evaluate(design, rows, clocks, nextpnr_pairs(seed_dir))
+            result = evaluate(design, rows, clocks, nextpnr_pairs(seed_dir), allowances)
         except CheckError as error:
             print("FAIL %s" % error)
             failed += 1
             continue
         print_result(result)
         result["table"] = os.path.relpath(args.table, ROOT)
+        result["kept"] = os.path.relpath(kept, ROOT) if kept else None
         with open(os.path.join(seed_dir, RESULT_FILE), "w") as handle:
             json.dump(result, handle, indent=1)
         if result["failures"]:
@@ -1193,9 +1253,10 @@ def self_test():
                         "capture": "g_synchronized.u_linked_sync.meta_TRELLIS_FF_Q",
                         "bound_ns": "none", "source": "level"}
 
-    def domain_case(label, sink, expected, edit=None, others=()):
-        """expected: the reason words of the only row that fails, besides the failures named
-        in others, or None for a clean pass. Returns the reset domain of side_reset."""
+    def domain_case(label, sink, expected, edit=None, others=(), kept=(), failing="side_reset"):
+        """expected: the reason words of the only failure, at the row or place failing,
+        besides the failures named in others, or None for a clean pass. kept holds the
+        lines of an allowance table. Returns the reset domain of side_reset."""
         build = os.path.join(SELF_TEST_BUILD, "reset_" + sink)
         if sink not in designs:
             route_case(build, "reset_domain_top", RESET_DOMAIN_SOURCES, '-G SINK="%s"' % sink)
@@ -1205,13 +1266,19 @@ def self_test():
             path = os.path.join(folder, "crossings.csv")
             edited_table(reset_table, path, edit or (lambda rows: rows))
             rows = read_table(path, clocks, {})
-        result = evaluate(designs[sink], rows, clocks, nextpnr_pairs(build))
+            path = os.path.join(folder, "reset_kept.csv")
+            with open(path, "w", newline="") as handle:
+                writer = csv.writer(handle, lineterminator="\n")
+                writer.writerow(KEPT_COLUMNS)
+                writer.writerows(kept)
+            allowances = read_kept(path)
+        result = evaluate(designs[sink], rows, clocks, nextpnr_pairs(build), allowances)
         print_result(result)
         found = [(f["where"], f["reason"]) for f in result["failures"]]
         if expected is None:
             good = not found
         else:
-            good = {where for where, _ in found} - set(others) == {"side_reset"} and \
+            good = {where for where, _ in found} - set(others) == {failing} and \
                 any(expected in reason for _, reason in found)
         record(label, good)
         return [domain for domain in result["reset_domains"]
@@ -1223,6 +1290,25 @@ def self_test():
            sorted(sink["sink"] for sink in domain["failing"]) ==
            ["count_TRELLIS_FF_Q%s" % suffix for suffix in ("", "_1", "_2", "_3")] and
            all(sink["path"].startswith("linked_TRELLIS_FF_Q.Q -> ") for sink in domain["failing"]))
+
+    # Allowances, by the RTL line that the failing count gives and by cell name
+    count_line = domain["failing"][0]["source"] if domain["failing"] else "no failing count"
+    reason = "The count is argued here."
+    domain = domain_case("count argued by its RTL line passes", "async", None,
+                         kept=[("side_*", count_line, reason)])
+    record("argued count listed with its reason",
+           len(domain["argued"]) == 4 and not domain["failing"] and
+           all(sink["reason"] == reason for sink in domain["argued"]))
+    domain_case("count argued by its cell names passes", "async", None,
+                kept=[("side_reset", "count_TRELLIS_FF_Q*", reason)])
+    domain_case("allowance on a row without failing sinks fails", "cleared", "is stale",
+                kept=[("side_reset", count_line, reason)])
+    domain_case("allowance beside the one that argues the count fails", "async", "is stale",
+                kept=[("side_reset", count_line, reason),
+                      ("side_reset", "reset_domain_top.sv:1", reason)])
+    domain_case("allowance on no reset assertion fails", "async", "matches no reset assertion",
+                kept=[("side_reset", count_line, reason), ("missing_reset", count_line, reason)],
+                failing="reset allowances")
     domain = domain_case("count cleared with the flag passes", "cleared", None)
     record("count cleared with the flag",
            any(name.startswith("count_") for name in domain["cleared_cells"]))
@@ -1257,6 +1343,15 @@ def self_test():
     print("== path rules of %s" % os.path.relpath(CROSSING_TABLE, ROOT))
     print("rows without a path rule: %s" % (" ".join(unruled) or "none"))
     record("every device row has a path rule", not unruled)
+
+    # Every allowance of the device names reset assertions of its table
+    resets = [row["crossing"] for row in read_table(CROSSING_TABLE, read_clocks(CLOCK_TABLE), {})
+              if row["rule"] == "reset"]
+    unmatched = [allowance["where"] for allowance in read_kept(KEPT_TABLE)
+                 if not any(allowance["row_pattern"].match(name) for name in resets)]
+    print("== allowances of %s" % os.path.relpath(KEPT_TABLE, ROOT))
+    print("allowances on no reset assertion: %s" % (" ".join(unmatched) or "none"))
+    record("every device allowance names a reset assertion", not unmatched)
 
     passed = sum(outcomes)
     print("crossing self-test: %d of %d cases as expected" % (passed, len(outcomes)))
@@ -1295,6 +1390,13 @@ is empty, or when a flip-flop in it reaches, through combinational cells, a flip
 the same clock outside it that has an asynchronous reset from another source, unless
 that flip-flop is the capture of a synchronized row. A flip-flop with no reset or a
 synchronous one, and a RAM, are listed as unjudged and never fail the row.
+
+The allowance table (--kept) has the columns row, sink and reason. row is a glob on
+crossing names, and sink a glob on the RTL file and line by which the rule groups the
+failing flip-flops (tc_link_counters.sv:35) or on their cell names. A failing flip-flop
+that an allowance matches is printed as argued with that reason, and it does not fail
+the row. The first matching allowance takes it. An allowance that matches no failing
+flip-flop of one of its rows, or no reset assertion at all, fails the seed.
 """
 
 
@@ -1307,6 +1409,8 @@ def main():
                             formatter_class=argparse.RawDescriptionHelpFormatter)
     routed.add_argument("--table", default=CROSSING_TABLE)
     routed.add_argument("--clocks", default=CLOCK_TABLE)
+    routed.add_argument("--kept", help="allowance table of the reset domain rule (default: "
+                        "constraints/reset_kept.csv with the device table, none with another)")
     routed.add_argument("seeds", nargs="+")
     sub.add_parser("self-test", help="route a small design and check the check on it")
     captures = sub.add_parser("captures", help="write the capture cells of every held word "
