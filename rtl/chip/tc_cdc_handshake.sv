@@ -5,9 +5,10 @@
 // destination captures the holding register when it sees req change and
 // flips ack back, and the source then takes a fresh copy. The word crosses
 // continuously, so the destination always holds a whole word the source had a
-// few cycles earlier. We wait a short settle count after a reset of either
-// side, so the source never reloads the holding register while the other side
-// could still be capturing it.
+// few cycles earlier. Each side also has a synchronous clear that acts like its
+// reset. We wait a short settle count after a reset or clear of either side,
+// so the source never reloads the holding register while the other side could
+// still be capturing it, and the synchronizers need no clear.
 module tc_cdc_handshake #(
   parameter int               WIDTH         = 32,
   parameter logic [WIDTH-1:0] RESET_VALUE   = '0,
@@ -15,11 +16,13 @@ module tc_cdc_handshake #(
 ) (
   input  wire logic             src_clk,
   input  wire logic             src_rst_n,
+  input  wire logic             src_clear,
   input  wire logic             src_hold,
   input  wire logic [WIDTH-1:0] src_data,
 
   input  wire logic             dst_clk,
   input  wire logic             dst_rst_n,
+  input  wire logic             dst_clear,
   output logic      [WIDTH-1:0] dst_data,
   output logic                  dst_valid
 );
@@ -41,10 +44,13 @@ module tc_cdc_handshake #(
 
   // The source raises src_hold ahead of its own reset, so the holding register is never
   // loaded in the cycle in which that reset asserts
-  assign src_load = (src_settle == SETTLE_DONE) && (req == ack_sync) && !src_hold;
+  assign src_load = (src_settle == SETTLE_DONE) && (req == ack_sync) && !src_clear && !src_hold;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
+      src_settle <= '0;
+      req        <= 1'b0;
+    end else if (src_clear) begin
       src_settle <= '0;
       req        <= 1'b0;
     end else begin
@@ -66,6 +72,11 @@ module tc_cdc_handshake #(
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
+      dst_settle <= '0;
+      ack        <= 1'b0;
+      dst_data   <= RESET_VALUE;
+      dst_valid  <= 1'b0;
+    end else if (dst_clear) begin
       dst_settle <= '0;
       ack        <= 1'b0;
       dst_data   <= RESET_VALUE;

@@ -57,8 +57,9 @@ module tc_eth (
 
   // Header fields into the Ethernet clock
   tc_cdc_handshake #(.WIDTH($bits(header_t)), .RESET_VALUE(HEADER_RESET)) u_header_cross (
-    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_hold(write_stop), .src_data(core_header),
-    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),  .dst_data(eth_header),
+    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_clear(1'b0), .src_hold(write_stop),
+    .src_data(core_header),
+    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),  .dst_clear(1'b0), .dst_data(eth_header),
     .dst_valid(eth_header_valid));
 
   // Packet FIFO
@@ -96,9 +97,9 @@ module tc_eth (
   tc_sync u_stop_sync (.clk(eth_clk), .rst_n(eth_rst_n), .d(eth_write_stop), .q(eth_stop_seen));
 
   tc_cdc_handshake #(.WIDTH(32)) u_packets_sent_cross (
-    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),  .src_hold(eth_stop_seen),
+    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),  .src_clear(1'b0), .src_hold(eth_stop_seen),
     .src_data(eth_packets_sent),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_data(packets_sent),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_clear(1'b0), .dst_data(packets_sent),
     .dst_valid(packets_sent_valid));
 
   // The snapshot reads zero until its first crossing, which is its reset value

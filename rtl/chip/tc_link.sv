@@ -265,10 +265,10 @@ module tc_link #(
   end
 
   tc_cdc_handshake #(.WIDTH(89)) u_result_cross (
-    .src_clk(link_clk), .src_rst_n(link_bridge_rst_n), .src_hold(stop_seen),
+    .src_clk(link_clk), .src_rst_n(link_bridge_rst_n), .src_clear(1'b0), .src_hold(stop_seen),
     .src_data({result_toggle, result_eye}),
-    .dst_clk(clk), .dst_rst_n(rst_n), .dst_data({crossed_toggle, crossed_eye}),
-    .dst_valid(crossed_valid));
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_clear(1'b0),
+    .dst_data({crossed_toggle, crossed_eye}), .dst_valid(crossed_valid));
 
   logic [3:0] crossed_passed;
 

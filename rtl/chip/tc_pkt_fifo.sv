@@ -69,13 +69,15 @@ module tc_pkt_fifo #(
   logic        read_seen_valid;
 
   tc_cdc_handshake #(.WIDTH($bits(write_word_t))) u_write_cross (
-    .src_clk(core_clk), .src_rst_n(write_rst_n), .src_hold(write_stop), .src_data(write_word),
-    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),   .dst_data(write_seen),
+    .src_clk(core_clk), .src_rst_n(write_rst_n), .src_clear(1'b0), .src_hold(write_stop),
+    .src_data(write_word),
+    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),   .dst_clear(1'b0), .dst_data(write_seen),
     .dst_valid(write_seen_valid));
 
   tc_cdc_handshake #(.WIDTH($bits(read_word_t))) u_read_cross (
-    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),   .src_hold(1'b0),       .src_data(read_word),
-    .dst_clk(core_clk), .dst_rst_n(write_rst_n), .dst_data(read_seen),
+    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),   .src_clear(1'b0), .src_hold(1'b0),
+    .src_data(read_word),
+    .dst_clk(core_clk), .dst_rst_n(write_rst_n), .dst_clear(1'b0), .dst_data(read_seen),
     .dst_valid(read_seen_valid));
 
   // Write side

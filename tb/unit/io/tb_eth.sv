@@ -104,19 +104,19 @@ module tb_eth;
   localparam int COPY_BITS = 256;
 
   tc_cdc_handshake #(.WIDTH(COPY_BITS)) u_free_header (
-    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_hold(1'b0),
+    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_clear(1'b0), .src_hold(1'b0),
     .src_data(COPY_BITS'(dut.core_header)),
-    .dst_clk(eth_clk), .dst_rst_n(eth_rst_n), .dst_data(), .dst_valid());
+    .dst_clk(eth_clk), .dst_rst_n(eth_rst_n), .dst_clear(1'b0), .dst_data(), .dst_valid());
 
   tc_cdc_handshake #(.WIDTH(COPY_BITS)) u_free_write (
-    .src_clk(core_clk), .src_rst_n(dut.u_fifo.write_rst_n), .src_hold(1'b0),
-    .src_data(COPY_BITS'(dut.u_fifo.write_word)),
-    .dst_clk(eth_clk), .dst_rst_n(eth_rst_n), .dst_data(), .dst_valid());
+    .src_clk(core_clk), .src_rst_n(dut.u_fifo.write_rst_n), .src_clear(1'b0),
+    .src_hold(1'b0), .src_data(COPY_BITS'(dut.u_fifo.write_word)),
+    .dst_clk(eth_clk), .dst_rst_n(eth_rst_n), .dst_clear(1'b0), .dst_data(), .dst_valid());
 
   tc_cdc_handshake #(.WIDTH(COPY_BITS)) u_free_sent (
-    .src_clk(eth_clk), .src_rst_n(eth_rst_n), .src_hold(1'b0),
+    .src_clk(eth_clk), .src_rst_n(eth_rst_n), .src_clear(1'b0), .src_hold(1'b0),
     .src_data(COPY_BITS'(dut.eth_packets_sent)),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_data(), .dst_valid());
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_clear(1'b0), .dst_data(), .dst_valid());
 
   tb_reset_keep #(.NAME("hold-free header copy")) u_keep_free_header (
     .clk(core_clk), .rst_n(core_rst_n), .cleared(1'b0),

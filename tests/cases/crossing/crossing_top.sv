@@ -45,8 +45,9 @@ module crossing_top (
   end
 
   tc_cdc_handshake #(.WIDTH(6), .SETTLE_CYCLES(4)) u_word_cross (
-    .src_clk(clk_a), .src_rst_n(a_rst_n), .src_hold(1'b0), .src_data(word_a),
-    .dst_clk(clk_b), .dst_rst_n(b_rst_n), .dst_data(word_b), .dst_valid(word_valid));
+    .src_clk(clk_a), .src_rst_n(a_rst_n), .src_clear(1'b0), .src_hold(1'b0), .src_data(word_a),
+    .dst_clk(clk_b), .dst_rst_n(b_rst_n), .dst_clear(1'b0), .dst_data(word_b),
+    .dst_valid(word_valid));
 
   logic unused_word_valid;
   assign unused_word_valid = word_valid;
