@@ -9,7 +9,9 @@
 
 module tc_reset_board #(
   parameter int CORE_REQUEST_CYCLES = 16,
-  parameter int STOP_CYCLES         = 4
+  parameter int STOP_CYCLES         = 4,
+  parameter int CORE_PERIOD_PS      = 18182,
+  parameter int ETH_PERIOD_PS       = 8000
 ) (
   input  wire logic rst_pin_n,
 
@@ -81,9 +83,16 @@ module tc_reset_board #(
     .hold   (eth_hold)
   );
 
+  // The packet FIFO samples eth_rst_n in the core clock, so it must stay low for two core
+  // periods and a setup margin. Even a glitch on arst_n holds it low for at least one
+  // Ethernet period fewer than the chain has stages, which sets the depth (6 at 55 and 125 MHz).
+  localparam int SAMPLE_MARGIN_PS = 1000;
+  localparam int ETH_RESET_STAGES =
+    (2 * CORE_PERIOD_PS + SAMPLE_MARGIN_PS + ETH_PERIOD_PS - 1) / ETH_PERIOD_PS + 1;
+
   // A lost core lock also resets the Ethernet domain, because the packet FIFO pointers kept
   // through the core reset may then be torn and must be thrown away with the FIFO
-  tc_reset_sync u_eth_sync (
+  tc_reset_sync #(.STAGES(ETH_RESET_STAGES)) u_eth_sync (
     .clk   (eth_clk),
     .arst_n(eth_locked & core_locked & ~eth_hold),
     .rst_n (eth_rst_n)
