@@ -17,7 +17,10 @@ module tc_chip
   // Ethernet clock and reset, the stop in the core clock
   input  wire logic                 eth_clk,
   input  wire logic                 eth_stop,
+  // The packet FIFO also samples this reset in the core clock
+  /* verilator lint_off SYNCASYNCNET */
   input  wire logic                 eth_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // SDRAM clock and reset
   input  wire logic                 sdram_clk,

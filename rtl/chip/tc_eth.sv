@@ -7,7 +7,10 @@ module tc_eth (
   input  wire logic        eth_write_stop,
   input  wire logic        core_rst_n,
   input  wire logic        eth_clk,
+  // The packet FIFO also samples this reset in the core clock
+  /* verilator lint_off SYNCASYNCNET */
   input  wire logic        eth_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Packet write port from the readout, core clock
   input  wire logic        pf_valid,

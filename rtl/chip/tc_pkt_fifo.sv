@@ -8,7 +8,8 @@
 // After a core reset the write side stays unlinked, the read side drains up
 // to the published pointer and acknowledges it, and only then does the write
 // side accept packets again. An Ethernet reset clears both sides, so the FIFO
-// is emptied and both start from pointer zero.
+// is emptied and both start from pointer zero. The write side sees that reset
+// only through a synchronizer, as a synchronous clear in the core clock.
 module tc_pkt_fifo #(
   parameter int DEPTH        = 2048,
   parameter int PACKET_WORDS = tc_pkg::PACKET_WORDS
@@ -53,12 +54,15 @@ module tc_pkt_fifo #(
     logic [PBITS-1:0] pointer;
   } read_word_t;
 
-  // Write side reset covers both resets, because an Ethernet reset empties
-  // the whole FIFO.
-  logic write_rst_n;
+  // Ethernet reset into the core clock. The synchronizer has no reset, so a
+  // core reset cannot end a clear early, and the board holds eth_rst_n low
+  // long enough for two core edges to see it.
+  logic eth_rst_seen_n;
+  logic eth_clear;
 
-  tc_reset_sync u_write_reset (
-    .clk(core_clk), .arst_n(core_rst_n & eth_rst_n), .rst_n(write_rst_n));
+  tc_sync u_eth_reset_sync (.clk(core_clk), .rst_n(1'b1), .d(eth_rst_n), .q(eth_rst_seen_n));
+
+  assign eth_clear = !eth_rst_seen_n;
 
   // Crossings
   write_word_t write_word;
@@ -69,15 +73,15 @@ module tc_pkt_fifo #(
   logic        read_seen_valid;
 
   tc_cdc_handshake #(.WIDTH($bits(write_word_t))) u_write_cross (
-    .src_clk(core_clk), .src_rst_n(write_rst_n), .src_clear(1'b0), .src_hold(write_stop),
+    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_clear(eth_clear), .src_hold(write_stop),
     .src_data(write_word),
-    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),   .dst_clear(1'b0), .dst_data(write_seen),
+    .dst_clk(eth_clk),  .dst_rst_n(eth_rst_n),  .dst_clear(1'b0),      .dst_data(write_seen),
     .dst_valid(write_seen_valid));
 
   tc_cdc_handshake #(.WIDTH($bits(read_word_t))) u_read_cross (
-    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),   .src_clear(1'b0), .src_hold(1'b0),
+    .src_clk(eth_clk),  .src_rst_n(eth_rst_n),  .src_clear(1'b0),      .src_hold(1'b0),
     .src_data(read_word),
-    .dst_clk(core_clk), .dst_rst_n(write_rst_n), .dst_clear(1'b0), .dst_data(read_seen),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_clear(eth_clear), .dst_data(read_seen),
     .dst_valid(read_seen_valid));
 
   // Write side
@@ -109,8 +113,13 @@ module tc_pkt_fifo #(
 
   assign publish = store && pf_last && !packet_bad && word_count == CBITS'(PACKET_WORDS - 1);
 
-  always_ff @(posedge core_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_alive <= 1'b0;
+      linked      <= 1'b0;
+      word_count  <= '0;
+      packet_bad  <= 1'b0;
+    end else if (eth_clear) begin
       write_alive <= 1'b0;
       linked      <= 1'b0;
       word_count  <= '0;
@@ -139,12 +148,8 @@ module tc_pkt_fifo #(
   // before it still reaches the read side with the unlinked word. Only an
   // Ethernet reset clears them, together with the read side. They are frozen
   // from the stop on, so the asynchronous core reset never meets an update.
-  logic pointer_rst_n;
-
-  tc_reset_sync u_pointer_reset (.clk(core_clk), .arst_n(eth_rst_n), .rst_n(pointer_rst_n));
-
-  always_ff @(posedge core_clk or negedge pointer_rst_n) begin
-    if (!pointer_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (eth_clear) begin
       write_pointer  <= '0;
       commit_pointer <= '0;
     end else if (write_alive && !write_stop) begin
@@ -261,6 +266,43 @@ module tc_pkt_fifo #(
     if (read_state != READ_RESET)
       assert (!(rd_enable && read_pointer == published))
         else $error("packet FIFO: read at the published pointer %0d", read_pointer);
+  end
+
+  // Every Ethernet reset must span two core edges, so that the synchronizer
+  // sees it even when the first edge finds it metastable. A toggle marks each
+  // reset, and the core clock counts its edges from the first one after it.
+  bit eth_reset_toggle;
+  bit eth_reset_toggle_seen;
+  int eth_reset_edges;
+  bit write_side_cleared;
+
+  always @(negedge eth_rst_n) eth_reset_toggle <= !eth_reset_toggle;
+
+  always @(posedge core_clk) begin
+    eth_reset_toggle_seen <= eth_reset_toggle;
+    if (eth_reset_toggle != eth_reset_toggle_seen) begin
+      eth_reset_edges    <= 1;
+      write_side_cleared <= 1'b0;
+    end else begin
+      if (eth_reset_edges < 3) eth_reset_edges <= eth_reset_edges + 1;
+      if (eth_reset_edges >= 2 && eth_clear) write_side_cleared <= 1'b1;
+    end
+
+    // eth_clear at the third edge comes from the sample at the first
+    if (eth_reset_toggle == eth_reset_toggle_seen && eth_reset_edges == 2)
+      assert (eth_clear) else $error("packet FIFO: Ethernet reset not seen in the core clock");
+  end
+
+  always @(posedge eth_rst_n) begin
+    assert (eth_reset_toggle == eth_reset_toggle_seen && eth_reset_edges >= 2)
+      else $error("packet FIFO: Ethernet reset shorter than two core edges");
+  end
+
+  // The settle count of the write crossing holds its Ethernet side off until
+  // the core side has been cleared, so no word from before the reset arrives
+  always @(posedge write_seen_valid) begin
+    assert (eth_reset_toggle == eth_reset_toggle_seen && write_side_cleared)
+      else $error("packet FIFO: write word captured before the core side was cleared");
   end
 `endif
 

@@ -345,7 +345,7 @@ module tb_top;
   tb_reset_keep #(.NAME("packet FIFO pointers and core crossings")) u_keep_core (
     .clk        (`TB_CORE_CLK),
     .rst_n      (`TB_CORE_RST_N),
-    .cleared    (!`TB_CHIP.u_eth.u_fifo.pointer_rst_n),
+    .cleared    (`TB_CHIP.u_eth.u_fifo.eth_clear),
     .value      ({`TB_CHIP.u_eth.u_fifo.write_pointer, `TB_CHIP.u_eth.u_fifo.commit_pointer,
                   `TB_CHIP.u_eth.u_fifo.u_write_cross.held, `TB_CHIP.u_eth.u_header_cross.held}),
     .events_file(events_file)
@@ -353,7 +353,7 @@ module tb_top;
 
   tb_reset_keep #(.NAME("packet FIFO write crossing")) u_keep_fifo_write (
     .clk        (`TB_CORE_CLK),
-    .rst_n      (`TB_CHIP.u_eth.u_fifo.write_rst_n),
+    .rst_n      (`TB_CORE_RST_N),
     .cleared    (1'b0),
     .value      (`TB_CHIP.u_eth.u_fifo.u_write_cross.held),
     .events_file(events_file)
