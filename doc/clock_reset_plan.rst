@@ -59,7 +59,8 @@ Resets
 ------
 
 Every domain has an active-low reset that is asserted asynchronously and released
-through ``tc_reset_sync`` (three flops) in its own clock. The board-level part is
+through ``tc_reset_sync`` in its own clock, with three flops, or six for the Ethernet
+reset (see "What a lost PLL lock leaves"). The board-level part is
 ``tc_reset_board``.
 
 =======  ===========================================  =====================================================
@@ -171,9 +172,11 @@ Register                                Clock         Kept through       Why it 
 ======================================  ============  =================  =================================================
 ``tc_pkt_fifo`` write and commit        core          core reset         Frozen from ``core_stop`` on, and after the reset
 pointers                                                                 by ``write_alive``. ``pf_ready`` is low during the
-                                                                         stop, so no word is stored either.
+                                                                         stop, so no word is stored either. Only the
+                                                                         synchronous ``eth_clear`` clears them.
 ``held`` of the FIFO write crossing     core          core reset,        ``src_hold`` (the stop) blocks every load, and
-(``tc_cdc_handshake``, no reset)                      eth reset          after the reset the settle count does.
+(``tc_cdc_handshake``, no reset)                      eth clear          during and after a reset or clear the settle
+                                                                         count does.
 ``held`` of the header crossing         core          core reset         As above, with ``src_hold`` driven by the stop.
 (``tc_eth``, no reset)
 ``held`` of the packets-sent crossing   eth           eth reset          ``src_hold`` is the stop seen in the eth clock,
@@ -181,9 +184,9 @@ pointers                                                                 by ``wr
                                                                          of the reset, as worked out above.
 ``held`` of the FIFO read crossing      eth           eth reset          Not gated. Its destination is reset by the same
 (``tc_pkt_fifo``, no reset)                                              reset and captures it only after a fresh load.
-``in_packet``, ``discarding``           core          eth reset          ``pf_ready`` is low from the stop on, so neither
-(``tc_pkt_fifo``)                                     (write side)       changes at the assertion. ``discarding`` is then
-                                                                         set on purpose to drop the cut packet.
+``in_packet``, ``discarding``           core          eth clear          Core-clock logic of ``linked``, which the clear
+(``tc_pkt_fifo``)                                                        drops on a core edge. ``discarding`` is then set
+                                                                         on purpose to drop the cut packet.
 request stretch, ``u_core_stop``,       core          core reset         Reset only by the core PLL lock. Their inputs are
 ``u_eth_stop`` (``tc_reset_board``)                                      the synchronized pin and register bits that the
                                                                          core reset clears right after a core edge, and a
@@ -196,7 +199,8 @@ frame store                                                              enable 
 bridge ``read_count_link``,             link L        link reset         Recomputed every cycle from synchronized or kept
 ``write_count``, ``frame_room``,                                         values (``write_count`` in every cycle without a
 ``fill_high``                                                            publish), so a wrong value lasts one cycle and
-                                                                         only reaches ``pause``, which is preset anyway.
+                                                                         only reaches ``pause`` and the watchdog, which
+                                                                         the same link reset holds.
 link counters (frames good and bad,     link L        link reset         Their increments are gated by the stop.
 code errors)
 link counter snapshot and acknowledge   link L        link reset         Driven by the request from the core, which the
@@ -275,9 +279,24 @@ loses lock, the FIFO pointers, the core crossings and the board's own request lo
 be torn. We therefore let a lost core lock reset the Ethernet domain as well. The FIFO
 is then emptied on both sides and the pointers are cleared, so no frame can be sent
 from a torn address. When the second PLL loses lock, the Ethernet and SDRAM resets
-assert at once. The FIFO pointers are cleared by the same reset, ``in_packet`` and
-``discarding`` can at worst drop the next packet, and PACKETS_SENT can show one wrong
-snapshot until the next crossing.
+assert at once, and PACKETS_SENT can show one wrong snapshot until the next crossing.
+
+The core side of the packet FIFO takes the Ethernet reset only through a two-flop
+synchronizer, as ``eth_clear``, which clears its write side on a core edge like any
+other core-clock signal. The readout, which only the core reset clears, therefore sees
+``pf_accepting`` and ``pf_ready`` fall together on the third or fourth core edge after
+``eth_rst_n`` falls, and never while the change is still on its way. In that cycle the
+readout stops the integration under way. PACKETS_SKIPPED takes the packets not yet
+published in one add, and ``pf_abort`` cuts an open packet, whose remaining words the
+FIFO drops. The packets already in the FIFO are emptied with it and count in no
+register. While the lock stays lost, ``eth_clear`` holds the port closed, so every
+integration that starts is skipped whole, and the port opens again once both sides have
+linked. The synchronizer sees every Ethernet reset, because ``u_eth_sync`` has six
+stages and so holds ``eth_rst_n`` low for more than five eth periods (40 ns), longer
+than two core periods and the setup time. Assertions in ``tc_pkt_fifo`` check in every
+simulation that each low pulse spans two core edges and reaches ``eth_clear``, and that
+the Ethernet side captures no write word after a reset before the core side has been
+cleared, which the settle count of 16 eth cycles ensures.
 
 Clock crossings
 ---------------
@@ -316,8 +335,8 @@ sdram to core                trace FIFO read pointer                   gray code
 core to sdram                flush and window requests, core alive     toggles through ``tc_sync``, words held
 sdram to core                port ready, flush and window done         toggles through ``tc_sync``, words held
 core to eth, sdram           RESET bits 8 and 9                        asynchronous assert, ``tc_reset_sync``
-eth to core                  Ethernet reset into the packet FIFO       asynchronous assert, ``tc_reset_sync``
-                                                                       (``tc_pkt_fifo``)
+eth to core                  Ethernet reset into the packet FIFO       ``tc_sync`` (``tc_pkt_fifo``), then a
+                                                                       synchronous clear of the write side
 core to eth                  stop ahead of an eth reset                ``tc_sync`` (``tc_eth``) from the
                                                                        ``eth_write_stop`` flop of ``tc_chip``
 PLL lock to every domain     lock                                      asynchronous assert, ``tc_reset_sync``
@@ -493,8 +512,7 @@ taken into account, because that is the AND of one literal per source. For examp
 by one LUT from the two PLL locks and the hold flop. Of the eight values only both locks
 high with the hold low release it. The row names the Ethernet hold as its launch cell and
 the two locks as terms (``+u_pll_core.u_pll +u_pll_eth.u_pll``). A term counts for the
-gate and not for the figure, and it may be on another clock, such as the core reset in
-the packet FIFO's write reset. A held word is captured under its synchronized request
+gate and not for the figure, and it may be on another clock. A held word is captured under its synchronized request
 and its capture enable rises only after the word is stable, so its path may hold logic.
 
 ``make report`` runs ``python3 flow/crossing_check.py routed`` on every seed. nextpnr
@@ -524,6 +542,31 @@ on the routed delays of nextpnr's single timing corner, and paths from pins, PLL
 CFLAG are measured but left out of the search for unlisted paths, because they have no
 launch clock.
 
+Resets from another domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset row also has a reset-domain rule. The flops of the row's capture clock that its
+reset clears asynchronously are those whose reset pin the launch cells reach through
+LUTs, and, in turn, those reached from the output of a flop already cleared, because a
+reset synchronizer passes the assertion on at once. Their outputs change at a moment
+unrelated to that clock, so the check follows them through LUTs, carry cells and
+distributed RAM reads to the flops of the same clock. A flop there that has an
+asynchronous reset of its own from another source keeps its state through this reset,
+and a seed fails on it, with one path printed for each RTL line. The capture flop of a
+synchronized row may take such a signal. A flop without a reset or with a synchronous
+one, a block RAM input and a distributed RAM write are counted and printed as not
+judged, because their contents are not kept through the reset by design.
+
+Some kept flops are safe for reasons that the netlist does not show, and
+``constraints/reset_kept.csv`` lists them by row and RTL line, with the reason. The
+check prints them as argued, not checked, and fails an entry that matches nothing. All
+of them are link state. A core reset clears ``link_run`` in the monitor at once, so the
+link reset follows the bridge reset within a few nanoseconds and clears ``pause``, the
+watchdog, ``train_busy``, the code error windows and the framer. The bridge write side,
+the link counters and the training result are updated only under the stop, which is up
+before every link reset that the monitor asserts. ``fill_high`` is recomputed in every
+cycle and read only by flops of the same link reset.
+
 The clock-pair figure that ``flow/report.py`` prints includes the reset assertions,
 because nextpnr times a flop's reset pin like a data input. On seed 2 of release 1.4 it
 is 7.69 ns from the core to link 1, and that path is the core reset into link 1's bridge
@@ -545,4 +588,10 @@ OR of two flops ahead of a ``tc_sync``, on a data flop of the capture clock in a
 gate and on an XOR of two named terms ahead of a ``tc_reset_sync``, and nowhere else, so
 an inverter ahead of a ``tc_sync`` and an AND of two active-low terms and an inverted hold
 pass. A term on a synchronized row must be refused, and every row of the device table must
-have a path rule.
+have a path rule. A third design (``reset_domain_top.sv``) has a flag in one clock
+cleared by a reset from the other, and a count in the flag's clock that takes it. The
+reset-domain rule must fail the count when only its own clock's reset clears it and pass
+it when the flag's reset clears it too, when it has a synchronous reset, or when the
+flag reaches it through a listed synchronizer. It must also fail a row whose reset clears
+nothing, a launch that matches nothing and an allowance that matches no sink, and pass
+the count when an allowance names its RTL line or its cells.
