@@ -71,7 +71,7 @@ module tc_chip
   output logic      [12:0]          sdram_a,
   output logic      [1:0]           sdram_dqm,
   output logic      [15:0]          sdram_dq_out,
-  output logic                      sdram_dq_oe,
+  output logic      [15:0]          sdram_dq_oe_n,
   input  wire logic [15:0]          sdram_dq_in
 );
 
@@ -417,7 +417,7 @@ module tc_chip
     .sdram_a            (sdram_a),
     .sdram_dqm          (sdram_dqm),
     .sdram_dq_out       (sdram_dq_out),
-    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_oe_n      (sdram_dq_oe_n),
     .sdram_dq_in        (sdram_dq_in)
   );
 

@@ -5,7 +5,9 @@
 // the mode register (full-page burst, sequential). It then serves auto refresh, short
 // reads and write bursts one at a time with a closed-page policy: every access opens
 // its row and precharges it at the end. A due refresh is served first and ends a
-// write burst early, and the client resumes at the column where it stopped.
+// write burst early, and the client resumes at the column where it stopped. Every pin
+// is driven by a register of its own that loads on every edge, so that the FPGA can place
+// each one in the I/O cell of its pin.
 module tc_sdram #(
   parameter int CAS_LATENCY    = 3,
   parameter int INIT_CYCLES    = 20000,  // 200 us at 100 MHz
@@ -37,7 +39,7 @@ module tc_sdram #(
   output logic             read_valid,
   output logic      [31:0] read_data,
 
-  // Device pins, all registered
+  // Device pins, all registered, with one output enable (active low) per DQ pin
   output logic             sdram_cke,
   output logic             sdram_cs_n,
   output logic             sdram_ras_n,
@@ -47,7 +49,7 @@ module tc_sdram #(
   output logic      [12:0] sdram_a,
   output logic      [1:0]  sdram_dqm,
   output logic      [15:0] sdram_dq_out,
-  output logic             sdram_dq_oe,
+  output logic      [15:0] sdram_dq_oe_n,
   input  wire logic [15:0] sdram_dq_in
 );
 
@@ -103,11 +105,17 @@ module tc_sdram #(
   logic [3:0]  command;
   logic        read_pending;
   logic        burst_open;
+  logic        open_row;
+  logic        close_write;
+  logic        close_read;
 
   // In S_WRITE the address holds the column written last, so the page ends at 511
   assign burst_open  = (state == S_ACTIVE && access_write) ||
                        (state == S_WRITE && access_column != 9'd511);
   assign write_ready = burst_open && write_request && write_valid && !refresh_due;
+  assign open_row    = !refresh_due && (read_request || (write_request && write_valid));
+  assign close_write = since_data >= 4'(T_WR - 1) && since_active >= 4'(T_RAS - 1);
+  assign close_read  = since_active >= 4'(T_RAS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,34 +131,23 @@ module tc_sdram #(
       read_column         <= '0;
       ready               <= 1'b0;
       command             <= CMD_NOP;
-      sdram_cke           <= 1'b0;
-      sdram_ba            <= '0;
-      sdram_a             <= '0;
-      sdram_dqm           <= '1;
-      sdram_dq_out        <= '0;
-      sdram_dq_oe         <= 1'b0;
     end else begin
-      command     <= CMD_NOP;
-      sdram_dqm   <= '0;
-      sdram_dq_oe <= 1'b0;
+      command <= CMD_NOP;
       if (since_active != 4'hF) since_active <= since_active + 1'b1;
       if (since_data != 4'hF)   since_data <= since_data + 1'b1;
 
       unique case (state)
         // Power-up wait with the clock running and CKE high
         S_POWER_UP: begin
-          sdram_cke  <= 1'b1;
-          sdram_dqm  <= '1;
           init_count <= init_count + 1'b1;
           if (init_count == INIT_BITS'(INIT_CYCLES - 1)) state <= S_INIT_PRECHARGE;
         end
 
         S_INIT_PRECHARGE: begin
-          command     <= CMD_PRECHARGE;
-          sdram_a[10] <= 1'b1;
-          wait_count  <= 4'(T_RP - 1);
-          after_wait  <= S_INIT_REFRESH;
-          state       <= S_WAIT;
+          command    <= CMD_PRECHARGE;
+          wait_count <= 4'(T_RP - 1);
+          after_wait <= S_INIT_REFRESH;
+          state      <= S_WAIT;
         end
 
         S_INIT_REFRESH: begin
@@ -164,8 +161,6 @@ module tc_sdram #(
 
         S_MODE: begin
           command    <= CMD_MODE;
-          sdram_ba   <= '0;
-          sdram_a    <= MODE_VALUE;
           wait_count <= 4'(T_MRD - 1);
           after_wait <= S_IDLE;
           state      <= S_WAIT;
@@ -179,29 +174,23 @@ module tc_sdram #(
             wait_count <= 4'(T_RFC - 1);
             after_wait <= S_IDLE;
             state      <= S_WAIT;
-          end else if (read_request || (write_request && write_valid)) begin
-            access_write   <= !read_request;
-            access_column  <= read_request ? read_address[8:0] : write_address[8:0];
-            command        <= CMD_ACTIVE;
-            sdram_ba       <= read_request ? read_address[23:22] : write_address[23:22];
-            sdram_a        <= read_request ? read_address[21:9] : write_address[21:9];
-            since_active   <= '0;
-            wait_count     <= 4'(T_RCD - 1);
-            after_wait     <= S_ACTIVE;
-            state          <= (T_RCD > 1) ? S_WAIT : S_ACTIVE;
+          end else if (open_row) begin
+            access_write  <= !read_request;
+            access_column <= read_request ? read_address[8:0] : write_address[8:0];
+            command       <= CMD_ACTIVE;
+            since_active  <= '0;
+            wait_count    <= 4'(T_RCD - 1);
+            after_wait    <= S_ACTIVE;
+            state         <= (T_RCD > 1) ? S_WAIT : S_ACTIVE;
           end
         end
 
         S_ACTIVE: begin
-          sdram_a[12:9] <= '0;
-          sdram_a[8:0]  <= access_column;
           if (access_write) begin
             if (write_ready) begin
-              command      <= CMD_WRITE;
-              sdram_dq_out <= write_data;
-              sdram_dq_oe  <= 1'b1;
-              since_data   <= '0;
-              state        <= S_WRITE;
+              command    <= CMD_WRITE;
+              since_data <= '0;
+              state      <= S_WRITE;
             end else begin
               since_data <= 4'(T_WR);
               state      <= S_WRITE_END;
@@ -217,9 +206,7 @@ module tc_sdram #(
         S_WRITE: begin
           if (write_ready) begin
             access_column <= access_column + 9'd1;
-            sdram_dq_out <= write_data;
-            sdram_dq_oe  <= 1'b1;
-            since_data   <= '0;
+            since_data    <= '0;
           end else begin
             command <= CMD_TERMINATE;
             state   <= S_WRITE_END;
@@ -227,12 +214,11 @@ module tc_sdram #(
         end
 
         S_WRITE_END: begin
-          if (since_data >= 4'(T_WR - 1) && since_active >= 4'(T_RAS - 1)) begin
-            command     <= CMD_PRECHARGE;
-            sdram_a[10] <= 1'b0;
-            wait_count  <= 4'(T_RP - 1);
-            after_wait  <= S_IDLE;
-            state       <= S_WAIT;
+          if (close_write) begin
+            command    <= CMD_PRECHARGE;
+            wait_count <= 4'(T_RP - 1);
+            after_wait <= S_IDLE;
+            state      <= S_WAIT;
           end
         end
 
@@ -246,12 +232,11 @@ module tc_sdram #(
         end
 
         S_READ_END: begin
-          if (since_active >= 4'(T_RAS - 1)) begin
-            command     <= CMD_PRECHARGE;
-            sdram_a[10] <= 1'b0;
-            wait_count  <= 4'(T_RP - 1);
-            after_wait  <= S_PRECHARGE;
-            state       <= S_WAIT;
+          if (close_read) begin
+            command    <= CMD_PRECHARGE;
+            wait_count <= 4'(T_RP - 1);
+            after_wait <= S_PRECHARGE;
+            state      <= S_WAIT;
           end
         end
 
@@ -271,6 +256,76 @@ module tc_sdram #(
   end
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
+
+  // Address and bank of the next command. A pin register cannot hold its own value in
+  // an I/O cell, so the held copy in bank and address feeds both.
+  logic [1:0]  bank, bank_next;
+  logic [12:0] address, address_next;
+
+  always_comb begin
+    bank_next    = bank;
+    address_next = address;
+    unique case (state)
+      S_INIT_PRECHARGE: address_next[10] = 1'b1;
+      S_MODE: begin
+        bank_next    = '0;
+        address_next = MODE_VALUE;
+      end
+      S_IDLE: begin
+        if (open_row) begin
+          bank_next    = read_request ? read_address[23:22] : write_address[23:22];
+          address_next = read_request ? read_address[21:9] : write_address[21:9];
+        end
+      end
+      S_ACTIVE:    address_next = {4'b0, access_column};
+      S_WRITE_END: if (close_write) address_next[10] = 1'b0;
+      S_READ_END:  if (close_read) address_next[10] = 1'b0;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank     <= '0;
+      address  <= '0;
+      sdram_ba <= '0;
+      sdram_a  <= '0;
+    end else begin
+      bank     <= bank_next;
+      address  <= address_next;
+      sdram_ba <= bank_next;
+      sdram_a  <= address_next;
+    end
+  end
+
+  // Clock enable, masks and write data. CKE rises at the first edge after reset, in
+  // S_POWER_UP, and stays high. The data register loads every cycle, because the pins
+  // only show it in the cycle after write_ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sdram_cke    <= 1'b0;
+      sdram_dq_out <= '0;
+    end else begin
+      sdram_cke    <= 1'b1;
+      sdram_dq_out <= write_data;
+    end
+  end
+
+  // One register per mask and enable pin, although the bits are equal. Synthesis must keep
+  // them apart, so that each can go into the I/O cell of its own pin.
+  for (genvar pin = 0; pin < 2; pin++) begin : g_dqm
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) sdram_dqm[pin] <= 1'b1;
+      else        sdram_dqm[pin] <= state == S_POWER_UP;
+    end
+  end
+
+  for (genvar pin = 0; pin < 16; pin++) begin : g_dq_oe_n
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) sdram_dq_oe_n[pin] <= 1'b1;
+      else        sdram_dq_oe_n[pin] <= !write_ready;
+    end
+  end
 
   // Read capture. In the FPGA prototype dq_capture is placed in the input registers of
   // the DQ pins, so it must stay the only load of sdram_dq_in, clocked by clk.

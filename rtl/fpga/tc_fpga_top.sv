@@ -127,7 +127,7 @@ module tc_fpga_top (
   logic       mdio_out;
   logic       mdio_oe;
   logic [15:0] sdram_dq_out;
-  logic        sdram_dq_oe;
+  logic [15:0] sdram_dq_oe_n;
 
   tc_chip u_chip (
     .clk                (core_clk),
@@ -173,7 +173,7 @@ module tc_fpga_top (
     .sdram_a            (sdram_a),
     .sdram_dqm          (sdram_dqm),
     .sdram_dq_out       (sdram_dq_out),
-    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_oe_n      (sdram_dq_oe_n),
     .sdram_dq_in        (sdram_dq)
   );
 
@@ -216,7 +216,9 @@ module tc_fpga_top (
     .Q   (sdram_clk)
   );
 
-  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 'z;
+  for (genvar pin = 0; pin < 16; pin++) begin : g_dq
+    assign sdram_dq[pin] = sdram_dq_oe_n[pin] ? 1'bz : sdram_dq_out[pin];
+  end
 
 endmodule
 

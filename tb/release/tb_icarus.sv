@@ -94,7 +94,7 @@ module tb_icarus;
   // Control outputs, sampled every 100 ns once the settling time has passed
   wire [31:0] controls = {link_pause, rgmii_txc, rgmii_txd, rgmii_tx_ctl, spi_miso, mdc,
                           dut.mdio_oe, phy_rst_n, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n,
-                          sdram_cas_n, sdram_we_n, sdram_ba, sdram_dqm, dut.sdram_dq_oe, 5'b0};
+                          sdram_cas_n, sdram_we_n, sdram_ba, sdram_dqm, &dut.sdram_dq_oe_n, 5'b0};
   wire [12:0] address_pins = sdram_a;
 
   int passed = 0;
@@ -127,7 +127,8 @@ module tb_icarus;
         #(settle_us * 1.0e6);
         while ($realtime < run_us * 1.0e6) begin
           if ($isunknown(controls) || $isunknown(address_pins) || $isunknown(mdio) ||
-              $isunknown(sdram_dq) && dut.sdram_dq_oe !== 1'b0) begin
+              $isunknown(dut.sdram_dq_oe_n) ||
+              $isunknown(sdram_dq) && dut.sdram_dq_oe_n !== '1) begin
             if (unknown_samples < 5)
               $display("%0t unknown control output: pins %b sdram_a %b mdio %b", $time, controls,
                        address_pins, mdio);

@@ -17,22 +17,24 @@ module tb_sdram_board #(
   input  wire logic [12:0] sdram_a,
   input  wire logic [1:0]  sdram_dqm,
   input  wire logic [15:0] sdram_dq_out,
-  input  wire logic        sdram_dq_oe,
+  input  wire logic [15:0] sdram_dq_oe_n,
   output logic      [15:0] sdram_dq_in
 );
 
   // The device clock is the inverted sdram clock, as the output DDR cell sends it
   logic        device_clk;
   logic [21:0] device_control;
-  logic        device_dq_oe;
+  logic [15:0] device_dq_oe_n;
   logic [15:0] device_dq_out;
   wire  [15:0] device_dq;
 
   assign #(CLOCK_OUT_DELAY) device_clk = ~sdram_clk;
   assign #(PIN_OUT_DELAY) device_control = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
                                             sdram_we_n, sdram_ba, sdram_dqm, sdram_a};
-  assign #(PIN_OUT_DELAY) {device_dq_oe, device_dq_out} = {sdram_dq_oe, sdram_dq_out};
-  assign device_dq = device_dq_oe ? device_dq_out : 16'bz;
+  assign #(PIN_OUT_DELAY) {device_dq_oe_n, device_dq_out} = {sdram_dq_oe_n, sdram_dq_out};
+  for (genvar pin = 0; pin < 16; pin++) begin : g_dq
+    assign device_dq[pin] = device_dq_oe_n[pin] ? 1'bz : device_dq_out[pin];
+  end
   assign #(RETURN_DELAY) sdram_dq_in = device_dq;
 
   // Full 4 x 8192 x 512 x 16 device with 64 ms retention

@@ -68,10 +68,10 @@ module tb_sdram_rate #(
 
   tc_trace_port #(.LEVEL_BITS(LEVEL_BITS)) u_port (.clk(sdram_clk), .rst_n(sdram_rst_n), .*);
 
-  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe;
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba, sdram_dqm;
   logic [12:0] sdram_a;
-  logic [15:0] sdram_dq_out, sdram_dq_in;
+  logic [15:0] sdram_dq_out, sdram_dq_oe_n, sdram_dq_in;
 
   tc_sdram #(.INIT_CYCLES(20000), .REFRESH_CYCLES(REFRESH_CYCLES)) u_sdram (
     .clk(sdram_clk), .rst_n(sdram_rst_n), .ready(sdram_ready), .*);
@@ -137,7 +137,7 @@ module tb_sdram_rate #(
         last_bank = sdram_ba;
       end
       if (command == CMD_WRITE && sdram_a[8:0] != 9'd0) resumed_bursts++;
-      if (sdram_dq_oe) begin
+      if (sdram_dq_oe_n != '1) begin
         beats++;
         if (beats % (2 * longint'(BANK_WORDS)) == 0)
           $display("%.3f ms: bank %0d written, %.2f %% of the cycles so far carried a beat",

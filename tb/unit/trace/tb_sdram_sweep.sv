@@ -58,10 +58,10 @@ module tb_sdram_sweep #(
   logic [23:0] read_address = '0;
   logic        read_valid;
   logic [31:0] read_data;
-  logic        cke, cs_n, ras_n, cas_n, we_n, dq_oe;
+  logic        cke, cs_n, ras_n, cas_n, we_n;
   logic [1:0]  ba, dqm;
   logic [12:0] a;
-  logic [15:0] dq_out, dq_in;
+  logic [15:0] dq_out, dq_oe_n, dq_in;
 
   tc_sdram #(.INIT_CYCLES(1100)) dut (
     .clk(sdram_clk), .rst_n(rst_n), .ready(ready),
@@ -71,22 +71,24 @@ module tb_sdram_sweep #(
     .read_data(read_data),
     .sdram_cke(cke), .sdram_cs_n(cs_n), .sdram_ras_n(ras_n), .sdram_cas_n(cas_n),
     .sdram_we_n(we_n), .sdram_ba(ba), .sdram_a(a), .sdram_dqm(dqm),
-    .sdram_dq_out(dq_out), .sdram_dq_oe(dq_oe), .sdram_dq_in(dq_in));
+    .sdram_dq_out(dq_out), .sdram_dq_oe_n(dq_oe_n), .sdram_dq_in(dq_in));
 
   // Board out, with the inverted clock of the output DDR cell
   logic        pin_clk = 1'b1;
   logic        pin_cke = 1'b0, pin_cs_n = 1'b1, pin_ras_n = 1'b1, pin_cas_n = 1'b1;
-  logic        pin_we_n = 1'b1, pin_dq_oe = 1'b0;
+  logic        pin_we_n = 1'b1;
   logic [1:0]  pin_ba = '0, pin_dqm = '1;
   logic [12:0] pin_a = '0;
-  logic [15:0] pin_dq_out = '0;
+  logic [15:0] pin_dq_oe_n = '1, pin_dq_out = '0;
   wire  [15:0] pin_dq;
 
   always @(sdram_clk) pin_clk <= #(CLOCK_PATH) ~sdram_clk;
-  always @(cke, cs_n, ras_n, cas_n, we_n, ba, dqm, a, dq_oe, dq_out)
-    {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_dqm, pin_a, pin_dq_oe,
-     pin_dq_out} <= #(CLOCK_PATH) {cke, cs_n, ras_n, cas_n, we_n, ba, dqm, a, dq_oe, dq_out};
-  assign pin_dq = pin_dq_oe ? pin_dq_out : 16'bz;
+  always @(cke, cs_n, ras_n, cas_n, we_n, ba, dqm, a, dq_oe_n, dq_out)
+    {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_dqm, pin_a, pin_dq_oe_n,
+     pin_dq_out} <= #(CLOCK_PATH) {cke, cs_n, ras_n, cas_n, we_n, ba, dqm, a, dq_oe_n, dq_out};
+  for (genvar pin = 0; pin < 16; pin++) begin : g_dq
+    assign pin_dq[pin] = pin_dq_oe_n[pin] ? 1'bz : pin_dq_out[pin];
+  end
 
   sdram_model #(
     .ADDRESS_BITS(17), .T_AC(T_AC), .T_OH(T_OH), .POWER_UP(10_000_000),

@@ -53,7 +53,7 @@ module tb_trace;
   logic [1:0]  ba, dqm;
   logic [12:0] a;
   logic [15:0] dq_out, dq_in;
-  logic        dq_oe;
+  logic [15:0] dq_oe_n;
 
   tc_trace #(.MEMORY_WORDS(MEMORY_WORDS)) dut (
     .clk(clk), .rst_n(rst_n),
@@ -68,7 +68,7 @@ module tb_trace;
     .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n),
     .sdram_cke(cke), .sdram_cs_n(cs_n), .sdram_ras_n(ras_n), .sdram_cas_n(cas_n),
     .sdram_we_n(we_n), .sdram_ba(ba), .sdram_a(a), .sdram_dqm(dqm),
-    .sdram_dq_out(dq_out), .sdram_dq_oe(dq_oe), .sdram_dq_in(dq_in));
+    .sdram_dq_out(dq_out), .sdram_dq_oe_n(dq_oe_n), .sdram_dq_in(dq_in));
 
   // Board: the SDRAM clock is the inverted sdram clock, as the output DDR cell sends it
   wire        pin_clk, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n;
@@ -79,11 +79,12 @@ module tb_trace;
   assign #(CLOCK_OUT_DELAY) pin_clk = ~sdram_clk;
   assign #(PIN_OUT_DELAY) {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_dqm, pin_a} =
     {cke, cs_n, ras_n, cas_n, we_n, ba, dqm, a};
-  logic        dq_oe_late;
-  logic [15:0] dq_out_late, dq_return;
+  logic [15:0] dq_oe_n_late, dq_out_late, dq_return;
 
-  assign #(PIN_OUT_DELAY) {dq_oe_late, dq_out_late} = {dq_oe, dq_out};
-  assign pin_dq = dq_oe_late ? dq_out_late : 16'bz;
+  assign #(PIN_OUT_DELAY) {dq_oe_n_late, dq_out_late} = {dq_oe_n, dq_out};
+  for (genvar pin = 0; pin < 16; pin++) begin : g_dq
+    assign pin_dq[pin] = dq_oe_n_late[pin] ? 1'bz : dq_out_late[pin];
+  end
   assign dq_return = pin_dq;
   assign #(RETURN_DELAY) dq_in = dq_return;
 

@@ -50,10 +50,10 @@ module tb_trace_full;
   logic [31:0] trace_status;
   logic [31:0] trace_frames;
   logic [47:0] trace_stop_spectrum;
-  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe;
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba, sdram_dqm;
   logic [12:0] sdram_a;
-  logic [15:0] sdram_dq_out, sdram_dq_in;
+  logic [15:0] sdram_dq_out, sdram_dq_oe_n, sdram_dq_in;
 
   tc_trace dut (.*);
 
@@ -123,7 +123,7 @@ module tb_trace_full;
       if (dut.u_sdram.state != SDRAM_IDLE || dut.u_sdram.refresh_due ||
           (dut.u_sdram.write_request && dut.u_sdram.write_valid))
         busy_cycles++;
-      if (sdram_dq_oe) write_beats++;
+      if (sdram_dq_oe_n != '1) write_beats++;
       if ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} == 4'b0100) begin
         write_commands++;
         if (sdram_a[8:0] != 9'd0) resumed_bursts++;
