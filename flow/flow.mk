@@ -72,21 +72,25 @@ pack: check-constraints $(TOP_JSON)
 	$(PYTHON) flow/report.py pack --delay-controls $(LINK_DELAY_CONTROLS) $(SHELL_BUILD)
 	$(MAKE) --no-print-directory check-regions region-self-test
 
-# Pack check on a netlist with one DQ flop left unmarked, which nextpnr leaves in the fabric
-# and the check must report. It stays out of CI so that it never synthesizes beside the pack
-# check, which runs a quicker self-test on edited copies of its own packed netlist.
+# Pack check on netlists with the flops of one SDRAM pin left unmarked, which nextpnr leaves
+# in the fabric and the check must report at that pin. It stays out of CI so that it never
+# synthesizes beside the pack check, which runs a quicker self-test on edited copies of its
+# own packed netlist.
 SELF_TEST_BUILD = $(SHELL_BUILD)/self_test
-SELF_TEST_PIN   = 5
+SELF_TEST_PINS  = sdram_dq[5] sdram_a[7]
 
 pack-self-test: $(TOP_JSON)
-	mkdir -p $(SELF_TEST_BUILD)
-	rm -f $(SELF_TEST_BUILD)/packed.json
-	$(PYTHON) flow/report.py unmark-dq --pin $(SELF_TEST_PIN) $(TOP_JSON) \
-	  $(SELF_TEST_BUILD)/tc_fpga_top.json
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SELF_TEST_BUILD)/tc_fpga_top.json --lpf $(LPF) \
-	  --pack-only --write $(SELF_TEST_BUILD)/packed.json \
-	  -l $(SELF_TEST_BUILD)/pack.log > /dev/null 2>&1; echo $$? > $(SELF_TEST_BUILD)/pack.exit_code
-	$(PYTHON) flow/report.py pack-self-test --pin $(SELF_TEST_PIN) $(SELF_TEST_BUILD)
+	status=0; \
+	for pin in $(foreach pin,$(SELF_TEST_PINS),'$(pin)'); do \
+	  out=$(SELF_TEST_BUILD)/$$(echo "$$pin" | tr '[' '_' | tr -d ']'); \
+	  mkdir -p $$out; rm -f $$out/tc_fpga_top.json $$out/packed.json; \
+	  $(PYTHON) flow/report.py unmark --pin "$$pin" $(TOP_JSON) $$out/tc_fpga_top.json; \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $$out/tc_fpga_top.json --lpf $(LPF) --pack-only \
+	    --write $$out/packed.json -l $$out/pack.log > /dev/null 2>&1; \
+	  echo $$? > $$out/pack.exit_code; \
+	  $(PYTHON) flow/report.py pack-self-test --pin "$$pin" $$out || status=1; \
+	done; \
+	exit $$status
 
 # Place and route, one seed (make pnr SEED=3)
 SEED ?= $(PNR_SEED)

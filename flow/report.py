@@ -28,11 +28,17 @@ CONTROL_SOURCES = {
     "held": {"LOADN": {"0"}, "MOVE": {"0", "1"}, "DIRECTION": {"0", "1"}},
 }
 
-# SDRAM data pins, each read by the input register of its own I/O cell in the sdram clock
+# SDRAM pins on the sdram clock. Each DQ pin is read by the input register of its own I/O
+# cell, and every output and DQ enable register of the controller sits in the IOLOGIC of its
+# pin, as sdram_clk leaves the output DDR cell of its own. Every command keeps sdram_cs_n low.
 DQ_PORT = "sdram_dq"
 DQ_PINS = 16
 DQ_CLOCK = "sdram"
-DQ_SELF_TEST_PINS = (5, 11)
+SDRAM_OUTPUTS = ("sdram_cke", "sdram_ras_n", "sdram_cas_n", "sdram_we_n", "sdram_ba", "sdram_a",
+                 "sdram_dqm")
+SDRAM_CLOCK_PIN = "sdram_clk"
+SDRAM_TIED = {"sdram_cs_n": "0"}
+IO_LOGIC = ("IOLOGIC", "SIOLOGIC")
 
 # Every clock on every seed must clear its specification target by this factor
 CLOSURE_FACTOR = 1.10
@@ -175,15 +181,20 @@ def parameter_value(text):
         raise Failure("parameter value not understood: %r" % text)
 
 
-def output_drivers(module):
-    """Net bit to the name of the cell that drives it."""
+def driving_ports(module):
+    """Net bit to the cell and port that drive it."""
     drivers = {}
     for name, cell in module["cells"].items():
         for port, bits in cell.get("connections", {}).items():
             if cell.get("port_directions", {}).get(port) == "output":
                 for bit in bits:
-                    drivers[bit] = name
+                    drivers[bit] = (name, port)
     return drivers
+
+
+def output_drivers(module):
+    """Net bit to the name of the cell that drives it."""
+    return {bit: name for bit, (name, _) in driving_ports(module).items()}
 
 
 def control_source(bits, drivers):
@@ -251,23 +262,56 @@ def top_module(json_path):
     return modules[0]
 
 
-def dq_pads(module):
-    """I/O buffer name and cell of each DQ pin, None where the pin has none."""
-    port = module["ports"].get(DQ_PORT)
-    require(port is not None, "the netlist has no port %s" % DQ_PORT)
-    require(len(port["bits"]) == DQ_PINS, "%s has %d bits" % (DQ_PORT, len(port["bits"])))
+def io_buffers(module):
+    """Net bit of each pad to the name and cell of its I/O buffer."""
     pads = {}
     for name, cell in module["cells"].items():
         if cell["type"] == "TRELLIS_IO":
             for bit in cell["connections"].get("B", []):
                 pads[bit] = (name, cell)
-    return [pads.get(bit) for bit in port["bits"]]
+    return pads
+
+
+def pin_bits(module, port):
+    """Pin name and net bit of each bit of a port."""
+    entry = module["ports"].get(port)
+    require(entry is not None, "the netlist has no port %s" % port)
+    bits = entry["bits"]
+    if len(bits) == 1:
+        return [(port, bits[0])]
+    return [("%s[%d]" % (port, index), bit) for index, bit in enumerate(bits)]
+
+
+def port_pins(module, port):
+    """Pin name and I/O buffer of each bit of a port, None where a pin has none."""
+    pads = io_buffers(module)
+    return [(pin, pads.get(bit)) for pin, bit in pin_bits(module, port)]
+
+
+def dq_pads(module):
+    """I/O buffer name and cell of each DQ pin, None where the pin has none."""
+    pins = port_pins(module, DQ_PORT)
+    require(len(pins) == DQ_PINS, "%s has %d bits" % (DQ_PORT, len(pins)))
+    return [pad for _, pad in pins]
 
 
 def placement(cell):
     """The BEL of a cell: constrained ones carry BEL, placed ones NEXTPNR_BEL."""
     attributes = cell.get("attributes", {})
     return attributes.get("NEXTPNR_BEL", attributes.get("BEL"))
+
+
+def clock_faults(iologic, pio, names, clock_net):
+    """The clock names of an IOLOGIC, and faults in its clock and its site."""
+    clock_bits = iologic["connections"].get("CLK", [])
+    clock = sorted(names.get(clock_bits[0], {"open"})) if clock_bits else ["open"]
+    faults = []
+    if not any(name == clock_net or name.endswith("." + clock_net) for name in clock):
+        faults.append("clocked by %s" % ", ".join(clock))
+    bel, pio_bel = placement(iologic), placement(pio)
+    if bel is None or pio_bel is None or bel.rsplit("/", 1)[0] != pio_bel.rsplit("/", 1)[0]:
+        faults.append("IOLOGIC at %s, pin at %s" % (bel, pio_bel))
+    return ", ".join(clock), faults
 
 
 def dq_captures(module, clock_net):
@@ -295,7 +339,7 @@ def dq_captures(module, clock_net):
             continue
         users = loads.get(output[0], [])
         in_io = [name for name, port in users
-                 if module["cells"][name]["type"] in ("IOLOGIC", "SIOLOGIC") and port == "PADDI"]
+                 if module["cells"][name]["type"] in IO_LOGIC and port == "PADDI"]
         fabric = ["%s.%s" % (name, port) for name, port in users if name not in in_io]
         if fabric:
             problems.append("%s drives the fabric (%s)" % (pin, ", ".join(sorted(fabric))))
@@ -304,23 +348,90 @@ def dq_captures(module, clock_net):
             continue
         iologic = module["cells"][in_io[0]]
         parameters = iologic.get("parameters", {})
-        bel, pio_bel = placement(iologic), placement(pio)
-        clock_bits = iologic["connections"].get("CLK", [])
-        clock = sorted(names.get(clock_bits[0], {"open"})) if clock_bits else ["open"]
         register = parameters.get("FF.INREGMODE", "").strip()
         faults = []
         if parameters.get("MODE", "").strip() != "IREG_OREG" or register != "FF":
             faults.append("no input register (MODE %s, FF.INREGMODE %s)" %
                           (parameters.get("MODE", "-").strip(), register or "-"))
-        if not any(name == clock_net or name.endswith("." + clock_net) for name in clock):
-            faults.append("clocked by %s" % ", ".join(clock))
+        clock, more = clock_faults(iologic, pio, names, clock_net)
+        faults += more
         if not iologic["connections"].get("INFF"):
             faults.append("INFF unused")
-        if bel is None or pio_bel is None or bel.rsplit("/", 1)[0] != pio_bel.rsplit("/", 1)[0]:
-            faults.append("IOLOGIC at %s, pin at %s" % (bel, pio_bel))
         problems += ["%s: %s" % (pin, fault) for fault in faults]
-        rows.append((pin, bel, register or "-", ", ".join(clock),
+        rows.append((pin, placement(iologic), register or "-", clock,
                      "FAIL" if faults else "PASS"))
+    return rows, problems
+
+
+def output_faults(module, pio, registers, drivers):
+    """Faults in the drive of one output pin, and its IOLOGIC when a single one drives it."""
+    faults = []
+    connections = pio["connections"]
+    for port in ("I", "T"):
+        if connections.get(port):
+            cell, pin = drivers.get(connections[port][0], ("nothing", "-"))
+            faults.append("%s driven from the fabric by %s.%s" % (port, cell, pin))
+    driving = set()
+    for port in ("IOLDO", "IOLTO") if "TSREG" in registers else ("IOLDO",):
+        bits = connections.get(port, [])
+        cell, pin = drivers.get(bits[0], (None, None)) if len(bits) == 1 else (None, None)
+        if cell is None or pin != port or module["cells"][cell]["type"] not in IO_LOGIC:
+            faults.append("%s not driven by an IOLOGIC" % port)
+        else:
+            driving.add(cell)
+    if len(driving) != 1:
+        return faults, None
+    iologic = module["cells"][driving.pop()]
+    parameters = {key: value.strip() for key, value in iologic.get("parameters", {}).items()}
+    mode = parameters.get("MODE", "-")
+    if registers == "ODDRX1":
+        if mode != "IDDRX1_ODDRX1":
+            faults.append("no output DDR cell (MODE %s)" % mode)
+        return faults, iologic
+    if mode != "IREG_OREG" or parameters.get("OUTREG.OUTREGMODE") != "FF":
+        faults.append("no output register (MODE %s, OUTREG.OUTREGMODE %s)" %
+                      (mode, parameters.get("OUTREG.OUTREGMODE", "-")))
+    if "TSREG" in registers and parameters.get("TSREG.OUTREGMODE") != "FF":
+        faults.append("no enable register (TSREG.OUTREGMODE %s)" %
+                      parameters.get("TSREG.OUTREGMODE", "-"))
+    if iologic["connections"].get("CE"):
+        faults.append("clock enable on the I/O cell")
+    return faults, iologic
+
+
+def sdram_outputs(module, clock_net):
+    """Find the output register of every SDRAM pin and the enable register of every DQ pin:
+    one row per pin and a line per fault."""
+    names = net_names(module)
+    drivers = driving_ports(module)
+    pins = [(pin, pad, "OUTREG") for port in SDRAM_OUTPUTS for pin, pad in port_pins(module, port)]
+    pins += [(pin, pad, "OUTREG TSREG") for pin, pad in port_pins(module, DQ_PORT)]
+    pins += [(pin, pad, "ODDRX1") for pin, pad in port_pins(module, SDRAM_CLOCK_PIN)]
+    rows, problems = [], []
+    for pin, pad, registers in pins:
+        if pad is None:
+            problems.append("%s has no I/O buffer" % pin)
+            continue
+        faults, iologic = output_faults(module, pad[1], registers, drivers)
+        bel, clock = None, "-"
+        if iologic is not None:
+            bel = placement(iologic)
+            clock, more = clock_faults(iologic, pad[1], names, clock_net)
+            faults += more
+        problems += ["%s: %s" % (pin, fault) for fault in faults]
+        rows.append((pin, bel, registers, clock, "FAIL" if faults else "PASS"))
+
+    # Pins without a register, driven by a constant
+    constants = output_drivers(module)
+    for port, value in sorted(SDRAM_TIED.items()):
+        for pin, pad in port_pins(module, port):
+            source = None if pad is None else \
+                control_source(pad[1]["connections"].get("I"), constants)
+            if source != value:
+                problems.append("%s: %s, should be %s" % (pin, SOURCE_NAMES[source],
+                                                          SOURCE_NAMES[value]))
+            rows.append((pin, None, SOURCE_NAMES[source], "-",
+                         "PASS" if source == value else "FAIL"))
     return rows, problems
 
 
@@ -348,56 +459,135 @@ def check_dq_captures(json_path, clocks, failures):
     return True
 
 
-def pin_faults(problems, index):
-    pin = "%s[%d]" % (DQ_PORT, index)
+def check_sdram_outputs(json_path, clocks, failures):
+    clock_net = clock_object(clocks, DQ_CLOCK)
+    rows, problems = sdram_outputs(top_module(json_path), clock_net)
+    driven = [row for row in rows if row[0] not in SDRAM_TIED]
+    passed = sum(1 for row in driven if row[-1] == "PASS")
+    print("SDRAM output pins driven by their IOLOGIC on %s: %d, expected %d" %
+          (clock_net, passed, len(driven)))
+    for pin, bel, registers, clock, status in rows:
+        print("  %-12s %-20s %-12s CLK %-12s %s" % (pin, bel or "-", registers, clock, status))
+    for problem in problems:
+        print("  " + problem)
+    if problems or passed != len(driven):
+        failures.append("%d of %d SDRAM output pins driven by their IOLOGIC, %d faults" %
+                        (passed, len(driven), len(problems)))
+        return False
+    return True
+
+
+def sdram_problems(module, clock_net):
+    return dq_captures(module, clock_net)[1] + sdram_outputs(module, clock_net)[1]
+
+
+def pin_faults(problems, pin):
     return [p for p in problems if p.startswith(pin + " ") or p.startswith(pin + ":")]
 
 
-def dq_iologic(module, index):
-    """Name and cell of the IOLOGIC that reads DQ pin index."""
-    pad = dq_pads(module)[index]
-    require(pad is not None, "%s[%d] has no I/O buffer" % (DQ_PORT, index))
-    output = pad[1]["connections"]["O"]
+def pin_iologic(module, pin):
+    """I/O buffer and IOLOGIC, each as name and cell, of the SDRAM pin named pin."""
+    port = pin.split("[")[0]
+    pads = dict(port_pins(module, port))
+    require(pads.get(pin) is not None, "%s has no I/O buffer" % pin)
+    pio = pads[pin][1]["connections"]
     for name, cell in module["cells"].items():
-        if cell["type"] in ("IOLOGIC", "SIOLOGIC") and cell["connections"].get("PADDI") == output:
-            return name, cell
-    raise Failure("%s[%d] has no IOLOGIC to mutate" % (DQ_PORT, index))
+        connections = cell["connections"]
+        if cell["type"] in IO_LOGIC and (
+                (pio.get("IOLDO") and connections.get("IOLDO") == pio["IOLDO"]) or
+                (pio.get("O") and connections.get("PADDI") == pio["O"])):
+            return pads[pin], (name, cell)
+    raise Failure("%s has no IOLOGIC to mutate" % pin)
 
 
-def dq_self_test(json_path, clocks):
-    """Run the DQ check on two faulty copies of the packed netlist, which it must reject."""
-    clock_net = clock_object(clocks, DQ_CLOCK)
-    other_net = clock_object(clocks, "eth")
-    results = []
+def new_bit(module):
+    """A net bit that the netlist does not use yet."""
+    return 1 + max(bit for net in module["netnames"].values() for bit in net["bits"]
+                   if isinstance(bit, int))
 
-    # One register left in the fabric, as nextpnr leaves a flop it cannot pack: the
-    # IOLOGIC goes and a TRELLIS_FF reads the input buffer
-    module = top_module(json_path)
-    name, iologic = dq_iologic(module, DQ_SELF_TEST_PINS[0])
-    connections = iologic["connections"]
-    del module["cells"][name]
-    module["cells"]["self_test_capture"] = {
+
+def fabric_flop(module, name, data, clock, output):
+    module["cells"][name] = {
         "type": "TRELLIS_FF",
         "port_directions": {"DI": "input", "CLK": "input", "Q": "output"},
-        "connections": {"DI": connections["PADDI"], "CLK": connections["CLK"],
-                        "Q": connections["INFF"]},
+        "connections": {"DI": data, "CLK": clock, "Q": output},
     }
-    results.append(("register in the fabric", DQ_SELF_TEST_PINS[0], module))
 
-    # One register on the Ethernet clock
+
+def sdram_self_test(json_path, clocks):
+    """Run the SDRAM pin checks on faulty copies of the packed netlist, which they must reject
+    at the pin changed and nowhere else."""
+    clock_net = clock_object(clocks, DQ_CLOCK)
+    other_net = clock_object(clocks, "eth")
+    other_bits = [net["bits"] for net_name, net in top_module(json_path)["netnames"].items()
+                  if net_name.replace("$glbnet$", "") == other_net]
+    require(other_bits, "the netlist has no net %s" % other_net)
+    results = []
+
+    # A capture register left in the fabric, as nextpnr leaves a flop it cannot pack: the
+    # IOLOGIC goes and a TRELLIS_FF reads the input buffer
     module = top_module(json_path)
-    name, iologic = dq_iologic(module, DQ_SELF_TEST_PINS[1])
-    bits = [net["bits"] for net_name, net in module["netnames"].items()
-            if net_name.replace("$glbnet$", "") == other_net]
-    require(bits, "the netlist has no net %s" % other_net)
-    iologic["connections"]["CLK"] = bits[0]
-    results.append(("register on %s" % other_net, DQ_SELF_TEST_PINS[1], module))
+    pin = "%s[5]" % DQ_PORT
+    _, (name, iologic) = pin_iologic(module, pin)
+    connections = iologic["connections"]
+    del module["cells"][name]
+    fabric_flop(module, "self_test_capture", connections["PADDI"], connections["CLK"],
+                connections["INFF"])
+    results.append(("capture register in the fabric", pin, module))
+
+    # A capture register on the Ethernet clock
+    module = top_module(json_path)
+    pin = "%s[11]" % DQ_PORT
+    _, (name, iologic) = pin_iologic(module, pin)
+    iologic["connections"]["CLK"] = other_bits[0]
+    results.append(("capture register on %s" % other_net, pin, module))
+
+    # An address register left in the fabric, driving the I input of its buffer
+    module = top_module(json_path)
+    pin = "sdram_a[7]"
+    (_, pio), (name, iologic) = pin_iologic(module, pin)
+    connections = iologic["connections"]
+    del module["cells"][name]
+    del pio["connections"]["IOLDO"]
+    pio["connections"]["I"] = [new_bit(module)]
+    fabric_flop(module, "self_test_output", connections["TXDATA0"], connections["CLK"],
+                pio["connections"]["I"])
+    results.append(("output register in the fabric", pin, module))
+
+    # A bank register on the Ethernet clock
+    module = top_module(json_path)
+    pin = "sdram_ba[1]"
+    _, (name, iologic) = pin_iologic(module, pin)
+    iologic["connections"]["CLK"] = other_bits[0]
+    results.append(("output register on %s" % other_net, pin, module))
+
+    # A DQ enable register left in the fabric, driving the T input of its buffer
+    module = top_module(json_path)
+    pin = "%s[9]" % DQ_PORT
+    (_, pio), (name, iologic) = pin_iologic(module, pin)
+    connections = iologic["connections"]
+    for parameter in [key for key in iologic["parameters"] if key.startswith("TSREG.")]:
+        del iologic["parameters"][parameter]
+    del pio["connections"]["IOLTO"]
+    del connections["IOLTO"]
+    pio["connections"]["T"] = [new_bit(module)]
+    fabric_flop(module, "self_test_enable", connections["TSDATA0"], connections["CLK"],
+                pio["connections"]["T"])
+    results.append(("enable register in the fabric", pin, module))
+
+    # A clock enable on a DQ cell, as nextpnr packs one flop's enable for all three
+    module = top_module(json_path)
+    pin = "%s[3]" % DQ_PORT
+    _, (name, iologic) = pin_iologic(module, pin)
+    iologic["connections"]["CE"] = iologic["connections"]["TSDATA0"]
+    iologic["parameters"]["CEMUX"] = "CE"
+    iologic["parameters"]["CEOMUX"] = "CEMUX"
+    results.append(("clock enable on the I/O cell", pin, module))
 
     failures = []
-    for fault, index, module in results:
-        rows, problems = dq_captures(module, clock_net)
-        caught = pin_faults(problems, index)
-        pin = "%s[%d]" % (DQ_PORT, index)
+    for fault, pin, module in results:
+        problems = sdram_problems(module, clock_net)
+        caught = pin_faults(problems, pin)
         print("self-test, %s at %s: %s" % (fault, pin, "; ".join(caught) or "not caught"))
         if not caught or len(caught) != len(problems):
             failures.append("self-test: %s at %s %s" %
@@ -405,38 +595,47 @@ def dq_self_test(json_path, clocks):
     return failures
 
 
-def unmark_dq(source, target, index):
-    """Copy a synthesized netlist with the I/O register mark taken off one DQ flop."""
+def unmark(source, target, pin):
+    """Copy a synthesized netlist with the I/O register mark taken off every flop of a pin."""
     design = json.loads(read_text(source))
     module = design["modules"].get("tc_fpga_top")
     require(module is not None, "%s has no module tc_fpga_top" % source)
-    bit = module["ports"][DQ_PORT]["bits"][index]
+    bits = dict(pin_bits(module, pin.split("[")[0]))
+    require(pin in bits, "%s is not a pin of %s" % (pin, source))
+
+    # Flops that drive the port, or the buffer of a DQ pin, or read that buffer
+    outputs, inputs = [[bits[pin]]], []
+    for cell in module["cells"].values():
+        if cell["type"] == "TRELLIS_IO" and cell["connections"].get("B") == [bits[pin]]:
+            outputs += [cell["connections"].get(port, []) for port in ("I", "T")]
+            inputs.append(cell["connections"].get("O", []))
     flops = [cell for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF" and
-             cell["connections"].get("DI") == [bit] and "syn_useioff" in cell["attributes"]]
-    require(len(flops) == 1, "%d marked flops read %s[%d] in %s" %
-            (len(flops), DQ_PORT, index, source))
-    del flops[0]["attributes"]["syn_useioff"]
-    flops[0]["attributes"].pop("ioff_dir", None)
+             "syn_useioff" in cell["attributes"] and
+             (cell["connections"].get("Q") in outputs or cell["connections"].get("DI") in inputs)]
+    require(flops, "no marked flop drives or reads %s in %s" % (pin, source))
+    for flop in flops:
+        del flop["attributes"]["syn_useioff"]
+        flop["attributes"].pop("ioff_dir", None)
     with open(target, "w") as handle:
         json.dump(design, handle)
-    print("%s[%d]: %s written without syn_useioff" % (DQ_PORT, index, target))
+    print("%s: %s written, syn_useioff taken off %d flops" % (pin, target, len(flops)))
     return 0
 
 
-def pack_self_test(build, index):
-    """The DQ check on a packed netlist with one unmarked flop must fault that pin alone."""
+def pack_self_test(build, pin):
+    """The SDRAM checks on a packed netlist with the flops of one pin unmarked must fault
+    that pin alone."""
     exit_code = read_text(os.path.join(build, "pack.exit_code")).strip()
     require(exit_code == "0", "nextpnr exit code %s on the unmarked netlist" % exit_code)
     clocks = read_clocks()
-    rows, problems = dq_captures(top_module(os.path.join(build, "packed.json")),
-                                 clock_object(clocks, DQ_CLOCK))
-    caught = pin_faults(problems, index)
+    problems = sdram_problems(top_module(os.path.join(build, "packed.json")),
+                              clock_object(clocks, DQ_CLOCK))
+    caught = pin_faults(problems, pin)
     for problem in problems:
         print(("caught " if problem in caught else "unexpected ") + problem)
-    passed = sum(1 for row in rows if row[-1] == "PASS")
-    print("DQ pins still in their IOLOGIC: %d of %d" % (passed, DQ_PINS))
-    good = bool(caught) and len(caught) == len(problems) and passed == DQ_PINS - 1
-    print("pack self-test: %d passed, %d failed" % (1 if good else 0, 0 if good else 1))
+    good = bool(caught) and len(caught) == len(problems)
+    print("pack self-test at %s: %d passed, %d failed" % (pin, 1 if good else 0,
+                                                          0 if good else 1))
     return 0 if good else 1
 
 
@@ -523,11 +722,32 @@ def timing(run_dir, clocks, controls):
         failures.append(line)
     check_link_delays(os.path.join(run_dir, "routed.json"), controls, failures)
     check_dq_captures(os.path.join(run_dir, "routed.json"), clocks, failures)
+    check_sdram_outputs(os.path.join(run_dir, "routed.json"), clocks, failures)
+    print_clock_to_output(cross, report, clock_object(clocks, DQ_CLOCK))
     exit_code = read_text(os.path.join(run_dir, "exit_code")).strip() \
         if os.path.exists(os.path.join(run_dir, "exit_code")) else "?"
     if exit_code != "0":
         failures.append("nextpnr exit code %s" % exit_code)
     return rows, hold_count, cross, report["utilization"], failures
+
+
+def print_clock_to_output(cross, report, clock_net):
+    """nextpnr's figures from an sdram clock edge to a pin: the largest delay to an unclocked
+    end point, and the path behind it. nextpnr does not time the step from an IOLOGIC
+    register or an output DDR cell to the pad, so the SDRAM pins have no figure of their own."""
+    launch = [(edge, delay) for edge, end, delay in cross
+              if end == "<async>" and edge.replace("$glbnet$", "").endswith(clock_net)]
+    for edge, delay in launch:
+        print("clock to output, %s -> <async>: %s ns" % (edge, delay))
+    if not launch:
+        print("clock to output: no path from %s to an unclocked end point" % clock_net)
+    for path in report.get("critical_paths", []):
+        if path["to"] == "<async>" and path["from"].replace("$glbnet$", "").endswith(clock_net):
+            steps = path["path"]
+            end = steps[-1]["to"] if steps else {"cell": "-", "port": "-"}
+            print("  worst path %.2f ns, from %s to %s.%s" %
+                  (sum(step["delay"] for step in steps),
+                   steps[0]["from"]["cell"] if steps else "-", end["cell"], end["port"]))
 
 
 def pack_check(build, controls):
@@ -557,10 +777,12 @@ def pack_check(build, controls):
     check_link_delays(os.path.join(build, "packed.json"), controls, failures)
     # The self-test mutates a netlist that passes, so it waits for one
     clocks = read_clocks()
-    if check_dq_captures(os.path.join(build, "packed.json"), clocks, failures):
-        failures += dq_self_test(os.path.join(build, "packed.json"), clocks)
+    packed = os.path.join(build, "packed.json")
+    captures = check_dq_captures(packed, clocks, failures)
+    if check_sdram_outputs(packed, clocks, failures) and captures:
+        failures += sdram_self_test(packed, clocks)
     else:
-        print("self-test not run, the netlist itself fails the DQ check")
+        print("self-test not run, the netlist itself fails the SDRAM pin checks")
     usage = re.search(r"Device utilisation:(.*?)\n\n", log, re.S)
     require(usage is not None, "pack log has no device utilisation table")
     print(usage.group(0).rstrip())
@@ -635,20 +857,20 @@ def main():
                                   "drives LOADN, MOVE and DIRECTION")
     run.add_argument("--units")
     run.add_argument("runs", nargs="+")
-    unmark = sub.add_parser("unmark-dq")
-    unmark.add_argument("--pin", type=int, required=True)
-    unmark.add_argument("source")
-    unmark.add_argument("target")
+    unmark_pin = sub.add_parser("unmark")
+    unmark_pin.add_argument("--pin", required=True)
+    unmark_pin.add_argument("source")
+    unmark_pin.add_argument("target")
     self_test = sub.add_parser("pack-self-test")
-    self_test.add_argument("--pin", type=int, required=True)
+    self_test.add_argument("--pin", required=True)
     self_test.add_argument("build")
     sub.add_parser("closure-self-test")
     args = parser.parse_args()
     try:
         if args.command == "pack":
             return pack_check(args.build, args.delay_controls)
-        if args.command == "unmark-dq":
-            return unmark_dq(args.source, args.target, args.pin)
+        if args.command == "unmark":
+            return unmark(args.source, args.target, args.pin)
         if args.command == "pack-self-test":
             return pack_self_test(args.build, args.pin)
         if args.command == "closure-self-test":
