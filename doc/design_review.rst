@@ -808,3 +808,73 @@ group.
        and the independent routed check tests the site table from its own reading.
      - Region self-test; ``tests/flow/regions/check_routed.py`` with four new self-test
        cases.
+
+Host reads, the Ethernet clear and the SDRAM output registers
+-------------------------------------------------------------
+
+Three faults were found in release 1.6 by working cases through its RTL and flow, and the
+new reset-domain rule of the crossing check found the link state that it lists as argued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The SPI port reads the next word at bit 23 of every word, whether or not the host
+       clocks it. With a capture armed, one single-word window read, one of three words
+       and one cut in its dummy byte raise TRACE_STATUS [31:16] by 7 instead of 4. A
+       single-word STATUS read after the corner turn passes sub-integration 2^32 reads
+       SUBINT_LO ahead and latches SUBINT_HI to 1, so the host's 43-bit value is 2^32 too
+       large, and a TRACE_FRAMES read latches TRACE_STOP_HI the same way.
+     - high
+     - The read still goes ahead, but its latch and its refusal count act only on
+       ``bus_read_taken``, the SCLK edge on which the host takes the word's first bit.
+     - Top-level cases ``spi_window_reads_refused``, ``spi_subint_high_latch`` and
+       ``spi_trace_stop_high_latch`` in CI, each failing on release 1.6; an assertion in
+       ``tc_regs`` that no word is taken before its read is answered.
+   * - When the second PLL loses lock during a readout, the Ethernet reset clears the
+       packet FIFO's write side asynchronously, and ``pf_ready`` and ``pf_accepting``
+       reach 147 readout flip-flops that only the core reset clears, among them
+       ``running`` and the 32-bit add of PACKETS_SKIPPED, through paths of different
+       lengths. A core edge during the change can stop the integration with the count
+       short or torn.
+     - high
+     - The write side takes the Ethernet reset through a two-flop synchronizer and clears
+       on a core edge. The Ethernet reset synchronizer has six stages, so its shortest low
+       time (40 ns) spans two core periods and the synchronizer sees every reset.
+     - The crossing check's reset-domain rule, which fails this path on the routed design
+       of release 1.6 and runs on every seed; its self-test; three assertions in
+       ``tc_pkt_fifo`` in every simulation, each seen failing on a shortened reset; the
+       Ethernet reset cases of the release list.
+   * - The SDRAM command, address, mask, write data and DQ enable registers are in the
+       fabric, and their routing to the pins is inside the budget's assumed -0.5 to 2.0 ns
+       of pin delay less that of CLK. On release 1.6 nextpnr timed the DQ enable to its
+       pins at 5.11 to 6.00 ns on the four seeds, while CLK leaves an output DDR cell, and
+       a difference above 3.3 ns misses the SDRAM's setup time.
+     - high
+     - Every SDRAM output and enable register is placed in the I/O cell of its pin, one
+       enable register per DQ pin, as the DQ captures are, so all pins and CLK leave I/O
+       cells on the same clock.
+     - Pack check in CI and the routed report on every seed, per pin; pack self-test with
+       a register in the fabric, on another clock and with a clock enable;
+       ``make pack-self-test`` with two pins left unmarked.
+   * - nextpnr gives the three registers of a DQ I/O cell one clock enable. With an enable
+       on the output register and none on the enable register, or the reverse, it applies
+       one of them to both without a warning.
+     - high
+     - Every I/O register loads on every edge, and synthesis fails on a marked register
+       with a clock enable.
+     - ``select -assert-none`` in the synthesis script; the pack self-test's clock enable
+       case.
+   * - The reset-domain rule also fails link state on the design of release 1.6: 28 flops
+       a link behind the bridge reset and 231 behind the link reset.
+     - low
+     - None of them is a fault. The link reset follows every core reset within a few
+       nanoseconds through ``link_run``, and the bridge write side, the counters and the
+       training result are updated only under the stop. They are listed with their reasons
+       in ``constraints/reset_kept.csv``, printed as argued and not checked, and an entry
+       that matches nothing fails.
+     - Crossing self-test cases for a used and a stale allowance.

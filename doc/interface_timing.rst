@@ -27,9 +27,20 @@ registered (``READ_CAPTURE`` in ``tc_sdram``), in the input register of each DQ 
 cell. In the chip RTL this register is the plain flop ``dq_capture``, so the ASIC keeps
 its own choice of cell. The synthesis script marks the 16 flops that read the DQ pins as
 I/O registers, nextpnr packs each one into the IOLOGIC of its pin, and the pack check
-fails unless every DQ pin has its input register there on ``mem_clk``. An ECP5 I/O cell
-has one clock for its input, output and enable registers. The DQ output data and enable
-registers stay in the fabric, and they are on ``mem_clk`` as well.
+fails unless every DQ pin has its input register there on ``mem_clk``.
+
+The outputs are placed the same way. Every command, address, bank, DQM, write data and
+DQ enable register of ``tc_sdram`` drives only its own pin, with one active-low enable
+register per DQ pin, and synthesis marks the 53 of them as output and tristate
+registers of their I/O cells (``sdram_cs_n`` is tied low, because every command keeps it
+low). The pack check and the routed report fail unless each output pin is driven from
+the IOLOGIC of its own site on ``mem_clk`` and CLK from its output DDR cell. So every
+output leaves an I/O cell clocked on the rising edge of ``mem_clk``, and the fabric
+placement no longer enters the difference between a pin and CLK. An ECP5 I/O cell has one
+clock and one clock enable for its input, output and enable registers, and nextpnr
+applies the enable of one register to all three without a warning, so every I/O
+register loads on every edge, and synthesis fails on a marked register with a clock
+enable.
 
 Device figures (Micron-class 256 Mbit SDR SDRAM data sheet, AC operating conditions
 table, worst of the -6A, -7E and -75 grades, *assumed* for the part fitted):
@@ -69,6 +80,9 @@ IOLOGIC and a setup of 0.317 ns and a hold of 0.258 ns for its input register. T
 has a single corner, so we take the fast end 0.3 ns below it for a fast part and round the
 slow end up. Both stay *assumed* until the vendor's timing report for these pins is read.
 The input path no longer crosses the fabric, so placement and routing cannot change it.
+The output figure is the difference between two I/O cells on ``mem_clk``, the skew of
+that clock between them and their output buffers, which nextpnr does not time from the
+register to the pad. It stays *assumed* as well, and placement cannot change it either.
 
 Commands, addresses and write data (half a period from launch to the device edge):
 
