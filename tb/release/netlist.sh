@@ -84,11 +84,13 @@ verdict $? "netlist copy with the DELAYF MOVE of link 1 pair 3 tied low"
 
 # Netlist with the installed cell models, plus ours for the primitives they lack. The
 # installed DP16KD is an empty blackbox, so our model is listed first and Verilator keeps
-# the first definition of a module. Every EBR would read zero otherwise.
+# the first definition of a module. Every EBR would read zero otherwise. The same goes for
+# the DQ buffers, whose installed model Verilator does not build.
 for folder in "$out" "$edited"; do
   {
     echo "$folder/netlist.v"
     echo tb/release/DP16KD.v
+    echo tb/release/TRELLIS_IO.v
     echo "$datdir/cells_sim.v"
     echo "$datdir/../simcells.v"
     ls sim/ecp5/*.sv sim/ecp5/*.v
@@ -130,6 +132,8 @@ verdict $? "flagged-cell counts of ${checked:-no} netlist packets rebuilt from t
 
 grep -q "MODDUP: .*cells_sim.v:.*'DP16KD'" "$out/gate/build.log"
 verdict $? "installed DP16KD blackbox replaced by tb/release/DP16KD.v"
+grep -q "MODDUP: .*'TRELLIS_IO'" "$out/gate/build.log"
+verdict $? "installed TRELLIS_IO replaced by tb/release/TRELLIS_IO.v"
 
 # Self-test: the edited netlist must fail the eye comparison at the pair it changed
 wait $edited_pid
