@@ -1814,7 +1814,9 @@ def main():
             reason = f"missing source {absent[0]}"
         else:
             start = time.time()
-            extra = ["--coverage-line"] if args.coverage else []
+            # Verilator 5.046 splits the large initial block of tb_top once the coverage
+            # counters are in, and the split leaves a fork's sync variable undeclared
+            extra = ["--coverage-line", "--output-split-cfuncs", "0"] if args.coverage else []
             if args.opt_level:
                 extra += ["-CFLAGS", f"-O{args.opt_level}"]
             ok, binary = build(sources, args.define, build_dir, min(args.jobs, 6), args.include,
