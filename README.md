@@ -29,17 +29,18 @@ in `rtl/fpga`. The Python model in `model/` defines every result bit for bit.
 make test
 ```
 
-This is what CI runs (`.ci/run`). It lints the RTL, runs the model's unit tests, the
-unit testbenches, the top-level testbench against the model, synthesis of the whole
-design with a pack-only check for the device (the 16 DQ capture registers in their I/O
-cells among its checks), the constraint check, the link region check on the netlist and
-the unit report with its self-test, the closure bar's self-test and the planted faults,
-the kept-state checker's own test, the runner's self-tests of its trace, skew, hold and
-down-period checks, a build with the minimum hold cut to 64 link clocks that must fail the
-skew check, the RGMII skew check with TXC moved 1 ns either way and the two-timeout case
-judged against wrong bounds, all of which must fail, the crossing check's self-test on a
-small routed design, the independent crossing tests and the check of every known-issue
-reference with its self-test, and ends with `N passed, N failed`.
+This is what CI runs (`.ci/run`). It lints the RTL, runs the model's unit tests, the unit
+testbenches, the top-level testbench against the model, synthesis of the whole design with
+a pack-only check for the device (the 16 DQ capture registers and every SDRAM output and
+enable register in their I/O cells among its checks), the constraint check, the link
+region check on the netlist and the unit report with its self-test, the closure bar's
+self-test and the planted faults, the kept-state checker's own test, the runner's
+self-tests of its trace, skew, hold and down-period checks, a build with the minimum hold
+cut to 64 link clocks that must fail the skew check, the RGMII skew check with TXC moved 1
+ns either way and the two-timeout case judged against wrong bounds, all of which must
+fail, the crossing check's self-test on a small routed design, the independent crossing
+tests and the check of every known-issue reference with its self-test, and ends with `N
+passed, N failed`.
 
 Other targets, outside CI:
 
@@ -50,7 +51,7 @@ Other targets, outside CI:
 | `make flag-quality` | flag tuning and measurement on the model, about 2 minutes; exits 1 when a flag target is missed |
 | `make device` | full-size flow: synthesis, place and route on four seeds, bitstream, reports |
 | `make units` | synthesis that keeps the hierarchy, for utilization per unit |
-| `make pack-self-test` | packs a netlist with one DQ capture register left in the fabric and requires the pack check to fail on exactly that pin |
+| `make pack-self-test` | packs netlists with the I/O registers of `sdram_dq[5]` (capture, data and enable) and of `sdram_a[7]` left in the fabric and requires the pack check to fail on exactly that pin |
 | `make release` | everything above, plus line coverage, the smoke case and a training case on the synthesized netlist (with a copy whose MOVE of one delay cell is tied low, which must fail), the four-state run, the release list of top-level cases (with the full-length Ethernet rate case, the training cases and the largest flagged-cell count) and the full-size trace run with every word read back and the SDRAM efficiency, side by side; about 35 minutes, ending with one line per step |
 | `python3 model/flag_bound.py` | best per-cell catch of independent bursts at the rule's false-flag rate, about 1 minute |
 | `TRAIN_FULL=1 bash tb/unit/link/run.sh` | the link unit benches with the trained capture's skew sweep in sixteenths of a bit |
@@ -66,31 +67,32 @@ Other targets, outside CI:
 | 1.4 | 70371b2 | floorplan: a region per link against its own edge, the region check, the 10 % closure bar in the device report; two frame timeouts in turn decided in the model and run at top level; watchdog freeze, per-bit DQ sweep and RGMII skew failure in CI; 6 of 8 steps passed (known issues 13 and 19) | `runs/2026-12-22-release-1.4.md` |
 | 1.5 | 0fd8262 | exclusive link regions by packed cluster and by clock, with a placement time limit; every clock crossing measured against its own bound; one event decided on a model of the chip's corner turn; a training case on the netlist; 8 of 8 steps passed | `runs/2026-12-23-release-1.5.md` |
 | 1.6 | 5619165 | the Ethernet stop synchronizer fed from a flip-flop and a glitch rule in the crossing check; link regions at their planned fill and block RAM sites of their own for the merge buffers and the packet FIFO, checked in CI and after routing, router1 at most 449 s a seed; the trace FIFO's prefetch (SDRAM clock at least 142.13 MHz); model runs split to finish within 45 s; sender schedule in the interface description; 8 of 8 steps passed | `runs/2026-12-23-release-1.6.md` |
+| 1.7 | 0b301ef | SPI read-ahead without side effects (SUBINT_HI, TRACE_STOP_HI, refused window reads); the packet FIFO's write side cleared from a synchronized Ethernet reset, with a reset-domain rule in the crossing check; every SDRAM output and enable register in its I/O cell, checked at pack and route; 8 of 8 steps passed | `runs/2026-12-24-release-1.7.md` |
 
-| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) | Release 1.5 (0fd8262) | Release 1.6 (5619165) |
-|---|---|---|---|---|---|---|---|
-| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) | 8 of 8 | 8 of 8 |
-| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 | 84.27, 170.62, 125.19 | 86.51, 162.47, 156.25 |
-| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 | 195.27, 189.79, 189.04, 191.42 | 190.33, 178.51, 189.72, 170.59 |
-| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) | 178.57 (link 3, seed 2) | 170.59 (link 3, seed 1) |
-| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 | 1,338,330 | 1,320,123 |
-| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 | 8,549 | 8,553 |
-| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 |
-| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) | 95.3 % | 95.4 % (2,483 of 2,604) |
-| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass; training case on the netlist equal to the RTL | pass, pass; training case on the netlist equal to the RTL |
-| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed | 61 passed, 0 failed | 61 passed, 0 failed |
-| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
-| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
-| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) | every realigning case within its bound | every realigning case within its bound |
+| Figure of the release run | Release 1.0 (fe69923) | Release 1.1 (4af3490) | Release 1.2 (17976fe) | Release 1.3 (85c80d5) | Release 1.4 (70371b2) | Release 1.5 (0fd8262) | Release 1.6 (5619165) | Release 1.7 (0b301ef) |
+|---|---|---|---|---|---|---|---|---|
+| Steps passed | 7 of 8 (per-unit table of the device step, known issue 20) | 8 of 8 | 8 of 8 | 8 of 8 | 6 of 8 (region check on seeds 3 and 4, one-event skew model run; known issues 19 and 13) | 8 of 8 | 8 of 8 | 8 of 8 |
+| Seed 1: core, eth, sdram (MHz) | 82.96, 147.15, 125.50 | 78.44, 151.61, 139.04 | 78.29, 168.78, 137.14 | 79.28, 169.12, 140.39 | 81.63, 181.29, 134.17 | 84.27, 170.62, 125.19 | 86.51, 162.47, 156.25 | 85.77, 173.04, 133.73 |
+| Seed 1: links 0 to 3 (MHz) | 152.72, 126.73, 170.68, 171.76 | 160.49, 137.06, 174.67, 150.90 | 141.44, 147.47, 153.73, 159.87 | 141.16, 143.80, 158.48, 148.48 | 187.79, 193.09, 188.54, 180.12 | 195.27, 189.79, 189.04, 191.42 | 190.33, 178.51, 189.72, 170.59 | 190.19, 184.37, 200.96, 189.25 |
+| Lowest link clock of four seeds (MHz) | 123.95 (link 1, seed 3) | 134.92 (link 1, seed 4) | 135.54 (link 1, seed 3) | 121.77 (link 1, seed 2) | 180.12 (link 3, seed 1) | 178.57 (link 3, seed 2) | 170.59 (link 3, seed 1) | 175.32 (link 3, seed 2) |
+| Hold violations, four seeds | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Bitstream (bytes) | 1,260,995 | 1,266,123 | 1,324,366 | 1,328,246 | 1,340,366 | 1,338,330 | 1,320,123 | 1,331,886 |
+| Link receivers LUT4 (`make units`) | 6,392 | 6,392 | 8,251 | 8,549 | 8,549 | 8,549 | 8,553 | 8,952 |
+| Merge LUT4 / EBR (`make units`) | 2,938 / 36 | 3,184 / 36 | 3,193 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 | 3,190 / 36 |
+| Line coverage | 95.5 % (2,139 of 2,240) | 95.5 % (2,159 of 2,260) | 95.1 % (2,426 of 2,552) | 95.3 % (2,460 of 2,581) | 95.3 % (2,460 of 2,581) | 95.3 % | 95.4 % (2,483 of 2,604) | 95.8 % (2,564 of 2,677) |
+| Netlist smoke, four-state run | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass; training case on the netlist equal to the RTL | pass, pass; training case on the netlist equal to the RTL | pass, pass; training case on the netlist equal to the RTL |
+| Top-level release list | 30 passed, 0 failed | 33 passed, 0 failed | 44 passed, 0 failed | 56 passed, 0 failed | 57 passed, 0 failed | 61 passed, 0 failed | 61 passed, 0 failed | 64 passed, 0 failed |
+| Ethernet at N = 16, wire and UDP (Mb/s) | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 | 295.02, 281.47 |
+| Full trace: records, length at 800 Mb/s | 131,071, 0.3355 s | 131,071, 0.3355 s | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back | 131,071, 0.3355 s, every word read back |
+| Longest realignment in the release list | | | 615.1 us (`train_static_pair`, from the data's return) | 653.8 us (`frame_timeout_largest`, from the silence of link 2) | 653.8 us (`frame_timeout_largest`) | every realigning case within its bound | every realigning case within its bound | every realigning case within its bound |
 
 Each release was run with `make release` as one command from a clean clone of its commit.
-The status below takes its figures from the release 1.6 run (`runs/2026-12-23-release-1.6.md`)
+The status below takes its figures from the release 1.7 run (`runs/2026-12-24-release-1.7.md`)
 unless a row names another record. Later commits change only documents and run records.
 
 ## Status
 
-Release 1.6 passed all eight steps of `make release`, and no requirement is missed
+Release 1.7 passed all eight steps of `make release`, and no requirement is missed
 outright. The first table lists what is met only in part or only on assumed figures, with
 the known issue that gives its cost and best figure. The second gives the state and the
 evidence of every requirement.
@@ -103,26 +105,28 @@ evidence of every requirement.
 | Trained link capture | met in simulation on assumed tap, setup and hold figures | known issue 1 |
 | SDRAM read and RGMII transmit windows | met in the budget on assumed I/O cell figures, not timed by nextpnr | known issue 3 |
 | Full trace readback | every word read back on the trace unit alone, 40 records through the corner turn and the SPI window | known issue 10 |
-| Closure margin and run time | every clock at least 18 % above its bar (Ethernet 162.47 MHz on seed 1), router1 at most 449 s a seed, on four seeds only | known issue 19 |
+| Closure margin and run time | every clock above its bar on four seeds, the SDRAM clock by 1.0 % (111.15 MHz on seed 3) and the Ethernet clock by 10.2 % (151.49 MHz on seed 4), the others by at least 32 %; router1 at most 432 s a seed | known issues 15 and 19 |
 | Clock crossings | the crossing table names flip-flops by synthesized names, so an RTL change that renames them fails the check until the table is written again | known issue 25 |
 | Netlist simulation | one training case, with retraining, drift and forwarded-clock jitter on the RTL only | known issue 22 |
-| Unit sizes | link receivers 8,553 LUT4 against 5,200, merge 36 EBR against 34 | known issues 2 and 7 |
+| Unit sizes | link receivers 8,952 LUT4 against 5,200, merge 36 EBR against 34 | known issues 2 and 7 |
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Bit-exact with the model | met in simulation | 61 of 61 release-list cases equal to the model, counts included, and the netlist training case reads the same 72 registers as the RTL (`runs/2026-12-21-count-checks.md`) |
+| Bit-exact with the model | met in simulation | 64 of 64 release-list cases equal to the model, counts included, and the netlist training case reads the same 72 registers as the RTL (`runs/2026-12-21-count-checks.md`) |
 | Full size (16 inputs, 32 channels, 34 lanes, 136 baselines) | met | every top-level case and the device runs are full size |
 | Sustained link rate | met in simulation | 828.2 Mb/s a link, no frame lost, `full_rate_backlogged` (`runs/2026-12-21-full-length-rates.md`) |
 | Ethernet under 300 Mb/s at N = 16 | met in simulation | 295.02 Mb/s on the wire (281.47 Mb/s of UDP payload), `ethernet_rate_n16` (`runs/2026-12-21-full-length-rates.md`) |
 | One link's trace for a third of a second in 256 Mbit | met in simulation, trace unit alone | 131,071 records, 0.3355 s at 800 Mb/s, all 8,388,544 words read back, `tb/unit/trace/run_full.sh` (known issue 10, `runs/2026-12-21-trace-readback.md`) |
 | SDRAM at 70 % efficiency | met in simulation | 97.46 % (1.559 Gb/s) with a source that never runs dry, 51.8 % for a one-link capture at 828 Mb/s (known issue 10, `runs/2026-12-21-trace-readback.md`) |
-| Realignment without reset under 1 ms | met in simulation | every realigning case within its bound in release 1.6, longest 653.8 us (`frame_timeout_largest`) in release 1.4 against the specification's worst case of 745 us (`runs/2026-12-22-release-1.4.md`) |
+| Realignment without reset under 1 ms | met in simulation | every realigning case within its bound in release 1.7, longest 653.8 us (`frame_timeout_largest`) in release 1.4 against the specification's worst case of 745 us (`runs/2026-12-22-release-1.4.md`) |
 | Minimum hold before every return | met in simulation | shortest hold 128.0 us in every top-level case, a build with the hold cut to 64 link clocks fails the skew check in CI, planted faults 9 and 13 (`runs/2026-12-22-skew-check.md`, `runs/2026-12-22-hold-watchdog-unit.md`) |
 | Link watchdog | met in simulation | `train_silent_pair_watchdog` valid after 560.7 us (bound 658 us), `link_idle_watchdog` every 266 us, planted faults 10, 11 and 14 (known issue 14, `runs/2026-12-22-watchdog-freeze-and-dq-spread.md`) |
 | Link skew of 16 spectra checked at every publish | met in simulation and in the model, for senders within the specified lag | largest 16 spectra in the release list, `link_skew_blocks` holds 16 with one event, beyond the lag 17, two frame timeouts in turn 19 of 21 (known issue 13, `runs/2026-12-22-late-first-frame.md`) |
 | Admission with two frame timeouts in turn | met in the model | `link_skew_two_events`, largest lag 21 spectra inside the margin of 32 (`runs/2026-12-22-two-timeout-admission.md`) |
 | Register clamps (TRAIN_STEP 2 to 16, FRAME_TIMEOUT at most 2750) | met in simulation | register bench clamp cases, `frame_timeout_largest` reads back 2750 after a write of 7150 (`runs/2026-12-22-hold-watchdog-unit.md`, `runs/2026-12-22-skew-check.md`) |
 | SDRAM read window | met in the budget, figures assumed | 1.68 ns of setup and 1.44 ns of hold with every DQ input in its I/O cell, sweep bench passing 2.3 to 9.2 ns against 3.7 to 7.6 ns (known issue 3, `runs/2026-12-22-sdram-round-trip.md`) |
+| SDRAM command, address and write timing | met in the budget, figures assumed | every output and enable register in the I/O cell of its pin on `mem_clk`, like CLK's output DDR cell, checked at pack in CI and on every routed seed, 1.3 ns of setup margin at the SDRAM on the assumed -0.5 to 2.0 ns between a pin and CLK (known issue 3, `runs/2026-12-24-sdram-output-registers.md`) |
+| Host reads | met in simulation | a word fetched ahead latches SUBINT_HI or TRACE_STOP_HI and counts a refused window read only once the host clocks its first bit, three CI cases that fail on release 1.6 (`runs/2026-12-24-spi-read-ahead.md`) |
 | RGMII transmit window | met in the budget, figures assumed | TXC 1.75 ns after the data, margins 0.25 and 0.35 ns, PHY-side check in every top-level case, failing at 1 ns either way in CI (known issue 3, `runs/2026-12-22-rgmii-skew.md`, `runs/2026-12-22-two-timeout-case.md`) |
 | Trained capture on every data pair | met in simulation, budget assumed | every pair's edges and tap within one step and the jitter of the computed values in nine training cases, `tb_link_train` over 0.25 to 2.85 ns of skew, planted fault 8 (known issue 1, `runs/2026-12-21-trainer-top-level.md`, `runs/2026-12-21-trainer-unit.md`) |
 | Training failure, low-rate errors and retrain as down causes | met in simulation | `train_static_pair` (cause 5), `train_drift_retrain` (cause 3), `train_retrain_command` (cause 7), unit cases `closed_eye` and `low_rate_errors` (`runs/2026-12-21-trainer-top-level.md`, `runs/2026-12-22-skew-check.md`) |
@@ -130,59 +134,60 @@ evidence of every requirement.
 | Flag quality on the model | met for bursts common to all inputs | 0.177 % of noise-only cells flagged in the worst sub-integration after warm-up, 100 % of common bursts caught, independent bursts 85.8 % of crosses (known issue 5, `runs/2026-12-21-flag-first-mad.md`) |
 | Flagged-cell count in every packet (format version 2) | met in simulation | every count rebuilt from the per-cell flags at top level, largest 34,680 in `count_largest_n255` (`runs/2026-12-21-count-checks.md`) |
 | Merge growth for the count under a tenth | met | 3,190 LUT4 against 2,938 at release 1.0 (8.6 %, limit 3,231) and no EBR added, `make units` |
-| Every clock met, hold too, on the committed seed and others | met on all four seeds | lowest core 83.79, eth 162.47, sdram 142.13 and link 170.59 MHz, no hold violation (clock table below) |
-| Every clock at least 10 % above target on all four seeds | met | closest the Ethernet clock at 162.47 MHz on seed 1, 18.2 % above its bar, and a CI self-test fails a clock at 1.05 times its target (known issue 19) |
-| Floorplan | met on all four seeds | no cell outside its region, 1,427 link-clock flip-flops a link inside, the 36 merge RAMs and the 4 packet FIFO RAMs on their own sites, the routed and the independent region checks passing, placement 340 to 386 s of its 1,800 s limit (`doc/floorplan.rst`, `runs/2026-12-23-routing-time.md`) |
-| Closed again on the pins of the earlier releases | met | LOCATE and IOBUF lines hash to 4115fb4f47a75d68 as in releases 1.0 to 1.5, and the pin table, clock table and PLL settings are unchanged |
-| Bitstream packs | met | 1,320,123 bytes from seed 1 |
+| Every clock met, hold too, on the committed seed and others | met on all four seeds | lowest core 85.56, eth 151.49, sdram 111.15 and link 175.32 MHz, no hold violation (clock table below) |
+| Every clock at least 10 % above target on all four seeds | met | closest the SDRAM clock at 111.15 MHz on seed 3, 1.0 % above its bar, and a CI self-test fails a clock at 1.05 times its target (known issue 19) |
+| Floorplan | met on all four seeds | no cell outside its region, 1,427 link-clock flip-flops a link inside, the 36 merge RAMs and the 4 packet FIFO RAMs on their own sites, the routed and the independent region checks passing, placement 392 to 496 s of its 1,800 s limit (`doc/floorplan.rst`, `runs/2026-12-23-routing-time.md`) |
+| Closed again on the pins of the earlier releases | met | LOCATE and IOBUF lines hash to 4115fb4f47a75d68 as in releases 1.0 to 1.6, and the pin table, clock table and PLL settings are unchanged |
+| Bitstream packs | met | 1,331,886 bytes from seed 1 |
 | Every port pinned with its I/O standard | met | `make check-constraints`, pack check without warnings (`doc/pin_plan.rst`) |
 | Link input delay in the netlist | met in the netlist, budget partly assumed | 16 DELAYF loading 11 taps, with LOADN, MOVE and DIRECTION from logic, checked after packing in CI (known issue 1, `runs/2026-12-21-delayf-device.md`) |
 | Clock targets held once | met | the flow reads the targets from the specification's clock table, and a halved clock there is planted fault 6 |
-| Clock crossings listed, synchronized and bounded | met | 98 crossings listed, 77 with a bound, largest 2.32 ns or 27.8 % of its bound (link 3 counter snapshot, seed 2), every first synchronizer flip-flop fed by its launch flip-flop alone and every reset gate an AND of named terms, the check failing a seed at 90 % of a bound or on a glitch, CI self-test and 51 independent tests (known issue 25, `runs/2026-12-23-glitch-rule.md`, `runs/2026-12-22-crossing-check.md`) |
-| State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs, and the kept-state checker in every top-level case (known issue 12, `runs/2026-12-21-reset-stop.md`, `runs/2026-12-21-eth-reset-hold.md`, `runs/2026-12-21-bridge-torn-pointer.md`) |
+| Clock crossings listed, synchronized and bounded | met | 98 crossings listed, 78 with a bound, largest 2.22 ns or 26.7 % of its bound (link 3 stop, seed 3), every first synchronizer flip-flop fed by its launch flip-flop alone and every reset gate an AND of named terms, no flip-flop kept through another domain's asynchronous reset taking a flip-flop that it clears except the link state argued in `constraints/reset_kept.csv`, the check failing a seed at 90 % of a bound, on a glitch or on such a path, CI self-test and 51 independent tests (known issue 25, `runs/2026-12-24-reset-domain-rule.md`, `runs/2026-12-23-glitch-rule.md`, `runs/2026-12-22-crossing-check.md`) |
+| State kept through a reset frozen before it asserts | met in simulation | a stop ahead of every reset whose clock runs, the packet FIFO's write side cleared by the Ethernet reset only through a synchronizer, with assertions on its timing in every simulation, and the kept-state checker in every top-level case (known issue 12, `runs/2026-12-21-reset-stop.md`, `runs/2026-12-21-eth-reset-hold.md`, `runs/2026-12-21-bridge-torn-pointer.md`) |
 | RTL assertions in the top-level testbench | met in simulation | built with `--assert`, and a planted packet FIFO assertion fails `smoke` (`runs/2026-12-21-top-assertions.md`) |
 | Interface timing budgets | written, figures marked as assumed | `doc/interface_timing.rst`, where the links' board matching is the delay range of the trained DELAYF (known issues 1 and 3) |
-| Line coverage of the RTL at 90 % | met | 95.4 % (2,483 of 2,604 lines) |
+| Line coverage of the RTL at 90 % | met | 95.8 % (2,564 of 2,677 lines) |
 | Four-state run shows no unknown control output | met | `tb/release/icarus.sh`, in CI and in the release |
 | Smoke test and a training case on the synthesized netlist | met | `smoke` and `train_skew_jitter_short` equal to the RTL run (16 eye words, 56 other reads), and the copy with one MOVE tied low fails at that pair (known issue 22, `runs/2026-12-22-netlist-training.md`) |
-| Link protocol model-checked | met | `make model` exits 0 in 317 s beside the device step, every run decided within 43 s of its 300 s limit, the one-event run in five parts covering every configuration, and the variants that must fail failing (known issues 9 and 13, `runs/2026-12-23-model-split.md`) |
+| Link protocol model-checked | met | `make model` exits 0 in 316 s beside the device step, every run decided within 44 s of its 300 s limit, the one-event run in five parts covering every configuration, and the variants that must fail failing (known issues 9 and 13, `runs/2026-12-23-model-split.md`) |
 | Planted faults caught by CI | met | 15 active faults caught, among them fault 17 on the block RAM site table, rows 3 and 12 listed as equivalent (`tests/faults/table.json`) |
 | CI time under 20 minutes | met | 600 s for `.ci/run` in a clean clone of 5619165 with an empty HOME, beside the release 1.6 run, 2119 passed, 0 failed (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
-release 1.6 run; upper bounds, because nothing is optimized across unit boundaries),
-against the estimates of the requirements:
+release 1.7 run; upper bounds, because nothing is optimized across unit boundaries, so the
+synchronous clears of the handshake crossings stay in where they are tied low), against
+the estimates of the requirements:
 
 | Unit | LUT4 | Estimate | EBR | Estimate | MULT18X18D | Estimate |
 |---|---|---|---|---|---|---|---|
-| LVDS link receiver and speed bridge (4) | 8,553 | 5,200 | 12 | 12 | 0 | 0 |
+| LVDS link receiver and speed bridge (4) | 8,952 | 5,200 | 12 | 12 | 0 | 0 |
 | Corner turn and sample broadcast | 3,210 | 3,000 | 8 | 8 | 0 | 0 |
 | Correlation lanes (34) | 18,652 | 22,100 | 68 | 68 | 102 | 102 |
 | Running statistics and flagging | 2,690 | 5,000 | 9 | 10 | 7 | 8 |
 | Merge, integration buffer, readout | 3,190 | 2,500 | 36 | 34 | 0 | 0 |
-| Ethernet MAC and packetizer | 1,135 | 2,500 | 4 | 4 | 0 | 0 |
-| Trace capture and SDRAM controller | 1,415 | 3,500 | 4 | 8 | 0 | 0 |
-| Host SPI port, registers, clock wrappers | 2,124 | 1,500 | 0 | 0 | 0 | 0 |
-| Total | 40,969 | 45,300 | 141 | 144 | 109 | 110 |
+| Ethernet MAC and packetizer | 1,437 | 2,500 | 4 | 4 | 0 | 0 |
+| Trace capture and SDRAM controller | 1,450 | 3,500 | 4 | 8 | 0 | 0 |
+| Host SPI port, registers, clock wrappers | 2,208 | 1,500 | 0 | 0 | 0 | 0 |
+| Total | 41,789 | 45,300 | 141 | 144 | 109 | 110 |
 
-The whole placed design uses 40,096 of 83,640 TRELLIS_COMB, 33,362 flip-flops, 141 of
-208 DP16KD and 109 of 156 MULT18X18D (seed 1). The device synthesis keeps the hierarchy of
+The whole placed design uses 40,152 of 83,640 TRELLIS_COMB, 33,361 flip-flops, 141 of
+208 DP16KD, 109 of 156 MULT18X18D and 44 of 141 SIOLOGIC (seed 1). The device synthesis keeps the hierarchy of
 the link units, which costs 215 LUT4 against the flat synthesis of release 1.3.
 
-Clocks of the release 1.6 run, routed MHz on each seed (bar: 1.10 times the target, core
+Clocks of the release 1.7 run, routed MHz on each seed (bar: 1.10 times the target, core
 60.5, Ethernet 137.5, SDRAM 110, links 132), with the routed region check, the largest
 bounded crossing and the placement and router1 times of each seed:
 
 | Seed | core | eth | sdram | link 0 | link 1 | link 2 | link 3 | hold violations | region check | largest crossing | placement, router1 |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 86.51 | 162.47 | 156.25 | 190.33 | 178.51 | 189.72 | 170.59 | 0 | pass | 2.13 ns, 25.5 % (link 3 counter snapshot) | 386 s, 383 s |
-| 2 | 85.90 | 180.60 | 156.08 | 185.29 | 182.48 | 191.24 | 177.81 | 0 | pass | 2.32 ns, 27.8 % (link 3 counter snapshot) | 358 s, 279 s |
-| 3 | 83.79 | 182.95 | 158.76 | 180.38 | 180.54 | 188.08 | 186.64 | 0 | pass | 2.12 ns, 25.4 % (link 3 counter snapshot) | 340 s, 372 s |
-| 4 | 84.42 | 182.98 | 142.13 | 174.03 | 187.06 | 183.49 | 178.86 | 0 | pass | 2.06 ns, 25.8 % (packets-sent word) | 364 s, 449 s |
+| 1 (committed) | 85.77 | 173.04 | 133.73 | 190.19 | 184.37 | 200.96 | 189.25 | 0 | pass | 2.12 ns, 25.4 % (link 2 status) | 451 s, 369 s |
+| 2 | 89.88 | 177.09 | 122.22 | 188.32 | 179.63 | 181.52 | 175.32 | 0 | pass | 2.13 ns, 25.6 % (link 1 counter snapshot) | 475 s, 401 s |
+| 3 | 88.53 | 189.18 | 111.15 | 192.31 | 185.91 | 200.52 | 178.67 | 0 | pass | 2.22 ns, 26.7 % (link 3 stop) | 392 s, 432 s |
+| 4 | 85.56 | 151.49 | 132.22 | 188.75 | 180.05 | 198.06 | 183.99 | 0 | pass | 2.18 ns, 26.1 % (link 1 counter snapshot) | 496 s, 366 s |
 
-Release 1.5 (`runs/2026-12-23-release-1.5.md`) had core 82.25 to 85.14 MHz, Ethernet 170.62
-to 192.12 MHz, SDRAM 120.76 to 137.72 MHz and links 178.57 to 199.40 MHz on the same seeds,
-with router1 taking 439 to 3,196 s a seed.
+Release 1.6 (`runs/2026-12-23-release-1.6.md`) had core 83.79 to 86.51 MHz, Ethernet 162.47
+to 182.98 MHz, SDRAM 142.13 to 158.76 MHz and links 170.59 to 191.24 MHz on the same seeds,
+with router1 taking 279 to 449 s a seed.
 
 ## Floorplan
 
@@ -206,6 +211,10 @@ strung the merge RAMs along one row across the register file or the lane banks t
 router1 up to 3,196 s (`runs/2026-12-23-routing-time.md`). The table gives each unit's
 count of RAMs, and CI, the pre-place script and the routed checks fail any other count.
 
+The region fills above are those of release 1.7, the same as in release 1.6. The tables in
+`doc/floorplan.rst` of where the units land and of the crossings out of the regions are
+from seed 1 of release 1.6 and were not drawn again for release 1.7 (known issue 23).
+
 ## Known issues
 
 Each item says what is open, what it costs a user of the prototype, its best figure and
@@ -225,7 +234,10 @@ records cite them, and an item that a release closed keeps its number as one lin
 3. nextpnr does not time the SDRAM read capture or RGMII transmit at the pins, so both
    windows are met only in the budget, on I/O cell figures from the single corner of the
    Trellis timing model (1.68 ns of setup and 1.44 ns of hold on DQ, 0.25 and 0.35 ns around
-   TXC). Their margin on a board is therefore assumed. The sweep bench has ideal command and
+   TXC). Their margin on a board is therefore assumed. The SDRAM outputs leave I/O cell
+   registers on `mem_clk` like CLK, checked on every seed, but nextpnr gives no delay from
+   an I/O cell register to its pad, so the budget's -0.5 to 2.0 ns between a pin and CLK
+   stays assumed (`runs/2026-12-24-sdram-output-registers.md`). The sweep bench has ideal command and
    clock paths, the RGMII check sees the PLL phase alone, and `make pack-self-test` runs
    outside CI (`runs/2026-12-22-watchdog-freeze-and-dq-spread.md`,
    `runs/2026-12-22-rgmii-skew.md`, `runs/2026-12-22-sdram-io-capture.md`).
@@ -242,9 +254,10 @@ records cite them, and an item that a release closed keeps its number as one lin
    sub-integrations after its noise starts, and its own cells for 36, because its MAD grows
    from the floor by a quarter each sub-integration. The integrations of that time carry
    lower weights (`runs/2026-12-21-flag-first-mad.md`).
-7. The link receivers use 8,553 LUT4 against the estimate of 5,200, mostly in the deskew
-   queues and the trainers, and the merge uses 36 EBRs against 34, because its two banks
-   need separate ports. The whole design still fits (utilization table above).
+7. The link receivers use 8,952 LUT4 against the estimate of 5,200 in the per-unit
+   synthesis, mostly in the deskew queues and the trainers, and about 400 of them in the
+   synchronous clears of the training result crossings, which only that synthesis keeps.
+   The merge uses 36 EBRs against 34, because its two banks need separate ports. The whole design still fits (utilization table above).
 8. Cells whose links are invalid carry stale sums in the lanes. They are never used, but
    they can be unknown in a four-state simulation.
 9. The Murphi models leave out the slot-level FIFO pointers, core reset, the run bit and
@@ -261,10 +274,12 @@ records cite them, and an item that a release closed keeps its number as one lin
 11. PACKETS_SENT restarts from zero after an Ethernet reset, so host software that counts
     packets must allow for it.
 12. A lost PLL lock resets its domains with no stop ahead of the reset, so a lost core lock
-    also empties the packet FIFO, and a lost Ethernet lock can drop one packet and show one
-    wrong PACKETS_SENT value. A link clock that stops for over eight core cycles and returns
-    as its link reset asserts can leave one wrong LINK_FRAMES_GOOD, LINK_FRAMES_BAD or
-    LINK_CODE_ERRORS value. The bridge pointers stay whole only if the racing flop settles
+    also empties the packet FIFO. A lost Ethernet lock empties it too, the packets in it count
+    in no register, and PACKETS_SENT can show one wrong value. A link clock that
+    stops for over eight core cycles and returns as its link reset asserts can leave one
+    wrong LINK_FRAMES_GOOD, LINK_FRAMES_BAD or LINK_CODE_ERRORS value, and, if it stops in
+    the cycle in which a training ends, a torn training result in PAIR_EYE and
+    LINK_TRAININGS. The bridge pointers stay whole only if the racing flop settles
     within its period, which no simulation shows (`doc/clock_reset_plan.rst`,
     `runs/2026-12-21-bridge-torn-pointer.md`).
 13. The link skew of 16 spectra is shown only for senders within the specified lag of 0 to 16
@@ -284,11 +299,13 @@ records cite them, and an item that a release closed keeps its number as one lin
     The freeze test's long stall is forced in the bench, and `train_silent_pair_watchdog`
     rests on a 1.2 us window of the trainer's timing
     (`runs/2026-12-22-watchdog-freeze-and-dq-spread.md`, `runs/2026-12-22-skew-check.md`).
-15. The Ethernet clock is the closest to its bar, 162.47 MHz on seed 1 of release 1.6 against
-    137.5 MHz. Its worst path there is the MAC's read-enable logic, spread by the placer over
-    25 columns and 36 rows (5.04 ns of routing in 6.16 ns), and on seed 3 the packet RAM's
+15. The Ethernet clock's margin depends on where the placer puts the MAC and its RAMs. In
+    release 1.7 it is 151.49 MHz on seed 4 against its bar of 137.5 MHz (10.2 % over) and
+    173.04 to 189.18 MHz on the other seeds, and the seed 4 path was not traced. In release
+    1.6 the worst path was the MAC's read-enable logic, spread by the placer over 25 columns
+    and 36 rows (5.04 ns of routing in 6.16 ns, seed 1), and on seed 3 the packet RAM's
     output, which has no output register, straight into the FIFO's read state (4.26 ns from
-    the RAM's clock). So its margin depends on where the placer puts the MAC and its RAMs.
+    the RAM's clock).
     The packet FIFO's RAMs share the merge buffers' sites since release 1.6, because pushed
     out of those columns they set the clock at 154.18 MHz. Nothing in the flow checks the
     logic depth of the read enable, which the read-path change brought to one LUT
@@ -307,17 +324,19 @@ records cite them, and an item that a release closed keeps its number as one lin
     that compare every packet cover them. The largest count (34,680) is reached at top level
     only in the release list (`count_largest_n255`), not in CI
     (`runs/2026-12-21-count-checks.md`).
-19. Every clock is at least 18 % above its bar on the four seeds of release 1.6 (closest the
-    Ethernet clock at 162.47 MHz on seed 1, bar 137.5), and router1 takes 279 to 449 s a
-    seed, against 439 to 3,196 s in release 1.5. Router time was set by where the placer put
-    the merge unit's block RAMs: strung along row 70 through the register file, they made the
-    slow seeds, so they and the packet FIFO's RAMs now have sites of their own. The lowest
-    link clock fell to 170.59 MHz (link 3, seed 1, against 176.87 MHz or more before the
-    sites). Four seeds a design are a small sample, and another dense block that a placement
-    strings across the register file could still be slow. The SDRAM clock gained 21 MHz on
-    its worst seed from the trace FIFO's prefetch, and its worst path is now in the
-    controller or the reset spread to the DQ cells (`runs/2026-12-23-routing-time.md`,
-    `runs/2026-12-23-release-1.6.md`, `runs/2026-12-23-sdram-path.md`).
+19. Every clock is above its bar on the four seeds of release 1.7, but the SDRAM clock only
+    by 1.0 % (111.15 MHz on seed 3, bar 110), against 142.13 MHz at worst in release 1.6. Its
+    output registers are in the I/O cells on row 0 since release 1.7, and nothing keeps the
+    controller logic that decides them near the pins, so on seeds 1 to 3 the worst path runs
+    through six or seven LUTs and mostly routing to an I/O register (7.42 of 9.00 ns on seed
+    3, from row 39). No placement constraint was added. The Ethernet clock is 10.2 % over on
+    seed 4 (known issue 15), and every other clock at least 32 %. Router1 takes 366 to 432 s
+    a seed, against 439 to 3,196 s in release 1.5. Router time was set by where the placer
+    put the merge unit's block RAMs: strung along row 70 through the register file, they
+    made the slow seeds, so they and the packet FIFO's RAMs have sites of their own. Four
+    seeds a design are a small sample, and another dense block that a placement strings
+    across the register file could still be slow (`runs/2026-12-24-sdram-output-registers.md`,
+    `runs/2026-12-24-release-1.7.md`, `runs/2026-12-23-routing-time.md`).
 20. The release 1.0 device step's stop at its per-unit table, closed by release 1.1 (`runs/2026-12-21-release-1.1.md`).
 21. The DELAYF and IDDRX2F models with timing about halve the speed of the top-level
     simulation, and the minimum hold adds 128 us of simulated time to every realignment. The
@@ -336,6 +355,10 @@ records cite them, and an item that a release closed keeps its number as one lin
     packer source and cannot be checked against nextpnr, so a cluster formed another way would
     hang the legaliser until the 1,800 s placement limit. Planted fault 16 is caught by the
     pins and overlap tests only (`doc/floorplan.rst`, `runs/2026-12-22-exclusive-regions.md`).
+    The placement summary that drew the floorplan's tables of where the units land sorts cells
+    into units by name in the same way, and on release 1.7 it puts 2,579 LUT4 under other, so
+    those tables and the crossings out of the regions were not drawn again and are from
+    release 1.6.
 24. `make model` depends on the links of the skew model staying symmetric, because rumur's
     default symmetry reduction gives a wrong pass on an asymmetric model (the cause of the
     old one-event pass in known issue 13). Of the model's own assertions, the watchdog and
@@ -347,11 +370,16 @@ records cite them, and an item that a release closed keeps its number as one lin
     fails the rule on all four seeds (`runs/2026-12-23-glitch-rule.md`). The table names
     flip-flops by the names that synthesis makes up (192 in the Ethernet header row), so an
     RTL change that renames them fails the check until the captures are written again with
-    `crossing_check.py captures` and the reset terms named by hand, as release 1.6 needed. A
+    `crossing_check.py captures` and the reset terms named by hand, as releases 1.6 and 1.7 needed. A
     row with an unknown source gets only its bound checked, and the synchronized rule takes
     one LUT level. One timing corner without clock skew, paths left out of the search, the
     self-test's default placer and about 85 s a seed remain
-    (`runs/2026-12-22-crossing-check.md`).
+    (`runs/2026-12-22-crossing-check.md`). The reset-domain rule takes a flip-flop as cleared
+    when a reset reaches its reset pin through LUTs, without proving that the LUTs pass it,
+    and it does not judge a flip-flop without an asynchronous reset, although one with a
+    synchronous reset sees the same change. The 259 link flip-flops a link that it would fail
+    are argued in `constraints/reset_kept.csv` by RTL line, not checked, so an edit that moves
+    those lines fails the check until the table is edited (`runs/2026-12-24-reset-domain-rule.md`).
 26. The routed region checks count, and do not fail, the fixed-site cells inside a box (the
     other link's clock pin and clock cells of that edge in links 0 and 2), the two LUTs of
     each link's I/O wrapper and the packer's carry cells of the link's own chains, so a stray
