@@ -103,10 +103,10 @@ evidence of every requirement.
 | Flags after an input that starts with zeros | the array stays over 1 % flagged for 31 sub-integrations after the noise starts | known issue 6 |
 | Link skew of 16 spectra | met only for senders within the specified lag, and a sender beyond it reaches 17 | known issue 13 |
 | Trained link capture | met in simulation on assumed tap, setup and hold figures | known issue 1 |
-| SDRAM read and RGMII transmit windows | met in the budget on assumed I/O cell figures, not timed by nextpnr | known issue 3 |
+| SDRAM read, SDRAM output and RGMII transmit windows | met in the budget on assumed I/O cell figures, not timed by nextpnr | known issue 3 |
 | Full trace readback | every word read back on the trace unit alone, 40 records through the corner turn and the SPI window | known issue 10 |
 | Closure margin and run time | every clock above its bar on four seeds, the SDRAM clock by 1.0 % (111.15 MHz on seed 3) and the Ethernet clock by 10.2 % (151.49 MHz on seed 4), the others by at least 32 %; router1 at most 432 s a seed | known issues 15 and 19 |
-| Clock crossings | the crossing table names flip-flops by synthesized names, so an RTL change that renames them fails the check until the table is written again | known issue 25 |
+| Clock crossings | the crossing table names flip-flops by synthesized names, so an RTL change that renames them fails the check until the table is written again, and the link flip-flops that the reset-domain rule would fail are argued, not checked | known issue 25 |
 | Netlist simulation | one training case, with retraining, drift and forwarded-clock jitter on the RTL only | known issue 22 |
 | Unit sizes | link receivers 8,952 LUT4 against 5,200, merge 36 EBR against 34 | known issues 2 and 7 |
 
@@ -151,7 +151,7 @@ evidence of every requirement.
 | Smoke test and a training case on the synthesized netlist | met | `smoke` and `train_skew_jitter_short` equal to the RTL run (16 eye words, 56 other reads), and the copy with one MOVE tied low fails at that pair (known issue 22, `runs/2026-12-22-netlist-training.md`) |
 | Link protocol model-checked | met | `make model` exits 0 in 316 s beside the device step, every run decided within 44 s of its 300 s limit, the one-event run in five parts covering every configuration, and the variants that must fail failing (known issues 9 and 13, `runs/2026-12-23-model-split.md`) |
 | Planted faults caught by CI | met | 15 active faults caught, among them fault 17 on the block RAM site table, rows 3 and 12 listed as equivalent (`tests/faults/table.json`) |
-| CI time under 20 minutes | met | 600 s for `.ci/run` in a clean clone of 5619165 with an empty HOME, beside the release 1.6 run, 2119 passed, 0 failed (known issue 21) |
+| CI time under 20 minutes | met | 651 s for `.ci/run` in a clean clone of 7884a7b with an empty HOME, 2150 passed, 0 failed (known issue 21) |
 
 Utilization per unit, from the synthesis that keeps the hierarchy (`make units` in the
 release 1.7 run; upper bounds, because nothing is optimized across unit boundaries, so the
@@ -340,9 +340,9 @@ records cite them, and an item that a release closed keeps its number as one lin
 20. The release 1.0 device step's stop at its per-unit table, closed by release 1.1 (`runs/2026-12-21-release-1.1.md`).
 21. The DELAYF and IDDRX2F models with timing about halve the speed of the top-level
     simulation, and the minimum hold adds 128 us of simulated time to every realignment. The
-    top-level suite is the longest CI check, 469 s of the 600 s that CI took in a clean clone
-    of 5619165 with an empty HOME beside the release 1.6 run, which leaves about 10 minutes
-    of the 20 (`runs/2026-12-23-release-1.6.md`).
+    top-level suite is the longest CI check, 483 s of the 651 s that CI took in a clean clone
+    of 7884a7b with an empty HOME, which leaves about 9 minutes of the 20
+    (`runs/2026-12-24-release-1.7.md`).
 22. Only `train_skew_jitter_short` runs on the synthesized netlist, at one capture seed, and
     its eye words, register reads and packets equal the RTL run. Retraining, drift, failed
     trainings and forwarded-clock jitter run on the RTL only. The copy with one MOVE tied low

@@ -1,7 +1,9 @@
 # Release 1.7 run
 
 `make release` from a clean clone of 0b301ef with an empty build folder, one command, 38 min
-51 s wall time (2,331 s). All eight steps passed.
+51 s wall time (2,331 s). All eight steps passed. CI (`.ci/run`) of 7884a7b, which adds only
+documents and run records, in a clean clone with an empty HOME after the release run: 2150
+passed, 0 failed in 651 s, the top-level suite 483 s of it.
 
 ```
 PASS  device            1622 s  19 passed, 0 failed
